@@ -1,0 +1,32 @@
+// Simulation model of the two-port 128 x 64 register file macro.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [128];
+
+  // Masked write: a bit is written where its mask bit is one
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the word being written returns the old word
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
