@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had not
+written it, with only the requirements and the plan in hand. Each finding
+below comes with the case that fails, and the plan was changed to fix it.
+The last column names the test or run that covers the finding. Bench runs
+are runs of the top-level testbench (``make sim``); their status is in the
+run records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - high
+     - A partial beat completes row b and sets its summary bit in L3. In L4
+       the drain reads row b from the same single-port bank while the
+       read-modify-write writes it, and sends the bytes of the row's
+       previous use.
+     - A row becomes visible to the drain only in the cycle after its
+       payload write commits, and a read-modify-write holds its bank for
+       both of its cycles.
+     - bench run ``test=gaps``; Murphi pipeline model (rule switched off
+       shows the failure)
+   * - O2
+     - high
+     - In-order 1460-byte segments end inside a beat 7 times in 8. The tail
+       beat and the next segment's first beat both need a read-modify-write
+       of one row, so the tail leaves after 9 cycles, or never if the sender
+       pauses, because the row never completes. A context opened at a head
+       inside a beat has the same problem.
+     - One-row payload write buffer with forwarding. The drain sends the
+       head row up to its first missing byte, using a flop copy of the head
+       row's mask in which bytes below the head count as present.
+     - bench run ``test=single`` (latency assertion on 1460-byte segments,
+       a pause after a mid-beat tail)
+   * - O3
+     - high
+     - With flops on both sides of a boundary the credit loop is 4 cycles.
+       A lane with only its input register holds one credit, so one context
+       gets a quarter of the port. Four credits without a buffer overwrite
+       the input register on the first stall. The aligner input has the
+       same problem.
+     - Every credit boundary has a receive buffer as deep as its credits
+       (4), which covers the loop. The buffers are counted in the cell
+       estimates.
+     - bench runs ``test=single`` (one context at full rate) and
+       ``test=workload`` (throughput figure)
+   * - O4, L2
+     - high
+     - With the spill port held low for 1,000 cycles, a spill beat waits on
+       the shared outbound bus, and in-order beats of other lanes queue
+       behind it without bound.
+     - Each lane offers drain and spill beats separately. One egress
+       arbiter and one spill arbiter grant them, each only into space in
+       its own output queue.
+     - bench run ``test=spill_stall``
+   * - O5, L1
+     - high
+     - A retransmitted head beat passes the window test at L1 while the
+       drain retires that row. At L3 it writes the retired slot, which now
+       stands for the row 2 KB later, so wrong bytes are delivered and a
+       false mismatch is counted. Re-opening a context while its old beats
+       are in flight does the same.
+     - A second window test against the current head at L3. An epoch per
+       context, raised by the open write in the aligner and the lane, with
+       the write acknowledged after both took it.
+     - bench runs ``test=dup_head`` and ``test=reopen``; Murphi message
+       and pipeline models
+   * - L3
+     - medium
+     - With a two-level merge tree, holding the grant at the last stage
+       either interleaves lanes 2 and 3 or deadlocks the stage above, so
+       revision B would need flops at both levels.
+     - A single egress arbiter decides every beat for the four lanes. The
+       outbound buses only carry its grants.
+     - revision B bench run and frozen-layer XOR (not yet run)
+   * - L4
+     - medium
+     - ``core_rst_n`` falls just before a clock edge. A synchronously reset
+       ``ing_ready`` stays high for one or two edges, and a beat is accepted
+       while the logic is in reset. A short core reset can also let a ring
+       write both take effect and return an error.
+     - Reset synchronizers assert asynchronously and gate the port
+       handshakes. A minimum reset width is specified, and a pending ring
+       access is dropped before the core is released.
+     - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset
+       alone in mid-traffic, an access in the first cycle after it)
+   * - L5
+     - medium
+     - With the head at 0xFFFF_FF00 the window end is 0x0000_0700, so every
+       plain comparison fails and the context spills for ever after the
+       wrap.
+     - Every window test works on ``(s - head) mod 2^32``, split at 2^31,
+       and beat numbers modulo 2^27.
+     - bench run ``test=window``; reference model tests
+   * - B1
+     - high
+     - The spine's 770 vertical tracks are raw. After straps and the
+       router's 0.25 adjustment about 550 remain, against 620 signals, and
+       about 1,210 beside the south lanes if their outbound buses also run
+       down the spine.
+     - Lanes take ``in_`` on the spine edge and ``out_`` on the outer edge.
+       The spine carries only the broadcast, and each outer channel one
+       shared outbound bus.
+     - global-route overflow of the top at the first full pass (not yet
+       run)
+   * - B2
+     - high
+     - During a 64-beat drain the bank alternates every cycle, so a partial
+       beat's read-modify-write (two cycles on one bank) cannot start until
+       the run ends, up to 59 cycles, and all four lanes stall behind it.
+     - The read-modify-write holds its bank for both cycles, and the drain
+       skips that cycle.
+     - bench run ``test=gaps`` (partial beats into a lane while it drains a
+       long run)
+   * - B3
+     - medium
+     - A per-beat sideband array in the aligner is about 5,500 flops
+       (2,000 um2 as scan flops), 74% of its cell-area estimate.
+     - A run-descriptor FIFO of 32 runs. ``ing_ready`` also watches its
+       occupancy.
+     - first synthesis cell count (``runs/``); bench run ``test=malformed``
+       with minimum-size runs
+   * - B4
+     - medium
+     - Spare groups gathered in the south-east region leave spine and
+       channel cells more than 25 um from a group. A group in a 12 um
+       channel covers about 48 um of it.
+     - The top's spare groups are placed channel by channel, with one
+       beside the egress arbiter.
+     - own spare-distance script (not yet written)
+   * - B5
+     - medium
+     - Outlines sized exactly at 50% and 53% before hold repair. 840 SRAM
+       inputs a lane at about five hold buffers each bring the lane to
+       51.3% and the aligner to 55.4%, before taps and growth.
+     - Outlines are sized after scan, hold repair and taps, and utilization
+       is judged on the routed database.
+     - own utilization script on the routed databases (not yet written)
