@@ -160,6 +160,10 @@ Every malformed beat increments the aligner's ``MALFORMED`` counter once.
        ``ing_ctx``.
 
 A malformed beat that starts a new run is otherwise handled like any beat.
+A run that ends because of a gap or a context change ends without
+``ing_eor``, so its last aligned beat carries no ``eor`` on the spill port.
+The aligned beat that holds the last byte of a run ended by ``ing_eor``, or
+by a short beat, carries it.
 
 Egress and spill ports
 ----------------------
@@ -373,7 +377,8 @@ of a WO register give ``NO_REGISTER``.
      - RW
      - 96
      - Buffer occupancy in beats at which ``ing_fill_warn`` is asserted.
-       A write of 0 stores 1 and a write above 120 stores 120.
+       A write of 0 stores 1 and a write of any 32-bit value above 120
+       stores 120.
    * - 0x1004
      - ``FILL_LEVEL``
      - RO
@@ -447,7 +452,8 @@ context ``l = c / 4``. Its registers are at ``0x2000 + 0x100*n``:
      - ``BEATS[l]``
      - RO
      - 0
-     - Complete beats held for local context ``l`` (0 to 64).
+     - Window rows of local context ``l`` whose bytes are all held or
+       behind the head (0 to 64).
 
 Other addresses, and the lane offsets 0x40 to 0x5F and 0x80 to 0x9F, give
 ``NO_REGISTER``.
@@ -470,7 +476,14 @@ beat of the new flow. The classifier must not send beats of context ``c``
 between the write and its response; it sends the new flow's beats after
 the response.
 
+An ``OPEN`` or ``CLOSE`` takes effect in the aligner only after every beat
+accepted before the write has been tagged, and in the lane only after the
+context's drained run in progress has sent its last beat, so a drained run
+is never cut. A beat's epoch is the one in force when its ingress run
+started, so a run that continues across a re-open is dropped as stale.
+
 Beats for a closed context are dropped and counted in ``STALE_BEATS``.
+``BEATS[l]`` reads 0 after a close, which discards the bytes held.
 After core reset every context is closed.
 
 The epoch is four bits wide, so a beat could be taken for the new flow if
