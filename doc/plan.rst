@@ -126,6 +126,12 @@ Rules that keep the pipeline correct:
   a bank conflict.
 - The drain sends the head row up to its first missing byte, so the tail
   of a run leaves even when the rest of the row has not arrived.
+- The second window test at L3 compares against the head as the drain
+  leaves it in the same cycle, so the drain never retires a row that L3
+  writes in that cycle.
+- The drain does not forward the head row from the write buffer while L4
+  holds a write to that row, and L3 forwarding includes the row that L4
+  writes in the same cycle.
 - Beats whose epoch differs from the context's epoch are dropped. An open
   or close raises the epoch in the aligner and in the lane, and the ring
   write is acknowledged after both took effect.
