@@ -1,0 +1,275 @@
+Verification
+============
+
+The top-level testbench ``tre_tb`` (``tb/tre_tb.sv`` with the package
+``tb/tre_tb_pkg.sv``) drives ``tre_top`` at its ports only. It was written
+from the Interface specification alone, without reading the RTL, so that a
+misreading of the specification by the RTL does not carry over into the
+checks. ``make sim`` builds it with Verilator and runs every run below.
+
+Testbench
+---------
+
+The bench drives ``core_clk`` at the period given by ``+period_ns`` and
+``ring_clk`` at 5 ns, with the two clocks out of phase. Both resets are
+asserted and released asynchronously. ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0. A run is selected with ``+test=NAME``.
+
+It contains these parts:
+
+- An ingress driver that plays a queue of beats and idle gaps. Valid never
+  waits for ready, and the payload is held until the transfer.
+- A ring agent that is the rest of the ring. It sends requests with
+  ``hops`` 0, takes the responses off ``ring_out``, retries on ``BUSY`` and
+  checks that flits for other nodes are passed on two ``ring_clk`` cycles
+  later.
+- A reference model, fed with every ingress transfer. It applies the run
+  rules and the malformed-beat rules, cuts each run into aligned beats and
+  tests each one against the context window.
+- Monitors on egress and spill that check every transfer against the model
+  and stop the run at the first error with ``BENCH FAIL`` and the cycle.
+
+Every access to the registers goes through the ring, so the register
+decoding and the clock crossing are exercised by every run.
+
+Checks
+------
+
+For every open context the model keeps the bytes that were accepted and
+not yet delivered, so each egress beat is checked for its context,
+sequence number, count and every valid byte. The beat must start exactly
+at the delivered head, so a lost, repeated or reordered byte fails at once.
+The drain rules are checked on the same beats:
+
+- ``egr_count`` is 1 to 32 and the bytes do not pass lane 31.
+- A beat without ``egr_eor`` ends at a beat boundary.
+- A drained run has at most 64 beats.
+- No beat of another context of the same lane leaves inside a drained run.
+
+A spill beat must be the oldest expected spill beat of its lane, whole,
+with its own data and ``spl_eor``. After each step the bench waits for the
+outputs to go idle and then fails if a context still holds bytes at its
+head or an expected spill beat never left.
+
+The window test of a beat happens inside the engine at a time the bench
+cannot see. The bench therefore tests each aligned beat against two bounds
+of the head: the head delivered so far, and the first byte that is not yet
+held. Traffic is generated so that both bounds give the same class (stored,
+behind or spill). Where they differ only for bytes between the two bounds,
+which happens for retransmitted bytes the drain may have delivered in the
+meantime, the counters ``BEHIND_BYTES`` and ``MISMATCH_BEATS`` are checked
+against a range instead of a value, and an overwritten byte may leave with
+either value. ``STALE_BEATS`` is also a range when a context is re-opened
+while its beats are in flight. Every other register is checked for its
+exact value.
+
+These port rules are checked in every cycle of every run:
+
+- From the moment ``core_rst_n`` falls, ``ing_ready``, ``egr_valid`` and
+  ``spl_valid`` are low, and no transfer takes place.
+- ``ing_ready`` rises by the ninth ``core_clk`` edge after ``core_rst_n``
+  rises, which allows for the release of ``core_rst_n`` between two edges.
+- From the moment ``ring_rst_n`` falls, ``ring_out_valid`` is low.
+- An egress or spill beat is held while ``egr_ready`` or ``spl_ready`` is
+  low.
+- ``ing_ready`` is low for at most three cycles in a row while
+  ``ing_fill_warn`` is low. One cycle is allowed by the specification after
+  a run whose tail crosses a beat boundary, and the margin covers two such
+  runs in a row. During a ring reset, where the traffic is aligned, it must
+  not be low at all while ``ing_fill_warn`` is low.
+- Every ring response answers a request that is still waiting, echoes its
+  ``write``, ``tag`` and ``address``, and has ``hops`` 0.
+
+Runs
+----
+
+The last column names the findings of the Design review that each run
+covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Review finding
+   * - ``test=workload``
+     - Full, aligned, in-order beats over all 32 contexts in runs of 1 to
+       6 beats, with egress and spill ready. Prints the throughput over
+       3,000 cycles of steady state and fails unless one beat is accepted
+       and one delivered in every cycle.
+     - O3
+   * - ``test=one_context``
+     - One context at full rate, then all eight contexts of one lane, each
+       held to one beat in every cycle over 2,000 cycles. Then random
+       egress backpressure.
+     - O3
+   * - ``test=gaps``
+     - Gaps filled by partial beats in random, ascending and descending
+       order after every payload slot was used once. Partial beats into a
+       lane while it drains a 64-beat run, followed by beats of another
+       lane. A random mix of gap fills, retransmissions, behind and spill
+       beats under random backpressure on both outputs.
+     - O1, B2
+   * - ``test=overlap``
+     - Keep-first and overwrite on stored bytes behind a gap, with whole,
+       partial and single-byte differences, two overwrites in a row and
+       identical retransmissions. ``MISMATCH_BEATS`` is exact.
+     - none
+   * - ``test=window``
+     - Heads at 0, inside a beat, at 0x7FFF_FFE0, 0x8000_0010, 0xFFFF_F80A,
+       0xFFFF_FF00 and 0xFFFF_FFF7. Beats just behind the head, at
+       distances 2^26 and 2^26 - 1, at the last window beat, across the
+       window end and far beyond. The window is then filled and drained
+       to its end across the wrap.
+     - L5
+   * - ``test=malformed``
+     - Each malformed case, alone and combined, with ``MALFORMED`` exact
+       (12). Then 320 single-byte runs and 60 runs of 31 bytes.
+     - B3
+   * - ``test=stalls``
+     - ``spl_ready`` low for over 1,300 cycles while four contexts stream
+       on egress, which must carry 900 beats in 1,000 cycles.
+       ``egr_ready`` low for 1,000 cycles while 200 beats spill. Then the
+       ingress buffer backed up behind held spill beats, with
+       ``FILL_LEVEL``, ``FILL_THRESHOLD`` and ``ing_fill_warn`` checked
+       against each other and a re-open of a context whose 10 beats wait
+       in the buffer (``STALE_BEATS`` exact).
+     - O4, L2, O5
+   * - ``test=latency``
+     - Single full beats on an idle engine, with and without ``ing_eor``,
+       on all 32 contexts. 1460-byte segments with a pause after each,
+       whose tails must leave within 64 cycles. 48 back-to-back segments.
+       A context opened at a head inside a beat.
+     - O2
+   * - ``test=duplicate``
+     - Eight times a 64-beat drain, with retransmissions of the first 12
+       rows sent while the drain retires them, at offsets of 0 to 7
+       cycles, the last three with changed data. Then half rows of the
+       next window in the retired slots, which must not leave until they
+       are complete.
+     - O5, L1
+   * - ``test=reopen``
+     - Twelve re-opens in mid-traffic, each with its head placed so that
+       the old flow's beats in flight fall inside the new window with
+       other data. A close with beats sent to the closed context, a
+       re-open, and 17 opens of one context to wrap its epoch.
+     - O5, L1
+   * - ``test=resets``
+     - Core reset in mid-traffic with four ring accesses during it, and a
+       beat offered when ``ing_ready`` first rises. Core reset asserted at
+       ten points of an ``OPEN`` and released at eight points after one
+       arrived. Ring reset in mid-traffic, a flit ignored during it, a
+       flit at the fourth ``ring_clk`` edge after it, and 16 more ring
+       resets at points of a write. Both resets together.
+     - L4
+   * - ``test=registers``
+     - Reset values of every register, ``NO_REGISTER`` for writes to every
+       read-only register, reads of every write-only one and 41 unmapped
+       addresses, the ``FILL_THRESHOLD`` limits, ``CTRL``, ``OPEN``,
+       ``HEAD``, ``EPOCH`` and ``CLOSE`` for all 32 contexts, every counter
+       after traffic, ``BUSY`` on a burst of three requests, and flits
+       passed on for other nodes.
+     - none
+
+Rules the specification leaves open
+-----------------------------------
+
+The bench needs a few numbers that the specification does not state. We
+chose them as follows, and each one is a check that can fail.
+
+- A beat of another lane that follows six partial beats into a lane that
+  is draining a 64-beat run must leave within 40 cycles. This is the 20
+  cycle latency, 2 cycles for each partial beat, and 8 cycles for the
+  egress arbiter and credit return.
+- With ``spl_ready`` low, egress must still carry 90% of one beat per
+  cycle.
+- The tail of a 1460-byte segment must leave within 64 cycles after its
+  last ingress beat.
+- An access that arrives as core reset ends may be answered with
+  ``CORE_RESET`` or carried out, but the answer and the effect must agree.
+- A flit passed on appears at the second ``ring_clk`` edge after the one
+  at which it was sampled, and a ``BUSY`` response takes the same slot.
+
+Running
+-------
+
+``make sim`` builds the bench under ``build/sim/`` and runs each run with
+``+period_ns=0.941`` appended, as the sign-off command does. A run passes
+when its last line, after Verilator's own report, is ``BENCH PASS``. Each
+run also has a watchdog of 2 ms of simulated time.
+
+The bench does not build with Icarus Verilog 13, which does not support
+queues of structures or associative arrays. The scoreboard needs both.
+
+Results
+-------
+
+``make sim`` on the RTL as first integrated gave these results. The wall
+times are for the runs alone, after a build of about one minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time (s)
+   * - ``test=workload``
+     - fails, 2,400 egress beats in 3,000 cycles
+     - 0.11
+   * - ``test=one_context``
+     - fails at cycle 421, egress a whole window behind ingress
+     - 0.02
+   * - ``test=gaps``
+     - passes
+     - 0.66
+   * - ``test=overlap``
+     - passes
+     - 0.19
+   * - ``test=window``
+     - passes
+     - 0.29
+   * - ``test=malformed``
+     - passes
+     - 0.16
+   * - ``test=stalls``
+     - fails, 800 egress beats in 1,000 cycles
+     - 0.04
+   * - ``test=latency``
+     - passes
+     - 0.36
+   * - ``test=duplicate``
+     - passes
+     - 0.17
+   * - ``test=reopen``
+     - passes
+     - 0.33
+   * - ``test=resets``
+     - passes
+     - 0.56
+   * - ``test=registers``
+     - passes
+     - 1.23
+
+The workload prints ``FIGURE throughput_gbps 217.64`` against the goal of
+272. The three failures have one cause. Egress carries four beats in every
+five cycles, for one context as for 32. In a trace of one in-order context
+the drained runs are two beats long, and every second run is followed by
+an idle cycle. With one context at full rate the lag grows by one beat in
+five cycles, and after 320 cycles the engine holds a whole window that it
+has not delivered. With the throughput checks alone taken out of a copy of the
+bench, the rest of ``test=workload`` and ``test=stalls`` passes.
+
+Other figures from the same runs:
+
+- A full in-order beat on an idle engine leaves egress 18 cycles after its
+  ingress transfer, the same on all 32 contexts and for the aligned
+  1460-byte segments (limit 20).
+- A beat of lane 2 behind six partial beats into a draining lane 1 left
+  after 21 cycles (limit 40).
+- ``ing_ready`` rose 4 cycles after ``core_rst_n``.
+- With 100 spill beats held, the ingress buffer held 82 beats.
+
+A line-coverage build of the same runs reached 646 of the 652 coverage
+points of the RTL. The points missed are the ``test_mode`` paths, which
+the bench holds at 0, and three lines of the top's register block. Gate
+level runs were not made.

@@ -1,0 +1,29 @@
+include = "signoff/tre_lane.limits.toml"
+design = "designs/tre_lane.json"
+
+[files]
+synth = "build/tre_lane/1_synth.v"
+odb = "build/tre_lane/6_final.odb"
+gds = "build/tre_lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tre_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tre_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
