@@ -1,0 +1,369 @@
+// Lane partition: window, bitmap, payload store and in-order drain of eight contexts.
+module tre_lane (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [2:0]   scan_in,
+  output logic [2:0]   scan_out,
+
+  input  logic         csr_valid,
+  input  logic         csr_write,
+  input  logic [7:0]   csr_addr,
+  input  logic [31:0]  csr_wdata,
+  output logic         csr_ack,
+  output logic         csr_error,
+  output logic [31:0]  csr_rdata,
+
+  input  logic         in_valid,
+  input  logic [255:0] in_data,
+  input  logic [31:0]  in_mask,
+  input  logic [2:0]   in_ctx,
+  input  logic [3:0]   in_epoch,
+  input  logic [26:0]  in_beat,
+  input  logic         in_eor,
+  output logic         in_credit,
+
+  output logic         out_drain_req,
+  output logic         out_drain_last,
+  output logic         out_spill_req,
+  input  logic         out_drain_grant,
+  input  logic         out_spill_grant,
+  output logic         out_valid,
+  output logic         out_spill,
+  output logic [255:0] out_data,
+  output logic [2:0]   out_ctx,
+  output logic [31:0]  out_seq,
+  output logic [5:0]   out_count,
+  output logic         out_eor
+);
+
+  // Chains are stitched by the flow
+  assign scan_out = 3'b000;
+
+  // RESET
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  // CONTEXT STATE
+  logic [7:0][31:0] head;
+  logic [7:0]       policy;
+  logic [7:0]       open;
+  logic [7:0][3:0]  epoch;
+  logic [7:0][63:0] summary;
+  logic [7:0][63:0] row_valid;
+  logic [7:0][31:0] head_mask;
+  logic [7:0]       stale;
+  logic [7:0]       next_start;
+  logic [7:0]       head_full;
+
+  logic             vis_valid;
+  logic [2:0]       vis_ctx;
+  logic [5:0]       vis_slot;
+  logic [31:0]      vis_mask;
+  logic             vis_full;
+  logic             vis_probe;
+  logic             fill_valid;
+  logic [2:0]       fill_ctx;
+  logic [5:0]       fill_slot;
+  logic             take_valid;
+  logic [2:0]       take_ctx;
+  logic [5:0]       take_slot;
+  logic             take_row;
+  logic [31:0]      take_head;
+  logic             take_next_complete;
+  logic             take_next_written;
+  logic             take_after_complete;
+  logic             take_after_written;
+  logic             apply_valid;
+  logic             apply_pending;
+  logic [2:0]       apply_ctx;
+  logic             apply_open;
+  logic [31:0]      apply_head;
+  logic             policy_write;
+  logic [2:0]       policy_ctx;
+  logic             policy_value;
+
+  tre_lane_context u_context (
+    .clk          (core_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .vis_valid    (vis_valid),
+    .vis_ctx      (vis_ctx),
+    .vis_slot     (vis_slot),
+    .vis_mask     (vis_mask),
+    .vis_full     (vis_full),
+    .vis_probe    (vis_probe),
+    .fill_valid   (fill_valid),
+    .fill_ctx     (fill_ctx),
+    .fill_slot    (fill_slot),
+    .take_valid   (take_valid),
+    .take_ctx     (take_ctx),
+    .take_slot    (take_slot),
+    .take_row     (take_row),
+    .take_head    (take_head),
+    .take_next_complete  (take_next_complete),
+    .take_next_written   (take_next_written),
+    .take_after_complete (take_after_complete),
+    .take_after_written  (take_after_written),
+    .apply_valid  (apply_valid),
+    .apply_ctx    (apply_ctx),
+    .apply_open   (apply_open),
+    .apply_head   (apply_head),
+    .policy_write (policy_write),
+    .policy_ctx   (policy_ctx),
+    .policy_value (policy_value),
+    .head         (head),
+    .policy       (policy),
+    .open         (open),
+    .epoch        (epoch),
+    .summary      (summary),
+    .row_valid    (row_valid),
+    .head_mask    (head_mask),
+    .stale        (stale),
+    .next_start   (next_start),
+    .head_full    (head_full)
+  );
+
+  // RECEIVE BUFFER
+  logic         src_valid;
+  logic [322:0] src_beat;
+  logic         src_take;
+
+  tre_lane_in_buffer u_in_buffer (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (in_valid),
+    .in_beat    ({in_eor, in_beat, in_epoch, in_ctx, in_mask, in_data}),
+    .in_credit  (in_credit),
+    .head_valid (src_valid),
+    .head_beat  (src_beat),
+    .head_take  (src_take)
+  );
+
+  // WRITE PIPELINE
+  logic                probe_request;
+  logic [2:0]          probe_ctx;
+  logic                pipe_busy;
+  logic                spill_room;
+  logic                spill_push;
+  logic [297:0]        spill_entry;
+  logic                drain_read;
+  logic                drain_bank;
+  logic [7:0]          drain_addr;
+  logic [1:0][255:0]   payload_rdata;
+  logic                merge_busy;
+  logic                merge_bank;
+  logic                fill_busy;
+  logic                fill_bank;
+  logic [1:0]          buffer_valid;
+  logic [1:0][8:0]     buffer_tag;
+  logic [1:0][255:0]   buffer_data;
+  logic                stale_pulse;
+  logic                spill_pulse;
+  logic [5:0]          behind_first;
+  logic [5:0]          behind_second;
+  logic                mismatch_event;
+
+  always_comb begin
+    probe_ctx = 3'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (stale[c]) begin
+        probe_ctx = c[2:0];
+      end
+    end
+  end
+
+  assign probe_request = (stale != 8'h0);
+
+  tre_lane_pipe u_pipe (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .src_valid      (src_valid),
+    .src_beat       (src_beat),
+    .src_take       (src_take),
+    .head           (head),
+    .policy         (policy),
+    .open           (open),
+    .epoch          (epoch),
+    .row_valid      (row_valid),
+    .probe_request  (probe_request),
+    .probe_ctx      (probe_ctx),
+    .hold           (apply_pending),
+    .busy           (pipe_busy),
+    .spill_room     (spill_room),
+    .spill_push     (spill_push),
+    .spill_entry    (spill_entry),
+    .drain_read     (drain_read),
+    .drain_bank     (drain_bank),
+    .drain_addr     (drain_addr),
+    .payload_rdata  (payload_rdata),
+    .merge_busy     (merge_busy),
+    .merge_bank     (merge_bank),
+    .fill_busy      (fill_busy),
+    .fill_bank      (fill_bank),
+    .buffer_valid   (buffer_valid),
+    .buffer_tag     (buffer_tag),
+    .buffer_data    (buffer_data),
+    .vis_valid      (vis_valid),
+    .vis_ctx        (vis_ctx),
+    .vis_slot       (vis_slot),
+    .vis_mask       (vis_mask),
+    .vis_full       (vis_full),
+    .vis_probe      (vis_probe),
+    .fill_valid     (fill_valid),
+    .fill_ctx       (fill_ctx),
+    .fill_slot      (fill_slot),
+    .stale_pulse    (stale_pulse),
+    .spill_pulse    (spill_pulse),
+    .behind_first   (behind_first),
+    .behind_second  (behind_second),
+    .mismatch_event (mismatch_event)
+  );
+
+  // DRAIN
+  logic         drain_room;
+  logic         drain_push;
+  logic [297:0] drain_entry;
+  logic         run_valid;
+  logic [2:0]   run_ctx;
+  logic [7:0]   frozen;
+
+  assign frozen = apply_pending ? (8'd1 << apply_ctx) : 8'h0;
+
+  tre_lane_drain u_drain (
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .head          (head),
+    .open          (open),
+    .stale         (stale),
+    .summary       (summary),
+    .row_valid     (row_valid),
+    .head_mask     (head_mask),
+    .next_start    (next_start),
+    .head_full     (head_full),
+    .frozen        (frozen),
+    .merge_busy    (merge_busy),
+    .merge_bank    (merge_bank),
+    .fill_busy     (fill_busy),
+    .fill_bank     (fill_bank),
+    .buffer_valid  (buffer_valid),
+    .buffer_tag    (buffer_tag),
+    .buffer_data   (buffer_data),
+    .payload_rdata (payload_rdata),
+    .drain_read    (drain_read),
+    .drain_bank    (drain_bank),
+    .drain_addr    (drain_addr),
+    .take_valid    (take_valid),
+    .take_ctx      (take_ctx),
+    .take_slot     (take_slot),
+    .take_row      (take_row),
+    .take_head     (take_head),
+    .take_next_complete  (take_next_complete),
+    .take_next_written   (take_next_written),
+    .take_after_complete (take_after_complete),
+    .take_after_written  (take_after_written),
+    .room          (drain_room),
+    .drain_req     (out_drain_req),
+    .drain_last    (out_drain_last),
+    .push          (drain_push),
+    .push_entry    (drain_entry),
+    .run_valid     (run_valid),
+    .run_ctx       (run_ctx)
+  );
+
+  // OUTPUT QUEUES
+  logic [297:0] drain_head;
+  logic [297:0] spill_head;
+
+  tre_lane_queue u_drain_queue (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .offer      (take_valid),
+    .room       (drain_room),
+    .push       (drain_push),
+    .push_entry (drain_entry),
+    .grant      (out_drain_grant),
+    .head_entry (drain_head)
+  );
+
+  tre_lane_queue u_spill_queue (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .offer      (spill_push),
+    .room       (spill_room),
+    .push       (spill_push),
+    .push_entry (spill_entry),
+    .grant      (out_spill_grant),
+    .head_entry (spill_head)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      out_spill_req <= 1'b0;
+    end else begin
+      out_spill_req <= spill_push;
+    end
+  end
+
+  tre_lane_output u_output (
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .drain_grant (out_drain_grant),
+    .spill_grant (out_spill_grant),
+    .drain_head  (drain_head),
+    .spill_head  (spill_head),
+    .out_valid   (out_valid),
+    .out_spill   (out_spill),
+    .out_data    (out_data),
+    .out_ctx     (out_ctx),
+    .out_seq     (out_seq),
+    .out_count   (out_count),
+    .out_eor     (out_eor)
+  );
+
+  // REGISTERS
+  logic apply_ready;
+
+  assign apply_ready = !pipe_busy && !(run_valid && (run_ctx == apply_ctx));
+
+  tre_lane_csr u_csr (
+    .clk            (core_clk),
+    .rst_n          (rst_n),
+    .csr_valid      (csr_valid),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_ack        (csr_ack),
+    .csr_error      (csr_error),
+    .csr_rdata      (csr_rdata),
+    .head           (head),
+    .policy         (policy),
+    .open           (open),
+    .summary        (summary),
+    .stale_pulse    (stale_pulse),
+    .spill_pulse    (spill_pulse),
+    .behind_first   (behind_first),
+    .behind_second  (behind_second),
+    .mismatch_event (mismatch_event),
+    .policy_write   (policy_write),
+    .policy_ctx     (policy_ctx),
+    .policy_value   (policy_value),
+    .apply_pending  (apply_pending),
+    .apply_ctx      (apply_ctx),
+    .apply_open     (apply_open),
+    .apply_head     (apply_head),
+    .apply_ready    (apply_ready),
+    .apply_valid    (apply_valid)
+  );
+
+endmodule

@@ -1,0 +1,209 @@
+// Per-context state of the lane: head, window summary and head-row mask.
+module tre_lane_context (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // row made visible to the drain, or head-row refresh
+  input  logic             vis_valid,
+  input  logic [2:0]       vis_ctx,
+  input  logic [5:0]       vis_slot,
+  input  logic [31:0]      vis_mask,
+  input  logic             vis_full,
+  input  logic             vis_probe,
+
+  // bitmap word written
+  input  logic             fill_valid,
+  input  logic [2:0]       fill_ctx,
+  input  logic [5:0]       fill_slot,
+
+  // drain beat taken
+  input  logic             take_valid,
+  input  logic [2:0]       take_ctx,
+  input  logic [5:0]       take_slot,
+  input  logic             take_row,       // the beat ends its row
+  input  logic [31:0]      take_head,
+  input  logic             take_next_complete,   // rows after the taken one
+  input  logic             take_next_written,
+  input  logic             take_after_complete,
+  input  logic             take_after_written,
+
+  // open or close from the register bus
+  input  logic             apply_valid,
+  input  logic [2:0]       apply_ctx,
+  input  logic             apply_open,
+  input  logic [31:0]      apply_head,
+
+  input  logic             policy_write,
+  input  logic [2:0]       policy_ctx,
+  input  logic             policy_value,
+
+  output logic [7:0][31:0] head,
+  output logic [7:0]       policy,
+  output logic [7:0]       open,
+  output logic [7:0][3:0]  epoch,
+  output logic [7:0][63:0] summary,
+  output logic [7:0][63:0] row_valid,
+  output logic [7:0][31:0] head_mask,
+  output logic [7:0]       stale,
+  output logic [7:0]       next_start,     // next row begins with a byte
+  output logic [7:0]       head_full       // head-row mask has every byte
+);
+
+  // SLOT DECODE
+  logic [63:0] vis_bit;
+  logic [63:0] fill_bit;
+  logic [63:0] take_bit;
+  logic [5:0]  next_slot;
+  logic [5:0]  after_slot;
+  logic [31:0] apply_mask;
+
+  assign vis_bit    = 64'd1 << vis_slot;
+  assign fill_bit   = 64'd1 << fill_slot;
+  assign take_bit   = 64'd1 << take_slot;
+  assign next_slot  = take_slot + 6'd1;
+  assign after_slot = take_slot + 6'd2;
+  assign apply_mask = ~(32'hFFFF_FFFF << apply_head[4:0]);
+
+  // POLICY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      policy <= '0;
+    end else if (policy_write) begin
+      policy[policy_ctx] <= policy_value;
+    end
+  end
+
+  // CONTEXTS
+  for (genvar c = 0; c < 8; c++) begin : g_ctx
+    logic [31:0] head_q;
+    logic        open_q;
+    logic [3:0]  epoch_q;
+    logic [63:0] summary_q;
+    logic [63:0] row_valid_q;
+    logic [31:0] head_mask_q;
+    logic        stale_q;
+    logic [31:0] next_mask_q;    // row after the head row
+    logic        next_known_q;
+    logic        after_complete;
+    logic        after_written;
+    logic        after_seen;
+    logic        vis_here;
+    logic        fill_here;
+    logic        take_here;
+    logic        apply_here;
+    logic        state_clk;
+    logic        next_complete;
+    logic        next_written;
+    logic        next_seen;
+    logic [63:0] clear_bits;
+    logic [63:0] summary_next;
+    logic [63:0] row_valid_next;
+
+    assign vis_here   = vis_valid && (vis_ctx == c);
+    assign fill_here  = fill_valid && (fill_ctx == c);
+    assign take_here  = take_valid && (take_ctx == c);
+    assign apply_here = apply_valid && (apply_ctx == c);
+
+    tre_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (vis_here || fill_here || take_here || apply_here || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    // row after the one the drain takes
+    assign next_complete = take_next_complete;
+    assign next_written  = take_next_written;
+    assign next_seen     = vis_here && (vis_slot == next_slot);
+
+    assign after_complete = take_after_complete;
+    assign after_written  = take_after_written;
+    assign after_seen     = vis_here && (vis_slot == after_slot);
+
+    assign clear_bits     = (take_here && take_row) ? take_bit : 64'd0;
+    assign summary_next   = (summary_q & ~clear_bits) | ((vis_here && vis_full) ? vis_bit : 64'd0);
+    assign row_valid_next = (row_valid_q & ~clear_bits) | (fill_here ? fill_bit : 64'd0);
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        head_q      <= '0;
+        open_q      <= 1'b0;
+        epoch_q     <= '0;
+        summary_q   <= '0;
+        row_valid_q <= '0;
+        head_mask_q <= '0;
+        stale_q     <= 1'b0;
+        next_mask_q  <= '0;
+        next_known_q <= 1'b1;
+      end else if (apply_here) begin
+        open_q      <= apply_open;
+        epoch_q     <= epoch_q + 4'd1;
+        summary_q   <= '0;
+        row_valid_q <= '0;
+        stale_q     <= 1'b0;
+        next_mask_q  <= '0;
+        next_known_q <= 1'b1;
+        if (apply_open) begin
+          head_q      <= apply_head;
+          head_mask_q <= apply_mask;
+        end
+      end else begin
+        summary_q   <= summary_next;
+        row_valid_q <= row_valid_next;
+
+        // A row that had bytes before the head reached the row before it
+        // needs a bitmap read to rebuild its mask, so the context waits.
+        if (take_here && take_row) begin
+          head_q <= take_head;
+          if (next_complete) begin
+            head_mask_q <= 32'hFFFF_FFFF;
+            stale_q     <= 1'b0;
+          end else if (next_known_q) begin
+            head_mask_q <= next_mask_q | (next_seen ? vis_mask : 32'h0);
+            stale_q     <= 1'b0;
+          end else if (next_seen) begin
+            head_mask_q <= vis_mask;
+            stale_q     <= 1'b0;
+          end else begin
+            head_mask_q <= 32'h0;
+            stale_q     <= next_written;
+          end
+
+          if (after_complete) begin
+            next_mask_q <= 32'hFFFF_FFFF;
+          end else if (after_seen) begin
+            next_mask_q <= vis_mask;
+          end else begin
+            next_mask_q <= 32'h0;
+          end
+          next_known_q <= after_complete || after_seen || !after_written;
+        end else begin
+          if (take_here) begin
+            head_q <= take_head;
+          end
+          if (vis_here && (vis_slot == head_q[10:5])) begin
+            head_mask_q <= head_mask_q | vis_mask;
+            if (vis_probe) begin
+              stale_q <= 1'b0;
+            end
+          end
+          if (vis_here && (vis_slot == head_q[10:5] + 6'd1)) begin
+            next_mask_q <= next_mask_q | vis_mask;
+          end
+        end
+      end
+    end
+
+    assign head[c]      = head_q;
+    assign open[c]      = open_q;
+    assign epoch[c]     = epoch_q;
+    assign summary[c]   = summary_q;
+    assign row_valid[c] = row_valid_q;
+    assign head_mask[c] = head_mask_q;
+    assign stale[c]     = stale_q;
+    assign next_start[c] = next_known_q && next_mask_q[0];
+    assign head_full[c]  = &head_mask_q;
+  end
+
+endmodule

@@ -1,0 +1,640 @@
+// Lane write pipeline from window test to payload merge (L1 to L4).
+module tre_lane_pipe (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // beat from the receive buffer
+  input  logic                 src_valid,
+  input  logic [322:0]         src_beat,
+  output logic                 src_take,
+
+  // context state
+  input  logic [7:0][31:0]     head,
+  input  logic [7:0]           policy,
+  input  logic [7:0]           open,
+  input  logic [7:0][3:0]      epoch,
+  input  logic [7:0][63:0]     row_valid,
+
+  // head-row refresh and open/close
+  input  logic                 probe_request,
+  input  logic [2:0]           probe_ctx,
+  input  logic                 hold,
+  output logic                 busy,
+
+  // spill
+  input  logic                 spill_room,
+  output logic                 spill_push,
+  output logic [297:0]         spill_entry,
+
+  // drain access to the payload
+  input  logic                 drain_read,
+  input  logic                 drain_bank,
+  input  logic [7:0]           drain_addr,
+  output logic [1:0][255:0]    payload_rdata,
+  output logic                 merge_busy,
+  output logic                 merge_bank,
+  output logic                 fill_busy,
+  output logic                 fill_bank,
+  output logic [1:0]           buffer_valid,
+  output logic [1:0][8:0]      buffer_tag,
+  output logic [1:0][255:0]    buffer_data,
+
+  // state updates
+  output logic                 vis_valid,
+  output logic [2:0]           vis_ctx,
+  output logic [5:0]           vis_slot,
+  output logic [31:0]          vis_mask,
+  output logic                 vis_full,
+  output logic                 vis_probe,
+  output logic                 fill_valid,
+  output logic [2:0]           fill_ctx,
+  output logic [5:0]           fill_slot,
+
+  // counter events
+  output logic                 stale_pulse,
+  output logic                 spill_pulse,
+  output logic [5:0]           behind_first,
+  output logic [5:0]           behind_second,
+  output logic                 mismatch_event
+);
+
+  // FUNCTIONS
+  function automatic logic [5:0] popcount32(input logic [31:0] bits);
+    logic [15:0][1:0] sum2;
+    logic [7:0][2:0]  sum4;
+    logic [3:0][3:0]  sum8;
+    logic [1:0][4:0]  sum16;
+    for (int i = 0; i < 16; i++) begin
+      sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
+    end
+    return {1'b0, sum16[0]} + {1'b0, sum16[1]};
+  endfunction
+
+  // index of the lowest set bit, by a tree of pairs
+  function automatic logic [4:0] first_set32(input logic [31:0] bits);
+    logic [15:0]      found2;
+    logic [15:0][0:0] index2;
+    logic [7:0]       found4;
+    logic [7:0][1:0]  index4;
+    logic [3:0]       found8;
+    logic [3:0][2:0]  index8;
+    logic [1:0]       found16;
+    logic [1:0][3:0]  index16;
+    for (int i = 0; i < 16; i++) begin
+      found2[i] = bits[2*i] | bits[2*i+1];
+      index2[i] = !bits[2*i];
+    end
+    for (int i = 0; i < 8; i++) begin
+      found4[i] = found2[2*i] | found2[2*i+1];
+      index4[i] = found2[2*i] ? {1'b0, index2[2*i]} : {1'b1, index2[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      found8[i] = found4[2*i] | found4[2*i+1];
+      index8[i] = found4[2*i] ? {1'b0, index4[2*i]} : {1'b1, index4[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      found16[i] = found8[2*i] | found8[2*i+1];
+      index16[i] = found8[2*i] ? {1'b0, index8[2*i]} : {1'b1, index8[2*i+1]};
+    end
+    return found16[0] ? {1'b0, index16[0]} : {1'b1, index16[1]};
+  endfunction
+
+  function automatic logic [31:0] below(input logic [4:0] offset);
+    return ~(32'hFFFF_FFFF << offset);
+  endfunction
+
+  function automatic logic [255:0] bytes_of(input logic [31:0] mask);
+    logic [255:0] wide;
+    for (int i = 0; i < 32; i++) begin
+      wide[8*i +: 8] = {8{mask[i]}};
+    end
+    return wide;
+  endfunction
+
+  // STAGE REGISTERS
+  logic         l2_valid;
+  logic [255:0] l2_data;
+  logic [31:0]  l2_mask;       // kept bytes, or every byte of a spill beat
+  logic [2:0]   l2_ctx;
+  logic [26:0]  l2_number;
+  logic         l2_eor;
+  logic         l2_probe;
+  logic         l2_store;
+  logic         l2_spill;
+  logic         l2_stale;
+  logic [31:0]  l2_dropped;    // bytes behind the head at L1
+  logic [31:0]  l2_drop;       // byte lanes behind the head at L1
+  logic         l2_fresh;      // bitmap data arrives this cycle
+  logic [31:0]  l2_held;
+
+  logic         l3_valid;
+  logic [255:0] l3_data;
+  logic [31:0]  l3_mask;
+  logic [2:0]   l3_ctx;
+  logic [7:0]   l3_beat;
+  logic         l3_probe;
+  logic         l3_write;      // some byte is kept
+  logic         l3_rmw;        // the row may hold bytes, so read it first
+  logic         l3_old_any;
+  logic [31:0]  l3_old;
+
+  logic         l4_valid;
+  logic [255:0] l4_data;
+  logic [2:0]   l4_ctx;
+  logic [5:0]   l4_slot;
+  logic [31:0]  l4_take;       // bytes taken from the new beat
+  logic [31:0]  l4_compare;    // keep-first overlap bytes
+  logic [31:0]  l4_merged;
+  logic         l4_full;
+  logic         l4_forward;
+
+  // last bitmap write, for one cycle
+  logic         last_valid;
+  logic [2:0]   last_ctx;
+  logic [5:0]   last_slot;
+  logic [31:0]  last_mask;
+
+  logic         advance2;
+  logic         advance3;
+  logic         probe_busy;
+
+  // L1 DECODE AND WINDOW TEST
+  // The test result is registered with the beat, so the stall path from
+  // L3 back to the receive buffer carries no window arithmetic.
+  logic [255:0] src_data;
+  logic [31:0]  src_mask;
+  logic [2:0]   src_ctx;
+  logic [3:0]   src_epoch;
+  logic [26:0]  src_number;
+  logic         src_eor;
+  logic [31:0]  src_head;
+  logic [26:0]  src_distance;
+  logic         src_stale;
+  logic         src_behind;
+  logic         src_window;
+  logic [31:0]  src_drop;
+  logic [31:0]  src_keep;
+  logic         probe_go;
+  logic         probe_pick;
+  logic         probe_waiting;
+  logic [2:0]   probe_target;
+  logic [26:0]  probe_number;
+  logic [31:0]  probe_head;
+  logic         load2;
+
+  assign src_data   = src_beat[255:0];
+  assign src_mask   = src_beat[287:256];
+  assign src_ctx    = src_beat[290:288];
+  assign src_epoch  = src_beat[294:291];
+  assign src_number = src_beat[321:295];
+  assign src_eor    = src_beat[322];
+
+  assign src_head = head[src_ctx];
+
+  tre_lane_adder #(
+    .WIDTH (27)
+  ) u_src_distance (
+    .a        (src_number),
+    .b        (~src_head[31:5]),
+    .carry_in (1'b1),
+    .sum      (src_distance)
+  );
+
+  // The window test splits the beat number at bit 6 and compares the upper
+  // parts for equality, which is shorter than the subtraction. Only the sign
+  // of the subtraction, which separates behind from spill, waits for it.
+  logic [20:0] upper_number;
+  logic [20:0] upper_head;
+  logic [20:0] upper_differ;
+  logic        lower_borrow;
+  logic        upper_equal;
+  logic        upper_next;
+  logic [20:0] next_bit_ok;
+
+  assign upper_number = src_number[26:6];
+  assign upper_head   = src_head[31:11];
+  assign upper_differ = upper_number ^ upper_head;
+  assign lower_borrow = (src_number[5:0] < src_head[10:5]);
+  assign upper_equal  = (upper_differ == 21'd0);
+
+  // The number equals the head plus one when the differing bits are a run
+  // from bit 0 whose top bit is set in the number and the rest in the head.
+  for (genvar i = 0; i < 21; i++) begin : g_next
+    if (i == 20) begin : g_top
+      assign next_bit_ok[i] = !upper_differ[i] || upper_number[i];
+    end else begin : g_low
+      assign next_bit_ok[i] = upper_differ[i+1] ? (upper_differ[i] && upper_head[i]) :
+                              (!upper_differ[i] || upper_number[i]);
+    end
+  end
+
+  assign upper_next = (upper_differ[0] && (&next_bit_ok)) ||
+                      ((&upper_head) && (upper_number == 21'd0));
+
+  assign src_stale  = !open[src_ctx] || (epoch[src_ctx] != src_epoch);
+  assign src_behind = src_distance[26];
+  assign src_window = lower_borrow ? upper_next : upper_equal;
+  assign src_drop   = src_behind ? 32'hFFFF_FFFF :
+                      (upper_equal && (src_number[5:0] == src_head[10:5])) ? below(src_head[4:0]) : 32'h0;
+  assign src_keep     = src_mask & ~src_drop;
+
+  assign probe_go = probe_pick && advance2;
+  assign src_take = src_valid && !hold && !probe_go && advance2;
+  assign load2    = probe_go || src_take;
+
+  // L1 BITMAP READ
+  logic [31:0] bitmap_old;
+  logic [2:0]  read_ctx;
+  logic [5:0]  read_slot;
+  logic        bitmap_write;
+  logic [31:0] l3_merged;
+
+  // The probe target is registered, because a stale head stays where it is
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_waiting <= 1'b0;
+    end else begin
+      probe_waiting <= probe_request && !probe_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_target <= probe_ctx;
+    probe_number <= probe_head[31:5];
+  end
+
+  assign probe_head = head[probe_ctx];
+  // The read address does not wait for the stall decision. A read that is
+  // not used is repeated, and a held beat keeps its own copy of the word.
+  assign probe_pick   = probe_waiting && probe_request && !probe_busy && !hold;
+  assign read_ctx     = probe_pick ? probe_target : src_ctx;
+  assign read_slot    = probe_pick ? probe_number[5:0] : src_number[5:0];
+
+  tre_lane_bitmap u_bitmap (
+    .clk        (clk),
+    .read       (probe_pick || src_valid),
+    .read_ctx   (read_ctx),
+    .read_slot  (read_slot),
+    .read_mask  (bitmap_old),
+    .write      (bitmap_write),
+    .write_ctx  (l3_ctx),
+    .write_slot (l3_beat[5:0]),
+    .write_mask (l3_merged)
+  );
+
+  logic l2_clk;
+
+  tre_clock_gate u_l2_gate (
+    .clk         (clk),
+    .enable      (load2),
+    .test_enable (scan_en),
+    .gated_clk   (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    l2_data    <= src_data;
+    l2_mask    <= probe_pick ? 32'h0 : (src_window ? src_keep : src_mask);
+    l2_ctx     <= read_ctx;
+    l2_number  <= probe_pick ? probe_number : src_number;
+    l2_eor     <= src_eor;
+    l2_probe   <= probe_pick;
+    l2_store   <= probe_pick || (!src_stale && src_window);
+    l2_spill   <= !probe_pick && !src_stale && !src_behind && !src_window;
+    l2_stale   <= !probe_pick && src_stale;
+    l2_dropped <= (probe_pick || src_stale || (!src_behind && !src_window)) ? 32'h0 : (src_mask & src_drop);
+    l2_drop    <= probe_pick ? 32'h0 : src_drop;
+  end
+
+  // L2 BITMAP MERGE AND SPILL
+  logic [63:0] l2_rows;
+  logic [31:0] l2_read;
+  logic [31:0] l2_old;
+  logic        l2_same_row;
+  logic        l2_leave;
+
+  always_comb begin
+    if (!l2_valid) begin
+      advance2 = 1'b1;
+    end else if (l2_spill) begin
+      advance2 = spill_room;
+    end else if (l2_store) begin
+      advance2 = advance3;
+    end else begin
+      advance2 = 1'b1;
+    end
+  end
+
+  assign l2_leave   = l2_valid && advance2;
+  assign spill_push = l2_valid && l2_spill && spill_room;
+  assign spill_entry = {l2_eor, popcount32(l2_mask), l2_number, first_set32(l2_mask), l2_ctx, l2_data};
+
+  assign l2_rows = row_valid[l2_ctx];
+  assign l2_read = l2_rows[l2_number[5:0]] ? bitmap_old : 32'h0;
+
+  // A bitmap write is complete in the word, so it replaces what was read
+  always_comb begin
+    l2_old = l2_fresh ? l2_read : l2_held;
+    if (last_valid && (last_ctx == l2_ctx) && (last_slot == l2_number[5:0])) begin
+      l2_old = last_mask;
+    end
+  end
+
+  // The L3 beat writes its row at the end of this cycle, so a beat on the
+  // same row is sent as a read-modify-write. The type uses the head seen at
+  // L1, which can only ask for more reads than needed.
+  assign l2_same_row = l3_valid && !l3_probe && (l3_ctx == l2_ctx) && (l3_beat[5:0] == l2_number[5:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_valid <= 1'b0;
+      l2_fresh <= 1'b0;
+    end else if (advance2) begin
+      l2_valid <= load2;
+      l2_fresh <= load2;
+    end else begin
+      l2_fresh <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance2) begin
+      l2_held <= l2_old;
+    end
+  end
+
+  // L3 SECOND WINDOW TEST AND FILL
+  logic [31:0] l3_old_now;
+  logic [31:0] l3_head;
+  logic [7:0]  l3_distance;
+  logic [31:0] l3_drop;
+  logic [31:0] l3_keep;
+  logic [31:0] l3_overlap;
+  logic        l3_full;
+  logic        l3_kept;
+  logic        l3_forward;
+  logic        l3_bank;
+  logic        l3_act;
+  logic        l3_direct;
+  logic        keep_first;
+
+  assign l3_old_now  = (last_valid && (last_ctx == l3_ctx) && (last_slot == l3_beat[5:0])) ?
+                       last_mask : l3_old;
+  assign l3_head = head[l3_ctx];
+
+  // The head moves at most 64 beats between the two tests, so eight bits
+  // of beat number are enough here.
+  tre_lane_adder #(
+    .WIDTH (8)
+  ) u_l3_distance (
+    .a        (l3_beat),
+    .b        (~l3_head[12:5]),
+    .carry_in (1'b1),
+    .sum      (l3_distance)
+  );
+
+  assign l3_drop     = l3_distance[7] ? 32'hFFFF_FFFF :
+                       (l3_distance == 8'd0) ? below(l3_head[4:0]) : 32'h0;
+  assign l3_keep     = l3_mask & ~l3_drop;
+  assign l3_kept     = (l3_keep != 32'h0);
+  assign l3_overlap  = l3_keep & l3_old_now;
+  assign l3_merged   = l3_old_now | l3_keep;
+  assign l3_full     = &(l3_merged | l3_drop);
+  assign l3_bank     = l3_beat[0];
+  assign l3_forward  = l4_valid && (l4_ctx == l3_ctx) && (l4_slot == l3_beat[5:0]);
+  assign keep_first  = !policy[l3_ctx];
+
+  // Bank use is decided from the type found at L2. A beat that lost its
+  // bytes to the drain since then still takes its slot, and writes nothing
+  // that the drain can see.
+  always_comb begin
+    if (!l3_valid) begin
+      advance3 = 1'b1;
+    end else if (l3_probe) begin
+      advance3 = !l4_valid;
+    end else if (!l3_write) begin
+      advance3 = 1'b1;
+    end else if (!l3_rmw) begin
+      advance3 = !l4_valid && !(drain_read && (drain_bank == l3_bank));
+    end else begin
+      advance3 = !(l4_valid && (l4_slot[0] == l3_bank)) || l3_forward;
+    end
+  end
+
+  assign l3_act       = l3_valid && advance3;
+  assign l3_direct    = l3_act && l3_write && !l3_rmw;
+  assign bitmap_write = l3_act && l3_write && l3_kept;
+
+  assign fill_busy = l3_valid && l3_old_any;
+  assign fill_bank = l3_bank;
+
+  logic l3_clk;
+
+  tre_clock_gate u_l3_gate (
+    .clk         (clk),
+    .enable      (advance3 && l2_valid && l2_store),
+    .test_enable (scan_en),
+    .gated_clk   (l3_clk)
+  );
+
+  always_ff @(posedge l3_clk) begin
+    l3_data    <= l2_data;
+    l3_mask    <= l2_mask;
+    l3_ctx     <= l2_ctx;
+    l3_beat    <= l2_number[7:0];
+    l3_probe   <= l2_probe;
+    l3_write   <= !l2_probe && (l2_mask != 32'h0);
+    l3_rmw     <= ((l2_old & ~l2_drop) != 32'h0) || l2_same_row;
+    l3_old_any <= !l2_probe && ((l2_old != 32'h0) || l2_same_row);
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance3) begin
+      l3_old <= l2_old;
+    end else begin
+      l3_old <= l3_old_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l3_valid   <= 1'b0;
+      probe_busy <= 1'b0;
+    end else begin
+      if (advance3) begin
+        l3_valid <= l2_valid && l2_store;
+      end
+      if (probe_go) begin
+        probe_busy <= 1'b1;
+      end else if (l3_act && l3_probe) begin
+        probe_busy <= 1'b0;
+      end
+    end
+  end
+
+  // L4 PAYLOAD MERGE
+  logic [255:0] l4_old;
+  logic [255:0] l4_new;
+  logic         l4_mismatch;
+  logic         l4_load;
+
+  assign l4_load     = l3_act && l3_write && l3_rmw && l3_kept;
+  assign l4_old      = l4_forward ? buffer_data[0] : payload_rdata[l4_slot[0]];
+  assign l4_new      = (bytes_of(l4_take) & l4_data) | (~bytes_of(l4_take) & l4_old);
+  assign l4_mismatch = (((l4_data ^ l4_old) & bytes_of(l4_compare)) != 256'h0);
+
+  logic l4_clk;
+
+  tre_clock_gate u_l4_gate (
+    .clk         (clk),
+    .enable      (l4_load),
+    .test_enable (scan_en),
+    .gated_clk   (l4_clk)
+  );
+
+  always_ff @(posedge l4_clk) begin
+    l4_data    <= l3_data;
+    l4_ctx     <= l3_ctx;
+    l4_slot    <= l3_beat[5:0];
+    l4_take    <= l3_keep & ~(keep_first ? l3_overlap : 32'h0);
+    l4_compare <= keep_first ? l3_overlap : 32'h0;
+    l4_merged  <= l3_merged;
+    l4_full    <= l3_full;
+    l4_forward <= l3_forward;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l4_valid       <= 1'b0;
+      mismatch_event <= 1'b0;
+    end else begin
+      l4_valid       <= l4_load;
+      mismatch_event <= l4_valid && l4_mismatch;
+    end
+  end
+
+  assign merge_busy = l4_valid;
+  assign merge_bank = l4_slot[0];
+
+  // PAYLOAD
+  tre_lane_payload u_payload (
+    .clk         (clk),
+    .fill_access (l3_direct || (l3_act && l3_write && l3_rmw && !l3_forward)),
+    .fill_write  (l3_direct),
+    .fill_bank   (l3_bank),
+    .fill_addr   ({l3_ctx, l3_beat[5:1]}),
+    .merge_write (l4_valid),
+    .merge_bank  (l4_slot[0]),
+    .merge_addr  ({l4_ctx, l4_slot[5:1]}),
+    .drain_read  (drain_read),
+    .drain_bank  (drain_bank),
+    .drain_addr  (drain_addr),
+    .wdata       (l4_valid ? l4_new : l3_data),
+    .rdata       (payload_rdata)
+  );
+
+  // WRITE BUFFER
+  // The buffer holds the last two payload writes. The newest feeds a
+  // read-modify-write of the same row, and the drain takes either, which
+  // keeps it off the bank that in-order traffic is writing.
+  logic         buffer_load;
+  logic [255:0] buffer_next;
+  logic         buffer_clk;
+
+  assign buffer_load = l3_direct || l4_valid;
+  assign buffer_next = l4_valid ? l4_new : l3_data;
+
+  tre_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_data[0] <= buffer_next;
+    buffer_data[1] <= buffer_data[0];
+    buffer_tag[0]  <= l4_valid ? {l4_ctx, l4_slot} : {l3_ctx, l3_beat[5:0]};
+    buffer_tag[1]  <= buffer_tag[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+    end else if (buffer_load) begin
+      buffer_valid <= {buffer_valid[0], 1'b1};
+    end
+  end
+
+  // LAST BITMAP WRITE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else begin
+      last_valid <= bitmap_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bitmap_write) begin
+      last_ctx  <= l3_ctx;
+      last_slot <= l3_beat[5:0];
+      last_mask <= l3_merged;
+    end
+  end
+
+  // STATE UPDATES
+  assign fill_valid = bitmap_write;
+  assign fill_ctx   = l3_ctx;
+  assign fill_slot  = l3_beat[5:0];
+
+  always_comb begin
+    vis_valid = 1'b0;
+    vis_ctx   = l3_ctx;
+    vis_slot  = l3_beat[5:0];
+    vis_mask  = l3_probe ? l3_old_now : l3_merged;
+    vis_full  = !l3_probe && l3_full;
+    vis_probe = l3_probe;
+    if (l4_valid) begin
+      vis_valid = 1'b1;
+      vis_ctx   = l4_ctx;
+      vis_slot  = l4_slot;
+      vis_mask  = l4_merged;
+      vis_full  = l4_full;
+      vis_probe = 1'b0;
+    end else if (l3_act && (l3_probe || (l3_direct && l3_kept))) begin
+      vis_valid = 1'b1;
+    end
+  end
+
+  assign busy = l2_valid || l3_valid || l4_valid;
+
+  // COUNTER EVENTS
+  logic [31:0] l3_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_pulse   <= 1'b0;
+      spill_pulse   <= 1'b0;
+      l3_dropped    <= '0;
+      behind_first  <= '0;
+      behind_second <= '0;
+    end else begin
+      stale_pulse   <= l2_leave && l2_stale;
+      spill_pulse   <= spill_push;
+      l3_dropped    <= (l3_act && !l3_probe) ? (l3_mask & l3_drop) : 32'h0;
+      behind_first  <= l2_leave ? popcount32(l2_dropped) : 6'd0;
+      behind_second <= popcount32(l3_dropped);
+    end
+  end
+
+endmodule

@@ -1,0 +1,799 @@
+module tre_lane_tb;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic         rst_n;
+  logic         csr_valid;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic         csr_error;
+  logic [31:0]  csr_rdata;
+  logic         in_valid;
+  logic [255:0] in_data;
+  logic [31:0]  in_mask;
+  logic [2:0]   in_ctx;
+  logic [3:0]   in_epoch;
+  logic [26:0]  in_beat;
+  logic         in_eor;
+  logic         in_credit;
+  logic         out_drain_req;
+  logic         out_drain_last;
+  logic         out_spill_req;
+  logic         out_drain_grant;
+  logic         out_spill_grant;
+  logic         out_valid;
+  logic         out_spill;
+  logic [255:0] out_data;
+  logic [2:0]   out_ctx;
+  logic [31:0]  out_seq;
+  logic [5:0]   out_count;
+  logic         out_eor;
+  logic [2:0]   scan_out;
+
+  tre_lane dut (
+    .core_clk        (clk),
+    .core_rst_n      (rst_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (3'b000),
+    .scan_out        (scan_out),
+    .csr_valid       (csr_valid),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_error       (csr_error),
+    .csr_rdata       (csr_rdata),
+    .in_valid        (in_valid),
+    .in_data         (in_data),
+    .in_mask         (in_mask),
+    .in_ctx          (in_ctx),
+    .in_epoch        (in_epoch),
+    .in_beat         (in_beat),
+    .in_eor          (in_eor),
+    .in_credit       (in_credit),
+    .out_drain_req   (out_drain_req),
+    .out_drain_last  (out_drain_last),
+    .out_spill_req   (out_spill_req),
+    .out_drain_grant (out_drain_grant),
+    .out_spill_grant (out_spill_grant),
+    .out_valid       (out_valid),
+    .out_spill       (out_spill),
+    .out_data        (out_data),
+    .out_ctx         (out_ctx),
+    .out_seq         (out_seq),
+    .out_count       (out_count),
+    .out_eor         (out_eor)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors > 20) begin
+      $display("FAIL: too many errors");
+      $finish;
+    end
+  endtask
+
+  // REFERENCE
+  // Byte values are a function of context, sequence and version, so a
+  // retransmission with the same version carries the same bytes.
+  function automatic logic [7:0] byte_value(input int ctx, input logic [31:0] seq, input int version);
+    return 8'((seq * 131) ^ (seq >> 8) ^ (ctx * 37) ^ (version * 91) ^ (seq >> 17));
+  endfunction
+
+  logic [7:0]  stored_byte [longint];
+  logic [31:0] expect_head [8];
+  logic [31:0] old_next [8];
+  bit          old_open [8];
+  bit          overwrite [8];
+  logic [3:0]  epoch [8];
+
+  function automatic longint key(input int ctx, input logic [31:0] seq);
+    return (longint'(ctx) << 32) | longint'(seq);
+  endfunction
+
+  // STREAM DRIVER
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  mask;
+    logic [2:0]   ctx;
+    logic [3:0]   epoch;
+    logic [26:0]  beat;
+    logic         eor;
+    int           id;
+  } beat_t;
+
+  beat_t send_queue [$];
+  int    credits = 4;
+  bit    send_pause = 0;
+  int    send_stall_cycles = 0;
+  int    sent_cycle [int];
+  int    next_id = 0;
+
+  always @(negedge clk) begin
+    if (in_credit) begin
+      credits++;
+    end
+    in_valid <= 1'b0;
+    if (rst_n && !send_pause && send_queue.size() > 0) begin
+      if (credits > 0) begin
+        beat_t beat;
+        beat = send_queue.pop_front();
+        in_valid   <= 1'b1;
+        in_data    <= beat.data;
+        in_mask    <= beat.mask;
+        in_ctx     <= beat.ctx;
+        in_epoch   <= beat.epoch;
+        in_beat    <= beat.beat;
+        in_eor     <= beat.eor;
+        credits--;
+        sent_cycle[beat.id] = cycle;
+      end else begin
+        send_stall_cycles++;
+      end
+    end
+    if (credits > 4) begin
+      fail("more credits returned than spent");
+    end
+  end
+
+  // Queue the bytes [first, last] of one aligned beat
+  task automatic send_bytes(input int ctx, input logic [31:0] first, input logic [31:0] last,
+                            input int version, input bit eor = 1'b0);
+    beat_t beat;
+    beat.data  = 'x;
+    beat.mask  = '0;
+    beat.ctx   = 3'(ctx);
+    beat.epoch = epoch[ctx];
+    beat.beat  = first[31:5];
+    beat.eor   = eor;
+    beat.id    = next_id++;
+    for (logic [31:0] seq = first; ; seq++) begin
+      beat.mask[seq[4:0]]            = 1'b1;
+      beat.data[8*seq[4:0] +: 8]     = byte_value(ctx, seq, version);
+      if (!overwrite[ctx] && stored_byte.exists(key(ctx, seq))) begin
+        // keep-first: the stored byte stays
+      end else if ((seq - expect_head[ctx]) < 32'h8000_0000) begin
+        stored_byte[key(ctx, seq)] = byte_value(ctx, seq, version);
+      end
+      if (seq == last) break;
+    end
+    send_queue.push_back(beat);
+  endtask
+
+  // Queue a byte range split at beat boundaries
+  task automatic send_range(input int ctx, input logic [31:0] first, input int length,
+                            input int version, input bit eor = 1'b1);
+    logic [31:0] seq;
+    logic [31:0] end_seq;
+    seq     = first;
+    end_seq = first + 32'(length) - 1;
+    while (1) begin
+      logic [31:0] beat_end;
+      beat_end = {seq[31:5], 5'h1F};
+      if ((end_seq - seq) <= (beat_end - seq)) begin
+        send_bytes(ctx, seq, end_seq, version, eor);
+        break;
+      end
+      send_bytes(ctx, seq, beat_end, version);
+      seq = beat_end + 1;
+    end
+  endtask
+
+  // GRANT MODEL
+  int  drain_offers = 0;
+  int  spill_offers = 0;
+  bit  drain_stall = 0;
+  bit  spill_stall = 0;
+  bit  last_flags [$];
+  int  granted_kind = -1;
+  int  max_drain_offers = 0;
+  int  max_spill_offers = 0;
+  int  first_req_cycle = -1;
+  int  first_out_cycle = -1;
+
+  always @(negedge clk) begin
+    int kind;
+    kind = -1;
+    out_drain_grant <= 1'b0;
+    out_spill_grant <= 1'b0;
+    // offers seen in earlier cycles may be granted now
+    if (drain_offers > 0 && !drain_stall && (spill_offers == 0 || spill_stall || cycle % 2 == 0)) begin
+      kind = 0;
+      out_drain_grant <= 1'b1;
+      drain_offers--;
+    end else if (spill_offers > 0 && !spill_stall) begin
+      kind = 1;
+      out_spill_grant <= 1'b1;
+      spill_offers--;
+    end
+
+    // the beat granted in the previous cycle is on the outputs now
+    if (granted_kind >= 0) begin
+      if (!out_valid || out_spill != granted_kind[0]) begin
+        fail($sformatf("granted beat missing or of the wrong kind (valid %0b spill %0b)", out_valid, out_spill));
+      end else begin
+        check_output(granted_kind == 1);
+      end
+    end else if (out_valid) begin
+      fail("out_valid without a grant");
+    end
+    granted_kind = kind;
+
+    if (out_drain_req) begin
+      drain_offers++;
+      last_flags.push_back(out_drain_last);
+      if (first_req_cycle < 0) first_req_cycle = cycle;
+    end
+    if (out_spill_req) begin
+      spill_offers++;
+    end
+    if (drain_offers > max_drain_offers) max_drain_offers = drain_offers;
+    if (spill_offers > max_spill_offers) max_spill_offers = spill_offers;
+    if (drain_offers > 8 || spill_offers > 8) begin
+      fail("more than 8 ungranted offers of one kind");
+    end
+  end
+
+  // OUTPUT CHECK
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  seq;
+    int           count;
+    int           ctx;
+    bit           eor;
+  } spill_t;
+
+  spill_t spill_expect [$];
+  int     drained_beats = 0;
+  int     drained_bytes = 0;
+  int     spilled_beats = 0;
+  int     run_beats = 0;
+  int     longest_run = 0;
+  int     out_cycles [$];
+
+  task automatic check_output(input bit spill);
+    int ctx;
+    int count;
+    int offset;
+    ctx    = int'(out_ctx);
+    count  = int'(out_count);
+    offset = int'(out_seq[4:0]);
+    if (count < 1 || count > 32 || offset + count > 32) begin
+      fail($sformatf("bad count %0d at offset %0d", count, offset));
+      return;
+    end
+    if (spill) begin
+      spill_t expected;
+      spilled_beats++;
+      if (spill_expect.size() == 0) begin
+        fail($sformatf("unexpected spill beat ctx %0d seq %h", ctx, out_seq));
+        return;
+      end
+      expected = spill_expect.pop_front();
+      if (expected.ctx != ctx || expected.seq != out_seq || expected.count != count || expected.eor != out_eor) begin
+        fail($sformatf("spill beat ctx %0d seq %h count %0d, expected ctx %0d seq %h count %0d",
+                       ctx, out_seq, count, expected.ctx, expected.seq, expected.count));
+      end
+      for (int i = offset; i < offset + count; i++) begin
+        if (out_data[8*i +: 8] !== expected.data[8*i +: 8]) begin
+          fail($sformatf("spill byte %0d differs", i));
+        end
+      end
+      return;
+    end
+
+    if (last_flags.size() == 0) begin
+      fail("drain beat without an offer");
+    end else if (last_flags.pop_front() != out_eor) begin
+      fail("out_eor differs from the offer's last flag");
+    end
+    run_beats++;
+    if (out_eor) begin
+      if (run_beats > longest_run) longest_run = run_beats;
+      run_beats = 0;
+    end
+    if (first_out_cycle < 0) first_out_cycle = cycle;
+    out_cycles.push_back(cycle);
+
+    if (out_seq != expect_head[ctx]) begin
+      if (old_open[ctx] && out_seq == old_next[ctx]) begin
+        old_next[ctx] = out_seq + 32'(count);
+      end else begin
+        fail($sformatf("ctx %0d drained seq %h, expected %h", ctx, out_seq, expect_head[ctx]));
+        expect_head[ctx] = out_seq;
+      end
+    end else begin
+      old_open[ctx]    = 1'b0;
+      expect_head[ctx] = out_seq + 32'(count);
+    end
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] seq;
+      seq = out_seq + 32'(i);
+      if (!stored_byte.exists(key(ctx, seq))) begin
+        fail($sformatf("ctx %0d byte %h was never sent", ctx, seq));
+      end else begin
+        if (out_data[8*(offset+i) +: 8] !== stored_byte[key(ctx, seq)]) begin
+          fail($sformatf("ctx %0d byte %h is %h, expected %h", ctx, seq,
+                         out_data[8*(offset+i) +: 8], stored_byte[key(ctx, seq)]));
+        end
+        stored_byte.delete(key(ctx, seq));
+      end
+    end
+    drained_beats++;
+    drained_bytes += count;
+  endtask
+
+  // PAYLOAD BANK CHECK
+  always @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      int users;
+      users = 0;
+      if (dut.u_pipe.u_payload.merge_write && dut.u_pipe.u_payload.merge_bank == b) users++;
+      if (dut.u_pipe.u_payload.drain_read && dut.u_pipe.u_payload.drain_bank == b) users++;
+      if (dut.u_pipe.u_payload.fill_access && dut.u_pipe.u_payload.fill_bank == b) users++;
+      if (rst_n && users > 1) fail($sformatf("bank %0d has %0d accesses in one cycle", b, users));
+    end
+  end
+
+  // EVENT COUNTS
+  int probes = 0;
+  int merges = 0;
+  int merge_forwards = 0;
+  int drain_forwards = 0;
+  int drain_reads = 0;
+  int drain_blocked = 0;
+  int fill_waits = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.u_pipe.probe_go) probes++;
+      if (dut.u_pipe.l4_load) merges++;
+      if (dut.u_pipe.l4_load && dut.u_pipe.l3_forward) merge_forwards++;
+      if (dut.u_drain.take && !dut.u_drain.drain_read) drain_forwards++;
+      if (dut.u_drain.drain_read) drain_reads++;
+      if (dut.u_drain.run_valid && !dut.u_drain.take && dut.u_drain.room) drain_blocked++;
+      if (dut.u_pipe.l3_valid && !dut.u_pipe.advance3) fill_waits++;
+    end
+  end
+
+  // REGISTER ACCESS
+  task automatic csr(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                     output logic [31:0] rdata, output bit error);
+    int start;
+    @(negedge clk);
+    csr_valid <= 1'b1;
+    csr_write <= write;
+    csr_addr  <= addr;
+    csr_wdata <= wdata;
+    start = cycle;
+    @(negedge clk);
+    csr_valid <= 1'b0;
+    while (!csr_ack) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail("register access not answered");
+        return;
+      end
+    end
+    rdata = csr_rdata;
+    error = csr_error;
+  endtask
+
+  logic [31:0] read_value;
+  bit          read_error;
+
+  task automatic csr_read(input logic [7:0] addr, output logic [31:0] value);
+    csr(1'b0, addr, 32'h0, value, read_error);
+    if (read_error) fail($sformatf("read of %h failed", addr));
+  endtask
+
+  task automatic csr_write_ok(input logic [7:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    csr(1'b1, addr, value, unused, read_error);
+    if (read_error) fail($sformatf("write of %h failed", addr));
+  endtask
+
+  task automatic open_ctx(input int ctx, input logic [31:0] head, input bit policy);
+    csr_write_ok(8'h60 + 8'(4 * ctx), {31'd0, policy});
+    overwrite[ctx]   = policy;
+    old_open[ctx]    = (expect_head[ctx] != head);
+    old_next[ctx]    = expect_head[ctx];
+    expect_head[ctx] = head;
+    epoch[ctx]++;
+    csr_write_ok(8'h40 + 8'(4 * ctx), head);
+  endtask
+
+  // Wait until nothing is queued, offered or moving for a while
+  task automatic settle();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 5000) begin
+        fail($sformatf("no progress: %0d beats queued, %0d drain and %0d spill offers, credits %0d",
+                       send_queue.size(), drain_offers, spill_offers, credits));
+      end
+      if (send_queue.size() == 0 && drain_offers == 0 && (spill_offers == 0 || spill_stall) &&
+          !out_valid && !out_drain_req && !out_spill_req && !dut.u_pipe.busy) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // Counters read back against the expected totals
+  int behind_total = 0;
+  int spill_total = 0;
+  int mismatch_total = 0;
+  int stale_total = 0;
+
+  task automatic check_counters(input string phase, input bit exact_behind = 1'b1);
+    logic [31:0] value;
+    csr_read(8'h00, value);
+    if (exact_behind && value != 32'(behind_total)) fail($sformatf("%s: BEHIND_BYTES %0d, expected %0d", phase, value, behind_total));
+    behind_total = int'(value);
+    csr_read(8'h04, value);
+    if (value != 32'(spill_total)) fail($sformatf("%s: SPILL_BEATS %0d, expected %0d", phase, value, spill_total));
+    csr_read(8'h08, value);
+    if (value != 32'(mismatch_total)) fail($sformatf("%s: MISMATCH_BEATS %0d, expected %0d", phase, value, mismatch_total));
+    csr_read(8'h0C, value);
+    if (value != 32'(stale_total)) fail($sformatf("%s: STALE_BEATS %0d, expected %0d", phase, value, stale_total));
+  endtask
+
+  task automatic check_drained(input int ctx, input logic [31:0] head, input string phase);
+    logic [31:0] value;
+    if (expect_head[ctx] != head) fail($sformatf("%s: ctx %0d drained up to %h, expected %h", phase, ctx, expect_head[ctx], head));
+    csr_read(8'hA0 + 8'(4 * ctx), value);
+    if (value != head) fail($sformatf("%s: HEAD[%0d] reads %h, expected %h", phase, ctx, value, head));
+  endtask
+
+  task automatic expect_spill(input int ctx, input logic [31:0] first, input int count, input int version, input bit eor);
+    spill_t entry;
+    entry.ctx   = ctx;
+    entry.seq   = first;
+    entry.count = count;
+    entry.eor   = eor;
+    entry.data  = 'x;
+    for (int i = 0; i < count; i++) begin
+      logic [31:0] seq;
+      seq = first + 32'(i);
+      entry.data[8*seq[4:0] +: 8] = byte_value(ctx, seq, version);
+    end
+    spill_expect.push_back(entry);
+    spill_total++;
+  endtask
+
+  // Shuffled byte ranges covering [first, first + length)
+  task automatic send_shuffled(input int ctx, input logic [31:0] first, input int length, input int seed);
+    logic [31:0] starts [$];
+    int          lengths [$];
+    int          position;
+    int          state;
+    state    = seed;
+    position = 0;
+    while (position < length) begin
+      int piece;
+      state = state * 1103515245 + 12345;
+      piece = 1 + ((state >>> 16) & 32'h7FFF) % 40;
+      if (position + piece > length) piece = length - position;
+      starts.push_back(first + 32'(position));
+      lengths.push_back(piece);
+      position += piece;
+    end
+    for (int i = starts.size() - 1; i > 0; i--) begin
+      int j;
+      logic [31:0] s;
+      int l;
+      state = state * 1103515245 + 12345;
+      j = ((state >>> 16) & 32'h7FFF) % (i + 1);
+      s = starts[i]; starts[i] = starts[j]; starts[j] = s;
+      l = lengths[i]; lengths[i] = lengths[j]; lengths[j] = l;
+    end
+    for (int i = 0; i < starts.size(); i++) begin
+      send_range(ctx, starts[i], lengths[i], 0);
+      // a retransmission of every fifth piece, same bytes
+      if (i % 5 == 4) send_range(ctx, starts[i - 2], lengths[i - 2], 0);
+    end
+  endtask
+
+  // TESTS
+  initial begin
+    logic [31:0] value;
+    int          latency_req [3];
+    int          latency_out [3];
+    int          cycles;
+    int          start_cycle;
+    bit          reopen_done;
+
+    reopen_done = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      expect_head[c] = '0;
+      epoch[c]       = '0;
+      overwrite[c]   = 1'b0;
+      old_open[c]    = 1'b0;
+    end
+    rst_n           = 1'b0;
+    csr_valid       = 1'b0;
+    csr_write       = 1'b0;
+    csr_addr        = '0;
+    csr_wdata       = '0;
+    in_valid        = 1'b0;
+    out_drain_grant = 1'b0;
+    out_spill_grant = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+
+    // registers after reset
+    csr_read(8'h10, value);
+    if (value != 0) fail("STATUS is not zero");
+    csr(1'b1, 8'h14, 32'h1, value, read_error);
+    if (read_error) fail("STATUS_CLEAR write failed");
+    csr(1'b0, 8'h14, 32'h0, value, read_error);
+    if (!read_error) fail("STATUS_CLEAR read did not fail");
+    csr(1'b0, 8'h44, 32'h0, value, read_error);
+    if (!read_error) fail("read of an open offset did not fail");
+    csr(1'b1, 8'h00, 32'h0, value, read_error);
+    if (!read_error) fail("write of BEHIND_BYTES did not fail");
+    csr(1'b0, 8'hE0, 32'h0, value, read_error);
+    if (!read_error) fail("read of 0xE0 did not fail");
+
+    // LATENCY
+    open_ctx(0, 32'h0000_1000, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      settle();
+      first_req_cycle = -1;
+      first_out_cycle = -1;
+      send_range(0, 32'h0000_1000 + 32'(32 * i), 32, 0);
+      settle();
+      latency_req[i] = first_req_cycle - sent_cycle[next_id - 1];
+      latency_out[i] = first_out_cycle - sent_cycle[next_id - 1];
+      $display("latency: in_valid cycle 0, out_drain_req cycle %0d, out_valid cycle %0d", latency_req[i], latency_out[i]);
+      if (latency_req[i] > 6 || latency_out[i] > 8) fail("full in-order beat slower than 8 cycles");
+    end
+    check_drained(0, 32'h0000_1060, "latency");
+
+    // FULL RATE, ONE CONTEXT
+    send_stall_cycles = 0;
+    out_cycles.delete();
+    start_cycle = cycle;
+    send_range(0, 32'h0000_1060, 512 * 32, 0);
+    settle();
+    cycles = out_cycles[$] - out_cycles[0] + 1;
+    $display("one context: 512 beats, %0d ingress stall cycles, egress %0d beats in %0d cycles",
+             send_stall_cycles, out_cycles.size(), cycles);
+    if (send_stall_cycles > 0 || cycles > out_cycles.size()) fail("one context below one beat per cycle");
+    check_drained(0, 32'h0000_1060 + 512 * 32, "one context");
+    check_counters("one context");
+
+    // FULL RATE, EIGHT CONTEXTS
+    for (int c = 1; c < 8; c++) begin
+      open_ctx(c, 32'h0010_0000 * c, 1'b0);
+    end
+    settle();
+    send_stall_cycles = 0;
+    out_cycles.delete();
+    for (int i = 0; i < 64; i++) begin
+      for (int c = 0; c < 8; c++) begin
+        logic [31:0] base;
+        base = (c == 0) ? 32'h0000_1060 + 512 * 32 : 32'h0010_0000 * c;
+        send_range(c, base + 32'(32 * i), 32, 0);
+      end
+    end
+    settle();
+    cycles = out_cycles[$] - out_cycles[0] + 1;
+    $display("eight contexts: 512 beats, %0d ingress stall cycles, egress %0d beats in %0d cycles",
+             send_stall_cycles, out_cycles.size(), cycles);
+    if (send_stall_cycles > 0 || cycles > out_cycles.size()) fail("eight contexts below one beat per cycle");
+    for (int c = 1; c < 8; c++) check_drained(c, 32'h0010_0000 * c + 64 * 32, "eight contexts");
+    check_counters("eight contexts");
+
+    // PARTIAL TAIL THAT PAUSES
+    first_out_cycle = -1;
+    send_range(1, 32'h0010_0800, 1460, 0);
+    settle();
+    check_drained(1, 32'h0010_0800 + 1460, "tail");
+    out_cycles.delete();
+    send_range(1, 32'h0010_0800 + 1460, 20, 0);
+    settle();
+    $display("tail: 20-byte run after a mid-beat tail, out_valid %0d cycles after in_valid",
+             out_cycles[$] - sent_cycle[next_id - 1]);
+    check_drained(1, 32'h0010_0800 + 1480, "tail");
+
+    // BACK-TO-BACK 1460-BYTE RUNS
+    send_stall_cycles = 0;
+    out_cycles.delete();
+    start_cycle = next_id;
+    for (int i = 0; i < 16; i++) begin
+      send_range(1, 32'h0010_0800 + 1480 + 32'(1460 * i), 1460, 0);
+    end
+    settle();
+    $display("1460-byte runs: %0d beats in, %0d ingress stall cycles, %0d beats out",
+             next_id - start_cycle, send_stall_cycles, out_cycles.size());
+    check_drained(1, 32'h0010_0800 + 1480 + 16 * 1460, "1460-byte runs");
+
+    // OUT OF ORDER PARTIAL BEATS
+    open_ctx(1, 32'h0000_5003, 1'b0);
+    send_shuffled(1, 32'h0000_5003, 1900, 7);
+    settle();
+    check_drained(1, 32'h0000_5003 + 1900, "out of order");
+    open_ctx(2, 32'h0003_0011, 1'b1);
+    send_shuffled(2, 32'h0003_0011, 1700, 99);
+    settle();
+    check_drained(2, 32'h0003_0011 + 1700, "out of order, overwrite");
+    check_counters("out of order", 1'b0);
+
+    // KEEP-FIRST OVERLAP
+    open_ctx(2, 32'h0000_9000, 1'b0);
+    send_range(2, 32'h0000_9010, 32, 0);
+    send_range(2, 32'h0000_9018, 16, 1);
+    mismatch_total += 2;
+    send_range(2, 32'h0000_9020, 4, 0);
+    send_range(2, 32'h0000_9028, 40, 1);
+    mismatch_total++;
+    settle();
+    check_drained(2, 32'h0000_9000, "keep-first hold");
+    csr_read(8'hC0 + 8'(4 * 2), value);
+    if (value != 32'd1) fail($sformatf("BEATS[2] reads %0d, expected 1", value));
+    send_range(2, 32'h0000_9000, 16, 0);
+    settle();
+    check_drained(2, 32'h0000_9050, "keep-first");
+    check_counters("keep-first");
+
+    // OVERWRITE OVERLAP
+    open_ctx(3, 32'h0000_A000, 1'b1);
+    send_range(3, 32'h0000_A008, 88, 0);
+    send_range(3, 32'h0000_A010, 64, 1);
+    send_range(3, 32'h0000_A05F, 1, 2);
+    settle();
+    check_drained(3, 32'h0000_A000, "overwrite hold");
+    send_range(3, 32'h0000_A000, 8, 0);
+    settle();
+    check_drained(3, 32'h0000_A060, "overwrite");
+    check_counters("overwrite");
+
+    // WINDOW EDGES AND SPILL
+    open_ctx(4, 32'h0000_B010, 1'b0);
+    send_range(4, 32'h0000_B000 + 63 * 32, 32, 0);
+    send_range(4, 32'h0000_B000 + 64 * 32, 32, 0);
+    expect_spill(4, 32'h0000_B000 + 64 * 32, 32, 0, 1'b1);
+    send_range(4, 32'h0000_B000 + 100 * 32 + 5, 9, 0);
+    expect_spill(4, 32'h0000_B000 + 100 * 32 + 5, 9, 0, 1'b1);
+    send_range(4, 32'h0000_B000, 32, 0);
+    behind_total += 16;
+    send_range(4, 32'h0000_AFE0, 32, 0);
+    behind_total += 32;
+    settle();
+    check_drained(4, 32'h0000_B020, "window edges hold");
+    send_range(4, 32'h0000_B020, 62 * 32, 0);
+    settle();
+    check_drained(4, 32'h0000_B000 + 64 * 32, "window edges");
+    check_counters("window edges");
+
+    // SEQUENCE WRAP
+    open_ctx(5, 32'hFFFF_FF00, 1'b0);
+    send_range(5, 32'h0000_0700, 32, 0);
+    expect_spill(5, 32'h0000_0700, 32, 0, 1'b1);
+    settle();
+    send_range(5, 32'hFFFF_FF00, 2048, 0);
+    settle();
+    check_drained(5, 32'h0000_0700, "wrap");
+    check_counters("wrap");
+
+    // DUPLICATE OF THE HEAD BEAT DURING A DRAIN
+    for (int policy = 0; policy < 2; policy++) begin
+      open_ctx(6, 32'h0000_C000 + 32'(policy * 32'h1_0000), policy[0]);
+      for (int i = 0; i < 96; i++) begin
+        logic [31:0] base;
+        base = 32'h0000_C000 + 32'(policy * 32'h1_0000);
+        send_range(6, base + 32'(32 * i), 32, 0, 1'b0);
+        if (i >= 2) send_range(6, base + 32'(32 * (i - 1 - i % 2)), 32, 0);
+      end
+      settle();
+      check_drained(6, 32'h0000_C000 + 32'(policy * 32'h1_0000) + 96 * 32, "duplicate head");
+    end
+    check_counters("duplicate head", 1'b0);
+
+    // LONG RUNS BEHIND A STALLED EGRESS
+    open_ctx(7, 32'h0007_0000, 1'b0);
+    drain_stall = 1'b1;
+    send_range(7, 32'h0007_0000, 64 * 32, 0);
+    repeat (300) @(negedge clk);
+    drain_stall = 1'b0;
+    longest_run = 0;
+    settle();
+    open_ctx(3, 32'h0060_0007, 1'b0);
+    drain_stall = 1'b1;
+    send_range(7, 32'h0007_0000 + 64 * 32, 64 * 32, 0);
+    repeat (300) @(negedge clk);
+    drain_stall = 1'b0;
+    // partial beats of another context while the long run drains
+    send_shuffled(3, 32'h0060_0007, 600, 5);
+    settle();
+    check_drained(3, 32'h0060_0007 + 600, "partial beats during a long run");
+    $display("stalled egress: longest drained run %0d beats, at most %0d ungranted drain offers",
+             longest_run, max_drain_offers);
+    check_drained(7, 32'h0007_0000 + 128 * 32, "long runs");
+
+    // RE-OPEN IN MID-TRAFFIC
+    send_range(7, 32'h0007_0000 + 128 * 32, 40 * 32, 0);
+    repeat (6) @(negedge clk);
+    fork
+      begin
+        open_ctx(7, 32'h0200_0000, 1'b0);
+        reopen_done = 1'b1;
+      end
+    join_none
+    while (!reopen_done || send_queue.size() != 0) @(negedge clk);
+    settle();
+    csr_read(8'h0C, value);
+    $display("re-open: %0d old beats dropped as stale", int'(value) - stale_total);
+    stale_total = int'(value);
+    send_range(7, 32'h0200_0000, 20 * 32, 0);
+    settle();
+    check_drained(7, 32'h0200_0000 + 20 * 32, "re-open");
+
+    // CLOSED CONTEXT
+    csr_write_ok(8'h80 + 8'(4 * 7), 32'h0);
+    epoch[7]++;
+    send_range(7, 32'h0200_0000 + 20 * 32, 3 * 32, 0);
+    stale_total += 3;
+    settle();
+    csr_read(8'h60 + 8'(4 * 7), value);
+    if (value != 32'h0) fail($sformatf("CTRL[7] after close reads %h", value));
+    csr_read(8'h60 + 8'(4 * 0), value);
+    if (value != 32'h2) fail($sformatf("CTRL[0] reads %h", value));
+    check_counters("closed", 1'b0);
+
+    // SPILL STALLED WHILE EGRESS RUNS
+    spill_stall = 1'b1;
+    open_ctx(4, 32'h0040_0000, 1'b0);
+    // four spill beats fill the spill queue, so in-window beats still pass
+    for (int i = 0; i < 4; i++) begin
+      send_range(4, 32'h0040_0000 + 32'(32 * (70 + i)), 32, 0);
+      expect_spill(4, 32'h0040_0000 + 32'(32 * (70 + i)), 32, 0, 1'b1);
+    end
+    send_range(0, expect_head[0], 32 * 32, 0);
+    settle();
+    check_drained(0, 32'h0000_1060 + 576 * 32 + 32 * 32, "spill stalled");
+    spill_stall = 1'b0;
+    settle();
+    check_counters("spill stalled", 1'b0);
+
+    if (spill_expect.size() != 0) fail("expected spill beats did not leave");
+    $display("drained %0d beats (%0d bytes), spilled %0d beats", drained_beats, drained_bytes, spilled_beats);
+    $display("events: %0d head-row probes, %0d read-modify-writes (%0d forwarded), drain %0d forwarded and %0d read, %0d drain cycles blocked by a merge, %0d L3 wait cycles",
+             probes, merges, merge_forwards, drain_forwards, drain_reads, drain_blocked, fill_waits);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL: timeout");
+    $finish;
+  end
+
+endmodule
