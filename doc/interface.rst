@@ -510,6 +510,12 @@ beat number ``b`` and ``db = (b - floor(h / 32)) mod 2^27``:
   dropped and counted in ``BEHIND_BYTES``, and the rest are stored.
 - otherwise: the beat is at or beyond the window end and goes to spill
   whole, even if some of its bytes are not new. ``SPILL_BEATS`` counts it.
+  Bytes behind the head inside a spilled beat are not counted in
+  ``BEHIND_BYTES``.
+
+The test that chooses between storing and spilling is made against the
+head when the beat enters the lane's pipeline, so a beat found beyond the
+window spills even if the head moves on before it leaves.
 
 The head can move while a beat is inside the lane. A beat is tested again
 against the head at the time it is stored, so bytes that the drain has
@@ -536,9 +542,11 @@ Drain
 -----
 
 Each lane delivers its open contexts' bytes in order from the head. A
-drained run is chosen when it starts: it begins at the head and covers
-every byte from the head up to the first missing byte or the window end,
-but at most 64 beats. Its length does not change once it starts, even if
+drained run is chosen when it starts and begins at the head. When the head
+row is complete (every byte from the head to the row's end is held), the
+run covers the consecutive complete rows from the head, at most 64 beats.
+Otherwise it is one beat that covers the head row from the head up to its
+first missing byte. A run's length does not change once it starts, even if
 more bytes arrive. Each beat of the run carries the bytes of one aligned
 beat from the run's current position, and the last beat has ``egr_eor``
 set. The head advances past the delivered bytes.
