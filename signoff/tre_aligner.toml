@@ -6,6 +6,15 @@ synth = "build/tre_aligner/1_synth.v"
 odb = "build/tre_aligner/6_final.odb"
 gds = "build/tre_aligner/6_final.gds"
 
+# Every partition port lands in a flop on both sides, and 60% of the period
+# is left to the top's wiring and its own flop
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tre_aligner.sdc"]
