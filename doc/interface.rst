@@ -661,7 +661,8 @@ state has taken effect for every later beat.
    * - ``out_valid``
      - 1
      - out
-     - Aligned beat. 4 credits.
+     - Aligned beat. 6 credits, because the aligner spends a credit when
+       it reads its buffer, two cycles before the beat reaches the port.
    * - ``out_data``
      - 256
      - out

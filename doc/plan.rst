@@ -36,7 +36,10 @@ Data flow
   aligner and every lane.
 
 Every boundary between partitions uses credits, and the receiver holds a
-buffer as deep as its credits (4). Every partition port is a flop on the
+buffer as deep as its credits. Four credits cover a loop of four cycles,
+which the ingress and lane boundaries have. The aligner's output loop is
+six cycles, because a credit is spent when the buffer is read, two cycles
+before the beat reaches the port, so that boundary has six. Every partition port is a flop on the
 partition side. The top's arbiters take the lanes' offers straight into
 their grant flops, so a beat can be granted in the cycle after it is
 offered.

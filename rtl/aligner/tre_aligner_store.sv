@@ -116,7 +116,7 @@ module tre_aligner_store (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      credits <= 3'd6;
     end else begin
       credits <= credits + {2'd0, credit_return} - {2'd0, issue};
     end

@@ -22,14 +22,17 @@ module tre_top_steer (
 );
 
   localparam int WIDTH = 325;
+  localparam int DEPTH = 6;
 
-  logic [WIDTH-1:0] entry [4];
+  logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] write_data;
   logic [WIDTH-1:0] head;
   logic [322:0]     bus_q;
-  logic [3:0]       entry_enable;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [DEPTH-1:0] entry_enable;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
+  logic [2:0]       write_next;
+  logic [2:0]       read_next;
   logic [2:0]       fill;
   logic [1:0]       head_lane;
   logic [3:0]       head_select;
@@ -41,9 +44,9 @@ module tre_top_steer (
 
   // RECEIVE BUFFER
   assign write_data = {aligned_eor, aligned_beat, aligned_epoch, aligned_ctx, aligned_mask, aligned_data};
-  assign entry_enable = aligned_valid ? 4'b0001 << write_pointer : 4'b0000;
+  assign entry_enable = aligned_valid ? DEPTH'(1) << write_pointer : '0;
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
@@ -60,6 +63,9 @@ module tre_top_steer (
 
     assign entry[i] = stored;
   end
+
+  assign write_next = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
+  assign read_next = (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
 
   assign head = entry[read_pointer];
   assign head_lane = head[289:288];
@@ -84,15 +90,15 @@ module tre_top_steer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       fill <= 3'd0;
       credit_return_q <= 4'b0000;
       aligned_credit <= 1'b0;
       lane_valid <= 4'b0000;
     end else begin
-      write_pointer <= write_pointer + {1'b0, aligned_valid};
-      read_pointer <= read_pointer + {1'b0, send};
+      write_pointer <= aligned_valid ? write_next : write_pointer;
+      read_pointer <= send ? read_next : read_pointer;
       fill <= fill + {2'b00, aligned_valid} - {2'b00, send};
       credit_return_q <= lane_credit;
       aligned_credit <= send;

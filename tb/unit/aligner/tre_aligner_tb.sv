@@ -50,6 +50,8 @@ module tre_aligner_tb;
   logic [31:0]  in_seq = 32'd0;
   logic [5:0]   in_count = 6'd0;
   logic         in_eor = 1'b0;
+  localparam int OUT_CREDITS = 6;
+
   logic         in_credit;
   logic         out_valid;
   logic [255:0] out_data;
@@ -286,7 +288,7 @@ module tre_aligner_tb;
           first_out_cycle = cycle;
         end
         last_out_cycle = cycle;
-        if (out_outstanding > 4) begin
+        if (out_outstanding > OUT_CREDITS) begin
           fail("aligned beat sent without a credit");
         end
       end
@@ -685,12 +687,12 @@ module tre_aligner_tb;
   task automatic test_fill();
     logic [31:0] threshold;
 
-    // Hold every credit, so four beats leave and the rest stay in the buffer
+    // Hold every credit, so the credited beats leave and the rest stay in the buffer
     send_idle_percent = 0;
     credit_percent = 0;
     threshold = 40;
     expect_write(8'h00, threshold, 1'b0, "FILL_THRESHOLD 40");
-    queue_run(5'd8, 32'h0001_0000, 32 * (4 + 39));
+    queue_run(5'd8, 32'h0001_0000, 32 * (OUT_CREDITS + 39));
     while (send_queue.size() > 0) begin
       @(posedge core_clk);
     end
@@ -699,7 +701,7 @@ module tre_aligner_tb;
     if (fill_warn) begin
       fail("fill_warn asserted below the threshold");
     end
-    queue_beat(5'd8, 32'h0001_0000 + 32 * 43, 32, 1'b0);
+    queue_beat(5'd8, 32'h0001_0000 + 32 * (OUT_CREDITS + 39), 32, 1'b0);
     repeat (12) @(posedge core_clk);
     expect_read(8'h04, 32'd40, "FILL_LEVEL at 40");
     if (!fill_warn) begin
@@ -707,8 +709,8 @@ module tre_aligner_tb;
     end
 
     // Fill the buffer, ingress stops while credits are held
-    for (int beat = 44; beat < 44 + 120; beat++) begin
-      queue_beat(5'd8, 32'h0001_0000 + 32'(32 * beat), 32, beat == 163);
+    for (int beat = OUT_CREDITS + 40; beat < OUT_CREDITS + 160; beat++) begin
+      queue_beat(5'd8, 32'h0001_0000 + 32'(32 * beat), 32, beat == OUT_CREDITS + 159);
     end
     repeat (200) @(posedge core_clk);
     expect_read(8'h04, 32'd127, "FILL_LEVEL when full");
@@ -725,7 +727,7 @@ module tre_aligner_tb;
     // Run descriptors alone raise the warning at 24 runs held
     expect_write(8'h00, 32'd120, 1'b0, "FILL_THRESHOLD 120");
     credit_percent = 0;
-    for (int run = 0; run < 4 + 23; run++) begin
+    for (int run = 0; run < OUT_CREDITS + 23; run++) begin
       queue_run(5'd8, 32'h0002_0000 + 32'(64 * run), 1);
     end
     while (send_queue.size() > 0) begin
