@@ -47,9 +47,10 @@ run records under ``runs/``.
        gets a quarter of the port. Four credits without a buffer overwrite
        the input register on the first stall. The aligner input has the
        same problem.
-     - Every credit boundary has a receive buffer as deep as its credits
-       (4), which covers the loop. The buffers are counted in the cell
-       estimates.
+     - Every credit boundary has a receive buffer as deep as its credits,
+       which cover the loop: 4 at the aligner's input and the lanes' inputs,
+       6 at the aligner's output, whose loop is two cycles longer. The
+       buffers are counted in the cell estimates.
      - bench runs ``test=single`` (one context at full rate) and
        ``test=workload`` (throughput figure)
    * - O4, L2

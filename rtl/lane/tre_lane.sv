@@ -50,15 +50,20 @@ module tre_lane (
 
   // CONTEXT STATE
   logic [7:0][31:0] head;
+  logic [7:0][26:0] head_next;
   logic [7:0]       policy;
   logic [7:0]       open;
   logic [7:0][3:0]  epoch;
   logic [7:0][63:0] summary;
   logic [7:0][63:0] row_valid;
   logic [7:0][31:0] head_mask;
+  logic [7:0][31:0] next_mask;
   logic [7:0]       stale;
   logic [7:0]       next_start;
+  logic [7:0]       next_complete;
+  logic [7:0]       after_complete;
   logic [7:0]       head_full;
+  logic [7:0]       head_present;
 
   logic             vis_valid;
   logic [2:0]       vis_ctx;
@@ -74,10 +79,7 @@ module tre_lane (
   logic [5:0]       take_slot;
   logic             take_row;
   logic [31:0]      take_head;
-  logic             take_next_complete;
-  logic             take_next_written;
-  logic             take_after_complete;
-  logic             take_after_written;
+  logic [26:0]      take_head_next;
   logic             apply_valid;
   logic             apply_pending;
   logic [2:0]       apply_ctx;
@@ -105,10 +107,7 @@ module tre_lane (
     .take_slot    (take_slot),
     .take_row     (take_row),
     .take_head    (take_head),
-    .take_next_complete  (take_next_complete),
-    .take_next_written   (take_next_written),
-    .take_after_complete (take_after_complete),
-    .take_after_written  (take_after_written),
+    .take_head_next (take_head_next),
     .apply_valid  (apply_valid),
     .apply_ctx    (apply_ctx),
     .apply_open   (apply_open),
@@ -117,20 +116,26 @@ module tre_lane (
     .policy_ctx   (policy_ctx),
     .policy_value (policy_value),
     .head         (head),
+    .head_next    (head_next),
     .policy       (policy),
     .open         (open),
     .epoch        (epoch),
     .summary      (summary),
     .row_valid    (row_valid),
     .head_mask    (head_mask),
+    .next_mask    (next_mask),
     .stale        (stale),
     .next_start   (next_start),
-    .head_full    (head_full)
+    .next_complete  (next_complete),
+    .after_complete (after_complete),
+    .head_full    (head_full),
+    .head_present (head_present)
   );
 
   // RECEIVE BUFFER
   logic         src_valid;
   logic [322:0] src_beat;
+  logic [7:0]   src_select;
   logic         src_take;
 
   tre_lane_in_buffer u_in_buffer (
@@ -142,6 +147,7 @@ module tre_lane (
     .in_credit  (in_credit),
     .head_valid (src_valid),
     .head_beat  (src_beat),
+    .head_select (src_select),
     .head_take  (src_take)
   );
 
@@ -186,12 +192,18 @@ module tre_lane (
     .scan_en        (scan_en),
     .src_valid      (src_valid),
     .src_beat       (src_beat),
+    .src_select     (src_select),
     .src_take       (src_take),
     .head           (head),
     .policy         (policy),
     .open           (open),
     .epoch          (epoch),
     .row_valid      (row_valid),
+    .take_valid     (take_valid),
+    .take_ctx       (take_ctx),
+    .take_slot      (take_slot),
+    .take_row       (take_row),
+    .take_offset    (take_head[4:0]),
     .probe_request  (probe_request),
     .probe_ctx      (probe_ctx),
     .hold           (apply_pending),
@@ -241,12 +253,16 @@ module tre_lane (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .head          (head),
+    .head_next     (head_next),
     .open          (open),
     .stale         (stale),
     .summary       (summary),
-    .row_valid     (row_valid),
     .head_mask     (head_mask),
+    .next_mask     (next_mask),
+    .head_present  (head_present),
     .next_start    (next_start),
+    .next_complete (next_complete),
+    .after_complete (after_complete),
     .head_full     (head_full),
     .frozen        (frozen),
     .merge_busy    (merge_busy),
@@ -265,10 +281,7 @@ module tre_lane (
     .take_slot     (take_slot),
     .take_row      (take_row),
     .take_head     (take_head),
-    .take_next_complete  (take_next_complete),
-    .take_next_written   (take_next_written),
-    .take_after_complete (take_after_complete),
-    .take_after_written  (take_after_written),
+    .take_head_next (take_head_next),
     .room          (drain_room),
     .drain_req     (out_drain_req),
     .drain_last    (out_drain_last),
@@ -281,6 +294,8 @@ module tre_lane (
   // OUTPUT QUEUES
   logic [297:0] drain_head;
   logic [297:0] spill_head;
+  logic         drain_waiting;
+  logic         spill_waiting;
 
   tre_lane_queue u_drain_queue (
     .clk        (core_clk),
@@ -291,6 +306,7 @@ module tre_lane (
     .push       (drain_push),
     .push_entry (drain_entry),
     .grant      (out_drain_grant),
+    .waiting    (drain_waiting),
     .head_entry (drain_head)
   );
 
@@ -303,6 +319,7 @@ module tre_lane (
     .push       (spill_push),
     .push_entry (spill_entry),
     .grant      (out_spill_grant),
+    .waiting    (spill_waiting),
     .head_entry (spill_head)
   );
 
@@ -318,6 +335,7 @@ module tre_lane (
     .clk         (core_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .offered     (drain_waiting || spill_waiting),
     .drain_grant (out_drain_grant),
     .spill_grant (out_spill_grant),
     .drain_head  (drain_head),

@@ -35,24 +35,16 @@ module tre_lane_csr (
 );
 
   // FUNCTIONS
-  function automatic logic [5:0] popcount32(input logic [31:0] bits);
-    logic [15:0][1:0] sum2;
-    logic [7:0][2:0]  sum4;
-    logic [3:0][3:0]  sum8;
-    logic [1:0][4:0]  sum16;
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [3:0] popcount8(input logic [7:0] bits);
+    logic [3:0][1:0] sum2;
+    logic [1:0][2:0] sum4;
+    for (int i = 0; i < 4; i++) begin
       sum2[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 2; i++) begin
       sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
     end
-    for (int i = 0; i < 4; i++) begin
-      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
-    end
-    return {1'b0, sum16[0]} + {1'b0, sum16[1]};
+    return {1'b0, sum4[0]} + {1'b0, sum4[1]};
   endfunction
 
   // REQUEST REGISTER
@@ -82,55 +74,45 @@ module tre_lane_csr (
   logic [31:0] spill_count;
   logic [31:0] mismatch_count;
   logic [31:0] stale_count;
-  logic [31:0] behind_next;
-  logic [31:0] spill_next;
-  logic [31:0] mismatch_next;
-  logic [31:0] stale_next;
   logic [6:0]  behind_step;
-
-  assign behind_step = {1'b0, behind_first} + {1'b0, behind_second};
-
-  tre_lane_adder u_behind_add (
-    .a        (behind_count),
-    .b        ({25'd0, behind_step}),
-    .carry_in (1'b0),
-    .sum      (behind_next)
-  );
-
-  tre_lane_adder u_spill_add (
-    .a        (spill_count),
-    .b        (32'd0),
-    .carry_in (spill_pulse),
-    .sum      (spill_next)
-  );
-
-  tre_lane_adder u_mismatch_add (
-    .a        (mismatch_count),
-    .b        (32'd0),
-    .carry_in (mismatch_event),
-    .sum      (mismatch_next)
-  );
-
-  tre_lane_adder u_stale_add (
-    .a        (stale_count),
-    .b        (32'd0),
-    .carry_in (stale_pulse),
-    .sum      (stale_next)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      behind_count   <= '0;
-      spill_count    <= '0;
-      mismatch_count <= '0;
-      stale_count    <= '0;
+      behind_step <= '0;
     end else begin
-      behind_count   <= behind_next;
-      spill_count    <= spill_next;
-      mismatch_count <= mismatch_next;
-      stale_count    <= stale_next;
+      behind_step <= {1'b0, behind_first} + {1'b0, behind_second};
     end
   end
+
+  tre_lane_counter #(
+    .STEP (7)
+  ) u_behind_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (behind_step),
+    .count (behind_count)
+  );
+
+  tre_lane_counter u_spill_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (spill_pulse),
+    .count (spill_count)
+  );
+
+  tre_lane_counter u_mismatch_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (mismatch_event),
+    .count (mismatch_count)
+  );
+
+  tre_lane_counter u_stale_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (stale_pulse),
+    .count (stale_count)
+  );
 
   // REVISION B HOOKS
   logic mismatch_flag;
@@ -230,8 +212,9 @@ module tre_lane_csr (
   assign apply_valid = apply_pending && apply_ready;
 
   // RESPONSE
-  // BEATS is counted from a registered copy of the summary, in halves, so
-  // every response leaves three cycles after the request register.
+  // BEATS is counted from a registered copy of the summary, by bytes and
+  // then summed, so every response leaves three cycles after the request
+  // register.
   logic        reply;
   logic        reply_error;
   logic        reply_beats;
@@ -241,8 +224,8 @@ module tre_lane_csr (
   logic        count_error;
   logic        count_beats;
   logic [31:0] count_value;
-  logic [5:0]  beats_low;
-  logic [5:0]  beats_high;
+  logic [7:0][3:0] beats_byte;
+  logic [6:0]  beats_sum;
 
   assign beats_rows = summary[local_ctx];
 
@@ -257,8 +240,7 @@ module tre_lane_csr (
       count_error  <= 1'b0;
       count_beats  <= 1'b0;
       count_value  <= '0;
-      beats_low    <= '0;
-      beats_high   <= '0;
+      beats_byte   <= '0;
       status_clear <= 1'b0;
     end else begin
       reply        <= request && !handshake;
@@ -270,9 +252,17 @@ module tre_lane_csr (
       count_error  <= reply && reply_error;
       count_beats  <= reply_beats;
       count_value  <= reply_value;
-      beats_low    <= popcount32(beats_rows_q[31:0]);
-      beats_high   <= popcount32(beats_rows_q[63:32]);
+      for (int i = 0; i < 8; i++) begin
+        beats_byte[i] <= popcount8(beats_rows_q[8*i +: 8]);
+      end
       status_clear <= request && request_write && accepted && (word == 6'd5);
+    end
+  end
+
+  always_comb begin
+    beats_sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      beats_sum = beats_sum + 7'(beats_byte[i]);
     end
   end
 
@@ -284,7 +274,7 @@ module tre_lane_csr (
     end else begin
       csr_ack   <= count || apply_valid;
       csr_error <= count && count_error;
-      csr_rdata <= count_beats ? {25'd0, {1'b0, beats_low} + {1'b0, beats_high}} : count_value;
+      csr_rdata <= count_beats ? {25'd0, beats_sum} : count_value;
     end
   end
 

@@ -6,12 +6,16 @@ module tre_lane_drain (
 
   // context state
   input  logic [7:0][31:0]     head,
+  input  logic [7:0][26:0]     head_next,      // row after the head row
   input  logic [7:0]           open,
   input  logic [7:0]           stale,
   input  logic [7:0][63:0]     summary,
-  input  logic [7:0][63:0]     row_valid,
   input  logic [7:0][31:0]     head_mask,
+  input  logic [7:0][31:0]     next_mask,
+  input  logic [7:0]           head_present,   // the byte at the head is held
   input  logic [7:0]           next_start,
+  input  logic [7:0]           next_complete,
+  input  logic [7:0]           after_complete,
   input  logic [7:0]           head_full,
   input  logic [7:0]           frozen,         // open or close waiting
 
@@ -35,10 +39,7 @@ module tre_lane_drain (
   output logic [5:0]           take_slot,
   output logic                 take_row,
   output logic [31:0]          take_head,
-  output logic                 take_next_complete,
-  output logic                 take_next_written,
-  output logic                 take_after_complete,
-  output logic                 take_after_written,
+  output logic [26:0]          take_head_next,
 
   // output queue
   input  logic                 room,
@@ -94,91 +95,90 @@ module tre_lane_drain (
     return wide[4:0];
   endfunction
 
-  function automatic logic [2:0] first_set8(input logic [7:0] bits);
-    logic [2:0] index;
-    index = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = i[2:0];
-      end
+  function automatic logic [7:0] lowest_set8(input logic [7:0] bits);
+    logic [7:0] below_any;
+    below_any[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      below_any[i] = below_any[i-1] | bits[i-1];
     end
-    return index;
+    return bits & ~below_any;
+  endfunction
+
+  function automatic logic [2:0] index8(input logic [7:0] onehot);
+    return {|onehot[7:4], |{onehot[7:6], onehot[3:2]}, |{onehot[7], onehot[5], onehot[3], onehot[1]}};
   endfunction
 
   // RUN STATE
+  // The first beat of a run works from a copy of its context's head-row
+  // state taken when the run is chosen. Bytes that arrive later wait for
+  // the next run, which keeps the per-context muxes out of the take path.
   logic        run_first;
-  logic        run_second;
-  logic [6:0]  run_left;
-  logic [63:0] run_rows;       // complete rows when the run started
-  logic [5:0]  run_base;       // head row when the run started
+  logic [7:0]  run_select;     // run_ctx, one-hot
   logic [31:0] run_seq;
+  logic [26:0] run_next_row;
   logic [5:0]  run_slot;       // row of the next beat
+  logic [31:0] run_mask;       // head-row mask when the run was chosen
+  logic        run_complete;
+  logic        run_next_complete;
+  logic [63:0] run_rows;       // complete rows at the first beat
+  logic [5:0]  run_base;       // head row at the first beat
+  logic        run_last;       // the next beat after the first ends the run
   logic [2:0]  last_served;
 
-  // BEAT OF THE RUN
-  logic [31:0] ctx_mask;
+  // CONTEXT OF THE RUN
   logic [63:0] ctx_summary;
+  logic        ctx_next_complete;
+  logic        ctx_after_complete;
+  logic        ctx_next_start;
+  logic [31:0] ctx_next_mask;
+
+  always_comb begin
+    ctx_summary        = '0;
+    ctx_next_complete  = 1'b0;
+    ctx_after_complete = 1'b0;
+    ctx_next_start     = 1'b0;
+    ctx_next_mask      = '0;
+    for (int c = 0; c < 8; c++) begin
+      ctx_summary        = ctx_summary | (run_select[c] ? summary[c] : 64'h0);
+      ctx_next_complete  = ctx_next_complete | (run_select[c] && next_complete[c]);
+      ctx_after_complete = ctx_after_complete | (run_select[c] && after_complete[c]);
+      ctx_next_start     = ctx_next_start | (run_select[c] && next_start[c]);
+      ctx_next_mask      = ctx_next_mask | (run_select[c] ? next_mask[c] : 32'h0);
+    end
+  end
+
+  // BEAT OF THE RUN
   logic [4:0]  head_offset;
-  logic [5:0]  head_slot;
-  logic        head_complete;
-  logic [63:0] head_bit;
-  logic [63:0] rows;
-  logic [6:0]  zero_upper;
-  logic [6:0]  zero_all;
-  logic [5:0]  zero_slot;
-  logic [6:0]  run_length;
   logic [4:0]  prefix_end;
-
-  assign ctx_mask      = head_mask[run_ctx];
-  assign ctx_summary   = summary[run_ctx];
-  assign head_offset   = run_seq[4:0];
-  assign head_slot     = run_slot;
-  assign head_complete = head_full[run_ctx];
-  assign head_bit      = 64'd1 << head_slot;
-
-  // The head row counts as complete from its mask copy, where bytes
-  // below the head are present. The rows are registered with the first
-  // beat and counted in the next cycle.
-  assign rows       = (ctx_summary & ~head_bit) | (head_complete ? head_bit : 64'd0);
-  assign zero_upper = first_zero64(run_rows | ~({64{1'b1}} << run_base));
-  assign zero_all   = first_zero64(run_rows);
-  assign zero_slot  = zero_upper[6] ? zero_upper[5:0] : zero_all[5:0];
-  assign run_length = zero_all[6] ? {1'b0, zero_slot - run_base} : 7'd64;
-  assign prefix_end = first_zero32(ctx_mask);
-
+  logic [5:0]  next_slot;
+  logic [5:0]  after_slot;
   logic [31:0] beat_seq;
   logic [5:0]  beat_count;
   logic        beat_last;
   logic        beat_row;
   logic [5:0]  beat_slot;
-  logic [5:0]  after_slot;
-  logic [5:0]  second_slot;
 
+  assign head_offset = run_seq[4:0];
+  assign prefix_end  = first_zero32(run_mask);
+  assign next_slot   = run_next_row[5:0];
+  assign after_slot  = next_slot + 6'd1;
+  assign beat_seq    = run_seq;
   assign beat_slot   = run_slot;
-  assign after_slot  = run_slot + 6'd1;
-  assign second_slot = run_slot + 6'd2;
 
+  // A run covers the rows that were complete at its first beat, so a later
+  // beat is the last when the row after it was not, or when the run has
+  // gone round the whole window. This is found one beat ahead.
   always_comb begin
-    beat_seq = run_seq;
     if (run_first) begin
-      beat_row   = head_complete;
-      beat_count = head_complete ? 6'd32 - {1'b0, head_offset} : {1'b0, prefix_end} - {1'b0, head_offset};
-      beat_last  = !head_complete || !ctx_summary[after_slot];
+      beat_row   = run_complete;
+      beat_count = run_complete ? 6'd32 - {1'b0, head_offset} : {1'b0, prefix_end} - {1'b0, head_offset};
+      beat_last  = !run_complete || !run_next_complete;
     end else begin
       beat_row   = 1'b1;
       beat_count = 6'd32;
-      beat_last  = run_second ? (run_length == 7'd2) : (run_left == 7'd1);
+      beat_last  = run_last;
     end
   end
-
-  // rows after the taken one, for the new head-row mask
-  logic [63:0] ctx_rows_written;
-
-  assign ctx_rows_written    = row_valid[run_ctx];
-  assign take_next_complete  = ctx_summary[after_slot];
-  assign take_next_written   = ctx_rows_written[after_slot];
-  assign take_after_complete = ctx_summary[second_slot];
-  assign take_after_written  = ctx_rows_written[second_slot];
 
   // TAKE
   logic hit_new;
@@ -199,96 +199,115 @@ module tre_lane_drain (
   assign drain_bank = beat_slot[0];
   assign drain_addr = {run_ctx, beat_slot[5:1]};
 
-  assign take_valid = take;
-  assign take_ctx   = run_ctx;
-  assign take_slot  = beat_slot;
-  assign take_row   = beat_row;
-
-  logic [26:0] next_row;
+  logic [26:0] row_after;
 
   tre_lane_adder #(
     .WIDTH (27)
-  ) u_next_row (
-    .a        (beat_seq[31:5]),
+  ) u_row_after (
+    .a        (run_next_row),
     .b        (27'd0),
     .carry_in (1'b1),
-    .sum      (next_row)
+    .sum      (row_after)
   );
 
-  assign take_head = beat_row ? {next_row, 5'd0} : {beat_seq[31:5], prefix_end};
+  assign take_valid     = take;
+  assign take_ctx       = run_ctx;
+  assign take_slot      = beat_slot;
+  assign take_row       = beat_row;
+  assign take_head      = beat_row ? {run_next_row, 5'd0} : {beat_seq[31:5], prefix_end};
+  assign take_head_next = row_after;
 
   // NEXT RUN
   // Other contexts come first after the one just served, so the running
-  // context only decides whether it continues, late in the cycle.
+  // context only decides whether it continues.
   logic [7:0]  ready;
-  logic [7:0]  head_present;
   logic [7:0]  others;
   logic [7:0]  others_upper;
+  logic [7:0]  pick_select;
   logic [2:0]  pick;
   logic [31:0] pick_head;
+  logic [26:0] pick_next_row;
+  logic [31:0] pick_mask;
+  logic        pick_complete;
+  logic        pick_next_complete;
   logic        proceed;
   logic        choose;
+  logic        switch;
 
-  for (genvar c = 0; c < 8; c++) begin : g_present
-    logic [31:0] context_head;
-    logic [31:0] context_mask;
+  assign ready        = open & ~stale & ~frozen & head_present;
+  assign others       = ready & ~(run_valid ? run_select : 8'h0);
+  assign others_upper = others & ~(8'hFF >> (3'd7 - last_served));
+  assign pick_select  = (others_upper != 8'h0) ? lowest_set8(others_upper) : lowest_set8(others);
+  assign pick         = index8(pick_select);
 
-    assign context_head    = head[c];
-    assign context_mask    = head_mask[c];
-    assign head_present[c] = context_mask[context_head[4:0]];
-    assign ready[c]        = open[c] && !stale[c] && !frozen[c] && head_present[c];
+  always_comb begin
+    pick_head          = '0;
+    pick_next_row      = '0;
+    pick_mask          = '0;
+    pick_complete      = 1'b0;
+    pick_next_complete = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      pick_head          = pick_head | (pick_select[c] ? head[c] : 32'h0);
+      pick_next_row      = pick_next_row | (pick_select[c] ? head_next[c] : 27'h0);
+      pick_mask          = pick_mask | (pick_select[c] ? head_mask[c] : 32'h0);
+      pick_complete      = pick_complete | (pick_select[c] && head_full[c]);
+      pick_next_complete = pick_next_complete | (pick_select[c] && next_complete[c]);
+    end
   end
 
-  assign others       = ready & ~(run_valid ? (8'd1 << run_ctx) : 8'h0);
-  assign others_upper = others & ~(8'hFF >> (3'd7 - last_served));
-  assign pick         = (others_upper != 8'h0) ? first_set8(others_upper) : first_set8(others);
-  assign pick_head    = head[pick];
-  assign proceed      = run_valid && beat_row && !frozen[run_ctx] &&
-                        (ctx_summary[after_slot] || next_start[run_ctx]);
-  assign choose       = !run_valid || (take && beat_last);
+  assign proceed = run_valid && beat_row && !frozen[run_ctx] && (ctx_next_complete || ctx_next_start);
+  assign choose  = !run_valid || (take && beat_last);
+  assign switch  = choose && (others != 8'h0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_valid   <= 1'b0;
       run_first   <= 1'b0;
-      run_second  <= 1'b0;
       run_ctx     <= '0;
-      run_slot    <= '0;
+      run_select  <= '0;
       last_served <= 3'd7;
     end else if (choose) begin
-      run_first  <= 1'b1;
-      run_second <= 1'b0;
-      if (others != 8'h0) begin
+      run_first <= 1'b1;
+      if (switch) begin
         run_valid   <= 1'b1;
         run_ctx     <= pick;
-        run_slot    <= pick_head[10:5];
+        run_select  <= pick_select;
         last_served <= pick;
       end else begin
         run_valid <= proceed;
-        run_slot  <= after_slot;
       end
     end else if (take) begin
-      run_first  <= 1'b0;
-      run_second <= run_first;
-      run_slot   <= after_slot;
+      run_first <= 1'b0;
     end
   end
 
+  // The run registers follow the head row. A run that continues in the same
+  // context starts at the next row with that row's mask.
   always_ff @(posedge clk) begin
-    if (choose && (others != 8'h0)) begin
-      run_seq <= pick_head;
+    if (switch) begin
+      run_seq           <= pick_head;
+      run_next_row      <= pick_next_row;
+      run_slot          <= pick_head[10:5];
+      run_mask          <= pick_mask;
+      run_complete      <= pick_complete;
+      run_next_complete <= pick_next_complete;
     end else if (take) begin
-      run_seq <= take_head;
+      run_seq           <= take_head;
+      run_next_row      <= row_after;
+      run_slot          <= next_slot;
+      run_mask          <= ctx_next_complete ? 32'hFFFF_FFFF : ctx_next_mask;
+      run_complete      <= ctx_next_complete;
+      run_next_complete <= ctx_after_complete;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && run_first) begin
-      run_rows <= rows;
-      run_base <= head_slot;
-    end
-    if (take && !run_first) begin
-      run_left <= run_second ? run_length - 7'd2 : run_left - 7'd1;
+      run_rows <= ctx_summary;
+      run_base <= beat_slot;
+      run_last <= !ctx_summary[after_slot];
+    end else if (take) begin
+      run_last <= !run_rows[after_slot] || (after_slot == run_base);
     end
   end
 

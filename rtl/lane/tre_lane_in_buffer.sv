@@ -12,6 +12,7 @@ module tre_lane_in_buffer #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_beat,
+  output logic [7:0]       head_select,    // context of the head entry, one-hot
   input  logic             head_take
 );
 
@@ -47,6 +48,7 @@ module tre_lane_in_buffer #(
   // holds the head entry's copy, so the test starts at a flop.
   localparam int KEY_LOW  = 256;
   localparam int KEY_HIGH = 321;
+  localparam int CTX_LOW  = 288;
 
   logic [KEY_HIGH:KEY_LOW]     head_key;
   logic [WIDTH-1:0]            head_entry;
@@ -57,9 +59,11 @@ module tre_lane_in_buffer #(
 
   always_ff @(posedge clk) begin
     if (fill == 3'd0 || (head_take && fill == 3'd1)) begin
-      head_key <= in_beat[KEY_HIGH:KEY_LOW];
+      head_key    <= in_beat[KEY_HIGH:KEY_LOW];
+      head_select <= 8'd1 << in_beat[CTX_LOW +: 3];
     end else if (head_take) begin
-      head_key <= second_entry[KEY_HIGH:KEY_LOW];
+      head_key    <= second_entry[KEY_HIGH:KEY_LOW];
+      head_select <= 8'd1 << second_entry[CTX_LOW +: 3];
     end
   end
 

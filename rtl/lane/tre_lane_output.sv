@@ -4,6 +4,7 @@ module tre_lane_output (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         offered,        // some offer is not yet granted
   input  logic         drain_grant,
   input  logic         spill_grant,
   input  logic [297:0] drain_head,
@@ -21,9 +22,12 @@ module tre_lane_output (
   logic         beat_clk;
   logic [297:0] beat;
 
+  // The grants arrive late in the cycle, so they only steer the data. The
+  // register loads while any offer is open and holds garbage without
+  // out_valid.
   tre_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (drain_grant || spill_grant),
+    .enable      (offered),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

@@ -7,6 +7,7 @@ module tre_lane_pipe (
   // beat from the receive buffer
   input  logic                 src_valid,
   input  logic [322:0]         src_beat,
+  input  logic [7:0]           src_select,     // src_ctx, one-hot
   output logic                 src_take,
 
   // context state
@@ -15,6 +16,13 @@ module tre_lane_pipe (
   input  logic [7:0]           open,
   input  logic [7:0][3:0]      epoch,
   input  logic [7:0][63:0]     row_valid,
+
+  // drain beat taken, which moves its context's head
+  input  logic                 take_valid,
+  input  logic [2:0]           take_ctx,
+  input  logic [5:0]           take_slot,
+  input  logic                 take_row,
+  input  logic [4:0]           take_offset,
 
   // head-row refresh and open/close
   input  logic                 probe_request,
@@ -133,9 +141,11 @@ module tre_lane_pipe (
   logic         l2_spill;
   logic         l2_stale;
   logic [31:0]  l2_dropped;    // bytes behind the head at L1
-  logic [31:0]  l2_drop;       // byte lanes behind the head at L1
+  logic [31:0]  l2_drop;       // byte lanes behind the head
   logic         l2_fresh;      // bitmap data arrives this cycle
   logic [31:0]  l2_held;
+  logic         l2_written;    // the row-valid bit of the row read
+  logic         l2_last_hit;   // L3 wrote this row in the last cycle
 
   logic         l3_valid;
   logic [255:0] l3_data;
@@ -147,6 +157,9 @@ module tre_lane_pipe (
   logic         l3_rmw;        // the row may hold bytes, so read it first
   logic         l3_old_any;
   logic [31:0]  l3_old;
+  logic [31:0]  l3_drop;       // byte lanes behind the head
+  logic         l3_last_hit;   // the previous L3 beat wrote this row
+  logic         keep_first;
 
   logic         l4_valid;
   logic [255:0] l4_data;
@@ -156,7 +169,8 @@ module tre_lane_pipe (
   logic [31:0]  l4_compare;    // keep-first overlap bytes
   logic [31:0]  l4_merged;
   logic         l4_full;
-  logic         l4_forward;
+  logic [31:0]  l4_buffered;   // old bytes come from the write buffer
+  logic [1:0][31:0] l4_stored; // old bytes come from a bank, per bank
 
   // last bitmap write, for one cycle
   logic         last_valid;
@@ -178,6 +192,8 @@ module tre_lane_pipe (
   logic [26:0]  src_number;
   logic         src_eor;
   logic [31:0]  src_head;
+  logic         src_open;
+  logic [3:0]   src_epoch_now;
   logic [26:0]  src_distance;
   logic         src_stale;
   logic         src_behind;
@@ -199,7 +215,16 @@ module tre_lane_pipe (
   assign src_number = src_beat[321:295];
   assign src_eor    = src_beat[322];
 
-  assign src_head = head[src_ctx];
+  always_comb begin
+    src_head  = '0;
+    src_open  = 1'b0;
+    src_epoch_now = '0;
+    for (int c = 0; c < 8; c++) begin
+      src_head      = src_head | (src_select[c] ? head[c] : 32'h0);
+      src_open      = src_open | (src_select[c] && open[c]);
+      src_epoch_now = src_epoch_now | (src_select[c] ? epoch[c] : 4'h0);
+    end
+  end
 
   tre_lane_adder #(
     .WIDTH (27)
@@ -241,12 +266,25 @@ module tre_lane_pipe (
   assign upper_next = (upper_differ[0] && (&next_bit_ok)) ||
                       ((&upper_head) && (upper_number == 21'd0));
 
-  assign src_stale  = !open[src_ctx] || (epoch[src_ctx] != src_epoch);
+  assign src_stale  = !src_open || (src_epoch_now != src_epoch);
   assign src_behind = src_distance[26];
   assign src_window = lower_borrow ? upper_next : upper_equal;
   assign src_drop   = src_behind ? 32'hFFFF_FFFF :
                       (upper_equal && (src_number[5:0] == src_head[10:5])) ? below(src_head[4:0]) : 32'h0;
   assign src_keep     = src_mask & ~src_drop;
+
+  // HEAD MOVES
+  // A take moves the head within its row or past it. The drop masks of the
+  // beats in flight follow it, so L3 needs no second window test.
+  logic [31:0] take_drop;
+  logic        take_src;
+  logic        take_l2;
+  logic        take_l3;
+
+  assign take_drop = take_row ? 32'hFFFF_FFFF : below(take_offset);
+  assign take_src  = take_valid && (take_ctx == src_ctx) && (take_slot == src_number[5:0]);
+  assign take_l2   = take_valid && (take_ctx == l2_ctx) && (take_slot == l2_number[5:0]);
+  assign take_l3   = take_valid && (take_ctx == l3_ctx) && (take_slot == l3_beat[5:0]);
 
   assign probe_go = probe_pick && advance2;
   assign src_take = src_valid && !hold && !probe_go && advance2;
@@ -280,6 +318,24 @@ module tre_lane_pipe (
   assign read_ctx     = probe_pick ? probe_target : src_ctx;
   assign read_slot    = probe_pick ? probe_number[5:0] : src_number[5:0];
 
+  // The row-valid bit is looked up with the read. A row retired in the same
+  // cycle is behind the head by then, so its bytes are dropped anyway.
+  logic [63:0] src_rows;
+  logic [63:0] probe_rows;
+  logic        src_written;
+  logic        probe_written;
+
+  always_comb begin
+    src_rows = '0;
+    for (int c = 0; c < 8; c++) begin
+      src_rows = src_rows | (src_select[c] ? row_valid[c] : 64'h0);
+    end
+  end
+
+  assign probe_rows    = row_valid[probe_target];
+  assign src_written   = src_rows[src_number[5:0]];
+  assign probe_written = probe_rows[probe_number[5:0]];
+
   tre_lane_bitmap u_bitmap (
     .clk        (clk),
     .read       (probe_pick || src_valid),
@@ -305,6 +361,7 @@ module tre_lane_pipe (
     l2_data    <= src_data;
     l2_mask    <= probe_pick ? 32'h0 : (src_window ? src_keep : src_mask);
     l2_ctx     <= read_ctx;
+    l2_written <= probe_pick ? probe_written : src_written;
     l2_number  <= probe_pick ? probe_number : src_number;
     l2_eor     <= src_eor;
     l2_probe   <= probe_pick;
@@ -312,11 +369,17 @@ module tre_lane_pipe (
     l2_spill   <= !probe_pick && !src_stale && !src_behind && !src_window;
     l2_stale   <= !probe_pick && src_stale;
     l2_dropped <= (probe_pick || src_stale || (!src_behind && !src_window)) ? 32'h0 : (src_mask & src_drop);
-    l2_drop    <= probe_pick ? 32'h0 : src_drop;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load2) begin
+      l2_drop <= probe_pick ? 32'h0 : (src_drop | (take_src ? take_drop : 32'h0));
+    end else begin
+      l2_drop <= l2_drop | (take_l2 ? take_drop : 32'h0);
+    end
   end
 
   // L2 BITMAP MERGE AND SPILL
-  logic [63:0] l2_rows;
   logic [31:0] l2_read;
   logic [31:0] l2_old;
   logic        l2_same_row;
@@ -338,13 +401,12 @@ module tre_lane_pipe (
   assign spill_push = l2_valid && l2_spill && spill_room;
   assign spill_entry = {l2_eor, popcount32(l2_mask), l2_number, first_set32(l2_mask), l2_ctx, l2_data};
 
-  assign l2_rows = row_valid[l2_ctx];
-  assign l2_read = l2_rows[l2_number[5:0]] ? bitmap_old : 32'h0;
+  assign l2_read = l2_written ? bitmap_old : 32'h0;
 
   // A bitmap write is complete in the word, so it replaces what was read
   always_comb begin
     l2_old = l2_fresh ? l2_read : l2_held;
-    if (last_valid && (last_ctx == l2_ctx) && (last_slot == l2_number[5:0])) begin
+    if (last_valid && l2_last_hit) begin
       l2_old = last_mask;
     end
   end
@@ -372,11 +434,17 @@ module tre_lane_pipe (
     end
   end
 
+  // The next bitmap write to bypass comes from the beat in L3 now
+  logic l3_row_read;
+
+  assign l3_row_read = l3_valid && !l3_probe && (l3_ctx == read_ctx) && (l3_beat[5:0] == read_slot);
+
+  always_ff @(posedge clk) begin
+    l2_last_hit <= load2 ? l3_row_read : l2_same_row;
+  end
+
   // L3 SECOND WINDOW TEST AND FILL
   logic [31:0] l3_old_now;
-  logic [31:0] l3_head;
-  logic [7:0]  l3_distance;
-  logic [31:0] l3_drop;
   logic [31:0] l3_keep;
   logic [31:0] l3_overlap;
   logic        l3_full;
@@ -385,25 +453,10 @@ module tre_lane_pipe (
   logic        l3_bank;
   logic        l3_act;
   logic        l3_direct;
-  logic        keep_first;
 
-  assign l3_old_now  = (last_valid && (last_ctx == l3_ctx) && (last_slot == l3_beat[5:0])) ?
-                       last_mask : l3_old;
-  assign l3_head = head[l3_ctx];
-
-  // The head moves at most 64 beats between the two tests, so eight bits
-  // of beat number are enough here.
-  tre_lane_adder #(
-    .WIDTH (8)
-  ) u_l3_distance (
-    .a        (l3_beat),
-    .b        (~l3_head[12:5]),
-    .carry_in (1'b1),
-    .sum      (l3_distance)
-  );
-
-  assign l3_drop     = l3_distance[7] ? 32'hFFFF_FFFF :
-                       (l3_distance == 8'd0) ? below(l3_head[4:0]) : 32'h0;
+  // Only the beat that left L3 in the last cycle can have written this row
+  // since L2 read it.
+  assign l3_old_now  = (last_valid && l3_last_hit) ? last_mask : l3_old;
   assign l3_keep     = l3_mask & ~l3_drop;
   assign l3_kept     = (l3_keep != 32'h0);
   assign l3_overlap  = l3_keep & l3_old_now;
@@ -411,7 +464,6 @@ module tre_lane_pipe (
   assign l3_full     = &(l3_merged | l3_drop);
   assign l3_bank     = l3_beat[0];
   assign l3_forward  = l4_valid && (l4_ctx == l3_ctx) && (l4_slot == l3_beat[5:0]);
-  assign keep_first  = !policy[l3_ctx];
 
   // Bank use is decided from the type found at L2. A beat that lost its
   // bytes to the drain since then still takes its slot, and writes nothing
@@ -455,13 +507,17 @@ module tre_lane_pipe (
     l3_write   <= !l2_probe && (l2_mask != 32'h0);
     l3_rmw     <= ((l2_old & ~l2_drop) != 32'h0) || l2_same_row;
     l3_old_any <= !l2_probe && ((l2_old != 32'h0) || l2_same_row);
+    l3_last_hit <= l2_same_row;
+    keep_first <= !policy[l2_ctx];
   end
 
   always_ff @(posedge clk) begin
     if (advance3) begin
-      l3_old <= l2_old;
+      l3_old  <= l2_old;
+      l3_drop <= l2_drop | (take_l2 ? take_drop : 32'h0);
     end else begin
-      l3_old <= l3_old_now;
+      l3_old  <= l3_old_now;
+      l3_drop <= l3_drop | (take_l3 ? take_drop : 32'h0);
     end
   end
 
@@ -482,15 +538,33 @@ module tre_lane_pipe (
   end
 
   // L4 PAYLOAD MERGE
+  logic [255:0] l4_early;
   logic [255:0] l4_old;
-  logic [255:0] l4_new;
-  logic         l4_mismatch;
+  logic [255:0] write_data;
+  logic [31:0]  l4_differ;
+  logic [31:0]  l4_take_next;
   logic         l4_load;
 
-  assign l4_load     = l3_act && l3_write && l3_rmw && l3_kept;
-  assign l4_old      = l4_forward ? buffer_data[0] : payload_rdata[l4_slot[0]];
-  assign l4_new      = (bytes_of(l4_take) & l4_data) | (~bytes_of(l4_take) & l4_old);
-  assign l4_mismatch = (((l4_data ^ l4_old) & bytes_of(l4_compare)) != 256'h0);
+  assign l4_load      = l3_act && l3_write && l3_rmw && l3_kept;
+  assign l4_take_next = l3_keep & ~(keep_first ? l3_overlap : 32'h0);
+
+  // The old bytes come from a bank late in the cycle, so every byte has its
+  // own registered selects and the bank data passes a single mux level.
+  for (genvar i = 0; i < 32; i++) begin : g_byte
+    logic [7:0] early;
+    logic [7:0] old;
+
+    assign early = !l4_valid ? l3_data[8*i +: 8] :
+                   l4_take[i] ? l4_data[8*i +: 8] : buffer_data[0][8*i +: 8];
+    assign old   = l4_buffered[i] ? buffer_data[0][8*i +: 8] :
+                   l4_stored[1][i] ? payload_rdata[1][8*i +: 8] : payload_rdata[0][8*i +: 8];
+
+    assign l4_early[8*i +: 8]   = early;
+    assign l4_old[8*i +: 8]     = old;
+    assign write_data[8*i +: 8] = l4_stored[0][i] ? payload_rdata[0][8*i +: 8] :
+                                  l4_stored[1][i] ? payload_rdata[1][8*i +: 8] : early;
+    assign l4_differ[i]         = l4_compare[i] && (l4_data[8*i +: 8] != old);
+  end
 
   logic l4_clk;
 
@@ -505,20 +579,33 @@ module tre_lane_pipe (
     l4_data    <= l3_data;
     l4_ctx     <= l3_ctx;
     l4_slot    <= l3_beat[5:0];
-    l4_take    <= l3_keep & ~(keep_first ? l3_overlap : 32'h0);
-    l4_compare <= keep_first ? l3_overlap : 32'h0;
-    l4_merged  <= l3_merged;
-    l4_full    <= l3_full;
-    l4_forward <= l3_forward;
+    l4_take     <= l4_take_next;
+    l4_compare  <= keep_first ? l3_overlap : 32'h0;
+    l4_merged   <= l3_merged;
+    l4_full     <= l3_full;
+    l4_buffered <= l3_forward ? ~l4_take_next : 32'h0;
   end
+
+  // The bank selects are cleared when L4 is empty, so the write data of L3
+  // passes them.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      l4_stored[b] <= (l4_load && !l3_forward && (l3_bank == 1'(b))) ? ~l4_take_next : 32'h0;
+    end
+  end
+
+  // The keep-first compare is registered per byte before it is reduced
+  logic [31:0] mismatch_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l4_valid       <= 1'b0;
+      mismatch_bytes <= '0;
       mismatch_event <= 1'b0;
     end else begin
       l4_valid       <= l4_load;
-      mismatch_event <= l4_valid && l4_mismatch;
+      mismatch_bytes <= l4_valid ? l4_differ : 32'h0;
+      mismatch_event <= (mismatch_bytes != 32'h0);
     end
   end
 
@@ -538,7 +625,7 @@ module tre_lane_pipe (
     .drain_read  (drain_read),
     .drain_bank  (drain_bank),
     .drain_addr  (drain_addr),
-    .wdata       (l4_valid ? l4_new : l3_data),
+    .wdata       (write_data),
     .rdata       (payload_rdata)
   );
 
@@ -547,11 +634,9 @@ module tre_lane_pipe (
   // read-modify-write of the same row, and the drain takes either, which
   // keeps it off the bank that in-order traffic is writing.
   logic         buffer_load;
-  logic [255:0] buffer_next;
   logic         buffer_clk;
 
   assign buffer_load = l3_direct || l4_valid;
-  assign buffer_next = l4_valid ? l4_new : l3_data;
 
   tre_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -561,7 +646,7 @@ module tre_lane_pipe (
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_data[0] <= buffer_next;
+    buffer_data[0] <= write_data;
     buffer_data[1] <= buffer_data[0];
     buffer_tag[0]  <= l4_valid ? {l4_ctx, l4_slot} : {l3_ctx, l3_beat[5:0]};
     buffer_tag[1]  <= buffer_tag[0];

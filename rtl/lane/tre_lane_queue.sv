@@ -12,6 +12,7 @@ module tre_lane_queue #(
   input  logic [WIDTH-1:0] push_entry,
 
   input  logic             grant,
+  output logic             waiting,        // an offer is not yet granted
   output logic [WIDTH-1:0] head_entry
 );
 
@@ -48,7 +49,8 @@ module tre_lane_queue #(
   // POINTERS AND OFFER LIMIT
   // Four entries cover the round trip from offer to grant with one cycle
   // to spare, below the limit of eight ungranted offers.
-  assign room = (outstanding != DEPTH[PW:0]);
+  assign room    = (outstanding != DEPTH[PW:0]);
+  assign waiting = (outstanding != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,7 +64,7 @@ module tre_lane_queue #(
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      outstanding <= outstanding + {{PW{1'b0}}, offer} - {{PW{1'b0}}, grant};
+      outstanding <= grant ? outstanding + {{PW{1'b0}}, offer} - 1'b1 : outstanding + {{PW{1'b0}}, offer};
     end
   end
 

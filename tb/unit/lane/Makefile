@@ -18,7 +18,7 @@ MUTANT := $(BUILD)/mutant
 mutant:
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/rtl
 	cp $(ROOT)/rtl/lane/*.sv $(MUTANT)/rtl/
-	sed -i 's/l4_take    <= l3_keep & ~(keep_first ? l3_overlap : 32.h0);/l4_take    <= l3_keep;/' $(MUTANT)/rtl/tre_lane_pipe.sv
+	sed -i 's/assign l4_take_next = l3_keep & ~(keep_first ? l3_overlap : 32.h0);/assign l4_take_next = l3_keep;/' $(MUTANT)/rtl/tre_lane_pipe.sv
 	! cmp -s $(ROOT)/rtl/lane/tre_lane_pipe.sv $(MUTANT)/rtl/tre_lane_pipe.sv
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tre_lane_tb --Mdir $(MUTANT)/obj -o Vtre_lane_tb tre_lane_tb.sv \

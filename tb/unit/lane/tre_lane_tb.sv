@@ -349,6 +349,26 @@ module tre_lane_tb;
     end
   end
 
+  // CONTEXT STATE COPIES
+  // The next-row bit and the head-byte flag are kept beside the state they
+  // copy, so they are checked against it every cycle.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < 8; c++) begin
+        if (dut.next_complete[c] !== dut.summary[c][dut.head_next[c][5:0]]) begin
+          fail($sformatf("ctx %0d next-row bit %0b, summary has %0b", c, dut.next_complete[c],
+                         dut.summary[c][dut.head_next[c][5:0]]));
+        end
+        if (dut.head_next[c] !== dut.head[c][31:5] + 27'd1) begin
+          fail($sformatf("ctx %0d next row %h for head %h", c, dut.head_next[c], dut.head[c]));
+        end
+        if (dut.head_present[c] && !dut.head_mask[c][dut.head[c][4:0]]) begin
+          fail($sformatf("ctx %0d head byte flagged but not in the head-row mask", c));
+        end
+      end
+    end
+  end
+
   // EVENT COUNTS
   int probes = 0;
   int merges = 0;
