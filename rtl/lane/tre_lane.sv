@@ -76,6 +76,7 @@ module tre_lane (
   logic [5:0]       fill_slot;
   logic             take_valid;
   logic [2:0]       take_ctx;
+  logic [7:0]       take_select;
   logic [5:0]       take_slot;
   logic             take_row;
   logic [31:0]      take_head;
@@ -103,8 +104,7 @@ module tre_lane (
     .fill_ctx     (fill_ctx),
     .fill_slot    (fill_slot),
     .take_valid   (take_valid),
-    .take_ctx     (take_ctx),
-    .take_slot    (take_slot),
+    .take_select  (take_select),
     .take_row     (take_row),
     .take_head    (take_head),
     .take_head_next (take_head_next),
@@ -166,8 +166,9 @@ module tre_lane (
   logic                merge_bank;
   logic                fill_busy;
   logic                fill_bank;
-  logic [1:0]          buffer_valid;
-  logic [1:0][8:0]     buffer_tag;
+  logic                direct_busy;
+  logic [1:0]          buffer_valid_next;
+  logic [1:0][8:0]     buffer_tag_next;
   logic [1:0][255:0]   buffer_data;
   logic                stale_pulse;
   logic                spill_pulse;
@@ -219,8 +220,9 @@ module tre_lane (
     .merge_bank     (merge_bank),
     .fill_busy      (fill_busy),
     .fill_bank      (fill_bank),
-    .buffer_valid   (buffer_valid),
-    .buffer_tag     (buffer_tag),
+    .direct_busy    (direct_busy),
+    .buffer_valid_next (buffer_valid_next),
+    .buffer_tag_next   (buffer_tag_next),
     .buffer_data    (buffer_data),
     .vis_valid      (vis_valid),
     .vis_ctx        (vis_ctx),
@@ -269,8 +271,9 @@ module tre_lane (
     .merge_bank    (merge_bank),
     .fill_busy     (fill_busy),
     .fill_bank     (fill_bank),
-    .buffer_valid  (buffer_valid),
-    .buffer_tag    (buffer_tag),
+    .direct_busy   (direct_busy),
+    .buffer_valid_next (buffer_valid_next),
+    .buffer_tag_next   (buffer_tag_next),
     .buffer_data   (buffer_data),
     .payload_rdata (payload_rdata),
     .drain_read    (drain_read),
@@ -278,6 +281,7 @@ module tre_lane (
     .drain_addr    (drain_addr),
     .take_valid    (take_valid),
     .take_ctx      (take_ctx),
+    .take_select   (take_select),
     .take_slot     (take_slot),
     .take_row      (take_row),
     .take_head     (take_head),

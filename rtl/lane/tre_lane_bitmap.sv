@@ -10,14 +10,15 @@ module tre_lane_bitmap (
   input  logic        write,
   input  logic [2:0]  write_ctx,
   input  logic [5:0]  write_slot,
+  input  logic [3:0]  write_half,    // write_slot[1:0], one-hot
   input  logic [31:0] write_mask
 );
 
   logic [1:0][63:0] rdata;
   logic [1:0]  read_select;
-  logic [63:0] wmask;
 
-  assign wmask = write_slot[1] ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+  // Each half of each register file has its own mask select, which keeps
+  // the mask nets short along the macro pins.
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
     tre_rf_128x64 u_rf (
@@ -28,7 +29,7 @@ module tre_lane_bitmap (
       .write (write && (write_slot[0] == 1'(p))),
       .waddr ({write_ctx, write_slot[5:2]}),
       .wdata ({write_mask, write_mask}),
-      .wmask (wmask)
+      .wmask ({{32{write_half[2+p]}}, {32{write_half[p]}}})
     );
   end
 

@@ -19,8 +19,7 @@ module tre_lane_context (
 
   // drain beat taken
   input  logic             take_valid,
-  input  logic [2:0]       take_ctx,
-  input  logic [5:0]       take_slot,
+  input  logic [7:0]       take_select,    // context taken, one-hot
   input  logic             take_row,       // the beat ends its row
   input  logic [31:0]      take_head,
   input  logic [26:0]      take_head_next,
@@ -117,7 +116,7 @@ module tre_lane_context (
 
     assign vis_here   = vis_valid && (vis_ctx == c);
     assign fill_here  = fill_valid && (fill_ctx == c);
-    assign take_here  = take_valid && (take_ctx == c);
+    assign take_here  = take_valid && take_select[c];
     assign apply_here = apply_valid && (apply_ctx == c);
 
     tre_clock_gate u_state_gate (

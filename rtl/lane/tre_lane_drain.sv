@@ -24,8 +24,9 @@ module tre_lane_drain (
   input  logic                 merge_bank,
   input  logic                 fill_busy,
   input  logic                 fill_bank,
-  input  logic [1:0]           buffer_valid,
-  input  logic [1:0][8:0]      buffer_tag,
+  input  logic                 direct_busy,    // a full new beat writes fill_bank
+  input  logic [1:0]           buffer_valid_next,
+  input  logic [1:0][8:0]      buffer_tag_next,
   input  logic [1:0][255:0]    buffer_data,
   input  logic [1:0][255:0]    payload_rdata,
 
@@ -36,6 +37,7 @@ module tre_lane_drain (
   // head update
   output logic                 take_valid,
   output logic [2:0]           take_ctx,
+  output logic [7:0]           take_select,
   output logic [5:0]           take_slot,
   output logic                 take_row,
   output logic [31:0]          take_head,
@@ -113,7 +115,7 @@ module tre_lane_drain (
   // state taken when the run is chosen. Bytes that arrive later wait for
   // the next run, which keeps the per-context muxes out of the take path.
   logic        run_first;
-  logic [7:0]  run_select;     // run_ctx, one-hot
+  logic [7:0]  run_select;     // run_ctx, one-hot, zero without a run
   logic [31:0] run_seq;
   logic [26:0] run_next_row;
   logic [5:0]  run_slot;       // row of the next beat
@@ -122,7 +124,7 @@ module tre_lane_drain (
   logic        run_next_complete;
   logic [63:0] run_rows;       // complete rows at the first beat
   logic [5:0]  run_base;       // head row at the first beat
-  logic        run_last;       // the next beat after the first ends the run
+  logic        run_last;       // the beat, if not the first, ends the run
   logic [2:0]  last_served;
 
   // CONTEXT OF THE RUN
@@ -186,12 +188,11 @@ module tre_lane_drain (
   logic take;
   logic block;
 
-  assign hit_new = buffer_valid[0] && (buffer_tag[0] == {run_ctx, beat_slot});
-  assign hit_old = buffer_valid[1] && (buffer_tag[1] == {run_ctx, beat_slot});
-
-  // A read-modify-write owns its bank for both of its cycles
+  // A read-modify-write owns its bank for both of its cycles, and a full new
+  // beat owns it for its write
   assign block = (merge_busy && (merge_bank == beat_slot[0])) ||
                  (fill_busy && (fill_bank == beat_slot[0])) ||
+                 (direct_busy && (fill_bank == beat_slot[0]) && !hit_new && !hit_old) ||
                  !room;
   assign take  = run_valid && !block;
 
@@ -212,6 +213,7 @@ module tre_lane_drain (
 
   assign take_valid     = take;
   assign take_ctx       = run_ctx;
+  assign take_select    = run_select;
   assign take_slot      = beat_slot;
   assign take_row       = beat_row;
   assign take_head      = beat_row ? {run_next_row, 5'd0} : {beat_seq[31:5], prefix_end};
@@ -235,7 +237,7 @@ module tre_lane_drain (
   logic        switch;
 
   assign ready        = open & ~stale & ~frozen & head_present;
-  assign others       = ready & ~(run_valid ? run_select : 8'h0);
+  assign others       = ready & ~run_select;
   assign others_upper = others & ~(8'hFF >> (3'd7 - last_served));
   assign pick_select  = (others_upper != 8'h0) ? lowest_set8(others_upper) : lowest_set8(others);
   assign pick         = index8(pick_select);
@@ -274,7 +276,8 @@ module tre_lane_drain (
         run_select  <= pick_select;
         last_served <= pick;
       end else begin
-        run_valid <= proceed;
+        run_valid  <= proceed;
+        run_select <= proceed ? run_select : 8'h0;
       end
     end else if (take) begin
       run_first <= 1'b0;
@@ -298,6 +301,40 @@ module tre_lane_drain (
       run_mask          <= ctx_next_complete ? 32'hFFFF_FFFF : ctx_next_mask;
       run_complete      <= ctx_next_complete;
       run_next_complete <= ctx_after_complete;
+    end
+  end
+
+  // WRITE BUFFER HITS
+  // The row of the next beat is compared with the tags the write buffer
+  // will hold, so the take decision starts from flops. A new run may start
+  // in any context, so each context's head row is compared in advance.
+  logic [1:0][7:0] pick_hits;
+  logic [1:0]      hit_next;
+  logic [8:0]      row_next;
+
+  for (genvar k = 0; k < 2; k++) begin : g_pick_hit
+    for (genvar c = 0; c < 8; c++) begin : g_ctx
+      logic [31:0] context_head;
+
+      assign context_head    = head[c];
+      assign pick_hits[k][c] = (buffer_tag_next[k] == {3'(c), context_head[10:5]});
+    end
+  end
+
+  assign row_next = take ? {run_ctx, next_slot} : {run_ctx, beat_slot};
+
+  for (genvar k = 0; k < 2; k++) begin : g_hit
+    assign hit_next[k] = buffer_valid_next[k] &&
+                         (switch ? ((pick_hits[k] & pick_select) != 8'h0) : (buffer_tag_next[k] == row_next));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_new <= 1'b0;
+      hit_old <= 1'b0;
+    end else begin
+      hit_new <= hit_next[0];
+      hit_old <= hit_next[1];
     end
   end
 

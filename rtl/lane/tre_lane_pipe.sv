@@ -44,8 +44,9 @@ module tre_lane_pipe (
   output logic                 merge_bank,
   output logic                 fill_busy,
   output logic                 fill_bank,
-  output logic [1:0]           buffer_valid,
-  output logic [1:0][8:0]      buffer_tag,
+  output logic                 direct_busy,
+  output logic [1:0]           buffer_valid_next,
+  output logic [1:0][8:0]      buffer_tag_next,
   output logic [1:0][255:0]    buffer_data,
 
   // state updates
@@ -158,6 +159,7 @@ module tre_lane_pipe (
   logic         l3_old_any;
   logic [31:0]  l3_old;
   logic [31:0]  l3_drop;       // byte lanes behind the head
+  logic [3:0]   l3_half;       // bitmap half written, by beat[1:0]
   logic         l3_last_hit;   // the previous L3 beat wrote this row
   logic         keep_first;
 
@@ -174,8 +176,6 @@ module tre_lane_pipe (
 
   // last bitmap write, for one cycle
   logic         last_valid;
-  logic [2:0]   last_ctx;
-  logic [5:0]   last_slot;
   logic [31:0]  last_mask;
 
   logic         advance2;
@@ -325,13 +325,7 @@ module tre_lane_pipe (
   logic        src_written;
   logic        probe_written;
 
-  always_comb begin
-    src_rows = '0;
-    for (int c = 0; c < 8; c++) begin
-      src_rows = src_rows | (src_select[c] ? row_valid[c] : 64'h0);
-    end
-  end
-
+  assign src_rows      = row_valid[src_ctx];
   assign probe_rows    = row_valid[probe_target];
   assign src_written   = src_rows[src_number[5:0]];
   assign probe_written = probe_rows[probe_number[5:0]];
@@ -345,6 +339,7 @@ module tre_lane_pipe (
     .write      (bitmap_write),
     .write_ctx  (l3_ctx),
     .write_slot (l3_beat[5:0]),
+    .write_half (l3_half),
     .write_mask (l3_merged)
   );
 
@@ -443,7 +438,7 @@ module tre_lane_pipe (
     l2_last_hit <= load2 ? l3_row_read : l2_same_row;
   end
 
-  // L3 SECOND WINDOW TEST AND FILL
+  // L3 FILL
   logic [31:0] l3_old_now;
   logic [31:0] l3_keep;
   logic [31:0] l3_overlap;
@@ -463,11 +458,12 @@ module tre_lane_pipe (
   assign l3_merged   = l3_old_now | l3_keep;
   assign l3_full     = &(l3_merged | l3_drop);
   assign l3_bank     = l3_beat[0];
-  assign l3_forward  = l4_valid && (l4_ctx == l3_ctx) && (l4_slot == l3_beat[5:0]);
 
   // Bank use is decided from the type found at L2. A beat that lost its
   // bytes to the drain since then still takes its slot, and writes nothing
-  // that the drain can see.
+  // that the drain can see. A full new beat writes its bank ahead of the
+  // drain, which waits instead, so that no stall decision here depends on
+  // the drain.
   always_comb begin
     if (!l3_valid) begin
       advance3 = 1'b1;
@@ -476,7 +472,7 @@ module tre_lane_pipe (
     end else if (!l3_write) begin
       advance3 = 1'b1;
     end else if (!l3_rmw) begin
-      advance3 = !l4_valid && !(drain_read && (drain_bank == l3_bank));
+      advance3 = !l4_valid;
     end else begin
       advance3 = !(l4_valid && (l4_slot[0] == l3_bank)) || l3_forward;
     end
@@ -486,8 +482,9 @@ module tre_lane_pipe (
   assign l3_direct    = l3_act && l3_write && !l3_rmw;
   assign bitmap_write = l3_act && l3_write && l3_kept;
 
-  assign fill_busy = l3_valid && l3_old_any;
-  assign fill_bank = l3_bank;
+  assign fill_busy   = l3_valid && l3_old_any;
+  assign fill_bank   = l3_bank;
+  assign direct_busy = l3_direct;
 
   logic l3_clk;
 
@@ -503,6 +500,7 @@ module tre_lane_pipe (
     l3_mask    <= l2_mask;
     l3_ctx     <= l2_ctx;
     l3_beat    <= l2_number[7:0];
+    l3_half    <= 4'd1 << l2_number[1:0];
     l3_probe   <= l2_probe;
     l3_write   <= !l2_probe && (l2_mask != 32'h0);
     l3_rmw     <= ((l2_old & ~l2_drop) != 32'h0) || l2_same_row;
@@ -586,6 +584,16 @@ module tre_lane_pipe (
     l4_buffered <= l3_forward ? ~l4_take_next : 32'h0;
   end
 
+  // The L4 beat is on this row when the L2 beat was on the row of the L3
+  // beat that moved on to L4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l3_forward <= 1'b0;
+    end else begin
+      l3_forward <= l4_load && l2_same_row;
+    end
+  end
+
   // The bank selects are cleared when L4 is empty, so the write data of L3
   // passes them.
   always_ff @(posedge clk) begin
@@ -634,9 +642,16 @@ module tre_lane_pipe (
   // read-modify-write of the same row, and the drain takes either, which
   // keeps it off the bank that in-order traffic is writing.
   logic         buffer_load;
+  logic [1:0]   buffer_valid;
+  logic [1:0][8:0] buffer_tag;
   logic         buffer_clk;
 
   assign buffer_load = l3_direct || l4_valid;
+
+  // The drain compares its next row with the tags the buffer will hold
+  assign buffer_tag_next[0]  = buffer_load ? (l4_valid ? {l4_ctx, l4_slot} : {l3_ctx, l3_beat[5:0]}) : buffer_tag[0];
+  assign buffer_tag_next[1]  = buffer_load ? buffer_tag[0] : buffer_tag[1];
+  assign buffer_valid_next   = buffer_load ? {buffer_valid[0], 1'b1} : buffer_valid;
 
   tre_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -648,15 +663,14 @@ module tre_lane_pipe (
   always_ff @(posedge buffer_clk) begin
     buffer_data[0] <= write_data;
     buffer_data[1] <= buffer_data[0];
-    buffer_tag[0]  <= l4_valid ? {l4_ctx, l4_slot} : {l3_ctx, l3_beat[5:0]};
-    buffer_tag[1]  <= buffer_tag[0];
+    buffer_tag     <= buffer_tag_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
-    end else if (buffer_load) begin
-      buffer_valid <= {buffer_valid[0], 1'b1};
+    end else begin
+      buffer_valid <= buffer_valid_next;
     end
   end
 
@@ -671,8 +685,6 @@ module tre_lane_pipe (
 
   always_ff @(posedge clk) begin
     if (bitmap_write) begin
-      last_ctx  <= l3_ctx;
-      last_slot <= l3_beat[5:0];
       last_mask <= l3_merged;
     end
   end

@@ -1,4 +1,4 @@
-// Output queue of offered beats of one kind, popped by the grant.
+// Output queue of offered beats of one kind, shifted after each grant.
 module tre_lane_queue #(
   parameter int WIDTH = 298
 ) (
@@ -13,58 +13,68 @@ module tre_lane_queue #(
 
   input  logic             grant,
   output logic             waiting,        // an offer is not yet granted
-  output logic [WIDTH-1:0] head_entry
+  output logic [WIDTH-1:0] head_entry      // oldest beat not yet granted
 );
 
   localparam int DEPTH = 4;
-  localparam int PW    = 2;
 
-  logic [PW-1:0]    read_ptr;
-  logic [PW-1:0]    write_ptr;
-  logic [PW:0]      outstanding;   // offers not yet granted
+  logic [2:0]                  outstanding;  // offers not yet granted
+  logic [2:0]                  stored;       // entries, the granted one until it shifts out
+  logic                        granted;      // a grant in the last cycle
+  logic [2:0]                  push_index;
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
   // STORAGE
+  // The grant arrives late, so it only steers the output register. The
+  // granted entry leaves in the next cycle, and until then the head is the
+  // entry behind it. Four entries hold every offer that is not granted.
+  assign push_index = stored - {2'b0, granted};
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic             load;
+    logic [WIDTH-1:0] stored_entry;
+    logic [WIDTH-1:0] behind;
+
+    assign load = push && (push_index == 3'(i));
+
+    if (i == DEPTH - 1) begin : g_last
+      assign behind = push_entry;
+    end else begin : g_shift
+      assign behind = entry[i+1];
+    end
 
     tre_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && (write_ptr == 2'(i))),
+      .enable      (load || granted),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    logic [WIDTH-1:0] stored;
-
     always_ff @(posedge entry_clk) begin
-      stored <= push_entry;
+      stored_entry <= load ? push_entry : behind;
     end
 
-    assign entry[i] = stored;
+    assign entry[i] = stored_entry;
   end
 
-  assign head_entry = entry[read_ptr];
+  assign head_entry = granted ? entry[1] : entry[0];
 
-  // POINTERS AND OFFER LIMIT
+  // COUNTS AND OFFER LIMIT
   // Four entries cover the round trip from offer to grant with one cycle
   // to spare, below the limit of eight ungranted offers.
-  assign room    = (outstanding != DEPTH[PW:0]);
-  assign waiting = (outstanding != '0);
+  assign room    = (outstanding != 3'(DEPTH));
+  assign waiting = (outstanding != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ptr    <= '0;
-      write_ptr   <= '0;
       outstanding <= '0;
+      stored      <= '0;
+      granted     <= 1'b0;
     end else begin
-      if (grant) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      if (push) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      outstanding <= grant ? outstanding + {{PW{1'b0}}, offer} - 1'b1 : outstanding + {{PW{1'b0}}, offer};
+      outstanding <= grant ? outstanding + {2'b0, offer} - 3'd1 : outstanding + {2'b0, offer};
+      stored      <= stored + {2'b0, push} - {2'b0, granted};
+      granted     <= grant;
     end
   end
 

@@ -349,10 +349,31 @@ module tre_lane_tb;
     end
   end
 
-  // CONTEXT STATE COPIES
-  // The next-row bit and the head-byte flag are kept beside the state they
-  // copy, so they are checked against it every cycle.
+  // OUTPUT QUEUE DEPTH
   always @(posedge clk) begin
+    if (rst_n && dut.u_drain_queue.push && dut.u_drain_queue.push_index > 3) begin
+      fail("drain queue pushed past its last entry");
+    end
+    if (rst_n && dut.u_spill_queue.push && dut.u_spill_queue.push_index > 3) begin
+      fail("spill queue pushed past its last entry");
+    end
+  end
+
+  // REGISTERED COPIES
+  // The next-row bit, the head-byte flag and the write-buffer hits are kept
+  // beside the state they copy, so they are checked against it every cycle.
+  always @(posedge clk) begin
+    if (rst_n && dut.u_drain.run_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        logic hit;
+        hit = dut.u_pipe.buffer_valid[k] &&
+              dut.u_pipe.buffer_tag[k] == {dut.u_drain.run_ctx, dut.u_drain.run_slot};
+        if ((k == 0 ? dut.u_drain.hit_new : dut.u_drain.hit_old) !== hit) begin
+          fail($sformatf("drain write-buffer hit %0d is %0b, tags give %0b", k,
+                         k == 0 ? dut.u_drain.hit_new : dut.u_drain.hit_old, hit));
+        end
+      end
+    end
     if (rst_n) begin
       for (int c = 0; c < 8; c++) begin
         if (dut.next_complete[c] !== dut.summary[c][dut.head_next[c][5:0]]) begin
