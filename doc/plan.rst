@@ -135,9 +135,23 @@ Rules that keep the pipeline correct:
 - The drain does not forward the head row from the write buffer while L4
   holds a write to that row, and L3 forwarding includes the row that L4
   writes in the same cycle.
+- A full new beat takes its payload bank ahead of the drain, and the
+  drain waits one cycle instead, so no stall decision at L3 depends on the
+  drain.
+- A drained run's first beat uses the head-row mask as it was when the run
+  was chosen. Bytes that arrive later go in the next run.
 - Beats whose epoch differs from the context's epoch are dropped. An open
   or close raises the epoch in the aligner and in the lane, and the ring
   write is acknowledged after both took effect.
+
+Timing is met by keeping wide selections off the critical paths. The drop
+masks at L2 and L3 are registers that follow each drain take of their row,
+so no head comparison or adder sits at L3. Each context keeps its next row,
+whether that row is complete and whether the head byte is present, so the
+drain's take never goes through the 512-bit summary selection. The output
+queues shift one cycle after a grant, so a grant only selects between fixed
+registers, and the counters are built from bytes so that no carry crosses
+32 bits in one cycle.
 
 The bitmap read-modify-write must reach the write register in one cycle.
 The L2 path holds the register file's clock-to-output (218 ps, plus 10%
