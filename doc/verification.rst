@@ -45,6 +45,12 @@ The drain rules are checked on the same beats:
 - A beat without ``egr_eor`` ends at a beat boundary.
 - A drained run has at most 64 beats.
 - No beat of another context of the same lane leaves inside a drained run.
+- Where the bench knows which rows were complete when a run started, the
+  run must have exactly that many beats, with ``egr_eor`` on the last.
+  These are runs that start when the head row arrives behind rows that
+  were stored well before it.
+- A run within one aligned beat, sent to an idle engine after the bytes
+  before it have left, must leave as one egress beat.
 
 A spill beat must be the oldest expected spill beat of its lane, whole,
 with its own data and ``spl_eor``. After each step the bench waits for the
@@ -106,9 +112,9 @@ covers.
    * - ``test=gaps``
      - Gaps filled by partial beats in random, ascending and descending
        order after every payload slot was used once. Partial beats into a
-       lane while it drains a 64-beat run, followed by beats of another
-       lane. A random mix of gap fills, retransmissions, behind and spill
-       beats under random backpressure on both outputs.
+       lane while it drains a 64-beat run (its length exact), followed by
+       beats of another lane. A random mix of gap fills, retransmissions,
+       behind and spill beats under random backpressure on both outputs.
      - O1, B2
    * - ``test=overlap``
      - Keep-first and overwrite on stored bytes behind a gap, with whole,
@@ -124,7 +130,9 @@ covers.
      - L5
    * - ``test=malformed``
      - Each malformed case, alone and combined, with ``MALFORMED`` exact
-       (12). Then 320 single-byte runs and 60 runs of 31 bytes.
+       (12). Then 700 single-byte runs of one context, of which at least
+       133 must be accepted in 400 cycles of steady state, 320 single-byte
+       runs over two contexts and 60 runs of 31 bytes.
      - B3
    * - ``test=stalls``
      - ``spl_ready`` low for over 1,300 cycles while four contexts stream
@@ -132,21 +140,25 @@ covers.
        ``egr_ready`` low for 1,000 cycles while 200 beats spill. Then the
        ingress buffer backed up behind held spill beats, with
        ``FILL_LEVEL``, ``FILL_THRESHOLD`` and ``ing_fill_warn`` checked
-       against each other and a re-open of a context whose 10 beats wait
-       in the buffer (``STALE_BEATS`` exact).
+       against each other. Contexts of every lane are re-opened while
+       their beats wait in the buffer (``STALE_BEATS`` exact in each
+       lane).
      - O4, L2, O5
    * - ``test=latency``
      - Single full beats on an idle engine, with and without ``ing_eor``,
        on all 32 contexts. 1460-byte segments with a pause after each,
        whose tails must leave within 64 cycles. 48 back-to-back segments.
-       A context opened at a head inside a beat.
+       Partial head rows on all 32 contexts (31, 1, 5, 25 and 2 bytes),
+       each of which must leave as one beat. A context opened at a head
+       inside a beat.
      - O2
    * - ``test=duplicate``
      - Eight times a 64-beat drain, with retransmissions of the first 12
        rows sent while the drain retires them, at offsets of 0 to 7
        cycles, the last three with changed data. Then half rows of the
        next window in the retired slots, which must not leave until they
-       are complete.
+       are complete. Runs of exactly 9, 12 and 64 beats in every lane,
+       one of them from a head inside a row.
      - O5, L1
    * - ``test=reopen``
      - Twelve re-opens in mid-traffic, each with its head placed so that
@@ -155,20 +167,25 @@ covers.
        re-open, and 17 opens of one context to wrap its epoch.
      - O5, L1
    * - ``test=resets``
-     - Core reset in mid-traffic with four ring accesses during it, and a
-       beat offered when ``ing_ready`` first rises. Core reset asserted at
-       ten points of an ``OPEN`` and released at eight points after one
-       arrived. Ring reset in mid-traffic, a flit ignored during it, a
-       flit at the fourth ``ring_clk`` edge after it, and 16 more ring
-       resets at points of a write. Both resets together.
+     - Core reset in mid-traffic with five ring accesses during it, and a
+       beat offered when ``ing_ready`` first rises. Two ``CORE_RESET``
+       responses wait behind passed flits for a free slot. Core reset
+       asserted at ten points of an ``OPEN`` and released at eight points
+       after one arrived. Ring reset in mid-traffic, a flit ignored during
+       it, a flit at the fourth ``ring_clk`` edge after it, 16 more ring
+       resets at points of a ``FILL_THRESHOLD`` write and 10 at points of
+       a ``CTRL`` write, which the core can finish after the ring node
+       forgot it. Both resets together.
      - L4
    * - ``test=registers``
      - Reset values of every register, ``NO_REGISTER`` for writes to every
        read-only register, reads of every write-only one and 41 unmapped
        addresses, the ``FILL_THRESHOLD`` limits, ``CTRL``, ``OPEN``,
        ``HEAD``, ``EPOCH`` and ``CLOSE`` for all 32 contexts, every counter
-       after traffic, ``BUSY`` on a burst of three requests, and flits
-       passed on for other nodes.
+       after traffic, ``BEATS`` in every lane with every other row of the
+       window held (32) and with all rows but the head row (63),
+       ``BUSY`` on a burst of three requests, and flits passed on for
+       other nodes.
      - none
 
 Rules the specification leaves open
@@ -189,6 +206,12 @@ chose them as follows, and each one is a check that can fail.
   ``CORE_RESET`` or carried out, but the answer and the effect must agree.
 - A flit passed on appears at the second ``ring_clk`` edge after the one
   at which it was sampled, and a ``BUSY`` response takes the same slot.
+- The extra cycles that the specification gives for a partial beat and
+  for a payload bank busy with the drain add up, so a single-byte run may
+  take three cycles in its lane.
+- An aligned beat is stored in the lane as a whole. A run that fits in one
+  aligned beat is therefore complete when the drain first sees its head
+  byte, and leaves as one beat.
 
 Running
 -------
@@ -204,8 +227,8 @@ queues of structures or associative arrays. The scoreboard needs both.
 Results
 -------
 
-``make sim`` on the RTL as first integrated gave these results. The wall
-times are for the runs alone, after a build of about one minute.
+``make sim`` on the current RTL passes every run. The wall times are for
+the runs alone, after a build of about two minutes, and add up to 5.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -214,62 +237,127 @@ times are for the runs alone, after a build of about one minute.
      - Result
      - Wall time (s)
    * - ``test=workload``
-     - fails, 2,400 egress beats in 3,000 cycles
-     - 0.11
-   * - ``test=one_context``
-     - fails at cycle 421, egress a whole window behind ingress
-     - 0.02
-   * - ``test=gaps``
-     - passes
-     - 0.66
-   * - ``test=overlap``
-     - passes
-     - 0.19
-   * - ``test=window``
-     - passes
-     - 0.29
-   * - ``test=malformed``
-     - passes
-     - 0.16
-   * - ``test=stalls``
-     - fails, 800 egress beats in 1,000 cycles
-     - 0.04
-   * - ``test=latency``
-     - passes
-     - 0.36
-   * - ``test=duplicate``
-     - passes
-     - 0.17
-   * - ``test=reopen``
      - passes
      - 0.33
+   * - ``test=one_context``
+     - passes
+     - 0.26
+   * - ``test=gaps``
+     - passes
+     - 0.80
+   * - ``test=overlap``
+     - passes
+     - 0.26
+   * - ``test=window``
+     - passes
+     - 0.50
+   * - ``test=malformed``
+     - passes
+     - 0.13
+   * - ``test=stalls``
+     - passes
+     - 0.26
+   * - ``test=latency``
+     - passes
+     - 0.48
+   * - ``test=duplicate``
+     - passes
+     - 0.22
+   * - ``test=reopen``
+     - passes
+     - 0.28
    * - ``test=resets``
      - passes
-     - 0.56
+     - 0.64
    * - ``test=registers``
      - passes
-     - 1.23
+     - 1.51
 
-The workload prints ``FIGURE throughput_gbps 217.64`` against the goal of
-272. The three failures have one cause. Egress carries four beats in every
-five cycles, for one context as for 32. In a trace of one in-order context
-the drained runs are two beats long, and every second run is followed by
-an idle cycle. With one context at full rate the lag grows by one beat in
-five cycles, and after 320 cycles the engine holds a whole window that it
-has not delivered. With the throughput checks alone taken out of a copy of the
-bench, the rest of ``test=workload`` and ``test=stalls`` passes.
+Figures from the same runs:
 
-Other figures from the same runs:
-
+- The workload prints ``FIGURE throughput_gbps 272.05``, with 3,000
+  beats in and 3,000 out in 3,000 cycles. One context and one lane also
+  reach one beat in every cycle.
 - A full in-order beat on an idle engine leaves egress 18 cycles after its
-  ingress transfer, the same on all 32 contexts and for the aligned
-  1460-byte segments (limit 20).
+  ingress transfer, on all 32 contexts and for the aligned 1460-byte
+  segments (limit 20).
 - A beat of lane 2 behind six partial beats into a draining lane 1 left
-  after 21 cycles (limit 40).
+  after 20 cycles (limit 40).
+- With ``spl_ready`` low, egress carried 1,000 beats in 1,000 cycles.
+- With 100 spill beats held, the ingress buffer held 80 beats.
+- Single-byte runs of one context were accepted at one in every cycle.
 - ``ing_ready`` rose 4 cycles after ``core_rst_n``.
-- With 100 spill beats held, the ingress buffer held 82 beats.
 
-A line-coverage build of the same runs reached 646 of the 652 coverage
-points of the RTL. The points missed are the ``test_mode`` paths, which
-the bench holds at 0, and three lines of the top's register block. Gate
-level runs were not made.
+Coverage
+~~~~~~~~
+
+The sign-off coverage check over the 12 runs gives 99.5% of lines (1171
+of 1177) and 99.2% of branches (524 of 528). No input can reach what is
+missed within the rules of the bench:
+
+- ``tre_top_regs`` state ``CHECK`` with a request present. The ring node
+  raises its request only while it sees the core out of reset, and drops
+  it within three ``ring_clk`` cycles of a core reset. A reset of the
+  minimum width therefore ends long after the request has fallen.
+- The ``default`` item of the same state machine, which no state code
+  reaches.
+- The ``test_mode`` arms of ``tre_top_reset`` and ``tre_reset_sync``,
+  because the bench holds ``test_mode`` at 0.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off mutant check passes its bars, with 28 of 30 mutants caught
+in the draw over all modules (26 needed) and 16 of 20 in control logic
+(14 needed). Each mutant that survived an earlier draw now fails a run,
+except those below. The checks that catch them are the exact run lengths
+(a drain that ended every run after two beats), the partial head rows on
+every context (a bit of the head-row mask lost in the drain's pick),
+``BEATS`` with every other row held (a bit of its population count),
+stale beats in every lane (the epoch compare of lane 0), and
+``CORE_RESET`` responses held behind passed flits (a ring node that took
+the core's response code in every cycle).
+
+These mutants change nothing that the specification constrains at the
+ports, so no test from the specification can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+   * - ``tre_lane_pipe``, ``!l2_probe`` stuck at 0 in ``l3_old_any``
+       (lane 3)
+     - A head-row probe also marks its payload bank busy for one cycle,
+       so a drain beat on that bank can leave a cycle later. The bytes,
+       their order and every count are unchanged.
+   * - ``tre_lane_pipe``, ``probe_busy`` never set (lane 2)
+     - A second probe of the same head row enters the pipeline and costs
+       one cycle of the lane's input. It only ORs bytes that are already
+       in the head-row mask.
+   * - ``tre_lane_pipe``, ``l3_forward`` stuck at 0 (lane 1)
+     - A read-modify-write right behind one on the same row waits a cycle
+       for the bank instead of taking the bytes from the write buffer.
+       Single-byte runs of one context then take two cycles each in the
+       lane (203 accepted in 400 cycles instead of 400), which is still
+       within the one extra cycle that the specification gives a partial
+       beat.
+   * - ``tre_lane_pipe``, the shift of the write buffer's second tag
+       forced in the drain's lookup (lane 0)
+     - The drain misses a hit on the older buffer entry and reads the
+       bank, which holds the same bytes. The egress trace of every run is
+       unchanged, cycle by cycle.
+   * - ``tre_lane_context``, ``next_full_q`` lost where a later write to
+       the row after the head is seen (lane 0, context 28)
+     - The flag could only fall if a write to a complete row were not
+       complete itself, and the merged mask of every write includes the
+       bytes already held. The egress trace of every run is unchanged.
+   * - ``tre_lane_bitmap``, the parity term of the write enable of
+       register file 0 forced (lane 2)
+     - The extra write has an all-zero bit mask, because the half-row
+       selects pick only register file 1, so no bit changes.
+
+We compared the egress traces with and without each mutant. For the last
+three they are the same in all 12 runs. For the first two we compared
+seven runs, and only ``test=gaps`` differs, in the cycles and the
+interleaving of the beats alone.

@@ -135,6 +135,7 @@ module tre_tb;
   bit        ctx_policy[32];
   bit [3:0]  ctx_epoch[32];
   int        ctx_run_beats[32];
+  int        run_expect[32];      // beats of the next drained run, 0 if unknown
   int        since_change[32];
   bit        old_valid[32];
   bit [31:0] old_head[32];
@@ -232,6 +233,7 @@ module tre_tb;
       ctx_policy[c] = 1'b0;
       ctx_epoch[c] = '0;
       ctx_run_beats[c] = 0;
+      run_expect[c] = 0;
       since_change[c] = 0;
       old_valid[c] = 1'b0;
       old_head[c] = '0;
@@ -541,7 +543,17 @@ module tre_tb;
       fail($sformatf("egress ctx %0d seq %08h count %0d ends inside a beat without egr_eor", ctx, seq, count));
       return;
     end
+    if (run_expect[ctx] > 0 && eor && ctx_run_beats[ctx] != run_expect[ctx]) begin
+      fail($sformatf("egress ctx %0d seq %08h: drained run of %0d beats, expected %0d", ctx, seq, ctx_run_beats[ctx],
+                     run_expect[ctx]));
+      return;
+    end
+    if (run_expect[ctx] > 0 && !eor && ctx_run_beats[ctx] >= run_expect[ctx]) begin
+      fail($sformatf("egress ctx %0d seq %08h: no egr_eor on beat %0d of a drained run", ctx, seq, ctx_run_beats[ctx]));
+      return;
+    end
     if (eor) begin
+      run_expect[ctx] = 0;
       lane_in_run[lane] = 1'b0;
       ctx_run_beats[ctx] = 0;
     end else begin
@@ -640,6 +652,7 @@ module tre_tb;
     stale_hi[lane] += since_change[ctx];
     since_change[ctx] = 0;
     ctx_run_beats[ctx] = 0;
+    run_expect[ctx] = 0;
     if (lane_in_run[lane] && lane_run_ctx[lane] == ctx) begin
       lane_in_run[lane] = 1'b0;
     end
@@ -1574,6 +1587,7 @@ module tre_tb;
     push_run(1, base + 32, 63 * 32, ctx_salt[1]);
     quiesce();
     @(negedge core_clk);
+    run_expect[1] = 64;
     push_run(1, base, 32, ctx_salt[1]);
     gen_seq[1] = base + 64 * 32;
     for (int i = 0; i < 6; i++) begin
@@ -1788,6 +1802,7 @@ module tre_tb;
     bit [31:0] s;
     bit [31:0] s8;
     bit [31:0] s13;
+    longint    accepted;
 
     bench_reset();
     open_ctx(3, random_head(1'b0));
@@ -1860,6 +1875,23 @@ module tre_tb;
     end
     check_registers(32'h0000_2108);
 
+    // Single-byte runs of one context, each of which may cost two extra
+    // cycles in the lane, for the partial beat and for the bank the drain
+    // reads.
+    for (int i = 0; i < 700; i++) begin
+      push_run(13, s13, 1, ctx_salt[13]);
+      s13 += 1;
+    end
+    wait_core(300);
+    accepted = ing_accepted;
+    wait_core(400);
+    $display("malformed: %0d single-byte runs of one context accepted in 400 cycles", ing_accepted - accepted);
+    if (ing_accepted - accepted < 133) begin
+      fail($sformatf("%0d single-byte runs accepted in 400 cycles, expected one in three cycles at least",
+                     ing_accepted - accepted));
+    end
+    quiesce();
+
     // minimum-size runs, then 31-byte runs across beat edges
     for (int i = 0; i < 240; i++) begin
       push_run(13, s13, 1, ctx_salt[13]);
@@ -1888,16 +1920,16 @@ module tre_tb;
     longint    ingress_beats;
     longint    spilled;
     bit [31:0] level;
-    bit [31:0] stale_before;
-    bit [31:0] head;
+    bit [31:0] stale_before[4];
     bit [26:0] beat;
     int        n;
 
     bench_reset();
-    for (int c = 0; c < 6; c++) begin
-      open_ctx(c, random_head(1'b1));
+    for (int c = 0; c < 12; c++) begin
+      if (c < 6 || c >= 8) begin
+        open_ctx(c, random_head(1'b1));
+      end
     end
-    open_ctx(10, random_head(1'b1));
 
     // spill held low with four beats waiting
     spl_mode = 1;
@@ -1947,12 +1979,11 @@ module tre_tb;
     end
     wait_core(1000 - n);
     quiesce();
-    check_registers(32'h0000_043F);
+    check_registers(32'h0000_0F3F);
 
     // ingress buffer backed up behind spill beats of lane 1
     reg_write(ADDR_FILL_THRESHOLD, 32'd16);
     expect_reg(ADDR_FILL_THRESHOLD, 32'd16, "FILL_THRESHOLD");
-    reg_read(lane_addr(2, LANE_STALE_BEATS), stale_before);
     spl_mode = 1;
     beat = gen_seq[1][31:5];
     push_run(1, {beat + 27'd70, 5'd0}, 100 * 32, ctx_salt[1]);
@@ -1976,23 +2007,66 @@ module tre_tb;
       end
     end
 
-    // ten beats of ctx 10 wait behind them, then ctx 10 is re-opened
+    // beats of lanes 0, 2 and 3 wait behind them, then their contexts are re-opened
+    for (int l = 0; l < 4; l++) begin
+      reg_read(lane_addr(l, LANE_STALE_BEATS), stale_before[l]);
+    end
+    push_next(8, 6);
     push_next(10, 10);
+    push_next(11, 6);
     wait_ingress_sent();
     wait_core(20);
-    expect_reg(ADDR_FILL_LEVEL, level + 10, "FILL_LEVEL");
-    head = gen_seq[10] + 32'h0001_0000;
-    open_ctx(10, head);
-    push_next(10, 5);
+    expect_reg(ADDR_FILL_LEVEL, level + 22, "FILL_LEVEL");
+    for (int c = 8; c < 12; c++) begin
+      if (c != 9) begin
+        open_ctx(c, gen_seq[c] + 32'h0001_0000);
+        push_next(c, 5);
+      end
+    end
     wait_ingress_sent();
     spl_mode = 0;
     quiesce();
-    expect_reg(lane_addr(2, LANE_STALE_BEATS), stale_before + 10, "lane 2 STALE_BEATS");
+    expect_reg(lane_addr(0, LANE_STALE_BEATS), stale_before[0] + 6, "lane 0 STALE_BEATS");
+    expect_reg(lane_addr(2, LANE_STALE_BEATS), stale_before[2] + 10, "lane 2 STALE_BEATS");
+    expect_reg(lane_addr(3, LANE_STALE_BEATS), stale_before[3] + 6, "lane 3 STALE_BEATS");
     if (ing_fill_warn) begin
       fail("ing_fill_warn still high with the ingress buffer empty");
     end
+
+    // beats of lane 1 behind spill beats of lane 3
+    spl_mode = 1;
+    beat = gen_seq[3][31:5];
+    push_run(3, {beat + 27'd70, 5'd0}, 60 * 32, ctx_salt[3]);
+    wait_ingress_sent();
+    wait_core(100);
+    reg_read(ADDR_FILL_LEVEL, level);
+    push_next(9, 6);
+    wait_ingress_sent();
+    wait_core(20);
+    expect_reg(ADDR_FILL_LEVEL, level + 6, "FILL_LEVEL");
+    open_ctx(9, gen_seq[9] + 32'h0001_0000);
+    push_next(9, 5);
+    wait_ingress_sent();
+    spl_mode = 0;
+    quiesce();
+    expect_reg(lane_addr(1, LANE_STALE_BEATS), stale_before[1] + 6, "lane 1 STALE_BEATS");
     reg_write(ADDR_FILL_THRESHOLD, FILL_THRESHOLD_RESET);
-    check_registers(32'h0000_043F);
+    check_registers(32'h0000_0F3F);
+  endtask
+
+  // A run within one aligned beat on an idle engine leaves as one beat
+  task automatic send_alone(int ctx, bit [31:0] seq, int bytes);
+    longint beats_start;
+    beats_start = egress_beats_total;
+    push_run(ctx, seq, bytes, ctx_salt[ctx]);
+    gen_seq[ctx] = seq + 32'(bytes);
+    wait_ingress_sent();
+    wait_delivered(ctx, gen_seq[ctx], 100, "run on an idle engine");
+    wait_core(4);
+    if (egress_beats_total - beats_start != 1) begin
+      fail($sformatf("ctx %0d: %0d bytes from %08h left in %0d egress beats, expected one", ctx, bytes, seq,
+                     egress_beats_total - beats_start));
+    end
   endtask
 
   // Latency on an idle engine, 1460-byte segments and tails
@@ -2069,6 +2143,19 @@ module tre_tb;
     end
     quiesce();
 
+    // partial head rows on every context, each one beat on egress
+    for (int c = 0; c < 32; c++) begin
+      start = gen_seq[c];
+      if (start[4:0] != 5'd0) begin
+        send_alone(c, start, 32 - int'(start[4:0]));
+      end
+      send_alone(c, gen_seq[c], 31);
+      send_alone(c, gen_seq[c], 1);
+      send_alone(c, gen_seq[c], 5);
+      send_alone(c, gen_seq[c], 25);
+      send_alone(c, gen_seq[c], 2);
+    end
+
     // head inside a beat
     open_ctx(9, random_head(1'b0) | 32'h0000_000C);
     for (int i = 0; i < 3; i++) begin
@@ -2086,6 +2173,7 @@ module tre_tb;
   task automatic test_duplicate();
     bit [31:0] base;
     bit [31:0] salt;
+    bit [31:0] row;
 
     bench_reset();
     open_ctx(1, random_head(1'b1));
@@ -2101,6 +2189,7 @@ module tre_tb;
 
       // fill the gap, then resend the rows the drain is retiring
       @(negedge core_clk);
+      run_expect[1] = 64;
       push_run(1, base, 32, ctx_salt[1]);
       if (k > 0) begin
         push_idle(k);
@@ -2130,6 +2219,53 @@ module tre_tb;
       quiesce();
     end
     check_registers(32'h0000_0022);
+
+    // run lengths in every lane, from a head inside a row in lane 2
+    for (int c = 0; c < 4; c++) begin
+      if (c != 1) begin
+        open_ctx(c, random_head(c != 2));
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      row = {gen_seq[c][31:5], 5'd0};
+      push_run(c, row + 32, 8 * 32, ctx_salt[c]);
+      push_run(c, row + 10 * 32, 11 * 32, ctx_salt[c]);
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "rows behind a missing head row");
+    for (int c = 0; c < 4; c++) begin
+      row = {gen_seq[c][31:5], 5'd0};
+      run_expect[c] = 9;
+      push_run(c, gen_seq[c], int'(row + 32 - gen_seq[c]), ctx_salt[c]);
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "run up to a missing row");
+    for (int c = 0; c < 4; c++) begin
+      row = {gen_seq[c][31:5], 5'd0};
+      run_expect[c] = 12;
+      push_run(c, row + 9 * 32, 32, ctx_salt[c]);
+      gen_seq[c] = row + 21 * 32;
+    end
+    quiesce();
+
+    // a whole window
+    for (int c = 0; c < 4; c++) begin
+      push_run(c, gen_seq[c] + 32, 63 * 32, ctx_salt[c]);
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "window behind a missing head row");
+    for (int c = 0; c < 4; c++) begin
+      run_expect[c] = 64;
+      push_next(c, 1);
+      gen_seq[c] = gen_seq[c] + 63 * 32;
+    end
+    quiesce();
+    for (int c = 0; c < 4; c++) begin
+      if (run_expect[c] != 0) begin
+        fail($sformatf("ctx %0d: the expected drained run never ended", c));
+      end
+    end
+    check_registers(32'h0000_002F);
   endtask
 
   // Re-open and close in mid-traffic, epoch wrap
@@ -2210,6 +2346,22 @@ module tre_tb;
     sample_edge = ring_sent_edge;
   endtask
 
+  // Requests for other nodes, which fill the next slots
+  function automatic void push_passing(int flits);
+    for (int i = 0; i < flits; i++) begin
+      ring_tx.push_back(make_flit(1'b0, 1'b0, 1'b0, 5'd2, 8'(200 + i), 16'($urandom), $urandom));
+    end
+  endfunction
+
+  task automatic expect_reset_response(int tag, bit write, bit [15:0] addr, string what);
+    wait_response(tag);
+    tag_wait[tag] = 1'b0;
+    check_response(tag, write, addr);
+    if (!resp_flit[tag][61] || resp_flit[tag][31:0] != ERR_CORE_RESET) begin
+      fail($sformatf("%s answered with %016h, expected CORE_RESET", what, resp_flit[tag]));
+    end
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     longint    sample_edge;
@@ -2241,6 +2393,10 @@ module tre_tb;
     expect_error(1'b1, ADDR_FILL_THRESHOLD, 32'd50, ERR_CORE_RESET, "FILL_THRESHOLD in core reset");
     expect_error(1'b0, lane_addr(0, LANE_STALE_BEATS), '0, ERR_CORE_RESET, "STALE_BEATS in core reset");
     expect_error(1'b1, ADDR_OPEN + 16'(4 * 2), 32'h100, ERR_CORE_RESET, "OPEN[2] in core reset");
+    tag = claim_tag();
+    send_request(tag, 1'b0, ADDR_ID, '0);
+    push_passing(10);
+    expect_reset_response(tag, 1'b0, ADDR_ID, "read of ID in core reset, answered behind passed flits");
     @(negedge core_clk);
     for (int c = 0; c < 32; c++) begin
       traffic_enable[c] = 1'b0;
@@ -2265,14 +2421,11 @@ module tre_tb;
     end
     tag = claim_tag();
     send_raw(tag, 1'b1, ADDR_FILL_THRESHOLD, 32'd50, sample_edge);
+    push_passing(12);
     #1;
     core_rst_n = 1'b0;
     #45;
-    wait_response(tag);
-    tag_wait[tag] = 1'b0;
-    if (!resp_flit[tag][61] || resp_flit[tag][31:0] != ERR_CORE_RESET) begin
-      fail($sformatf("write in progress at core reset answered with %016h, expected CORE_RESET", resp_flit[tag]));
-    end
+    expect_reset_response(tag, 1'b1, ADDR_FILL_THRESHOLD, "write in progress at core reset");
     tag = claim_tag();
     send_raw(tag, 1'b1, ADDR_OPEN + 16'(4 * 3), 32'h40, sample_edge);
     #1;
@@ -2390,6 +2543,26 @@ module tre_tb;
             fail($sformatf("FILL_THRESHOLD reads %0d after a write of %0d cut by ring reset", value, 70 + i));
           end
         end
+
+        // CTRL writes, long enough for the core to finish some after the ring forgot them
+        reg_read(context_addr(6, LANE_CTRL), value);
+        for (int i = 0; i < 10; i++) begin
+          tag = claim_tag();
+          send_raw(tag, 1'b1, context_addr(6, LANE_CTRL), {31'd0, ~value[0]}, sample_edge);
+          #(8.0 + 1.3 * i);
+          ring_rst_n = 1'b0;
+          ready_watch = 1'b1;
+          #45;
+          ring_rst_n = 1'b1;
+          repeat (4) @(posedge ring_clk);
+          ready_watch = 1'b0;
+          previous = value;
+          reg_read(context_addr(6, LANE_CTRL), value);
+          if (value[31:1] != previous[31:1]) begin
+            fail($sformatf("CTRL of ctx 6 reads %08h after a policy write cut by ring reset", value));
+          end
+        end
+        ctx_policy[6] = value[0];
         wait_core(200);
         traffic_run = 1'b0;
       end
@@ -2551,6 +2724,35 @@ module tre_tb;
     end
     quiesce();
     check_registers('1);
+
+    // BEATS with every other row of the window held, then all but the head row
+    for (int c = 16; c < 20; c++) begin
+      for (int k = 1; k < 64; k += 2) begin
+        push_run(c, {gen_seq[c][31:5] + 27'(k), 5'd0}, 32, ctx_salt[c]);
+      end
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "odd rows of the window");
+    for (int c = 16; c < 20; c++) begin
+      expect_reg(context_addr(c, LANE_BEATS), 32'd32, $sformatf("BEATS of ctx %0d with odd rows held", c));
+    end
+    for (int c = 16; c < 20; c++) begin
+      for (int k = 2; k < 64; k += 2) begin
+        push_run(c, {gen_seq[c][31:5] + 27'(k), 5'd0}, 32, ctx_salt[c]);
+      end
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "all rows but the head row");
+    for (int c = 16; c < 20; c++) begin
+      expect_reg(context_addr(c, LANE_BEATS), 32'd63, $sformatf("BEATS of ctx %0d with 63 rows held", c));
+    end
+    for (int c = 16; c < 20; c++) begin
+      run_expect[c] = 64;
+      push_run(c, gen_seq[c], 32 - int'(gen_seq[c][4:0]), ctx_salt[c]);
+      gen_seq[c] = {gen_seq[c][31:5] + 27'd64, 5'd0};
+    end
+    quiesce();
+    check_registers(32'h000F_0000);
 
     // three requests in consecutive slots
     @(negedge ring_clk);
