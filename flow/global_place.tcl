@@ -1,0 +1,59 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/scan.tcl
+source flow/spares.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_views $hardened_modules
+read_db $build_dir/2_2_pdn.odb
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/$level.sdc
+set_wire_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+
+# REGIONS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name box patterns} $place_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+      }
+    }
+  }
+  puts "Region $name: [llength [$group getInsts]] cells"
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# DESIGN REPAIR
+# Long nets are buffered before the spares go in, so that the groups also
+# cover the buffers in the channels
+estimate_parasitics -placement
+repair_design
+
+# SPARES
+# Timing repair and the chains add a few percent of cells, so the groups
+# start at 3.3% of the cell area to stay above 3%
+insert_spare_groups 25.0 0.033 [dict keys $scan_chains] $spare_anchors
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains $build_dir/3_1_scan_chains.txt
+remove_unloaded_ties
+global_connect
+
+# LEGALIZATION
+detailed_placement
+check_placement
+
+write_db $build_dir/3_1_global.odb

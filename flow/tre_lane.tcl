@@ -1,0 +1,86 @@
+# SYNTHESIS
+set top_module tre_lane
+set hardened_modules {}
+
+# FLOORPLAN
+# Synthesis gives about 44,900 cells of 6,050 um2 with 9,000 flops. Placed
+# with scan, taps, spares and repair they take about 7,460 um2, and five
+# hold buffers on each of the 850 memory inputs will add 310 um2. With
+# 6,180 um2 of macros at 50% the core needs 27,900 um2. It keeps the
+# planned 166 um width, which sets the top's columns, and grows to 170 um,
+# a point of margin for the RTL that is still growing.
+set core_width 166.32
+set core_height 170.1
+set die_margin 1.08
+set macro_halo 1.08
+set utilization_limit 50.0
+
+# MACROS
+# The payload macros stand in a row near the east edge, pins facing west,
+# each with a channel on its pin side for its registers and hold buffers.
+# The output register keeps a column of its own at the east edge.
+set payload_channel 6.48
+set output_column 12.96
+
+# The bitmap macros sit inside the logic, stacked, pins facing west
+set bitmap_position 0.55
+set bitmap_gap 10.8
+
+set macro_orientations {
+  fakeram_256x128 R0
+  fakeregfile_128x64 R0
+}
+
+proc place_level_macros {core} {
+  global payload_channel output_column bitmap_position bitmap_gap site_width row_height
+  lassign $core x0 y0 x1 y1
+  set payload [instances_of fakeram_256x128]
+  set bitmap [instances_of fakeregfile_128x64]
+
+  set x $x1
+  set x [expr {$x - $output_column}]
+  foreach inst [lreverse $payload] {
+    lassign [macro_size $inst] width height
+    set x [expr {$x - $width}]
+    set y [expr {($y0 + $y1 - $height) / 2}]
+    place_macro_at $inst $x $y R0
+    set x [expr {$x - $payload_channel}]
+  }
+
+  set logic_east $x
+  set height 0
+  foreach inst $bitmap {
+    lassign [macro_size $inst] width one_height
+    set height [expr {$height + $one_height}]
+  }
+  set height [expr {$height + $bitmap_gap * ([llength $bitmap] - 1)}]
+  set x [expr {$x0 + $bitmap_position * ($logic_east - $x0)}]
+  set y [expr {($y0 + $y1 - $height) / 2}]
+  foreach inst $bitmap {
+    lassign [macro_size $inst] width one_height
+    place_macro_at $inst $x $y R0
+    set y [expr {$y + $one_height + $bitmap_gap}]
+  }
+}
+
+# PINS
+# Inbound ports face the spine, outbound ports the outer channel
+set pin_sides {
+  left {in_* csr_* core_clk core_rst_n scan_* test_mode}
+  right {out_*}
+}
+
+proc place_level_pins {die} {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
+# POWER AND ROUTING
+set pdn_top_layer M6
+set max_routing_layer M6
+
+# PLACEMENT
+set repair_utilization_limit 70
+set place_density 0.62
+set scan_chains {core_clk {0 1 2}}
+set spare_anchors {}
+set place_regions {}

@@ -1,0 +1,137 @@
+# SYNTHESIS
+set top_module tre_top
+set hardened_modules {tre_lane tre_aligner}
+
+# FLOORPLAN
+# The lanes stand in two columns above the aligner. Every channel, between
+# the blocks and to the die edge, is 11.88 um wide, under the 12 um limit.
+# With the placed lane (168.48 x 172.26 um) and aligner (190.26 x 46.44 um)
+# the die is 3 x 11.88 + 2 x 168.48 = 372.6 um wide and
+# 4 x 11.88 + 46.44 + 2 x 172.26 = 438.48 um high. The top's own cells,
+# 2,630 um2 from synthesis and about 4,600 um2 once placed with scan, taps,
+# spares and repair buffers, fill the channels and the south-east region of
+# about 158 x 58 um beside the aligner.
+set channel 11.88
+set max_channel 12.0
+set open_sides {{u_aligner east}}
+set die_margin 1.08
+set macro_halo 1.08
+
+proc block_size {master} {
+  set master [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc die_size {} {
+  global channel
+  lassign [block_size tre_lane] lane_width lane_height
+  lassign [block_size tre_aligner] aligner_width aligner_height
+  return [list [expr {3 * $channel + 2 * $lane_width}] [expr {4 * $channel + $aligner_height + 2 * $lane_height}]]
+}
+
+# Blocks count as macros, so the top's figure is mostly theirs
+set utilization_limit 85.0
+
+# MACROS
+# Lanes 0 and 2 form the west column and are mirrored, so that every lane
+# has its in_ port on the spine and its out_ port on an outer channel.
+set macro_orientations {
+  u_lane0 MY
+  u_lane2 MY
+  u_lane1 R0
+  u_lane3 R0
+  u_aligner R0
+}
+
+proc place_level_macros {core} {
+  global channel
+  lassign [block_size tre_lane] lane_width lane_height
+  lassign [block_size tre_aligner] aligner_width aligner_height
+
+  set aligner [lindex [instances_of tre_aligner] 0]
+  place_macro_at $aligner $channel $channel R0
+
+  set row_y [list [expr {2 * $channel + $aligner_height}] [expr {3 * $channel + $aligner_height + $lane_height}]]
+  set column_x [list $channel [expr {2 * $channel + $lane_width}]]
+  foreach inst [instances_of tre_lane] {
+    regexp {(\d+)$} [$inst getName] -> index
+    set column [expr {$index % 2}]
+    set row [expr {$index / 2}]
+    set orientation [expr {$column ? "R0" : "MY"}]
+    place_macro_at $inst [lindex $column_x $column] [lindex $row_y $row] $orientation
+  }
+}
+
+# PINS
+# The wide streams share the south edge, ingress under the aligner and
+# egress then spill under the top's own region, each LSB first from the
+# west. Everything else enters from the west edge.
+set pin_sides {
+  bottom {ing_* egr_* spl_*}
+  left {ring_* core_clk core_rst_n scan_* test_mode}
+}
+
+# Ports of one interface in the order of the specification, each bus LSB first
+proc interface_ports {prefix} {
+  set names {}
+  foreach field {valid data ctx seq count eor ready fill_warn} {
+    set bits {}
+    foreach port [get_ports -quiet ${prefix}_$field*] {
+      set name [get_full_name $port]
+      set index 0
+      regexp {\[(\d+)\]$} $name -> index
+      lappend bits [list $index $name]
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend names [lindex $bit 1]
+    }
+  }
+  return $names
+}
+
+# Spreads ports evenly over a stretch of the south edge on M5 tracks
+proc spread_south {names x0 x1} {
+  set pitch [expr {($x1 - $x0) / [llength $names]}]
+  set x [expr {$x0 + $pitch / 2}]
+  foreach name $names {
+    set track [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M5 -location [list $track 0] -pin_size {0.024 0.096} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+proc place_level_pins {die} {
+  global channel
+  lassign $die x0 y0 x1 y1
+  lassign [block_size tre_aligner] aligner_width aligner_height
+  set aligner_east [expr {$channel + $aligner_width}]
+  set egress [interface_ports egr]
+  set spill [interface_ports spl]
+  set split [expr {$aligner_east + $channel + ($x1 - $channel - $aligner_east - $channel) * [llength $egress] / double([llength $egress] + [llength $spill])}]
+
+  spread_south [interface_ports ing] $channel $aligner_east
+  spread_south $egress [expr {$aligner_east + $channel}] $split
+  spread_south $spill $split [expr {$x1 - $channel}]
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
+# POWER AND ROUTING
+set pdn_top_layer M7
+set max_routing_layer M7
+
+# PLACEMENT
+# The blocks count into the top's utilization, so repair gets more room
+set repair_utilization_limit 90
+set place_density 0.6
+set scan_chains {core_clk {14} ring_clk {15}}
+
+# The core reset synchronizer gates ing_ready, egr_valid and spl_valid from
+# the moment reset asserts, so it is kept near those pins on the south edge
+set place_regions {
+  core_reset {200.0 1.08 260.0 25.0} {u_reset.u_core_sync.*}
+}
+
+# One spare group sits beside the egress arbiter, the rest follow the cells
+# channel by channel
+set spare_anchors {u_merge.drain_*}

@@ -1,0 +1,120 @@
+# FLOW SETTINGS
+FLOW_THREADS ?= 8
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys -q
+
+tre_lane_RTL ?= rtl/lane
+tre_aligner_RTL ?= rtl/aligner
+tre_top_RTL ?= rtl/top rtl/lane rtl/aligner
+tre_lane_HARDENED :=
+tre_aligner_HARDENED :=
+tre_top_HARDENED := tre_lane tre_aligner
+
+FLOW_COMMON := flow/kit.tcl
+
+# A stage reruns when the content of its inputs changes. Each stage keeps a
+# checksum file that is rewritten only when a checksum differs.
+define checksum
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# REPORTS
+# $(1) level, $(2) stage, $(3) mode
+define report_rules
+$(BUILD)/$(1)/reports/$(2)_$(3).sum: flow/report.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $(BUILD)/$(1)/$(2).odb FORCE
+	$$(checksum)
+$(BUILD)/$(1)/reports/$(2)_$(3).summary: $(BUILD)/$(1)/reports/$(2)_$(3).sum
+	$$($(1)_ENV) STAGE=$(2) MODE=$(3) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl \
+	  > $(BUILD)/$(1)/reports/$(2)_$(3).log 2>&1 || (tail -20 $(BUILD)/$(1)/reports/$(2)_$(3).log; exit 1)
+endef
+
+# A summary with failures stops the target that asked for it
+define judge
+	@for file in $(1); do \
+	  grep -q '^failures 0$$' $$file || { echo "$$file:"; grep '^failure ' $$file; exit 1; }; \
+	done
+endef
+
+# LEVEL RULES
+# $(1) level, $(2) short name
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS)
+$(1)_SETTINGS := $(FLOW_COMMON) flow/$(1).tcl
+$(1)_VIEWS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/$$(block).lef $(BUILD)/$$(block)/$$(block)_SS.lib $(BUILD)/$$(block)/$$(block)_FF.lib)
+
+$$($(1)_DIR)/1_synth.sum: flow/synth.tcl $$($(1)_SETTINGS) $$(sort $$(wildcard rtl/*.sv $$(addsuffix /*.sv,$$($(1)_RTL)))) FORCE
+	$$(checksum)
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.sum
+	$$($(1)_ENV) RTL_DIRS="$$($(1)_RTL)" $(YOSYS) -l $$($(1)_DIR)/1_synth.log -c flow/synth.tcl
+
+$$($(1)_DIR)/2_1_floorplan.sum: flow/floorplan.tcl flow/scan.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/1_synth.v $$($(1)_VIEWS) FORCE
+	$$(checksum)
+$$($(1)_DIR)/2_1_floorplan.odb: $$($(1)_DIR)/2_1_floorplan.sum
+	$$($(1)_ENV) $(OPENROAD) flow/floorplan.tcl > $$($(1)_DIR)/2_1_floorplan.log 2>&1 || (tail -20 $$($(1)_DIR)/2_1_floorplan.log; exit 1)
+
+$$($(1)_DIR)/2_2_pdn.sum: flow/pdn.tcl $$($(1)_SETTINGS) $$($(1)_DIR)/2_1_floorplan.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/2_2_pdn.odb: $$($(1)_DIR)/2_2_pdn.sum
+	$$($(1)_ENV) $(OPENROAD) flow/pdn.tcl > $$($(1)_DIR)/2_2_pdn.log 2>&1 || (tail -20 $$($(1)_DIR)/2_2_pdn.log; exit 1)
+
+$$($(1)_DIR)/3_1_global.sum: flow/global_place.tcl flow/scan.tcl flow/spares.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/2_2_pdn.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/3_1_global.odb: $$($(1)_DIR)/3_1_global.sum
+	$$($(1)_ENV) $(OPENROAD) flow/global_place.tcl > $$($(1)_DIR)/3_1_global.log 2>&1 || (tail -20 $$($(1)_DIR)/3_1_global.log; exit 1)
+
+$$($(1)_DIR)/3_place.sum: flow/place.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_1_global.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sum
+	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1 || (tail -20 $$($(1)_DIR)/3_place.log; exit 1)
+
+$(call report_rules,$(1),3_1_global,func)
+$(call report_rules,$(1),3_1_global,shift)
+$(call report_rules,$(1),3_place,func)
+$(call report_rules,$(1),3_place,shift)
+
+# Abstract of the placed level for the top: LEF and one timing view a
+# corner. The top's flow reads SS and FF, its sign-off also TT.
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/3_place.odb flow/abstract.tcl
+	$$($(1)_ENV) CORNER=SS $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_SS.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_SS.log; exit 1)
+$$($(1)_DIR)/$(1)_SS.lib: $$($(1)_DIR)/$(1).lef
+$$($(1)_DIR)/$(1)_FF.lib: $$($(1)_DIR)/3_place.odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
+	$$($(1)_ENV) CORNER=FF $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_FF.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_FF.log; exit 1)
+$$($(1)_DIR)/$(1)_TT.lib: $$($(1)_DIR)/3_place.odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
+	$$($(1)_ENV) CORNER=TT $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_TT.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_TT.log; exit 1)
+
+$(2)-synth: $$($(1)_DIR)/1_synth.v
+$(2)-floorplan: $$($(1)_DIR)/2_1_floorplan.odb
+$(2)-pdn: $$($(1)_DIR)/2_2_pdn.odb
+$(2)-global: $$($(1)_DIR)/3_1_global.odb
+$(2)-place: $$($(1)_DIR)/reports/3_place_func.summary $$($(1)_DIR)/reports/3_place_shift.summary
+	@cat $$^
+$(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib
+$(2)-check: $$($(1)_DIR)/3_place.odb
+	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check
+endef
+
+$(eval $(call level_rules,tre_lane,lane))
+$(eval $(call level_rules,tre_aligner,aligner))
+$(eval $(call level_rules,tre_top,top))
+
+# PLACEMENT OF EVERY LEVEL
+place: lane-place aligner-place top-place
+
+# CI
+# The lane goes through global placement only, then the checks must pass
+CI_LANE_REPORTS := $(BUILD)/tre_lane/reports/3_1_global_func.summary $(BUILD)/tre_lane/reports/3_1_global_shift.summary
+
+ci-lane-place: $(CI_LANE_REPORTS)
+	$(call judge,$(CI_LANE_REPORTS))
+	$(tre_lane_ENV) STAGE=3_1_global $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-floorplan: ci-lane-place
+
+FORCE:
+
+.PHONY: place ci-lane-place ci-floorplan FORCE
