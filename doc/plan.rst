@@ -259,48 +259,59 @@ region. Ring, clocks, resets and scan use the west edge.
 Main sizes
 ~~~~~~~~~~
 
-The first sizes come from the plan's cell estimates, at an average of
-0.15 um2 a cell, with room for hold buffers on the SRAM inputs:
+The outlines are sized from the first synthesis and placement, not from
+the first estimates, because the lane came out at twice its estimate. Cell
+areas are those of the placed level with scan, taps, spares and repair,
+plus five hold buffers on every memory input (design review B5).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cell area
+     - Cells at synthesis
+     - Cell area, placed
      - Macro area
-     - Utilization
+     - Target utilization
      - Core
    * - Lane
-     - 3,550 um2
+     - 44,610 (estimate 22,000)
+     - 7,460 + 310 um2
      - 6,180 um2
      - 50%
-     - about 166 x 120 um
+     - 166.32 x 170.1 um
    * - Aligner
-     - 2,900 um2
+     - 16,502 (estimate 18,000)
+     - 3,300 um2
      - 1,124 um2
      - 53%
-     - about 188 x 40 um
-   * - Top logic region
-     - 2,000 um2
+     - 188.1 x 44.3 um
+   * - Top's own cells
+     - 18,787 (estimate 12,000)
+     - about 4,600 um2
      - none
-     - about 55%
-     - about 144 x 40 um
+     -
+     - channels and a region of about 158 x 58 um
    * - Die
      -
      -
      -
-     - about 368 x 328 um
+     -
+     - 372.6 x 438.5 um
 
 The macro areas follow from the LEF sizes: a ``fakeram_256x128`` is
 16.72 x 84 um (1,404 um2) and a ``fakeregfile_128x64`` 8.36 x 33.6 um
 (281 um2), so a lane holds 4 x 1,404 + 2 x 281 = 6,180 um2 and the
-aligner 4 x 281 = 1,124 um2. A lane core of 166 x 120 um is 19,920 um2,
-and (3,550 + 6,180) / 19,920 = 49%.
+aligner 4 x 281 = 1,124 um2.
 
-The die follows from the two columns: 2 x 166 um of lanes, a 12 um spine
-and two 12 um outer channels make 368 um. Two lane rows of 120 um, the
-aligner row of 40 um, a 12 um channel above it and channels at the edges
-make about 328 um.
+- Lane: (7,460 + 310 + 6,180) / 0.5 = 27,900 um2. The lane keeps the
+  planned 166 um width, which sets the top's columns, and grows to 170 um
+  high, a point of margin over 27,900 um2. Its placed utilization is 48.3%.
+- Aligner: (3,300 + 1,124) / 0.53 = 8,350 um2, so the planned 188 um
+  width and 44 um of height. Its placed utilization is 49.0%.
+- Die: with the blocks' outlines (168.48 x 172.26 um for a lane and
+  190.26 x 46.44 um for the aligner) and 11.88 um channels,
+  3 x 11.88 + 2 x 168.48 = 372.6 um wide and
+  4 x 11.88 + 46.44 + 2 x 172.26 = 438.5 um high.
 
 A 12 um channel offers 770 vertical tracks on M3, M5 and M7. Less the
 straps and the router's 0.25 adjustment about 550 remain, enough for one
