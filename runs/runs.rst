@@ -1,0 +1,110 @@
+Runs
+====
+
+One line for each run that decided something. Every figure is at SS with
+5% OCV and 28 ps setup uncertainty in mode ``func``, with ideal clocks, and
+hold at FF. No run has reached global routing yet, so overflow and DRC
+counts do not exist. Records: synthesis and the context count in
+``synthesis.rst``, placement of the three levels in ``placement.rst``, the
+lane's timing closure in ``lane_timing.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place0
+     - 8f9f57c
+     - lane
+     - placement
+     - -143.4
+     - -162,700
+     - not read
+     - not run
+     - not run
+     - not read
+   * - place2
+     - lane RTL between 8f9f57c and 8faef23
+     - lane
+     - placement
+     - -47.0
+     - -7,000
+     - not read
+     - not run
+     - not run
+     - not read
+   * - place4
+     - lane RTL between 8f9f57c and 8faef23
+     - lane
+     - placement
+     - -5.0
+     - -15
+     - not read
+     - not run
+     - not run
+     - not read
+   * - place5
+     - 8faef23, core 166 x 162 um
+     - lane
+     - placement
+     - -14.0
+     - -339
+     - -9.7
+     - not run
+     - not run
+     - not read
+   * - run2
+     - 8faef23 with the flow before a6d7f03, lane core 166 x 162 um
+     - top
+     - placement
+     - -154.7
+     - -161
+     - not read
+     - not run
+     - not run
+     - not read
+   * - place-a6d7f03
+     - a6d7f03
+     - lane
+     - placement
+     - -26.5
+     - -376
+     - -9.8
+     - not run
+     - not run
+     - 7,489
+   * - place-a6d7f03
+     - a6d7f03
+     - aligner
+     - placement
+     - +11.1
+     - 0
+     - -9.9
+     - not run
+     - not run
+     - 2,960
+   * - place-a6d7f03
+     - a6d7f03
+     - top, on the blocks' placed abstracts
+     - placement
+     - +0.5
+     - 0
+     - -9.8
+     - not run
+     - not run
+     - 4,981 (own cells)
+
+Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
+The others used ``make -j2 place`` at 8 threads. Hold was not repaired in
+any run, because no clock tree is built yet.
+
+Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
+``tre_lane_place.png`` and ``tre_aligner_place.png``.
