@@ -571,7 +571,55 @@ Throughput and latency
   has no earlier bytes waiting leaves on egress at most 20 cycles after it
   was accepted on ingress, and exactly that many every time the conditions
   repeat. Of these, the lane takes at most 8 cycles from its input port to
-  its output port (with its output granted at once).
+  its output port. The lane's bound holds for a full in-order beat whose
+  context has no earlier bytes waiting in the lane, with no other beat in
+  the lane and the grant given at the earliest: ``in_valid`` at the lane's
+  pins in cycle 0, the offer (``out_drain_req``) in cycle 6, the grant in
+  cycle 7 and ``out_valid`` in cycle 8. A partial or overlapping beat adds
+  one cycle, and so does a bank conflict with the drain.
+
+Requests that meet
+------------------
+
+Where two requests meet on one context, row, bank or register, the outcome
+is as follows. Where the order is free, both orders are allowed and the
+testbench accepts either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two beats with bytes of the same sequence number
+     - Applied in the order accepted on ingress (see Overlap).
+   * - A beat and the drain on one row
+     - The drain delivers the row's bytes held when its run started. Bytes
+       that arrive later leave in a later run, and a byte already
+       delivered is dropped, never delivered twice.
+   * - A beat and the drain on one payload bank
+     - No visible effect beyond the extra cycle of the beat.
+   * - A ``CTRL`` policy write and beats of its context in flight
+     - Order free: a beat already inside the lane may use the old or the
+       new policy. Beats accepted after the write response use the new one.
+   * - A ``FILL_THRESHOLD`` write and traffic
+     - The new threshold holds from the cycle after the write takes effect.
+   * - ``OPEN`` or ``CLOSE`` and beats of the context in flight
+     - See Opening and closing a context.
+   * - Register reads of counters and the traffic that counts
+     - Order free: a read returns the count at some cycle between the
+       request and the response.
+   * - Two ring requests to the engine
+     - One at a time. The second gets ``BUSY`` while the first is in
+       progress.
+   * - Core reset and ring reset together, or in either order
+     - Each domain behaves as for its own reset alone.
+
+Pins
+----
+
+The three 256-bit streams leave on the south edge in the order ingress,
+egress, spill, from the west, each bus with its least significant bit
+first. The ring, clocks, resets and scan ports are on the west edge.
 
 Partition ports
 ---------------
