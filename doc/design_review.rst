@@ -38,8 +38,8 @@ run records under ``runs/``.
      - One-row payload write buffer with forwarding. The drain sends the
        head row up to its first missing byte, using a flop copy of the head
        row's mask in which bytes below the head count as present.
-     - bench run ``test=single`` (latency assertion on 1460-byte segments,
-       a pause after a mid-beat tail)
+     - bench run ``test=latency`` (latency assertion, 1460-byte segments
+       with a pause after each mid-beat tail)
    * - O3
      - high
      - With flops on both sides of a boundary the credit loop is 4 cycles.
@@ -51,7 +51,7 @@ run records under ``runs/``.
        which cover the loop: 4 at the aligner's input and the lanes' inputs,
        6 at the aligner's output, whose loop is two cycles longer. The
        buffers are counted in the cell estimates.
-     - bench runs ``test=single`` (one context at full rate) and
+     - bench runs ``test=one_context`` (one context at full rate) and
        ``test=workload`` (throughput figure)
    * - O4, L2
      - high
@@ -61,7 +61,8 @@ run records under ``runs/``.
      - Each lane offers drain and spill beats separately. One egress
        arbiter and one spill arbiter grant them, each only into space in
        its own output queue.
-     - bench run ``test=spill_stall``
+     - bench run ``test=stalls`` (``spl_ready`` low for over 1,300 cycles
+       while egress streams)
    * - O5, L1
      - high
      - A retransmitted head beat passes the window test at L1 while the
@@ -72,7 +73,7 @@ run records under ``runs/``.
      - A second window test against the current head at L3. An epoch per
        context, raised by the open write in the aligner and the lane, with
        the write acknowledged after both took it.
-     - bench runs ``test=dup_head`` and ``test=reopen``; Murphi message
+     - bench runs ``test=duplicate`` and ``test=reopen``; Murphi message
        and pipeline models
    * - L3
      - medium
@@ -91,8 +92,8 @@ run records under ``runs/``.
      - Reset synchronizers assert asynchronously and gate the port
        handshakes. A minimum reset width is specified, and a pending ring
        access is dropped before the core is released.
-     - bench runs ``test=core_reset`` and ``test=ring_reset`` (each reset
-       alone in mid-traffic, an access in the first cycle after it)
+     - bench run ``test=resets`` (each reset alone in mid-traffic, an
+       access in the first cycle after each)
    * - L5
      - medium
      - With the head at 0xFFFF_FF00 the window end is 0x0000_0700, so every
@@ -100,7 +101,8 @@ run records under ``runs/``.
        wrap.
      - Every window test works on ``(s - head) mod 2^32``, split at 2^31,
        and beat numbers modulo 2^27.
-     - bench run ``test=window``; reference model tests
+     - bench run ``test=window`` (heads at 0xFFFF_FF00 and 0xFFFF_FFF7
+       among others); reference model tests
    * - B1
      - high
      - The spine's 770 vertical tracks are raw. After straps and the
@@ -127,8 +129,8 @@ run records under ``runs/``.
        (2,000 um2 as scan flops), 74% of its cell-area estimate.
      - A run-descriptor FIFO of 32 runs. ``ing_ready`` also watches its
        occupancy.
-     - first synthesis cell count (``runs/``); bench run ``test=malformed``
-       with minimum-size runs
+     - first synthesis cell count (``runs/synthesis.rst``); bench run
+       ``test=malformed`` with 700 single-byte runs
    * - B4
      - medium
      - Spare groups gathered in the south-east region leave spine and
