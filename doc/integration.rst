@@ -66,7 +66,7 @@ Port budgets
    * - ``ing_*`` inputs
      - arrive 376 ps after the clock edge
    * - ``ing_ready``, ``ing_fill_warn``
-     - required 470 ps before the next edge
+     - required 376 ps before the next edge
    * - ``egr_*`` outputs
      - required 470 ps before the next edge
    * - ``egr_ready``

@@ -7,6 +7,58 @@ synth = "build/tre_top/1_synth.v"
 odb = "build/tre_top/6_final.odb"
 gds = "build/tre_top/6_final.gds"
 
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# Ready inputs of the output streams and the ingress handshake outputs
+[[timing.port]]
+name = ["egr_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["spl_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["ing_ready", "ing_fill_warn"]
+modes = ["func"]
+output_ns = [0.0, 0.376]
+
+# Scan ports get a quarter of the period in both modes
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+# Shift keeps the functional budgets in ns at its 10 ns period
+[[timing.port]]
+name = ["ing_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = ["egr_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["egr_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["spl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.518]
+output_ns = [0.0, 0.518]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tre_top.sdc"]
