@@ -187,6 +187,10 @@ proc connect_scan_output {port flop buffer_master} {
       odb::dbInst_destroy $inst
     }
     odb::dbNet_destroy $old_net
+  } else {
+    # A tie net that keeps other loads must lose the port's name, or the
+    # netlist writer drives the port from it as well
+    $old_net rename "scan_out_tie_$index"
   }
 }
 

@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 HARDENED = {"tre_top": ["tre_lane", "tre_aligner"]}
 MARGIN = 256
+SHIFT_RUNS = 3
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -34,14 +35,36 @@ def write_netlist(level, work):
     return netlist
 
 
-def sim_copy(source, work):
+def sim_copy(source, work, partition=None):
     # The kit has RVT models only. Every other flavour maps to RVT, except
     # the scan flop, which has an own model under its LVT name.
     text = source.read_text()
     text = re.sub(r"\b(?!SDFHx1_)(\w+)_ASAP7_75t_(?:L|SL)\b", r"\1_ASAP7_75t_R", text)
+    if partition:
+        text = re.sub(r"^module\s+(\w+)", r"module \1_netlist", text, count=1, flags=re.M)
+        text += wrapper(partition.name, partition.ports)
     target = work / f"{source.stem}_sim.v"
     target.write_text(text)
     return target
+
+
+def wrapper(name, ports):
+    # Single-bit inputs of a partition enter through a buffer. Icarus merges
+    # a net across module ports, and on the merged scan_en and clock nets of
+    # the top (about 48,000 pins) its compiler ran for 14 minutes.
+    lines = [f"\nmodule {name} ({', '.join(ports)});"]
+    connections = []
+    for port, (direction, size) in ports.items():
+        lines.append(f"  {direction} {f'[{size - 1}:0] ' if size > 1 else ''}{port};")
+        if direction == "input" and size == 1:
+            lines.append(f"  wire {port}_net;")
+            lines.append(f"  buf ({port}_net, {port});")
+            connections.append(f".{port}({port}_net)")
+        else:
+            connections.append(f".{port}({port})")
+    lines.append(f"  {name}_netlist netlist ({', '.join(connections)});")
+    lines.append("endmodule\n")
+    return "\n".join(lines)
 
 
 def net_name(text):
@@ -73,11 +96,14 @@ class Netlist:
                 pins[pin] = expression.strip()
             self.instances[name] = (cell, pins)
 
-    def index_drivers(self, output_pins):
+    def index_drivers(self, partition_outputs):
         for name, (cell, pins) in self.instances.items():
+            outputs = partition_outputs.get(cell, dict.fromkeys(OUTPUT_PINS, 1))
             for pin, expression in pins.items():
-                if pin in output_pins.get(cell, OUTPUT_PINS):
-                    for bit, net in enumerate(bits(expression, output_pins.get((cell, pin), 1))):
+                if pin in outputs:
+                    for bit, net in enumerate(bits(expression, outputs[pin])):
+                        if net in self.drivers or net in self.aliases:
+                            print(f"{self.name}: net {net} has more than one driver, one is {cell} {name}")
                         self.drivers[net] = (name, pin, bit)
 
 
@@ -120,13 +146,14 @@ def trace_chain(netlist, index, partitions):
     net = netlist.aliases.get(f"scan_out[{index}]", f"scan_out[{index}]")
     length = 0
     inverted = False
+    route = []
     for _ in range(1_000_000):
         net = netlist.aliases.get(net, net)
         port = re.fullmatch(r"scan_in\[(\d+)\]", net)
         if port:
             if int(port.group(1)) != index:
                 raise CheckError(f"chain {index} starts at scan_in[{port.group(1)}]")
-            return length, inverted
+            return length, inverted, route
         if net not in netlist.drivers:
             raise CheckError(f"chain {index}: net {net} has no driver ({length} flops traced)")
         name, pin, bit = netlist.drivers[net]
@@ -137,6 +164,7 @@ def trace_chain(netlist, index, partitions):
                 raise CheckError(f"chain {index} meets {name}.{pin}[{bit}]")
             length += expected["length"]
             inverted ^= expected["inverted"]
+            route.append((name, bit, expected["clock"]))
             net = bits(pins["scan_in"], partitions[cell]["netlist"].ports["scan_in"][1])[bit]
         elif cell.startswith("SDFH"):
             length += 1
@@ -160,16 +188,43 @@ def expected_chains(netlist, partitions):
     expected = {}
     for index in range(count):
         if index in chains:
-            expected[index] = dict(chains[index], source="map")
+            expected[index] = dict(chains[index], source="map", route=[])
         else:
-            length, inverted = trace_chain(netlist, index, partitions)
-            expected[index] = {"clock": "-", "length": length, "inverted": inverted, "source": "trace"}
+            length, inverted, route = trace_chain(netlist, index, partitions)
+            clocks = {clock for _, _, clock in route}
+            expected[index] = {"clock": clocks.pop() if len(clocks) == 1 else "-", "length": length,
+                               "inverted": inverted, "source": "trace", "route": route}
     return expected, source
 
 
 # BENCH
 
-def write_bench(netlist, work, cycles):
+def plan_runs(expected, partitions, instances):
+    # Partitions are shared out between parallel runs by flop count. Chains
+    # of the level's own flops are compared in run 0.
+    flops = {name: sum(chain["length"] for chain in partitions[instances[name][0]]["chains"].values())
+             for chain in expected.values() for name, _, _ in chain["route"]}
+    count = min(SHIFT_RUNS, len(flops) + 1)
+    load = [sum(chain["length"] for chain in expected.values() if not chain["route"])] + [0] * (count - 1)
+    run_of = {}
+    for name in sorted(flops, key=lambda name: (-flops[name], name)):
+        run = load.index(min(load))
+        run_of[name] = run
+        load[run] += flops[name]
+    for chain in expected.values():
+        runs = {run_of[name] for name, _, _ in chain["route"]} or {0}
+        if len(runs) > 1:
+            raise CheckError("a chain runs through partitions of two runs")
+        chain["run"] = runs.pop()
+    cycles = [max([chain["length"] + MARGIN for chain in expected.values() if chain["run"] == run] or [MARGIN])
+              for run in range(count)]
+    windows = {name: max(chain["length"] + MARGIN for chain in expected.values()
+                         if name in [step[0] for step in chain["route"]])
+               for name in run_of}
+    return run_of, windows, cycles
+
+
+def write_bench(netlist, work, cycles, run_of, windows, clocks):
     width = netlist.ports["scan_in"][1]
     connections = []
     for port, (direction, size) in netlist.ports.items():
@@ -185,13 +240,25 @@ def write_bench(netlist, work, cycles):
             value = ""
         connections.append(f"    .{port}({value})")
     port_list = ",\n".join(connections)
+
+    # A partition is clocked only in its own run, and only until its chains
+    # have been compared. The holds wait 1 ns for the run number.
+    holds = []
+    for name, own_run in run_of.items():
+        for port in clocks[name]:
+            holds.append(f"  initial begin #1; repeat (run == {own_run} ? {windows[name]} : 0) @(negedge clock); "
+                         f"force dut.{name}.{port}_net = 1'b0; end")
+    hold_list = "\n".join(holds)
+
     bench = work / "scan_shift_tb.sv"
     bench.write_text(f"""`timescale 1ns/1ps
 module scan_shift_tb;
   logic clock = 1'b0;
   logic [{width - 1}:0] scan_in;
   wire [{width - 1}:0] scan_out;
-  logic [{width - 1}:0] pattern [0:{cycles - 1}];
+  logic [{width - 1}:0] pattern [0:{max(cycles) - 1}];
+  int run = 0;
+  int cycles = {max(cycles)};
   integer log;
 
   // Both shift clocks run at 10 ns, in phase
@@ -201,14 +268,18 @@ module scan_shift_tb;
 {port_list}
   );
 
+{hold_list}
+
   initial begin
+    void'($value$plusargs("run=%d", run));
+    void'($value$plusargs("cycles=%d", cycles));
     $readmemb("{work}/pattern.mem", pattern);
-    log = $fopen("{work}/shift.log", "w");
+    log = $fopen($sformatf("{work}/shift_%0d.log", run), "w");
     scan_in = pattern[0];
-    for (int cycle = 1; cycle <= {cycles}; cycle++) begin
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
       @(negedge clock);
       $fwrite(log, "%b\\n", scan_out);
-      if (cycle < {cycles})
+      if (cycle < cycles)
         scan_in = pattern[cycle];
     end
     $fclose(log);
@@ -236,42 +307,59 @@ def write_pattern(work, width, cycles):
     return columns
 
 
-def simulate(work, sources):
+def simulate(work, sources, cycles):
     image = work / "scan_shift.vvp"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb"] + [str(path) for path in sources]
     result = subprocess.run(command, capture_output=True, text=True)
     (work / "iverilog.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not image.is_file():
         raise CheckError(f"iverilog failed, see {work}/iverilog.log:\n{result.stderr[-2000:]}")
-    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True, cwd=work)
-    (work / "vvp.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise CheckError(f"vvp failed, see {work}/vvp.log")
-    return (work / "shift.log").read_text().split()
+
+    runs = []
+    for run, length in enumerate(cycles):
+        with open(work / f"vvp_{run}.log", "w") as log:
+            runs.append(subprocess.Popen(["vvp", "-n", str(image), f"+run={run}", f"+cycles={length}"],
+                                         stdout=log, stderr=subprocess.STDOUT, cwd=work))
+    try:
+        samples = []
+        for run, process in enumerate(runs):
+            if process.wait() != 0:
+                raise CheckError(f"vvp failed, see {work}/vvp_{run}.log")
+            samples.append((work / f"shift_{run}.log").read_text().split())
+            if len(samples[run]) != cycles[run]:
+                raise CheckError(f"shift log of run {run} has {len(samples[run])} cycles of {cycles[run]}")
+    finally:
+        for process in runs:
+            if process.poll() is None:
+                process.kill()
+    return samples
 
 
 # JUDGEMENT
 
 def judge(expected, columns, samples, width):
-    if any(len(sample) != width or set(sample) - set("01xz") for sample in samples):
+    if any(len(sample) != width or set(sample) - set("01xz") for run in samples for sample in run):
         raise CheckError("shift log has lines that cannot be read")
     failures = 0
-    print(f"{'chain':>5}  {'clock':9} {'source':6} {'expected':>8}  {'polarity':9} {'measured':>8}  {'compared':>8}  {'wrong':>5}  result")
+    print(f"{'chain':>5}  {'clock':9} {'source':6} {'through':12} {'expected':>8}  {'polarity':9} "
+          f"{'measured':>8}  {'compared':>8}  {'wrong':>5}  result")
     for index in range(width):
         chain = expected[index]
-        outputs = [sample[width - 1 - index] for sample in samples]
+        run = samples[chain["run"]]
+        outputs = [sample[width - 1 - index] for sample in run]
         known = [cycle for cycle, value in enumerate(outputs, start=1) if value in "01"]
         measured = known[0] if known else None
         length = chain["length"]
         compared = wrong = 0
-        for cycle in range(length, len(samples) + 1):
+        for cycle in range(length, min(length + MARGIN, len(run) + 1)):
             want = columns[index][cycle - length] ^ chain["inverted"]
             compared += 1
             wrong += outputs[cycle - 1] != str(want)
-        good = measured == length and compared >= MARGIN and wrong == 0
+        good = measured == length and compared == MARGIN and wrong == 0
         failures += not good
         polarity = "inverted" if chain["inverted"] else "upright"
-        print(f"{index:>5}  {chain['clock']:9} {chain['source']:6} {length:>8}  {polarity:9} "
+        through = " ".join(f"{name}/{bit}" for name, bit, _ in chain["route"]) or "-"
+        print(f"{index:>5}  {chain['clock']:9} {chain['source']:6} {through:12} {length:>8}  {polarity:9} "
               f"{measured if measured else 'none':>8}  {compared:>8}  {wrong:>5}  {'pass' if good else 'FAIL'}")
     return failures
 
@@ -285,8 +373,8 @@ def main():
     level = arguments.level
     work = ROOT / "build" / "checks" / "scan_shift" / level
     work.mkdir(parents=True, exist_ok=True)
-    for stale in ("shift.log", "scan_shift.vvp"):
-        (work / stale).unlink(missing_ok=True)
+    for stale in list(work.glob("shift_*.log")) + [work / "scan_shift.vvp"]:
+        stale.unlink(missing_ok=True)
 
     try:
         partitions = {}
@@ -297,7 +385,7 @@ def main():
             netlist.index_drivers({})
             chains, _ = expected_chains(netlist, {})
             partitions[module] = {"netlist": netlist, "chains": chains}
-            sources.append(sim_copy(netlist_path, work))
+            sources.append(sim_copy(netlist_path, work, netlist))
 
         if arguments.netlist:
             if not arguments.netlist.is_file():
@@ -308,35 +396,31 @@ def main():
         netlist = Netlist(netlist_path)
         if netlist.name != level:
             raise CheckError(f"{netlist_path} holds {netlist.name}, not {level}")
-        output_pins = {}
-        for module, partition in partitions.items():
-            for port, (direction, size) in partition["netlist"].ports.items():
-                output_pins.setdefault(module, set())
-                if direction == "output":
-                    output_pins[module].add(port)
-                    output_pins[(module, port)] = size
-        netlist.index_drivers(output_pins)
+        netlist.index_drivers({module: {port: size for port, (direction, size) in partition["netlist"].ports.items()
+                                         if direction == "output"}
+                                for module, partition in partitions.items()})
         expected, map_path = expected_chains(netlist, partitions)
         print(f"{level}: netlist {netlist_path}, chain map {map_path or 'none, chains traced'}")
         sources.append(sim_copy(netlist_path, work))
 
         width = netlist.ports["scan_in"][1]
-        cycles = max(chain["length"] for chain in expected.values()) + MARGIN
-        columns = write_pattern(work, width, cycles)
-        bench = write_bench(netlist, work, cycles)
+        run_of, windows, cycles = plan_runs(expected, partitions, netlist.instances)
+        columns = write_pattern(work, width, max(cycles))
+        clocks = {name: [port for port in partitions[netlist.instances[name][0]]["netlist"].ports if port.endswith("clk")]
+                  for name in run_of}
+        bench = write_bench(netlist, work, cycles, run_of, windows, clocks)
         models = sorted(KIT_MODELS.glob("asap7sc7p5t_*.v")) + [KIT_MODELS / "empty.v"]
         if len(models) < 6:
             raise CheckError(f"kit cell models not found in {KIT_MODELS}")
         cells = [ROOT / "tb/cells/asap7_scan_flop.v"] + models + sorted((ROOT / "rtl/macros").glob("*.sv"))
-        samples = simulate(work, [bench] + sources + cells)
-        if len(samples) != cycles:
-            raise CheckError(f"shift log has {len(samples)} cycles of {cycles}")
+        samples = simulate(work, [bench] + sources + cells, cycles)
         failures = judge(expected, columns, samples, width)
     except (CheckError, OSError) as error:
         print(f"SCAN SHIFT {level} FAIL: {error}")
         return 1
 
-    print(f"SCAN SHIFT {level} {'FAIL' if failures else 'PASS'}: {width} chains, {cycles} shift cycles, {failures} failing")
+    print(f"SCAN SHIFT {level} {'FAIL' if failures else 'PASS'}: {width} chains, {max(cycles)} shift cycles "
+          f"in {len(cycles)} runs, {failures} failing")
     return 1 if failures else 0
 
 
