@@ -1,10 +1,11 @@
 # CI
-# Sign-off of sources, bench and mutants, the reference-model tests, the lane
+# Sign-off of sources, bench and mutants, the reference-model tests, the
+# four-state reset simulation, the lane
 # through global placement with its checks, and early sign-off of every level
 
 SIGNOFF_JOBS ?= 8
 
-ci: ci-model ci-function ci-lane-place ci-early
+ci: ci-model ci-function reset-sim ci-lane-place ci-early
 	@echo "CI: every step passed"
 
 ci-model: model-test
