@@ -1,7 +1,7 @@
 # CI
 # Sign-off of sources, bench and mutants, the reference-model tests, the
-# four-state reset simulation, the lane
-# through global placement with its checks, and early sign-off of every level
+# four-state reset simulation, the lane through global placement with its
+# checks, and early sign-off of every level
 
 SIGNOFF_JOBS ?= 8
 
