@@ -59,12 +59,18 @@ Items that a full sign-off run would fail stand in `signoff/pending`.
 | `.ci/run` | The test command: what CI runs on every landing (see below) |
 | `make sim` | The top-level testbench, all 12 runs, with Verilator |
 | `make model` | The Murphi models and the reference-model tests (outside CI) |
+| `make unit` | The unit benches of the lane, the aligner and the top's units |
+| `make scan-shift` | Flushes every scan chain of the placed levels in shift mode |
+| `make reset-sim` | Four-state reset simulation in Icarus of the top's RTL |
 | `make lane-place`, `aligner-place`, `top-place` | The flow of one level through placement |
 | `make place` | Every level through placement, partitions first |
 
-CI runs `signoff run signoff/tre_top.toml --only lock,design,bench`, the
-reference-model tests, the lane flow through global placement with its
-constraint and floorplan checks, and `signoff run --early` on every level.
+CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,mutants`,
+the reference-model tests, the four-state reset simulation, the lane flow
+through global placement with its constraint and floorplan checks, and
+`signoff run --early` on every level. A clean clone of commit 605057f
+passed it in 18.5 minutes on this machine, without the reset simulation,
+which takes seconds.
 
 Tools the project needs, all used where they are installed:
 
