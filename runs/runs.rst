@@ -6,7 +6,8 @@ One line for each run that decided something. Every figure is at SS with
 hold at FF. No run has reached global routing yet, so overflow and DRC
 counts do not exist. Records: synthesis and the context count in
 ``synthesis.rst``, placement of the three levels in ``placement.rst``, the
-lane's timing closure in ``lane_timing.rst``.
+lane's timing closure in ``lane_timing.rst``, the scan shift check in
+``scan_shift.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,16 @@ lane's timing closure in ``lane_timing.rst``.
      - not run
      - not run
      - 4,981 (own cells)
+   * - scanfix
+     - 801c01d
+     - lane
+     - placement
+     - -26.5
+     - -376
+     - -9.8
+     - not run
+     - not run
+     - 7,489
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 The others used ``make -j2 place`` at 8 threads. Hold was not repaired in

@@ -45,7 +45,12 @@ Open:
 
 - Clock trees, routing, GDS and the full sign-off run of each level.
 - Hold repair, IR drop, flat timing across the levels, and our own scripts
-  for what sign-off does not measure, beyond the floorplan check.
+  for utilization on the routed database, channel widths, SLVT share and
+  spares beyond the placement checks.
+- The scan shift simulation passes every chain of the lane and the aligner
+  and the top's own chains; the top's chains through the lanes were last
+  run before the fix of the lane's chain 0 (`runs/scan_shift.rst`). The
+  four-state reset simulation passes and runs in CI.
 - The lane came out at twice its cell estimate. It keeps 8 contexts, and
   the reason is in `runs/synthesis.rst`.
 - Revision B and the frozen-layer XOR.
