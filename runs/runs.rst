@@ -114,7 +114,8 @@ lane's timing closure in ``lane_timing.rst``, the scan shift check in
      - 7,489
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
-The others used ``make -j2 place`` at 8 threads. Hold was not repaired in
+Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the others
+``make -j2 place`` at 8 threads. Hold was not repaired in
 any run, because no clock tree is built yet.
 
 Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
