@@ -70,6 +70,22 @@ $$($(1)_DIR)/3_place.sum: flow/place.tcl $$($(1)_SETTINGS) constraints/$(1).sdc 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sum
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1 || (tail -20 $$($(1)_DIR)/3_place.log; exit 1)
 
+$$($(1)_DIR)/4_cts.sum: flow/cts.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_place.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sum
+	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1 || (tail -20 $$($(1)_DIR)/4_cts.log; exit 1)
+
+$$($(1)_DIR)/5_route.sum: flow/route.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/4_cts.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sum
+	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 || (tail -20 $$($(1)_DIR)/5_route.log; exit 1)
+
+$$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_route.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sum
+	$$($(1)_ENV) $(OPENROAD) flow/finish.tcl > $$($(1)_DIR)/6_final.log 2>&1 || (tail -20 $$($(1)_DIR)/6_final.log; exit 1)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb
+
 $(call report_rules,$(1),3_1_global,func)
 $(call report_rules,$(1),3_1_global,shift)
 $(call report_rules,$(1),3_place,func)
@@ -92,10 +108,14 @@ $(2)-global: $$($(1)_DIR)/3_1_global.odb
 $(2)-place: $$($(1)_DIR)/reports/3_place_func.summary $$($(1)_DIR)/reports/3_place_shift.summary
 	@cat $$^
 $(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib
+$(2)-cts: $$($(1)_DIR)/4_cts.odb
+$(2)-route: $$($(1)_DIR)/5_route.odb
+$(2)-final: $$($(1)_DIR)/6_final.gds
+	@cat $$($(1)_DIR)/reports/6_final.summary
 $(2)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-route $(2)-final
 endef
 
 $(eval $(call level_rules,tre_lane,lane))

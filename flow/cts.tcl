@@ -1,0 +1,145 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_views $hardened_modules
+read_db $build_dir/3_place.odb
+set ::env(SIGNOFF_MODE) func
+read_sdc constraints/$level.sdc
+set_wire_parasitics
+set_dont_use $dont_use
+
+# MEMORY CLOCK PINS
+# The tree builder would put the memories on a macro tree of their own,
+# clocked well ahead of the flops. Their clock pins come off the net here
+# and go onto the nearest leaf of the register tree afterwards.
+set memory_clock_pins {
+  fakeram_256x128 {clk}
+  fakeregfile_128x64 {wclk rclk}
+}
+set detached {}
+foreach {master pins} $memory_clock_pins {
+  foreach inst [instances_of $master] {
+    foreach pin $pins {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Memory clock pins detached: [llength $detached]"
+
+# CLOCK TREE
+clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets
+
+# Net at the root of the tree that a net belongs to. The builder splits the
+# registers off onto a tree of their own behind a buffer, so the walk goes
+# up through every buffer.
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Leaf buffers of one tree as {x y net}: those that drive flops directly
+proc tree_leaves {root} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 0
+    foreach sink [$net getITerms] {
+      if {[string match {*DFF*} [[[$sink getInst] getMaster] getName]] || [string match {SDF*} [[[$sink getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf && [tree_root $net] eq $root} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      lappend leaves [list $x $y $net]
+    }
+  }
+  return $leaves
+}
+
+# Each pin goes onto the nearest leaf of the tree it came from
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach entry $detached {
+  lassign $entry iterm root
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [tree_leaves $root]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set best [$block findNet $root]
+  set best_distance 1e9
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+}
+
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures again once the tree exists
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+report_clock_skew -digits 1
+
+# TIMING REPAIR
+# Setup and hold at SS and FF together. The hold margin covers the few
+# picoseconds by which the block reads worse inside the top. The chains are
+# stitched by location across gated and free branches, so shift paths take
+# more hold buffers than the default limit of a fifth of the cells.
+estimate_parasitics -placement
+repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
+  -max_utilization $repair_utilization_limit
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build_dir/4_cts.odb
+write_verilog $build_dir/4_cts.v
