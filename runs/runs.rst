@@ -7,7 +7,8 @@ hold at FF. No run has reached global routing yet, so overflow and DRC
 counts do not exist. Records: synthesis and the context count in
 ``synthesis.rst``, placement of the three levels in ``placement.rst``, the
 lane's timing closure in ``lane_timing.rst``, the scan shift check in
-``scan_shift.rst``.
+``scan_shift.rst``, the first clock tree and routing attempts in
+``route_aligner.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +113,36 @@ lane's timing closure in ``lane_timing.rst``, the scan shift check in
      - not run
      - not run
      - 7,489
+   * - cts-aligner
+     - fb5fc84
+     - aligner
+     - clock tree and repair
+     - +14.3
+     - 0
+     - +4.2
+     - not run
+     - not run
+     - 3,450
+   * - route-aligner
+     - fb5fc84
+     - aligner
+     - global route; detailed route stops at pin access (DRT-0073)
+     - +10.2
+     - 0
+     - +2.3
+     - 0
+     - not reached
+     - 3,499
+   * - cts-lane
+     - fb5fc84
+     - lane
+     - clock tree and repair; global route stopped after 16 minutes
+     - -75.9
+     - -13,177
+     - +5.0
+     - not reached
+     - not reached
+     - 8,151
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the others
