@@ -43,7 +43,10 @@ model have run (`doc/models.rst`).
 
 Open:
 
-- Clock trees, routing, GDS and the full sign-off run of each level.
+- Routing, GDS and the full sign-off run of each level. The aligner has
+  its clock tree and a global route with no overflow, but detailed routing
+  stops at pin access of its register files, which the floorplan turns
+  R90; the lane's clock tree leaves -75.9 ps (`runs/route_aligner.rst`).
 - Hold repair, IR drop, flat timing across the levels, and our own scripts
   for utilization on the routed database, channel widths, SLVT share and
   spares beyond the placement checks.
