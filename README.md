@@ -76,9 +76,8 @@ Items that a full sign-off run would fail stand in `signoff/pending`.
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,mutants`,
 the reference-model tests, the four-state reset simulation, the lane flow
 through global placement with its constraint and floorplan checks, and
-`signoff run --early` on every level. A clean clone of commit 605057f
-passed it in 18.5 minutes on this machine, without the reset simulation,
-which takes seconds.
+`signoff run --early` on every level. A clean clone of commit 0f407a7
+passed it in 22.5 minutes on this machine with an empty home folder.
 
 Tools the project needs, all used where they are installed:
 
