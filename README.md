@@ -12,9 +12,10 @@ copies of one lane partition, and the top with its ring node.
 
 ## Targets and results
 
-Figures from commit a6d7f03. Timing is read after placement with ideal
-clocks, since no clock tree or routing exists yet, so it is an estimate of
-what routing will give. The memories have typical views only.
+Figures from commit a6d7f03; the mutant figures from a clean-clone CI run
+of commit 0f407a7. Timing is read after placement with ideal clocks, since
+no level is routed yet, so it is an estimate of what routing will give.
+The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
