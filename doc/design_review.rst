@@ -147,3 +147,44 @@ run records under ``runs/``.
      - Outlines are sized after scan, hold repair and taps, and utilization
        is judged on the routed database.
      - own utilization script on the routed databases (not yet written)
+
+A second reading of the plan raised three more cases. Each was run on the
+design as it stood, and each held, so the design was left alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Failing case
+     - Why it holds
+     - Covered by
+   * - R1
+     - A run longer than the aligner's 128-beat buffer, such as 200 full
+       beats, fills it before ``ing_eor`` arrives. If the read side waited
+       for the run's length, ``ing_ready`` would stay low and ingress would
+       stop for every lane.
+     - The descriptor is written at the run's first beat with its start,
+       and the read side rebuilds beat numbers from it at once. Only the
+       last beat's mask waits for the end, which closes the descriptor.
+     - bench run ``test=one_context`` (200-beat run, with and without
+       egress backpressure, and a check that ``ing_ready`` is never low for
+       200 cycles)
+   * - R2
+     - A keep-first mismatch reaches no port or register, so synthesis
+       removes the comparator, and revision B has no signal to connect.
+     - ``MISMATCH_BEATS`` counts mismatching beats in revision A and is
+       read over the ring. ``mismatch_event_reg`` drives the counter and
+       keeps its name through synthesis, ready for the sticky flag.
+     - bench run ``test=overlap`` (exact count under both policies);
+       ``make kept-nets`` on the lane netlist
+   * - R3
+     - A full head-row beat followed by its copy: the drain takes the row
+       from the write buffer, the head moves on, and the copy later marks
+       the slot complete for the row 64 beats on, which then leaves with
+       old bytes.
+     - The drain does not take a row on a bank that a beat in L3 or L4
+       holds, and a take clears the bytes of beats still in L1 to L3, so
+       the copy writes nothing visible.
+     - lane bench (``make unit-lane``), directed sequences and three
+       assertions, each seen to fire on a broken copy

@@ -65,7 +65,11 @@ behind or spill). Where they differ only for bytes between the two bounds,
 which happens for retransmitted bytes the drain may have delivered in the
 meantime, the counters ``BEHIND_BYTES`` and ``MISMATCH_BEATS`` are checked
 against a range instead of a value, and an overwritten byte may leave with
-either value. ``STALE_BEATS`` is also a range when a context is re-opened
+either value. In the one step that holds egress low during a long run, a
+beat that is beyond the window of the delivered head but inside that of
+the held bytes may be stored or spilled. No such beat may leave on both
+ports, and the beats delivered and spilled must add up to the 200 beats of
+the run. ``STALE_BEATS`` is also a range when a context is re-opened
 while its beats are in flight. Every other register is checked for its
 exact value.
 
@@ -105,10 +109,14 @@ covers.
        and one delivered in every cycle.
      - O3
    * - ``test=one_context``
-     - One context at full rate, then all eight contexts of one lane, each
+     - One run of 200 full beats into an idle context, first with
+       ``egr_ready`` low for 300 cycles in its middle (each beat leaves on
+       egress or spill), then with egress ready (every byte leaves on
+       egress). ``ing_ready`` must never be low for 200 cycles in a row.
+       One context at full rate, then all eight contexts of one lane, each
        held to one beat in every cycle over 2,000 cycles. Then random
        egress backpressure.
-     - O3
+     - O3, B3
    * - ``test=gaps``
      - Gaps filled by partial beats in random, ascending and descending
        order after every payload slot was used once. Partial beats into a
@@ -117,9 +125,12 @@ covers.
        behind and spill beats under random backpressure on both outputs.
      - O1, B2
    * - ``test=overlap``
-     - Keep-first and overwrite on stored bytes behind a gap, with whole,
-       partial and single-byte differences, two overwrites in a row and
-       identical retransmissions. ``MISMATCH_BEATS`` is exact.
+     - A beat stored behind a gap and sent again with other bytes raises
+       ``MISMATCH_BEATS`` by exactly one under keep-first, and by none when
+       resent with equal bytes or under overwrite. Keep-first and overwrite
+       on stored bytes behind a gap, with whole, partial and single-byte
+       differences, two overwrites in a row and identical retransmissions.
+       ``MISMATCH_BEATS`` is exact.
      - none
    * - ``test=window``
      - Heads at 0, inside a beat, at 0x7FFF_FFE0, 0x8000_0010, 0xFFFF_F80A,
@@ -187,6 +198,13 @@ covers.
        ``BUSY`` on a burst of three requests, and flits passed on for
        other nodes.
      - none
+   * - ``make unit-lane`` (lane bench)
+     - A beat that completes the head row, followed 0 to 4 cycles later by
+       its copy, whole and partial, under both policies, then in-order rows
+       up to 65 rows further on, so that the retired slot is reused. Checks
+       in every cycle that the drain never takes a row that L3 or L4 is
+       writing, and that no row behind the head is made complete.
+     - O1, O5, L1
 
 Rules the specification leaves open
 -----------------------------------

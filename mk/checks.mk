@@ -1,22 +1,23 @@
 # SCAN SHIFT
-# Each level's netlist is written from 3_place.odb and every chain is flushed
-# in shift mode. The top runs with the partitions' own netlists, in three
-# simulations side by side.
+# Each level's netlist is written from its database (SCAN_STAGE, the final
+# one unless given) and every chain is flushed in shift mode. The top runs
+# with the partitions' own netlists, in three simulations side by side.
 
 SCAN_DIR := $(BUILD)/checks/scan_shift
+SCAN_STAGE ?= 6_final
 
 scan-shift-lane scan-shift-aligner scan-shift-top: scan-shift-%:
-	python3 scripts/scan_shift.py tre_$*
+	python3 scripts/scan_shift.py tre_$* --stage $(SCAN_STAGE)
 
 # The lane runs beside the top's three simulations, which keeps to four threads
 scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	@status=0; \
-	python3 scripts/scan_shift.py tre_lane > $(SCAN_DIR)/tre_lane.out 2>&1 & lane=$$!; \
-	python3 scripts/scan_shift.py tre_top || status=1; \
+	python3 scripts/scan_shift.py tre_lane --stage $(SCAN_STAGE) > $(SCAN_DIR)/tre_lane.out 2>&1 & lane=$$!; \
+	python3 scripts/scan_shift.py tre_top --stage $(SCAN_STAGE) || status=1; \
 	wait $$lane || status=1; \
 	cat $(SCAN_DIR)/tre_lane.out; \
-	python3 scripts/scan_shift.py tre_aligner || status=1; \
+	python3 scripts/scan_shift.py tre_aligner --stage $(SCAN_STAGE) || status=1; \
 	exit $$status
 
 # RESET SIMULATION
@@ -42,4 +43,13 @@ reset-sim:
 	    echo "reset-sim failed, see $(RESET_DIR)/reset_sim.log"; exit 1; \
 	  fi
 
-.PHONY: scan-shift scan-shift-lane scan-shift-aligner scan-shift-top reset-sim
+# KEPT NETS
+# The keep-first mismatch register must drive logic in the lane's netlist,
+# and the kept buffers of its register block must be there.
+
+KEPT_NETLIST ?= $(BUILD)/tre_lane/1_synth.v
+
+kept-nets:
+	@python3 scripts/check_kept_nets.py $(KEPT_NETLIST)
+
+.PHONY: scan-shift scan-shift-lane scan-shift-aligner scan-shift-top reset-sim kept-nets

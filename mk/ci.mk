@@ -1,21 +1,25 @@
 # CI
-# Sign-off of sources, bench and mutants, the reference-model tests, the
-# four-state reset simulation, the lane through global placement with its
-# checks, and early sign-off of every level
+# Sign-off of sources, bench, coverage and mutants, the reference-model
+# tests, the unit benches, the four-state reset simulation, the lane through
+# global placement with its checks and kept nets, and early sign-off of
+# every level
 
 SIGNOFF_JOBS ?= 8
 
-ci: ci-model ci-function reset-sim ci-lane-place ci-early
+ci: ci-model ci-function unit reset-sim ci-lane-place ci-kept-nets ci-early
 	@echo "CI: every step passed"
 
 ci-model: model-test
 
 ci-function:
-	signoff run signoff/tre_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run signoff/tre_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci-early: ci-lane-place aligner-synth top-synth
 	signoff run signoff/tre_lane.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/tre_lane/3_1_global.odb --out $(BUILD)/signoff/ci-early-lane
 	signoff run signoff/tre_aligner.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/tre_aligner/1_synth.v --out $(BUILD)/signoff/ci-early-aligner
 	signoff run signoff/tre_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/tre_top/1_synth.v --out $(BUILD)/signoff/ci-early-top
 
-.PHONY: ci ci-model ci-function ci-early
+ci-kept-nets: ci-lane-place
+	$(MAKE) kept-nets
+
+.PHONY: ci ci-model ci-function ci-kept-nets ci-early

@@ -21,8 +21,11 @@ class CheckError(Exception):
 
 # NETLIST
 
+STAGE = "6_final"
+
+
 def write_netlist(level, work):
-    database = ROOT / "build" / level / "3_place.odb"
+    database = ROOT / "build" / level / f"{STAGE}.odb"
     if not database.is_file():
         raise CheckError(f"{database} is missing")
     netlist = work / f"{level}.v"
@@ -119,7 +122,9 @@ def bits(expression, width):
 # CHAIN MAP AND TRACE
 
 def read_chain_map(level):
-    path = ROOT / "build" / level / "3_1_scan_chains.txt"
+    # The chains are ordered again on the built clock tree
+    name = "3_1_scan_chains.txt" if STAGE in ("3_1_global", "3_place") else "4_cts_scan_chains.txt"
+    path = ROOT / "build" / level / name
     chains = {}
     if not path.is_file():
         return chains, None
@@ -367,8 +372,11 @@ def judge(expected, columns, samples, width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["tre_lane", "tre_aligner", "tre_top"])
-    parser.add_argument("--netlist", type=Path, help="use this netlist of the level instead of its 3_place.odb")
+    parser.add_argument("--netlist", type=Path, help="use this netlist of the level instead of its database")
+    parser.add_argument("--stage", default="6_final", help="database of each level, 6_final unless given")
     arguments = parser.parse_args()
+    global STAGE
+    STAGE = arguments.stage
 
     level = arguments.level
     work = ROOT / "build" / "checks" / "scan_shift" / level

@@ -115,6 +115,7 @@ module tre_tb;
     bit [255:0] data;
     bit         eor;
     bit         optional;         // may have been dropped by a re-open
+    bit         either;           // may have been stored instead
   } spill_t;
 
   typedef struct packed {
@@ -153,6 +154,7 @@ module tre_tb;
   longint    egress_beats_total;
   longint    egress_bytes_total;
   longint    spill_beats_total;
+  bit        spill_either;        // a beat beyond the delivered window may be stored or spilled
 
   // aligner run tracker
   bit         run_active;
@@ -305,6 +307,7 @@ module tre_tb;
       entry.data = data;
       entry.eor = eor;
       entry.optional = 1'b0;
+      entry.either = 1'b0;
       spill_expect.push_back(entry);
       return;
     end
@@ -316,10 +319,27 @@ module tre_tb;
       return;
     end
 
+    // With egress held low, the two bounds can be more than a window apart.
+    // A beat between them is stored in the model and may leave on spill
+    // instead, which then takes its bytes out again.
     if (class_min != CLASS_WINDOW) begin
-      fail($sformatf("ctx %0d beat %07h: egress lags by a whole window, delivered to %08h, held to %08h",
-                     ctx, beat, head_min, head_max));
-      return;
+      if (!(spill_either && class_min == CLASS_SPILL && class_max == CLASS_WINDOW)) begin
+        fail($sformatf("ctx %0d beat %07h: egress lags by a whole window, delivered to %08h, held to %08h",
+                       ctx, beat, head_min, head_max));
+        return;
+      end
+      first = 0;
+      while (!mask[first]) begin
+        first++;
+      end
+      entry.ctx = 5'(ctx);
+      entry.seq = {beat, 5'(first)};
+      entry.count = 6'($countones(mask));
+      entry.data = data;
+      entry.eor = eor;
+      entry.optional = 1'b1;
+      entry.either = 1'b1;
+      spill_expect.push_back(entry);
     end
 
     // window, byte by byte
@@ -585,6 +605,23 @@ module tre_tb;
     return 1'b1;
   endfunction
 
+  // A beat the model stored left on spill, so none of its bytes may have
+  // left on egress
+  function automatic void take_back(int ctx, bit [31:0] seq, int count);
+    bit [31:0] key;
+    bit [31:0] mask;
+    key = row_key(ctx, seq[31:5]);
+    mask = 32'(((64'd1 << count) - 64'd1) << seq[4:0]);
+    if (!rows.exists(key) || (rows[key].present & mask) != mask) begin
+      fail($sformatf("ctx %0d seq %08h count %0d left on spill and on egress", ctx, seq, count));
+      return;
+    end
+    rows[key].present = rows[key].present & ~mask;
+    if (rows[key].present == '0) begin
+      rows.delete(key);
+    end
+  endfunction
+
   function automatic void model_spill(int ctx, bit [31:0] seq, int count, bit [255:0] data, bit eor);
     int     lane;
     int     index;
@@ -607,6 +644,9 @@ module tre_tb;
       end
       entry = spill_expect[index];
       if (spill_matches(entry, ctx, seq, count, data, eor)) begin
+        if (entry.either) begin
+          take_back(ctx, seq, count);
+        end
         spill_expect.delete(index);
         return;
       end
@@ -680,6 +720,9 @@ module tre_tb;
 
   bit        ready_watch;         // ing_ready must stay high while there is room
   int        ready_low_cycles;
+  bit        hang_watch;          // ing_ready may not stay low for long
+  int        hang_cycles;
+  int        hang_longest;
   bit        release_watch;
   int        release_edges;
   int        first_ready_edge;
@@ -797,6 +840,19 @@ module tre_tb;
       end
     end else begin
       ready_low_cycles = 0;
+    end
+
+    // ingress hang
+    if (hang_watch && core_rst_n && !ing_ready) begin
+      hang_cycles++;
+      if (hang_cycles > hang_longest) begin
+        hang_longest = hang_cycles;
+      end
+      if (hang_cycles >= 200) begin
+        fail("ingress hang, ing_ready low for 200 cycles");
+      end
+    end else begin
+      hang_cycles = 0;
     end
 
     // outputs
@@ -1420,6 +1476,60 @@ module tre_tb;
     check_registers('1);
   endtask
 
+  // One run of 200 full beats into an idle context, which fits its window
+  // only if the lane drains while the run arrives. With egress held low in
+  // its middle, every beat must leave on egress or on spill.
+  task automatic jumbo_run(int ctx, int stall_at, int stall_cycles);
+    bit [31:0] start;
+    longint    accepted_start;
+    longint    first_cycle;
+    longint    last_cycle;
+    longint    egress_start;
+    longint    spill_start;
+    bit [31:0] delivered;
+    longint    spilled;
+
+    start = gen_seq[ctx];
+    accepted_start = ing_accepted;
+    egress_start = egress_beats_total;
+    spill_start = spill_beats_total;
+    hang_longest = 0;
+    hang_watch = 1'b1;
+    spill_either = (stall_cycles > 0);
+    push_next(ctx, 200);
+    wait_accepted(accepted_start + 1);
+    first_cycle = cycle;
+    fork
+      if (stall_cycles > 0) begin
+        wait_accepted(accepted_start + stall_at);
+        egr_mode = 1;
+        wait_core(stall_cycles);
+        egr_mode = 0;
+      end
+      begin
+        wait_accepted(accepted_start + 200);
+        last_cycle = cycle;
+      end
+    join
+    $display("jumbo run: 200 beats accepted in %0d cycles, ing_ready low for at most %0d cycles in a row",
+             last_cycle - first_cycle + 1, hang_longest);
+    quiesce();
+    hang_watch = 1'b0;
+    spill_either = 1'b0;
+
+    delivered = ctx_head[ctx] - start;
+    spilled = spill_beats_total - spill_start;
+    $display("jumbo run: egress held low for %0d cycles, %0d bytes in %0d egress beats, %0d spill beats",
+             stall_cycles, delivered, egress_beats_total - egress_start, spilled);
+    if (stall_cycles == 0 && (delivered != 32'd6400 || spilled != 0)) begin
+      fail($sformatf("jumbo run: %0d of 6400 bytes delivered and %0d beats spilled", delivered, spilled));
+    end
+    if (stall_cycles > 0 && (spilled == 0 || longint'(delivered) + 32 * spilled != 6400)) begin
+      fail($sformatf("jumbo run with egress held low: %0d bytes delivered and %0d beats spilled", delivered,
+                     spilled));
+    end
+  endtask
+
   // One context at full rate, then one lane, then backpressure
   task automatic test_one_context();
     longint egress_beats;
@@ -1432,6 +1542,11 @@ module tre_tb;
     bit [31:0] lane2;
 
     bench_reset();
+    open_ctx(6, random_head(1'b1));
+    jumbo_run(6, 60, 300);
+    open_ctx(6, random_head(1'b1));
+    jumbo_run(6, 0, 0);
+
     open_ctx(6, random_head(1'b1));
     @(negedge core_clk);
     start = ing_accepted;
@@ -1652,6 +1767,58 @@ module tre_tb;
     check_registers(32'h0000_00FF);
   endtask
 
+  // A beat stored behind a gap at the head is sent again with other bytes,
+  // then with the bytes it holds. Only the first resend under keep-first
+  // counts in MISMATCH_BEATS.
+  task automatic mismatch_alert(int ctx);
+    int        lane;
+    bit [31:0] target;
+    bit [31:0] salt;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int        rise;
+    string     policy_name;
+
+    lane = ctx % 4;
+    target = {ctx_head[ctx][31:5] + 27'd2, 5'd0};
+    salt = ctx_salt[ctx] ^ 32'h5A5A_0101;
+    reg_read(lane_addr(lane, LANE_MISMATCH_BEATS), count_before);
+    push_run(ctx, target, 32, ctx_salt[ctx]);
+    wait_ingress_sent();
+    wait_core(40);
+    expect_reg(context_addr(ctx, LANE_BEATS), 32'd1, $sformatf("BEATS of ctx %0d with one row stored", ctx));
+
+    // other bytes
+    push_run(ctx, target, 32, salt);
+    wait_ingress_sent();
+    wait_core(40);
+    reg_read(lane_addr(lane, LANE_MISMATCH_BEATS), count_after);
+    rise = ctx_policy[ctx] ? 0 : 1;
+    policy_name = ctx_policy[ctx] ? "overwrite" : "keep-first";
+    $display("mismatch alert: ctx %0d (%s), MISMATCH_BEATS of lane %0d went from %0d to %0d on other bytes",
+             ctx, policy_name, lane, count_before, count_after);
+    if (count_after - count_before != 32'(rise)) begin
+      fail($sformatf("ctx %0d: a resend with other bytes raised MISMATCH_BEATS of lane %0d by %0d, expected %0d",
+                     ctx, lane, count_after - count_before, rise));
+    end
+
+    // the bytes held
+    count_before = count_after;
+    push_run(ctx, target, 32, ctx_policy[ctx] ? salt : ctx_salt[ctx]);
+    wait_ingress_sent();
+    wait_core(40);
+    reg_read(lane_addr(lane, LANE_MISMATCH_BEATS), count_after);
+    if (count_after != count_before) begin
+      fail($sformatf("ctx %0d: a resend with equal bytes raised MISMATCH_BEATS of lane %0d by %0d", ctx, lane,
+                     count_after - count_before));
+    end
+
+    // the gap, so that the row leaves
+    push_run(ctx, ctx_head[ctx], int'(target - ctx_head[ctx]), ctx_salt[ctx]);
+    gen_seq[ctx] = target + 32;
+    quiesce();
+  endtask
+
   // Keep-first and overwrite on stored bytes behind a gap at the head
   task automatic test_overlap();
     bit [31:0] head;
@@ -1668,6 +1835,8 @@ module tre_tb;
       set_policy(c, ((c / 4) + c) % 2);
       open_ctx(c, random_head(c < 4));
     end
+    mismatch_alert(0);
+    mismatch_alert(1);
 
     for (int c = 0; c < 8; c++) begin
       head = gen_seq[c];
@@ -2876,6 +3045,10 @@ module tre_tb;
     spl_percent = 100;
     ready_watch = 1'b0;
     ready_low_cycles = 0;
+    hang_watch = 1'b0;
+    hang_cycles = 0;
+    hang_longest = 0;
+    spill_either = 1'b0;
     release_watch = 1'b0;
     release_edges = 0;
     first_ready_edge = 0;

@@ -26,4 +26,32 @@ mutant:
 	$(MUTANT)/obj/Vtre_lane_tb > $(MUTANT)/run.log || true
 	grep -q '^FAIL' $(MUTANT)/run.log
 
-.PHONY: run mutant
+# The row retirement checks must fire on a drain that takes a row under a
+# merge or an L3 write, and on drop masks that do not follow the head
+RETIRE := $(BUILD)/retire
+
+retire_merge_FILE   := tre_lane_drain.sv
+retire_merge_EDIT   := -e 's/assign block = (merge_busy/assign block = (merge_busy \&\& 0/'
+retire_merge_EXPECT := while L4 merges into it
+retire_fill_FILE    := tre_lane_drain.sv
+retire_fill_EDIT    := -e 's/(fill_busy \&\& (fill_bank/(fill_busy \&\& 0 \&\& (fill_bank/'
+retire_fill_EXPECT  := while L3 writes kept bytes
+retire_drop_FILE    := tre_lane_pipe.sv
+retire_drop_EDIT    := -e 's/= take_valid \&\& (take_ctx == \(src\|l2\|l3\)_ctx)/= 0 \&\& take_valid \&\& (take_ctx == \1_ctx)/'
+retire_drop_EXPECT  := made complete in slot
+
+retire-mutants: retire-merge retire-fill retire-drop
+
+retire-%:
+	rm -rf $(RETIRE)/$* && mkdir -p $(RETIRE)/$*/rtl
+	cp $(ROOT)/rtl/lane/*.sv $(RETIRE)/$*/rtl/
+	sed -i $(retire_$*_EDIT) $(RETIRE)/$*/rtl/$(retire_$*_FILE)
+	! cmp -s $(ROOT)/rtl/lane/$(retire_$*_FILE) $(RETIRE)/$*/rtl/$(retire_$*_FILE)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tre_lane_tb --Mdir $(RETIRE)/$*/obj -o Vtre_lane_tb tre_lane_tb.sv \
+	  $(RETIRE)/$*/rtl/*.sv $(filter-out $(ROOT)/rtl/lane/%,$(SOURCES)) > $(RETIRE)/$*/build.log 2>&1 \
+	  || { tail -20 $(RETIRE)/$*/build.log; exit 1; }
+	$(RETIRE)/$*/obj/Vtre_lane_tb > $(RETIRE)/$*/run.log || true
+	grep -m1 '$(retire_$*_EXPECT)' $(RETIRE)/$*/run.log
+
+.PHONY: run mutant retire-mutants

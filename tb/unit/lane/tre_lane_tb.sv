@@ -114,6 +114,7 @@ module tre_lane_tb;
     logic [26:0]  beat;
     logic         eor;
     int           id;
+    int           delay;        // idle input cycles before the beat
   } beat_t;
 
   beat_t send_queue [$];
@@ -129,7 +130,9 @@ module tre_lane_tb;
     end
     in_valid <= 1'b0;
     if (rst_n && !send_pause && send_queue.size() > 0) begin
-      if (credits > 0) begin
+      if (send_queue[0].delay > 0) begin
+        send_queue[0].delay--;
+      end else if (credits > 0) begin
         beat_t beat;
         beat = send_queue.pop_front();
         in_valid   <= 1'b1;
@@ -152,7 +155,7 @@ module tre_lane_tb;
 
   // Queue the bytes [first, last] of one aligned beat
   task automatic send_bytes(input int ctx, input logic [31:0] first, input logic [31:0] last,
-                            input int version, input bit eor = 1'b0);
+                            input int version, input bit eor = 1'b0, input int delay = 0);
     beat_t beat;
     beat.data  = 'x;
     beat.mask  = '0;
@@ -161,6 +164,7 @@ module tre_lane_tb;
     beat.beat  = first[31:5];
     beat.eor   = eor;
     beat.id    = next_id++;
+    beat.delay = delay;
     for (logic [31:0] seq = first; ; seq++) begin
       beat.mask[seq[4:0]]            = 1'b1;
       beat.data[8*seq[4:0] +: 8]     = byte_value(ctx, seq, version);
@@ -411,6 +415,99 @@ module tre_lane_tb;
     end
   end
 
+  // ROW RETIREMENT
+  // A row taken by the drain may not be written in the same cycle, and no
+  // row behind the head may become visible to the drain. The beat numbers
+  // of L3 and L4 are tracked here, because the pipeline keeps only the slot.
+  logic [26:0] l3_number;
+  logic [26:0] l4_number;
+  int          retire_fires [3];
+
+  always @(posedge clk) begin
+    logic [26:0] visible_number;
+    logic [26:0] head_row;
+    logic [26:0] distance;
+    logic        merge_clash;
+    logic        fill_clash;
+    if (rst_n) begin
+      if (dut.u_pipe.l3_valid && l3_number[7:0] !== dut.u_pipe.l3_beat) begin
+        fail("retirement check lost track of the L3 beat number");
+      end
+      if (dut.u_pipe.l4_valid && l4_number[5:0] !== dut.u_pipe.l4_slot) begin
+        fail("retirement check lost track of the L4 beat number");
+      end
+
+      // drain take against the merge stage and L3
+      merge_clash = dut.u_pipe.take_valid && dut.u_pipe.l4_valid && dut.u_pipe.l4_ctx == dut.u_pipe.take_ctx &&
+                    dut.u_pipe.l4_slot == dut.u_pipe.take_slot;
+      fill_clash  = dut.u_pipe.take_valid && dut.u_pipe.l3_act && dut.u_pipe.l3_write && dut.u_pipe.l3_kept &&
+                    dut.u_pipe.l3_ctx == dut.u_pipe.take_ctx && dut.u_pipe.l3_beat[5:0] == dut.u_pipe.take_slot;
+      assert (!merge_clash) else begin
+        retire_fires[0]++;
+        fail($sformatf("ctx %0d slot %0d taken by the drain while L4 merges into it", dut.u_pipe.take_ctx,
+                       dut.u_pipe.take_slot));
+      end
+      assert (!fill_clash) else begin
+        retire_fires[1]++;
+        fail($sformatf("ctx %0d slot %0d taken by the drain while L3 writes kept bytes to it", dut.u_pipe.take_ctx,
+                       dut.u_pipe.take_slot));
+      end
+
+      // row made complete, against the head after this cycle's take
+      if (dut.u_pipe.vis_valid && dut.u_pipe.vis_full) begin
+        visible_number = dut.u_pipe.l4_valid ? l4_number : l3_number;
+        head_row = dut.u_pipe.head[dut.u_pipe.vis_ctx][31:5];
+        if (dut.u_pipe.take_valid && dut.u_pipe.take_row && dut.u_pipe.take_ctx == dut.u_pipe.vis_ctx) begin
+          head_row = head_row + 27'd1;
+        end
+        distance = visible_number - head_row;
+        assert (distance < 27'd64) else begin
+          retire_fires[2]++;
+          fail($sformatf("ctx %0d row %h made complete in slot %0d with the head at row %h", dut.u_pipe.vis_ctx,
+                         visible_number, dut.u_pipe.vis_slot, head_row));
+        end
+      end
+    end
+
+    if (dut.u_pipe.advance3 && dut.u_pipe.l2_valid && dut.u_pipe.l2_store) begin
+      l3_number <= dut.u_pipe.l2_number;
+    end
+    if (dut.u_pipe.l4_load) begin
+      l4_number <= l3_number;
+    end
+  end
+
+  // Where the beat of a watched row is when the drain retires the row
+  int    watch_ctx = -1;
+  int    watch_slot = 0;
+  int    watch_id = 0;
+  int    watch_offset;
+  string watch_stage;
+
+  always @(posedge clk) begin
+    if (rst_n && watch_ctx >= 0 && dut.u_pipe.take_valid && dut.u_pipe.take_row &&
+        int'(dut.u_pipe.take_ctx) == watch_ctx && int'(dut.u_pipe.take_slot) == watch_slot) begin
+      watch_offset = sent_cycle.exists(watch_id) ? cycle - sent_cycle[watch_id] : -1;
+      watch_stage = (watch_offset < 1) ? "no stage, not yet in L1" : "no stage, as it has left L4";
+      if (dut.u_pipe.src_valid && int'(dut.u_pipe.src_ctx) == watch_ctx &&
+          int'(dut.u_pipe.src_number[5:0]) == watch_slot) begin
+        watch_stage = "L1";
+      end
+      if (dut.u_pipe.l2_valid && int'(dut.u_pipe.l2_ctx) == watch_ctx &&
+          int'(dut.u_pipe.l2_number[5:0]) == watch_slot) begin
+        watch_stage = "L2";
+      end
+      if (dut.u_pipe.l3_valid && int'(dut.u_pipe.l3_ctx) == watch_ctx &&
+          int'(dut.u_pipe.l3_beat[5:0]) == watch_slot) begin
+        watch_stage = "L3";
+      end
+      if (dut.u_pipe.l4_valid && int'(dut.u_pipe.l4_ctx) == watch_ctx && int'(dut.u_pipe.l4_slot) == watch_slot) begin
+        watch_stage = "L4";
+      end
+      watch_ctx = -1;
+    end
+  end
+
   // REGISTER ACCESS
   task automatic csr(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                      output logic [31:0] rdata, output bit error);
@@ -596,6 +693,46 @@ module tre_lane_tb;
     if (!read_error) fail("write of BEHIND_BYTES did not fail");
     csr(1'b0, 8'hE0, 32'h0, value, read_error);
     if (!read_error) fail("read of 0xE0 did not fail");
+
+    // RETRANSMISSION WHILE ITS ROW RETIRES
+    // Beat A completes row 5, the head row, and its copy B follows after a
+    // gap of 0 to 4 cycles, so that the drain can retire row 5 while B is
+    // in flight. Row 69 takes slot 5 next. Whole and partial beats, both
+    // policies.
+    for (int policy = 0; policy < 2; policy++) begin
+      for (int partial = 0; partial < 2; partial++) begin
+        for (int gap = 0; gap <= 4; gap++) begin
+          logic [31:0] base;
+          logic [31:0] row5;
+          int          spilled;
+          string       policy_name;
+          string       beat_kind;
+          base = 32'h0100_0000 + 32'((policy * 10 + partial * 5 + gap) * 32'h1_0000);
+          row5 = base + 5 * 32;
+          spilled = spilled_beats;
+          open_ctx(1, row5, policy[0]);
+          if (partial) begin
+            send_bytes(1, row5 + 16, row5 + 31, 0, 1'b1);
+            settle();
+          end
+          watch_slot  = 5;
+          watch_stage = "not taken";
+          send_bytes(1, row5, row5 + (partial ? 15 : 31), 0, 1'b1);
+          watch_ctx = 1;
+          watch_id  = next_id;
+          send_bytes(1, row5, row5 + (partial ? 15 : 31), 0, 1'b1, gap);
+          send_range(1, row5 + 32, 65 * 32, 0);
+          settle();
+          policy_name = policy ? "overwrite" : "keep-first";
+          beat_kind   = partial ? "partial" : "whole";
+          $display("retire: %s, %s beats, gap %0d, row 5 retired %0d cycles after the copy's in_valid, copy in %s",
+                   policy_name, beat_kind, gap, watch_offset, watch_stage);
+          check_drained(1, row5 + 66 * 32, "retire");
+          if (spilled_beats != spilled) fail("retire: beats spilled");
+        end
+      end
+    end
+    check_counters("retire", 1'b0);
 
     // LATENCY
     open_ctx(0, 32'h0000_1000, 1'b0);
@@ -820,6 +957,8 @@ module tre_lane_tb;
     check_counters("spill stalled", 1'b0);
 
     if (spill_expect.size() != 0) fail("expected spill beats did not leave");
+    $display("retirement checks: %0d takes during a merge, %0d during an L3 write, %0d rows made complete behind the head",
+             retire_fires[0], retire_fires[1], retire_fires[2]);
     $display("drained %0d beats (%0d bytes), spilled %0d beats", drained_beats, drained_bytes, spilled_beats);
     $display("events: %0d head-row probes, %0d read-modify-writes (%0d forwarded), drain %0d forwarded and %0d read, %0d drain cycles blocked by a merge, %0d L3 wait cycles",
              probes, merges, merge_forwards, drain_forwards, drain_reads, drain_blocked, fill_waits);
