@@ -1,0 +1,228 @@
+source flow/kit.tcl
+sta::set_thread_count 4
+
+# SETTINGS
+# PARASITICS is a folder, or none for a run on plain netlists. One corner
+# and one mode a session: with several corners loaded, a generated clock's
+# latency mixes them.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set stage [setting STAGE 6_final]
+set parasitics [setting PARASITICS build]
+set corner [setting CORNER SS]
+set mode [setting MODE func]
+set netlist_dir [setting NETLIST_DIR build]
+set report_dir [setting REPORT_DIR build/own-checks/flat_timing]
+set levels {tre_top tre_lane tre_aligner}
+set copies {
+  tre_top {{}}
+  tre_lane {u_lane0 u_lane1 u_lane2 u_lane3}
+  tre_aligner {u_aligner}
+}
+set label "$corner $mode $stage"
+set failures {}
+set figures {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+
+# A check that cannot run stops here with a failure
+proc stop {message} {
+  global label failures
+  fail $message
+  puts "flat_timing $label: [llength $failures] failures, not run to the end"
+  exit 1
+}
+
+if {$corner ni {SS FF}} {
+  stop "corner $corner is not SS or FF"
+}
+if {$mode ni {func shift}} {
+  stop "mode $mode is not func or shift"
+}
+
+# FILES
+# The flow extracts one SPEF a level with the kit's single rule set, so
+# both corners may read the same file. A per-corner file is taken first.
+proc spef_file {level} {
+  global parasitics stage corner
+  foreach candidate [list \
+      $parasitics/$level/parasitics/$corner.spef \
+      $parasitics/$level/${stage}_$corner.spef \
+      $parasitics/$level/$stage.spef] {
+    if {[file exists $candidate]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+foreach level $levels {
+  set netlist $netlist_dir/$level/$stage.v
+  if {![file exists $netlist]} {
+    stop "netlist $netlist is missing"
+  }
+  if {$parasitics ne "none"} {
+    dict set spef_files $level [spef_file $level]
+    if {[dict get $spef_files $level] eq ""} {
+      stop "no SPEF for $level $corner under $parasitics"
+    }
+  }
+}
+
+# LIBRARIES
+foreach file [liberty_files $corner] {
+  if {![file exists $file]} {
+    stop "Liberty file $file is missing"
+  }
+  read_liberty $file
+}
+foreach master $memory_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# NETLISTS
+# The blocks are read as netlists, never as their timing views, so that
+# every path inside them is timed in place
+foreach level $levels {
+  set netlist $netlist_dir/$level/$stage.v
+  if {[catch {read_verilog $netlist} message]} {
+    stop "netlist $netlist cannot be read: $message"
+  }
+}
+
+sta::redirect_string_begin
+set linked [catch {link_design tre_top} message]
+set link_log [sta::redirect_string_end]
+puts -nonewline $link_log
+if {$linked} {
+  stop "tre_top does not link: $message"
+}
+# Taps and fillers have no timing view and stay black boxes
+set physical_only [list $tap_cell FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*]
+foreach {line module} [regexp -all -inline -line {module (\S+) not found} $link_log] {
+  set allowed 0
+  foreach pattern $physical_only {
+    if {[string match $pattern $module]} {
+      set allowed 1
+    }
+  }
+  if {!$allowed} {
+    fail "cell or module $module is not found, so tre_top does not link"
+  }
+}
+if {[llength $failures]} {
+  stop "tre_top links with unresolved cells"
+}
+foreach level {tre_lane tre_aligner} {
+  foreach path [dict get $copies $level] {
+    set inst [get_cells -quiet $path]
+    if {![llength $inst] || [get_property $inst ref_name] ne $level} {
+      stop "instance $path of $level is not in the linked top"
+    }
+  }
+}
+
+# PARASITICS
+if {$parasitics eq "none"} {
+  puts "Parasitics: none. Wires count as zero load, so no figure below is final."
+} else {
+  foreach level $levels {
+    set file [dict get $spef_files $level]
+    foreach path [dict get $copies $level] {
+      sta::redirect_string_begin
+      if {$path eq ""} {
+        set result [catch {read_spef $file} message]
+      } else {
+        set result [catch {read_spef -path $path $file} message]
+      }
+      set spef_log [sta::redirect_string_end]
+      if {$result} {
+        stop "SPEF $file cannot be read for [expr {$path eq "" ? $level : $path}]: $message"
+      }
+      set spef_warnings [regexp -all -line {^Warning} $spef_log]
+      puts "Parasitics of [expr {$path eq "" ? $level : $path}]: $file ($spef_warnings warnings)"
+      if {$spef_warnings} {
+        fail "SPEF $file gives $spef_warnings warnings for [expr {$path eq "" ? $level : $path}]"
+        puts -nonewline $spef_log
+      }
+    }
+  }
+}
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) $mode
+sta::redirect_string_begin
+set result [catch {read_sdc constraints/tre_top.sdc} message]
+set sdc_log [sta::redirect_string_end]
+puts -nonewline $sdc_log
+if {$result} {
+  stop "constraints/tre_top.sdc cannot be read: $message"
+}
+
+# The top holds no memory, so its constraints lack the extra derate that
+# the partitions give their typical-only memory views. It is added here.
+set memories [get_lib_cells [lmap master $memory_masters {format */%s $master}]]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# Clock trees exist from 4_cts on
+set tree_built [expr {$stage ni {3_1_global 3_place}}]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TIMING
+file mkdir $report_dir
+set prefix $report_dir/${stage}_${corner}_$mode
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no constrained $check path"
+    continue
+  }
+  dict set figures $check [format "%.1f" $worst]
+  puts [format "Worst %s slack %.1f ps, total negative %.1f ps" $check $worst $total]
+  foreach path [lrange $paths 0 4] {
+    set clock [get_property $path endpoint_clock]
+    puts [format "  %8.1f ps  %s -> %s (%s)" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]]
+  }
+  report_checks -path_delay $side -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $prefix.$check
+  if {$worst < 0 && $parasitics ne "none"} {
+    fail [format "worst %s slack %.1f ps at %s %s" $check $worst $corner $mode]
+  }
+}
+
+# SUMMARY
+# Without parasitics the run ends with exit 3, which no make target takes
+# as a pass
+set summary [open $prefix.summary w]
+foreach check {setup hold} {
+  if {[dict exists $figures $check]} {
+    puts $summary "${check}_wns_ps [dict get $figures $check]"
+  }
+}
+puts $summary "parasitics $parasitics"
+puts $summary "failures [llength $failures]"
+close $summary
+
+if {[llength $failures]} {
+  puts "flat_timing $label: [llength $failures] failures"
+  exit 1
+}
+if {$parasitics eq "none"} {
+  puts "flat_timing $label: NOT FINAL, no parasitics (setup [dict get $figures setup] ps, hold [dict get $figures hold] ps)"
+  exit 3
+}
+puts "flat_timing $label: passed (setup [dict get $figures setup] ps, hold [dict get $figures hold] ps)"
