@@ -45,14 +45,19 @@ if {![info exists ::env(TIMING_MODEL)]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Every port lands in a flop inside the lane, so 60% of the period is left
-# outside for the top's flop and the channel
+# Ports land in a flop inside the lane, so 60% of the period is left
+# outside for the top's flop and the channel. The two grants come straight
+# from the flops of the top's egress arbiter but select the load of the
+# whole output register here, so they keep 55% inside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget [expr {0.6 * $period}]
+set grant_budget [expr {0.45 * $period}]
+set grant_inputs [get_ports {out_drain_grant out_spill_grant}]
 set data_inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$outside -max $port_budget $data_inputs
+set_input_delay {*}$outside -max $grant_budget $grant_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

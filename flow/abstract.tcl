@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set corner $::env(CORNER)
+set stage $::env(ABSTRACT_STAGE)
 source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
@@ -8,16 +9,44 @@ set_thread_count $::env(THREADS)
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output
 read_views $hardened_modules $corner
-read_db $build_dir/3_place.odb
+read_db $build_dir/$stage.odb
 
 # The driving cell stays out, or it would be counted into every arc
 set ::env(TIMING_MODEL) 1
 set ::env(SIGNOFF_MODE) func
-read_sdc constraints/$level.sdc
-set_wire_parasitics
-estimate_parasitics -placement
+if {$stage in {3_1_global 3_place}} {
+  read_sdc constraints/$level.sdc
+  set_wire_parasitics
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+  if {$stage eq "6_final"} {
+    read_spef $build_dir/6_final.spef
+  } else {
+    set_wire_parasitics
+    estimate_parasitics -placement
+  }
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+
+# CLOCK LATENCY
+# The top balances its own tree against the mean arrival at the level's
+# registers, measured from the clock pin
+if {$stage ni {3_1_global 3_place}} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  set channel [open $build_dir/${level}_latency_$corner.txt w]
+  puts $channel [format "core_clk %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  close $channel
 }

@@ -58,8 +58,10 @@ proc tree_root {net} {
   }
 }
 
-# Leaf buffers of one tree as {x y net}: those that drive flops directly
+# Leaf buffers of one tree as {x y net}: those that drive flops directly.
+# A lead of n takes the net n buffers further up, that much earlier.
 proc tree_leaves {root} {
+  global memory_clock_lead
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
@@ -78,6 +80,18 @@ proc tree_leaves {root} {
       }
     }
     if {$leaf && [tree_root $net] eq $root} {
+      for {set step 0} {$step < $memory_clock_lead} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -123,6 +137,19 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
+
+source flow/clock_gates.tcl
+if {[llength $hardened_modules]} {
+  source flow/block_clocks.tcl
+  balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L 15.0
+}
+balance_clock_gates BUFx2_ASAP7_75t_L 16.0 3
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+source flow/scan_reorder.tcl
+reorder_scan_chains $build_dir/3_1_scan_chains.txt $build_dir/4_cts_scan_chains.txt
 
 # TIMING REPAIR
 # Setup and hold at SS and FF together. The hold margin covers the few

@@ -67,4 +67,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# SYNTHESIS BUFFERS
+# ABC fans wide selects out through chains of buffers, up to eight deep in
+# the lane. Placement repair builds proper trees for them instead.
+remove_buffers
+
 write_db $build_dir/2_1_floorplan.odb

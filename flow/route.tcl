@@ -6,43 +6,12 @@ set_thread_count $::env(THREADS)
 
 # READ
 read_views $hardened_modules
-read_db $build_dir/4_cts.odb
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
-set_wire_parasitics
-set_dont_use $dont_use
+read_db $build_dir/5_1_global.odb
 file mkdir $build_dir/reports
-
-# GLOBAL ROUTE
-# Partitions route on M1 to M6, the top also on M7. M1 carries only pin
-# access, so the router starts on M2.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build_dir/reports/5_route_congestion.rpt
-
-# TIMING REPAIR ON ROUTED ESTIMATES
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-global_route -start_incremental
-repair_design
-repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
-  -max_utilization $repair_utilization_limit
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
-check_placement
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-write_db $build_dir/5_1_global.odb
 
 # DETAILED ROUTE
 set route_args [list -output_drc $build_dir/reports/5_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -16,29 +16,25 @@ set macro_halo 1.08
 set utilization_limit 53.0
 
 # MACROS
-# The register files stand in a row along the north edge, turned R90 so
-# that their pins face south into the logic. The gaps between them carry
-# the out_ port up to the north edge.
+# The register files stand upright in two back-to-back pairs against the
+# north edge, so that every pin edge faces a logic area. Turned R90 their
+# M4 pins lie across the track direction and have no access point.
 set macro_orientations {
-  fakeregfile_128x64 R90
+  fakeregfile_128x64 {R0 MY}
 }
 
 proc place_level_macros {core} {
-  global row_height
+  global row_height site_width
   lassign $core x0 y0 x1 y1
-  set buffers [instances_of fakeregfile_128x64]
-  set total 0
-  foreach inst $buffers {
-    lassign [macro_size $inst] width height
-    set total [expr {$total + $height}]
-  }
-  set gap [expr {($x1 - $x0 - $total) / ([llength $buffers] + 1)}]
-  set x [expr {$x0 + $gap}]
-  foreach inst $buffers {
-    lassign [macro_size $inst] width height
-    set y [expr {floor(($y1 - $width) / (2 * $row_height)) * 2 * $row_height}]
-    place_macro_at $inst $x $y R90
-    set x [expr {$x + $height + $gap}]
+  set files [instances_of fakeregfile_128x64]
+  lassign [macro_size [lindex $files 0]] width height
+  set pair [expr {2 * $width}]
+  set gap [expr {($x1 - $x0 - 2 * $pair) / 4}]
+  set y [expr {$y0 + floor(($y1 - $y0 - $height) / (2 * $row_height)) * 2 * $row_height}]
+  foreach index {0 1} x [list [expr {$x0 + $gap}] [expr {$x0 + 3 * $gap + $pair}]] {
+    place_macro_at [lindex $files [expr {2 * $index}]] $x $y R0
+    # Snapping to tracks can move a macro by a site, so the backs keep two apart
+    place_macro_at [lindex $files [expr {2 * $index + 1}]] [expr {$x + $width + 2 * $site_width}] $y MY
   }
 }
 
@@ -63,3 +59,10 @@ set place_density 0.65
 set scan_chains {core_clk {0 1}}
 set spare_anchors {}
 set place_regions {}
+
+# CLOCK TREE
+# The register files take their clock two buffers ahead of the flops. Their
+# inputs need about 50 ps of hold and their read data leave late, while the
+# paths into them start at flops beside them, so the lead saves hold
+# buffers and read time.
+set memory_clock_lead 2

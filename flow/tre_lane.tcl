@@ -84,3 +84,6 @@ set place_density 0.62
 set scan_chains {core_clk {0 1 2}}
 set spare_anchors {}
 set place_regions {}
+
+# CLOCK TREE
+set memory_clock_lead 0

@@ -135,3 +135,6 @@ set place_regions {
 # One spare group sits beside the egress arbiter, the rest follow the cells
 # channel by channel
 set spare_anchors {u_merge.drain_*}
+
+# CLOCK TREE
+set memory_clock_lead 0

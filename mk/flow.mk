@@ -11,6 +11,7 @@ tre_aligner_HARDENED :=
 tre_top_HARDENED := tre_lane tre_aligner
 
 FLOW_COMMON := flow/kit.tcl
+ABSTRACT_STAGE ?= 6_final
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a
 # checksum file that is rewritten only when a checksum differs.
@@ -70,12 +71,17 @@ $$($(1)_DIR)/3_place.sum: flow/place.tcl $$($(1)_SETTINGS) constraints/$(1).sdc 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sum
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1 || (tail -20 $$($(1)_DIR)/3_place.log; exit 1)
 
-$$($(1)_DIR)/4_cts.sum: flow/cts.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_place.odb FORCE
+$$($(1)_DIR)/4_cts.sum: flow/cts.tcl flow/clock_gates.tcl flow/block_clocks.tcl flow/scan_reorder.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_place.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sum
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1 || (tail -20 $$($(1)_DIR)/4_cts.log; exit 1)
 
-$$($(1)_DIR)/5_route.sum: flow/route.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/4_cts.odb FORCE
+$$($(1)_DIR)/5_1_global.sum: flow/global_route.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/4_cts.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/5_1_global.odb: $$($(1)_DIR)/5_1_global.sum
+	$$($(1)_ENV) $(OPENROAD) flow/global_route.tcl > $$($(1)_DIR)/5_1_global.log 2>&1 || (tail -20 $$($(1)_DIR)/5_1_global.log; exit 1)
+
+$$($(1)_DIR)/5_route.sum: flow/route.tcl $$($(1)_SETTINGS) $$($(1)_DIR)/5_1_global.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sum
 	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 || (tail -20 $$($(1)_DIR)/5_route.log; exit 1)
@@ -91,15 +97,16 @@ $(call report_rules,$(1),3_1_global,shift)
 $(call report_rules,$(1),3_place,func)
 $(call report_rules,$(1),3_place,shift)
 
-# Abstract of the placed level for the top: LEF and one timing view a
-# corner. The top's flow reads SS and FF, its sign-off also TT.
-$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/3_place.odb flow/abstract.tcl
-	$$($(1)_ENV) CORNER=SS $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_SS.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_SS.log; exit 1)
+# Abstract of the level for the top: LEF and one timing view a corner,
+# from the final database and its parasitics unless ABSTRACT_STAGE names
+# an earlier stage. The top's flow reads SS and FF, its sign-off also TT.
+$$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
+	$$($(1)_ENV) CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_SS.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_SS.log; exit 1)
 $$($(1)_DIR)/$(1)_SS.lib: $$($(1)_DIR)/$(1).lef
-$$($(1)_DIR)/$(1)_FF.lib: $$($(1)_DIR)/3_place.odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
-	$$($(1)_ENV) CORNER=FF $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_FF.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_FF.log; exit 1)
-$$($(1)_DIR)/$(1)_TT.lib: $$($(1)_DIR)/3_place.odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
-	$$($(1)_ENV) CORNER=TT $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_TT.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_TT.log; exit 1)
+$$($(1)_DIR)/$(1)_FF.lib: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
+	$$($(1)_ENV) CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_FF.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_FF.log; exit 1)
+$$($(1)_DIR)/$(1)_TT.lib: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
+	$$($(1)_ENV) CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_TT.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_TT.log; exit 1)
 
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_1_floorplan.odb
@@ -109,13 +116,14 @@ $(2)-place: $$($(1)_DIR)/reports/3_place_func.summary $$($(1)_DIR)/reports/3_pla
 	@cat $$^
 $(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
+$(2)-groute: $$($(1)_DIR)/5_1_global.odb
 $(2)-route: $$($(1)_DIR)/5_route.odb
 $(2)-final: $$($(1)_DIR)/6_final.gds
 	@cat $$($(1)_DIR)/reports/6_final.summary
 $(2)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-route $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-route $(2)-final
 endef
 
 $(eval $(call level_rules,tre_lane,lane))

@@ -6,14 +6,20 @@ synth = "build/tre_lane/1_synth.v"
 odb = "build/tre_lane/6_final.odb"
 gds = "build/tre_lane/6_final.gds"
 
-# Every partition port lands in a flop on both sides, and 60% of the period
-# is left to the top's wiring and its own flop
+# Partition ports land in a flop on both sides, and 60% of the period is
+# left to the top's wiring and its own flop. The grants leave flops of the
+# top's egress arbiter and fan out to the whole output register inside, so
+# they keep 55% inside.
 [[timing.port]]
 name = ["*"]
-input_pct = [0, 60]
+input_pct = [0, 45]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["core_rst_n", "scan_en", "test_mode", "scan_in*", "csr_*", "in_*"]
+input_pct = [0, 60]
 
 [[mode]]
 name = "func"

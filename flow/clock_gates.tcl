@@ -1,0 +1,116 @@
+# GATED BRANCH BALANCE
+# The tree builder puts the clock gates on a tree of their own and brings
+# their registers in 40 to 70 ps ahead of the ungated ones, which costs
+# every path into a gated register and adds hold buffers everywhere else.
+# Each gate's clock pin gets buffers in series until the mean arrival of its
+# registers is within half a buffer of the ungated registers' mean.
+
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {*DFF*} $name] || [string match {SDF*} $name]}]
+}
+
+# Clock gate above a clock net, or "" for the ungated tree
+proc gate_above {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc insert_gate_delay {block gate_name buffer_cell index} {
+  set pin [[$block findInst $gate_name] findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name "gate_delay_$index"
+  insert_buffer -buffer_cell $buffer_cell -net [[$pin getNet] getName] \
+    -load_pins [list $gate_name/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# Rounds of: measure every gate, add the buffers that its lag asks for at
+# the delay one buffer gave in the round before, then update the estimate
+proc balance_clock_gates {buffer_cell step rounds} {
+  set block [ord::get_db_block]
+  set free {}
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gate [gate_above $net]
+    if {$gate eq ""} {
+      lappend free $inst
+    } else {
+      dict lappend gated [$gate getName] $inst
+    }
+  }
+
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [mean [lmap inst $free {clock_arrival $inst}]]
+    set inserted {}
+    set worst 0.0
+    dict for {gate_name registers} $gated {
+      set early [expr {$target - [mean [lmap inst $registers {clock_arrival $inst}]]}]
+      set worst [expr {max($worst, abs($early))}]
+      set count [expr {int(round($early / $step))}]
+      if {$count < 1} {
+        continue
+      }
+      set before [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_gate_delay $block $gate_name $buffer_cell $added
+        incr added
+      }
+      lappend inserted [list $gate_name $count $before]
+    }
+    puts [format "Round %d: ungated mean %.1f ps, worst gate offset %.1f ps, %d gates delayed" \
+      $round $target $worst [llength $inserted]]
+    if {[llength $inserted] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set gained 0.0
+    set buffers 0
+    foreach entry $inserted {
+      lassign $entry gate_name count before
+      set gained [expr {$gained + [get_property [get_pins $gate_name/CLK] arrival_max_rise] - $before}]
+      incr buffers $count
+    }
+    set step [expr {$gained / $buffers}]
+    puts [format "Round %d: %.1f ps a buffer" $round $step]
+  }
+  puts "Clock gate delay buffers: $added"
+}
