@@ -34,13 +34,24 @@ foreach {name box patterns} $place_regions {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Timing-driven for the wide selects, and routability-driven because the
+# lane's global route was left with about 60 overflowing edges around its
+# payload read data
+global_placement -density $place_density -pad_left 1 -pad_right 1 \
+  -timing_driven -routability_driven
 
 # DESIGN REPAIR
 # Long nets are buffered before the spares go in, so that the groups also
 # cover the buffers in the channels
 estimate_parasitics -placement
+
+# Case analysis holds scan_en and test_mode constant, and repair leaves a
+# constant net alone, so scan_en stayed one net on every scan flop. They
+# are freed for this repair and held again after it.
+set test_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 
 # SPARES
 # Timing repair and the chains add a few percent of cells, so the groups

@@ -10,8 +10,8 @@ read_db $build_dir/5_1_global.odb
 file mkdir $build_dir/reports
 
 # DETAILED ROUTE
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 set route_args [list -output_drc $build_dir/reports/5_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

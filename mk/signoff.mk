@@ -1,0 +1,42 @@
+# SIGN-OFF
+# Every level from its RTL to GDS, then the sign-off command on each level
+# and our own checks. The partitions are built side by side, the top on
+# their final abstracts. Any failure is reported at the end and fails the
+# target, after every step has run.
+
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_RUN_JOBS ?= 8
+
+signoff-partitions:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-final FLOW_THREADS=8 > $(BUILD)/signoff-lane.out 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory aligner-final FLOW_THREADS=6 || status=1; \
+	wait $$lane || { status=1; tail -20 $(BUILD)/signoff-lane.out; }; \
+	exit $$status
+
+signoff-top: signoff-partitions
+	$(MAKE) --no-print-directory lane-abstract aligner-abstract FLOW_THREADS=4
+	$(MAKE) --no-print-directory top-final FLOW_THREADS=8
+
+signoff-levels: signoff-top
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for level in tre_lane tre_aligner tre_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/$$level \
+	    > $(SIGNOFF_DIR)-$$level.log 2>&1 || status=1; \
+	  tail -3 $(SIGNOFF_DIR)-$$level.log; \
+	done; \
+	exit $$status
+
+signoff: signoff-top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory own-checks STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory flat-timing STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory kept-nets || status=1; \
+	if [ $$status -eq 0 ]; then echo "SIGN-OFF: every level and check passed"; \
+	else echo "SIGN-OFF: some level or check failed, see above"; fi; \
+	exit $$status
+
+.PHONY: signoff signoff-partitions signoff-top signoff-levels

@@ -1,0 +1,113 @@
+Clock trees
+===========
+
+The stock tree builder left the aligner at -16.6 ps after repair and took
+7,168 hold buffers, about a third of its cells. Two causes showed in the
+reports, and each got a step of its own after the tree is built
+(``flow/clock_gates.tcl``, ``flow/scan_reorder.tcl``).
+
+Gated branches
+--------------
+
+The builder puts the clock gates on a tree of their own beside the
+register tree and balances the two only roughly. In the aligner the gates'
+registers arrived up to 64 ps ahead of the ungated registers (mean
+336.0 ps), so every path into a gated register lost that much, and paths
+out of one needed hold buffers. Each gate now gets ``BUFx2`` cells at its
+clock pin until the mean arrival of its registers is within half a buffer
+(about 20 ps) of the ungated mean. The aligner took 200 such buffers on
+72 gates, the lane 9 on 72.
+
+.. code-block:: text
+
+   Round 1: ungated mean 336.0 ps, worst gate offset 63.7 ps, 72 gates delayed
+   Round 1: 19.6 ps a buffer
+   Round 2: ungated mean 336.0 ps, worst gate offset 22.0 ps, 0 gates delayed
+
+Scan hops across leaves
+-----------------------
+
+The chains are stitched by location at global placement, before any tree
+exists. A hop between flops on two clock leaves carries the 5% derate of
+both branches below their common point. On the aligner, the 1,696 such
+hops with 0 to 10 ps of skew took 1,482 hold buffers between them, while
+the 453 hops within one leaf took none. Each chain now keeps its flops but is walked
+again leaf by leaf from its scan input, with the leaf nearest its scan
+output last. The new order is in ``4_cts_scan_chains.txt``, which the
+scan shift check reads.
+
+Memories
+--------
+
+The memories' clock pins come off the net before the tree is built and go
+onto the nearest net of the register tree afterwards. The aligner hangs
+its register files two levels above the leaves, so that their 50 ps of
+hold on every input and their late read data both gain. The lane keeps its
+memories on the leaves.
+
+Results
+-------
+
+Trials on a copy of the aligner's placed database (its register files
+upright, synthesis buffers still in), each step added to the one before.
+Clock tree stage after repair, SS setup and worst hold over SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - WNS (ps)
+     - Hold (ps)
+     - Hold buffers
+   * - stock
+     - -16.6
+     - +4.1
+     - 7,168
+   * - gated branches balanced
+     - +8.2
+     - +2.0
+     - 6,118
+   * - scan reordered by leaf
+     - +10.0
+     - +2.5
+     - 3,733
+
+The flow runs of commit 915576d, synthesis buffers removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan hops across leaves
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Hold buffers
+   * - aligner
+     - 592 of 4,892
+     - +4.9
+     - 0
+     - +4.6
+     - 2,894
+   * - lane
+     - 1,495 of 9,326
+     - -76.9
+     - -5,234.8
+     - +2.3
+     - 3,440
+
+The lane's clock tree of the last pass (commit fb5fc84) had left -75.9 ps,
+-13,177 ps of TNS and 4,168 hold buffers.
+
+What is left
+------------
+
+- The lane's worst paths start at single flops with wide fan-out
+  (``merge_busy`` to the context state and ``head_mask``, the drain
+  queue's ``granted`` to its entries, ``rst_n`` to clock-gate enables).
+  Their capture registers sit 60 to 90 ps earlier on the tree than their
+  launch flops once the derates are counted, and the common path is short
+  because the gates' tree splits from the register tree at the root.
+- ``scan_en`` reached the tree stage as one net on every scan flop (9,353
+  pins in the lane), because case analysis holds it constant and repair
+  leaves such a net alone. Global placement now frees it for repair.
