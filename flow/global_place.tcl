@@ -54,9 +54,9 @@ repair_design
 set_case_analysis 0 $test_controls
 
 # SPARES
-# Timing repair and the chains add a few percent of cells, so the groups
-# start at 3.3% of the cell area to stay above 3%
-insert_spare_groups 25.0 0.033 [dict keys $scan_chains] $spare_anchors
+# The tree, hold repair and routing add 8 to 10% of cell area, which took
+# the aligner from 3.3% to 2.9%, so the groups start at 4%
+insert_spare_groups 25.0 0.04 [dict keys $scan_chains] $spare_anchors
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $build_dir/3_1_scan_chains.txt

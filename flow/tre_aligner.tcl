@@ -3,14 +3,14 @@ set top_module tre_aligner
 set hardened_modules {}
 
 # FLOORPLAN
-# Synthesis gives about 16,500 cells of 2,440 um2 with 4,800 flops. Scan
-# adds 350 um2, five hold buffers on each of the 580 register file inputs
-# 210 um2, taps 40 um2 and repair about a tenth, so about 3,300 um2 of
-# cells. With 1,124 um2 of macros at 53% the core needs 8,350 um2. It keeps
-# the planned 188 um width, under the west lane column and the spine, and
-# grows to 44 um.
+# Synthesis gives about 16,500 cells of 2,440 um2 with 4,800 flops. The
+# first routed pass (commit 915576d) had 3,336 um2 of cells after the tree
+# and about 3,420 um2 after repair at global route, with scan, hold
+# buffers, taps and spares. With 1,124 um2 of macros and 38 um2 of taps at
+# 53% the core needs about 8,700 um2. It keeps the planned 188 um width,
+# under the west lane column and the spine, and grows to 46.44 um.
 set core_width 188.1
-set core_height 44.28
+set core_height 46.44
 set die_margin 1.08
 set macro_halo 1.08
 set utilization_limit 53.0

@@ -3,14 +3,14 @@ set top_module tre_lane
 set hardened_modules {}
 
 # FLOORPLAN
-# Synthesis gives about 44,900 cells of 6,050 um2 with 9,000 flops. Placed
-# with scan, taps, spares and repair they take about 7,460 um2, and five
-# hold buffers on each of the 850 memory inputs will add 310 um2. With
-# 6,180 um2 of macros at 50% the core needs 27,900 um2. It keeps the
-# planned 166 um width, which sets the top's columns, and grows to 170 um,
-# a point of margin for the RTL that is still growing.
+# Synthesis gives about 44,600 cells of 6,050 um2 with 9,000 flops. The
+# first pass through the clock tree (commit fb5fc84) had 8,151 um2 of cells
+# with scan, taps, spares and 4,168 hold buffers, 50.7% of the old core,
+# and routing repair adds more. With 6,180 um2 of macros at 50% the core
+# needs about 29,000 um2. It keeps the planned 166 um width, which sets the
+# top's columns, and grows to 174.42 um.
 set core_width 166.32
-set core_height 170.1
+set core_height 174.42
 set die_margin 1.08
 set macro_halo 1.08
 set utilization_limit 50.0
