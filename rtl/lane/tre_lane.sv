@@ -42,10 +42,32 @@ module tre_lane (
   assign scan_out = 3'b000;
 
   // RESET
-  logic rst_n;
+  // The reset flop is repeated for each group of its loads, all with the
+  // same input, so that no copy drives the whole block. The copies are kept,
+  // or synthesis would merge them back into one flop. Each context's copy is
+  // a register of its own, because synthesis folds equal bits of one vector
+  // register even when it is kept.
+  logic [7:0] rst_n_context;
+  logic       rst_n_pipe;
+  logic       rst_n_drain;
+  logic       rst_n_csr;
 
+  for (genvar c = 0; c < 8; c++) begin : g_context_reset
+    logic rst_n_copy;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      rst_n_copy <= core_rst_n;
+    end
+
+    assign rst_n_context[c] = rst_n_copy;
+  end
+
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    rst_n <= core_rst_n;
+    rst_n_pipe  <= core_rst_n;
+    rst_n_drain <= core_rst_n;
+    rst_n_csr   <= core_rst_n;
   end
 
   // CONTEXT STATE
@@ -92,7 +114,7 @@ module tre_lane (
 
   tre_lane_context u_context (
     .clk          (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_context),
     .scan_en      (scan_en),
     .vis_valid    (vis_valid),
     .vis_ctx      (vis_ctx),
@@ -140,7 +162,7 @@ module tre_lane (
 
   tre_lane_in_buffer u_in_buffer (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_pipe),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_beat    ({in_eor, in_beat, in_epoch, in_ctx, in_mask, in_data}),
@@ -189,7 +211,7 @@ module tre_lane (
 
   tre_lane_pipe u_pipe (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_pipe),
     .scan_en        (scan_en),
     .src_valid      (src_valid),
     .src_beat       (src_beat),
@@ -252,7 +274,7 @@ module tre_lane (
 
   tre_lane_drain u_drain (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_drain),
     .scan_en       (scan_en),
     .head          (head),
     .head_next     (head_next),
@@ -303,7 +325,7 @@ module tre_lane (
 
   tre_lane_queue u_drain_queue (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_drain),
     .scan_en    (scan_en),
     .offer      (take_valid),
     .room       (drain_room),
@@ -316,7 +338,7 @@ module tre_lane (
 
   tre_lane_queue u_spill_queue (
     .clk        (core_clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_drain),
     .scan_en    (scan_en),
     .offer      (spill_push),
     .room       (spill_room),
@@ -328,7 +350,7 @@ module tre_lane (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n_drain) begin
       out_spill_req <= 1'b0;
     end else begin
       out_spill_req <= spill_push;
@@ -337,7 +359,7 @@ module tre_lane (
 
   tre_lane_output u_output (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_drain),
     .scan_en     (scan_en),
     .offered     (drain_waiting || spill_waiting),
     .drain_grant (out_drain_grant),
@@ -360,7 +382,7 @@ module tre_lane (
 
   tre_lane_csr u_csr (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_csr),
     .csr_valid      (csr_valid),
     .csr_write      (csr_write),
     .csr_addr       (csr_addr),

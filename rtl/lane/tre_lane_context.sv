@@ -1,7 +1,7 @@
 // Per-context state of the lane: head, window summary and head-row mask.
 module tre_lane_context (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic [7:0]       rst_n,          // one copy for each context
   input  logic             scan_en,
 
   // row made visible to the drain, or head-row refresh
@@ -72,7 +72,7 @@ module tre_lane_context (
 
   // POLICY
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n[0]) begin
       policy <= '0;
     end else if (policy_write) begin
       policy[policy_ctx] <= policy_value;
@@ -121,7 +121,7 @@ module tre_lane_context (
 
     tre_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (vis_here || fill_here || take_here || apply_here || recheck_q || !rst_n),
+      .enable      (vis_here || fill_here || take_here || apply_here || recheck_q || !rst_n[c]),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -146,7 +146,7 @@ module tre_lane_context (
     assign row_valid_next = (row_valid_q & ~clear_bits) | (fill_here ? fill_bit : 64'd0);
 
     always_ff @(posedge state_clk) begin
-      if (!rst_n) begin
+      if (!rst_n[c]) begin
         head_q      <= '0;
         head_next_q <= 27'd1;
         next_full_q <= 1'b0;

@@ -36,6 +36,10 @@ module tre_lane_output (
     beat <= spill_grant ? spill_head : drain_head;
   end
 
+  // out_spill has the same input as the spill queue's grant flops. It is
+  // kept, or synthesis would merge it into one of them, which would then
+  // drive the port as well.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

@@ -164,6 +164,8 @@ module tre_lane_pipe (
   logic         keep_first;
 
   logic         l4_valid;
+  logic [3:0]   l4_valid_data;  // copies for the early select, one per 64 bits
+  logic         l4_valid_state; // copy for the state updates
   logic [255:0] l4_data;
   logic [2:0]   l4_ctx;
   logic [5:0]   l4_slot;
@@ -445,6 +447,7 @@ module tre_lane_pipe (
   logic        l3_full;
   logic        l3_kept;
   logic        l3_forward;
+  logic        l3_forward_data; // copy for the L4 byte selects
   logic        l3_bank;
   logic        l3_act;
   logic        l3_direct;
@@ -552,7 +555,7 @@ module tre_lane_pipe (
     logic [7:0] early;
     logic [7:0] old;
 
-    assign early = !l4_valid ? l3_data[8*i +: 8] :
+    assign early = !l4_valid_data[i / 8] ? l3_data[8*i +: 8] :
                    l4_take[i] ? l4_data[8*i +: 8] : buffer_data[0][8*i +: 8];
     assign old   = l4_buffered[i] ? buffer_data[0][8*i +: 8] :
                    l4_stored[1][i] ? payload_rdata[1][8*i +: 8] : payload_rdata[0][8*i +: 8];
@@ -581,16 +584,21 @@ module tre_lane_pipe (
     l4_compare  <= keep_first ? l3_overlap : 32'h0;
     l4_merged   <= l3_merged;
     l4_full     <= l3_full;
-    l4_buffered <= l3_forward ? ~l4_take_next : 32'h0;
+    l4_buffered <= l3_forward_data ? ~l4_take_next : 32'h0;
   end
 
   // The L4 beat is on this row when the L2 beat was on the row of the L3
-  // beat that moved on to L4
+  // beat that moved on to L4. A second flop with the same input drives the
+  // L4 byte selects, which keeps their load off the stall decision. Both
+  // are kept, or synthesis would merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l3_forward <= 1'b0;
+      l3_forward      <= 1'b0;
+      l3_forward_data <= 1'b0;
     end else begin
-      l3_forward <= l4_load && l2_same_row;
+      l3_forward      <= l4_load && l2_same_row;
+      l3_forward_data <= l4_load && l2_same_row;
     end
   end
 
@@ -598,7 +606,7 @@ module tre_lane_pipe (
   // passes them.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      l4_stored[b] <= (l4_load && !l3_forward && (l3_bank == 1'(b))) ? ~l4_take_next : 32'h0;
+      l4_stored[b] <= (l4_load && !l3_forward_data && (l3_bank == 1'(b))) ? ~l4_take_next : 32'h0;
     end
   end
 
@@ -607,17 +615,48 @@ module tre_lane_pipe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l4_valid       <= 1'b0;
       mismatch_bytes <= '0;
       mismatch_event <= 1'b0;
     end else begin
-      l4_valid       <= l4_load;
       mismatch_bytes <= l4_valid ? l4_differ : 32'h0;
       mismatch_event <= (mismatch_bytes != 32'h0);
     end
   end
 
-  assign merge_busy = l4_valid;
+  // L4 VALID
+  // The valid flop is repeated, all copies with the same input, for each
+  // group of its loads. l4_valid is the pipeline's own control, l4_valid_data
+  // the early select of 64 bits each, l4_valid_state the state updates and
+  // merge_busy the drain's bank check. The copies are kept, or synthesis
+  // would merge them back into one flop.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l4_valid       <= 1'b0;
+      l4_valid_state <= 1'b0;
+      merge_busy     <= 1'b0;
+    end else begin
+      l4_valid       <= l4_load;
+      l4_valid_state <= l4_load;
+      merge_busy     <= l4_load;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_l4_valid_data
+    logic valid_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= l4_load;
+      end
+    end
+
+    assign l4_valid_data[k] = valid_copy;
+  end
+
   assign merge_bank = l4_slot[0];
 
   // PAYLOAD
@@ -701,7 +740,7 @@ module tre_lane_pipe (
     vis_mask  = l3_probe ? l3_old_now : l3_merged;
     vis_full  = !l3_probe && l3_full;
     vis_probe = l3_probe;
-    if (l4_valid) begin
+    if (l4_valid_state) begin
       vis_valid = 1'b1;
       vis_ctx   = l4_ctx;
       vis_slot  = l4_slot;
