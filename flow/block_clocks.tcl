@@ -1,8 +1,9 @@
-# HARDENED BLOCK BALANCE
+# HARDENED BLOCK CLOCKS
 # A block's registers see its clock pin plus the block's own tree, which its
-# abstract states as a mean arrival. The top's register tree is delayed at
-# its root, or a block's pin where the block is the earlier one, until the
-# two means meet within half a buffer.
+# abstract states as a mean arrival. The pins come off the net before the
+# top's tree is built. Afterwards each goes onto the tree net whose arrival
+# plus the block's latency comes nearest the top's registers, and what is
+# left is evened out with buffers, at the top tree's root or at the pin.
 
 proc block_latency {master corner} {
   set file build/$master/${master}_latency_$corner.txt
@@ -16,6 +17,31 @@ proc block_latency {master corner} {
     error "unreadable clock latency in $file: $line"
   }
   return $latency
+}
+
+proc detach_block_clocks {masters clock} {
+  set pins {}
+  foreach master $masters {
+    foreach inst [instances_of $master] {
+      set iterm [$inst findITerm $clock]
+      if {[$iterm getNet] eq "NULL"} {
+        error "clock pin [$inst getName]/$clock is not connected"
+      }
+      lappend pins $iterm
+      $iterm disconnect
+    }
+  }
+  puts "Block clock pins detached: [llength $pins]"
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 # Registers whose clock comes from the port through buffers and gates
@@ -34,12 +60,7 @@ proc port_registers {port} {
         }
         break
       }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         break
       }
@@ -56,81 +77,147 @@ proc port_registers {port} {
   return $found
 }
 
-# Buffers in series in front of every load of a net
-proc delay_loads {net_name buffer_cell count prefix} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set i 0} {$i < $count} {incr i} {
-    set net [$block findNet $net_name]
-    set loads {}
-    set driver_xy {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set driver_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-      } else {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
+# Buffer of the register tree whose input is on the port's net
+proc register_tree_root {registers port} {
+  set net [[[lindex $registers 0] findITerm CLK] getNet]
+  set below ""
+  while {![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "register clock net [$net getName] has no driver"
     }
-    set name "${prefix}_$i"
-    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $loads \
-      -location $driver_xy -buffer_name $name -net_name ${name}_net
-    set net_name ${name}_net
+    set below $driver
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
   }
+  if {$below eq "" || ![string match BUF* [[$below getMaster] getName]]} {
+    error "no buffer between $port and the registers"
+  }
+  return $below
 }
 
-proc balance_blocks {clock masters buffer_cell step} {
+proc pin_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc attach_block_clocks {pins clock} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set registers [port_registers $clock]
   set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
 
-  set block_arrivals {}
+  # Tree nets as {x y arrival net}, from every clock buffer of the tree
+  set nodes {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend nodes [concat [pin_xy $output] [list $arrival [$net getName]]]
+  }
+
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set target [expr {$top_mean - [block_latency [[$inst getMaster] getName] SS]}]
+    lassign [pin_xy $iterm] x y
+    set best ""
+    set best_cost Inf
+    foreach node $nodes {
+      lassign $node node_x node_y arrival net
+      set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+      if {$distance > 80.0} {
+        continue
+      }
+      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+      if {$cost < $best_cost} {
+        set best $node
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "no clock tree net within 80 um of [$inst getName]/$clock"
+    }
+    lassign $best node_x node_y arrival net
+    $iterm connect [$block findNet $net]
+    puts [format "%s/%s on %s: %.1f ps, wanted %.1f ps, %.1f um away" [$inst getName] $clock $net \
+      $arrival $target [expr {abs($node_x - $x) + abs($node_y - $y)}]]
+  }
+}
+
+# Buffers in series in front of one pin, at the pin
+proc delay_pin {pin_name buffer_cell count prefix} {
+  set block [ord::get_db_block]
+  lassign [split $pin_name /] inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$i
+    insert_buffer -buffer_cell $buffer_cell -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+      -location [pin_xy $iterm] -buffer_name $name -net_name ${name}_net
+  }
+}
+
+proc block_means {masters clock} {
+  set arrivals {}
   foreach master $masters {
     set latency [block_latency $master SS]
     foreach inst [instances_of $master] {
       set pin [get_property [get_pins [$inst getName]/$clock] arrival_max_rise]
-      lappend block_arrivals [list [$inst getName] [expr {$pin + $latency}]]
-      puts [format "%s: pin %.1f ps, registers %.1f ps" [$inst getName] $pin [expr {$pin + $latency}]]
+      lappend arrivals [list [$inst getName] [expr {$pin + $latency}]]
     }
   }
-  set block_mean [mean [lmap entry $block_arrivals {lindex $entry 1}]]
+  return $arrivals
+}
+
+# The top's tree is delayed as a whole when the blocks are late, then each
+# block still early gets buffers at its pin. One buffer is put in first to
+# learn its delay.
+proc balance_blocks {clock masters buffer_cell} {
+  estimate_parasitics -placement
+  set registers [port_registers $clock]
+  set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
+  set blocks [block_means $masters $clock]
+  set block_mean [mean [lmap entry $blocks {lindex $entry 1}]]
   puts [format "Top registers: %d, mean %.1f ps; blocks' registers mean %.1f ps" \
     [llength $registers] $top_mean $block_mean]
 
-  # The top's tree is delayed as a whole, then each block that is still
-  # early gets buffers at its pin
   set late [expr {$block_mean - $top_mean}]
-  set count [expr {int(round($late / $step))}]
-  if {$count > 0} {
-    set root ${clock}_regs
-    if {[$block findNet $root] eq "NULL"} {
-      error "no register tree net $root"
-    }
-    delay_loads $root $buffer_cell $count ${clock}_top_delay
-    puts "Top register tree delayed by $count buffers"
+  if {$late > 10.0} {
+    set root [register_tree_root $registers $clock]
+    set pin [$root getName]/A
+    delay_pin $pin $buffer_cell 1 ${clock}_top_delay_first
     estimate_parasitics -placement
+    set step [expr {[mean [lmap inst $registers {clock_arrival $inst}]] - $top_mean}]
+    set count [expr {int(round(($late - $step) / max($step, 5.0)))}]
+    if {$count > 0} {
+      delay_pin $pin $buffer_cell $count ${clock}_top_delay
+    }
+    estimate_parasitics -placement
+    puts [format "Top register tree delayed by %d buffers of %.1f ps" [expr {$count + 1}] $step]
     set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
   }
-  foreach entry $block_arrivals {
-    set name [lindex $entry 0]
-    set pin [get_property [get_pins $name/$clock] arrival_max_rise]
-    set master [[[$block findInst $name] getMaster] getName]
-    set early [expr {$top_mean - ($pin + [block_latency $master SS])}]
-    set count [expr {int(round($early / $step))}]
-    if {$count > 0} {
-      set pin_term [[$block findInst $name] findITerm $clock]
-      for {set i 0} {$i < $count} {incr i} {
-        set net_name [[$pin_term getNet] getName]
-        lassign [$pin_term getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [list $name/$clock] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name ${name}_clock_delay_$i -net_name ${name}_clock_delay_${i}_net
-      }
-      puts "$name: $count buffers at its clock pin"
+
+  foreach entry [block_means $masters $clock] {
+    lassign $entry name arrival
+    set early [expr {$top_mean - $arrival}]
+    if {$early > 10.0} {
+      delay_pin $name/$clock $buffer_cell [expr {int(ceil($early / 15.0))}] ${name}_clock_delay
+      puts [format "%s: %.1f ps early, %d buffers at its clock pin" $name $early [expr {int(ceil($early / 15.0))}]]
     }
   }
   estimate_parasitics -placement
-  puts [format "Top registers mean %.1f ps after balance" [mean [lmap inst $registers {clock_arrival $inst}]]]
+  set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
+  foreach entry [block_means $masters $clock] {
+    lassign $entry name arrival
+    puts [format "%s: registers %.1f ps, top registers %.1f ps" $name $arrival $top_mean]
+  }
 }

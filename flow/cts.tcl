@@ -36,6 +36,14 @@ foreach {master pins} $memory_clock_pins {
 }
 puts "Memory clock pins detached: [llength $detached]"
 
+# Hardened blocks come off as well, or the builder balances the top's
+# registers against them with over a thousand delay buffers in the
+# channels. They go back onto the tree once it is timed.
+if {[llength $hardened_modules]} {
+  source flow/block_clocks.tcl
+  set block_pins [detach_block_clocks $hardened_modules core_clk]
+}
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
@@ -140,8 +148,9 @@ report_clock_skew -digits 1
 
 source flow/clock_gates.tcl
 if {[llength $hardened_modules]} {
-  source flow/block_clocks.tcl
-  balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L 15.0
+  attach_block_clocks $block_pins core_clk
+  balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L
+  detailed_placement
 }
 balance_clock_gates BUFx2_ASAP7_75t_L 16.0 3
 detailed_placement
