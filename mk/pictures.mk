@@ -1,0 +1,18 @@
+# PICTURES
+# Global-routing congestion map of a level, drawn from the guides and track
+# grids of its database. The picture goes to runs/ for the run records, the
+# gcell table and the log stay in the build folder.
+
+PICTURES_DIR := $(BUILD)/pictures
+CONGESTION_STAGE ?= 5_1_global
+
+congestion-map-lane congestion-map-aligner congestion-map-top: congestion-map-%:
+	@mkdir -p $(PICTURES_DIR) runs
+	@LEVEL=tre_$* BUILD_DIR=$(BUILD)/tre_$* STAGE=$(CONGESTION_STAGE) OUT=$(PICTURES_DIR)/tre_$*_congestion \
+	  $(OPENROAD) scripts/congestion_map.tcl > $(PICTURES_DIR)/tre_$*_congestion.log 2>&1 \
+	  || { grep -m1 '^congestion_map:' $(PICTURES_DIR)/tre_$*_congestion.log || tail -5 $(PICTURES_DIR)/tre_$*_congestion.log; exit 1; }
+	@grep -E '^(GCell grid|Guides on|Wrote)' $(PICTURES_DIR)/tre_$*_congestion.log
+	python3 scripts/congestion_map.py $(PICTURES_DIR)/tre_$*_congestion.csv \
+	  --outlines $(PICTURES_DIR)/tre_$*_congestion_outlines.csv --png runs/tre_$*_congestion.png
+
+.PHONY: congestion-map-lane congestion-map-aligner congestion-map-top
