@@ -119,7 +119,7 @@ proc attach_block_clocks {pins clock} {
     }
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [tree_root $net] ne $clock} {
       continue
     }
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
@@ -191,6 +191,9 @@ proc balance_blocks {clock masters buffer_cell} {
     [llength $registers] $top_mean $block_mean]
 
   set late [expr {$block_mean - $top_mean}]
+  if {abs($late) > 300.0} {
+    error [format "blocks and top registers %.1f ps apart after attaching, too far to balance" $late]
+  }
   if {$late > 10.0} {
     set root [register_tree_root $registers $clock]
     set pin [$root getName]/A
