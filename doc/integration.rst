@@ -35,7 +35,7 @@ delivered.
 Placement in the chip
 ---------------------
 
-- The die is 372.6 x 438.5 um. The three 256-bit streams leave on the
+- The die is 372.6 x 449.3 um. The three 256-bit streams leave on the
   south edge in the order ingress, egress, spill, each LSB first from the
   west. The classifier and the pattern-match engine were placed to match
   this order.

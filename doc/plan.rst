@@ -259,35 +259,36 @@ region. Ring, clocks, resets and scan use the west edge.
 Main sizes
 ~~~~~~~~~~
 
-The outlines are sized from the first synthesis and placement, not from
-the first estimates, because the lane came out at twice its estimate. Cell
-areas are those of the placed level with scan, taps, spares and repair,
-plus five hold buffers on every memory input (design review B5).
+The outlines are sized from the first pass through the clock tree, not
+from the first estimates, because the lane came out at twice its estimate
+and hold repair after the tree added 8 to 10% of cell area. Cell areas are
+those of the level after its clock tree stage, with scan, taps, spares,
+hold buffers and repair (design review B5).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cells at synthesis
-     - Cell area, placed
+     - Cell area after the tree
      - Macro area
      - Target utilization
      - Core
    * - Lane
-     - 44,610 (estimate 22,000)
-     - 7,460 + 310 um2
+     - 44,757 (estimate 22,000)
+     - 8,151 um2
      - 6,180 um2
      - 50%
-     - 166.32 x 170.1 um
+     - 166.32 x 174.42 um
    * - Aligner
      - 16,502 (estimate 18,000)
-     - 3,300 um2
+     - 3,336 um2
      - 1,124 um2
      - 53%
-     - 188.1 x 44.3 um
+     - 188.1 x 46.44 um
    * - Top's own cells
      - 18,787 (estimate 12,000)
-     - about 4,600 um2
+     - about 4,600 um2 (placed)
      - none
      -
      - channels and a region of about 158 x 58 um
@@ -296,22 +297,24 @@ plus five hold buffers on every memory input (design review B5).
      -
      -
      -
-     - 372.6 x 438.5 um
+     - 372.6 x 449.3 um
 
 The macro areas follow from the LEF sizes: a ``fakeram_256x128`` is
 16.72 x 84 um (1,404 um2) and a ``fakeregfile_128x64`` 8.36 x 33.6 um
 (281 um2), so a lane holds 4 x 1,404 + 2 x 281 = 6,180 um2 and the
-aligner 4 x 281 = 1,124 um2.
+aligner 4 x 281 = 1,124 um2. The cell areas after the tree come from the
+first passes of commits fb5fc84 (lane) and 915576d (aligner).
 
-- Lane: (7,460 + 310 + 6,180) / 0.5 = 27,900 um2. The lane keeps the
-  planned 166 um width, which sets the top's columns, and grows to 170 um
-  high, a point of margin over 27,900 um2. Its placed utilization is 48.3%.
-- Aligner: (3,300 + 1,124) / 0.53 = 8,350 um2, so the planned 188 um
-  width and 44 um of height. Its placed utilization is 49.0%.
-- Die: with the blocks' outlines (168.48 x 172.26 um for a lane and
-  190.26 x 46.44 um for the aligner) and 11.88 um channels,
+- Lane: (8,151 + 6,180) / 0.5 = 28,660 um2, and routing repair adds more.
+  The lane keeps the planned 166 um width, which sets the top's columns,
+  and grows to 174.42 um high (29,010 um2).
+- Aligner: (3,336 + 38 of taps + 1,124) / 0.53 = 8,490 um2, plus about
+  85 um2 of repair at global route, so the planned 188 um width and
+  46.44 um of height (8,735 um2).
+- Die: with the blocks' outlines (168.48 x 176.58 um for a lane and
+  190.26 x 48.6 um for the aligner) and 11.88 um channels,
   3 x 11.88 + 2 x 168.48 = 372.6 um wide and
-  4 x 11.88 + 46.44 + 2 x 172.26 = 438.5 um high.
+  4 x 11.88 + 48.6 + 2 x 176.58 = 449.28 um high.
 
 A 12 um channel offers 770 vertical tracks on M3, M5 and M7. Less the
 straps and the router's 0.25 adjustment about 550 remain, enough for one

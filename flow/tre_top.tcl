@@ -5,9 +5,9 @@ set hardened_modules {tre_lane tre_aligner}
 # FLOORPLAN
 # The lanes stand in two columns above the aligner. Every channel, between
 # the blocks and to the die edge, is 11.88 um wide, under the 12 um limit.
-# With the placed lane (168.48 x 172.26 um) and aligner (190.26 x 46.44 um)
+# With the lane (168.48 x 176.58 um) and the aligner (190.26 x 48.6 um)
 # the die is 3 x 11.88 + 2 x 168.48 = 372.6 um wide and
-# 4 x 11.88 + 46.44 + 2 x 172.26 = 438.48 um high. The top's own cells,
+# 4 x 11.88 + 48.6 + 2 x 176.58 = 449.28 um high. The top's own cells,
 # 2,630 um2 from synthesis and about 4,600 um2 once placed with scan, taps,
 # spares and repair buffers, fill the channels and the south-east region of
 # about 158 x 58 um beside the aligner.

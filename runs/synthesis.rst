@@ -48,7 +48,7 @@ of 24,000.
 
 We sized the outlines from these counts, not from the plan. At 50% the
 lane needs a core of 166 x 170 um instead of 166 x 120 um, which makes
-the top die 372.6 x 438.5 um instead of about 368 x 328 um. The
+the top die 372.6 x 438.5 um instead of about 368 x 328 um (449.3 um high since the cores grew after the first clock tree pass). The
 derivations stand in ``flow/tre_lane.tcl``, ``flow/tre_aligner.tcl`` and
 ``flow/tre_top.tcl``.
 
