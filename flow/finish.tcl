@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 # READ
 read_views $hardened_modules
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -76,7 +76,7 @@ foreach corner {SS FF} {
 
 # Router markers from its last report
 set markers 0
-set report [open $build_dir/reports/5_route_drc.rpt]
+set report [open $build_dir/reports/5_2_eco_drc.rpt]
 foreach line [split [read $report] \n] {
   if {[string match "violation type*" $line]} {
     incr markers

@@ -86,7 +86,12 @@ $$($(1)_DIR)/5_route.sum: flow/route.tcl $$($(1)_SETTINGS) $$($(1)_DIR)/5_1_glob
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sum
 	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 || (tail -20 $$($(1)_DIR)/5_route.log; exit 1)
 
-$$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_route.odb FORCE
+$$($(1)_DIR)/5_2_eco.sum: flow/eco.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_route.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/5_2_eco.odb: $$($(1)_DIR)/5_2_eco.sum
+	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_2_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_2_eco.log; exit 1)
+
+$$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_2_eco.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sum
 	$$($(1)_ENV) $(OPENROAD) flow/finish.tcl > $$($(1)_DIR)/6_final.log 2>&1 || (tail -20 $$($(1)_DIR)/6_final.log; exit 1)
@@ -118,12 +123,13 @@ $(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-groute: $$($(1)_DIR)/5_1_global.odb
 $(2)-route: $$($(1)_DIR)/5_route.odb
+$(2)-eco: $$($(1)_DIR)/5_2_eco.odb
 $(2)-final: $$($(1)_DIR)/6_final.gds
 	@cat $$($(1)_DIR)/reports/6_final.summary
 $(2)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-route $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-final
 endef
 
 $(eval $(call level_rules,tre_lane,lane))

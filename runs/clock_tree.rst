@@ -72,42 +72,58 @@ Clock tree stage after repair, SS setup and worst hold over SS and FF:
      - +2.5
      - 3,733
 
-The flow runs of commit 915576d, synthesis buffers removed:
+Flow runs after the tree, synthesis buffers removed. The second pair adds
+the grown cores, timing- and routability-driven placement, a buffered
+``scan_en`` and, in the lane, the copied fan-out flops:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, commit
      - Scan hops across leaves
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
      - Hold buffers
-   * - aligner
+   * - aligner, 915576d
      - 592 of 4,892
      - +4.9
      - 0
      - +4.6
      - 2,894
-   * - lane
+   * - lane, 915576d
      - 1,495 of 9,326
      - -76.9
      - -5,234.8
      - +2.3
      - 3,440
+   * - aligner, f6a9bff
+     - 600 of 4,920
+     - +21.8
+     - 0
+     - +3.8
+     - 3,443
+   * - lane, 3dd80ad
+     - 1,373 of 9,360
+     - +5.7
+     - 0
+     - +2.8
+     - 799
 
 The lane's clock tree of the last pass (commit fb5fc84) had left -75.9 ps,
 -13,177 ps of TNS and 4,168 hold buffers.
 
-What is left
-------------
+The lane's worst paths at 915576d started at single flops with wide
+fan-out (``merge_busy`` to the context state and ``head_mask``, the drain
+queue's ``granted`` to its entries, ``rst_n`` to clock-gate enables), and
+``scan_en`` reached the tree as one net on 9,353 pins, because case
+analysis holds it constant and repair leaves such a net alone. Commit
+6b4a97d copies those flops by role, and global placement now frees
+``scan_en`` for repair. At 3dd80ad the lane's placement repair ended at
++1.5 ps with 23 buffers, and ``make own-checks-lane STAGE=4_cts`` passes
+(49.1% utilization, spares 3.5% of cell area, farthest cell 20.7 um from a
+group).
 
-- The lane's worst paths start at single flops with wide fan-out
-  (``merge_busy`` to the context state and ``head_mask``, the drain
-  queue's ``granted`` to its entries, ``rst_n`` to clock-gate enables).
-  Their capture registers sit 60 to 90 ps earlier on the tree than their
-  launch flops once the derates are counted, and the common path is short
-  because the gates' tree splits from the register tree at the root.
-- ``scan_en`` reached the tree stage as one net on every scan flop (9,353
-  pins in the lane), because case analysis holds it constant and repair
-  leaves such a net alone. Global placement now frees it for repair.
+The gates' tree still splits from the register tree at the root, so paths
+between gated and ungated registers get little credit for a common clock
+path.

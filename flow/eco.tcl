@@ -1,0 +1,79 @@
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_views $hardened_modules
+read_db $build_dir/5_route.odb
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+file mkdir $build_dir/reports
+
+# EXTRACTION
+# Timing on the routed wires, one set of rules read into both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/reports/5_2_eco_before.spef
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# REPAIR
+# Only new and resized cells move: the others are locked around the
+# legalization and the routes of every net whose pins changed are redone
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup_margin 2 -hold_margin 2 -repair_tns 20 -max_buffer_percent 10 \
+  -max_utilization $repair_utilization_limit
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "Cells added or resized: $changed"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+global_connect
+
+write_db $build_dir/5_2_eco.odb
