@@ -44,6 +44,23 @@ foreach module $hardened_modules {
 read_slang --top $top_module {*}$blackbox_args {*}$rtl_files
 hierarchy -check -top $top_module
 
+# A generate loop's variable in a hardened level comes through as a
+# parameter of its instances, which no netlist reader downstream takes
+foreach module $hardened_modules {
+  tee -q -o $build_dir/blackbox_cells.txt dump t:$module
+  set channel [open $build_dir/blackbox_cells.txt]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*parameter \\(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $channel
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 # GENERIC SYNTHESIS
 # No adder map and no ABC pass inside synth, so the delay-driven ABC
 # run below sees every adder as plain gates and restructures it
