@@ -36,9 +36,11 @@ foreach {name box patterns} $place_regions {
 # GLOBAL PLACEMENT
 # Timing-driven for the wide selects, and routability-driven because the
 # lane's global route was left with about 60 overflowing edges around its
-# payload read data
-global_placement -density $place_density -pad_left 1 -pad_right 1 \
-  -timing_driven -routability_driven
+# payload read data. A level can set its own options.
+if {![info exists place_options]} {
+  set place_options {-timing_driven -routability_driven}
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$place_options
 
 # DESIGN REPAIR
 # Long nets are buffered before the spares go in, so that the groups also

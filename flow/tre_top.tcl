@@ -124,6 +124,10 @@ set max_routing_layer M7
 # The blocks count into the top's utilization, so repair gets more room
 set repair_utilization_limit 90
 set place_density 0.6
+
+# Routability-driven placement inflated the top's cells by 389% in the
+# 12 um channels and diverged (GPL-0305), so the top is placed for timing
+set place_options {-timing_driven}
 set scan_chains {core_clk {14} ring_clk {15}}
 
 # The core reset synchronizer gates ing_ready, egr_valid and spl_valid from
