@@ -79,8 +79,12 @@ set pdn_top_layer M6
 set max_routing_layer M6
 
 # PLACEMENT
+# The standard cells fill about 36% of the area that the macros leave. At
+# a target density of 0.62 the placer packed them into the west half and
+# left the north-east and the south edge empty, and detailed routing
+# started with 23,352 violations, so the cells are spread at 0.45.
 set repair_utilization_limit 70
-set place_density 0.62
+set place_density 0.45
 set scan_chains {core_clk {0 1 2}}
 set spare_anchors {}
 set place_regions {}
