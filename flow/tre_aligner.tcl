@@ -55,7 +55,9 @@ set max_routing_layer M6
 
 # PLACEMENT
 set repair_utilization_limit 70
-set place_density 0.65
+# The cells fill about 46% of the area that the register files leave, and
+# at 0.65 detailed routing still had 531 violations after five passes
+set place_density 0.55
 set scan_chains {core_clk {0 1}}
 set spare_anchors {}
 set place_regions {}
