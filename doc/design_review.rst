@@ -138,7 +138,8 @@ run records under ``runs/``.
        channel covers about 48 um of it.
      - The top's spare groups are placed channel by channel, with one
        beside the egress arbiter.
-     - own spare-distance script (not yet written)
+     - ``make own-checks`` (spare area and distance); the lane after its
+       clock tree has 3.5% and its farthest cell 20.7 um from a group
    * - B5
      - medium
      - Outlines sized exactly at 50% and 53% before hold repair. 840 SRAM
@@ -146,7 +147,8 @@ run records under ``runs/``.
        51.3% and the aligner to 55.4%, before taps and growth.
      - Outlines are sized after scan, hold repair and taps, and utilization
        is judged on the routed database.
-     - own utilization script on the routed databases (not yet written)
+     - ``make own-checks`` on the routed databases; after the first clock
+       tree pass both cores grew (lane 49.1% after its tree)
 
 A second reading of the plan raised three more cases. Each was run on the
 design as it stood, and each held, so the design was left alone.

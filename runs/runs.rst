@@ -2,13 +2,14 @@ Runs
 ====
 
 One line for each run that decided something. Every figure is at SS with
-5% OCV and 28 ps setup uncertainty in mode ``func``, with ideal clocks, and
-hold at FF. No run has reached global routing yet, so overflow and DRC
-counts do not exist. Records: synthesis and the context count in
-``synthesis.rst``, placement of the three levels in ``placement.rst``, the
-lane's timing closure in ``lane_timing.rst``, the scan shift check in
-``scan_shift.rst``, the first clock tree and routing attempts in
-``route_aligner.rst``.
+5% OCV and 28 ps setup uncertainty in mode ``func``, hold the worse of SS
+and FF. Up to placement the clocks are ideal, from the clock tree on they
+are propagated, with estimated wires. Records: synthesis and the context
+count in ``synthesis.rst``, placement of the three levels in
+``placement.rst``, the lane's timing closure in ``lane_timing.rst``, the
+scan shift check in ``scan_shift.rst``, the first clock tree and routing
+attempts in ``route_aligner.rst``, the clock tree steps in
+``clock_tree.rst`` and this session's routing in ``routing.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +145,53 @@ lane's timing closure in ``lane_timing.rst``, the scan shift check in
      - not reached
      - 8,151
 
+   * - cts-aligner-2
+     - 915576d, register files upright
+     - aligner
+     - clock tree and repair
+     - +4.9
+     - 0
+     - +4.6
+     - not run
+     - not run
+     - 3,336
+   * - cts-lane-2
+     - 915576d
+     - lane
+     - clock tree and repair
+     - -76.9
+     - -5,235
+     - +2.3
+     - not run
+     - not run
+     - not read
+   * - route-aligner-2
+     - f6a9bff, core 188.1 x 46.44 um
+     - aligner
+     - global route; detailed route stopped in its fourth pass at 531 violations
+     - +6.4
+     - 0
+     - +1.5
+     - 0
+     - 531
+     - not read
+   * - route-lane-2
+     - 3dd80ad, fan-out copies, core 166.32 x 174.42 um
+     - lane
+     - clock tree +5.7 ps, hold +2.8 ps; global route; detailed route stopped in its second pass
+     - -12.2
+     - -12
+     - -59.4
+     - 0
+     - 23,352 after the first pass
+     - 7,906 after the tree
+
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
-Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the others
-``make -j2 place`` at 8 threads. Hold was not repaired in
-any run, because no clock tree is built yet.
+Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement
+runs of a6d7f03 ``make -j2 place`` at 8 threads. The runs of this pass used
+``make LEVEL-final`` with ``FLOW_THREADS=6`` (aligner) and 8 (lane), side
+by side on the 15 cores with a third run, so their minutes are not those
+of an idle machine.
 
 Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
 ``tre_lane_place.png`` and ``tre_aligner_place.png``.
