@@ -9,6 +9,7 @@ run: $(BUILD)/Vtre_lane_tb
 	grep -q '^PASS' $(BUILD)/run.log
 
 $(BUILD)/Vtre_lane_tb: tre_lane_tb.sv $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tre_lane_tb --Mdir $(BUILD) -o Vtre_lane_tb tre_lane_tb.sv $(SOURCES)
 
