@@ -126,6 +126,8 @@ proc attach_block_clocks {pins clock} {
     lappend nodes [concat [pin_xy $output] [list $arrival [$net getName]]]
   }
 
+  # A far net is reached through repeaters about every 60 um, which the
+  # estimate counts at 0.4 ps a micron
   foreach iterm $pins {
     set inst [$iterm getInst]
     set target [expr {$top_mean - [block_latency [[$inst getMaster] getName] SS]}]
@@ -135,22 +137,38 @@ proc attach_block_clocks {pins clock} {
     foreach node $nodes {
       lassign $node node_x node_y arrival net
       set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
-      if {$distance > 80.0} {
-        continue
-      }
-      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+      set cost [expr {abs($arrival + 0.4 * $distance - $target)}]
       if {$cost < $best_cost} {
         set best $node
         set best_cost $cost
       }
     }
     if {$best eq ""} {
-      error "no clock tree net within 80 um of [$inst getName]/$clock"
+      error "no clock tree net for [$inst getName]/$clock"
     }
     lassign $best node_x node_y arrival net
     $iterm connect [$block findNet $net]
-    puts [format "%s/%s on %s: %.1f ps, wanted %.1f ps, %.1f um away" [$inst getName] $clock $net \
-      $arrival $target [expr {abs($node_x - $x) + abs($node_y - $y)}]]
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    set repeaters [expr {int($distance / 60.0)}]
+    set pin_name [$inst getName]/$clock
+    estimate_parasitics -placement
+    for {set i 1} {$i <= $repeaters} {incr i} {
+      set share [expr {double($i) / ($repeaters + 1)}]
+      set along [expr {$share * $distance}]
+      set span_x [expr {abs($x - $node_x)}]
+      if {$along <= $span_x} {
+        set point_x [expr {$node_x + ($x > $node_x ? $along : -$along)}]
+        set point_y $node_y
+      } else {
+        set point_x $x
+        set point_y [expr {$node_y + ($y > $node_y ? 1 : -1) * ($along - $span_x)}]
+      }
+      set name [$inst getName]_clock_repeater_$i
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+        -location [list $point_x $point_y] -buffer_name $name -net_name ${name}_net
+    }
+    puts [format "%s on %s: %.1f ps, %.1f um away through %d repeaters, wanted %.1f ps at the registers' side" \
+      $pin_name $net $arrival $distance $repeaters $target]
   }
 }
 
@@ -178,45 +196,91 @@ proc block_means {masters clock} {
   return $arrivals
 }
 
-# The top's tree is delayed as a whole when the blocks are late, then each
-# block still early gets buffers at its pin. One buffer is put in first to
-# learn its delay.
+# insert_buffer takes neither name when the load is a single pin, so the
+# new net is found from the load
+proc load_net {pin_name} {
+  lassign [split $pin_name /] inst_name term_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "load $pin_name not found"
+  }
+  return [[[$inst findITerm $term_name] getNet] getName]
+}
+
+# Buffers in series between a net and some of its loads, placed at its driver
+proc delay_loads {net_name load_pins buffer_cell count prefix} {
+  set block [ord::get_db_block]
+  set driver [net_driver [$block findNet $net_name]]
+  lassign [pin_xy [$driver findITerm Y]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_$i
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set net_name [load_net [lindex $load_pins 0]]
+  }
+  return $net_name
+}
+
+# Every block and the top's registers are brought to the latest of them:
+# the top's registers by buffers between the register tree's root net and
+# its own loads, each block by buffers at its pin. One buffer goes in first
+# to learn its delay.
 proc balance_blocks {clock masters buffer_cell} {
+  set block [ord::get_db_block]
   estimate_parasitics -placement
   set registers [port_registers $clock]
   set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
   set blocks [block_means $masters $clock]
-  set block_mean [mean [lmap entry $blocks {lindex $entry 1}]]
-  puts [format "Top registers: %d, mean %.1f ps; blocks' registers mean %.1f ps" \
-    [llength $registers] $top_mean $block_mean]
-
-  set late [expr {$block_mean - $top_mean}]
-  if {abs($late) > 300.0} {
-    error [format "blocks and top registers %.1f ps apart after attaching, too far to balance" $late]
+  set latest [tcl::mathfunc::max $top_mean {*}[lmap entry $blocks {lindex $entry 1}]]
+  puts [format "Top registers: %d, mean %.1f ps; blocks' registers %s ps" [llength $registers] $top_mean \
+    [join [lmap entry $blocks {format "%s %.1f" {*}$entry}] ", "]]
+  if {$latest - $top_mean > 300.0} {
+    error [format "blocks' registers %.1f ps after the top's, too far to balance" [expr {$latest - $top_mean}]]
   }
-  if {$late > 10.0} {
+
+  # Top registers
+  if {$latest - $top_mean > 10.0} {
     set root [register_tree_root $registers $clock]
-    set pin [$root getName]/A
-    delay_pin $pin $buffer_cell 1 ${clock}_top_delay_first
-    estimate_parasitics -placement
-    set step [expr {[mean [lmap inst $registers {clock_arrival $inst}]] - $top_mean}]
-    set count [expr {int(round(($late - $step) / max($step, 5.0)))}]
-    if {$count > 0} {
-      delay_pin $pin $buffer_cell $count ${clock}_top_delay
+    set root_net [[$root findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ni $masters
+          && ![string match *_clock_repeater_* [$inst getName]]} {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
     }
+    set net [delay_loads [$root_net getName] $loads $buffer_cell 1 ${clock}_top_delay_first]
     estimate_parasitics -placement
+    set step [expr {max([mean [lmap inst $registers {clock_arrival $inst}]] - $top_mean, 5.0)}]
+    set count [expr {int(round(($latest - $top_mean) / $step)) - 1}]
+    if {$count > 0} {
+      delay_loads $net $loads $buffer_cell $count ${clock}_top_delay
+    }
     puts [format "Top register tree delayed by %d buffers of %.1f ps" [expr {$count + 1}] $step]
-    set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
   }
 
+  # Blocks
+  estimate_parasitics -placement
   foreach entry [block_means $masters $clock] {
     lassign $entry name arrival
-    set early [expr {$top_mean - $arrival}]
-    if {$early > 10.0} {
-      delay_pin $name/$clock $buffer_cell [expr {int(ceil($early / 15.0))}] ${name}_clock_delay
-      puts [format "%s: %.1f ps early, %d buffers at its clock pin" $name $early [expr {int(ceil($early / 15.0))}]]
+    set early [expr {$latest - $arrival}]
+    if {$early <= 10.0} {
+      continue
     }
+    set pin $name/$clock
+    delay_pin $pin $buffer_cell 1 ${name}_clock_delay_first
+    estimate_parasitics -placement
+    set master [[[$block findInst $name] getMaster] getName]
+    set now [expr {[get_property [get_pins $pin] arrival_max_rise] + [block_latency $master SS]}]
+    set step [expr {max($now - $arrival, 5.0)}]
+    set count [expr {int(round(($latest - $arrival) / $step)) - 1}]
+    if {$count > 0} {
+      delay_pin $pin $buffer_cell $count ${name}_clock_delay
+    }
+    puts [format "%s: %.1f ps early, %d buffers of %.1f ps at its clock pin" $name $early [expr {$count + 1}] $step]
   }
+
   estimate_parasitics -placement
   set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
   foreach entry [block_means $masters $clock] {
