@@ -87,6 +87,40 @@ edge. Commits 77f4dce and e665335 place the lane at 0.45 and the aligner at
 than the router's own usage, and its red and magenta mark crowding rather
 than the router's overflow.
 
+Second placement
+----------------
+
+The partitions were placed again at the lower densities (commits 77f4dce
+and e665335), with everything else as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - After the tree: WNS, TNS, hold (ps)
+     - Hold buffers
+     - Global route
+     - Detailed route passes
+   * - aligner at 0.55
+     - +27.1, 0, +2.7
+     - 3,376
+     - no overflow, usage 27%; +5.8 ps, hold +0.8 ps after repair
+     - 7,410 then 829 violations (26 and 37 minutes), still running at landing
+   * - lane at 0.45
+     - -15.4, -48.5, +4.2
+     - 2,826
+     - no overflow after 32 extra iterations, usage 40% (32% at 0.62);
+       -818.1 ps and hold -117.1 ps before repair, repair still running at
+       landing
+     - not reached
+
+The aligner converges faster at 0.55. The lane's spread placement costs
+wire: global-route usage rose from 32% to 40% and its slack before repair
+fell from -218.5 ps to -818.1 ps, so 0.45 is too low for the lane's
+timing, and its next placement needs the cells spread by region instead,
+away from the pin edges of the payload macros and into the empty
+north-east, rather than by a lower density over the whole core.
+
 Top
 ---
 
@@ -99,3 +133,19 @@ in the channels. A trial of the block hanging step on the last placed top
 showed that its abstracts, written before the partitions had a clock tree,
 give a clock pin of several picofarads, so that trial says nothing about
 the balance.
+
+The top of commit e56cdb3 was then built on the partitions' global-route
+abstracts (``ABSTRACT_STAGE=5_1_global``), whose mean register latency is
+about 345 ps in the lane. The top's own register tree is about 600 ps
+deep, because its registers lie in channels all round the die. The first
+hanging step put lanes 2 and 3 on leaves that arrived at 603 ps, so their
+registers came about 410 ps after the top's, and the tree stage ended at
+-475.6 ps with 6,358 hold buffers. Its global route was still removing
+overflow after 31 extra iterations (about an hour) at landing, so the
+spine and channels of finding B1 are not yet judged.
+
+Commit 3abd061 reaches far blocks through repeaters and delays the top's
+tree below its root net. On the same placement it brings the top's
+registers to 737 ps and the blocks' to 794 to 899 ps, and the tree stage
+to -211.0 ps and 4,311 hold buffers. The delay at the top's root still
+moves the blocks' branches by about 130 ps, which is not yet understood.

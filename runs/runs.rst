@@ -185,6 +185,36 @@ attempts in ``route_aligner.rst``, the clock tree steps in
      - 0
      - 23,352 after the first pass
      - 7,906 after the tree
+   * - route-aligner-3
+     - e665335, placement density 0.55
+     - aligner
+     - global route; detailed route at 829 violations after two passes at landing
+     - +5.8
+     - 0
+     - +0.8
+     - 0
+     - 829 after the second pass
+     - not read
+   * - route-lane-3
+     - 77f4dce, placement density 0.45
+     - lane
+     - clock tree -15.4 ps, hold +4.2 ps; global route repair running at landing
+     - -818.1 before repair
+     - not read
+     - -117.1 before repair
+     - 0
+     - not reached
+     - not read
+   * - cts-top-1
+     - e56cdb3, on the partitions' global-route abstracts
+     - top
+     - clock tree; global route still removing overflow after an hour
+     - -475.6
+     - -887,231
+     - -0.6
+     - not reached
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

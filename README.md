@@ -20,8 +20,8 @@ wires. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | lane +5.7 ps after its tree, -12.2 ps at global route; aligner +21.8 ps after its tree, +6.4 ps at global route | `runs/clock_tree.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | lane -59.4 ps at global route (gated registers late at FF), aligner +1.5 ps | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | lane +5.7 ps after its tree, -12.2 ps at global route (3dd80ad); aligner +27.1 ps after its tree, +5.8 ps at global route (e665335); top not closed (-211.0 ps after its tree in a trial) | `runs/clock_tree.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | lane -59.4 ps at global route (gated registers late at FF, 3dd80ad), aligner +0.8 ps (e665335) | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 18 | bench `test=latency` |
@@ -53,11 +53,14 @@ Open:
 
 - Detailed routing, GDS and the full sign-off run of each level. The
   first detailed routes showed the cells packed too densely (lane 23,352
-  violations after the first pass, aligner 531 after five), and both
-  partitions are being placed again at a lower density
-  (`runs/routing.rst`).
-- The top is placed on the partitions' global-route abstracts. Its
-  balance against the blocks' clock latency is untested on final views.
+  violations after the first pass, aligner 531 in its fourth). Placed again,
+  the aligner routes faster (829 after two passes, still running at
+  landing), while the lane spread at 0.45 lost too much to wire, so its
+  next placement must spread it by region (`runs/routing.rst`).
+- The top was placed on the partitions' global-route abstracts. Its
+  balance against the blocks' clock latency still leaves the blocks'
+  registers 60 to 160 ps after the top's, and its global route had not
+  removed its overflow after an hour, so finding B1 is not yet judged.
 - Flat timing, IR drop, the scan shift of the routed netlists and our own
   checks on routed databases have not run. The scripts exist and their
   self-tests pass (`make own-checks-selftest`).
@@ -90,8 +93,9 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit 0378cb5 passed the CI of the last landing
-in 20.5 minutes on this machine with an empty home folder.
+level. A clean clone of commit edc5935 passed it in 24.2 minutes on this
+machine with an empty home folder, with three make jobs and flow runs
+beside it.
 
 Tools the project needs, all used where they are installed:
 
