@@ -81,8 +81,8 @@ The congestion map of the lane's global route (``tre_lane_congestion.png``,
 cells into the west half at the target density of 0.62 and left the
 north-east corner and the south edge empty, while the cells fill only
 about 36% of the area that the macros leave. The aligner's map
-(``tre_aligner_congestion.png``) is crowded the same way along its south
-edge. Commits 77f4dce and e665335 place the lane at 0.45 and the aligner at
+of commit f6a9bff (``tre_aligner_congestion.png``) is crowded the same
+way along its south edge. Commits 77f4dce and e665335 place the lane at 0.45 and the aligner at
 0.55. The map counts every gcell that a guide touches, so it reads higher
 than the router's own usage, and its red and magenta mark crowding rather
 than the router's overflow.
