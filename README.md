@@ -93,7 +93,7 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit edc5935 passed it in 24.2 minutes on this
+level. A clean clone of commit 67c8a49 passed it in 19.5 minutes on this
 machine with an empty home folder, with three make jobs and flow runs
 beside it.
 
