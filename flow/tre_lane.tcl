@@ -82,9 +82,12 @@ set max_routing_layer M6
 # The standard cells fill about 36% of the area that the macros leave. At
 # a target density of 0.62 the placer packed them into the west half and
 # left the north-east and the south edge empty, and detailed routing
-# started with 23,352 violations, so the cells are spread at 0.45.
+# started with 23,352 violations (commit 3dd80ad). Spread at 0.45, global
+# route usage rose from 32% to 40% and the slack before repair fell from
+# -218.5 ps to -818.1 ps (commit 77f4dce). The aligner routes well at 0.55,
+# so the lane takes the same density.
 set repair_utilization_limit 70
-set place_density 0.45
+set place_density 0.55
 set scan_chains {core_clk {0 1 2}}
 set spare_anchors {}
 set place_regions {}
