@@ -1,9 +1,10 @@
 # HARDENED BLOCK CLOCKS
 # A block's registers see its clock pin plus the block's own tree, which its
 # abstract states as a mean arrival. The pins come off the net before the
-# top's tree is built. Afterwards each goes onto the tree net whose arrival
-# plus the block's latency comes nearest the top's registers, and what is
-# left is evened out with buffers, at the top tree's root or at the pin.
+# top's tree is built. Afterwards each goes onto the register tree's root
+# net through repeaters, and the difference to the top's registers is
+# evened out with buffers, below the root for the top's own loads or at
+# the block's pin.
 
 proc block_latency {master corner} {
   set file build/$master/${master}_latency_$corner.txt
@@ -111,20 +112,14 @@ proc attach_block_clocks {pins clock} {
   set registers [port_registers $clock]
   set top_mean [mean [lmap inst $registers {clock_arrival $inst}]]
 
-  # Tree nets as {x y arrival net}, from every clock buffer of the tree
-  set nodes {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL" || [tree_root $net] ne $clock} {
-      continue
-    }
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lappend nodes [concat [pin_xy $output] [list $arrival [$net getName]]]
-  }
+  # Every block hangs on the root net of the register tree, above the
+  # buffers that balance_blocks may later put in front of the top's own
+  # loads. Hung on a net inside the tree, a block moved with that delay
+  # (about 130 ps on the top of commit e56cdb3).
+  set root [register_tree_root $registers $clock]
+  set output [$root findITerm Y]
+  set arrival [get_property [get_pins [$root getName]/Y] arrival_max_rise]
+  set nodes [list [concat [pin_xy $output] [list $arrival [[$output getNet] getName]]]]
 
   # A far net is reached through repeaters about every 60 um, which the
   # estimate counts at 0.4 ps a micron

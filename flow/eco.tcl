@@ -15,17 +15,27 @@ set_dont_use $dont_use
 file mkdir $build_dir/reports
 
 # EXTRACTION
-# Timing on the routed wires, one set of rules read into both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing on the routed wires, one set of rules read into both corners. The
+# extraction runs in a session of its own (flow/extract.tcl).
 set spef $build_dir/reports/5_2_eco_before.spef
-write_spef $spef
+exec env STAGE=5_route SPEF=$spef openroad -no_init -exit flow/extract.tcl \
+  > $build_dir/reports/5_2_eco_extract.log 2>@1
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# A database that meets timing is kept as it is
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "No violation on the extracted wires: the routed database is kept"
+  file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_2_eco_drc.rpt
+  file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+  exit
+}
 
 # REPAIR
 # Only new and resized cells move: the others are locked around the
@@ -36,8 +46,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# Pins are not swapped and buffers not removed, since either would change
+# the connections of a cell that keeps its name and master, whose routes
+# stay as they are
 repair_timing -setup_margin 2 -hold_margin 2 -repair_tns 20 -max_buffer_percent 10 \
-  -max_utilization $repair_utilization_limit
+  -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal
 
 set locked {}
 foreach inst [$block getInsts] {
