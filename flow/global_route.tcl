@@ -29,7 +29,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
+# A level may leave hold to the ECO stage, which repairs it on extracted
+# wires. In the lane the routed clock nets detour round the payload
+# memories, and hold repair on these estimates ran for 50 minutes
+# without finishing its first pass (commit 043b64c).
+set repair_kind {}
+if {[info exists groute_repair_hold] && !$groute_repair_hold} {
+  set repair_kind -setup
+}
+repair_timing {*}$repair_kind -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
   -max_utilization $repair_utilization_limit
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt

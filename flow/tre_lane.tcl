@@ -92,5 +92,12 @@ set scan_chains {core_clk {0 1 2}}
 set spare_anchors {}
 set place_regions {}
 
+# GLOBAL ROUTE
+# The routed clock nets of the payload channels detour round the memories
+# (a branch of u_pipe.buffer_clk runs south of the memory row), which made
+# hold -172.5 ps at 1,710 endpoints before repair (commit 043b64c). Hold is
+# left to the ECO stage on extracted wires.
+set groute_repair_hold 0
+
 # CLOCK TREE
 set memory_clock_lead 0
