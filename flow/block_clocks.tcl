@@ -218,8 +218,8 @@ proc delay_loads {net_name load_pins buffer_cell count prefix} {
 
 # Every block and the top's registers are brought to the latest of them:
 # the top's registers by buffers between the register tree's root net and
-# its own loads, each block by buffers at its pin. One buffer goes in first
-# to learn its delay.
+# its own loads, each block by buffers at its pin. The first buffers go in
+# alone to learn their delay.
 proc balance_blocks {clock masters buffer_cell} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -264,16 +264,25 @@ proc balance_blocks {clock masters buffer_cell} {
       continue
     }
     set pin $name/$clock
+    set master [[[$block findInst $name] getMaster] getName]
+    # The first buffer also takes the pin's load off the repeater before
+    # it, so the step is measured on the second
     delay_pin $pin $buffer_cell 1 ${name}_clock_delay_first
     estimate_parasitics -placement
-    set master [[[$block findInst $name] getMaster] getName]
-    set now [expr {[get_property [get_pins $pin] arrival_max_rise] + [block_latency $master SS]}]
-    set step [expr {max($now - $arrival, 5.0)}]
-    set count [expr {int(round(($latest - $arrival) / $step)) - 1}]
-    if {$count > 0} {
-      delay_pin $pin $buffer_cell $count ${name}_clock_delay
+    set first [expr {[get_property [get_pins $pin] arrival_max_rise] + [block_latency $master SS]}]
+    set count 1
+    if {$latest - $first > 10.0} {
+      delay_pin $pin $buffer_cell 1 ${name}_clock_delay_second
+      estimate_parasitics -placement
+      set second [expr {[get_property [get_pins $pin] arrival_max_rise] + [block_latency $master SS]}]
+      set step [expr {max($second - $first, 2.0)}]
+      set more [expr {int(round(($latest - $second) / $step))}]
+      if {$more > 0} {
+        delay_pin $pin $buffer_cell $more ${name}_clock_delay
+      }
+      set count [expr {2 + max($more, 0)}]
     }
-    puts [format "%s: %.1f ps early, %d buffers of %.1f ps at its clock pin" $name $early [expr {$count + 1}] $step]
+    puts [format "%s: %.1f ps early, %d buffers at its clock pin" $name $early $count]
   }
 
   estimate_parasitics -placement
