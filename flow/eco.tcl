@@ -29,9 +29,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# A database that meets timing is kept as it is
-if {$setup_before >= 0 && $hold_before >= 0} {
-  puts "No violation on the extracted wires: the routed database is kept"
+# A database that meets timing is kept as it is, and so is that of a level
+# that sets eco_repair to 0
+if {![info exists eco_repair]} {
+  set eco_repair 1
+}
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
+if {($setup_before >= 0 && $hold_before >= 0) || !$eco_repair} {
+  puts "No repair (setup $setup_before ps, hold $hold_before ps, eco_repair $eco_repair): the routed database is kept"
   file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_2_eco_drc.rpt
   file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
   exit
@@ -86,7 +93,7 @@ global_route -end_incremental
 # DETAILED ROUTE
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
 global_connect
 
 write_db $build_dir/5_2_eco.odb

@@ -11,8 +11,13 @@ file mkdir $build_dir/reports
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# A level may stop the router after fewer passes, leaving its violations
+# in the report
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
 set route_args [list -output_drc $build_dir/reports/5_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+  -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
