@@ -40,9 +40,9 @@ buffer as deep as its credits. Four credits cover a loop of four cycles,
 which the ingress and lane boundaries have. The aligner's output loop is
 six cycles, because a credit is spent when the buffer is read, two cycles
 before the beat reaches the port, so that boundary has six. Every partition port is a flop on the
-partition side. The top's arbiters take the lanes' offers straight into
-their grant flops, so a beat can be granted in the cycle after it is
-offered.
+partition side. The top registers the lanes' offers on arrival, because
+the arbiters sit beside the output queues at the south-east corner, so a
+beat is granted two cycles after it is offered at the earliest.
 
 Aligner
 -------
@@ -173,7 +173,9 @@ Top
   each lane.
 - Lanes 0 and 2 share one outbound bus down the west channel, lanes 1 and
   3 one down the east channel. Each bus carries at most one beat per
-  cycle. The egress arbiter rotates per beat over the four lanes. The spill
+  cycle and is registered once on its way to the output queues, which
+  hold five entries and the port register, so that six slots cover the
+  six cycles from a grant to the return of its slot. The egress arbiter rotates per beat over the four lanes. The spill
   arbiter rotates as well, and the two never grant on one bus in one
   cycle.
 - The ring node works in ``ring_clk``. A request and acknowledge

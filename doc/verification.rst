@@ -296,9 +296,10 @@ Figures from the same runs:
 - The workload prints ``FIGURE throughput_gbps 272.05``, with 3,000
   beats in and 3,000 out in 3,000 cycles. One context and one lane also
   reach one beat in every cycle.
-- A full in-order beat on an idle engine leaves egress 18 cycles after its
+- A full in-order beat on an idle engine leaves egress 20 cycles after its
   ingress transfer, on all 32 contexts and for the aligned 1460-byte
-  segments (limit 20).
+  segments (limit 20). It left after 18 cycles before the top registered
+  the lanes' offers and its outbound buses.
 - A beat of lane 2 behind six partial beats into a draining lane 1 left
   after 20 cycles (limit 40).
 - With ``spl_ready`` low, egress carried 1,000 beats in 1,000 cycles.

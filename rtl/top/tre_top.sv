@@ -366,6 +366,7 @@ module tre_top (
   tre_top_merge u_merge (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .drain_req    (lane_drain_req),
     .drain_last   (lane_drain_last),
     .spill_req    (lane_spill_req),

@@ -2,6 +2,7 @@
 module tre_top_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic [3:0]    drain_req,
   input  logic [3:0]    drain_last,
   input  logic [3:0]    spill_req,
@@ -23,6 +24,9 @@ module tre_top_merge (
   output logic [299:0]  spill_data
 );
 
+  logic [3:0]    drain_req_q;
+  logic [3:0]    drain_last_q;
+  logic [3:0]    spill_req_q;
   logic [3:0]    drain_pending [4];
   logic [3:0]    spill_pending [4];
   logic [3:0]    drain_ready;
@@ -47,6 +51,8 @@ module tre_top_merge (
   logic [3:0]    spill_waiting_q;
   logic [3:0]    drain_arrive_q;     // lane whose drain beat is on its out_ port
   logic [3:0]    spill_arrive_q;
+  logic [3:0]    drain_bus_q;        // lane whose drain beat is in the bus register
+  logic [3:0]    spill_bus_q;
   logic [7:0]    last_flags [4];
   logic [2:0]    last_write [4];
   logic [2:0]    last_read [4];
@@ -55,6 +61,10 @@ module tre_top_merge (
   logic [297:0]  lane_beat [4];
   logic [297:0]  west_beat;
   logic [297:0]  east_beat;
+  logic          west_clk;
+  logic          east_clk;
+  logic [297:0]  west_beat_q;
+  logic [297:0]  east_beat_q;
   logic [297:0]  egress_beat;
   logic [297:0]  spill_beat;
   logic          egress_east;
@@ -79,21 +89,37 @@ module tre_top_merge (
     return {pick[3] | pick[2], pick[3] | pick[1]};
   endfunction
 
+  // LANE REQUESTS
+  // The requests are registered on entry because the lanes sit far from the
+  // arbiters. An offer is then granted two edges after its request at the
+  // earliest, which the lane allows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_req_q <= 4'b0000;
+      drain_last_q <= 4'b0000;
+      spill_req_q <= 4'b0000;
+    end else begin
+      drain_req_q <= drain_req;
+      drain_last_q <= drain_last;
+      spill_req_q <= spill_req;
+    end
+  end
+
   // OFFER COUNTS
-  // An offer can be granted at the edge that ends its request cycle. The
-  // request arrives late from the lane, so every update after the pick is a
-  // late select between values worked out beforehand.
+  // The lane keeps at most eight offers of each kind waiting for a grant, and
+  // the registered copy lags it, so the four-bit counts and the eight flags
+  // cannot overflow.
   for (genvar i = 0; i < 4; i++) begin : g_offer
     logic [3:0] drain_offered;
     logic [3:0] spill_offered;
     logic [2:0] read_next;
 
-    assign drain_ready[i] = drain_waiting_q[i] | drain_req[i];
-    assign spill_ready[i] = spill_waiting_q[i] | spill_req[i];
-    assign head_last[i] = drain_waiting_q[i] ? last_flags[i][last_read[i]] : drain_last[i];
+    assign drain_ready[i] = drain_waiting_q[i] | drain_req_q[i];
+    assign spill_ready[i] = spill_waiting_q[i] | spill_req_q[i];
+    assign head_last[i] = drain_waiting_q[i] ? last_flags[i][last_read[i]] : drain_last_q[i];
 
-    assign drain_offered = drain_pending[i] + {3'b000, drain_req[i]};
-    assign spill_offered = spill_pending[i] + {3'b000, spill_req[i]};
+    assign drain_offered = drain_pending[i] + {3'b000, drain_req_q[i]};
+    assign spill_offered = spill_pending[i] + {3'b000, spill_req_q[i]};
     assign read_next = last_read[i] + 3'd1;
 
     always_ff @(posedge clk) begin
@@ -109,15 +135,15 @@ module tre_top_merge (
         spill_pending[i] <= spill_pick[i] ? spill_offered - 4'd1 : spill_offered;
         drain_waiting_q[i] <= drain_pick[i] ? drain_offered > 4'd1 : drain_offered != 4'd0;
         spill_waiting_q[i] <= spill_pick[i] ? spill_offered > 4'd1 : spill_offered != 4'd0;
-        last_write[i] <= last_write[i] + {2'b00, drain_req[i]};
+        last_write[i] <= last_write[i] + {2'b00, drain_req_q[i]};
         last_read[i] <= drain_pick[i] ? read_next : last_read[i];
       end
     end
 
     // Last-of-run flags in offer order
     always_ff @(posedge clk) begin
-      if (drain_req[i]) begin
-        last_flags[i][last_write[i]] <= drain_last[i];
+      if (drain_req_q[i]) begin
+        last_flags[i][last_write[i]] <= drain_last_q[i];
       end
     end
   end
@@ -154,6 +180,8 @@ module tre_top_merge (
       spill_grant <= 4'b0000;
       drain_arrive_q <= 4'b0000;
       spill_arrive_q <= 4'b0000;
+      drain_bus_q <= 4'b0000;
+      spill_bus_q <= 4'b0000;
       drain_after_q <= 4'b1111;
       spill_after_q <= 4'b1111;
       spill_priority_q <= 1'b0;
@@ -162,6 +190,8 @@ module tre_top_merge (
       spill_grant <= spill_pick;
       drain_arrive_q <= drain_grant;
       spill_arrive_q <= spill_grant;
+      drain_bus_q <= drain_arrive_q;
+      spill_bus_q <= spill_arrive_q;
       spill_priority_q <= spill_priority_q ^ blocked;
       if (drain_pick != 4'b0000) begin
         drain_after_q <= after_mask(drain_pick);
@@ -191,16 +221,41 @@ module tre_top_merge (
   assign west_beat = beat_valid[0] ? lane_beat[0] : lane_beat[2];
   assign east_beat = beat_valid[1] ? lane_beat[1] : lane_beat[3];
 
+  // BUS REGISTERS
+  // One stage between the lanes and the queues, for the distance across the
+  // die. The queues hold a sixth slot for the cycle it adds.
+  tre_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (beat_valid[0] | beat_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  tre_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (beat_valid[1] | beat_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
+    west_beat_q <= west_beat;
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_beat_q <= east_beat;
+  end
+
   // QUEUE WRITE
   // The context on the port is the local context times four plus the lane.
-  assign egress_east = drain_arrive_q[1] | drain_arrive_q[3];
-  assign spill_east = spill_arrive_q[1] | spill_arrive_q[3];
-  assign egress_beat = egress_east ? east_beat : west_beat;
-  assign spill_beat = spill_east ? east_beat : west_beat;
+  assign egress_east = drain_bus_q[1] | drain_bus_q[3];
+  assign spill_east = spill_bus_q[1] | spill_bus_q[3];
+  assign egress_beat = egress_east ? east_beat_q : west_beat_q;
+  assign spill_beat = spill_east ? east_beat_q : west_beat_q;
 
-  assign egress_write = drain_arrive_q != 4'b0000;
-  assign spill_write = spill_arrive_q != 4'b0000;
-  assign egress_data = {egress_beat[297:256], lane_index(drain_arrive_q), egress_beat[255:0]};
-  assign spill_data = {spill_beat[297:256], lane_index(spill_arrive_q), spill_beat[255:0]};
+  assign egress_write = drain_bus_q != 4'b0000;
+  assign spill_write = spill_bus_q != 4'b0000;
+  assign egress_data = {egress_beat[297:256], lane_index(drain_bus_q), egress_beat[255:0]};
+  assign spill_data = {spill_beat[297:256], lane_index(spill_bus_q), spill_beat[255:0]};
 
 endmodule

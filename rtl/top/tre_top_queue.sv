@@ -15,10 +15,10 @@ module tre_top_queue #(
   output logic             fire         // transfer at the port, one cycle late
 );
 
-  logic [WIDTH-1:0] entry [4];
-  logic [3:0]       entry_enable;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [WIDTH-1:0] entry [5];
+  logic [4:0]       entry_enable;
+  logic [2:0]       write_pointer;
+  logic [2:0]       read_pointer;
   logic [2:0]       fill;
   logic [2:0]       slots;
   logic             valid_q;
@@ -27,9 +27,9 @@ module tre_top_queue #(
   logic             port_clk;
 
   // ENTRIES
-  assign entry_enable = write ? 4'b0001 << write_pointer : 4'b0000;
+  assign entry_enable = write ? 5'b00001 << write_pointer : 5'b00000;
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < 5; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] stored;
 
@@ -66,22 +66,27 @@ module tre_top_queue #(
   end
 
   // SLOT COUNT
-  // Five slots (four entries and the port register) match the five cycles
-  // from a grant to the return of its slot, which keeps the port at full rate.
+  // Six slots (five entries and the port register) match the six cycles from
+  // a grant to the return of its slot, counting the bus register in the
+  // merge, which keeps the port at full rate.
   // The grant is counted from its flop, so the space test subtracts it here.
   assign space = (slots > {2'b00, take}) | fire;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
       fill <= 3'd0;
       valid_q <= 1'b0;
       fire <= 1'b0;
-      slots <= 3'd5;
+      slots <= 3'd6;
     end else begin
-      write_pointer <= write_pointer + {1'b0, write};
-      read_pointer <= read_pointer + {1'b0, load};
+      if (write) begin
+        write_pointer <= (write_pointer == 3'd4) ? 3'd0 : write_pointer + 3'd1;
+      end
+      if (load) begin
+        read_pointer <= (read_pointer == 3'd4) ? 3'd0 : read_pointer + 3'd1;
+      end
       fill <= fill + {2'b00, write} - {2'b00, load};
       valid_q <= load | (valid_q & ~transfer);
       fire <= transfer;

@@ -45,6 +45,7 @@ module tb_tre_top_merge;
   tre_top_merge dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .drain_req    (drain_req),
     .drain_last   (drain_last),
     .spill_req    (spill_req),
