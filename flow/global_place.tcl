@@ -65,6 +65,14 @@ stitch_scan_chains $scan_chains $build_dir/3_1_scan_chains.txt
 remove_unloaded_ties
 global_connect
 
+# The spare flops' scan enables join the scan_en port net, which reached a
+# slew of 1.4 ns on the aligner's routed database, so that net is repaired
+# once more
+estimate_parasitics -placement
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+
 # LEGALIZATION
 detailed_placement
 check_placement
