@@ -23,8 +23,14 @@ exec env STAGE=5_route SPEF=$spef openroad -no_init -exit flow/extract.tcl \
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Worst of both corners, as the final reports give them
+set setup_before Inf
+set hold_before Inf
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set setup_before [expr {min($setup_before, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+  set hold_before [expr {min($hold_before, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
