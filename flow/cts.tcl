@@ -47,9 +47,11 @@ if {[llength $hardened_modules]} {
 # CLOCK TREE
 # Leaf clusters are held to 20 um across. On the aligner's routed database
 # one leaf reached flops 36 um away at a clock slew of 90 ps at SS, over
-# the 60 ps that sign-off allows.
+# the 60 ps that sign-off allows. Clock nets take the default spacing: with
+# double spacing near the root, the top's global route dropped the rule one
+# net at a time and repeated its overflow iterations for each.
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -apply_ndr none
 
 # Net at the root of the tree that a net belongs to. The builder splits the
 # registers off onto a tree of their own behind a buffer, so the walk goes
