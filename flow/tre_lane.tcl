@@ -99,13 +99,10 @@ set place_regions {}
 # left to the ECO stage on extracted wires.
 set groute_repair_hold 0
 
-# DETAILED ROUTE AND ECO
-# First pass: the router stops after two passes and the ECO stage keeps
-# the routed database, so that the lane reaches GDS and a full sign-off
-# run with its routing violations and hold misses on record. Both go back
-# to the defaults (64 passes, repair) once the lane's clock routes round
-# the memories are fixed.
-set route_end_iter 2
+# ECO
+# The ECO stage keeps the routed database. Hold repair on the lane's
+# extracted wires waits until its clock routes round the memory row are
+# fixed, since the misses come from the clock.
 set eco_repair 0
 
 # CLOCK TREE
