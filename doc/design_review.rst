@@ -112,8 +112,15 @@ run records under ``runs/``.
      - Lanes take ``in_`` on the spine edge and ``out_`` on the outer edge.
        The spine carries only the broadcast, and each outer channel one
        shared outbound bus.
-     - global-route overflow of the top at the first full pass (not yet
-       run)
+     - ``make top-groute-trial`` and ``make congestion-map-top
+       CONGESTION_STAGE=5_1_trial`` on the top of c6b1907: the outer
+       channels carry their buses with almost no overflow (9 gcells in
+       the west channel), but the spine overflows in its lower half (855
+       gcells) and so does the channel above the aligner (965 gcells).
+       The steer's entry registers were placed up the spine and fed from
+       the aligner's north edge, so 342 nets were pushed over lane 0 and
+       more over the aligner. Not yet fixed: the steer goes into a region above
+       the aligner (``runs/routing.rst``)
    * - B2
      - high
      - During a 64-beat drain the bank alternates every cycle, so a partial

@@ -122,6 +122,10 @@ $(2)-place: $$($(1)_DIR)/reports/3_place_func.summary $$($(1)_DIR)/reports/3_pla
 $(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-groute: $$($(1)_DIR)/5_1_global.odb
+# Global route of the tree stage with its overflow kept, for the congestion map
+$(2)-groute-trial: $$($(1)_DIR)/4_cts.odb flow/groute_trial.tcl
+	$$($(1)_ENV) $(OPENROAD) flow/groute_trial.tcl > $$($(1)_DIR)/5_1_trial.log 2>&1 || (tail -20 $$($(1)_DIR)/5_1_trial.log; exit 1)
+	@grep -A12 'Final congestion report' $$($(1)_DIR)/5_1_trial.log
 $(2)-route: $$($(1)_DIR)/5_route.odb
 $(2)-eco: $$($(1)_DIR)/5_2_eco.odb
 $(2)-final: $$($(1)_DIR)/6_final.gds
@@ -129,7 +133,7 @@ $(2)-final: $$($(1)_DIR)/6_final.gds
 $(2)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-route $(2)-eco $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-groute-trial $(2)-route $(2)-eco $(2)-final
 endef
 
 $(eval $(call level_rules,tre_lane,lane))

@@ -127,3 +127,55 @@ group).
 The gates' tree still splits from the register tree at the root, so paths
 between gated and ungated registers get little credit for a common clock
 path.
+
+Hardened blocks in the top
+--------------------------
+
+The top's blocks come off the clock net before its tree is built and go
+back on afterwards through repeaters about every 60 um. Hung on nets
+inside the top's register tree, they moved with the delay that the
+balance step then put below the root, by about 130 ps. Since 175fe8c they
+hang on the register tree's root net, above that delay. The first buffer
+at a block's pin also takes the pin's load off the last repeater, so its
+measured step was under 5 ps and the lanes took 10 to 21 buffers of about
+17 ps. Since 292a92b the step is measured on the second buffer.
+
+Figures from ``4_cts.log`` of the top at 292a92b, placed on the lanes'
+tree-stage abstracts and the aligner's global-route abstract, mean
+register clock arrival at SS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - On the root net
+     - Balanced
+     - Buffers at the pin
+   * - top, 6,161 registers
+     - 589.0
+     - 623.3
+     - 2 below the root
+   * - u_lane0
+     - 601.5
+     - 625.7
+     - 4
+   * - u_lane1
+     - 606.9
+     - 629.4
+     - 4
+   * - u_lane2
+     - 549.9
+     - 620.0
+     - 7
+   * - u_lane3
+     - 556.1
+     - 623.5
+     - 7
+   * - u_aligner
+     - 626.3
+     - 626.9
+     - 2
+
+The tree stage ended at -119.2 ps with 3,330 hold buffers. Its worst paths
+ran from the far lanes to the output queues and the arbiters at the
+south-east corner, which commit 97d5c25 pipelines (``runs/routing.rst``).

@@ -149,3 +149,225 @@ tree below its root net. On the same placement it brings the top's
 registers to 737 ps and the blocks' to 794 to 899 ps, and the tree stage
 to -211.0 ps and 4,311 hold buffers. The delay at the top's root still
 moves the blocks' branches by about 130 ps, which is not yet understood.
+
+Third pass
+----------
+
+Aligner
+~~~~~~~
+
+The aligner kept the placement of e665335 at density 0.55 and, with the
+scripts of c721f59 at 6 threads, routed to no violation in seven passes
+and 2 hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 7,410
+     - 829
+     - 439
+     - 5
+     - 1
+     - 1
+     - 0
+   * - Minutes
+     - 32
+     - 46
+     - 28
+     - 12
+     - 1
+     - 0
+     - 1
+
+On the extracted wires the ECO stage found no violation on the one corner
+it read and kept the routed database. The final reports give +25.9 ps at
+SS and hold -1.2 ps at FF, with 22,939 cells of 3,450 um2 in a core of
+8,734.5 um2. Its sign-off run is in ``runs/signoff.rst``.
+
+Placed again with the fixes of that run and built without the clock
+nets' double-spacing rule (c6b1907), the aligner routed much faster, and
+its router needed less than half the memory (4.2 GB against 9.0 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 6,846
+     - 809
+     - 438
+     - 9
+     - 0
+   * - Minutes
+     - 7
+     - 7
+     - 4
+     - 1
+     - 0
+
+The tree stage ended at +7.3 ps and hold +2.2 ps with 3,298 hold buffers,
+global route at +11.6 ps and hold +3.7 ps with 807 more. On the extracted
+wires the final reports give +7.3 ps at SS and hold +2.4 ps at FF, and the
+ECO stage kept the routed database.
+
+Lane
+~~~~
+
+Commit 043b64c places the lane at 0.55. After the tree it stood at
++4.7 ps and hold +4.2 ps with 14 hold buffers. Global route used 34.1% of
+the resources with no overflow (32% at 0.62, 40% at 0.45), and before
+repair stood at -194.8 ps and hold -172.5 ps at 1,710 endpoints. Hold
+repair on these estimates ran for 50 minutes without finishing its first
+pass, so since 3dcd612 the lane repairs only setup there (-47.0 ps and
+-187.0 ps of TNS after it) and leaves hold to the ECO stage.
+
+The hold misses come from the clock, not the data. A run that global-routes
+the tree-stage database and times it (FF, ``full_clock_expanded``) shows
+one leaf of the gated output buffer's tree 198 ps late:
+
+.. code-block:: text
+
+   13  106.8  25.6   27.6  186.7 ^ clkbuf_2_3__f_u_pipe.buffer_clk/Y
+    4   14.2  22.2  198.4  385.1 ^ clkbuf_leaf_13_u_pipe.buffer_clk/Y
+                  22.8    1.8  386.9 ^ buffer_data[361]_reg/CLK
+                            -172.5   slack (VIOLATED)
+
+Net ``clknet_2_3__leaf_u_pipe.buffer_clk`` joins 13 leaf buffers in the
+payload channels on both sides of the memory row. Its guides leave the
+row to the south, run east along y = 34 to 38 um on M4 and come back up at
+x = 160 um, a detour of over 100 um below its lowest sink. The memories
+block M1 to M4, and the clock may use M4 to M6 only, so the nets that
+cross the row horizontally share M6 and are pushed round it when it
+fills. The clock nets also carried the builder's double-spacing rule near
+the root, which commit c6b1907 drops. The lane's floorplan must give the
+horizontal traffic a way across the memory row, which is the next change
+to the lane.
+
+Commit c721f59 stops the lane's detailed routing early
+(``-droute_end_iter 2``, which runs passes 0 to 2) and keeps its routed
+database in the ECO stage, so that it reaches GDS with its misses on
+record. Its passes ended at 21,555 and 3,752 violations (23,352 after the
+first at 0.62).
+
+Top
+~~~
+
+The top's global route had not finished after an hour in the last pass.
+Its log shows why: finding overflow, the router drops the clock nets'
+double-spacing rule one net at a time and repeats its overflow iterations
+after each.
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_regs
+   [INFO GRT-0102] Start extra iteration 1/3
+   [INFO GRT-0102] Start extra iteration 2/3
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_ring_clk
+
+Commit c6b1907 builds every clock net without the rule.
+
+After its tree (292a92b, ``runs/clock_tree.rst``) the top stood at
+-119.2 ps. Grouped by start and end, its worst paths were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Worst (ps)
+   * - u_lane2/out_data to u_egress_queue.entry_reg/D
+     - 380
+     - -119.2
+   * - u_lane2/out_data to u_spill_queue.entry_reg/D
+     - 393
+     - -111.7
+   * - egr_ready to u_egress_queue.u_port_gate.u_icg/ENA
+     - 1
+     - -99.3
+   * - u_lane0/out_valid to u_egress_queue.entry_reg/D
+     - 83
+     - -58.3
+   * - u_lane3/out_spill_req to u_merge.spill_pending_reg/D
+     - 2
+     - -52.1
+
+The output queues and both arbiters sit beside the south-edge pins, about
+500 um from lane 2. Commit 97d5c25 registers the lanes' offers on entry to
+the top and the two outbound buses once on their way, and gives each queue
+a fifth entry for the extra cycle of its slot loop. The ready inputs'
+paths into the port clock gates remain.
+
+With the RTL of 97d5c25 the top's tree stage ended at -48.6 ps with one
+failing endpoint (``spl_ready`` into the spill queue's port clock gate)
+and 4,489 hold buffers, the blocks' registers within 6 ps of the top's
+(c6b1907, on the lanes' tree-stage abstracts and the aligner's final
+one). Its full global route was still in its overflow iterations at
+landing, so the top was judged on a trial global route instead
+(``make top-groute-trial``, two overflow iterations with the overflow
+kept):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1079841        232099           21.49%             8 /  1 / 24673
+   M3             1386602        483785           34.89%             1 /  7 / 42391
+   M4             1059599        233189           22.01%             5 /  1 / 13676
+   Total          5864580       1339082           22.83%            18 / 16 / 90060
+
+The overflow gcells of its congestion report, by region
+(``scripts/overflow_regions.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Gcells
+     - Overflow
+   * - over lane 0
+     - 10,779
+     - 13,886
+   * - over the aligner
+     - 3,240
+     - 4,054
+   * - over lanes 1 to 3
+     - 4,142
+     - 4,836
+   * - channel above the aligner
+     - 965
+     - 2,636
+   * - spine
+     - 855
+     - 1,847
+   * - west channel and south edge
+     - 19
+     - 19
+
+Inside a block only M7 is free, and only vertically, so every gcell there
+that a net crosses overflows. Lane 0 alone is crossed by 342 nets
+(``scripts/net_ends.tcl`` groups them by their pins). 100 of them drive
+the steer's entry registers (``u_steer.entry_reg/D``) from buffers near
+the aligner's north edge, and most of the others are the buffer chains
+before them, register writes to the aligner and lanes, and the
+broadcast's scan hops. The placer spread
+the steer's four entries up the lower spine, so the aligner's outbound
+bus fans out diagonally over lane 0 and the aligner to reach them. The
+congestion map (``tre_top_congestion.png``) shows that fan.
+
+Finding B1 is therefore confirmed for the lower spine and the channel
+above the aligner, while the outer channels carry the lanes' outbound
+buses as planned. The next placement keeps the steer in a region above
+the aligner, at the foot of the spine.
