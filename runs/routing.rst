@@ -360,9 +360,9 @@ Inside a block only M7 is free, and only vertically, so every gcell there
 that a net crosses overflows. Lane 0 alone is crossed by 342 nets
 (``scripts/net_ends.tcl`` groups them by their pins). 100 of them drive
 the steer's entry registers (``u_steer.entry_reg/D``) from buffers near
-the aligner's north edge, and most of the others are the buffer chains
-before them, register writes to the aligner and lanes, and the
-broadcast's scan hops. The placer spread
+the aligner's north edge. Most of the others are the buffer chains
+before them, the inputs and scan hops of the broadcast registers
+(``lane_in_data_reg``), and register writes to the aligner and lanes. The placer spread
 the steer's four entries up the lower spine, so the aligner's outbound
 bus fans out diagonally over lane 0 and the aligner to reach them. The
 congestion map (``tre_top_congestion.png``) shows that fan.

@@ -15,7 +15,10 @@ close $channel
 set kinds {}
 set missing 0
 foreach name $names {
-  set net [$block findNet [string map {\\ {}} $name]]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net eq "NULL"} {
     incr missing
     continue
