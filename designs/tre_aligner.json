@@ -47,7 +47,8 @@
   "spec": "doc/interface.rst",
   "model": "model/engine.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -28,7 +28,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+# A fifth of margin on slew and load, since a buffer of the placement repair
+# with 155 loads reached 0.40 ns against 0.32 ns on the aligner's
+# extracted wires
+repair_design -slew_margin 20 -cap_margin 20
 # A level may leave hold to the ECO stage, which repairs it on extracted
 # wires. In the lane the routed clock nets detour round the payload
 # memories, and hold repair on these estimates ran for 50 minutes
