@@ -9,7 +9,8 @@ count in ``synthesis.rst``, placement of the three levels in
 ``placement.rst``, the lane's timing closure in ``lane_timing.rst``, the
 scan shift check in ``scan_shift.rst``, the first clock tree and routing
 attempts in ``route_aligner.rst``, the clock tree steps in
-``clock_tree.rst`` and this session's routing in ``routing.rst``.
+``clock_tree.rst``, routing in ``routing.rst`` and the full sign-off
+runs in ``signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,66 @@ attempts in ``route_aligner.rst``, the clock tree steps in
      - not reached
      - not reached
      - not read
+   * - route-aligner-4
+     - c721f59 (placement of e665335)
+     - aligner
+     - final database, GDS and full sign-off run
+     - +25.9
+     - 0
+     - -1.2
+     - 0
+     - 0 router markers
+     - 3,450.0
+   * - route-aligner-5
+     - c6b1907
+     - aligner
+     - final database, GDS and full sign-off run
+     - +7.3
+     - 0
+     - +2.4
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,412.5
+   * - route-lane-4
+     - c721f59, density 0.55
+     - lane
+     - final database and GDS after three routing passes, sign-off run
+     - -49.2
+     - -3,916.7
+     - -160.8
+     - 0
+     - 2,804 router markers
+     - 8,267.7
+   * - groute-lane-5
+     - ffac1b1
+     - lane
+     - global route, before repair
+     - -226.5
+     - not read
+     - -268.3
+     - 0
+     - not reached
+     - not read
+   * - cts-top-2
+     - c6b1907, RTL of 97d5c25
+     - top
+     - clock tree
+     - -48.6
+     - -48.6
+     - +3.3
+     - not reached
+     - not reached
+     - not read
+   * - trial-top-2
+     - c6b1907
+     - top
+     - trial global route, two overflow iterations
+     - not read
+     - not read
+     - not read
+     - 90,060
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement
@@ -225,3 +286,8 @@ of an idle machine.
 
 Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
 ``tre_lane_place.png`` and ``tre_aligner_place.png``.
+
+The runs of c721f59 and later used ``FLOW_THREADS=6`` (aligner), 8 (lane)
+and 4 (top) side by side with sign-off runs at ``-j 3``, so their minutes
+are not those of an idle machine. The hold figure of route-aligner-4 and
+route-aligner-5 is the final report's at FF, their WNS the one at SS.

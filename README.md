@@ -8,67 +8,78 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![Global-route congestion of the lane, commit 3dd80ad](runs/tre_lane_congestion.png)
+![Trial global route of the top, commit c6b1907](runs/tre_top_congestion.png)
 
 ## Targets and results
 
 Function figures are from `make sim` and the sign-off function checks at
-commit 6b4a97d. Layout figures name their run in `runs/runs.rst`. No level
-has a routed and extracted database from the current scripts yet, so
-timing is read at the clock tree or global route stage on estimated
-wires. The memories have typical views only.
+commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
+aligner is routed and extracted and was judged by the sign-off command;
+the lane reached GDS with routing violations; the top is read after its
+clock tree. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | lane +5.7 ps after its tree, -12.2 ps at global route (3dd80ad); aligner +27.1 ps after its tree, +5.8 ps at global route (e665335); top not closed (-211.0 ps after its tree in a trial) | `runs/clock_tree.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | lane -59.4 ps at global route (gated registers late at FF, 3dd80ad), aligner +0.8 ps (e665335) | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +7.3 ps on extracted wires (c6b1907); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.4 ps (c6b1907); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
-| Ingress to egress latency, idle engine | at most 20 cycles | 18 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | after the tree: lane 49.1% (3dd80ad), aligner 54.0% on the old core (915576d) | `make own-checks` |
+| Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
+| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.4% (c6b1907); lane 49.1% after its tree (3dd80ad) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.88 um | `make own-checks-top` on the placed top |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | lane 0.8%, aligner 1.4% after the tree | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | lane 3.5%, farthest cell 20.7 um after the tree | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.50% lines, 99.25% branches | sign-off `coverage` |
+| SLVT share | at most 25% of cells | aligner 0.67% routed (c721f59) | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.55%, farthest cell 19.6 um, routed (c721f59) | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.81% (5.7 mV, c6b1907) | sign-off `ir` |
+| Power | | aligner 31.2 mW on the workload (c6b1907) | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (c6b1907) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
 
 ## Status
 
-The design is not signed off, and no level has passed the sign-off
-command in full. The RTL passes all 12 runs of the top-level testbench,
-the unit benches, the mutant and coverage bars, and the three cases of the
-second plan review (`doc/design_review.rst`).
+The design is not signed off. The aligner is the only level with a full
+sign-off run on a routed database: at commit c6b1907 it passed every
+check but two, the design's macro list and 92 pins over the slew limit
+behind one repair buffer, and both are fixed in the scripts since
+(`runs/signoff.rst`). The RTL passes all 12 runs of the top-level
+testbench, the unit benches, the mutant and coverage bars, and the three
+cases of the second plan review.
 
-This pass took every level through its clock tree and global routing with
-steps of our own after the tree: gated branches balanced against the
-ungated registers, scan chains ordered again by clock leaf, memories and
-hardened blocks hung on the register tree, and an ECO stage on the routed
-database. The lane's wide-fanout flops were copied by role, which took the
-lane's tree stage from -76.9 ps to +5.7 ps.
+This pass:
+
+- Clock nets are built without the double-spacing rule. With it, the
+  aligner's detailed route took seven passes and 2 hours and the top's
+  global route repeated its overflow iterations for each net whose rule
+  it dropped. Without it the aligner routed clean in 20 minutes.
+- The top's blocks hang on the root of its register tree and land within
+  7 ps of its own registers after the tree (`runs/clock_tree.rst`).
+- The top registers the lanes' offers and its two outbound buses, which
+  took its tree stage from -119.2 ps to -48.6 ps and the idle latency
+  from 18 to 20 cycles (97d5c25).
+- The ECO stage extracts in a session of its own and keeps a database
+  that meets timing.
 
 Open:
 
-- Detailed routing, GDS and the full sign-off run of each level. The
-  first detailed routes showed the cells packed too densely (lane 23,352
-  violations after the first pass, aligner 531 in its fourth). Placed again,
-  the aligner routes faster (829 after two passes, still running at
-  landing), while the lane spread at 0.45 lost too much to wire, so its
-  next placement must spread it by region (`runs/routing.rst`).
-- The top was placed on the partitions' global-route abstracts. Its
-  balance against the blocks' clock latency still leaves the blocks'
-  registers 60 to 160 ps after the top's, and its global route had not
-  removed its overflow after an hour, so finding B1 is not yet judged.
-- Flat timing, IR drop, the scan shift of the routed netlists and our own
-  checks on routed databases have not run. The scripts exist and their
-  self-tests pass (`make own-checks-selftest`).
-- RTL freeze is not declared, because the top's routed timing has not been
-  read yet.
+- The lane's clock nets in the payload channels detour round its memory
+  row, which leaves a leaf about 190 ps late and hold at -160 to -270 ps.
+  Its floorplan must give the horizontal traffic a way across the row
+  (`runs/routing.rst`).
+- Finding B1 is confirmed for the lower spine and the channel above the
+  aligner on a trial global route of the top: the steer's entries were
+  placed up the spine, and 342 nets cross lane 0. The top's full global
+  route had not cleared its overflow after 24 extra iterations.
+- The top has no routed database. After its tree its one failing
+  endpoint is `spl_ready` into the spill queue's port clock gate
+  (-48.6 ps).
+- Flat timing and the scan shift of the top's routed netlists have not
+  run. RTL freeze is not declared, because the top's routed timing has
+  not been read.
 - Revision B and the frozen-layer XOR.
 
-Items that a full sign-off run would fail stand in `signoff/pending`.
+Items that a full sign-off run fails stand in `signoff/pending`, a row
+each, per level.
 
 ## Using the repository
 
@@ -86,7 +97,8 @@ Items that a full sign-off run would fail stand in `signoff/pending`.
 | `make scan-shift` | Flushes every scan chain of the levels' databases (`SCAN_STAGE`, final by default) in shift mode |
 | `make own-checks`, `own-checks-selftest` | Utilization, channels, SLVT share and spares on each level (`STAGE`, final by default), and the checks' self-test |
 | `make flat-timing` | Every level's netlist and parasitics in one sta session a corner and mode |
-| `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` |
+| `make top-groute-trial` (`lane-`, `aligner-`) | A two-iteration global route of the tree stage with its overflow kept, for judging congestion |
+| `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` (`CONGESTION_STAGE=5_1_trial` for the trial) |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command on each level and our own checks; takes hours, outside CI |
 
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants`,
@@ -115,7 +127,7 @@ Tools the project needs, all used where they are installed:
 | `tb/` | Top-level testbench; unit benches in `tb/unit/` |
 | `constraints/` | SDC of every level, both modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and per-level settings |
-| `scripts/` | Own checks: floorplan, layout, flat timing, scan shift, kept nets, congestion map |
+| `scripts/` | Own checks: floorplan, layout, flat timing, scan shift, kept nets; congestion map, overflow by region, nets grouped by their pins |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `model/` | Python reference model and Murphi models |
 | `doc/` | Plan, interface specification, integration notes, design review, verification, models |
