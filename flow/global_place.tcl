@@ -42,6 +42,11 @@ if {![info exists place_options]} {
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$place_options
 
+# PORT BUFFERS
+# Every port gets a buffer of its own. The lane's register request and
+# beat inputs met logic directly (32 ports in its first sign-off run).
+buffer_ports
+
 # DESIGN REPAIR
 # Long nets are buffered before the spares go in, so that the groups also
 # cover the buffers in the channels
