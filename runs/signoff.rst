@@ -67,3 +67,84 @@ Causes and fixes, none of them run again yet:
 - The spare flops' scan enables hang on the ``scan_en`` port net, which
   repair had buffered before the spares went in. The net is repaired again
   after them (99e0772).
+
+Aligner, commit c6b1907
+-----------------------
+
+Placed again with the fixes above and built without the clock nets'
+double-spacing rule, the aligner was judged by a second full run
+(``build/signoff/tre_aligner-2``, 30 minutes at ``-j 3`` beside other
+runs). Every check that ran passed except two, and most of the remaining
+failures were pending rows under which nothing failed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / hold slack, FF
+     - +7.3 ps / +2.4 ps
+   * - clock slew
+     - 58.0 ps (limit 60)
+   * - utilization
+     - 52.4%
+   * - router violations, DRC violations
+     - 0, 0
+   * - power on the workload
+     - 31.2 mW
+   * - static IR drop
+     - 0.81% (5.7 mV)
+   * - mutants
+     - 29 of 30, 19 of 20 in control
+
+The two misses:
+
+.. code-block:: text
+
+   fail macros: 1 macros of the RTL are missing from "macros": fakeram_256x128
+   fail slew/func/SS: 92 pins over; worst _15434_/A 0.4004 ns (at most 0.32)
+
+The top's bench brings in the lanes' memory, so the design's macro list
+names it now (758f467, and ``signoff run --only design`` passes). The
+slew misses sit behind ``place1445``, a BUFx10 of the placement repair
+with 155 loads, which global route's repair saw under the limit on its
+estimates. That repair now keeps 20% of margin on slew and load (758f467).
+
+Lane, commit c721f59
+--------------------
+
+The lane routed with three passes and 2,804 router markers was run
+through ``signoff run signoff/tre_lane.toml -j 3`` for its first findings,
+and the run was stopped after 33 minutes to give the cores to the next
+lane. Of the checks it finished, lock, size and design passed, and
+antenna, crossings, grid, equivalence, placement, parasitics, corners and
+power failed only on pending rows that no longer applied. The real
+findings:
+
+.. code-block:: text
+
+   fail shorts: 159 shorts: core_clk to net7828, VDD to VSS to _00002_ ...
+   fail slew/func/SS: 397 pins over; worst spare_29_core_clk_flop_6/SE 5.205 ns
+   fail port_buffers: 32 ports meet logic with no buffer or pad between:
+        csr_valid, in_beat[0], in_beat[1], in_beat[2], in_beat[3] and 27 more
+   fail setup/func/SS: -0.049208 ns, head_next[1]_reg/QN to
+        u_drain.run_next_complete_reg/D; 268 of 19264 endpoints miss
+   fail output_setup/func/SS: -0.026061 ns, out_data[37]_reg/QN to out_data[37]
+   fail hold/func/FF: -0.16082 ns, spare_30_core_clk_flop_6/QN to
+        buffer_data[361]_reg/SI; 1383 of 19264 endpoints miss
+   fail unread_input: csr_addr[0], csr_addr[1], test_mode
+
+- The shorts are the unfinished routing.
+- The spare flops' scan enables are the aligner's finding again, fixed by
+  99e0772 for every level.
+- Ports are buffered at global placement since e697a6c.
+- The hold misses are the clock detour round the memory row
+  (``runs/routing.rst``).
+- The lane needs the same ``[[allow]]`` rows as the aligner for its
+  unread address bits and test mode.
+
+Our own checks on the same database (``make own-checks-lane
+STAGE=6_final``) pass: utilization 49.80%, SLVT 2.92% of cells, spares
+3.44% of cell area with the farthest cell 20.71 um from a group, 322 spare
+flops on leaf buffers and in complete chains. On the aligner of c721f59
+they gave 52.36%, 0.67%, 3.55% and 19.63 um, with 140 spare flops.

@@ -37,6 +37,16 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words, so the two byte-offset bits of the address are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets are synchronous and its clock gates take scan_en as test enable, so no logic here needs test mode; the port keeps the partitions' test interface alike"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
