@@ -77,6 +77,7 @@ estimate_parasitics -placement
 unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
+global_connect
 
 # LEGALIZATION
 detailed_placement
