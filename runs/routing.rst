@@ -260,8 +260,18 @@ to the lane.
 Commit c721f59 stops the lane's detailed routing early
 (``-droute_end_iter 2``, which runs passes 0 to 2) and keeps its routed
 database in the ECO stage, so that it reaches GDS with its misses on
-record. Its passes ended at 21,555 and 3,752 violations (23,352 after the
-first at 0.62).
+record. Its passes ended at 21,555, 3,752 and 2,804 violations (23,352
+after the first at 0.62).
+
+The lane was built again at ffac1b1, without the clock nets' double
+spacing, with leaf clusters of 20 um and routed to the end. Its tree
+stage ended at +5.7 ps and hold +3.9 ps with 968 hold buffers, and global
+route used 33.3% with no overflow. Setup went from -226.5 ps before
+repair to -0.2 ps after it, but hold stood at -268.3 ps, so the clock
+detour remains without the rule. Its first routing pass ended at 20,569
+violations after 20 minutes, about as many as with the rule, and the run
+was stopped in its second pass (15,181 at half way) to free the cores for
+the aligner's sign-off run and CI.
 
 Top
 ~~~
