@@ -246,15 +246,15 @@ runs in ``signoff.rst``.
      - 0
      - 2,804 router markers
      - 8,267.7
-   * - groute-lane-5
+   * - route-lane-5
      - ffac1b1
      - lane
-     - global route, before repair
-     - -226.5
-     - not read
-     - -268.3
+     - global route, then detailed route stopped in its second pass
+     - -0.2 (-226.5 before repair)
+     - -0.2
+     - -268.3, not repaired
      - 0
-     - not reached
+     - 20,569 after the first pass
      - not read
    * - cts-top-2
      - c6b1907, RTL of 97d5c25
