@@ -57,7 +57,6 @@ Routed netlists
 ``make scan-shift-lane SCAN_STAGE=6_final`` on the lane routed at c721f59
 flushed its three chains of 3,120 flops each with no wrong bit (3,376
 shift cycles). ``make scan-shift-aligner SCAN_STAGE=6_final`` on the
-aligner routed at c721f59 passed both chains of 2,460 flops, but read the
-chain map of the next tree-stage run, written minutes before, which holds
-the same chains by length and ends only. The top has no routed netlist
-yet, so its chains through the partitions were not flushed again.
+aligner routed at 758f467 flushed both chains of 2,460 flops with no
+wrong bit (2,716 shift cycles). The top has no routed netlist yet, so its
+chains through the partitions were not flushed again.
