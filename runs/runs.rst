@@ -236,6 +236,16 @@ runs in ``signoff.rst``.
      - 0
      - 0 router markers, 0 DRC
      - 3,412.5
+   * - route-aligner-6
+     - 758f467
+     - aligner
+     - final database, GDS and full sign-off run: SIGNOFF PASS
+     - +31.3
+     - 0
+     - +0.3
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,413.4
    * - route-lane-4
      - c721f59, density 0.55
      - lane
@@ -289,5 +299,5 @@ Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
 
 The runs of c721f59 and later used ``FLOW_THREADS=6`` (aligner), 8 (lane)
 and 4 (top) side by side with sign-off runs at ``-j 3``, so their minutes
-are not those of an idle machine. The hold figure of route-aligner-4 and
-route-aligner-5 is the final report's at FF, their WNS the one at SS.
+are not those of an idle machine. The hold figure of the route-aligner runs of this pass is the final
+report's at FF, their WNS the one at SS.

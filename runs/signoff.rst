@@ -148,3 +148,48 @@ STAGE=6_final``) pass: utilization 49.80%, SLVT 2.92% of cells, spares
 3.44% of cell area with the farthest cell 20.71 um from a group, 322 spare
 flops on leaf buffers and in complete chains. On the aligner of c721f59
 they gave 52.36%, 0.67%, 3.55% and 19.63 um, with 140 spare flops.
+
+Aligner, commit 758f467: SIGNOFF PASS
+-------------------------------------
+
+The aligner built with the scripts of 758f467 (placement of c6b1907's
+scripts, global route with 20% repair margin) routed to no violation and
+passed every check. A first run with ``--record`` wrote ``runs/signoff.csv``
+(the command's own file of main figures) and failed only on the three
+pending rows that no longer applied. With those rows removed, the run in
+``build/signoff/tre_aligner-4`` ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS tre_aligner: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / hold slack, FF
+     - +31.3 ps / +0.3 ps
+   * - clock slew
+     - 57.1 ps (limit 60)
+   * - utilization
+     - 52.4%
+   * - router violations, DRC violations
+     - 0, 0
+   * - wire length
+     - 162,374 um
+   * - power on the workload
+     - 31.2 mW
+   * - static IR drop
+     - 0.81% (5.7 mV)
+   * - mutants
+     - 29 of 30, 19 of 20 in control
+
+Its routed netlist also passes ``make scan-shift-aligner`` and ``make
+own-checks-aligner`` (utilization 52.39%, SLVT 0.43%, spares 3.55% with the
+farthest cell 19.67 um from a group). Note that the scripts changed after
+758f467 for every level (port buffers, e697a6c, and the supply connection
+of the second scan enable repair, 7407dab), so a build from a later commit
+is a different database that has not been signed off yet, and the hold
+margin of +0.3 ps at FF is thin.

@@ -14,35 +14,36 @@ copies of one lane partition, and the top with its ring node.
 
 Function figures are from `make sim` and the sign-off function checks at
 commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
-aligner is routed and extracted and was judged by the sign-off command;
-the lane reached GDS with routing violations; the top is read after its
-clock tree. The memories have typical views only.
+aligner is signed off; the lane reached GDS with routing violations; the
+top is read after its clock tree. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +7.3 ps on extracted wires (c6b1907); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.4 ps (c6b1907); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +31.3 ps, signed off (758f467); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +0.3 ps, signed off (758f467); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.4% (c6b1907); lane 49.1% after its tree (3dd80ad) | sign-off `placement`, `make own-checks` |
+| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.4% (758f467); lane 49.8% with routing violations (c721f59) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.88 um | `make own-checks-top` on the placed top |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.67% routed (c721f59) | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.55%, farthest cell 19.6 um, routed (c721f59) | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.81% (5.7 mV, c6b1907) | sign-off `ir` |
-| Power | | aligner 31.2 mW on the workload (c6b1907) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (c6b1907) | sign-off `mutants` |
+| SLVT share | at most 25% of cells | aligner 0.43% (758f467), lane 2.92% (c721f59), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.55%, farthest cell 19.7 um (758f467); lane 3.44%, 20.7 um (c721f59), routed | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.81% (5.7 mV, 758f467) | sign-off `ir` |
+| Power | | aligner 31.2 mW on the workload (758f467) | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (758f467) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
 
 ## Status
 
-The design is not signed off. The aligner is the only level with a full
-sign-off run on a routed database: at commit c6b1907 it passed every
-check but two, the design's macro list and 92 pins over the slew limit
-behind one repair buffer, and both are fixed in the scripts since
-(`runs/signoff.rst`). The RTL passes all 12 runs of the top-level
+The design is not signed off. The aligner built with the scripts of
+commit 758f467 passes the sign-off command in full (SIGNOFF PASS, 28
+checks, `runs/signoff.rst`), with +31.3 ps of setup slack at SS, +0.3 ps
+of hold at FF, no routing or DRC violation, 31.2 mW and 0.81% static IR
+drop. The scripts have changed since for every level (port buffers), so
+a build from the current commit has not been signed off yet. The lane has
+reached GDS with routing violations, and the top its clock tree. The RTL passes all 12 runs of the top-level
 testbench, the unit benches, the mutant and coverage bars, and the three
 cases of the second plan review.
 
@@ -105,9 +106,9 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit 67c8a49 passed it in 19.5 minutes on this
-machine with an empty home folder, with three make jobs and flow runs
-beside it.
+level. A clean clone of commit 7407dab passed it in 23 minutes on this
+machine with an empty home folder, with three make jobs and sign-off and
+flow runs beside it.
 
 Tools the project needs, all used where they are installed:
 
