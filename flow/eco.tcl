@@ -12,6 +12,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+# Repair sizes new wires from the layer values, and reads the SPEF for the rest
+set_wire_parasitics
 file mkdir $build_dir/reports
 
 # EXTRACTION

@@ -381,3 +381,26 @@ Finding B1 is therefore confirmed for the lower spine and the channel
 above the aligner, while the outer channels carry the lanes' outbound
 buses as planned. The next placement keeps the steer in a region above
 the aligner, at the foot of the spine.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage's repair path ran for the first time on the aligner built
+at 39e9af2 (port buffers added), whose extracted wires gave +33.6 ps and
+hold -1.5 ps at four endpoints. The first attempt stopped before any
+repair (``RSZ-0089``, no wire resistance for new nets), which
+``set_wire_parasitics`` in the stage now provides. The second inserted
+four hold buffers and then failed in the incremental detailed route:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   Cells added or resized: 4
+   [ERROR DRT-1231] Pin u_store.u_run_fifo.g_entry\[2\].start_value\[24\]_reg/SE
+   does not have access point
+
+The router recomputes pin access for every cell with the old wires in
+place, and this scan flop's pin lost its only access. The stage is not
+usable for repairs until it routes the changed nets alone, which is open.
+The signed-off aligner (758f467) met timing on its extracted wires, so
+its ECO stage kept the routed database and never took this path.

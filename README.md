@@ -74,6 +74,10 @@ Open:
 - The top has no routed database. After its tree its one failing
   endpoint is `spl_ready` into the spill queue's port clock gate
   (-48.6 ps).
+- The ECO stage's repair path fails in its incremental detailed route
+  (no access point for a pin beside a new buffer), so a level whose
+  extracted wires miss timing has no final database yet. The aligner
+  built at 39e9af2 is such a case, at -1.5 ps of hold on four endpoints.
 - Flat timing and the scan shift of the top's routed netlists have not
   run. RTL freeze is not declared, because the top's routed timing has
   not been read.
