@@ -99,9 +99,34 @@ puts "Cells added or resized: $changed"
 global_route -end_incremental
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
-  -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
-global_connect
-
-write_db $build_dir/5_2_eco.odb
+# In sessions of their own (flow/eco_route.tcl). When the router stops on a
+# pin without an access point (DRT-1231), the net of that pin loses its wire
+# too and the route runs again, at most eight times.
+write_db $build_dir/5_2_eco_unrouted.odb
+set pins_file $build_dir/reports/5_2_eco_pins.txt
+set pins {}
+for {set round 1} {1} {incr round} {
+  set channel [open $pins_file w]
+  puts -nonewline $channel [join $pins "\n"]
+  close $channel
+  set log $build_dir/reports/5_2_eco_route_$round.log
+  if {![catch {exec env PINS_FILE=$pins_file openroad -no_init -exit flow/eco_route.tcl > $log 2>@1}]} {
+    puts "ECO route: round $round ended without error"
+    break
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "ECO route: round $round failed without DRT-1231, see $log"
+  }
+  if {$pin in $pins} {
+    error "ECO route: $pin still has no access point after its wire was destroyed"
+  }
+  if {$round == 8} {
+    error "ECO route: still failing after $round rounds, see $log"
+  }
+  puts "ECO route: round $round stopped on $pin without access point"
+  lappend pins $pin
+}
+file delete $build_dir/5_2_eco_unrouted.odb

@@ -86,7 +86,7 @@ $$($(1)_DIR)/5_route.sum: flow/route.tcl $$($(1)_SETTINGS) $$($(1)_DIR)/5_1_glob
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sum
 	$$($(1)_ENV) $(OPENROAD) flow/route.tcl > $$($(1)_DIR)/5_route.log 2>&1 || (tail -20 $$($(1)_DIR)/5_route.log; exit 1)
 
-$$($(1)_DIR)/5_2_eco.sum: flow/eco.tcl flow/extract.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_route.odb FORCE
+$$($(1)_DIR)/5_2_eco.sum: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_route.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/5_2_eco.odb: $$($(1)_DIR)/5_2_eco.sum
 	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_2_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_2_eco.log; exit 1)

@@ -2,21 +2,23 @@
 # Every level from its RTL to GDS, then the sign-off command on each level
 # and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
-# target, after every step has run.
+# target, after every step has run. Every level runs at 4 threads, the
+# count of the runs recorded in runs/, since placement and routing repeat
+# exactly only at the same count.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN_JOBS ?= 8
 
 signoff-partitions:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-final FLOW_THREADS=8 > $(BUILD)/signoff-lane.out 2>&1 & lane=$$!; \
-	$(MAKE) --no-print-directory aligner-final FLOW_THREADS=6 || status=1; \
+	$(MAKE) --no-print-directory lane-final FLOW_THREADS=4 > $(BUILD)/signoff-lane.out 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory aligner-final FLOW_THREADS=4 || status=1; \
 	wait $$lane || { status=1; tail -20 $(BUILD)/signoff-lane.out; }; \
 	exit $$status
 
 signoff-top: signoff-partitions
 	$(MAKE) --no-print-directory lane-abstract aligner-abstract FLOW_THREADS=4
-	$(MAKE) --no-print-directory top-final FLOW_THREADS=8
+	$(MAKE) --no-print-directory top-final FLOW_THREADS=4
 
 signoff-levels: signoff-top
 	@mkdir -p $(SIGNOFF_DIR)

@@ -1,0 +1,50 @@
+# Detailed route of the ECO stage in a session of its own, so that the
+# stage can run it again. The router can stop with DRT-1231 (a pin without
+# an access point) on a net that the repair did not touch but whose pins
+# sit beside a new or moved cell. The stage then lists that pin in
+# PINS_FILE, and this session destroys the wire of its net as well, so that
+# the router draws it again from its guide.
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+read_views $hardened_modules
+read_db $build_dir/5_2_eco_unrouted.odb
+set block [ord::get_db_block]
+
+set channel [open $::env(PINS_FILE)]
+set pins [split [string trim [read $channel]] "\n"]
+close $channel
+foreach pin $pins {
+  if {$pin eq ""} {
+    continue
+  }
+  # The router prints the database's name, escapes and all
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "ECO route: pin $pin is not in the database"
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "ECO route: pin $pin has no net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "ECO route: wire of [$net getName] destroyed for $pin"
+  }
+}
+
+if {![info exists route_end_iter]} {
+  set route_end_iter 64
+}
+set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+  -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
+global_connect
+
+write_db $build_dir/5_2_eco.odb
