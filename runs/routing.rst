@@ -400,7 +400,20 @@ four hold buffers and then failed in the incremental detailed route:
    does not have access point
 
 The router recomputes pin access for every cell with the old wires in
-place, and this scan flop's pin lost its only access. The stage is not
-usable for repairs until it routes the changed nets alone, which is open.
-The signed-off aligner (758f467) met timing on its extracted wires, so
-its ECO stage kept the routed database and never took this path.
+place, and this scan flop's pin lost its only access. From dd229c2 the
+stage writes its database before the route and routes in a session of its
+own (``flow/eco_route.tcl``); when that session stops with DRT-1231, the
+net of the named pin loses its wire too and the route runs again, up to
+eight rounds. On the same aligner the second round ended clean:
+
+.. code-block:: text
+
+   ECO route: round 1 stopped on u_store.u_run_fifo.g_entry\[2\].start_value\[24\]_reg/SE without access point
+   ECO route: wire of net2386 destroyed for u_store.u_run_fifo.g_entry\[2\].start_value\[24\]_reg/SE
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route: round 2 ended without error
+
+Its final database gave +37.9 ps at SS and +2.2 ps of hold at FF and
+passed sign-off (``runs/signoff.rst``).

@@ -193,3 +193,48 @@ farthest cell 19.67 um from a group). Note that the scripts changed after
 of the second scan enable repair, 7407dab), so a build from a later commit
 is a different database that has not been signed off yet, and the hold
 margin of +0.3 ps at FF is thin.
+
+Aligner, commit dd229c2: SIGNOFF PASS
+-------------------------------------
+
+The aligner built with the scripts of dd229c2 at 4 threads (port buffers,
+the second scan-enable repair, the ECO stage's repair path) came out of
+its extracted wires at +33.6 ps and hold -1.5 ps at four endpoints. The ECO
+stage added four hold buffers; its first route stopped on a pin without
+access point, the second, with that pin's net drawn again, ended at 0
+violations. ``signoff run signoff/tre_aligner.toml -j 4`` (29 minutes,
+``build/signoff/tre_aligner-5``) ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 409 s
+   PASS  clocks       10 of 10 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 1298 s
+   figures: ... power_mw=31.27 period_ns=0.941 setup_slack_ns=0.037852
+            hold_slack_ns=0.00215 timed_endpoints=20912 ...
+   SIGNOFF PASS tre_aligner: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / hold slack, FF
+     - +37.9 ps / +2.2 ps
+   * - clock slew
+     - 54.5 ps at TT (limit 60)
+   * - port skew
+     - 27.7 ps at SS (limit 47.05)
+   * - static IR drop
+     - 0.82% VDD (5.72 mV), 0.76% VSS
+   * - power on the workload
+     - 31.27 mW
+   * - mutants
+     - 29 of 30, 19 of 20 in control
+
+This run was made without ``--record``, so ``runs/signoff.csv`` still holds
+the figures of 758f467. The lane and top scripts changed after dd229c2
+(clock routing layers, the top's steer region and clock-gate delay); none
+of those changes reaches the aligner's settings, but its stages will be
+built again by ``make signoff`` from their new checksums.

@@ -19,8 +19,8 @@ top is read after its clock tree. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +31.3 ps, signed off (758f467); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +0.3 ps, signed off (758f467); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -29,8 +29,8 @@ top is read after its clock tree. The memories have typical views only.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.43% (758f467), lane 2.92% (c721f59), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.55%, farthest cell 19.7 um (758f467); lane 3.44%, 20.7 um (c721f59), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.81% (5.7 mV, 758f467) | sign-off `ir` |
-| Power | | aligner 31.2 mW on the workload (758f467) | sign-off `power` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2) | sign-off `ir` |
+| Power | | aligner 31.27 mW on the workload (dd229c2) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (758f467) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
@@ -38,11 +38,10 @@ top is read after its clock tree. The memories have typical views only.
 ## Status
 
 The design is not signed off. The aligner built with the scripts of
-commit 758f467 passes the sign-off command in full (SIGNOFF PASS, 28
-checks, `runs/signoff.rst`), with +31.3 ps of setup slack at SS, +0.3 ps
-of hold at FF, no routing or DRC violation, 31.2 mW and 0.81% static IR
-drop. The scripts have changed since for every level (port buffers), so
-a build from the current commit has not been signed off yet. The lane has
+commit dd229c2 passes the sign-off command in full (SIGNOFF PASS, 28
+checks, `runs/signoff.rst`), with +37.9 ps of setup slack at SS, +2.2 ps
+of hold at FF after four ECO hold buffers, no routing or DRC violation,
+31.27 mW and 0.82% static IR drop. The lane has
 reached GDS with routing violations, and the top its clock tree. The RTL passes all 12 runs of the top-level
 testbench, the unit benches, the mutant and coverage bars, and the three
 cases of the second plan review.
@@ -59,7 +58,9 @@ This pass:
   took its tree stage from -119.2 ps to -48.6 ps and the idle latency
   from 18 to 20 cycles (97d5c25).
 - The ECO stage extracts in a session of its own and keeps a database
-  that meets timing.
+  that meets timing. Its detailed route runs in sessions of its own and
+  starts again when a pin loses its access point, with that pin's net
+  drawn again (dd229c2).
 
 Open:
 
@@ -74,10 +75,6 @@ Open:
 - The top has no routed database. After its tree its one failing
   endpoint is `spl_ready` into the spill queue's port clock gate
   (-48.6 ps).
-- The ECO stage's repair path fails in its incremental detailed route
-  (no access point for a pin beside a new buffer), so a level whose
-  extracted wires miss timing has no final database yet. The aligner
-  built at 39e9af2 is such a case, at -1.5 ps of hold on four endpoints.
 - Flat timing and the scan shift of the top's routed netlists have not
   run. RTL freeze is not declared, because the top's routed timing has
   not been read.
