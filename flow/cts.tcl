@@ -159,8 +159,9 @@ if {[llength $hardened_modules]} {
 }
 balance_clock_gates BUFx2_ASAP7_75t_L 16.0 3
 detailed_placement
-estimate_parasitics -placement
-report_clock_skew -digits 1
+# No second skew report here: on the lane with its memory row along the north
+# edge it stopped the session with an assertion inside OpenSTA
+# (ClkSkews::reportClkSkew)
 
 source flow/scan_reorder.tcl
 reorder_scan_chains $build_dir/3_1_scan_chains.txt $build_dir/4_cts_scan_chains.txt

@@ -42,7 +42,11 @@ foreach pin $pins {
 if {![info exists route_end_iter]} {
   set route_end_iter 64
 }
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# Clock nets from M4 unless the level names another bottom layer
+if {![info exists clock_bottom_layer]} {
+  set clock_bottom_layer M4
+}
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
   -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
 global_connect

@@ -18,7 +18,11 @@ file mkdir $build_dir/reports
 # GLOBAL ROUTE
 # Partitions route on M1 to M6, the top also on M7. M1 carries only pin
 # access, so the router starts on M2.
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# Clock nets from M4 unless the level names another bottom layer
+if {![info exists clock_bottom_layer]} {
+  set clock_bottom_layer M4
+}
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build_dir/reports/5_route_congestion.rpt

@@ -10,7 +10,11 @@ read_db $build_dir/5_1_global.odb
 file mkdir $build_dir/reports
 
 # DETAILED ROUTE
-set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+# Clock nets from M4 unless the level names another bottom layer
+if {![info exists clock_bottom_layer]} {
+  set clock_bottom_layer M4
+}
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 # A level may stop the router after fewer passes, leaving its violations
 # in the report
 if {![info exists route_end_iter]} {

@@ -16,10 +16,15 @@ set macro_halo 1.08
 set utilization_limit 50.0
 
 # MACROS
-# The payload macros stand in a row near the east edge, pins facing west,
-# each with a channel on its pin side for its registers and hold buffers.
-# The output register keeps a column of its own at the east edge.
-set payload_channel 6.48
+# The payload macros stand in a row along the north edge near the east
+# corner, pins facing west, each with a channel on its pin side for its
+# registers and hold buffers. The output register keeps a column of its
+# own at the east edge. With the row centred (commit ffac1b1) the logic lay
+# on both sides of it, the memories block M1 to M4, and the clock nets of
+# the channels detoured round the row: a branch came about 190 ps late and
+# hold stood at -268.3 ps at global route. Flush with the north edge, the
+# channels open to the south only and nothing needs to cross the row.
+set payload_channel 7.56
 set output_column 12.96
 
 # The bitmap macros sit inside the logic, stacked, pins facing west
@@ -42,7 +47,7 @@ proc place_level_macros {core} {
   foreach inst [lreverse $payload] {
     lassign [macro_size $inst] width height
     set x [expr {$x - $width}]
-    set y [expr {($y0 + $y1 - $height) / 2}]
+    set y [expr {$y1 - $height - $row_height}]
     place_macro_at $inst $x $y R0
     set x [expr {$x - $payload_channel}]
   }
@@ -82,28 +87,28 @@ set max_routing_layer M6
 # The standard cells fill about 36% of the area that the macros leave. At
 # a target density of 0.62 the placer packed them into the west half and
 # left the north-east and the south edge empty, and detailed routing
-# started with 23,352 violations (commit 3dd80ad). Spread at 0.45, global
-# route usage rose from 32% to 40% and the slack before repair fell from
-# -218.5 ps to -818.1 ps (commit 77f4dce). The aligner routes well at 0.55,
-# so the lane takes the same density.
+# started with 23,352 violations (commit 3dd80ad). With the memory row
+# centred, 0.55 still packed the west of the row above 100% of the routing
+# resource in the congestion map and left 20,569 violations after the
+# first routing pass (commit ffac1b1). With the row on the north edge,
+# 0.50 spreads the cells over the rest of the core; it ended global route
+# at -4.6 ps after repair against -10.4 ps at 0.55, both with clock nets
+# from M4 (runs/routing.rst).
 set repair_utilization_limit 70
-set place_density 0.55
+set place_density 0.50
 set scan_chains {core_clk {0 1 2}}
 set spare_anchors {}
 set place_regions {}
 
 # GLOBAL ROUTE
-# The routed clock nets of the payload channels detour round the memories
-# (a branch of u_pipe.buffer_clk runs south of the memory row), which made
-# hold -172.5 ps at 1,710 endpoints before repair (commit 043b64c). Hold is
-# left to the ECO stage on extracted wires.
-set groute_repair_hold 0
-
-# ECO
-# The ECO stage keeps the routed database. Hold repair on the lane's
-# extracted wires waits until its clock routes round the memory row are
-# fixed, since the misses come from the clock.
-set eco_repair 0
+# The tree builder estimates clock wires on M5. Routed from M4 with the
+# signals, the nets between the levels of the contexts' gated trees
+# wandered round congestion on M3 and M4 (one of 12 leaf buffers over
+# 70 x 80 um took 524 um of guides) and their far leaves came up to 170 ps
+# late, hold -110.4 ps at global route. From M5 the same database read
+# -62.1 ps. Hold is repaired at global route: from M5, 612 hold buffers
+# took it from -88.8 ps to +3.6 ps in 7 minutes.
+set clock_bottom_layer M5
 
 # CLOCK TREE
 set memory_clock_lead 0
