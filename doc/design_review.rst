@@ -119,8 +119,10 @@ run records under ``runs/``.
        gcells) and so does the channel above the aligner (965 gcells).
        The steer's entry registers were placed up the spine and fed from
        the aligner's north edge, so 342 nets were pushed over lane 0 and
-       more over the aligner. Not yet fixed: the steer goes into a region above
-       the aligner (``runs/routing.rst``)
+       more over the aligner. A region for the steer in the corner east of
+       the aligner raised the trial's overflow to 152,951, one in the
+       channel above the aligner to 269,226; the steer is placed freely
+       again. Not fixed (``runs/routing.rst``)
    * - B2
      - high
      - During a 64-beat drain the bank alternates every cycle, so a partial

@@ -114,3 +114,27 @@ proc balance_clock_gates {buffer_cell step rounds} {
   }
   puts "Clock gate delay buffers: $added"
 }
+
+# USEFUL SKEW AT A CLOCK GATE
+# A level may name clock gates whose enable comes late from a port and give
+# each a number of buffers in series at its clock pin, after the balance.
+# Its registers come later by as much, which the paths into them gain and
+# their paths to ports can spare.
+proc delay_clock_gates {buffer_cell gate_delays} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach {gate_name count} $gate_delays {
+    if {[$block findInst $gate_name] eq "NULL"} {
+      error "delay_clock_gates: no clock gate $gate_name"
+    }
+    estimate_parasitics -placement
+    set before [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_gate_delay $block $gate_name $buffer_cell "port_$index"
+      incr index
+    }
+    estimate_parasitics -placement
+    set after [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    puts [format "Clock gate %s: %d buffers, clock %.1f ps later" $gate_name $count [expr {$after - $before}]]
+  }
+}

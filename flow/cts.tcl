@@ -158,6 +158,9 @@ if {[llength $hardened_modules]} {
   detailed_placement
 }
 balance_clock_gates BUFx2_ASAP7_75t_L 16.0 3
+if {[info exists gate_delays]} {
+  delay_clock_gates BUFx2_ASAP7_75t_L $gate_delays
+}
 detailed_placement
 # No second skew report here: on the lane with its memory row along the north
 # edge it stopped the session with an assertion inside OpenSTA

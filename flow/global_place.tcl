@@ -42,6 +42,18 @@ if {![info exists place_options]} {
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$place_options
 
+# The regions guide the global placer only. The legalizer keeps every cell
+# outside a region's group out of it, and moves a cell at most 27 um, so
+# the repair and spare cells that later land inside a region of the top
+# found no site (DPL-0036). Once the groups' cells are in place, the regions
+# go, and the legalizer moves the groups' cells no further than any other.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS
 # Every port gets a buffer of its own. The lane's register request and
 # beat inputs met logic directly (32 ports in its first sign-off run).

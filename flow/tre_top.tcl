@@ -131,7 +131,13 @@ set place_options {-timing_driven}
 set scan_chains {core_clk {14} ring_clk {15}}
 
 # The core reset synchronizer gates ing_ready, egr_valid and spl_valid from
-# the moment reset asserts, so it is kept near those pins on the south edge
+# the moment reset asserts, so it is kept near those pins on the south edge.
+#
+# The steer has no region of its own. Its four entries spread up the lower
+# spine and the aligner's outbound bus fanned out over lane 0 to reach
+# them (90,060 overflow on the trial global route of commit c6b1907), but a
+# region in the corner east of the aligner raised that to 152,951, and one
+# in the channel above the aligner to 269,226 (runs/routing.rst).
 set place_regions {
   core_reset {200.0 1.08 260.0 25.0} {u_reset.u_core_sync.*}
 }
@@ -142,3 +148,14 @@ set spare_anchors {u_merge.drain_*}
 
 # CLOCK TREE
 set memory_clock_lead 0
+
+# spl_ready arrives 518 ps after the registers' mean clock and enables the
+# spill port register's clock gate, whose clock pin sits 190 ps ahead of
+# that mean and which needs 71 ps of setup: the tree stage of commit
+# c6b1907 left this single endpoint at -44.6 ps. Buffers at the gate's
+# clock pin move it and its port register later; the register then drives
+# the spill outputs, whose budget is the same 518 ps. The port's hold
+# budget is 0, so the gate must stay ahead of the mean: four buffers
+# (86.6 ps) brought it close enough that hold repair put four buffers on
+# spl_ready's path, and setup there fell to -74.4 ps. Two buffers.
+set gate_delays {u_spill_queue.u_port_gate.u_icg 2}

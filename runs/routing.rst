@@ -273,6 +273,55 @@ violations after 20 minutes, about as many as with the rule, and the run
 was stopped in its second pass (15,181 at half way) to free the cores for
 the aligner's sign-off run and CI.
 
+Memory row on the north edge (c58b0ee)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Commit c58b0ee moves the payload row flush with the lane's north edge, so
+that no net has to cross it and the channels open to the south only. Two
+runs of that floorplan with the clock routed from M4, side by side at 4
+threads each, set the density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Tree stage setup / hold
+     - Global route before repair, setup / hold
+     - After repair, setup / hold
+   * - 0.55
+     - +6.4 / +4.6 ps
+     - -134.9 / -232.0 ps
+     - -10.4 / -232.0 ps (hold not repaired)
+   * - 0.50
+     - -6.0 / +2.7 ps, 554 hold buffers
+     - -79.9 / -99.9 ps
+     - -4.6 / -99.9 ps (hold not repaired)
+
+At 0.55 the worst hold endpoint was the bitmap register file's write
+clock (``u_pipe.u_bitmap.g_parity[1].u_rf.u_macro/wclk``), 185 ps behind
+its buffer; at 0.50 it was a leaf of a context's gated tree. A separate
+session on the 0.50 database, routing it again and timing it on the
+routed estimates, showed the cause:
+
+.. code-block:: text
+
+   172.9  366.4 ^ clkbuf_leaf_8_u_context.g_ctx[1].state_clk/Y (BUFx12f_ASAP7_75t_L)
+     2.0  368.4 ^ head_mask[49]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   -110.4   slack (VIOLATED)
+
+The net above that leaf joins 12 leaf buffers over about 70 x 80 um, and
+its guides add up to 524 um of half-perimeters, many short steps on M3 and
+M4 through the congestion west of the memories. The tree builder
+estimates clock wires on M5. Routed from M5 (``clock_bottom_layer``), the
+same database read -62.1 ps of hold in that session, so the lane's clock
+now routes from M5, and hold is repaired at global route again.
+
+The lane's run at c58b0ee (4 threads): tree stage -6.0 / +2.7 ps, global
+route with no overflow at 32.3% usage, -88.2 / -88.8 ps before repair and
+-3.5 / +3.6 ps after it, with 612 hold buffers in 7 minutes. Its congestion
+map (``tre_lane_congestion.png``) still shows the area round the bitmap
+register files above 100%.
+
 Top
 ~~~
 
@@ -379,8 +428,53 @@ congestion map (``tre_top_congestion.png``) shows that fan.
 
 Finding B1 is therefore confirmed for the lower spine and the channel
 above the aligner, while the outer channels carry the lanes' outbound
-buses as planned. The next placement keeps the steer in a region above
-the aligner, at the foot of the spine.
+buses as planned. The next placements tried the steer in a region of its own.
+
+Steer regions (on the partitions' earlier abstracts)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Three placements of the top on the same partition abstracts (the lane's
+of c721f59, the aligner's of 758f467) and the scripts after c58b0ee, each
+through ``make top-groute-trial`` at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steer region
+     - Trial overflow
+     - Where
+   * - none (c6b1907)
+     - 90,060
+     - over lane 0 (13,886), lanes 1 to 3, the aligner, the lower spine
+   * - corner east of the aligner, 203.4 to 280 x 26 to 72.36 um
+     - 152,951
+     - over lane 1 (11,132), the aligner (8,901) and lane 0 (8,249)
+   * - channel above the aligner, 11.88 to 202.16 x 61.56 to 71.3 um
+     - 269,226
+     - M2 (104,727) and M3 (98,795), the channel itself
+
+In the corner, the entries fed the broadcast registers at the spine's
+foot over lane 1 (646 nets over it; ``scripts/net_ends.tcl`` groups 213
+of them as entry outputs and scan hops, 58 as broadcast register inputs).
+In the channel, 722 um2 of cells and their nets filled its 9.7 um of
+height. Neither helps, so the steer is placed freely again. Placed freely
+with the same scripts, the trial ended at 86,152 (M3 38,205, M2 23,395).
+
+The same run put two buffers (43.7 ps) at the clock pin of the spill
+port's clock gate (``gate_delays``), and its tree stage ended at -4.4 ps
+of setup against -48.6 ps at c6b1907; with four buffers (86.6 ps) hold
+repair had put four buffers on ``spl_ready``'s path to the gate and
+setup there fell to -74.4 ps. Its hold repair, though, stopped after
+141 buffers at -110.1 ps (``RSZ-0064``), against 4,489 buffers and
++3.3 ps at c6b1907. The worst endpoints are scan inputs of spare flops
+and the aligner's input registers, whose leaf buffers sit behind long
+wires of the register tree (``wire18206``, ``wire18207``, 120 ps at FF).
+Why the repair stopped is not yet found. The first
+region tried took in the aligner as well, and the global placer put
+entry registers over it (``DPL-0017``); regions now guide the global
+placer only and are removed before legalization, since the legalizer
+kept repair buffers and a spare group that landed inside a region out of
+it (``DPL-0036``).
 
 ECO stage
 ~~~~~~~~~

@@ -294,10 +294,12 @@ runs of a6d7f03 ``make -j2 place`` at 8 threads. The runs of this pass used
 by side on the 15 cores with a third run, so their minutes are not those
 of an idle machine.
 
-Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``,
-``tre_lane_place.png`` and ``tre_aligner_place.png``.
+Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``
+and ``tre_aligner_place.png``. ``tre_lane_place.png`` is the lane placed
+at c58b0ee, with its memory row on the north edge.
 
 The runs of c721f59 and later used ``FLOW_THREADS=6`` (aligner), 8 (lane)
 and 4 (top) side by side with sign-off runs at ``-j 3``, so their minutes
 are not those of an idle machine. The hold figure of the route-aligner runs of this pass is the final
-report's at FF, their WNS the one at SS.
+report's at FF, their WNS the one at SS. From dd229c2 every level runs at
+4 threads.
