@@ -61,11 +61,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-# Pins are not swapped and buffers not removed, since either would change
-# the connections of a cell that keeps its name and master, whose routes
-# stay as they are
+# Pins are not swapped, gates not cloned and buffers not removed, since
+# each would change the connections of a cell that keeps its name and
+# master, whose routes stay as they are. Setup is not rebuffered either:
+# on the lane's routed database the rebuffering could not build its trees
+# from the incremental global routes and stopped the stage (RSZ-0074), so
+# setup repair sizes cells and swaps their threshold voltage, and hold
+# repair inserts buffers.
 repair_timing -setup_margin 2 -hold_margin 2 -repair_tns 20 -max_buffer_percent 10 \
-  -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal
+  -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
+  -skip_gate_cloning -skip_buffering
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -322,6 +322,49 @@ route with no overflow at 32.3% usage, -88.2 / -88.8 ps before repair and
 map (``tre_lane_congestion.png``) still shows the area round the bitmap
 register files above 100%.
 
+Its detailed route ended clean in eight passes and 75 minutes at 4
+threads (``5_route.log``):
+
+.. code-block:: text
+
+   pass          0       1      2    3    4   5   6   7
+   violations    19,452  3,092  2,205  64  13   8   8   0
+   minutes       25.3    26.5   14.9  5.1  0.4 0.1 0.1 2.4
+
+On its extracted wires the ECO stage read -46.3 ps of setup (183
+endpoints, TNS -2,191 ps) and -8.4 ps of hold. Its first repair stopped
+in setup rebuffering, which could not build trees from the incremental
+global routes:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'head_next\[1\]_reg/QN' and net '_05532_' ...
+
+The stage now repairs setup by sizing and threshold swaps
+only and leaves gate cloning alone, as it already did pin swaps and
+buffer removal. The second repair resized 185 cells (159 threshold
+swaps) and inserted 31 hold buffers: setup -11.9 ps on 5 endpoints and
+hold +2.0 ps on the stage's estimate.
+Its route of the changed nets ended clean in its first round, after
+seven passes (2,642, 48, 27, 8, 1, 1, 0 violations). The final
+database's own report (``reports/6_final.summary``):
+
+.. code-block:: text
+
+   setup_wns_SS_ps -3.9
+   setup_tns_SS_ps -5.3
+   hold_wns_FF_ps -7.1
+   hold_tns_FF_ps -81.4
+   router_drc_markers 0
+   cells 58763
+   cell_area_um2 8170.2
+
+``make own-checks-lane`` on it: utilization 49.47%, SLVT 1.57%, spares
+3.89% of cell area with the farthest cell 20.02 um from a group, 360 spare
+flops on leaf buffers and in chains; ``make scan-shift-lane``: 3 chains,
+0 failing.
+
 Top
 ~~~
 
