@@ -512,12 +512,35 @@ setup there fell to -74.4 ps. Its hold repair, though, stopped after
 +3.3 ps at c6b1907. The worst endpoints are scan inputs of spare flops
 and the aligner's input registers, whose leaf buffers sit behind long
 wires of the register tree (``wire18206``, ``wire18207``, 120 ps at FF).
-Why the repair stopped is not yet found. The first
-region tried took in the aligner as well, and the global placer put
-entry registers over it (``DPL-0017``); regions now guide the global
+Why the repair stopped is not yet found.
+
+The first region tried took in the aligner as well, and the global placer
+put entry registers over it (``DPL-0017``); regions now guide the global
 placer only and are removed before legalization, since the legalizer
 kept repair buffers and a spare group that landed inside a region out of
 it (``DPL-0036``).
+
+Top on the partitions' final abstracts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the lane's final abstracts (the lane of 4cb3797, one corner a
+session, mean register arrival 335.8 ps at SS) and the aligner's (built
+again with the scripts of 0a08b65, whose final report equals that of the
+signed-off dd229c2 build line for line), the top of 0a08b65 went through
+its tree stage at 4 threads: two buffers put the spill port gate 44.5 ps
+later, hold repair inserted 4,629 buffers, and the stage ended at
++5.1 ps of setup and +4.7 ps of hold. The hold repair that stopped at 141
+buffers above ran on the earlier lane abstracts. Its trial global route:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1077045        234752           21.80%             7 /  1 / 27799
+   M3             1386602        492577           35.52%             1 /  7 / 47787
+   M4             1057826        234144           22.13%             5 /  1 / 13209
+   Total          5858829       1347262           23.00%            18 / 16 / 99513
+
+Finding B1 stands: the top has no routed database yet.
 
 ECO stage
 ~~~~~~~~~

@@ -286,6 +286,66 @@ runs in ``signoff.rst``.
      - 90,060
      - not reached
      - not read
+   * - final-aligner-6
+     - dd229c2
+     - aligner
+     - GDS, ECO round of 4 hold buffers, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,448.6
+   * - route-lane-6
+     - c58b0ee and the ECO stage of 4cb3797, memory row on the north edge, density 0.50, clock from M5
+     - lane
+     - GDS; detailed route clean in 8 passes; ECO round of 185 resized cells and 31 hold buffers; full sign-off run
+     - -3.9 (-46.3 extracted before the ECO round)
+     - -5.3
+     - -7.0
+     - 0
+     - 0
+     - 8,006.7
+   * - trial-top-3
+     - 0a08b65 with a steer region in the corner east of the aligner, on the partitions' earlier abstracts
+     - top
+     - trial global route
+     - not read
+     - not read
+     - not read
+     - 152,951
+     - not reached
+     - not read
+   * - trial-top-4
+     - 0a08b65 with a steer region in the channel above the aligner, on the partitions' earlier abstracts
+     - top
+     - trial global route
+     - not read
+     - not read
+     - not read
+     - 269,226
+     - not reached
+     - not read
+   * - trial-top-5
+     - 0a08b65, no steer region, the partitions' earlier abstracts
+     - top
+     - clock tree (hold repair stopped, RSZ-0064) and trial global route
+     - -4.4
+     - -7.1
+     - -110.1
+     - 86,152
+     - not reached
+     - not read
+   * - trial-top-6
+     - 0a08b65 on the final abstracts of route-lane-6 and final-aligner-6
+     - top
+     - clock tree and trial global route
+     - +5.1
+     - 0
+     - +4.7
+     - 99,513
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

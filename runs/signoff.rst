@@ -234,7 +234,67 @@ violations. ``signoff run signoff/tre_aligner.toml -j 4`` (29 minutes,
      - 29 of 30, 19 of 20 in control
 
 This run was made without ``--record``, so ``runs/signoff.csv`` still holds
-the figures of 758f467. The lane and top scripts changed after dd229c2
+the figures of 758f467. On the same database ``make own-checks-aligner``
+gave utilization 52.80%, SLVT 0.42%, spares 3.51% with the farthest cell
+19.67 um from a group, and ``make scan-shift-aligner`` passed its 2 chains.
+The aligner built again with the scripts of 0a08b65 came out with a final
+report equal to this one line for line. The lane and top scripts changed after dd229c2
 (clock routing layers, the top's steer region and clock-gate delay); none
 of those changes reaches the aligner's settings, but its stages will be
 built again by ``make signoff`` from their new checksums.
+
+Lane, commit 4cb3797: first full run
+------------------------------------
+
+The lane built with the scripts of 4cb3797 (memory row on the north edge,
+density 0.50, clock from M5; ``make lane-final`` at 4 threads) was judged
+by ``signoff run signoff/tre_lane.toml -j 4`` in 60 minutes
+(``build/signoff/tre_lane-1``). Every check passed except three that
+stand on pending rows, and twenty rows under which nothing failed any
+more were removed:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 851 s
+         fail setup/func/SS: -0.003855 ns (at least 0), u_drain.next_slot[0]_reg/QN
+              to u_drain.run_last_reg/D; 3 of 19302 endpoints miss
+         fail hold/func/FF: -0.006991 ns (at least 0), csr_wdata[14] to
+              u_csr.request_wdata[14]_reg/D; 35 of 19302 endpoints miss
+   OPEN  clocks       7 of 10 items passed, 1748 s
+         fail port_skew/func/SS/core_clk: 0.049915 ns (at most 0.04705),
+              summary[172]_reg/CLK at 0.3865, mean 0.3366; 1 of 1782 port registers over
+         fail slew/func/TT: 190.75 ps (at most 60), u_drain_queue.entry[988]_reg/CLK;
+              15 of 9398 pins over
+   OPEN  record       0 of 1 items passed, 0 s
+   figures: ... power_mw=37.476 period_ns=0.941 setup_slack_ns=-0.003855
+            hold_slack_ns=-0.006991 timed_endpoints=39286 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / hold slack, FF
+     - -3.9 ps (3 endpoints) / -7.0 ps (35 endpoints)
+   * - clock slew, port skew
+     - 190.8 ps at TT on 15 pins (limit 60); 49.9 ps at SS (limit 47.05)
+   * - routing, DRC
+     - 0 opens, 0 shorts, 0 router violations; no judged DRC marker
+   * - static IR drop
+     - 0.82% VDD (5.75 mV), 1.08% VSS (7.59 mV)
+   * - power on the workload
+     - 37.48 mW
+   * - mutants
+     - 27 of 30, 17 of 20 in control
+
+Causes, none of them acted on yet:
+
+- Hold: the ECO round repaired hold to +2.0 ps on its estimate, with the
+  new buffers' wires estimated from placement; once they were routed the
+  35 port and scan paths came out up to 9 ps worse.
+- Clock slew: ``u_drain_queue.entry[988]_reg/CLK`` hangs on net
+  ``clknet_1_1__leaf_u_drain_queue.g_entry[3].entry_clk``, whose driver
+  reaches 8 buffers and a register over 78 x 70 um across the payload
+  channels.
+- The run was made without ``--record``, so ``runs/signoff.csv`` has no
+  lane row yet.

@@ -19,19 +19,19 @@ top is read after its clock tree. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane -49.2 ps with 2,804 routing violations (c721f59); top -48.6 ps after its tree (c6b1907) | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane -160.8 ps, clock routes round its memory row (c721f59); top +3.3 ps after its tree | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane -3.9 ps on 3 endpoints (4cb3797); top +5.1 ps after its tree on the partitions' final abstracts (0a08b65) | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane -7.0 ps on 35 endpoints (4cb3797); top +4.7 ps after its tree (0a08b65) | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.4% (758f467); lane 49.8% with routing violations (c721f59) | sign-off `placement`, `make own-checks` |
+| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 49.47% (4cb3797) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.88 um | `make own-checks-top` on the placed top |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.43% (758f467), lane 2.92% (c721f59), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.55%, farthest cell 19.7 um (758f467); lane 3.44%, 20.7 um (c721f59), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2) | sign-off `ir` |
-| Power | | aligner 31.27 mW on the workload (dd229c2) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (758f467) | sign-off `mutants` |
+| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.57% (4cb3797), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.89%, 20.0 um (4cb3797), routed | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 1.08% (7.59 mV, 4cb3797) | sign-off `ir` |
+| Power | | aligner 31.27 mW, lane 37.48 mW on the workload (dd229c2, 4cb3797) | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (4cb3797) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
 
@@ -41,40 +41,44 @@ The design is not signed off. The aligner built with the scripts of
 commit dd229c2 passes the sign-off command in full (SIGNOFF PASS, 28
 checks, `runs/signoff.rst`), with +37.9 ps of setup slack at SS, +2.2 ps
 of hold at FF after four ECO hold buffers, no routing or DRC violation,
-31.27 mW and 0.82% static IR drop. The lane has
-reached GDS with routing violations, and the top its clock tree. The RTL passes all 12 runs of the top-level
-testbench, the unit benches, the mutant and coverage bars, and the three
-cases of the second plan review.
+31.27 mW and 0.82% static IR drop. The lane built with the scripts of
+commit 4cb3797 is routed with no violation and has had its first full
+sign-off run (`runs/signoff.rst`): it misses setup by 3.9 ps at SS on 3
+endpoints, hold by 7.0 ps at FF on 35, clock slew (190.8 ps against
+60 ps on 15 pins) and port skew (49.9 ps against 47.05 ps on one
+register). The top has been through its clock tree on the partitions'
+final abstracts (+5.1 ps setup, +4.7 ps hold) and a trial global route.
+The RTL passes all 12 runs of the top-level testbench, the unit benches,
+the mutant and coverage bars, and the three cases of the second plan
+review.
 
 This pass:
 
-- Clock nets are built without the double-spacing rule. With it, the
-  aligner's detailed route took seven passes and 2 hours and the top's
-  global route repeated its overflow iterations for each net whose rule
-  it dropped. Without it the aligner routed clean in 20 minutes.
-- The top's blocks hang on the root of its register tree and land within
-  7 ps of its own registers after the tree (`runs/clock_tree.rst`).
-- The top registers the lanes' offers and its two outbound buses, which
-  took its tree stage from -119.2 ps to -48.6 ps and the idle latency
-  from 18 to 20 cycles (97d5c25).
-- The ECO stage extracts in a session of its own and keeps a database
-  that meets timing. Its detailed route runs in sessions of its own and
-  starts again when a pin loses its access point, with that pin's net
-  drawn again (dd229c2).
+- The lane's memory row stands on its north edge, its cells are placed
+  at a density of 0.50, and its clock routes from M5, where the tree
+  builder estimates it. Its clock no longer detours round the row and
+  its detailed route ended clean in eight passes (c58b0ee,
+  `runs/routing.rst`).
+- The ECO stage's detailed route runs in sessions of its own and starts
+  again when a pin loses its access point, with that pin's net drawn
+  again (dd229c2); its setup repair sizes cells and swaps thresholds only
+  (4cb3797).
+- Clock nets are built without the double-spacing rule, and the top's
+  blocks hang on the root of its register tree (`runs/clock_tree.rst`).
+- The top delays its spill port's clock gate by two buffers (0a08b65),
+  whose enable from `spl_ready` was its one failing endpoint after the
+  tree at c6b1907 (-48.6 ps); on the partitions' final abstracts its
+  tree stage meets setup.
 
 Open:
 
-- The lane's clock nets in the payload channels detour round its memory
-  row, which leaves a leaf about 190 ps late and hold at -160 to -270 ps.
-  Its floorplan must give the horizontal traffic a way across the row
-  (`runs/routing.rst`).
-- Finding B1 is confirmed for the lower spine and the channel above the
-  aligner on a trial global route of the top: the steer's entries were
-  placed up the spine, and 342 nets cross lane 0. The top's full global
-  route had not cleared its overflow after 24 extra iterations.
-- The top has no routed database. After its tree its one failing
-  endpoint is `spl_ready` into the spill queue's port clock gate
-  (-48.6 ps).
+- The lane: hold at FF (35 endpoints, the worst from `csr_wdata[14]`)
+  moved from +2.0 ps on the ECO stage's estimate to -7.0 ps once its
+  hold buffers were routed, and a few clock nets of the drain queue's
+  gated entries span 78 x 70 um (190.8 ps of slew).
+- Finding B1: on the partitions' final abstracts the top's trial global
+  route ends at 99,513 overflow; steer regions made it worse. The top
+  has no routed database.
 - Flat timing and the scan shift of the top's routed netlists have not
   run. RTL freeze is not declared, because the top's routed timing has
   not been read.
