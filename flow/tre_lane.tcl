@@ -27,44 +27,32 @@ set utilization_limit 50.0
 set payload_channel 7.56
 set output_column 12.96
 
-# The bitmap macros sit inside the logic, stacked, pins facing west
-set bitmap_position 0.55
-set bitmap_gap 10.8
-
+# The bitmap macros continue the row to the west, pins facing west, each
+# with a channel of the same width. Stacked inside the logic (commit
+# c58b0ee) they stood as a wall in its middle, the area round them stayed
+# above 100% of the routing resource at global route, and detailed routing
+# took 8 passes. In the row, global route used 29.7% instead of 32.3% and
+# ended at +8.4 ps instead of -3.5 ps after repair, and detailed routing
+# took 5 passes (runs/routing.rst).
 set macro_orientations {
   fakeram_256x128 R0
   fakeregfile_128x64 R0
 }
 
 proc place_level_macros {core} {
-  global payload_channel output_column bitmap_position bitmap_gap site_width row_height
+  global payload_channel output_column site_width row_height
   lassign $core x0 y0 x1 y1
   set payload [instances_of fakeram_256x128]
   set bitmap [instances_of fakeregfile_128x64]
 
   set x $x1
   set x [expr {$x - $output_column}]
-  foreach inst [lreverse $payload] {
+  foreach inst [concat [lreverse $payload] [lreverse $bitmap]] {
     lassign [macro_size $inst] width height
     set x [expr {$x - $width}]
     set y [expr {$y1 - $height - $row_height}]
     place_macro_at $inst $x $y R0
     set x [expr {$x - $payload_channel}]
-  }
-
-  set logic_east $x
-  set height 0
-  foreach inst $bitmap {
-    lassign [macro_size $inst] width one_height
-    set height [expr {$height + $one_height}]
-  }
-  set height [expr {$height + $bitmap_gap * ([llength $bitmap] - 1)}]
-  set x [expr {$x0 + $bitmap_position * ($logic_east - $x0)}]
-  set y [expr {($y0 + $y1 - $height) / 2}]
-  foreach inst $bitmap {
-    lassign [macro_size $inst] width one_height
-    place_macro_at $inst $x $y R0
-    set y [expr {$y + $one_height + $bitmap_gap}]
   }
 }
 

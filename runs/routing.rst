@@ -365,6 +365,49 @@ database's own report (``reports/6_final.summary``):
 flops on leaf buffers and in chains; ``make scan-shift-lane``: 3 chains,
 0 failing.
 
+Bitmap register files in the memory row
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A second run, side by side with the one above, moved the two bitmap
+register files out of the middle of the logic into the north row, west
+of the payload memories, each with a 7.56 um channel on its pin side.
+This is the floorplan of the lane from the commit after e061e5c on. With
+the same scripts otherwise (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Register files in the logic (4cb3797)
+     - Register files in the row
+   * - tree stage, setup / hold
+     - -6.0 / +2.7 ps
+     - +5.0 / +5.0 ps
+   * - global route usage, overflow
+     - 32.3%, 0
+     - 29.7%, 0
+   * - after global-route repair, setup / hold
+     - -3.5 / +3.6 ps, 612 hold buffers
+     - +8.4 / +5.1 ps, 412 hold buffers
+   * - detailed route passes to 0 violations
+     - 8 (19,452, 3,092, 2,205, 64, 13, 8, 8, 0), 75 minutes
+     - 5 (17,665, 2,719, 1,821, 31, 0), 73 minutes
+   * - extracted before the ECO round, setup / hold
+     - -46.3 / -8.4 ps
+     - -19.2 / -2.2 ps
+   * - ECO round
+     - 185 resized, 31 hold buffers, 239 cells changed
+     - 7 threshold swaps, 12 hold buffers, 19 cells changed
+   * - final report, setup SS / hold FF
+     - -3.9 / -7.1 ps (TNS -81.4 ps)
+     - +2.2 / -3.3 ps (TNS -7.0 ps)
+   * - own checks: utilization, SLVT, spares, farthest cell
+     - 49.47%, 1.57%, 3.89%, 20.02 um
+     - 49.01%, 1.04%, 3.54%, 20.03 um
+
+Its congestion map is now ``tre_lane_congestion.png`` and its placement
+``tre_lane_place.png``. No sign-off run has judged this database yet.
+
 Top
 ~~~
 

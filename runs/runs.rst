@@ -306,6 +306,16 @@ runs in ``signoff.rst``.
      - 0
      - 0
      - 8,006.7
+   * - route-lane-7
+     - e061e5c with the bitmap register files in the memory row
+     - lane
+     - GDS; detailed route clean in 5 passes; ECO round of 7 threshold swaps and 12 hold buffers
+     - +2.2 (-19.2 extracted before the ECO round)
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 7,874.7
    * - trial-top-3
      - 0a08b65 with a steer region in the corner east of the aligner, on the partitions' earlier abstracts
      - top
@@ -356,7 +366,8 @@ of an idle machine.
 
 Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``
 and ``tre_aligner_place.png``. ``tre_lane_place.png`` is the lane placed
-at c58b0ee, with its memory row on the north edge.
+with its memory row on the north edge and the bitmap register files in
+it (route-lane-7).
 
 The runs of c721f59 and later used ``FLOW_THREADS=6`` (aligner), 8 (lane)
 and 4 (top) side by side with sign-off runs at ``-j 3``, so their minutes
