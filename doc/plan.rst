@@ -246,9 +246,11 @@ region. Ring, clocks, resets and scan use the west edge.
      ingress pins                  egress  spill
 
 - A lane takes ``in_`` on its spine-facing edge and drives ``out_`` from
-  its outer edge. Its payload macros sit near the outer edge with their
-  pins facing the logic, so data crosses the lane from the spine to the
-  outer channel. The west lanes are the same master mirrored about the y
+  its outer edge. Its payload macros stand in a row along its north
+  edge towards the outer edge, with the two bitmap register files at the
+  row's west end, all with their pins facing west into channels of their
+  own, so data crosses the lane from the spine to the outer channel
+  below the row. The west lanes are the same master mirrored about the y
   axis.
 - The spine carries only the inbound broadcast. Each outer channel
   carries one outbound bus. The west bus turns east in the channel above
