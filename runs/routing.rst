@@ -371,7 +371,7 @@ Bitmap register files in the memory row
 A second run, side by side with the one above, moved the two bitmap
 register files out of the middle of the logic into the north row, west
 of the payload memories, each with a 7.56 um channel on its pin side.
-This is the floorplan of the lane from the commit after e061e5c on. With
+This is the lane's floorplan from f90eb40 on. With
 the same scripts otherwise (4 threads):
 
 .. list-table::

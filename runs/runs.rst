@@ -307,7 +307,7 @@ runs in ``signoff.rst``.
      - 0
      - 8,006.7
    * - route-lane-7
-     - e061e5c with the bitmap register files in the memory row
+     - f90eb40, bitmap register files in the memory row
      - lane
      - GDS; detailed route clean in 5 passes; ECO round of 7 threshold swaps and 12 hold buffers
      - +2.2 (-19.2 extracted before the ECO round)

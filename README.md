@@ -47,7 +47,7 @@ sign-off run (`runs/signoff.rst`): it misses setup by 3.9 ps at SS on 3
 endpoints, hold by 7.0 ps at FF on 35, clock slew (190.8 ps against
 60 ps on 15 pins) and port skew (49.9 ps against 47.05 ps on one
 register). With its bitmap register files moved into the memory row
-(the commit after e061e5c), the lane reached its final database at
+(f90eb40), the lane reached its final database at
 +2.2 ps setup and -3.3 ps hold, not yet judged by a sign-off run
 (`runs/routing.rst`). The top has been through its clock tree on the partitions'
 final abstracts (+5.1 ps setup, +4.7 ps hold) and a trial global route.
