@@ -406,7 +406,14 @@ the same scripts otherwise (4 threads):
      - 49.01%, 1.04%, 3.54%, 20.03 um
 
 Its congestion map is now ``tre_lane_congestion.png`` and its placement
-``tre_lane_place.png``. No sign-off run has judged this database yet.
+``tre_lane_place.png``. No full sign-off run has judged this database
+yet. ``signoff run signoff/tre_lane.toml -j 4 --only slack,clocks`` on it
+(25 minutes, ``build/signoff/lane2-timing``) met setup at SS (+2.2 ps)
+and missed hold at FF by 3.1 ps on 4 endpoints (the worst from
+``csr_wdata[24]``), clock slew at TT with 202.6 ps on 27 pins (the worst
+``u_drain_queue.entry[989]_reg/CLK``) and port skew at SS with 49.1 ps on
+``u_pipe.l3_half[3]_reg`` against 47.05 ps. The drain queue's gated entry
+clocks remain the lane's open clock problem.
 
 Top
 ~~~
