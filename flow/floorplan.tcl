@@ -34,6 +34,18 @@ replace_scan_flops
 # MACROS
 place_level_macros [list $core_x0 $core_y0 $core_x1 $core_y1]
 
+# The partitions' abstracts leave out the obstruction on their top layer,
+# which the global router would extend to the layer above (flow/abstract.tcl).
+# It comes back here as a routing obstruction over each partition.
+foreach module $hardened_modules {
+  set layer [[ord::get_db_tech] findLayer $partition_top_layer]
+  foreach inst [instances_of $module] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    puts "Routing obstruction on $partition_top_layer over [$inst getName]"
+  }
+}
+
 # PINS
 foreach {side patterns} $pin_sides {
   set names {}

@@ -119,6 +119,8 @@ proc place_level_pins {die} {
 # POWER AND ROUTING
 set pdn_top_layer M7
 set max_routing_layer M7
+# The partitions' own top layer, which the floorplan obstructs over them
+set partition_top_layer M6
 
 # PLACEMENT
 # The blocks count into the top's utilization, so repair gets more room
