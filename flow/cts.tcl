@@ -45,13 +45,17 @@ if {[llength $hardened_modules]} {
 }
 
 # CLOCK TREE
-# Leaf clusters are held to 20 um across. On the aligner's routed database
-# one leaf reached flops 36 um away at a clock slew of 90 ps at SS, over
-# the 60 ps that sign-off allows. Clock nets take the default spacing: with
-# double spacing near the root, the top's global route dropped the rule one
-# net at a time and repeated its overflow iterations for each.
+# Leaf clusters are held to 20 um across unless the level names its own
+# clustering. On the aligner's routed database one leaf reached flops 36 um
+# away at a clock slew of 90 ps at SS, over the 60 ps that sign-off allows.
+# Clock nets take the default spacing: with double spacing near the root,
+# the top's global route dropped the rule one net at a time and repeated
+# its overflow iterations for each.
+if {![info exists cts_cluster_args]} {
+  set cts_cluster_args {-sink_clustering_max_diameter 20}
+}
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable {*}$cts_cluster_args -repair_clock_nets -apply_ndr none
 
 # Net at the root of the tree that a net belongs to. The builder splits the
 # registers off onto a tree of their own behind a buffer, so the walk goes
@@ -114,9 +118,19 @@ proc tree_leaves {root} {
   return $leaves
 }
 
-# Each pin goes onto the nearest leaf of the tree it came from
+# Each pin goes onto the nearest leaf of the tree it came from. A level
+# that sets memory_clock_buffers gives each pin a leaf buffer of its own
+# instead, fed from the net that feeds the nearest leaf buffer, so that the
+# pin keeps the leaf's latency. A memory clock pin loads 25 fF, as much as
+# forty flops: on the lane three of them on one leaf (commit f90eb40) put
+# the clock slew of its flops over 60 ps at TT in sign-off.
+if {![info exists memory_clock_buffers]} {
+  set memory_clock_buffers 0
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set memory_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set memory_buffer_count 0
 set leaves {}
 foreach entry $detached {
   lassign $entry iterm root
@@ -136,8 +150,34 @@ foreach entry $detached {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  set feed ""
+  if {$memory_clock_buffers} {
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set input [[$leaf_iterm getInst] findITerm A]
+        if {$input ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+    if {$feed eq "" || $feed eq "NULL"} {
+      error "no leaf buffer drives [$best getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set name clkbuf_memory_$memory_buffer_count
+    incr memory_buffer_count
+    set buffer [odb::dbInst_create $block $memory_buffer_master $name]
+    set net [odb::dbNet_create $block clknet_memory_$memory_buffer_count]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "%s/%s on %s through %s, nearest leaf %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] $name [$best getName] $best_distance]
+  } else {
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
+  }
 }
 
 detailed_placement

@@ -68,7 +68,11 @@ global_route -start_incremental
 # from the incremental global routes and stopped the stage (RSZ-0074), so
 # setup repair sizes cells and swaps their threshold voltage, and hold
 # repair inserts buffers.
-repair_timing -setup_margin 2 -hold_margin 2 -repair_tns 20 -max_buffer_percent 10 \
+#
+# Hold is repaired to 10 ps. With 2 ps, the lane of commit f90eb40 ended at
+# -3.3 ps once the new buffers were routed (estimate +2.0 ps), and a block's
+# hold reads a few picoseconds worse again inside the top.
+repair_timing -setup_margin 2 -hold_margin 10 -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_buffering
 

@@ -99,4 +99,13 @@ set place_regions {}
 set clock_bottom_layer M5
 
 # CLOCK TREE
+# The tree builder chooses its own leaf clusters. Held to 20 um across, it
+# chose clusters of up to 30 flops, and the nets above the leaves reached
+# up to 15 leaf buffers over 57 x 29 um: on the lane of commit f90eb40 their
+# leaf buffers saw up to 258 ps of clock slew at TT and 27 flops exceeded
+# the 60 ps of sign-off. With its own clustering the same placement showed
+# no flop over 60 ps at TT on estimated wires (893 tree buffers against
+# 756). The memories' clock pins get leaf buffers of their own.
+set cts_cluster_args {}
+set memory_clock_buffers 1
 set memory_clock_lead 0
