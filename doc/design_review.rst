@@ -122,7 +122,12 @@ run records under ``runs/``.
        more over the aligner. A region for the steer in the corner east of
        the aligner raised the trial's overflow to 152,951, one in the
        channel above the aligner to 269,226; the steer is placed freely
-       again. Not fixed (``runs/routing.rst``)
+       again. The global router also took M7, the top's only layer over
+       the partitions, because their abstracts obstructed M6; from
+       643c038 the top obstructs M6 itself and the trial fell from
+       99,513 to 44,932. The merge's west-bus registers placed under the
+       aligner brought it to 18,818 (trial-top-12), all of it horizontal
+       over the lanes. Not fixed (``runs/routing.rst``)
    * - B2
      - high
      - During a 64-beat drain the bank alternates every cycle, so a partial

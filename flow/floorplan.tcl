@@ -54,7 +54,12 @@ foreach {side patterns} $pin_sides {
       lappend names [get_full_name $port]
     }
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
+  # A level may hold a side's pins to a span of that edge
+  set span *
+  if {[info exists pin_spans] && [dict exists $pin_spans $side]} {
+    set span [join [dict get $pin_spans $side] -]
+  }
+  set_io_pin_constraint -pin_names $names -region $side:$span
 }
 place_level_pins [list 0 0 $die_x1 $die_y1]
 

@@ -140,8 +140,16 @@ set scan_chains {core_clk {14} ring_clk {15}}
 # them (90,060 overflow on the trial global route of commit c6b1907), but a
 # region in the corner east of the aligner raised that to 152,951, and one
 # in the channel above the aligner to 269,226 (runs/routing.rst).
+#
+# The merge's registers for the west outbound bus sit in the channel under
+# the aligner, so that the bus comes down the west channel and runs east
+# under the aligner. Placed freely they spread along the channel above the
+# aligner, which also carries the aligner's outbound bus to the steer, and
+# the trial global route overflowed there and over lane 0: 44,932 against
+# 18,818 with the region (runs/routing.rst).
 set place_regions {
   core_reset {200.0 1.08 260.0 25.0} {u_reset.u_core_sync.*}
+  merge_west {1.08 1.08 60.0 11.5} {u_merge.west_beat_q*}
 }
 
 # One spare group sits beside the egress arbiter, the rest follow the cells

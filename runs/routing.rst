@@ -592,6 +592,114 @@ buffers above ran on the earlier lane abstracts. Its trial global route:
 
 Finding B1 stands: the top has no routed database yet.
 
+M7 over the partitions
+^^^^^^^^^^^^^^^^^^^^^^
+
+The trial's congestion report (``5_1_trial_congestion.rpt``) also lists
+vertical overflow over the lanes at a capacity of 0, although M7 is the
+top's own layer there and the lane's abstract obstructs only M1 to M6.
+The router's resource table (``GRT-0053``, ``global_route -verbose``)
+read on the tree stage of trial-top-7 (the scripts of a655f48 with the
+aligner's ``out_`` pins on its east edge, from a floorplan-stage
+abstract; trial overflow 125,507), with and without the partitions
+deleted from the database:
+
+.. code-block:: text
+
+   Layer     Direction    Original Resources (with the partitions / without them)
+   M6        Horizontal      970,854 / 4,434,067
+   M7        Vertical        974,981 / 4,063,029
+
+On a test block of 100 x 100 um in a 300 x 300 um die, the global router
+took the layer above the block's highest obstruction as well: with
+obstructions up to M6 it removed 11% of M7, all of the block's share;
+with obstructions up to M5, about half of that from M6; and with the
+block's obstructions up to M5 and an M6 routing obstruction of the
+top's own over it, M7 kept its full resource. From 643c038 the partitions'
+abstracts drop their M6 obstruction (``flow/abstract.tcl``) and the top's
+floorplan puts an M6 routing obstruction over each partition. The M7
+straps still reach the lanes' M6 supply pins: 528 V6 vias of VDD lie over
+lane 0 in the top's grid stage.
+
+Trial global routes of the top with this change, on the same abstracts
+(the lane of 4cb3797; the aligner of 0a08b65 with its M6 obstruction
+removed by the same procedure) and the scripts of 22f7583, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aligner's ``out_`` pins
+     - M7 resource
+     - Trial overflow
+     - Tree stage setup / hold (ps)
+   * - north edge, as signed off (trial-top-8)
+     - 2,745,926
+     - 44,932 (M6 36,124)
+     - +5.1 / +4.7
+   * - east edge, from a floorplan-stage abstract (trial-top-9)
+     - 2,745,926
+     - 46,502 (M6 37,537)
+     - -13.7 / +3.7
+
+The vertical overflow over the lanes is gone. What is left is
+horizontal: over lane 0 (8,249 in 6,608 gcells) and over the aligner
+(1,946), where only M7 is free and it runs north-south. Of the 442 nets
+over lane 0, ``scripts/net_ends.tcl`` groups 75 as repair buffers driving
+the steer's entry registers, 59 as the broadcast into the lanes'
+``in_data``, 33 as the aligner's ``out_data`` into the steer, 27 as the
+west outbound bus into ``u_merge.west_beat_q``, and most of the rest as
+the buffers and scan hops between them. Both the aligner's outbound bus
+and the west outbound bus cross the channel above the aligner to reach
+the spine and the merge, about 330 and 300 nets against about 570
+horizontal tracks after straps and the 0.25 adjustment.
+
+Three more trials on the scripts of 22f7583 tried to relieve that
+channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against trial-top-8
+     - Trial overflow
+     - Tree stage setup / hold (ps)
+   * - trial-top-10
+     - the aligner's ``out_`` pins held to 100 to 189 um of its north
+       edge (``pin_spans``), under the spine's foot
+     - 40,789 (M6 31,896)
+     - -45.6 / -105.5, hold repair stopped after 22 buffers (RSZ-0064)
+   * - trial-top-11
+     - the aligner's ``out_`` pins on its east edge and a region for the
+       steer east of the aligner (203.4 to 260 x 26 to 72.36 um)
+     - 80,447 (M6 59,299)
+     - +8.9 / +5.0
+   * - trial-top-12
+     - a region for the merge's west-bus registers (``u_merge.west_beat_q``)
+       in the channel under the aligner, 1.08 to 60 x 1.08 to 11.5 um
+     - 18,818 (M6 14,968)
+     - +3.4 / -114.0, hold repair stopped after 25 buffers (RSZ-0064)
+
+With the steer east of the aligner, the west outbound bus crossed lane 0
+from the west channel instead (the congestion map showed horizontal
+overflow over the whole of lane 0). With the west bus's registers under
+the aligner, the bus comes down the west channel and runs east under the
+aligner, and the channel above it carries only the aligner's outbound bus
+to the steer: the overflow fell to 18,818. That region is in the top's
+settings from the commit after 22f7583; the aligner keeps its pins as
+signed off. The congestion map of trial-top-12 is
+``tre_top_congestion.png``: what overflows now is horizontal, over the
+east half of lane 0 beside the spine and from the west channel across
+lane 0. In trial-top-12 the hold repair stopped at the first scan input of
+chain 14, a spare flop (``scan_in[14]`` to ``spare_54_core_clk_flop_0/SI``,
+-116.9 ps at FF on the tree-stage estimate): its clock arrives at
+555.3 ps against the registers' mean of 397.3 ps, from which the port's
+budget counts, and setup there has 540.9 ps to spare. Why the repair
+stops instead of adding more buffers there is not found; trial-top-5
+stopped the same way.
+
+The full global route of trial-top-8's tree stage (``make top-groute``,
+50 overflow iterations at 4 threads) ran beside these trials.
+
 ECO stage
 ~~~~~~~~~
 

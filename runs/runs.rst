@@ -356,6 +356,66 @@ runs in ``signoff.rst``.
      - 99,513
      - not reached
      - not read
+   * - trial-top-7
+     - a655f48 with the aligner's ``out_`` pins on its east edge (floorplan-stage abstract)
+     - top
+     - clock tree and trial global route
+     - not read
+     - not read
+     - not read
+     - 125,507
+     - not reached
+     - not read
+   * - trial-top-8
+     - 22f7583 (M6 obstruction from the top's floorplan), aligner as signed off
+     - top
+     - clock tree and trial global route
+     - +5.1
+     - 0
+     - +4.7
+     - 44,932
+     - not reached
+     - not read
+   * - trial-top-9
+     - as trial-top-8, aligner's ``out_`` pins on its east edge
+     - top
+     - clock tree and trial global route
+     - -13.7
+     - not read
+     - +3.7
+     - 46,502
+     - not reached
+     - not read
+   * - trial-top-10
+     - as trial-top-8, aligner's ``out_`` pins on the north edge between 100 and 189 um
+     - top
+     - clock tree (hold repair stopped, RSZ-0064) and trial global route
+     - -45.6
+     - not read
+     - -105.5
+     - 40,789
+     - not reached
+     - not read
+   * - trial-top-11
+     - as trial-top-9 with a steer region east of the aligner (203.4 to 260 x 26 to 72.36 um)
+     - top
+     - clock tree and trial global route
+     - +8.9
+     - 0
+     - +5.0
+     - 80,447
+     - not reached
+     - not read
+   * - trial-top-12
+     - as trial-top-8 with a region for the merge's west-bus registers (``u_merge.west_beat_q``) in the channel under the aligner, 1.08 to 60 x 1.08 to 11.5 um
+     - top
+     - clock tree (hold repair stopped, RSZ-0064) and trial global route
+     - +3.4
+     - not read
+     - -114.0
+     - 18,818
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

@@ -8,7 +8,7 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![Trial global route of the top, commit c6b1907](runs/tre_top_congestion.png)
+![Trial global route of the top, run trial-top-12 (runs/runs.rst)](runs/tre_top_congestion.png)
 
 ## Targets and results
 
