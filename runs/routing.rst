@@ -415,6 +415,68 @@ and missed hold at FF by 3.1 ps on 4 endpoints (the worst from
 ``u_pipe.l3_half[3]_reg`` against 47.05 ps. The drain queue's gated entry
 clocks remain the lane's open clock problem.
 
+The lane's clock tree and ECO hold margin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 27 pins over the clock slew limit in that run were of two kinds,
+found by timing the final database at TT on sign-off's parasitics:
+
+- Ten flops hung directly on nets one level above the leaves, such as
+  ``clknet_1_1_0_u_drain_queue.g_entry[3].entry_clk``: one flop, nine
+  leaf buffers and 77 x 85 um of wire. With leaf clusters held to 20 um
+  (``-sink_clustering_max_diameter 20``) the tree builder chose clusters
+  of up to 30 flops and then joined up to 15 leaf buffers on one net over
+  half a gated tree's area; the leaf buffers' inputs saw up to 258 ps of
+  slew on the tree stage's estimate.
+- Nine flops shared a leaf with three memory clock pins (25 fF each,
+  ``clknet_leaf_35_core_clk_regs``), and eight sat on a leaf of 30 flops
+  behind a slow input.
+
+Eleven trees were built on the same placement in a session that stops
+after the tree (TT, estimated wires, memory pins left off). Counting
+flops over 60 ps: the 20 um clusters 11; with
+``-distance_between_buffers 30``, 12; with ``-sink_clustering_levels 2``,
+``-branching_point_buffers_distance 20`` or smaller leaf buffers as well,
+11; without dummy loads, 10 (also with smaller leaf buffers); clusters of
+15 flops, 13; of 10 flops, 5, and 35 with 12 um; the builder's own
+clustering, 0 (893 tree buffers against 756). From 22f7583 the lane leaves clustering to the
+builder (``cts_cluster_args``) and gives each memory clock pin a leaf
+buffer of its own, fed from the net above its nearest leaf
+(``memory_clock_buffers``); the aligner keeps its 20 um clusters.
+
+The ECO stage also repairs hold to 10 ps instead of 2: f90eb40's lane had
+repaired to +2.0 ps on extracted wires and read -3.3 ps once the new
+buffers were routed.
+
+Run route-lane-8 built the lane of f90eb40's floorplan with the scripts
+of 22f7583 at 4 threads, from its placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - tree
+     - +6.2 / +4.8 ps, 125 hold buffers
+   * - global route
+     - 29.7% used, no overflow; +5.0 / +5.0 ps after repair with 184 hold
+       buffers
+   * - detailed route
+     - 0 violations in 7 passes (17,312, 2,604, 1,876, 47, 4, 4, 0),
+       74 minutes
+   * - extracted before the ECO round
+     - -40.9 ps (``head_next[190]_reg`` to ``next_mask[235]_reg``, the
+       launch clock 49.7 ps later than the capture clock) / -3.5 ps
+   * - ECO round
+     - 128 cells resized (123 threshold swaps), 214 hold buffers; its
+       estimate -5.8 ps setup and +10.0 ps hold; routed again clean in
+       one round
+   * - final report, setup SS / hold FF
+     - +3.3 / +0.8 ps, 0 router violations
+
+Hold lost 9 ps again once the ECO's buffers were routed, as in
+route-lane-7. Its sign-off runs are in ``runs/signoff.rst``.
+
 Top
 ~~~
 

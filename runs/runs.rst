@@ -356,6 +356,16 @@ runs in ``signoff.rst``.
      - 99,513
      - not reached
      - not read
+   * - route-lane-8
+     - 22f7583 on the floorplan of f90eb40: the builder's own leaf clusters, memory pins on leaf buffers of their own, ECO hold to 10 ps
+     - lane
+     - GDS; detailed route clean in 7 passes; ECO round of 128 resized cells and 214 hold buffers; full sign-off run, SIGNOFF PASS
+     - +3.3 (-40.9 extracted before the ECO round)
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 8,015.4
    * - trial-top-7
      - a655f48 with the aligner's ``out_`` pins on its east edge (floorplan-stage abstract)
      - top

@@ -12,3 +12,16 @@ tre_aligner,setup_slack_ns,0.031331
 tre_aligner,synth_cells,16498
 tre_aligner,timed_endpoints,20912
 tre_aligner,wire_length_um,162374
+tre_lane,bench_throughput_gbps,272.05
+tre_lane,cell_area_um2,7852.42
+tre_lane,core_area_um2,29009.5
+tre_lane,die_area_um2,29750.2
+tre_lane,excepted_endpoints,0
+tre_lane,exceptions,4
+tre_lane,hold_slack_ns,0.001171
+tre_lane,period_ns,0.941
+tre_lane,power_mw,37.4451
+tre_lane,setup_slack_ns,0.003293
+tre_lane,synth_cells,44751
+tre_lane,timed_endpoints,39210
+tre_lane,wire_length_um,551131

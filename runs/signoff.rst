@@ -287,7 +287,7 @@ more were removed:
    * - mutants
      - 27 of 30, 17 of 20 in control
 
-Causes, none of them acted on yet:
+Causes, acted on from 22f7583 (next section):
 
 - Hold: the ECO round repaired hold to +2.0 ps on its estimate, with the
   new buffers' wires estimated from placement; once they were routed the
@@ -298,3 +298,58 @@ Causes, none of them acted on yet:
   channels.
 - The run was made without ``--record``, so ``runs/signoff.csv`` has no
   lane row yet.
+
+Lane, commit 22f7583: SIGNOFF PASS
+----------------------------------
+
+The lane of route-lane-8 (``runs/routing.rst``): the floorplan of
+f90eb40, the tree builder's own leaf clusters with a leaf buffer for each
+memory clock pin, and the ECO stage's hold repair to 10 ps. A first run
+with ``--record`` (``signoff run signoff/tre_lane.toml -j 8 --record``,
+28 minutes, ``build/signoff/lane-full``) failed only on the three pending
+rows that no longer applied (slack, clocks, record: "nothing fails under
+the pending row"). With those rows removed, the second run
+(``-j 10 --record``, 26 minutes, ``build/signoff/lane-full2``) ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 498 s
+   PASS  clocks       10 of 10 items passed, 1196 s
+   PASS  drc          3 of 3 items passed, 1443 s
+   PASS  ir           2 of 2 items passed, 1486 s
+   PASS  mutants      2 of 2 items passed, 1551 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=37.445 period_ns=0.941 setup_slack_ns=0.003293
+            hold_slack_ns=0.001171 timed_endpoints=39210 ...
+   SIGNOFF PASS tre_lane: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS / hold slack, FF
+     - +3.3 ps / +1.2 ps
+   * - clock slew, port skew
+     - 41.6 ps at TT (limit 60); 27.7 ps at SS (limit 47.05)
+   * - utilization
+     - 48.93%
+   * - routing, DRC
+     - 0 router violations; no judged DRC marker
+   * - static IR drop
+     - 0.52% VDD (3.63 mV), 0.84% VSS (5.88 mV, at ``clkbuf_memory_7``)
+   * - power on the workload
+     - 37.45 mW
+   * - coverage
+     - 99.56% of lines, 99.27% of branches
+   * - mutants
+     - 27 of 30, 17 of 20 in control
+
+On the same database ``make own-checks-lane`` gave utilization 48.93%,
+SLVT 1.37% of cells, spares 3.55% of cell area with the farthest cell
+20.01 um from a group, 322 spare flops on leaf buffers and in chains, and
+``make scan-shift-lane`` flushed its 3 chains with none failing. The hold
+margin at FF is thin: flat timing, where a block's hold reads a few
+picoseconds worse, has not run. ``runs/signoff.csv`` now holds the lane's
+figures of this run.

@@ -14,78 +14,73 @@ copies of one lane partition, and the top with its ring node.
 
 Function figures are from `make sim` and the sign-off function checks at
 commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
-aligner is signed off; the lane reached GDS with routing violations; the
-top is read after its clock tree. The memories have typical views only.
+aligner and the lane are signed off; the top is read after its clock tree
+and a trial global route. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane -3.9 ps on 3 endpoints (4cb3797); top +5.1 ps after its tree on the partitions' final abstracts (0a08b65) | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane -7.0 ps on 35 endpoints (4cb3797); top +4.7 ps after its tree (0a08b65) | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top +5.1 ps after its tree on the partitions' earlier abstracts (22f7583, trial-top-8) | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583); top +4.7 ps after its tree (trial-top-8) | `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 49.47% (4cb3797) | sign-off `placement`, `make own-checks` |
+| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 48.93% (22f7583) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.88 um | `make own-checks-top` on the placed top |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.57% (4cb3797), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.89%, 20.0 um (4cb3797), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 1.08% (7.59 mV, 4cb3797) | sign-off `ir` |
-| Power | | aligner 31.27 mW, lane 37.48 mW on the workload (dd229c2, 4cb3797) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (4cb3797) | sign-off `mutants` |
+| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583), routed | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583) | sign-off `ir` |
+| Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
 
 ## Status
 
-The design is not signed off. The aligner built with the scripts of
-commit dd229c2 passes the sign-off command in full (SIGNOFF PASS, 28
-checks, `runs/signoff.rst`), with +37.9 ps of setup slack at SS, +2.2 ps
-of hold at FF after four ECO hold buffers, no routing or DRC violation,
-31.27 mW and 0.82% static IR drop. The lane built with the scripts of
-commit 4cb3797 is routed with no violation and has had its first full
-sign-off run (`runs/signoff.rst`): it misses setup by 3.9 ps at SS on 3
-endpoints, hold by 7.0 ps at FF on 35, clock slew (190.8 ps against
-60 ps on 15 pins) and port skew (49.9 ps against 47.05 ps on one
-register). With its bitmap register files moved into the memory row
-(f90eb40), the lane reached its final database at
-+2.2 ps setup and -3.3 ps hold, not yet judged by a sign-off run
-(`runs/routing.rst`). The top has been through its clock tree on the partitions'
-final abstracts (+5.1 ps setup, +4.7 ps hold) and a trial global route.
-The RTL passes all 12 runs of the top-level testbench, the unit benches,
-the mutant and coverage bars, and the three cases of the second plan
-review.
+The design is not signed off. Two of its three levels pass the sign-off
+command in full (`runs/signoff.rst`):
+
+- the aligner built with the scripts of commit dd229c2: +37.9 ps of setup
+  at SS, +2.2 ps of hold at FF, 0.82% static IR drop, 31.27 mW;
+- the lane built with the scripts of commit 22f7583 (run route-lane-8):
+  +3.3 ps of setup at SS, +1.2 ps of hold at FF, clock slew 41.6 ps at TT
+  and port skew 27.7 ps, 0.84% static IR drop, 37.45 mW, no routing or
+  DRC violation. Its routed netlist passes `make scan-shift-lane` and
+  `make own-checks-lane`, and its views (LEF, and Liberty at SS, FF and
+  TT, one corner a session) are written from it.
+
+The top has been through its clock tree and trial global routes, not yet
+on the lane's new views. The RTL passes all 12 runs of the top-level
+testbench, the unit benches, the mutant and coverage bars, and the three
+cases of the second plan review.
 
 This pass:
 
-- The lane's memory row stands on its north edge, its cells are placed
-  at a density of 0.50, and its clock routes from M5, where the tree
-  builder estimates it. Its clock no longer detours round the row and
-  its detailed route ended clean in eight passes (c58b0ee,
-  `runs/routing.rst`).
-- The ECO stage's detailed route runs in sessions of its own and starts
-  again when a pin loses its access point, with that pin's net drawn
-  again (dd229c2); its setup repair sizes cells and swaps thresholds only
-  (4cb3797).
-- Clock nets are built without the double-spacing rule, and the top's
-  blocks hang on the root of its register tree (`runs/clock_tree.rst`).
-- The top delays its spill port's clock gate by two buffers (0a08b65),
-  whose enable from `spl_ready` was its one failing endpoint after the
-  tree at c6b1907 (-48.6 ps); on the partitions' final abstracts its
-  tree stage meets setup.
+- The lane's tree builder chooses its own leaf clusters and the
+  memories' clock pins get leaf buffers of their own; the lane's clock
+  slew fell from 202.6 ps to 41.6 ps at TT and its port skew from
+  49.1 ps to 27.7 ps (22f7583). The ECO stage repairs hold to 10 ps.
+- The global router took M7 over the partitions, the top's only layer
+  there, because their abstracts obstructed M6. The abstracts now leave
+  M6 out and the top obstructs it itself (643c038): the top's trial
+  global route fell from 99,513 to 44,932 overflow.
+- The merge's registers for the west outbound bus sit under the aligner
+  (f942e51), which took the trial to 18,818 overflow.
 
 Open:
 
-- The lane: hold at FF (35 endpoints, the worst from `csr_wdata[14]`)
-  moved from +2.0 ps on the ECO stage's estimate to -7.0 ps once its
-  hold buffers were routed, and a few clock nets of the drain queue's
-  gated entries span 78 x 70 um (190.8 ps of slew).
-- Finding B1: on the partitions' final abstracts the top's trial global
-  route ends at 99,513 overflow; steer regions made it worse. The top
-  has no routed database.
-- Flat timing and the scan shift of the top's routed netlists have not
-  run. RTL freeze is not declared, because the top's routed timing has
-  not been read.
-- Revision B and the frozen-layer XOR.
+- Finding B1: the top's trial still overflows (18,818, all horizontal
+  over the lanes, mostly lane 0 beside the spine), and its tree stage
+  stops hold repair (RSZ-0064) at a spare flop's scan input whose clock
+  comes 158 ps after the mean. The top has no routed database.
+- The lane's hold margin is +1.2 ps at FF; flat timing, which sees a
+  block's hold a few picoseconds worse, has not run.
+- The aligner's views have not been written again with the current
+  scripts, which leave its M6 obstruction to the top; the top's trials
+  used a copy of its 0a08b65 views with that obstruction removed by the
+  same procedure.
+- The scan shift of the top's routed netlist, RTL freeze, revision B and
+  the frozen-layer XOR.
 
 Items that a full sign-off run fails stand in `signoff/pending`, a row
 each, per level.
