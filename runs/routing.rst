@@ -760,7 +760,34 @@ stops instead of adding more buffers there is not found; trial-top-5
 stopped the same way.
 
 The full global route of trial-top-8's tree stage (``make top-groute``,
-50 overflow iterations at 4 threads) ran beside these trials.
+50 overflow iterations at 4 threads) ran beside these trials and was
+stopped by hand in its 22nd overflow iteration after about 80 minutes,
+to give its cores to that of trial-top-12, which was itself still in
+its overflow iterations (26 of 50 after about two hours, beside sign-off
+and CI runs) at landing. The router prints no overflow figure between
+iterations, so neither says yet whether the top converges.
+
+Top on the partitions' current views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partitions' views were written again with the abstract script of
+643c038, one corner a session: the lane's from route-lane-8 (mean
+register clock arrival 324.4 ps at SS, 202.8 ps at FF), the aligner's
+from its signed-off database of dd229c2 (320.1 ps, 191.6 ps). The
+aligner's came out equal, LEF and Liberty, to the copy that the trials
+above used. The top of 1e57473 on them (trial-top-13, 4 threads):
+
+- tree stage: hold repair completed this time, 4,098 buffers and
+  +5.0 ps, but setup ended at -319.5 ps on a scan hop between two spare
+  flops, ``spare_28_core_clk_flop_1/QN`` at (9.1, 99.1) um in the west
+  channel to ``spare_48_core_clk_flop_1/SI`` at (361.9, 268.9) um in the
+  east channel: one unbuffered net of 91 fF, 666 ps of wire delay and
+  2.2 ns of slew. The chains are stitched again by location after the
+  tree (``flow/scan_reorder.tcl``), and this hop is the one that joins
+  two spare groups on opposite sides of the die.
+- trial global route: 22,686 overflow (M6 16,851).
+
+The scan order at the top is the next thing to mend before its routing.
 
 ECO stage
 ~~~~~~~~~

@@ -426,6 +426,16 @@ runs in ``signoff.rst``.
      - 18,818
      - not reached
      - not read
+   * - trial-top-13
+     - 1e57473 on the views of route-lane-8 and of the aligner of dd229c2
+     - top
+     - clock tree and trial global route
+     - -319.5 (a scan hop between spare groups across the die)
+     - not read
+     - +5.0
+     - 22,686
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

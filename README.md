@@ -49,8 +49,8 @@ command in full (`runs/signoff.rst`):
   `make own-checks-lane`, and its views (LEF, and Liberty at SS, FF and
   TT, one corner a session) are written from it.
 
-The top has been through its clock tree and trial global routes, not yet
-on the lane's new views. The RTL passes all 12 runs of the top-level
+The top has been through its clock tree and trial global routes, the
+last on the partitions' current views. The RTL passes all 12 runs of the top-level
 testbench, the unit benches, the mutant and coverage bars, and the three
 cases of the second plan review.
 
@@ -66,19 +66,24 @@ This pass:
   global route fell from 99,513 to 44,932 overflow.
 - The merge's registers for the west outbound bus sit under the aligner
   (f942e51), which took the trial to 18,818 overflow.
+- The partitions' views were written with the current abstract script,
+  one corner a session: the lane's from route-lane-8, the aligner's from
+  its signed-off database of dd229c2 (mean register clock arrival at SS
+  324.4 ps and 320.1 ps).
 
 Open:
 
-- Finding B1: the top's trial still overflows (18,818, all horizontal
-  over the lanes, mostly lane 0 beside the spine), and its tree stage
-  stops hold repair (RSZ-0064) at a spare flop's scan input whose clock
-  comes 158 ps after the mean. The top has no routed database.
+- Finding B1: the top's trial still overflows (18,818 in trial-top-12,
+  22,686 on the partitions' current views in trial-top-13), all of it
+  horizontal over the lanes, mostly lane 0 beside the spine. The top has
+  no routed database.
+- The top's tree stage: on the earlier views its hold repair stopped
+  (RSZ-0064) at a spare flop's scan input whose clock comes 158 ps after
+  the mean; on the current views it completed (+5.0 ps), but setup
+  missed by 319.5 ps on a scan hop that joins two spare groups across
+  the die (`runs/routing.rst`).
 - The lane's hold margin is +1.2 ps at FF; flat timing, which sees a
   block's hold a few picoseconds worse, has not run.
-- The aligner's views have not been written again with the current
-  scripts, which leave its M6 obstruction to the top; the top's trials
-  used a copy of its 0a08b65 views with that obstruction removed by the
-  same procedure.
 - The scan shift of the top's routed netlist, RTL freeze, revision B and
   the frozen-layer XOR.
 
