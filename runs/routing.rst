@@ -787,7 +787,12 @@ above used. The top of 1e57473 on them (trial-top-13, 4 threads):
   two spare groups on opposite sides of the die.
 - trial global route: 22,686 overflow (M6 16,851).
 
-The scan order at the top is the next thing to mend before its routing.
+The reorder walks the leaves greedily, each time to the nearest one left,
+so its last hops can cross the die, and in ``flow/cts.tcl`` it runs after
+the tree with only ``repair_timing`` after it, which does not buffer a
+long net for slew or load. The scan order at the top, or a
+``repair_design`` after the reorder, is the next thing to mend before its
+routing.
 
 ECO stage
 ~~~~~~~~~
