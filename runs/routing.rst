@@ -762,9 +762,9 @@ stopped the same way.
 The full global route of trial-top-8's tree stage (``make top-groute``,
 50 overflow iterations at 4 threads) ran beside these trials and was
 stopped by hand in its 22nd overflow iteration after about 80 minutes,
-to give its cores to that of trial-top-12, which was itself still in
-its overflow iterations (26 of 50 after about two hours, beside sign-off
-and CI runs) at landing. The router prints no overflow figure between
+to give its cores to that of trial-top-12, which was itself stopped by
+hand at landing in its 27th overflow iteration, after about two and a
+half hours beside sign-off and CI runs. The router prints no overflow figure between
 iterations, so neither says yet whether the top converges.
 
 Top on the partitions' current views
