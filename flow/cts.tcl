@@ -209,6 +209,15 @@ detailed_placement
 source flow/scan_reorder.tcl
 reorder_scan_chains $build_dir/3_1_scan_chains.txt $build_dir/4_cts_scan_chains.txt
 
+# A level whose chains span the die buffers the new hops for slew and load
+# before timing repair, which does not: at the top one unbuffered hop of
+# the reorder crossed the die with 2.2 ns of slew (trial-top-13).
+if {[info exists repair_after_reorder] && $repair_after_reorder} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 # TIMING REPAIR
 # Setup and hold at SS and FF together. The hold margin covers the few
 # picoseconds by which the block reads worse inside the top. The chains are

@@ -47,19 +47,32 @@ foreach module $hardened_modules {
 }
 
 # PINS
+# A level may hold some ports to a stretch of their side: pin_spans lists
+# port patterns, each with {side from to} in um along that edge.
+set spanned {}
+if {[info exists pin_spans]} {
+  foreach {patterns span} $pin_spans {
+    lassign $span side from to
+    set names {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+        dict set spanned [get_full_name $port] 1
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $side:$from-$to
+  }
+}
 foreach {side patterns} $pin_sides {
   set names {}
   foreach pattern $patterns {
     foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
+      if {![dict exists $spanned [get_full_name $port]]} {
+        lappend names [get_full_name $port]
+      }
     }
   }
-  # A level may hold a side's pins to a span of that edge
-  set span *
-  if {[info exists pin_spans] && [dict exists $pin_spans $side]} {
-    set span [join [dict get $pin_spans $side] -]
-  }
-  set_io_pin_constraint -pin_names $names -region $side:$span
+  set_io_pin_constraint -pin_names $names -region $side:*
 }
 place_level_pins [list 0 0 $die_x1 $die_y1]
 

@@ -72,6 +72,16 @@ set pin_sides {
   left {ring_* core_clk core_rst_n scan_* test_mode}
 }
 
+# The ring's ports face the channel between the lane rows, which no lane
+# uses for its own ports. Spread along the west edge by the pin placer
+# they landed beside lane 0 at 218 to 231 um, the ring node followed them
+# into the west channel, and some forty of its nets crossed lane 0 to the
+# spine, where only M7 is the top's and it runs north-south: 8,195 of the
+# 22,686 overflow of trial-top-13 lay over lane 0.
+set pin_spans {
+  {ring_*} {left 240.0 270.0}
+}
+
 # Ports of one interface in the order of the specification, each bus LSB first
 proc interface_ports {prefix} {
   set names {}
@@ -147,10 +157,21 @@ set scan_chains {core_clk {14} ring_clk {15}}
 # aligner, which also carries the aligner's outbound bus to the steer, and
 # the trial global route overflowed there and over lane 0: 44,932 against
 # 18,818 with the region (runs/routing.rst).
+#
+# The ring node sits in the channel between the lane rows, beside its
+# ports, and the register bus at that channel's crossing with the spine,
+# from where the csr_ bus goes up and down the spine to the lanes' ports
+# and down to the aligner.
 set place_regions {
   core_reset {200.0 1.08 260.0 25.0} {u_reset.u_core_sync.*}
   merge_west {1.08 1.08 60.0 11.5} {u_merge.west_beat_q*}
+  ring_node {1.08 250.02 120.0 259.74} {u_ring_node.* u_reset.u_ring_sync.*}
+  csr_regs {150.0 250.02 222.0 259.74} {u_regs.*}
 }
+
+# Chains cross the die at the top, so the reorder's hops get slew and load
+# repair
+set repair_after_reorder 1
 
 # One spare group sits beside the egress arbiter, the rest follow the cells
 # channel by channel
