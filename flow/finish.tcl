@@ -32,12 +32,23 @@ set lefs [concat [list $tech_lef] $cell_lefs]
 foreach master $memory_masters {
   lappend lefs $lef_dir/$master.lef
 }
+# A hardened partition comes in as its abstract and its own final GDS
+foreach module $hardened_modules {
+  lappend lefs [file normalize build/$module/$module.lef]
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output $lyt \
   --lef-files {*}$lefs --reference-dir $build_dir
 set cell_gds {}
 foreach vt $vt_tags {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach module $hardened_modules {
+  set gds [file normalize build/$module/6_final.gds]
+  if {![file exists $gds]} {
+    error "no GDS of partition $module: $gds"
+  }
+  lappend cell_gds $gds
 }
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz -rd design_name=$top_module -rd in_def=$build_dir/6_final.def \

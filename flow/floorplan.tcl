@@ -36,13 +36,59 @@ place_level_macros [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # The partitions' abstracts leave out the obstruction on their top layer,
 # which the global router would extend to the layer above (flow/abstract.tcl).
-# It comes back here as a routing obstruction over each partition.
+# It comes back here as routing obstructions over each partition: one for
+# each wire and via pad that the partition routed on that layer, as
+# flow/partition_shapes.py wrote them from its final database, grown by the
+# layer's end-of-line spacing. The rest of the layer is the top's. The lane
+# routes only about a tenth of its M6 tracks, and with the whole layer
+# obstructed the top had no horizontal track over a partition at all.
+proc obstruct_partition_shapes {inst file layer grow} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set orientation [$inst getOrient]
+  if {$orientation ni {R0 MY MX R180}} {
+    error "partition [$inst getName] has orientation $orientation, which the obstructions do not follow"
+  }
+  set mirror_x [expr {$orientation in {MY R180}}]
+  set mirror_y [expr {$orientation in {MX R180}}]
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> xa ya xb yb]} {
+      error "unreadable line in $file: $line"
+    }
+    if {$mirror_x} {
+      lassign [list [expr {$width - $xb}] [expr {$width - $xa}]] xa xb
+    }
+    if {$mirror_y} {
+      lassign [list [expr {$height - $yb}] [expr {$height - $ya}]] ya yb
+    }
+    odb::dbObstruction_create $block $layer [expr {$x0 + $xa - $grow}] [expr {$y0 + $ya - $grow}] \
+      [expr {$x0 + $xb + $grow}] [expr {$y0 + $yb + $grow}]
+    incr count
+  }
+  close $channel
+  if {!$count} {
+    error "no shapes in $file"
+  }
+  return $count
+}
+
 foreach module $hardened_modules {
   set layer [[ord::get_db_tech] findLayer $partition_top_layer]
+  set grow [expr {round(0.04 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set file build/$module/${module}_$partition_top_layer.rects
   foreach inst [instances_of $module] {
-    set box [$inst getBBox]
-    odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    puts "Routing obstruction on $partition_top_layer over [$inst getName]"
+    set count [obstruct_partition_shapes $inst $file $layer $grow]
+    puts "Routing obstructions on $partition_top_layer over [$inst getName]: $count"
   }
 }
 
@@ -72,7 +118,9 @@ foreach {side patterns} $pin_sides {
       }
     }
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
+  if {[llength $names]} {
+    set_io_pin_constraint -pin_names $names -region $side:*
+  }
 }
 place_level_pins [list 0 0 $die_x1 $die_y1]
 

@@ -80,6 +80,13 @@ insert_spare_groups 25.0 0.04 [dict keys $scan_chains] $spare_anchors
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $build_dir/3_1_scan_chains.txt
 remove_unloaded_ties
+if {[info exists split_ties] && $split_ties} {
+  foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell pin
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $library/$cell/$pin
+  }
+}
 global_connect
 
 # The spare flops' scan enables join the scan_en port net, which reached a

@@ -78,8 +78,14 @@ set pin_sides {
 # into the west channel, and some forty of its nets crossed lane 0 to the
 # spine, where only M7 is the top's and it runs north-south: 8,195 of the
 # 22,686 overflow of trial-top-13 lay over lane 0.
+#
+# Scan, test, clock and reset ports stand just north of the ring's, beside
+# the same channel. Placed freely, scan_out[0] to [5] landed beside lane 0
+# at 171 um, level with the lanes' scan ports on the spine, and their nets
+# crossed lane 0 (trial-top-14).
 set pin_spans {
   {ring_*} {left 240.0 270.0}
+  {scan_* test_mode core_clk core_rst_n} {left 271.0 286.0}
 }
 
 # Ports of one interface in the order of the specification, each bus LSB first
@@ -168,6 +174,11 @@ set place_regions {
   ring_node {1.08 250.02 120.0 259.74} {u_ring_node.* u_reset.u_ring_sync.*}
   csr_regs {150.0 250.02 222.0 259.74} {u_regs.*}
 }
+
+# Synthesis maps every constant to one tie cell, which at the top drove
+# csr_addr[1:0] of all five partitions across the die (trial-top-14). Each
+# load gets a tie cell of its own.
+set split_ties 1
 
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair

@@ -12,6 +12,8 @@ tre_top_HARDENED := tre_lane tre_aligner
 
 FLOW_COMMON := flow/kit.tcl
 ABSTRACT_STAGE ?= 6_final
+# The partitions' top routing layer, as partition_top_layer in flow/tre_top.tcl
+PARTITION_TOP_LAYER := M6
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a
 # checksum file that is rewritten only when a checksum differs.
@@ -44,7 +46,9 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS)
 $(1)_SETTINGS := $(FLOW_COMMON) flow/$(1).tcl
-$(1)_VIEWS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/$$(block).lef $(BUILD)/$$(block)/$$(block)_SS.lib $(BUILD)/$$(block)/$$(block)_FF.lib)
+$(1)_VIEWS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/$$(block).lef $(BUILD)/$$(block)/$$(block)_SS.lib $(BUILD)/$$(block)/$$(block)_FF.lib $(BUILD)/$$(block)/$$(block)_$(PARTITION_TOP_LAYER).rects)
+# The partitions' GDS goes into the level's own
+$(1)_LAYOUTS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/6_final.gds)
 
 $$($(1)_DIR)/1_synth.sum: flow/synth.tcl $$($(1)_SETTINGS) $$(sort $$(wildcard rtl/*.sv $$(addsuffix /*.sv,$$($(1)_RTL)))) FORCE
 	$$(checksum)
@@ -91,7 +95,7 @@ $$($(1)_DIR)/5_2_eco.sum: flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $$($(
 $$($(1)_DIR)/5_2_eco.odb: $$($(1)_DIR)/5_2_eco.sum
 	$$($(1)_ENV) $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_2_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_2_eco.log; exit 1)
 
-$$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_2_eco.odb FORCE
+$$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_2_eco.odb $$($(1)_LAYOUTS) FORCE
 	$$(checksum)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sum
 	$$($(1)_ENV) $(OPENROAD) flow/finish.tcl > $$($(1)_DIR)/6_final.log 2>&1 || (tail -20 $$($(1)_DIR)/6_final.log; exit 1)
@@ -108,6 +112,9 @@ $(call report_rules,$(1),3_place,shift)
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	$$($(1)_ENV) CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_SS.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_SS.log; exit 1)
 $$($(1)_DIR)/$(1)_SS.lib: $$($(1)_DIR)/$(1).lef
+# The partition's own wires on its top layer, which the top obstructs
+$$($(1)_DIR)/$(1)_$(PARTITION_TOP_LAYER).rects: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/partition_shapes.py
+	$(OPENROAD) -python flow/partition_shapes.py $$< $(PARTITION_TOP_LAYER) $$@ > $$($(1)_DIR)/partition_shapes.log 2>&1 || (tail -20 $$($(1)_DIR)/partition_shapes.log; exit 1)
 $$($(1)_DIR)/$(1)_FF.lib: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
 	$$($(1)_ENV) CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_FF.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_FF.log; exit 1)
 $$($(1)_DIR)/$(1)_TT.lib: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $$($(1)_DIR)/$(1).lef
@@ -119,7 +126,7 @@ $(2)-pdn: $$($(1)_DIR)/2_2_pdn.odb
 $(2)-global: $$($(1)_DIR)/3_1_global.odb
 $(2)-place: $$($(1)_DIR)/reports/3_place_func.summary $$($(1)_DIR)/reports/3_place_shift.summary
 	@cat $$^
-$(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib
+$(2)-abstract: $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/$(1)_SS.lib $$($(1)_DIR)/$(1)_FF.lib $$($(1)_DIR)/$(1)_TT.lib $$($(1)_DIR)/$(1)_$(PARTITION_TOP_LAYER).rects
 $(2)-cts: $$($(1)_DIR)/4_cts.odb
 $(2)-groute: $$($(1)_DIR)/5_1_global.odb
 # Global route of the tree stage with its overflow kept, for the congestion map

@@ -436,6 +436,46 @@ runs in ``signoff.rst``.
      - 22,686
      - not reached
      - not read
+   * - trial-top-14
+     - 9aaa0cd (ring ports and ring node on the channel between the lane rows, repair after the scan reorder), views as trial-top-13
+     - top
+     - clock tree and trial global route
+     - -82.5 (``u_lane2/out_spill_grant``)
+     - -374.4
+     - +0.4
+     - 17,765
+     - not reached
+     - not read
+   * - trial-top-14-obs
+     - tree stage of trial-top-14 with the M6 obstruction over each partition replaced by one for each of its M6 wires and via pads (an experiment script on the database, not the flow)
+     - top
+     - trial global route
+     - not read
+     - not read
+     - not read
+     - 2,677
+     - not reached
+     - not read
+   * - trial-top-15
+     - as trial-top-14 with the scan, test, clock and reset ports held beside the ring's (271 to 286 um of the west edge) and a tie cell for each tie load
+     - top
+     - clock tree (hold repair stopped, RSZ-0064) and trial global route
+     - -10.9 (``u_lane2/out_spill_grant``)
+     - -10.9
+     - -110.9 (``spare_18_core_clk_flop_1/SI``)
+     - 14,345
+     - not reached
+     - not read
+   * - trial-top-15-obs
+     - tree stage of trial-top-15 with the partitions' M6 wires obstructed one by one, as trial-top-14-obs
+     - top
+     - trial global route
+     - not read
+     - not read
+     - not read
+     - 1,888
+     - not reached
+     - not read
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement
