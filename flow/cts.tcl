@@ -219,6 +219,18 @@ if {[info exists repair_after_reorder] && $repair_after_reorder} {
 }
 
 # TIMING REPAIR
+# A level may repair hold once more on its own after the joint repair. At
+# the top the joint repair stopped after 7 hold buffers at -110.9 ps
+# (RSZ-0064, trial-top-15), while hold repair alone on the same database
+# went on to +5.0 ps with 917 buffers.
+proc repair_hold_alone {} {
+  global hold_repair_alone repair_utilization_limit
+  if {[info exists hold_repair_alone] && $hold_repair_alone} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 40 \
+      -max_utilization $repair_utilization_limit
+  }
+}
+
 # Setup and hold at SS and FF together. The hold margin covers the few
 # picoseconds by which the block reads worse inside the top. The chains are
 # stitched by location across gated and free branches, so shift paths take
@@ -226,6 +238,7 @@ if {[info exists repair_after_reorder] && $repair_after_reorder} {
 estimate_parasitics -placement
 repair_timing -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
   -max_utilization $repair_utilization_limit
+repair_hold_alone
 detailed_placement
 global_connect
 check_placement

@@ -46,6 +46,11 @@ if {[info exists groute_repair_hold] && !$groute_repair_hold} {
 }
 repair_timing {*}$repair_kind -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
   -max_utilization $repair_utilization_limit
+# As in the tree stage, a level may repair hold once more on its own
+if {$repair_kind eq "" && [info exists hold_repair_alone] && $hold_repair_alone} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40 \
+    -max_utilization $repair_utilization_limit
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
 check_placement

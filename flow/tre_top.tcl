@@ -180,6 +180,10 @@ set place_regions {
 # load gets a tie cell of its own.
 set split_ties 1
 
+# The joint setup and hold repair stopped early at the top (RSZ-0064 after
+# 7 hold buffers in trial-top-15), so hold is repaired once more alone
+set hold_repair_alone 1
+
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair
 set repair_after_reorder 1

@@ -794,6 +794,85 @@ long net for slew or load. The scan order at the top, or a
 ``repair_design`` after the reorder, is the next thing to mend before its
 routing.
 
+The ring, the scan ports and the partitions' M6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/overflow_regions.py --nets-over lane0`` on the trial of
+trial-top-13 listed about forty nets that each crossed lane 0 for 150 to
+176 gcells, and ``scripts/net_ends.tcl``-style queries of their pins
+(commands typed in an OpenROAD session, not a committed script) showed
+what they were:
+
+- the ring node's nets: the pin placer had put the ring's ports at 218 to
+  231 um of the west edge, beside lane 0, the ring node followed them
+  into the west channel, and its register bus and its ``ring_clk`` tree
+  crossed the lane to the spine;
+- ``scan_out[0]`` to ``[5]``, placed at 171 um of the west edge, level
+  with the lanes' scan ports on the spine;
+- ``csr_addr[1:0]`` of all five partitions, driven by the single tie cell
+  that synthesis maps every constant to (``hilomap -singleton``).
+
+Commit 9aaa0cd holds the ring's ports to 240 to 270 um of the west edge
+(``pin_spans``), beside the channel between the lane rows, which no lane
+uses for its ports, and places the ring node and the register bus
+(``u_regs``) in that channel. It also runs ``repair_design`` after the
+scan reorder (``repair_after_reorder``), which buffered the hop of
+trial-top-13. Commit 850ee9e holds the scan, test, clock and reset
+ports at 271 to 286 um of the same edge and gives each tie load its own
+tie cell (``repair_tie_fanout``, ``split_ties``).
+
+What was left crossed the lanes because over a partition the top had no
+horizontal layer: M2, M4 and M6 are the partition's, and the top's own
+obstruction covered all of M6. The lane's routed database of
+route-lane-8, read by ``flow/partition_shapes.py``, has 8,273 M6 wires
+and via pads, 1,293 um2, or about 40 mm of wire against some 465 mm of M6
+track over the lane. From 850ee9e the top obstructs only those shapes,
+each grown by 0.04 um (the M6 end-of-line spacing), instead of the whole
+layer; the global router's M6 resource rose from 645,482 to 1,222,323.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage setup / hold (ps)
+     - Trial overflow
+   * - trial-top-13
+     - (1e57473)
+     - -319.5 / +5.0
+     - 22,686
+   * - trial-top-14
+     - ring region and ports, repair after the reorder (9aaa0cd)
+     - -82.5 / +0.4
+     - 17,765 (M6 12,934)
+   * - trial-top-14-obs
+     - its tree stage with the partitions' M6 wires obstructed one by one
+     - not read
+     - 2,677 (M6 1,917)
+   * - trial-top-15
+     - scan and test ports beside the ring's, a tie cell a load
+     - -10.9 / -110.9, hold repair stopped after 7 buffers (RSZ-0064)
+     - 14,345
+   * - trial-top-15-obs
+     - its tree stage with the partitions' M6 wires obstructed one by one
+     - not read
+     - 1,888
+
+The ``-obs`` runs applied the obstructions to the tree-stage database
+with a script typed for the experiment; the flow does the same from the
+floorplan on from 850ee9e. A twelve-iteration global route of
+trial-top-14's tree stage, with the whole of M6 still obstructed, ended
+at 7,456 overflow after 25 minutes, most of it still over lanes 0 and 1.
+
+In trial-top-15 the tree stage's setup miss (-10.9 ps) is the spill
+grant of lane 2, which leaves the egress arbiter in the south-east and
+reaches the lane's ``out_`` port on the west channel. Its hold repair
+stopped at a spare flop's scan input (``spare_18_core_clk_flop_1/SI``):
+the flop's leaf hangs behind two buffers on long clock wires
+(``wire16799``, ``wire16798``, 35 and 68 ps of wire at both corners), so
+its clock comes 179 ps after the launching flop's at FF but only 45 ps
+after it at SS; setup on that hop has 799.5 ps to spare.
+
 ECO stage
 ~~~~~~~~~
 
