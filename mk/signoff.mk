@@ -2,9 +2,10 @@
 # Every level from its RTL to GDS, then the sign-off command on each level
 # and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
-# target, after every step has run. Every level runs at 4 threads, the
-# count of the runs recorded in runs/, since placement and routing repeat
-# exactly only at the same count.
+# target, after every step has run. The partitions run at 4 threads each,
+# side by side, and the top, which runs alone, at 8: the counts of the runs
+# recorded in runs/, since placement and routing repeat exactly only at the
+# same count.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN_JOBS ?= 8
@@ -18,7 +19,7 @@ signoff-partitions:
 
 signoff-top: signoff-partitions
 	$(MAKE) --no-print-directory lane-abstract aligner-abstract FLOW_THREADS=4
-	$(MAKE) --no-print-directory top-final FLOW_THREADS=4
+	$(MAKE) --no-print-directory top-final FLOW_THREADS=8
 
 signoff-levels: signoff-top
 	@mkdir -p $(SIGNOFF_DIR)
