@@ -477,6 +477,15 @@ runs in ``signoff.rst``.
      - not reached
      - not read
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 97d5c25, the last commit that changed
+``rtl/``. The signed-off aligner (dd229c2) and lane (22f7583, route-lane-8)
+and the top's runs from trial-top-13 on were built from it; none of their
+reports has asked for an RTL change. A later change names the report,
+review or failing test that asks for it.
+
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement
 runs of a6d7f03 ``make -j2 place`` at 8 threads. The runs of this pass used

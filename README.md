@@ -84,8 +84,15 @@ Open:
   the die (`runs/routing.rst`).
 - The lane's hold margin is +1.2 ps at FF; flat timing, which sees a
   block's hold a few picoseconds worse, has not run.
-- The scan shift of the top's routed netlist, RTL freeze, revision B and
+- The scan shift of the top's routed netlist, revision B and
   the frozen-layer XOR.
+
+RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
+commit that changed it. Both signed-off partitions (aligner dd229c2, lane
+22f7583) and the top's runs from trial-top-13 on were built from it, and
+no run since has called for an RTL change. A later change needs a reason
+from a report, a review or a failing test, named in its commit and in
+`runs/`.
 
 Items that a full sign-off run fails stand in `signoff/pending`, a row
 each, per level.
