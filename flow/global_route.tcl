@@ -24,7 +24,16 @@ if {![info exists clock_bottom_layer]} {
 }
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-global_route -congestion_iterations 50 -verbose \
+# A level may bound the overflow iterations and keep what overflow is left
+# for the detailed router to resolve
+if {![info exists groute_iterations]} {
+  set groute_iterations 50
+}
+set groute_options {}
+if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
+  lappend groute_options -allow_congestion
+}
+global_route -congestion_iterations $groute_iterations {*}$groute_options -verbose \
   -congestion_report_file $build_dir/reports/5_route_congestion.rpt
 
 # TIMING REPAIR ON ROUTED ESTIMATES
@@ -52,7 +61,7 @@ if {$repair_kind eq "" && [info exists hold_repair_alone] && $hold_repair_alone}
     -max_utilization $repair_utilization_limit
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+global_route -end_incremental {*}$groute_options -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
 check_placement
 
 estimate_parasitics -global_routing
