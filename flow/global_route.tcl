@@ -40,28 +40,36 @@ global_route -congestion_iterations $groute_iterations {*}$groute_options -verbo
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-global_route -start_incremental
-# A fifth of margin on slew and load, since a buffer of the placement repair
-# with 155 loads reached 0.40 ns against 0.32 ns on the aligner's
-# extracted wires
-repair_design -slew_margin 20 -cap_margin 20
-# A level may leave hold to the ECO stage, which repairs it on extracted
-# wires. In the lane the routed clock nets detour round the payload
-# memories, and hold repair on these estimates ran for 50 minutes
-# without finishing its first pass (commit 043b64c).
-set repair_kind {}
-if {[info exists groute_repair_hold] && !$groute_repair_hold} {
-  set repair_kind -setup
+# A level may leave all repair to the ECO stage on extracted wires. At the
+# top, repair_design on the global-route estimates had not finished its
+# first pass over 32,374 nets after 25 minutes.
+if {![info exists groute_repair]} {
+  set groute_repair 1
 }
-repair_timing {*}$repair_kind -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
-  -max_utilization $repair_utilization_limit
-# As in the tree stage, a level may repair hold once more on its own
-if {$repair_kind eq "" && [info exists hold_repair_alone] && $hold_repair_alone} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 40 \
+if {$groute_repair} {
+  global_route -start_incremental
+  # A fifth of margin on slew and load, since a buffer of the placement repair
+  # with 155 loads reached 0.40 ns against 0.32 ns on the aligner's
+  # extracted wires
+  repair_design -slew_margin 20 -cap_margin 20
+  # A level may leave hold to the ECO stage, which repairs it on extracted
+  # wires. In the lane the routed clock nets detour round the payload
+  # memories, and hold repair on these estimates ran for 50 minutes
+  # without finishing its first pass (commit 043b64c).
+  set repair_kind {}
+  if {[info exists groute_repair_hold] && !$groute_repair_hold} {
+    set repair_kind -setup
+  }
+  repair_timing {*}$repair_kind -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
     -max_utilization $repair_utilization_limit
+  # As in the tree stage, a level may repair hold once more on its own
+  if {$repair_kind eq "" && [info exists hold_repair_alone] && $hold_repair_alone} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 40 \
+      -max_utilization $repair_utilization_limit
+  }
+  detailed_placement
+  global_route -end_incremental {*}$groute_options -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
 }
-detailed_placement
-global_route -end_incremental {*}$groute_options -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
 check_placement
 
 estimate_parasitics -global_routing

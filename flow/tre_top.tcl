@@ -184,6 +184,20 @@ set split_ties 1
 # 7 hold buffers in trial-top-15), so hold is repaired once more alone
 set hold_repair_alone 1
 
+# The global router's overflow iterations took over two minutes each on
+# the top once ten had run, so it stops after fifteen and leaves what
+# overflow is left to the detailed router (367 in run route-top-1).
+set groute_iterations 15
+set groute_allow_congestion 1
+
+# Repair on the global-route estimates had not finished repair_design's
+# first pass after 25 minutes at the top (route-top-1), and the ECO
+# stage's repair with its incremental detailed route would take as long
+# again. This first pass routes the top as placed and leaves its timing
+# open.
+set groute_repair 0
+set eco_repair 0
+
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair
 set repair_after_reorder 1
