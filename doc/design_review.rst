@@ -127,7 +127,11 @@ run records under ``runs/``.
        643c038 the top obstructs M6 itself and the trial fell from
        99,513 to 44,932. The merge's west-bus registers placed under the
        aligner brought it to 18,818 (trial-top-12), all of it horizontal
-       over the lanes. Not fixed (``runs/routing.rst``)
+       over the lanes. The ring node and the scan ports moved beside the
+       channel between the lane rows, and the top now obstructs only the
+       partitions' own M6 wires: 1,888 on the trial (trial-top-15-obs)
+       and 367 after 15 iterations of the full global route, which the
+       detailed router then took (route-top-1, ``runs/routing.rst``)
    * - B2
      - high
      - During a 64-beat drain the bank alternates every cycle, so a partial

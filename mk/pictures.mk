@@ -16,3 +16,11 @@ congestion-map-lane congestion-map-aligner congestion-map-top: congestion-map-%:
 	  --outlines $(PICTURES_DIR)/tre_$*_congestion_outlines.csv --png runs/tre_$*_congestion.png
 
 .PHONY: congestion-map-lane congestion-map-aligner congestion-map-top
+
+# Layout picture of a level's final GDS, for the README and runs/. It needs
+# the Python that has the klayout module, named by PYTHON_EXE.
+layout-picture-lane layout-picture-aligner layout-picture-top: layout-picture-%:
+	@mkdir -p runs
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/tre_$*/6_final.gds runs/tre_$*_layout.png --width 700
+
+.PHONY: layout-picture-lane layout-picture-aligner layout-picture-top

@@ -873,6 +873,63 @@ the flop's leaf hangs behind two buffers on long clock wires
 its clock comes 179 ps after the launching flop's at FF but only 45 ps
 after it at SS; setup on that hop has 799.5 ps to spare.
 
+The top's first route (route-top-1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run route-top-1 is the top built with the scripts of 4aeb462 on the
+partitions' current views and GDS. Its stages up to the tree ran at 8
+threads with the settings of b071798 (the later commits change only the
+global-route and ECO settings), its global route on at 14. The tree
+stage gave the same figures at 4 threads (trial-top-15) and at 8: the
+joint repair stopped after 7 hold buffers at -110.9 ps, and the hold
+repair that follows it alone (``hold_repair_alone``) took hold to
++5.1 ps with 129 buffers, setup staying at -10.9 ps.
+
+The global route with 50 overflow iterations, run first, took over two
+minutes an iteration once ten had run and was stopped by hand in its
+23rd, after about an hour. With 15 iterations and the overflow kept it
+ended in 22 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             1131757        109459            9.67%             3 /  1 / 325
+   Total          8412188       1420926           16.89%             7 /  5 / 367
+
+Of the 367, 227 lie over lane 0 and 88 over lane 1, along the spine
+(``scripts/overflow_regions.py``); the map is ``tre_top_congestion.png``.
+On the global-route estimates setup read -229.3 ps and hold -110.8 ps
+(TNS -4,520.6 ps). ``repair_design`` on those estimates had not finished
+its first pass over 32,374 nets after 25 minutes, so for this pass the
+top skips repair at global route and in the ECO stage (``groute_repair``,
+``eco_repair``) and is routed as placed; its timing stays open.
+
+The detailed router took the 367 overflow: 14,147 violations after its
+first iteration, 1,765 after the second and none after the seventh, in
+31 minutes at 14 threads, with no antenna violation. The finish stage
+wrote the GDS with the partitions' own GDS inside it. On the flow's own
+extraction (``6_final.summary``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - SS
+     - -93.2 / -2,614.1
+     - -114.7 / -23,675.0
+   * - FF
+     - +123.9 / 0
+     - -94.8 / -40,680.0
+
+The worst setup paths run from the steer's read pointer to the lanes'
+broadcast registers (``u_steer.read_pointer[2]_reg`` to
+``lane_in_data[162]_reg``), the worst hold paths at FF from the aligner's
+outputs into the steer's entries (-87.6 ps) and along the ``ring_clk``
+spare flops' chain (-94.8 ps). Both want the repair that this pass left
+out.
+
 ECO stage
 ~~~~~~~~~
 

@@ -476,6 +476,16 @@ runs in ``signoff.rst``.
      - 1,888
      - not reached
      - not read
+   * - route-top-1
+     - 4aeb462, views and GDS of route-lane-8 and of the aligner of dd229c2; the tree stage at 8 threads, global route on at 14
+     - top
+     - final database and GDS; no repair after the tree
+     - -93.2 (``u_steer.read_pointer[2]_reg`` to ``lane_in_data[162]_reg``)
+     - -2,614.1
+     - -114.7 (SS), -94.8 (FF)
+     - 367 after 15 iterations
+     - 0 (router)
+     - 5,508.4 (the top's own cells)
 
 RTL freeze
 ----------

@@ -92,3 +92,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# CLOCK DOMAIN CROSSINGS
+# Each ring access moves to core_clk by a request and acknowledge handshake
+# on two-flop synchronizers. Address, data and response are held while
+# they cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_req_reg", "cross_ack_reg"]
+reason = "request and acknowledge toggles of the ring node's handshake"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.u_stage1", "u_reset.u_ring_sync.u_stage2"]
+reason = "asynchronous ring reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.u_stage1", "u_reset.u_core_sync.u_stage2"]
+reason = "asynchronous core reset into its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset.u_core_sync.u_stage2"]
+reason = "the core reset, synchronized into ring_clk, so that ring accesses get an error response while the core is held in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_addr[*]_reg", "cross_wdata[*]_reg", "cross_write_reg"]
+to = ["u_regs.addr_q[*]_reg", "u_regs.wdata_q[*]_reg", "u_regs.write_q_reg"]
+reason = "held by the ring node from the request toggle to the acknowledge, and sampled in core_clk once the request synchronizer has passed the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_rdata[*]_reg", "cross_code[*]_reg"]
+to = ["u_ring_node.rdata_q[*]_reg", "u_ring_node.code_q[*]_reg"]
+reason = "held by the core side from the acknowledge toggle on, and sampled in ring_clk once the acknowledge synchronizer has passed the toggle"
