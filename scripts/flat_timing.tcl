@@ -158,6 +158,10 @@ if {$parasitics eq "none"} {
 }
 
 # CONSTRAINTS
+# From the tree stage on, the port budgets count from the registers' mean
+# clock arrival, which the SDC measures only on a built tree
+set tree_built [expr {$stage ni {3_1_global 3_place}}]
+set ::clock_tree_built $tree_built
 set ::env(SIGNOFF_MODE) $mode
 sta::redirect_string_begin
 set result [catch {read_sdc constraints/tre_top.sdc} message]
@@ -174,7 +178,6 @@ set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
 # Clock trees exist from 4_cts on
-set tree_built [expr {$stage ni {3_1_global 3_place}}]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
