@@ -353,3 +353,103 @@ SLVT 1.37% of cells, spares 3.55% of cell area with the farthest cell
 margin at FF is thin: flat timing, where a block's hold reads a few
 picoseconds worse, has not run. ``runs/signoff.csv`` now holds the lane's
 figures of this run.
+
+Top, route-top-1 (commit 4aeb462): first full run
+-------------------------------------------------
+
+The top of route-top-1 (``runs/routing.rst``), with the lane's and the
+aligner's signed-off runs beside it under ``build/signoff``:
+``signoff run signoff/tre_top.toml -j 10 --out build/signoff/tre_top``,
+without ``--record``. The run read the pending file of 4aeb462, whose
+rows still said that the top had no final database, so every check that
+passed under such a row failed only on that row ("nothing fails under
+the pending row ... remove the row"): structure, equiv, antenna, rtl,
+gatesim, grid, parasitics, placement, corners, macros, power, exceptions,
+constrained and sdc. Those rows are gone. What failed on its own:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed, 1600 s
+     fail setup/func/SS: -0.093181 ns (at least 0), u_steer.read_pointer[2]_reg/QN
+          to lane_in_data[162]_reg/D; 93 of 17075 endpoints miss
+     fail hold/func/SS: -0.11467 ns (at least 0), u_aligner/out_data[240] to
+          u_steer.entry[890]_reg/D; 646 of 17069 endpoints miss
+     fail hold/func/FF: -0.094758 ns (at least 0), spare_14_ring_clk_flop_1/QN to
+          spare_1_ring_clk_flop_0/SI; 1425 of 17069 endpoints miss
+   OPEN  electrical   1 of 13 items passed, 1595 s
+     fail slew/func/SS: 409 pins over; worst place12532/A 1.173 ns (at most 0.32)
+     fail capacitance/func/SS: 7 pins over; worst u_merge.west_beat_q[153]_reg/QN
+          58.02 fF (at most 46.08)
+   OPEN  clocks       11 of 16 items passed, 2038 s
+     fail port_skew/func/SS/core_clk: 0.072882 ns (at most 0.04705),
+          u_spill_queue.read_pointer[1]_reg/CLK; 213 of 925 port registers over
+     fail slew/func/TT: 189.09 ps (at most 60), u_steer.entry[419]_reg/CLK; 4 of 7814 pins over
+   OPEN  ir           0 of 2 items passed, 2858 s
+     fail drop/VDD: 2.9354 % (at most 1.5), 20.5 mV at u_aligner (107.025, 35.457)
+     fail drop/VSS: 2.8389 % (at most 1.5), 19.9 mV at u_aligner (107.025, 35.073)
+   OPEN  crossings    1 of 2 items passed, 195 s
+     fail unlisted/func: 88 crossings with no [[crossing]] entry
+
+Slack, electrical and clocks follow from the missing repair after the
+tree. The drop is the top's grid reaching the aligner from supply pins on
+M7 only; the aligner alone drops 0.82%. The top's configuration had no
+``[[crossing]]`` entry; with the entries of cb60ce8 a run of that check
+alone (``--only crossings --out build/signoff/top-crossings``) passed all
+its items but the stale pending row. Power passed: each lane counts with
+the 37.45 mW of its own run and the aligner with its 31.27 mW.
+
+Flat timing and our own checks on route-top-1
+---------------------------------------------
+
+``make flat-timing STAGE=6_final`` read the top's and the partitions'
+final netlists and the flow's own SPEF of each level (the lane's for all
+four copies) in one sta session a corner and mode. Its first run counted
+the port budgets from an ideal clock and was fixed in the commit after
+cb60ce8; the run with the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - SS func
+     - -138.9 (``lane_spill_grant[2]_reg`` into ``u_lane2/out_seq[30]_reg``)
+     - -137.3 (``u_aligner/out_data[240]_reg`` into ``u_steer.entry[890]_reg``)
+   * - FF func
+     - +65.3
+     - -98.2 (aligner into the steer)
+   * - SS shift
+     - +6,851.3
+     - -68.0 (``ring_clk`` spare chain)
+   * - FF shift
+     - +7,069.6
+     - -94.8 (``ring_clk`` spare chain)
+
+A query of our own typed into the same kind of session (not a committed
+script) took the worst paths that start and end inside one partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``u_lane0``, ``u_lane2``
+     - +3.3
+     - +6.6
+   * - ``u_aligner``
+     - +42.6
+     - +2.4
+
+Lanes 1 and 3 were not queried. The partitions' own paths hold in the
+flat session; every miss is on the top's paths, which this pass did not
+repair.
+
+On the same databases ``make own-checks STAGE=6_final`` passed on all
+three levels (top: channels 11.87 to 11.90 um, SLVT 191 of 30,256 cells
+or 0.63%, spares 4.75% of cell area with the farthest cell 19.89 um from
+a group, 198 spare flops on each clock's leaves and 396 in chains), and
+``make scan-shift SCAN_STAGE=6_final`` flushed the top's 16 chains
+through the partitions, the lane's 3 and the aligner's 2 with none
+failing.

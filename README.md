@@ -8,27 +8,28 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![Trial global route of the top, run trial-top-12 (runs/runs.rst)](runs/tre_top_congestion.png)
+![The routed top of run route-top-1, M4 to M7 with the partitions inside, drawn by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
 Function figures are from `make sim` and the sign-off function checks at
 commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
-aligner and the lane are signed off; the top is read after its clock tree
-and a trial global route. The memories have typical views only.
+aligner and the lane are signed off. The top is routed to GDS in its first
+pass (route-top-1), with no timing repair after its clock tree, and its
+sign-off run is open. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top +5.1 ps after its tree on the partitions' earlier abstracts (22f7583, trial-top-8) | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583); top +4.7 ps after its tree (trial-top-8) | `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -93.2 ps in sign-off, not repaired after its tree (4aeb462, route-top-1); flat -138.9 ps | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top -94.8 ps at FF and -114.7 ps at SS (route-top-1) | `runs/signoff.rst`, `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
 | Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 48.93% (22f7583) | sign-off `placement`, `make own-checks` |
-| Top channels | at most 12 um | 11.88 um | `make own-checks-top` on the placed top |
+| Top channels | at most 12 um | 11.87 to 11.90 um | `make own-checks-top` on the routed top (route-top-1) |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583), routed | `make own-checks` |
+| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), top 0.63% (route-top-1), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
 | Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583) | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
@@ -49,43 +50,44 @@ command in full (`runs/signoff.rst`):
   `make own-checks-lane`, and its views (LEF, and Liberty at SS, FF and
   TT, one corner a session) are written from it.
 
-The top has been through its clock tree and trial global routes, the
-last on the partitions' current views. The RTL passes all 12 runs of the top-level
-testbench, the unit benches, the mutant and coverage bars, and the three
-cases of the second plan review.
+The top of commit 4aeb462 is routed to GDS (run route-top-1), with the
+partitions' own GDS inside it, but not signed off: this first pass left
+out all timing repair after the clock tree. The RTL passes all 12 runs of
+the top-level testbench, the unit benches, the mutant and coverage bars,
+and the three cases of the second plan review.
 
 This pass:
 
-- The lane's tree builder chooses its own leaf clusters and the
-  memories' clock pins get leaf buffers of their own; the lane's clock
-  slew fell from 202.6 ps to 41.6 ps at TT and its port skew from
-  49.1 ps to 27.7 ps (22f7583). The ECO stage repairs hold to 10 ps.
-- The global router took M7 over the partitions, the top's only layer
-  there, because their abstracts obstructed M6. The abstracts now leave
-  M6 out and the top obstructs it itself (643c038): the top's trial
-  global route fell from 99,513 to 44,932 overflow.
-- The merge's registers for the west outbound bus sit under the aligner
-  (f942e51), which took the trial to 18,818 overflow.
-- The partitions' views were written with the current abstract script,
-  one corner a session: the lane's from route-lane-8, the aligner's from
-  its signed-off database of dd229c2 (mean register clock arrival at SS
-  324.4 ps and 320.1 ps).
+- The top obstructs only the partitions' own M6 wires instead of the
+  whole layer over them, and the ring node and the scan, test, clock and
+  reset ports moved beside the channel between the lane rows (9aaa0cd,
+  850ee9e). The top's trial global route fell from 22,686 to 1,888
+  overflow, and 15 iterations of the full route left 367, which the
+  detailed router resolved with no violation in 31 minutes.
+- The top's sign-off run on route-top-1 passes every check that reads
+  its netlist and layout except slack, electrical and clocks, all three
+  from the missing repair (`runs/signoff.rst`).
+- The scan shift flushes every chain of the routed netlists: the top's
+  16 chains through the partitions, the lane's 3 and the aligner's 2
+  (`make scan-shift`, route-top-1).
+- Flat timing of all five partitions and the top in one session a corner
+  and mode (`make flat-timing`): -138.9 ps of setup at SS and -137.3 ps
+  of hold, both on the top's paths into the lanes and from the aligner.
+  A query typed into the same kind of session (not a committed script)
+  reads +3.3 ps of setup at SS and +6.6 ps of hold at FF inside lanes 0
+  and 2, and +42.6 ps and +2.4 ps inside the aligner.
+- The RTL is frozen (below).
 
 Open:
 
-- Finding B1: the top's trial still overflows (18,818 in trial-top-12,
-  22,686 on the partitions' current views in trial-top-13), all of it
-  horizontal over the lanes, mostly lane 0 beside the spine. The top has
-  no routed database.
-- The top's tree stage: on the earlier views its hold repair stopped
-  (RSZ-0064) at a spare flop's scan input whose clock comes 158 ps after
-  the mean; on the current views it completed (+5.0 ps), but setup
-  missed by 319.5 ps on a scan hop that joins two spare groups across
-  the die (`runs/routing.rst`).
-- The lane's hold margin is +1.2 ps at FF; flat timing, which sees a
-  block's hold a few picoseconds worse, has not run.
-- The scan shift of the top's routed netlist, revision B and
-  the frozen-layer XOR.
+- The top's timing: repair after its tree (setup -93.2 ps at SS, hold
+  -114.7 ps at SS and -94.8 ps at FF in sign-off), its 409 slew pins
+  over the limit, port skew 72.9 ps and four clock pins at 189.1 ps of
+  slew. The repair on global-route estimates did not finish its first
+  pass in 25 minutes, so it has to move to extracted wires or be made
+  cheaper (`runs/routing.rst`).
+- A sign-off run of the top with `--record`, revision B and the
+  frozen-layer XOR.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
