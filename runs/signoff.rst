@@ -391,8 +391,13 @@ constrained and sdc. Those rows are gone. What failed on its own:
      fail unlisted/func: 88 crossings with no [[crossing]] entry
 
 Slack, electrical and clocks follow from the missing repair after the
-tree. The drop is the top's grid reaching the aligner from supply pins on
-M7 only; the aligner alone drops 0.82%. The top's configuration had no
+tree. The drop lies in the aligner, which alone drops 0.82%. The top's
+supply pins are its 35 M7 straps a rail, full height at a 10.8 um pitch,
+and a count of the V6 vias in the final database (an OpenROAD query, not
+a committed script) gives 280 for VDD over the aligner and 904 over lane
+0, the same per area. The aligner draws 31.27 mW on 9,247 um2, 3.4 mW per
+1,000 um2, against the lane's 37.45 mW on 29,750 um2, 1.3 mW, so the
+top's grid over it needs more straps or vias. The top's configuration had no
 ``[[crossing]]`` entry; with the entries of cb60ce8 a run of that check
 alone (``--only crossings --out build/signoff/top-crossings``) passed all
 its items but the stale pending row. Power passed: each lane counts with
