@@ -397,7 +397,14 @@ and a count of the V6 vias in the final database (an OpenROAD query, not
 a committed script) gives 280 for VDD over the aligner and 904 over lane
 0, the same per area. The aligner draws 31.27 mW on 9,247 um2, 3.4 mW per
 1,000 um2, against the lane's 37.45 mW on 29,750 um2, 1.3 mW, so the
-top's grid over it needs more straps or vias. The top's configuration had no
+top's grid over it needs more straps or vias.
+
+The DRC cut the top's GDS, partitions included, into 342 windows and ran
+ten at a time; the first ten took about 13 minutes beside a CI run, so
+the whole deck would take hours at that rate. It had not finished, and
+LVS, levels and the other checks after it had not started, when this
+pass ended its runs, so the top has no DRC or LVS figure yet. The lane's
+DRC, on a sixth of the area, took 24 minutes in its own run. The top's configuration had no
 ``[[crossing]]`` entry; with the entries of cb60ce8 a run of that check
 alone (``--only crossings --out build/signoff/top-crossings``) passed all
 its items but the stale pending row. Power passed: each lane counts with

@@ -30,7 +30,7 @@ sign-off run is open. The memories have typical views only.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583) | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 2.94% over the aligner, open (route-top-1) | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
@@ -64,9 +64,11 @@ This pass:
   850ee9e). The top's trial global route fell from 22,686 to 1,888
   overflow, and 15 iterations of the full route left 367, which the
   detailed router resolved with no violation in 31 minutes.
-- The top's sign-off run on route-top-1 passes every check that reads
-  its netlist and layout except slack, electrical and clocks, all three
-  from the missing repair (`runs/signoff.rst`).
+- The top's sign-off run on route-top-1 passes its netlist, layout,
+  routing and power checks and misses slack, electrical and clocks, all
+  three from the missing repair, and static IR drop over the aligner.
+  Its DRC, cut into 342 windows, and its LVS did not finish within this
+  pass (`runs/signoff.rst`).
 - The scan shift flushes every chain of the routed netlists: the top's
   16 chains through the partitions, the lane's 3 and the aligner's 2
   (`make scan-shift`, route-top-1).
@@ -117,6 +119,7 @@ each, per level.
 | `make flat-timing` | Every level's netlist and parasitics in one sta session a corner and mode |
 | `make top-groute-trial` (`lane-`, `aligner-`) | A two-iteration global route of the tree stage with its overflow kept, for judging congestion |
 | `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` (`CONGESTION_STAGE=5_1_trial` for the trial) |
+| `make layout-picture-top` (`-lane`, `-aligner`) | Draws a level's final GDS into `runs/` with `scripts/layout_picture.py` (needs `PYTHON_EXE`, the Python with the klayout module) |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command on each level and our own checks; takes hours, outside CI |
 
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants`,
