@@ -126,9 +126,9 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit 7407dab passed it in 23 minutes on this
-machine with an empty home folder, with three make jobs and sign-off and
-flow runs beside it.
+level. A clean clone of commit b520db8 passed it in 34 minutes on this
+machine with an empty home folder, with three make jobs and the top's
+sign-off run beside it.
 
 Tools the project needs, all used where they are installed:
 
