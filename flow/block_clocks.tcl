@@ -292,3 +292,109 @@ proc balance_blocks {clock masters buffer_cell} {
     puts [format "%s: registers %.1f ps, top registers %.1f ps" $name $arrival $top_mean]
   }
 }
+
+# Registers of the top that launch into one block's inputs or capture its
+# outputs, as database instances, found through at most eight levels of
+# logic. (OpenSTA's get_fanin stopped the session with a segmentation
+# fault on the top's blocks.)
+proc neighbour_registers {inst_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set front {}
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    lappend front [list $net [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]]
+  }
+  for {set level 0} {$level < 8 && [llength $front]} {incr level} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net way
+      if {[dict exists $seen [$net getName],$way]} {
+        continue
+      }
+      dict set seen [$net getName],$way 1
+      foreach iterm [$net getITerms] {
+        set is_driver [$iterm isOutputSignal]
+        if {($way eq "forward") == $is_driver} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net isSpecial] || [$other_net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          if {($way eq "forward") == [$other isOutputSignal]} {
+            lappend next [list $other_net $way]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+# Each block's registers are brought to the mean clock arrival of its
+# neighbouring registers, by buffers at its clock pin, on the parasitics
+# that ::block_estimate names. A block that is late is reported and left.
+proc balance_blocks_to_neighbours {clock masters buffer_cell} {
+  estimate_parasitics $::block_estimate
+  set plan {}
+  foreach master $masters {
+    set latency [block_latency $master SS]
+    foreach inst [instances_of $master] {
+      set name [$inst getName]
+      set neighbours [neighbour_registers $name]
+      if {![llength $neighbours]} {
+        error "no neighbouring registers found for $name"
+      }
+      set target [mean [lmap register $neighbours {clock_arrival $register}]]
+      set arrival [expr {[get_property [get_pins $name/$clock] arrival_max_rise] + $latency}]
+      lappend plan [list $name $master $target $arrival [llength $neighbours]]
+    }
+  }
+  foreach entry $plan {
+    lassign $entry name master target arrival count
+    set early [expr {$target - $arrival}]
+    puts [format "%s: registers %.1f ps, %d neighbouring registers %.1f ps" $name $arrival $count $target]
+    if {$early <= 10.0} {
+      continue
+    }
+    set pin $name/$clock
+    set latency [block_latency $master SS]
+    delay_pin $pin $buffer_cell 1 ${name}_clock_neighbours_first
+    estimate_parasitics $::block_estimate
+    set first [expr {[get_property [get_pins $pin] arrival_max_rise] + $latency}]
+    set count 1
+    if {$target - $first > 10.0} {
+      delay_pin $pin $buffer_cell 1 ${name}_clock_neighbours_second
+      estimate_parasitics $::block_estimate
+      set second [expr {[get_property [get_pins $pin] arrival_max_rise] + $latency}]
+      set step [expr {max($second - $first, 2.0)}]
+      set more [expr {int(round(($target - $second) / $step))}]
+      if {$more > 0} {
+        delay_pin $pin $buffer_cell $more ${name}_clock_neighbours
+      }
+      set count [expr {2 + max($more, 0)}]
+    }
+    puts [format "%s: %.1f ps early, %d buffers at its clock pin" $name $early $count]
+  }
+  estimate_parasitics $::block_estimate
+  foreach entry $plan {
+    lassign $entry name master target
+    set arrival [expr {[get_property [get_pins $name/$clock] arrival_max_rise] + [block_latency $master SS]}]
+    puts [format "%s: registers %.1f ps, neighbours %.1f ps" $name $arrival $target]
+  }
+}

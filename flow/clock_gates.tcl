@@ -138,3 +138,44 @@ proc delay_clock_gates {buffer_cell gate_delays} {
     puts [format "Clock gate %s: %d buffers, clock %.1f ps later" $gate_name $count [expr {$after - $before}]]
   }
 }
+
+# GATE OUTPUTS
+# Each gate drives the first buffer of its own tree, which the tree builder
+# puts amid the gate's registers. At the top three of the steer's gates,
+# ICGx1 cells from the RTL, drove that wire with 0.37 to 0.41 ns of slew
+# (route-top-1), 90 to 96 um from them. A level may give each gate whose
+# first buffer lies further away than max_distance a buffer of its own
+# beside it.
+proc buffer_gate_outputs {buffer_cell max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    set far 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      set far [expr {max($far, (abs($load_x - $x) + abs($load_y - $y)) / double($dbu))}]
+    }
+    if {$far <= $max_distance} {
+      continue
+    }
+    set name gate_output_$index
+    incr index
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "Clock gate %s: first buffer %.1f um away, %s at its output" [$inst getName] $far $name]
+  }
+}

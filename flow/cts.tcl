@@ -182,6 +182,12 @@ foreach entry $detached {
 
 detailed_placement
 
+source flow/clock_gates.tcl
+if {[info exists gate_output_distance]} {
+  buffer_gate_outputs BUFx12f_ASAP7_75t_L $gate_output_distance
+  detailed_placement
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC measures again once the tree exists
@@ -191,7 +197,6 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 
-source flow/clock_gates.tcl
 if {[llength $hardened_modules]} {
   attach_block_clocks $block_pins core_clk
   balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L

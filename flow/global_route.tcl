@@ -8,9 +8,25 @@ set_thread_count $::env(THREADS)
 read_views $hardened_modules
 read_db $build_dir/4_cts.odb
 set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read. A level that sets groute_sdc_after_route
+# reads it once the routes give the clock nets their wires, as sign-off
+# reads it after the SPEF. Read before any parasitics, on route-top-1's
+# final database it picked spare_19_core_clk_flop_0, whose clock arrives
+# at 775.7 ps at SS at the latest, where sign-off picked
+# u_steer.entry[1652]_reg at a mean arrival of 613.1 ps.
+if {![info exists groute_sdc_after_route]} {
+  set groute_sdc_after_route 0
+}
+proc read_level_sdc {} {
+  global level
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+}
+if {!$groute_sdc_after_route} {
+  read_level_sdc
+}
 set_wire_parasitics
 set_dont_use $dont_use
 file mkdir $build_dir/reports
@@ -38,6 +54,9 @@ global_route -congestion_iterations $groute_iterations {*}$groute_options -verbo
 
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
+if {$groute_sdc_after_route} {
+  read_level_sdc
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 # A level may leave all repair to the ECO stage on extracted wires. At the
@@ -46,8 +65,70 @@ report_worst_slack -min -digits 1
 if {![info exists groute_repair]} {
   set groute_repair 1
 }
-if {$groute_repair} {
+# Incremental global routing reroutes each changed net whenever the repair
+# asks for its parasitics. At the top that left repair_design unfinished
+# after 25 minutes, while on the first route's estimates repair_design
+# took 2 minutes and hold repair 2.5 minutes (route-top-1). Routing the
+# whole design again after such a repair moved the top's clock routes
+# enough to turn +1.9 ps of hold into -128.5 ps. A level that sets
+# groute_incremental to 0 repairs on the first route's estimates and then
+# reroutes only the nets of the cells that the repair or the legalizer
+# added, changed or moved.
+if {![info exists groute_incremental]} {
+  set groute_incremental 1
+}
+proc placement_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+# Nets of the cells not in the snapshot or changed since, rerouted by
+# taking each of their pins off and on again while incremental routing
+# watches
+proc reroute_changed {before options} {
   global_route -start_incremental
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      dict set touched [$net getName] 1
+    }
+  }
+  puts "Nets rerouted after repair: [dict size $touched]"
+  global_route -end_incremental {*}$options
+}
+if {!$groute_incremental} {
+  set before_repair [placement_snapshot]
+}
+# A level may bring each hardened block's registers to the mean clock
+# arrival of the top's registers that exchange data with it, on these
+# estimates: at the top the routes made the top's registers about 50 ps
+# later than the tree stage estimated and the blocks' pins 15 to 30 ps
+# earlier (route-top-1).
+if {[info exists groute_balance_blocks] && $groute_balance_blocks} {
+  source flow/clock_gates.tcl
+  source flow/block_clocks.tcl
+  set ::block_estimate -global_routing
+  # The buffers are legalized as they go in, which needs the placer's rows
+  detailed_placement
+  balance_blocks_to_neighbours core_clk $hardened_modules BUFx12f_ASAP7_75t_L
+}
+if {$groute_repair} {
+  if {$groute_incremental} {
+    global_route -start_incremental
+  }
   # A fifth of margin on slew and load, since a buffer of the placement repair
   # with 155 loads reached 0.40 ns against 0.32 ns on the aligner's
   # extracted wires
@@ -68,7 +149,13 @@ if {$groute_repair} {
       -max_utilization $repair_utilization_limit
   }
   detailed_placement
-  global_route -end_incremental {*}$groute_options -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+  if {$groute_incremental} {
+    global_route -end_incremental {*}$groute_options -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+  }
+}
+if {!$groute_incremental} {
+  reroute_changed $before_repair [concat $groute_options \
+    [list -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt]]
 }
 check_placement
 

@@ -49,9 +49,18 @@ if {[llength $present]} {
 }
 
 # HARDENED LEVELS
-# Their M6 supply pins are joined from the top's M7 straps
+# Their M6 supply pins are joined from the top's M7 straps. A level may
+# give a block denser M7 straps over it, at a pitch that divides the core
+# grid's 10.8 um and in step with it, so that every core strap over the
+# block is one of the block's.
 foreach module $hardened_modules {
   define_pdn_grid -name $module -macro -cells $module -voltage_domains CORE
+  if {[info exists block_strap_pitch] && [dict exists $block_strap_pitch $module]} {
+    # The block grid's straps start 24 nm east of the core grid's at the
+    # same offset
+    add_pdn_stripe -grid $module -layer M7 -width 0.544 -spacing 0.096 \
+      -pitch [dict get $block_strap_pitch $module] -offset 1.976
+  }
   add_pdn_connect -grid $module -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

@@ -134,6 +134,13 @@ proc place_level_pins {die} {
 
 # POWER AND ROUTING
 set pdn_top_layer M7
+# The aligner draws 3.4 mW per 1,000 um2 against the lane's 1.3, mostly in
+# its memories, and with M7 straps every 10.8 um its supplies dropped by
+# 2.94% at its centre against 0.96% in the lanes (route-top-1), where on
+# its own, fed over the whole of its M6 straps, it dropped by 0.82%. The
+# drop between the feeds grows with the square of their distance, so the
+# straps over it come every 2.7 um.
+set block_strap_pitch {tre_aligner 2.7}
 set max_routing_layer M7
 # The partitions' own top layer, which the floorplan obstructs over them
 set partition_top_layer M6
@@ -190,12 +197,19 @@ set hold_repair_alone 1
 set groute_iterations 15
 set groute_allow_congestion 1
 
-# Repair on the global-route estimates had not finished repair_design's
-# first pass after 25 minutes at the top (route-top-1), and the ECO
-# stage's repair with its incremental detailed route would take as long
-# again. This first pass routes the top as placed and leaves its timing
-# open.
-set groute_repair 0
+# The routes made the top's registers about 50 ps later than the tree
+# stage's estimate and the blocks' pins 15 to 30 ps earlier; on the first
+# route's estimates the top's registers read 678 ps, the lanes' 625 to
+# 634 ps and the aligner's 660 ps (route-top-1). The global-route stage
+# reads the SDC on these estimates, brings each block to the registers it
+# exchanges data with, and repairs on the first route's estimates before
+# routing again, since incremental routing took over 25 minutes for
+# repair_design alone.
+set groute_sdc_after_route 1
+set groute_balance_blocks 1
+set groute_repair 1
+set groute_incremental 0
+# Repair on the extracted wires is left out of this pass
 set eco_repair 0
 
 # Chains cross the die at the top, so the reorder's hops get slew and load
@@ -208,6 +222,9 @@ set spare_anchors {u_merge.drain_*}
 
 # CLOCK TREE
 set memory_clock_lead 0
+# Three of the steer's six gates sat 90 to 96 um from the first buffers of
+# their trees (route-top-1)
+set gate_output_distance 15.0
 
 # spl_ready arrives 518 ps after the registers' mean clock and enables the
 # spill port register's clock gate, whose clock pin sits 190 ps ahead of

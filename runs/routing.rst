@@ -965,3 +965,102 @@ eight rounds. On the same aligner the second round ended clean:
 
 Its final database gave +37.9 ps at SS and +2.2 ps of hold at FF and
 passed sign-off (``runs/signoff.rst``).
+
+Clock arrival after the top's route, and repair at global route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sessions typed for this study (not committed scripts) read route-top-1's
+tree-stage database with the placement estimates, its global-route
+database with the routes' estimates and its final database with its
+SPEF, and took the latest clock arrival at SS of every register's clock
+pin and of each partition's clock pin, the partition's own tree added
+from its view (``tre_lane_latency_SS.txt``, 324.4 ps;
+``tre_aligner_latency_SS.txt``, 320.1 ps). Means in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Tree stage
+     - Global route
+     - Final
+   * - the top's 7,347 ``core_clk`` registers
+     - 629.6
+     - 678.1
+     - 658.5
+   * - the steer's 1,950 entry registers
+     - 625.5
+     - 700.1
+     - 705.1 (latest 825.1)
+   * - lanes 0 to 3
+     - 612.6 to 615.7
+     - 624.7 to 633.5
+     - 595.8 to 614.6
+   * - aligner
+     - 660.8
+     - 659.8
+     - 631.0
+
+Against the final figure, register by register, the tree stage's
+estimate is off by -29.6 ps on average with a spread (standard
+deviation) of 38.3 ps, the global route's by +18.1 ps with 20.4 ps. The
+difference between the top's registers and each partition's is about
+the same on the routes' estimate as on the SPEF, so the global-route
+stage can set it. The tree's trunk nets detour round the partitions:
+``clknet_4_3_0_core_clk_regs`` has 21.8 fF and 2,704 ohm on the
+placement estimate and 35.6 fF and 3,846 ohm extracted, while over all
+497 clock nets the extracted capacitance is 1.07 times the estimate.
+
+Three of the steer's six clock gates (``u_steer.g_entry[1]``, ``[3]``,
+``[5]``), ICGx1 cells from the RTL, sat 90.0 to 96.3 um from the first
+buffer of their own tree, which the tree builder puts amid their
+registers, and drove that wire with 0.37 to 0.41 ns of slew at SS
+(``max_slew.rpt`` of the sign-off run). The tree stage now puts a buffer
+beside each gate whose first buffer is more than 15 um away
+(``gate_output_distance``).
+
+On route-top-1's global-route database, sessions typed for the purpose
+tried the repair at global route at 4 threads:
+
+- The SDC read after the routes' estimates, as sign-off reads it after the
+  SPEF, so that the port budgets' reference register is picked on them.
+- Each partition brought to the mean clock arrival of the top's
+  registers that launch into it or capture from it, through at most eight
+  levels of logic (``balance_blocks_to_neighbours``): lanes 624.7 to
+  633.5 ps against 650.9 to 651.9 ps of their 706 neighbours each, one
+  buffer at each clock pin; the aligner 659.8 ps against 699.4 ps of its
+  2,339, two buffers, to 693.3 ps. 132 s.
+- ``repair_design`` on the first route's estimates, without incremental
+  routing: 597 buffers in 433 nets and 144 cells resized in 101 s, where
+  with incremental routing it had not finished after 25 minutes.
+- The joint repair (449 s), then hold alone (5 s): hold from -110.8 ps to
+  +1.9 ps with 1,133 buffers and to +5.0 ps with one more; setup from
+  -306.8 ps after ``repair_design`` to -278.2 ps
+  (``u_lane2/out_spill_grant``).
+- A second full global route of the repaired database (17 minutes, 620
+  overflow) moved the clock routes: setup -169.8 ps, hold -128.5 ps.
+- Instead, with ``global_route -start_incremental``, the pins of every
+  cell that the repair added, changed or moved taken off their nets and
+  put back, and ``global_route -end_incremental``, only those nets are
+  routed again. After a hold repair of 1,472 buffers (+5.0 ps on the
+  estimate) 10,556 pins were touched, the incremental route took 3 s,
+  hold read -5.5 ps on the new routes, and all 32,290 nets had guides.
+
+The global-route stage does the last of these when a level sets
+``groute_incremental`` to 0, and the top sets it, with
+``groute_sdc_after_route`` and ``groute_balance_blocks``.
+
+Supply straps over the aligner
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off of route-top-1 gave a static drop of 2.94% on VDD and 2.84% on
+VSS inside the aligner, against 0.96% and 0.93% at worst in the lanes and
+1.03% in the top's own rows (``ir/VDD.voltage.csv``, read per partition
+by a typed query). On its own, fed over the whole of its M6 straps, the
+aligner drops 0.82% (its run at dd229c2). The difference is the path
+from the top's M7 straps, every 10.8 um, along the aligner's M6 straps
+to its memories. The top's power-grid stage now gives the aligner a grid
+of its own with M7 straps every 2.7 um in step with the core's
+(``block_strap_pitch``). On route-top-1's floorplan the stage run alone
+gave 106 M7 strap shapes on VDD over the aligner instead of 18 and 851 V6 vias
+on VDD instead of 280, with both nets connected (``PSM-0040``).
