@@ -484,7 +484,7 @@ runs in ``signoff.rst``.
      - -2,614.1
      - -114.7 (SS), -94.8 (FF)
      - 367 after 15 iterations
-     - 0 (router)
+     - 0 (router); sign-off deck: no judged marker on 342 of 1,710 windows
      - 5,508.4 (the top's own cells)
 
 RTL freeze

@@ -25,3 +25,17 @@ tre_lane,setup_slack_ns,0.003293
 tre_lane,synth_cells,44751
 tre_lane,timed_endpoints,39210
 tre_lane,wire_length_um,551131
+tre_top,bench_throughput_gbps,272.05
+tre_top,cell_area_um2,5199.14
+tre_top,core_area_um2,165631
+tre_top,die_area_um2,167402
+tre_top,excepted_endpoints,918
+tre_top,exceptions,12
+tre_top,hold_slack_ns,-0.114667
+tre_top,max_delays_ns,10.941
+tre_top,period_ns,0.941
+tre_top,power_mw,192.055
+tre_top,setup_slack_ns,-0.093181
+tre_top,synth_cells,19278
+tre_top,timed_endpoints,35525
+tre_top,wire_length_um,809126

@@ -400,15 +400,52 @@ a committed script) gives 280 for VDD over the aligner and 904 over lane
 top's grid over it needs more straps or vias.
 
 The DRC cut the top's GDS, partitions included, into 342 windows and ran
-ten at a time; the first ten took about 13 minutes beside a CI run, so
-the whole deck would take hours at that rate. It had not finished, and
-LVS, levels and the other checks after it had not started, when this
-pass ended its runs, so the top has no DRC or LVS figure yet. The lane's
-DRC, on a sixth of the area, took 24 minutes in its own run. The top's configuration had no
+ten at a time; LVS, levels and the checks after them had not started when
+that pass ended its runs. The top's configuration had no
 ``[[crossing]]`` entry; with the entries of cb60ce8 a run of that check
 alone (``--only crossings --out build/signoff/top-crossings``) passed all
 its items but the stale pending row. Power passed: each lane counts with
 the 37.45 mW of its own run and the aligner with its 31.27 mW.
+
+Top, route-top-1: the whole run with ``--record``
+-------------------------------------------------
+
+The same database was judged again from start to end with the pending
+file and configuration of 9ef4e6f: ``signoff run signoff/tre_top.toml -j
+10 --record``, 2 h 19 min beside other runs, DRC 8,342 s of it. Every
+check ran. The verdict was SIGNOFF FAIL, and the only failed items were
+four pending rows under which nothing failed any more: ``drc``, ``lvs``,
+``levels`` and ``record``. Those rows are gone; what stays open is the
+four rows of slack, electrical, clocks and IR drop, with the figures of
+the first run above, which this run repeated.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 8342 s
+           fail pending/*: nothing fails under the pending row tre_top:drc: remove the row
+           note: the deck ran on 342 of the die's 1710 windows; --seed draws others
+           note: 120194 markers lie in 17 rules that stock blocks break too, and are not judged
+   FAIL  lvs          7 of 8 items passed, 3057 s
+           fail pending/*: nothing fails under the pending row tre_top:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: tre_aligner, tre_lane
+   FAIL  levels       2 of 3 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tre_top:levels: remove the row
+   PASS  crossings    8 of 8 items passed, 505 s
+   PASS  routing      6 of 6 items passed, 2806 s
+   SIGNOFF FAIL tre_top (not signed off): 22 passed; failed: drc, lvs, levels, record;
+     open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+So the deck found no judged marker (``drc_violations`` 0) on the 342
+windows it drew, the trace found every pin and port of the top on its
+net, and the partitions' runs beside it satisfied the levels check.
+``runs/signoff.csv`` holds the top's figures of this run: setup -0.093 ns
+and hold -0.115 ns, 192.06 mW, 809,126 um of wire. The raw lyrdb files of
+the windows hold markers of rules outside the stock list (GCUT.AUX.1,
+M4.W.5, M2.A.1, V1.M2.EN.2, M5.W.5). One GCUT.AUX.1 marker read in
+``window1.gds`` lies on the window's margin, where the cut kept a scan
+flop's gate-cut shape whole but left out the gates it cuts, which the
+final GDS has; the check counted none of these markers.
 
 Flat timing and our own checks on route-top-1
 ---------------------------------------------

@@ -64,11 +64,11 @@ This pass:
   850ee9e). The top's trial global route fell from 22,686 to 1,888
   overflow, and 15 iterations of the full route left 367, which the
   detailed router resolved with no violation in 31 minutes.
-- The top's sign-off run on route-top-1 passes its netlist, layout,
-  routing and power checks and misses slack, electrical and clocks, all
-  three from the missing repair, and static IR drop over the aligner.
-  Its DRC, cut into 342 windows, and its LVS did not finish within this
-  pass (`runs/signoff.rst`).
+- The top's whole sign-off run on route-top-1, with `--record`, passes
+  its netlist, layout, routing, DRC (no judged marker on the 342 of 1,710
+  windows it drew), LVS, levels and power checks and misses slack,
+  electrical and clocks, all three from the missing repair, and static IR
+  drop over the aligner (`runs/signoff.rst`).
 - The scan shift flushes every chain of the routed netlists: the top's
   16 chains through the partitions, the lane's 3 and the aligner's 2
   (`make scan-shift`, route-top-1).
@@ -88,8 +88,7 @@ Open:
   slew. The repair on global-route estimates did not finish its first
   pass in 25 minutes, so it has to move to extracted wires or be made
   cheaper (`runs/routing.rst`).
-- A sign-off run of the top with `--record`, revision B and the
-  frozen-layer XOR.
+- Revision B and the frozen-layer XOR.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
