@@ -4,9 +4,32 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
+# Incremental global routing reroutes each changed net whenever the repair
+# asks for its parasitics. At the top that left repair_design unfinished
+# after 25 minutes, while on the first route's estimates, read back from
+# its database, repair_design took 2 minutes and the hold repair under 8
+# minutes (route-top-1); in the session that had routed, repair_design
+# had not finished after 13 minutes (route-top-2). Routing the whole design
+# again after such a repair moved the top's clock routes enough to turn
+# +1.9 ps of hold into -128.5 ps. A level that sets groute_incremental to 0
+# writes the first route's database and repairs in a second session on
+# that database, then reroutes only the nets of the cells that the repair
+# or the legalizer added, changed or moved.
+if {![info exists groute_incremental]} {
+  set groute_incremental 1
+}
+set phase route
+if {[info exists ::env(GROUTE_PHASE)]} {
+  set phase $::env(GROUTE_PHASE)
+}
+
 # READ
 read_views $hardened_modules
-read_db $build_dir/4_cts.odb
+if {$phase eq "repair"} {
+  read_db $build_dir/5_1_global_first.odb
+} else {
+  read_db $build_dir/4_cts.odb
+}
 set ::env(SIGNOFF_MODE) func
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC measures when it is read. A level that sets groute_sdc_after_route
@@ -49,8 +72,16 @@ set groute_options {}
 if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
   lappend groute_options -allow_congestion
 }
-global_route -congestion_iterations $groute_iterations {*}$groute_options -verbose \
-  -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+if {$phase eq "route"} {
+  global_route -congestion_iterations $groute_iterations {*}$groute_options -verbose \
+    -congestion_report_file $build_dir/reports/5_route_congestion.rpt
+  if {!$groute_incremental} {
+    write_db $build_dir/5_1_global_first.odb
+    exec env GROUTE_PHASE=repair openroad -no_init -exit flow/global_route.tcl \
+      > $build_dir/5_1_global_repair.log 2>@1
+    exit
+  }
+}
 
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
@@ -64,18 +95,6 @@ report_worst_slack -min -digits 1
 # first pass over 32,374 nets after 25 minutes.
 if {![info exists groute_repair]} {
   set groute_repair 1
-}
-# Incremental global routing reroutes each changed net whenever the repair
-# asks for its parasitics. At the top that left repair_design unfinished
-# after 25 minutes, while on the first route's estimates repair_design
-# took 2 minutes and hold repair 2.5 minutes (route-top-1). Routing the
-# whole design again after such a repair moved the top's clock routes
-# enough to turn +1.9 ps of hold into -128.5 ps. A level that sets
-# groute_incremental to 0 repairs on the first route's estimates and then
-# reroutes only the nets of the cells that the repair or the legalizer
-# added, changed or moved.
-if {![info exists groute_incremental]} {
-  set groute_incremental 1
 }
 proc placement_snapshot {} {
   set snapshot {}
@@ -96,15 +115,23 @@ proc reroute_changed {before options} {
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       continue
     }
+    # Spare cells and kept nets are marked dont_touch, which forbids the
+    # disconnection; the mark is lifted for it and put back
+    set kept_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
+      set kept_net [$net isDoNotTouch]
+      $net setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
+      $net setDoNotTouch $kept_net
       dict set touched [$net getName] 1
     }
+    $inst setDoNotTouch $kept_inst
   }
   puts "Nets rerouted after repair: [dict size $touched]"
   global_route -end_incremental {*}$options

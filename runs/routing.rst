@@ -1048,7 +1048,15 @@ tried the repair at global route at 4 threads:
 
 The global-route stage does the last of these when a level sets
 ``groute_incremental`` to 0, and the top sets it, with
-``groute_sdc_after_route`` and ``groute_balance_blocks``.
+``groute_sdc_after_route`` and ``groute_balance_blocks``. In the session
+that had just routed, the same ``repair_design`` had not finished after
+13 minutes (route-top-2's first attempt, stopped), so the stage writes the
+first route's database (``5_1_global_first.odb``) and repairs in a second
+session that reads it back (``5_1_global_repair.log``). A trial of that
+second session on route-top-1's global-route database stopped at the
+reroute on a spare tie cell (``ODB-0370``, a dont_touch instance); the
+reroute now lifts the mark for the moment it takes a pin off and puts it
+back, and the trial then ended with 6,188 nets rerouted.
 
 Supply straps over the aligner
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1064,3 +1072,35 @@ of its own with M7 straps every 2.7 um in step with the core's
 (``block_strap_pitch``). On route-top-1's floorplan the stage run alone
 gave 106 M7 strap shapes on VDD over the aligner instead of 18 and 851 V6 vias
 on VDD instead of 280, with both nets connected (``PSM-0040``).
+
+The top's second route (route-top-2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run route-top-2 is the top built with the scripts of d87c004 and the
+two-session global-route stage of the commit after it, on the same
+partitions' views and GDS as route-top-1, at 14 threads
+(``make top-final FLOW_THREADS=14``) beside the DRC of route-top-1's
+sign-off run. Synthesis and floorplan were those of route-top-1, whose
+inputs had not changed but for settings that those stages do not read.
+
+The tree stage put a buffer beside the steer's three far gates
+(90.0, 94.5 and 96.3 um from their first buffers) and ended at -20.5 ps of
+setup and -19.3 ps of hold on the placement estimates. The first global
+route ended with 387 overflow in 21 minutes; on its estimates setup read
+-96.3 ps and hold -199.2 ps. The second session brought the lanes from
+612.5 to 624.8 ps to within 10 ps of their neighbours' 660.0 to 669.1 ps
+(two or three buffers each) and the aligner from 645.1 ps to 678.5 ps
+against 673.0 ps, repaired, and rerouted 7,368 nets:
+
+.. code-block:: text
+
+   worst slack max -24.0
+   worst slack min -21.6
+   tns max -58.8
+
+The hold that stays is on the ``ring_clk`` spare flops' chain
+(``spare_1_ring_clk_flop_0/SI``), where the hold repair alone ended at
+-34.0 ps with 13 endpoints left. Its launching flop's clock comes through
+``wire16818``, a repeater of the tree's long-wire repair whose net took
+157.0 ps at FF on these estimates; why the repair stopped there has not
+been read.
