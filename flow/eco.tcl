@@ -69,10 +69,14 @@ global_route -start_incremental
 # setup repair sizes cells and swaps their threshold voltage, and hold
 # repair inserts buffers.
 #
-# Hold is repaired to 10 ps. With 2 ps, the lane of commit f90eb40 ended at
-# -3.3 ps once the new buffers were routed (estimate +2.0 ps), and a block's
-# hold reads a few picoseconds worse again inside the top.
-repair_timing -setup_margin 2 -hold_margin 10 -repair_tns 20 -max_buffer_percent 10 \
+# Hold is repaired to 10 ps unless the level sets eco_hold_margin. With
+# 2 ps, the lane of commit f90eb40 ended at -3.3 ps once the new buffers
+# were routed (estimate +2.0 ps), and a block's hold reads a few
+# picoseconds worse again inside the top.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 10
+}
+repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_buffering
 

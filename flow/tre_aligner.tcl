@@ -68,3 +68,10 @@ set place_regions {}
 # paths into them start at flops beside them, so the lead saves hold
 # buffers and read time.
 set memory_clock_lead 2
+
+# ECO
+# Hold is repaired to 2 ps here. At the stage's default of 10 ps the ECO
+# added 284 hold buffers and took the core to 53.03% against 53%, while the
+# aligner's own hold read no worse inside the flat session of route-top-1
+# (+2.4 ps) than alone (+2.2 ps).
+set eco_hold_margin 2
