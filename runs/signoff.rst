@@ -502,3 +502,63 @@ a group, 198 spare flops on each clock's leaves and 396 in chains), and
 ``make scan-shift SCAN_STAGE=6_final`` flushed the top's 16 chains
 through the partitions, the lane's 3 and the aligner's 2 with none
 failing.
+
+Partitions rebuilt from an empty build folder
+---------------------------------------------
+
+On a new machine with an empty ``build/``, ``make signoff-top`` at
+2928bc4 built the lane and the aligner from their RTL at 4 threads side by
+side. The lane's stages repeated route-lane-8 step for step: the same tree
+stage, the same detailed-route passes (17,312, 2,604, 1,876 and so on to
+0 violations), and an ECO round of 128 resized cells and 214 hold buffers.
+The aligner's stages repeated dd229c2's up to its routed database (+33.6 ps
+of setup and -1.5 ps of hold on the extracted wires), but its ECO stage
+now repairs hold to the 10 ps that 22f7583 set for the lane. It added 284
+hold buffers instead of 4, and while sign-off passed (+35.8 ps of setup at
+SS, +9.9 ps of hold at FF, ``build/signoff/tre_aligner``), ``make
+own-checks-aligner`` failed:
+
+.. code-block:: text
+
+   Utilization 53.03%: cells 3469.0 um2, taps 39.3 um2, macros 1123.6 um2 over a core of 8734.5 um2
+   FAIL utilization of tre_aligner is 53.03%, above 53.0%
+
+Commit 275f010 gives each level its own ECO hold margin and sets the
+aligner's to 2 ps, since its own hold read no worse inside the flat
+session of route-top-1 (+2.4 ps) than alone (+2.2 ps). Its ECO stage then
+added the 4 buffers of dd229c2 again, and the runs on the rebuilt
+databases ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aligner (275f010)
+     - Lane (2928bc4)
+   * - ``signoff run``
+     - SIGNOFF PASS, 28 passed, ``-j 3``
+     - SIGNOFF PASS, 28 passed, ``-j 4``
+   * - setup slack, SS / hold slack, FF
+     - +37.9 ps / +2.2 ps
+     - +3.3 ps / +1.2 ps
+   * - clock slew at TT, port skew at SS
+     - 54.5 ps, 27.7 ps
+     - 41.6 ps, 27.7 ps
+   * - static IR drop, VDD / VSS
+     - 0.82% / 0.76%
+     - 0.52% / 0.84%
+   * - power on the workload
+     - 31.27 mW
+     - 37.45 mW
+   * - ``make own-checks-LEVEL``
+     - passed: utilization 52.80%, SLVT 0.42%, spares 3.51%, farthest cell 19.67 um
+     - passed: utilization 48.93%, SLVT 1.37%, spares 3.55%, farthest cell 20.01 um
+   * - ``make scan-shift-LEVEL``
+     - 2 of 2 chains
+     - 3 of 3 chains
+
+The lane's ECO stage keeps the 10 ps default, so 275f010 leaves its
+database as it is. Both partitions thus rebuild from committed files to
+the databases that were signed off before, with the same figures. The
+runs were made without ``--record``, so ``runs/signoff.csv`` is
+unchanged.

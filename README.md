@@ -41,9 +41,11 @@ sign-off run is open. The memories have typical views only.
 The design is not signed off. Two of its three levels pass the sign-off
 command in full (`runs/signoff.rst`):
 
-- the aligner built with the scripts of commit dd229c2: +37.9 ps of setup
-  at SS, +2.2 ps of hold at FF, 0.82% static IR drop, 31.27 mW;
-- the lane built with the scripts of commit 22f7583 (run route-lane-8):
+- the aligner built with the scripts of commit dd229c2, and again from an
+  empty build folder with those of 275f010: +37.9 ps of setup at SS,
+  +2.2 ps of hold at FF, 0.82% static IR drop, 31.27 mW;
+- the lane built with the scripts of commit 22f7583 (run route-lane-8),
+  and again from an empty build folder with those of 2928bc4:
   +3.3 ps of setup at SS, +1.2 ps of hold at FF, clock slew 41.6 ps at TT
   and port skew 27.7 ps, 0.84% static IR drop, 37.45 mW, no routing or
   DRC violation. Its routed netlist passes `make scan-shift-lane` and
