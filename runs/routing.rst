@@ -1077,11 +1077,13 @@ The top's second route (route-top-2)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Run route-top-2 is the top built with the scripts of d87c004 and the
-two-session global-route stage of the commit after it, on the same
-partitions' views and GDS as route-top-1, at 14 threads
-(``make top-final FLOW_THREADS=14``) beside the DRC of route-top-1's
-sign-off run. Synthesis and floorplan were those of route-top-1, whose
-inputs had not changed but for settings that those stages do not read.
+two-session global-route stage of 2928bc4, at 14 threads. Its first
+attempt reused route-top-1's partitions, synthesis and floorplan and was
+cut off in its detailed route when the machine was replaced. It was then
+made again from an empty build folder with ``make signoff-top``, which
+rebuilt both partitions to their signed-off databases first
+(``runs/signoff.rst``), and every figure below up to the detailed route
+came out the same in both attempts.
 
 The tree stage put a buffer beside the steer's three far gates
 (90.0, 94.5 and 96.3 um from their first buffers) and ended at -20.5 ps of
@@ -1104,3 +1106,45 @@ The hold that stays is on the ``ring_clk`` spare flops' chain
 ``wire16818``, a repeater of the tree's long-wire repair whose net took
 157.0 ps at FF on these estimates; why the repair stopped there has not
 been read.
+
+The detailed route of the second attempt ended with no violation after 14
+passes in 93 minutes at 14 threads, with a clean-clone CI run beside it
+for 22 of them:
+
+.. code-block:: text
+
+   violations by pass: 25547, 6883, 5487, 1179, 695, 517, 330, 194, 124, 48, 18, 8, 10, 0
+
+After the fifth pass the 695 left were mostly shorts on M2 (104) and
+end-of-line keep-outs on M4 (119); where they lay has not been read. On
+the extracted wires of the routed database the ECO stage, whose repair
+this pass leaves off at the top (``eco_repair 0``), read:
+
+.. code-block:: text
+
+   worst slack max -102.0
+   worst slack min -62.4
+   tns max -3920.8
+
+The finish stage wrote the GDS and extracted the final database, and its
+report, which reads the SDC after the SPEF as sign-off does, read:
+
+.. code-block:: text
+
+   setup_wns_SS_ps -102.0
+   setup_tns_SS_ps -3879.4
+   hold_wns_SS_ps 6.9
+   hold_wns_FF_ps -28.4
+   hold_tns_FF_ps -3115.4
+   router_drc_markers 0
+   cell_area_um2 5778.5
+
+Setup is thus 78 ps worse on the extracted wires than on the global
+route's estimates. Its worst paths are route-top-1's, from the steer's
+read pointer into the lanes' input registers (-102.0 ps to
+``lane_in_data[162]_reg``, -101.2 ps to ``lane_in_data[226]_reg``),
+then the ring's inputs (-72.7 ps at ``u_ring_node.in_flit_q[19]_reg``).
+The worst hold at FF is on the ingress input ``ing_data[240]`` into
+``aligner_in_data[240]_reg`` (-28.4 ps). The ECO stage reads the SDC
+before the SPEF, so its port budgets follow the estimated tree, which may
+explain its hold figure of -62.4 ps; that has not been checked.

@@ -486,6 +486,36 @@ runs in ``signoff.rst``.
      - 367 after 15 iterations
      - 0 (router); sign-off deck: no judged marker on 342 of 1,710 windows
      - 5,508.4 (the top's own cells)
+   * - clean-aligner
+     - 275f010 from an empty build folder (``make signoff-top``, 4 threads)
+     - aligner
+     - GDS and full sign-off run, SIGNOFF PASS; same final report as dd229c2
+     - +37.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,448.6
+   * - clean-lane
+     - 2928bc4 from an empty build folder (``make signoff-top``, 4 threads)
+     - lane
+     - GDS and full sign-off run, SIGNOFF PASS; every stage as route-lane-8
+     - +3.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 7,852.4
+   * - route-top-2
+     - 2928bc4 from an empty build folder, on clean-lane and clean-aligner, 14 threads
+     - top
+     - final database and GDS; no repair after global route (``eco_repair 0``); final report -102.0 setup at SS, -28.4 hold at FF
+     - -24.0 (global-route estimates)
+     - -58.8
+     - -21.6 (global-route estimates)
+     - 387 after the first route
+     - 0 (router, 14 passes)
+     - 5,778.5 (the top's own cells)
 
 RTL freeze
 ----------

@@ -8,7 +8,7 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![The routed top of run route-top-1, M4 to M7 with the partitions inside, drawn by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
+![The routed top of run route-top-2, M4 to M7 with the partitions inside, drawn by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
@@ -60,6 +60,12 @@ and the three cases of the second plan review.
 
 This pass:
 
+- On a new machine, `make signoff-top` rebuilt every level from an empty
+  build folder. The lane and the aligner came out as the databases that
+  were signed off before and pass their full sign-off runs again, after
+  275f010 set the aligner's ECO hold margin to 2 ps (at 10 ps its
+  utilization was 53.03% against 53%). The top of this build is
+  route-top-2 (`runs/signoff.rst`, `runs/routing.rst`).
 - The top obstructs only the partitions' own M6 wires instead of the
   whole layer over them, and the ring node and the scan, test, clock and
   reset ports moved beside the channel between the lane rows (9aaa0cd,
@@ -84,12 +90,19 @@ This pass:
 
 Open:
 
-- The top's timing: repair after its tree (setup -93.2 ps at SS, hold
-  -114.7 ps at SS and -94.8 ps at FF in sign-off), its 409 slew pins
-  over the limit, port skew 72.9 ps and four clock pins at 189.1 ps of
-  slew. The repair on global-route estimates did not finish its first
-  pass in 25 minutes, so it has to move to extracted wires or be made
-  cheaper (`runs/routing.rst`).
+- The top's timing. Route-top-1 had no repair after its tree (setup
+  -93.2 ps at SS, hold -114.7 ps at SS and -94.8 ps at FF in sign-off,
+  409 slew pins over the limit, port skew 72.9 ps and four clock pins at
+  189.1 ps of slew). From d87c004 and 2928bc4 the global-route stage
+  balances the partitions' clocks against their neighbours and repairs in
+  a second session, the steer's far clock gates get a buffer, and the
+  aligner gets M7 straps every 2.7 um. Route-top-2 left -24.0 ps of setup
+  and -21.6 ps of hold on its global-route estimates, routed with no
+  violation in 14 passes, and its final report reads -102.0 ps of setup
+  at SS and -28.4 ps of hold at FF on the extracted wires, with the
+  steer's read pointer into the lanes still the worst path
+  (`runs/routing.rst`). No sign-off run has judged route-top-2 yet, and
+  its ECO stage is off.
 - Revision B and the frozen-layer XOR.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
@@ -127,9 +140,9 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit b520db8 passed it in 34 minutes on this
+level. A clean clone of commit f105156 passed it in 22 minutes on this
 machine with an empty home folder, with three make jobs and the top's
-sign-off run beside it.
+detailed route beside it.
 
 Tools the project needs, all used where they are installed:
 
