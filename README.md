@@ -101,8 +101,10 @@ Open:
   violation in 14 passes, and its final report reads -102.0 ps of setup
   at SS and -28.4 ps of hold at FF on the extracted wires, with the
   steer's read pointer into the lanes still the worst path
-  (`runs/routing.rst`). No sign-off run has judged route-top-2 yet, and
-  its ECO stage is off.
+  (`runs/routing.rst`). In sign-off, hold at SS now passes, 124 pins
+  are over the slew limit instead of 409, hold at FF misses by 30.1 ps,
+  port skew is 115.0 ps and the four steer clock pins are at 212.3 ps.
+  The top's ECO stage is still off.
 - Revision B and the frozen-layer XOR.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
