@@ -14,14 +14,14 @@ copies of one lane partition, and the top with its ring node.
 
 Function figures are from `make sim` and the sign-off function checks at
 commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
-aligner and the lane are signed off. The top is routed to GDS in its first
-pass (route-top-1), with no timing repair after its clock tree, and its
+aligner and the lane are signed off. The top is routed to GDS (route-top-1,
+then route-top-2 with repair at global route but none after it), and its
 sign-off run is open. The memories have typical views only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -93.2 ps in sign-off, not repaired after its tree (4aeb462, route-top-1); flat -138.9 ps | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top -94.8 ps at FF and -114.7 ps at SS (route-top-1) | `runs/signoff.rst`, `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -102.0 ps in sign-off, no repair after global route (2928bc4, route-top-2); flat -138.9 ps on route-top-1 | `runs/signoff.rst`, `runs/routing.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top -30.1 ps at FF, met at SS (route-top-2) | `runs/signoff.rst`, `runs/routing.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -54,7 +54,9 @@ command in full (`runs/signoff.rst`):
 
 The top of commit 4aeb462 is routed to GDS (run route-top-1), with the
 partitions' own GDS inside it, but not signed off: this first pass left
-out all timing repair after the clock tree. The RTL passes all 12 runs of
+out all timing repair after the clock tree. The top of 2928bc4
+(route-top-2) is routed to GDS with repair at global route and none on
+the routed database. The RTL passes all 12 runs of
 the top-level testbench, the unit benches, the mutant and coverage bars,
 and the three cases of the second plan review.
 
