@@ -30,7 +30,7 @@ sign-off run is open. The memories have typical views only.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 2.94% over the aligner, open (route-top-1) | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 39.8% over the aligner, open (route-top-2; 2.94% on route-top-1) | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
@@ -106,7 +106,9 @@ Open:
   (`runs/routing.rst`). In sign-off, hold at SS now passes, 124 pins
   are over the slew limit instead of 409, hold at FF misses by 30.1 ps,
   port skew is 115.0 ps and the four steer clock pins are at 212.3 ps.
-  The top's ECO stage is still off.
+  The top's ECO stage is still off. Static IR drop over the aligner rose
+  from 2.94% to 39.8% with its denser M7 straps, whose connection to the
+  aligner has not been read.
 - Revision B and the frozen-layer XOR.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
