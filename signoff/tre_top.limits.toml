@@ -75,3 +75,10 @@ load_ff = 4
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 272
+
+# Outline at RTL freeze: the frozen RTL's placed area in four lanes at 49 to
+# 50% and the aligner at 52 to 53% utilization, with 12 um channels
+# (164,900 um2 at 50% and 53%, 167,800 um2 one point under each)
+[[goal]]
+figure = "die_area_um2"
+max = 167800
