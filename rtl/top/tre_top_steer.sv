@@ -23,6 +23,8 @@ module tre_top_steer (
 
   localparam int WIDTH = 325;
   localparam int DEPTH = 6;
+  localparam int COPIES = 5;              // read select copies
+  localparam int SLICE = WIDTH / COPIES;  // head bits a copy selects
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] write_data;
@@ -30,9 +32,8 @@ module tre_top_steer (
   logic [322:0]     bus_q;
   logic [DEPTH-1:0] entry_enable;
   logic [2:0]       write_pointer;
-  logic [2:0]       read_pointer;
+  logic [DEPTH-1:0] read_select [COPIES];
   logic [2:0]       write_next;
-  logic [2:0]       read_next;
   logic [2:0]       fill;
   logic [1:0]       head_lane;
   logic [3:0]       head_select;
@@ -65,9 +66,36 @@ module tre_top_steer (
   end
 
   assign write_next = (write_pointer == 3'(DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
-  assign read_next = (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
 
-  assign head = entry[read_pointer];
+  // READ SELECT
+  // The head is read with a one-hot select held in five copies, each for
+  // 65 bits. A binary read pointer fanned out to all 325 bits of the mux
+  // through four levels of buffers, 450 ps of an 800 ps path into the
+  // broadcast register (route-top-2 sign-off, setup -102 ps at SS).
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    (* keep *) logic [DEPTH-1:0] select_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_q <= DEPTH'(1);
+      end else if (send) begin
+        select_q <= {select_q[DEPTH-2:0], select_q[DEPTH-1]};
+      end
+    end
+
+    assign read_select[c] = select_q;
+  end
+
+  always_comb begin
+    head = '0;
+    for (int c = 0; c < COPIES; c++) begin
+      for (int b = c * SLICE; b < (c + 1) * SLICE; b++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          head[b] = head[b] | (read_select[c][i] & entry[i][b]);
+        end
+      end
+    end
+  end
   assign head_lane = head[289:288];
   assign head_select = 4'b0001 << head_lane;
 
@@ -91,14 +119,12 @@ module tre_top_steer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
       fill <= 3'd0;
       credit_return_q <= 4'b0000;
       aligned_credit <= 1'b0;
       lane_valid <= 4'b0000;
     end else begin
       write_pointer <= aligned_valid ? write_next : write_pointer;
-      read_pointer <= send ? read_next : read_pointer;
       fill <= fill + {2'b00, aligned_valid} - {2'b00, send};
       credit_return_q <= lane_credit;
       aligned_credit <= send;
