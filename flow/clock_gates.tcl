@@ -33,6 +33,33 @@ proc gate_above {net} {
   }
 }
 
+# Port at the root of a clock net, through buffers, inverters and gates
+proc clock_root_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc clock_arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
@@ -58,8 +85,12 @@ proc insert_gate_delay {block gate_name buffer_cell index} {
 # the delay one buffer gave in the round before, then update the estimate
 proc balance_clock_gates {buffer_cell step rounds} {
   set block [ord::get_db_block]
-  set free {}
+  # Each gate is measured against the free registers of its own clock. With
+  # the ring clock's registers in the mean, the top's gates were brought to
+  # a target 50 ps early (route-top-2).
+  set free [dict create]
   set gated [dict create]
+  set gate_clock [dict create]
   foreach inst [$block getInsts] {
     if {![is_register $inst]} {
       continue
@@ -68,21 +99,31 @@ proc balance_clock_gates {buffer_cell step rounds} {
     if {$net eq "NULL"} {
       continue
     }
+    set port [clock_root_port $net]
     set gate [gate_above $net]
     if {$gate eq ""} {
-      lappend free $inst
+      dict lappend free $port $inst
     } else {
       dict lappend gated [$gate getName] $inst
+      dict set gate_clock [$gate getName] $port
     }
   }
 
   set added 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set target [mean [lmap inst $free {clock_arrival $inst}]]
+    set targets [dict create]
+    dict for {port registers} $free {
+      dict set targets $port [mean [lmap inst $registers {clock_arrival $inst}]]
+    }
     set inserted {}
     set worst 0.0
     dict for {gate_name registers} $gated {
+      set port [dict get $gate_clock $gate_name]
+      if {![dict exists $targets $port]} {
+        continue
+      }
+      set target [dict get $targets $port]
       set early [expr {$target - [mean [lmap inst $registers {clock_arrival $inst}]]}]
       set worst [expr {max($worst, abs($early))}]
       set count [expr {int(round($early / $step))}]
@@ -96,8 +137,8 @@ proc balance_clock_gates {buffer_cell step rounds} {
       }
       lappend inserted [list $gate_name $count $before]
     }
-    puts [format "Round %d: ungated mean %.1f ps, worst gate offset %.1f ps, %d gates delayed" \
-      $round $target $worst [llength $inserted]]
+    puts [format "Round %d: ungated means %s ps, worst gate offset %.1f ps, %d gates delayed" \
+      $round [join [lmap {port value} $targets {format "%s %.1f" $port $value}] ", "] $worst [llength $inserted]]
     if {[llength $inserted] == 0} {
       break
     }

@@ -54,8 +54,12 @@ if {[llength $hardened_modules]} {
 if {![info exists cts_cluster_args]} {
   set cts_cluster_args {-sink_clustering_max_diameter 20}
 }
+set cts_distance_args {}
+if {[info exists cts_buffer_distance]} {
+  set cts_distance_args [list -distance_between_buffers $cts_buffer_distance]
+}
 clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_enable {*}$cts_cluster_args -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable {*}$cts_cluster_args {*}$cts_distance_args -repair_clock_nets -apply_ndr none
 
 # Net at the root of the tree that a net belongs to. The builder splits the
 # registers off onto a tree of their own behind a buffer, so the walk goes

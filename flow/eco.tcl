@@ -9,8 +9,18 @@ read_views $hardened_modules
 read_db $build_dir/5_route.odb
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
+
+# The SDC measures the port budgets from the registers' clock arrival, so
+# a level that sets eco_sdc_on_spef reads it once the extracted wires are
+# in, as the final report does. The partitions' signed-off databases were
+# repaired with it read on the estimates.
+if {![info exists eco_sdc_on_spef]} {
+  set eco_sdc_on_spef 0
+}
+if {!$eco_sdc_on_spef} {
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
+}
 set_dont_use $dont_use
 # Repair sizes new wires from the layer values, and reads the SPEF for the rest
 set_wire_parasitics
@@ -24,6 +34,10 @@ exec env STAGE=5_route SPEF=$spef openroad -no_init -exit flow/extract.tcl \
   > $build_dir/reports/5_2_eco_extract.log 2>@1
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
+}
+if {$eco_sdc_on_spef} {
+  read_sdc constraints/$level.sdc
+  set_propagated_clock [all_clocks]
 }
 # Worst of both corners, as the final reports give them
 set setup_before Inf
@@ -45,7 +59,10 @@ if {![info exists eco_repair]} {
 if {![info exists route_end_iter]} {
   set route_end_iter 64
 }
-if {($setup_before >= 0 && $hold_before >= 0) || !$eco_repair} {
+if {![info exists eco_repair_design]} {
+  set eco_repair_design 0
+}
+if {($setup_before >= 0 && $hold_before >= 0 && !$eco_repair_design) || !$eco_repair} {
   puts "No repair (setup $setup_before ps, hold $hold_before ps, eco_repair $eco_repair): the routed database is kept"
   file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_2_eco_drc.rpt
   file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
@@ -75,6 +92,11 @@ global_route -start_incremental
 # picoseconds worse again inside the top.
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
+}
+
+# A level that sets eco_repair_design mends slew and load first
+if {$eco_repair_design} {
+  repair_design -max_utilization $repair_utilization_limit
 }
 repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \

@@ -65,6 +65,42 @@ foreach module $hardened_modules {
 }
 
 pdngen
+
+# BLOCK STRAPS AS PINS
+# pdngen makes pins only of the core grid's straps, and those stop at the
+# edge of a block grid with straps of its own. The block's straps join the
+# supply pins, or the block is fed from the channels alone: the aligner
+# dropped by 39.8% so on route-top-2.
+if {[info exists block_strap_pitch]} {
+  set block [ord::get_db_block]
+  foreach module [dict keys $block_strap_pitch] {
+    foreach inst [instances_of $module] {
+      set outline [$inst getBBox]
+      foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+        set added 0
+        foreach wire [$net getSWires] {
+          foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $pdn_top_layer} {
+              continue
+            }
+            if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+                [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+              odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+              incr added
+            }
+          }
+        }
+        if {!$added} {
+          error "no $pdn_top_layer straps of $net_name over [$inst getName]"
+        }
+        puts "[$inst getName]: $added $net_name straps added to the supply pins"
+      }
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

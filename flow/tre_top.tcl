@@ -139,7 +139,8 @@ set pdn_top_layer M7
 # 2.94% at its centre against 0.96% in the lanes (route-top-1), where on
 # its own, fed over the whole of its M6 straps, it dropped by 0.82%. The
 # drop between the feeds grows with the square of their distance, so the
-# straps over it come every 2.7 um.
+# straps over it come every 2.7 um, and they are supply pins like the
+# core grid's (doc/plan.rst).
 set block_strap_pitch {tre_aligner 2.7}
 set max_routing_layer M7
 # The partitions' own top layer, which the floorplan obstructs over them
@@ -209,8 +210,11 @@ set groute_sdc_after_route 1
 set groute_balance_blocks 1
 set groute_repair 1
 set groute_incremental 0
-# Repair on the extracted wires is left out of this pass
-set eco_repair 0
+# Repair on the extracted wires mends hold at FF, where the ingress port
+# registers missed by 30 ps, and the 124 slew misses of route-top-2
+set eco_repair 1
+set eco_sdc_on_spef 1
+set eco_repair_design 1
 
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair
@@ -221,6 +225,11 @@ set repair_after_reorder 1
 set spare_anchors {u_merge.drain_*}
 
 # CLOCK TREE
+# The builder's own wires are buffered every 60 um. Left to the repair of
+# long clock nets after the tree, the buffers went onto the far branches
+# alone, and the free registers' arrivals spread from 540 to 750 ps at the
+# tree stage (route-top-2).
+set cts_buffer_distance 60
 set memory_clock_lead 0
 # Three of the steer's six gates sat 90 to 96 um from the first buffers of
 # their trees (route-top-1)
