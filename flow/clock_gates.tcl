@@ -220,3 +220,70 @@ proc buffer_gate_outputs {buffer_cell max_distance} {
     puts [format "Clock gate %s: first buffer %.1f um away, %s at its output" [$inst getName] $far $name]
   }
 }
+
+# SINKS ON TRUNK NETS
+# The builder leaves a few registers on a trunk net, one that also feeds
+# leaf buffers, far from its driver. Each register further than
+# max_distance from the driver goes onto the nearest leaf buffer of that
+# net.
+proc move_trunk_sinks {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_register $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set leaves {}
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {[$load isOutputSignal]} {
+        set driver $load_inst
+        continue
+      }
+      if {![string match BUF* [[$load_inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$load_inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach sink [$output getITerms] {
+        if {[is_register [$sink getInst]]} {
+          lappend leaves [list {*}[$load_inst getLocation] $output]
+          break
+        }
+      }
+    }
+    if {$driver eq "" || ![llength $leaves]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $max_distance} {
+      continue
+    }
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y leaf_net
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    puts [format "%s moved from trunk %s to %s, %.1f um from its leaf buffer" [$inst getName] \
+      [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+  puts "Registers moved off trunk nets: $moved"
+}

@@ -187,6 +187,9 @@ foreach entry $detached {
 detailed_placement
 
 source flow/clock_gates.tcl
+if {[info exists trunk_sink_distance]} {
+  move_trunk_sinks $trunk_sink_distance
+}
 if {[info exists gate_output_distance]} {
   buffer_gate_outputs BUFx12f_ASAP7_75t_L $gate_output_distance
   detailed_placement

@@ -230,6 +230,9 @@ set spare_anchors {u_merge.drain_*}
 # alone, and the free registers' arrivals spread from 540 to 750 ps at the
 # tree stage (route-top-2).
 set cts_buffer_distance 60
+# Four of the steer's registers sat on a trunk net of their gate's tree,
+# 110 um from its buffer, with 212 ps of clock slew at TT (route-top-2)
+set trunk_sink_distance 40
 set memory_clock_lead 0
 # Three of the steer's six gates sat 90 to 96 um from the first buffers of
 # their trees (route-top-1)
