@@ -794,3 +794,125 @@ The top grants at most one beat a cycle to each lane, never more beats of
 a kind than the lane has offered, and at the earliest in the cycle after
 the offer. The lane offers at most 8 beats of each kind that are not yet
 granted.
+
+Revision B
+----------
+
+Revision B differs from revision A in two behaviours, the egress grant hold
+and the lane mismatch flag. The ports, the flit format, the register map
+and every other rule above stay as they are, except where this section
+replaces them.
+
+Egress grant hold
+~~~~~~~~~~~~~~~~~
+
+When the egress arbiter grants a lane a drain beat that is not the last of
+its drained run, it grants egress to that lane only until it has granted
+the beat that ends the run, the beat that leaves with ``egr_eor``. It then
+goes on round-robin, starting with the lane after the one it held. A run
+of one beat is granted like any beat and holds nothing. The spill arbiter
+is unchanged.
+
+At the egress port, the beats of a drained run therefore leave one after
+the other, with no beat of another context between them. Egress can still
+be idle for some cycles inside a run. Beats of different contexts
+interleave only at run boundaries, which replaces the beat-by-beat merge
+described under Drain. At the lane ports, once a lane has been granted a
+drain beat that it offered without ``out_drain_last``, no other lane gets
+``out_drain_grant`` until the held lane has been granted the beat it
+offered with ``out_drain_last``.
+
+A lane with a drain beat ready waits for at most three drained runs of the
+other lanes, the one in progress and one of each other lane, so at most
+3 x 64 = 192 beats of other lanes are granted ahead of it. In revision A it
+waits for at most three beats. With egress ready and each held lane
+offering a beat in every cycle, the wait is therefore at most 192 cycles
+instead of 3. Every cycle in which the held lane has no beat offered,
+egress has no room, or a spill grant takes the held lane's outbound bus
+adds one cycle to it. Lanes 0 and 2 share one outbound bus and lanes 1 and
+3 the other.
+
+The latency bound under Throughput and latency is given for an otherwise
+idle engine, so the hold does not change it.
+
+Mismatch flag
+~~~~~~~~~~~~~
+
+Bit 0 of each lane's ``STATUS`` is a sticky mismatch flag. It is set by
+every beat that the lane counts in ``MISMATCH_BEATS``, in the same cycle
+as the count, and is cleared by a write to the same lane's
+``STATUS_CLEAR``. Core reset clears it.
+
+.. list-table:: Lane registers changed in revision B (offsets)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0: a keep-first mismatch was counted since the last clear.
+       Bits 31:1 read 0.
+   * - 0x14
+     - ``STATUS_CLEAR``
+     - WO
+     - 
+     - A write of any value clears ``STATUS`` bit 0 of this lane. The
+       write data is ignored, and the response carries no error.
+
+The clear takes effect at some cycle between the write request and its
+response. If a count and the clear fall in the same cycle, the flag stays
+set, so a counted beat is never lost. ``STATUS`` bit 0 thus reads 1
+exactly when ``MISMATCH_BEATS`` of the lane has counted a beat after the
+last clear took effect, or after core reset if there was no clear since.
+A beat with overwrite policy, or with equal bytes, never sets it.
+
+Outcomes in revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``OPEN`` or ``CLOSE`` of the context whose run holds the grant
+     - The run is not cut. As in revision A, the lane takes the new state
+       only after the run's last beat has been offered, and the write
+       response can come before that beat has left egress. The rest of
+       the run leaves under the hold, old-flow bytes with ``egr_eor`` on
+       its last beat, and the hold then ends. No beat of the new flow
+       leaves before it.
+   * - ``OPEN`` or ``CLOSE`` of another context of the held lane
+     - No effect on the hold.
+   * - The held lane stops offering beats in the middle of its run
+     - The hold stays, and no other lane is granted egress even when it
+       has beats ready, so egress is idle in those cycles. The run always
+       ends, because its length is fixed when it starts and all of its
+       rows are already held in the lane. Spill grants go on as in
+       revision A.
+   * - ``egr_ready`` low during a held run
+     - The hold stays until egress takes beats again and the run ends.
+       Spill is not stopped.
+   * - Core reset during a held run
+     - The hold ends with the reset, and the rest of the run is lost with
+       the other data in flight. After the reset the arbiter holds
+       nothing and starts its round-robin at lane 0.
+   * - Ring reset during a held run
+     - No effect on the hold or on egress.
+   * - Core reset
+     - ``STATUS`` bit 0 of every lane reads 0.
+   * - Ring reset
+     - ``STATUS`` bit 0 keeps its value. A ``STATUS_CLEAR`` that the core
+       was executing is completed and clears the flag, and its response
+       is discarded.
+   * - ``STATUS_CLEAR`` while the core is in reset, or cut by core reset
+     - Error ``CORE_RESET``. The flag reads 0 after the reset in any case.
+   * - ``STATUS_CLEAR`` and a mismatching beat in flight
+     - Order free: the flag may read 0 or 1 after the response. It reads 1
+       if and only if the beat was counted after the clear took effect.
+   * - A write to ``STATUS`` or a read of ``STATUS_CLEAR``
+     - ``NO_REGISTER``, as in revision A.
