@@ -820,7 +820,10 @@ interleave only at run boundaries, which replaces the beat-by-beat merge
 described under Drain. At the lane ports, once a lane has been granted a
 drain beat that it offered without ``out_drain_last``, no other lane gets
 ``out_drain_grant`` until the held lane has been granted the beat it
-offered with ``out_drain_last``.
+offered with ``out_drain_last``. The hold therefore needs every drained
+run that a lane offers to end with a beat offered with
+``out_drain_last``. A lane model in a partition bench that stops offering
+in the middle of a run keeps egress held for as long as it stops.
 
 A lane with a drain beat ready waits for at most three drained runs of the
 other lanes, the one in progress and one of each other lane, so at most

@@ -380,3 +380,25 @@ We compared the egress traces with and without each mutant. For the last
 three they are the same in all 12 runs. For the first two we compared
 seven runs, and only ``test=gaps`` differs, in the cycles and the
 interleaving of the beats alone.
+
+Revision B
+----------
+
+``make sim-revb`` runs the same 12 runs on revision B, which ``make
+revb-tree`` builds from the patches in ``eco/``. One of those patches
+changes the bench. After each quiesce it expects ``STATUS`` bit 0 of a
+lane to be set exactly when ``MISMATCH_BEATS`` counted a beat after the
+last ``STATUS_CLEAR`` or core reset, where revision A expects 0. Where
+the count at the clear is only known as a range, either value passes.
+The rest of the bench is that of revision A.
+
+``test=gaps`` fails on revision B and stays in as a listed miss. Its
+40-cycle rule above assumes the beat-by-beat merge of revision A, and
+under the grant hold the beat of lane 2 waits for the whole 64-beat run
+of lane 1. The bench stops at that failure, so the random mix at the end
+of the run does not run on revision B.
+
+The bench has no directed test of revision B. No run clears a set flag
+and reads it back, and no check looks at the order of lanes under the
+hold or at the outcomes in the revision B section of the Interface
+specification. The results are recorded in Revision B runs.

@@ -109,7 +109,11 @@ Open:
   The top's ECO stage is still off. Static IR drop over the aligner rose
   from 2.94% to 39.8% with its denser M7 straps, whose connection to the
   aligner has not been read.
-- Revision B and the frozen-layer XOR.
+- Revision B. Its RTL is a set of patches in `eco/` that leave `rtl/`
+  as revision A. `make sim-revb` passes 11 of 12 runs, and `test=gaps`
+  is a listed miss, because its 40-cycle limit assumes revision A's
+  beat-by-beat merge. Its directed tests, the spare-cell change and the
+  frozen-layer XOR are not done (see Revision B runs).
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
@@ -131,6 +135,9 @@ each, per level.
 | `make model` | The Murphi models and the reference-model tests (outside CI) |
 | `make reset-sim` | Four-state reset simulation in Icarus of the top's RTL |
 | `make kept-nets` | Checks that the revision B nets survive the lane's synthesis |
+| `make revb-tree` | Copies `rtl/`, `tb/` and `constraints/` to `build/revb/tree` and applies the revision B patches in `eco/`, failing on any offset, fuzz or reject |
+| `make sim-revb` | The top-level testbench, all 12 runs, on revision B |
+| `make revb-synth` | Synthesis of the lane and the top of both revisions, with their cell counts |
 | `make lane-place`, `aligner-place`, `top-place` | The flow of one level through placement |
 | `make lane-cts`, `-groute`, `-route`, `-eco`, `-final` | Later stages, likewise for `aligner-` and `top-` |
 | `make lane-abstract`, `aligner-abstract` | LEF and one timing view a corner, from the final database unless `ABSTRACT_STAGE` names another stage |
