@@ -24,3 +24,23 @@ layout-picture-lane layout-picture-aligner layout-picture-top: layout-picture-%:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/tre_$*/6_final.gds runs/tre_$*_layout.png --width 700
 
 .PHONY: layout-picture-lane layout-picture-aligner layout-picture-top
+
+# Static IR drop maps of a level's sign-off run, one for each net, over the
+# outlines of its final database. Blocks and macros show as a single node at
+# their centre, drawn as a small square.
+IR_DIR ?= $(BUILD)/signoff/tre_$*/ir
+IR_PICTURE_DIR ?= runs
+IR_SUPPLY ?= 0.7
+IR_MAX_PCT ?= 1.5
+
+ir-map-lane ir-map-aligner ir-map-top: ir-map-%:
+	@mkdir -p $(PICTURES_DIR) $(IR_PICTURE_DIR)
+	@LEVEL=tre_$* DATABASE=$(BUILD)/tre_$*/6_final.odb OUT=$(PICTURES_DIR)/tre_$*_outlines.csv \
+	  $(OPENROAD) scripts/outlines.tcl > $(PICTURES_DIR)/tre_$*_outlines.log 2>&1 \
+	  || { grep -m1 '^outlines:' $(PICTURES_DIR)/tre_$*_outlines.log || tail -5 $(PICTURES_DIR)/tre_$*_outlines.log; exit 1; }
+	python3 scripts/ir_map.py $(IR_DIR)/VDD.voltage.csv $(IR_SUPPLY) $(IR_SUPPLY) $(IR_PICTURE_DIR)/tre_$*_ir_VDD.png \
+	  --outlines $(PICTURES_DIR)/tre_$*_outlines.csv --max $(IR_MAX_PCT)
+	python3 scripts/ir_map.py $(IR_DIR)/VSS.voltage.csv 0 $(IR_SUPPLY) $(IR_PICTURE_DIR)/tre_$*_ir_VSS.png \
+	  --outlines $(PICTURES_DIR)/tre_$*_outlines.csv --max $(IR_MAX_PCT)
+
+.PHONY: ir-map-lane ir-map-aligner ir-map-top
