@@ -9,8 +9,9 @@ count in ``synthesis.rst``, placement of the three levels in
 ``placement.rst``, the lane's timing closure in ``lane_timing.rst``, the
 scan shift check in ``scan_shift.rst``, the first clock tree and routing
 attempts in ``route_aligner.rst``, the clock tree steps in
-``clock_tree.rst``, routing in ``routing.rst`` and the full sign-off
-runs in ``signoff.rst``.
+``clock_tree.rst``, routing in ``routing.rst``, the full sign-off
+runs in ``signoff.rst``, and the views for the chip with the revision B
+checks in Hand-off views and revision B checks.
 
 .. list-table::
    :header-rows: 1
