@@ -10,8 +10,9 @@ count in ``synthesis.rst``, placement of the three levels in
 scan shift check in ``scan_shift.rst``, the first clock tree and routing
 attempts in ``route_aligner.rst``, the clock tree steps in
 ``clock_tree.rst``, routing in ``routing.rst``, the full sign-off
-runs in ``signoff.rst``, and the bench and synthesis runs of revision B
-in the record titled Revision B runs.
+runs in ``signoff.rst``, the bench and synthesis runs of revision B in
+the record titled Revision B runs, and the views for the chip with the
+revision B checks in Hand-off views and revision B checks.
 
 .. list-table::
    :header-rows: 1
