@@ -4,7 +4,11 @@
 
 REVB_DIR     := $(BUILD)/revb
 REVB_TREE    := $(REVB_DIR)/tree
-REVB_PATCHES := $(sort $(wildcard eco/*.patch))
+# The revision B bench is written against the bench that bench_status.patch
+# leaves, so it goes last
+REVB_BENCH   := eco/bench_revb.patch
+REVB_PATCHES := $(filter-out $(REVB_BENCH),$(sort $(wildcard eco/*.patch))) $(wildcard $(REVB_BENCH))
+REVB_RUNS    := grant_hold
 REVB_COPY    := rtl tb constraints
 REVB_INPUTS  := $(shell find $(REVB_COPY) -type f)
 
@@ -43,9 +47,10 @@ revb-synth: lane-synth top-synth $(REVB_DIR)/tre_lane/1_synth_stat.txt $(REVB_DI
 	    $$(awk '/ cells$$/ {print $$1; exit}' $(REVB_DIR)/$$level/1_synth_stat.txt); \
 	done
 
-# The top-level bench with its own rules, run inside the patched tree
+# The top-level bench with its own rules, run inside the patched tree, with
+# the revision A runs followed by those of revision B
 sim-revb: $(REVB_DIR)/tree.done
 	$(MAKE) --no-print-directory -C $(REVB_TREE) -f $(CURDIR)/mk/sim.mk SHELL=$(SHELL) \
-	  SIM_DIR=$(abspath $(REVB_DIR))/sim sim
+	  SIM_DIR=$(abspath $(REVB_DIR))/sim SIM_RUNS="$(SIM_RUNS) $(REVB_RUNS)" sim
 
 .PHONY: revb-tree revb-synth sim-revb
