@@ -173,7 +173,7 @@
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -3002,6 +3146,237 @@
+@@ -3002,6 +3146,583 @@
      check_registers('1);
    endtask
  
@@ -189,6 +189,18 @@
 +    run_expect[ctx] = beats;
 +    push_next(ctx, 1);
 +    gen_seq[ctx] = gen_seq[ctx] + 32'(32 * (beats - 1));
++  endfunction
++
++  function automatic void push_flipped(int ctx, bit [31:0] seq, int count, int flip);
++    ing_item_t item;
++    item.data = beat_data(ctx, seq, count, ctx_salt[ctx]);
++    item.data[8*flip +: 8] = ~item.data[8*flip +: 8];
++    item.ctx = 5'(ctx);
++    item.seq = seq;
++    item.count = 6'(count);
++    item.eor = 1'b1;
++    item.idle = 0;
++    ing_queue.push_back(item);
 +  endfunction
 +
 +  function automatic void expect_runs_ended(bit [31:0] contexts);
@@ -226,6 +238,59 @@
 +        fail($sformatf("bench: no held run of %0d beats in progress", beats));
 +        return;
 +      end
++    end
++  endtask
++
++  task automatic expect_flags(bit [3:0] flags, string what);
++    bit [31:0] value;
++    for (int l = 0; l < 4; l++) begin
++      reg_read(lane_addr(l, LANE_STATUS), value);
++      if (value != {31'd0, flags[l]}) begin
++        fail($sformatf("%s: lane %0d STATUS reads %08h, expected %08h", what, l, value, {31'd0, flags[l]}));
++      end
++    end
++  endtask
++
++  task automatic expect_mismatch_counts();
++    for (int l = 0; l < 4; l++) begin
++      check_bounds(lane_addr(l, LANE_MISMATCH_BEATS), mismatch_lo[l], mismatch_hi[l],
++                   $sformatf("lane %0d MISMATCH_BEATS", l));
++    end
++  endtask
++
++  task automatic clear_flag(int lane, bit [31:0] value);
++    mismatch_clear_lo[lane] = mismatch_lo[lane];
++    reg_write(lane_addr(lane, LANE_STATUS_CLEAR), value);
++    mismatch_clear_hi[lane] = mismatch_hi[lane];
++  endtask
++
++  // A keep-first mismatch on a row that contexts 8 to 11 hold behind a gap
++  task automatic raise_flags(bit [3:0] lanes, bit [31:0] salt);
++    bit [31:0] target;
++    for (int l = 0; l < 4; l++) begin
++      target = {ctx_head[8 + l][31:5] + 27'd2, 5'd0};
++      if (lanes[l] && !byte_present(8 + l, target)) begin
++        push_run(8 + l, target, 32, ctx_salt[8 + l]);
++      end
++    end
++    settle();
++    for (int l = 0; l < 4; l++) begin
++      target = {ctx_head[8 + l][31:5] + 27'd2, 5'd0};
++      if (lanes[l]) begin
++        push_run(8 + l, target, 32, ctx_salt[8 + l] ^ salt);
++      end
++    end
++    settle();
++  endtask
++
++  task automatic probe_beat(int ctx, string what);
++    probe_ctx = ctx;
++    probe_seen = 1'b0;
++    push_next(ctx, 1);
++    wait_delivered(ctx, gen_seq[ctx], 100, what);
++    probe_ctx = -1;
++    if (probe_latency > 20) begin
++      fail($sformatf("%s: ctx %0d left after %0d cycles on an idle engine (limit 20)", what, ctx, probe_latency));
 +    end
 +  endtask
 +
@@ -408,10 +473,291 @@
 +    check_registers(32'h0000_FFFF);
 +  endtask
 +
++  // STATUS bit 0 of every lane, set by keep-first mismatches only
++  task automatic test_mismatch_flag();
++    bit [31:0] target[8];
++    bit [3:0]  flags;
++
++    bench_reset();
++    for (int l = 0; l < 4; l++) begin
++      set_policy(l + 4, 1'b1);
++      open_ctx(l, random_head(1'b1));
++      open_ctx(l + 4, random_head(l != 2));
++    end
++    expect_flags(4'b0000, "after reset");
++
++    // a row behind the missing head row of every context
++    for (int c = 0; c < 8; c++) begin
++      target[c] = {ctx_head[c][31:5] + 27'd2, 5'd0};
++      push_run(c, target[c], 32, ctx_salt[c]);
++    end
++    settle();
++
++    // equal bytes under keep-first, other bytes under overwrite
++    for (int l = 0; l < 4; l++) begin
++      push_run(l, target[l], 32, ctx_salt[l]);
++      push_run(l, target[l] + 5, 20, ctx_salt[l]);
++      push_run(l + 4, target[l + 4], 32, ctx_salt[l + 4] ^ 32'h3C3C_0001);
++      push_flipped(l + 4, target[l + 4] + 8, 16, 3);
++    end
++    settle();
++    expect_mismatch_counts();
++    expect_flags(4'b0000, "equal bytes under keep-first and other bytes under overwrite");
++
++    // a keep-first mismatch sets the flag of its own lane
++    flags = '0;
++    for (int l = 0; l < 4; l++) begin
++      push_flipped(l, target[l] + 32'(l), 32 - l, 7 + l);
++      settle();
++      flags[l] = 1'b1;
++      expect_flags(flags, $sformatf("one byte changed in a keep-first row of lane %0d", l));
++    end
++    expect_mismatch_counts();
++
++    // later traffic leaves it set
++    for (int l = 0; l < 4; l++) begin
++      push_run(l, target[l], 32, ctx_salt[l]);
++      push_run(l + 4, target[l + 4], 32, ctx_salt[l + 4] ^ 32'h0F0F_2222);
++    end
++    push_run(0, target[0], 32, ctx_salt[0] ^ 32'h0000_0040);
++    settle();
++    expect_mismatch_counts();
++    expect_flags(4'b1111, "equal and overwriting beats after the mismatch");
++    for (int c = 0; c < 8; c++) begin
++      push_run(c, ctx_head[c], int'(target[c] - ctx_head[c]), ctx_salt[c]);
++      gen_seq[c] = target[c] + 32;
++    end
++    for (int i = 0; i < 30; i++) begin
++      for (int c = 0; c < 8; c++) begin
++        push_next(c, 1);
++      end
++    end
++    quiesce();
++    expect_flags(4'b1111, "rows drained and in-order traffic after the mismatch");
++    check_registers(32'h0000_00FF);
++
++    // STATUS_CLEAR clears its own lane only
++    for (int l = 0; l < 4; l++) begin
++      clear_flag(l, $urandom | 32'h1);
++      flags[l] = 1'b0;
++      expect_flags(flags, $sformatf("STATUS_CLEAR of lane %0d", l));
++    end
++
++    // set again, then cleared by a write of zero and cleared once more
++    for (int c = 0; c < 8; c++) begin
++      target[c] = {gen_seq[c][31:5] + 27'd2, 5'd0};
++      push_run(c, target[c], 32, ctx_salt[c]);
++    end
++    settle();
++    for (int l = 0; l < 4; l++) begin
++      push_run(l, target[l] + 32'(4 * l), 32 - 4 * l, ctx_salt[l] ^ 32'h0000_0100);
++    end
++    settle();
++    expect_flags(4'b1111, "keep-first mismatch after a clear");
++    for (int l = 0; l < 4; l++) begin
++      clear_flag(l, 32'd0);
++      clear_flag(l, 32'hFFFF_FFFF);
++    end
++    expect_flags(4'b0000, "STATUS_CLEAR with data 0, then again");
++
++    // no flag from equal bytes, overwrite, or a context switched to overwrite
++    set_policy(0, 1'b1);
++    for (int l = 0; l < 4; l++) begin
++      push_run(l, target[l], 32, (l == 0) ? ctx_salt[0] ^ 32'h0000_0200 : ctx_salt[l]);
++      push_run(l + 4, target[l + 4], 32, ctx_salt[l + 4] ^ 32'h0000_0300);
++    end
++    settle();
++    expect_mismatch_counts();
++    expect_flags(4'b0000, "equal and overwriting beats after the clear");
++    set_policy(0, 1'b0);
++    for (int c = 0; c < 8; c++) begin
++      push_run(c, ctx_head[c], int'(target[c] - ctx_head[c]), ctx_salt[c]);
++      gen_seq[c] = target[c] + 32;
++    end
++    quiesce();
++    check_registers(32'h0000_00FF);
++  endtask
++
++  // Core reset and ring reset, each alone, inside a held run
++  task automatic test_revb_resets();
++    longint    beats_start;
++    longint    ring_beats;
++    longint    sample_edge;
++    bit [31:0] value;
++    bit [3:0]  flags;
++    int        held_ctx;
++    int        held_lane;
++    int        lane;
++    int        tag;
++    int        cleared;
++
++    bench_reset();
++    for (int c = 0; c < 16; c++) begin
++      open_ctx(c, random_head(1'b1));
++    end
++    rotation_watch = 1'b1;
++    raise_flags(4'b1111, 32'h0000_0011);
++    expect_flags(4'b1111, "mismatch in every lane");
++
++    // core reset inside a held run, with traffic on other contexts
++    for (int c = 0; c < 8; c++) begin
++      push_behind_head(c, 64);
++    end
++    settle();
++    for (int c = 0; c < 8; c++) begin
++      push_head_row(c, 64);
++    end
++    for (int c = 12; c < 16; c++) begin
++      traffic_enable[c] = 1'b1;
++    end
++    traffic_run = 1'b1;
++    fork
++      traffic_loop(40, 4);
++      begin
++        wait_held(-1, 16);
++        traffic_run = 1'b0;
++      end
++    join
++    wait_held(-1, 16);
++    held_ctx = int'(egr_run_ctx);
++    held_lane = held_ctx % 4;
++    $display("revb resets: core reset after %0d beats of the held run of ctx %0d", egr_run.beats, held_ctx);
++    #0.3;
++    core_rst_n = 1'b0;
++    ing_queue.delete();
++    ing_flush = 1'b1;
++    for (int c = 0; c < 32; c++) begin
++      traffic_enable[c] = 1'b0;
++    end
++    expect_error(1'b1, lane_addr(held_lane, LANE_STATUS_CLEAR), 32'h1, ERR_CORE_RESET, "STATUS_CLEAR in core reset");
++    expect_error(1'b0, lane_addr(held_lane, LANE_STATUS), '0, ERR_CORE_RESET, "STATUS in core reset");
++    #0.37;
++    core_rst_n = 1'b1;
++    wait_core(12);
++    expect_flags(4'b0000, "after core reset");
++    check_registers('1);
++
++    // the hold ended with the reset, so every lane's beat leaves at once
++    for (int k = 1; k <= 4; k++) begin
++      open_ctx((held_lane + k) % 4, random_head(1'b1));
++      probe_beat((held_lane + k) % 4, "first beat after core reset inside a held run");
++    end
++    for (int c = 4; c < 16; c++) begin
++      open_ctx(c, random_head(1'b1));
++    end
++    for (int c = 0; c < 8; c++) begin
++      push_behind_head(c, 64);
++    end
++    settle();
++    for (int c = 0; c < 8; c++) begin
++      push_head_row(c, 64);
++    end
++    quiesce();
++    expect_runs_ended(32'h0000_00FF);
++
++    // STATUS_CLEAR cut by core reset
++    raise_flags(4'b1111, 32'h0000_0022);
++    expect_flags(4'b1111, "mismatch in every lane after core reset");
++    tag = claim_tag();
++    send_raw(tag, 1'b1, lane_addr(1, LANE_STATUS_CLEAR), 32'h5, sample_edge);
++    #1;
++    core_rst_n = 1'b0;
++    #45;
++    expect_reset_response(tag, 1'b1, lane_addr(1, LANE_STATUS_CLEAR), "STATUS_CLEAR cut by core reset");
++    core_rst_n = 1'b1;
++    wait_core(12);
++    expect_flags(4'b0000, "after a STATUS_CLEAR cut by core reset");
++
++    // ring reset inside a held run, with traffic on other contexts
++    for (int c = 0; c < 16; c++) begin
++      open_ctx(c, random_head(1'b1));
++    end
++    raise_flags(4'b1111, 32'h0000_0033);
++    expect_flags(4'b1111, "mismatch in every lane before ring reset");
++    for (int c = 0; c < 8; c++) begin
++      push_behind_head(c, 64);
++    end
++    settle();
++    for (int c = 0; c < 8; c++) begin
++      push_head_row(c, 64);
++    end
++    for (int c = 12; c < 16; c++) begin
++      traffic_enable[c] = 1'b1;
++    end
++    traffic_run = 1'b1;
++    fork
++      traffic_loop(40, 4);
++      begin
++        wait_held(-1, 16);
++        held_ctx = int'(egr_run_ctx);
++        beats_start = egress_beats_total;
++        #0.2;
++        ring_rst_n = 1'b0;
++        ready_watch = 1'b1;
++        #45;
++        ring_rst_n = 1'b1;
++        ring_beats = egress_beats_total - beats_start;
++        repeat (4) @(posedge ring_clk);
++        ready_watch = 1'b0;
++        wait_core(300);
++        traffic_run = 1'b0;
++      end
++    join
++    for (int c = 0; c < 32; c++) begin
++      traffic_enable[c] = 1'b0;
++    end
++    quiesce();
++    expect_runs_ended(32'h0000_00FF);
++    $display("revb resets: %0d egress beats during a 45 ns ring reset inside the held run of ctx %0d", ring_beats,
++             held_ctx);
++    if (ring_beats < 32) begin
++      fail($sformatf("egress carried %0d beats during a 45 ns ring reset inside the held run of ctx %0d, expected 32 at least",
++                     ring_beats, held_ctx));
++    end
++    expect_flags(4'b1111, "after ring reset");
++    check_registers('1);
++
++    // STATUS_CLEAR cut by ring reset at twelve points
++    cleared = 0;
++    flags = 4'b1111;
++    for (int i = 0; i < 12; i++) begin
++      lane = i % 4;
++      if (!flags[lane]) begin
++        raise_flags(4'(1 << lane), 32'h0000_0100 + 32'(i));
++        flags[lane] = 1'b1;
++      end
++      tag = claim_tag();
++      send_raw(tag, 1'b1, lane_addr(lane, LANE_STATUS_CLEAR), $urandom, sample_edge);
++      #(1.0 + 3.1 * i);
++      ring_rst_n = 1'b0;
++      #45;
++      ring_rst_n = 1'b1;
++      repeat (4) @(posedge ring_clk);
++      for (int l = 0; l < 4; l++) begin
++        reg_read(lane_addr(l, LANE_STATUS), value);
++        if (l != lane && value != {31'd0, flags[l]}) begin
++          fail($sformatf("lane %0d STATUS reads %08h after a ring reset that cut a STATUS_CLEAR of lane %0d, expected %08h",
++                         l, value, lane, {31'd0, flags[l]}));
++        end
++        if (l == lane && value[31:1] != '0) begin
++          fail($sformatf("lane %0d STATUS reads %08h after a ring reset that cut its STATUS_CLEAR", l, value));
++        end
++        if (l == lane && !value[0]) begin
++          cleared++;
++          flags[l] = 1'b0;
++          mismatch_clear_lo[l] = mismatch_lo[l];
++          mismatch_clear_hi[l] = mismatch_hi[l];
++        end
++      end
++    end
++    $display("revb resets: %0d of 12 STATUS_CLEAR writes cut by ring reset were completed", cleared);
++    check_registers('1);
++  endtask
++
    // MAIN
  
    initial begin : clocks
-@@ -3089,6 +3464,9 @@
+@@ -3089,6 +3810,9 @@
      probe_seen = 1'b0;
      probe_latency = 0;
      max_latency = 0;
@@ -421,11 +767,13 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3115,6 +3493,7 @@
+@@ -3115,6 +3839,9 @@
        "reopen":      test_reopen();
        "resets":      test_resets();
        "registers":   test_registers();
 +      "grant_hold":    test_grant_hold();
++      "mismatch_flag": test_mismatch_flag();
++      "revb_resets":   test_revb_resets();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
  

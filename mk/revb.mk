@@ -8,7 +8,7 @@ REVB_TREE    := $(REVB_DIR)/tree
 # leaves, so it goes last
 REVB_BENCH   := eco/bench_revb.patch
 REVB_PATCHES := $(filter-out $(REVB_BENCH),$(sort $(wildcard eco/*.patch))) $(wildcard $(REVB_BENCH))
-REVB_RUNS    := grant_hold
+REVB_RUNS    := grant_hold mismatch_flag revb_resets
 REVB_COPY    := rtl tb constraints
 REVB_INPUTS  := $(shell find $(REVB_COPY) -type f)
 
