@@ -380,3 +380,162 @@ We compared the egress traces with and without each mutant. For the last
 three they are the same in all 12 runs. For the first two we compared
 seven runs, and only ``test=gaps`` differs, in the cycles and the
 interleaving of the beats alone.
+
+Revision B
+----------
+
+The revision B bench is the top-level testbench with
+``eco/bench_status.patch`` and ``eco/bench_revb.patch`` applied. The
+additions were written from the Interface specification, section Revision
+B, without reading the RTL patches. ``make sim-revb`` applies every patch
+in ``eco/`` to a copy under the build folder, the revision B bench last,
+and runs the 12 runs above followed by three of its own.
+
+Two egress checks are added:
+
+- In every run, after an egress beat without ``egr_eor``, the next egress
+  beat must be of the same context and start where it ended, so the beats
+  of a drained run leave back to back.
+- In the directed steps of the three runs below, after the last beat of a
+  held run (two beats or more), the next egress beat may not skip a lane
+  that was waiting, counted round-robin from the lane after the held one.
+
+The bench cannot see a lane's offers, so we count a lane as waiting when
+one of its contexts has held the byte at its head for 64 cycles since its
+ingress transfer, and the lane has sent no egress beat for 24 cycles. This
+is safe only while ingress carries whole beats. Behind partial beats a
+beat can reach its lane more than 64 cycles after its transfer, so the
+rotation check is off in the random step of ``test=grant_hold``. With the
+check left on in that step, a debug copy of the bench on the revision B
+RTL of b7d5888 saw a beat of lane 1 transferred at cycle 7083 reach the
+lane's ``in_valid`` at cycle 7147, and the check failed at cycle 7151.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``test=grant_hold``
+     - Two 64-beat runs in every lane, all waiting at once, with the
+       rotation checked after each. Random pieces of 16 contexts under
+       egress backpressure. Spill beats of lanes 0 and 2 on the outbound
+       bus of a held run of lane 0, which must pause with lanes 1 and 3
+       waiting while spill goes on. ``egr_ready`` low for 300 cycles
+       inside a held run, during which 60 spill beats must leave. An
+       ``OPEN`` of the held context and a ``CLOSE`` of another context of
+       its lane inside the run, which must still leave 64 beats.
+   * - ``test=mismatch_flag``
+     - ``STATUS`` of all four lanes after each step: clear after equal
+       bytes under keep-first and other bytes under overwrite, set by a
+       one-byte keep-first mismatch in its own lane only, still set after
+       later traffic, cleared by ``STATUS_CLEAR`` of its own lane with
+       any write data, set again, and clear after overwrites, including
+       a context switched to overwrite.
+   * - ``test=revb_resets``
+     - Core reset inside a held run with traffic on other contexts: every
+       flag reads 0 after it, ``STATUS`` and ``STATUS_CLEAR`` answer
+       ``CORE_RESET`` during it, and a beat of each lane then leaves
+       within 20 cycles. Ring reset inside a held run: the hold stays,
+       egress carries at least 32 beats in the 45 ns pulse and every
+       flag keeps its value. ``STATUS_CLEAR`` cut by core reset, and by
+       ring reset at twelve points, where the other lanes must stay set.
+
+The waiting rule, 32 egress beats in a 45 ns ring reset and 60 spill beats
+in 300 cycles are our own choices. The following is stated by the specification
+but cannot be observed at the ports, so it is not checked:
+
+- The round-robin start at lane 0 after core reset. Ingress takes one beat
+  a cycle, so no two lanes can be made to offer their first beat in the
+  same cycle.
+- Whether a held lane stopped offering. The bench sees only egress idle
+  inside the run.
+- A count and a clear in the same cycle. A ``STATUS_CLEAR`` cut by ring
+  reset may or may not have reached the core, so either value of its own
+  lane's flag is accepted.
+
+``make sim-revb`` at commit 2ee0699 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time (s)
+   * - ``test=workload``
+     - passes
+     - 0.96
+   * - ``test=one_context``
+     - passes
+     - 0.83
+   * - ``test=gaps``
+     - fails
+     - 0.44
+   * - ``test=overlap``
+     - passes
+     - 0.38
+   * - ``test=window``
+     - passes
+     - 0.55
+   * - ``test=malformed``
+     - passes
+     - 0.29
+   * - ``test=stalls``
+     - passes
+     - 0.78
+   * - ``test=latency``
+     - passes
+     - 1.35
+   * - ``test=duplicate``
+     - passes
+     - 0.73
+   * - ``test=reopen``
+     - passes
+     - 0.85
+   * - ``test=resets``
+     - passes
+     - 1.50
+   * - ``test=registers``
+     - passes
+     - 3.81
+   * - ``test=grant_hold``
+     - passes
+     - 2.33
+   * - ``test=mismatch_flag``
+     - passes
+     - 0.60
+   * - ``test=revb_resets``
+     - passes
+     - 1.83
+
+``test=gaps`` fails at cycle 6618: a beat of lane 2 behind six partial
+beats into lane 1, which drains a 64-beat run, left after 84 cycles against
+the limit of 40 under Rules the specification leaves open. That limit was
+set for the beat-by-beat merge of revision A. Under the grant hold the
+beat waits for the rest of the run, which the Interface specification
+allows (section Revision B, at most 192 beats of other lanes). The run
+stays in the list as a miss until the limit is set for revision B.
+
+Figures from the same runs:
+
+- The held run of ctx 0 with spill beats on its bus took 118 cycles for 64
+  beats, with egress idle in 54 of them while another lane waited and 54
+  spill beats leaving meanwhile.
+- The ``OPEN`` of ctx 1 was sent at cycle 31792, inside its held run, and
+  answered at 32121. The run still left 64 beats.
+- Egress carried 45 beats during the 45 ns ring reset.
+- 9 of the 12 ``STATUS_CLEAR`` writes cut by ring reset were completed.
+
+With revision A's RTL and both bench patches of 2ee0699, all three runs
+fail:
+``test=grant_hold`` at cycle 1531 on a beat of lane 1 inside a run of
+lane 0, and ``test=mismatch_flag`` and ``test=revb_resets`` on lane 0
+``STATUS`` reading 0 after a keep-first mismatch (cycles 1590 and 1107).
+The checks that revision A does not reach were each seen to fail once on
+revision B with a fault put into a scratch copy of the bench of 2ee0699,
+which was not kept. The faults were a beat seen 32 bytes late inside a run, the rotation
+expected in the wrong direction, spill held low during the held run or
+during the egress stall, the overwrite contexts left at keep-first in the
+design, a clear sent to the next lane, every flag cleared before the
+later-traffic and ring-reset reads, another lane cleared after the ring
+reset that cut a clear, egress held low across the ring reset or after the
+core reset, and a wrong run length or flag value expected.
