@@ -476,11 +476,33 @@ beat of the new flow. The classifier must not send beats of context ``c``
 between the write and its response; it sends the new flow's beats after
 the response.
 
+After it issues the write, the classifier may go on sending beats of every
+other context, and they are handled as usual. It issues the write only
+once its last beat of ``c`` has been transferred, because a beat that
+still waits for ``ing_ready`` when the write goes out can be accepted on
+either side of the epoch change. The old flow's last run must end with
+``ing_eor``, or the new flow's first beat could continue it (see below).
+Every beat of ``c`` accepted before the write is dropped, even one that
+still waits at the entrance of a full ingress buffer when the write
+arrives.
+
 An ``OPEN`` or ``CLOSE`` takes effect in the aligner only after every beat
 accepted before the write has been tagged, and in the lane only after the
 context's drained run in progress has sent its last beat, so a drained run
 is never cut. A beat's epoch is the one in force when its ingress run
 started, so a run that continues across a re-open is dropped as stale.
+
+While the write waits for the drained run, the lane takes no further beat
+into its pipeline, so only the beats already inside it (at most three) can
+delay the drain. When the top grants each drain offer in the cycle after
+it, the lane offers the run's last beat at most ``r + 7`` cycles after the
+first grant it receives once the write has arrived, where ``r`` is the
+number of the run's beats not yet offered at that grant. The first new
+offer comes two cycles after that grant and the rest follow one a cycle,
+which gives ``r + 1``, and each beat still in the pipeline can hold a
+payload bank for two cycles. A run with beats left to offer waits for the
+top's grants, and the write's response with it, for as long as egress is
+held off.
 
 Beats for a closed context are dropped and counted in ``STALE_BEATS``.
 ``BEATS[l]`` reads 0 after a close, which discards the bytes held.
@@ -597,7 +619,11 @@ testbench accepts either.
        that arrive later leave in a later run, and a byte already
        delivered is dropped, never delivered twice.
    * - A beat and the drain on one payload bank
-     - No visible effect beyond the extra cycle of the beat.
+     - No visible effect beyond the extra cycle of the beat. The drain
+       waits at most two cycles in a row for a bank, since a
+       read-modify-write keeps its bank for both of its cycles and a later
+       beat that needs the bank while the drain waits takes the extra
+       cycle instead.
    * - A ``CTRL`` policy write and beats of its context in flight
      - Order free: a beat already inside the lane may use the old or the
        new policy. Beats accepted after the write response use the new one.
