@@ -208,6 +208,13 @@ module tre_lane_tb;
   int  max_spill_offers = 0;
   int  first_req_cycle = -1;
   int  first_out_cycle = -1;
+  int  drain_budget = -1;          // drain grants left before a stall, -1 for no limit
+  int  drain_requests = 0;
+  int  last_offer_cycle = 0;       // offer flagged as the last of its run
+  int  last_offer_index = 0;
+  int  drain_lasts = 0;
+  bit  resume_watch = 0;
+  int  resume_grant_cycle = -1;    // first drain grant after resume_watch was set
 
   always @(negedge clk) begin
     int kind;
@@ -215,10 +222,13 @@ module tre_lane_tb;
     out_drain_grant <= 1'b0;
     out_spill_grant <= 1'b0;
     // offers seen in earlier cycles may be granted now
-    if (drain_offers > 0 && !drain_stall && (spill_offers == 0 || spill_stall || cycle % 2 == 0)) begin
+    if (drain_offers > 0 && !drain_stall && drain_budget != 0 &&
+        (spill_offers == 0 || spill_stall || cycle % 2 == 0)) begin
       kind = 0;
       out_drain_grant <= 1'b1;
       drain_offers--;
+      if (resume_watch && resume_grant_cycle < 0) resume_grant_cycle = cycle;
+      if (drain_budget > 0) drain_budget--;
     end else if (spill_offers > 0 && !spill_stall) begin
       kind = 1;
       out_spill_grant <= 1'b1;
@@ -239,6 +249,12 @@ module tre_lane_tb;
 
     if (out_drain_req) begin
       drain_offers++;
+      drain_requests++;
+      if (out_drain_last) begin
+        drain_lasts++;
+        last_offer_cycle = cycle;
+        last_offer_index = drain_requests;
+      end
       last_flags.push_back(out_drain_last);
       if (first_req_cycle < 0) first_req_cycle = cycle;
     end
@@ -412,6 +428,35 @@ module tre_lane_tb;
       if (dut.u_drain.drain_read) drain_reads++;
       if (dut.u_drain.run_valid && !dut.u_drain.take && dut.u_drain.room) drain_blocked++;
       if (dut.u_pipe.l3_valid && !dut.u_pipe.advance3) fill_waits++;
+    end
+  end
+
+  // BANK WAIT
+  // Cycles in a row in which the drain holds a beat and has room in its
+  // queue but takes nothing. Only the payload banks can hold it back then.
+  bit    bank_watch = 1'b0;
+  int    bank_wait = 0;
+  int    bank_wait_longest = 0;
+  int    bank_wait_first = 0;
+  string bank_wait_cause;
+  string bank_cause;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_drain.run_valid && dut.u_drain.room && !dut.u_drain.take) begin
+      if (bank_wait == 0) begin
+        bank_cause = $sformatf("ctx %0d slot %0d (bank %0d), merge_busy %0b merge_bank %0b, fill_busy %0b fill_bank %0b, direct_busy %0b",
+                               dut.u_drain.run_ctx, dut.u_drain.beat_slot, dut.u_drain.beat_slot[0],
+                               dut.u_drain.merge_busy, dut.u_drain.merge_bank, dut.u_drain.fill_busy,
+                               dut.u_drain.fill_bank, dut.u_drain.direct_busy);
+      end
+      bank_wait++;
+      if (bank_watch && bank_wait > bank_wait_longest) begin
+        bank_wait_longest = bank_wait;
+        bank_wait_first   = cycle - bank_wait + 1;
+        bank_wait_cause   = bank_cause;
+      end
+    end else begin
+      bank_wait = 0;
     end
   end
 
@@ -660,8 +705,10 @@ module tre_lane_tb;
     int          cycles;
     int          start_cycle;
     bit          reopen_done;
+    int          reopen_run_end_longest;
 
     reopen_done = 1'b0;
+    reopen_run_end_longest = 0;
     for (int c = 0; c < 8; c++) begin
       expect_head[c] = '0;
       epoch[c]       = '0;
@@ -955,6 +1002,169 @@ module tre_lane_tb;
     spill_stall = 1'b0;
     settle();
     check_counters("spill stalled", 1'b0);
+
+    // RE-OPEN WHILE ITS RUN DRAINS
+    // Context 2 drains a run of ten rows, with four more rows held behind a
+    // gap. After 0 to 5 grants the grants stop and context 2 is opened again
+    // at the same head, either while they stay stopped or as they resume,
+    // and with or without read-modify-writes of context 3 in flight.
+    open_ctx(3, 32'h0B00_0000, 1'b0);
+    for (int granted = 0; granted < 6; granted++) begin
+      for (int pause = 0; pause < 2; pause++) begin
+        for (int busy = 0; busy < 2; busy++) begin : reopen_case
+          logic [31:0] head;
+          logic [31:0] busy_row;
+          int          requests;
+          int          lasts;
+          int          offered;
+          int          left;
+          int          waited;
+          int          run_end;
+          int          ack_cycle;
+          string       grants_text;
+          string       traffic_text;
+
+          head     = 32'h0900_0000 + 32'((granted * 4 + pause * 2 + busy) * 32'h1_0000);
+          busy_row = 32'h0B00_0000 + 32'((granted * 4 + pause * 2 + busy + 1) * 64);
+          open_ctx(2, head, 1'b0);
+          for (int row = 1; row < 10; row++) send_range(2, head + 32'(32 * row), 32, 0);
+          send_range(2, head + 12 * 32, 4 * 32, 0);
+          if (busy) send_bytes(3, busy_row, busy_row, 0, 1'b1);
+          settle();
+
+          drain_budget = granted;
+          requests = drain_requests;
+          lasts    = drain_lasts;
+          send_range(2, head, 32, 0);
+          waited = 0;
+          while (drain_requests - requests < (granted + 4 < 10 ? granted + 4 : 10) && waited < 200) begin
+            @(negedge clk);
+            waited++;
+          end
+          repeat (10) @(negedge clk);
+          if (busy) begin
+            for (int i = 1; i <= 16; i++) send_bytes(3, busy_row + 32'(i), busy_row + 32'(i), 0, 1'b1);
+            repeat (3) @(negedge clk);
+          end
+
+          ack_cycle = -1;
+          fork
+            begin
+              logic [31:0] unused;
+              bit          error;
+              csr(1'b1, 8'h40 + 8'(4 * 2), head, unused, error);
+              if (error) fail("re-open: write of OPEN failed");
+              ack_cycle = cycle;
+            end
+          join_none
+          if (pause) begin
+            repeat (40) @(negedge clk);
+            if (ack_cycle >= 0) fail($sformatf("re-open: OPEN acknowledged in cycle %0d with the run unfinished", ack_cycle));
+          end
+          offered = drain_requests - requests;
+          left    = 10 - offered;
+          resume_grant_cycle = -1;
+          resume_watch = 1'b1;
+          drain_budget = -1;
+          waited = 0;
+          while ((ack_cycle < 0 || drain_requests - requests < 10) && waited < 500) begin
+            @(negedge clk);
+            waited++;
+          end
+          resume_watch = 1'b0;
+          settle();
+
+          run_end = last_offer_cycle - resume_grant_cycle;
+          grants_text  = pause ? "stopped for 40 cycles" : "resumed at once";
+          traffic_text = busy ? "read-modify-writes in flight" : "no other beats";
+          $display("re-open: %0d of 10 beats granted, %0d offered, grants %s, %s: last beat offered %0d cycles after the first grant, OPEN answered %0d cycles after it",
+                   granted, offered, grants_text, traffic_text, run_end, ack_cycle - last_offer_cycle);
+          if (drain_requests - requests != 10 || drain_lasts - lasts != 1 || last_offer_index - requests != 10) begin
+            fail($sformatf("re-open: run of %0d offers with %0d flagged last, the last flag on offer %0d, expected 10, 1 and 10",
+                           drain_requests - requests, drain_lasts - lasts, last_offer_index - requests));
+          end
+          if (ack_cycle <= last_offer_cycle) begin
+            fail($sformatf("re-open: OPEN answered in cycle %0d, before the run's last offer in cycle %0d", ack_cycle, last_offer_cycle));
+          end
+          if (left > 0 && run_end > reopen_run_end_longest) reopen_run_end_longest = run_end;
+          if (left > 0 && run_end > left + 7) begin
+            fail($sformatf("re-open: last beat offered %0d cycles after the first grant with %0d beats unoffered, limit %0d",
+                           run_end, left, left + 7));
+          end
+          if (expect_head[2] != head + 10 * 32) begin
+            fail($sformatf("re-open: old flow drained up to %h, expected %h", expect_head[2], head + 10 * 32));
+          end
+
+          // the old flow's held rows go with the write
+          for (int row = 12; row < 16; row++) begin
+            for (int i = 0; i < 32; i++) stored_byte.delete(key(2, head + 32'(32 * row + i)));
+          end
+          expect_head[2] = head;
+          epoch[2]++;
+          send_range(2, head, 12 * 32, 1);
+          settle();
+          check_drained(2, head + 12 * 32, "re-open, new flow behind the old rows");
+          send_range(2, head + 12 * 32, 4 * 32, 1);
+          settle();
+          check_drained(2, head + 16 * 32, "re-open, new flow");
+        end
+      end
+    end
+    $display("FIGURE lane_reopen_run_end_cycles %0d", reopen_run_end_longest);
+    check_counters("re-open while draining");
+
+    // BANK WAIT BEHIND READ-MODIFY-WRITES
+    // Single-byte runs of contexts 5 and 6 alternate in even rows that
+    // already hold a byte, so each one reads and writes payload bank 0.
+    // Context 4 gets its head row among them, with seven complete rows
+    // behind it, so its run starts on the same bank.
+    begin : bank_wait_case
+      logic [31:0] head_drain;
+      logic [31:0] head_first;
+      logic [31:0] head_second;
+
+      head_drain  = 32'h0500_0000;
+      head_first  = 32'h0600_0000;
+      head_second = 32'h0700_0000;
+      open_ctx(4, head_drain, 1'b0);
+      open_ctx(5, head_first, 1'b0);
+      open_ctx(6, head_second, 1'b0);
+      for (int row = 1; row < 8; row++) send_range(4, head_drain + 32'(32 * row), 32, 0);
+      for (int row = 2; row <= 4; row += 2) begin
+        send_bytes(5, head_first + 32'(32 * row), head_first + 32'(32 * row), 0, 1'b1);
+        send_bytes(6, head_second + 32'(32 * row), head_second + 32'(32 * row), 0, 1'b1);
+      end
+      settle();
+
+      bank_wait_longest = 0;
+      bank_watch = 1'b1;
+      for (int row = 2; row <= 4; row += 2) begin
+        for (int i = 1; i < 32; i++) begin
+          send_bytes(5, head_first + 32'(32 * row + i), head_first + 32'(32 * row + i), 0, 1'b1);
+          send_bytes(6, head_second + 32'(32 * row + i), head_second + 32'(32 * row + i), 0, 1'b1);
+          if (row == 2 && i == 4) send_range(4, head_drain, 32, 0);
+        end
+      end
+      settle();
+      bank_watch = 1'b0;
+      $display("FIGURE lane_bank_wait_cycles %0d", bank_wait_longest);
+      if (bank_wait_longest > 2) begin
+        fail($sformatf("bank wait: the drain waited %0d cycles for its bank from cycle %0d, limit 2 (at its start %s)",
+                       bank_wait_longest, bank_wait_first, bank_wait_cause));
+      end
+      check_drained(4, head_drain + 8 * 32, "bank wait");
+
+      for (int row = 0; row < 4; row++) begin
+        if (row != 2) begin
+          send_range(5, head_first + 32'(32 * row), 32, 0);
+          send_range(6, head_second + 32'(32 * row), 32, 0);
+        end
+      end
+      settle();
+      check_drained(5, head_first + 5 * 32, "bank wait, first partial context");
+      check_drained(6, head_second + 5 * 32, "bank wait, second partial context");
+      check_counters("bank wait");
+    end
 
     if (spill_expect.size() != 0) fail("expected spill beats did not leave");
     $display("retirement checks: %0d takes during a merge, %0d during an L3 write, %0d rows made complete behind the head",
