@@ -2,7 +2,8 @@
 
 SIM_DIR       ?= $(BUILD)/sim
 SIM_PERIOD_NS := 0.941
-SIM_RUNS      := workload one_context gaps overlap window malformed stalls latency duplicate reopen resets registers
+SIM_RUNS      := workload one_context gaps overlap window malformed stalls latency duplicate reopen reopen_drain \
+                 reopen_queued resets registers
 SIM_TB        := tb/tre_tb_pkg.sv tb/tre_tb.sv
 SIM_DESIGN    ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) \
                  $(sort $(wildcard rtl/aligner/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
@@ -24,9 +25,9 @@ sim: $(SIM_DIR)/verilator/Vtre_tb
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|Assertion failed|\$$error' $(SIM_DIR)/$$run.log; then \
-	    printf '%-12s pass %6.2f s\n' $$run $$seconds; \
+	    printf '%-14s pass %6.2f s\n' $$run $$seconds; \
 	  else \
-	    printf '%-12s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -E 'BENCH FAIL|%Error|Assertion' $(SIM_DIR)/$$run.log)"; \
+	    printf '%-14s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -E 'BENCH FAIL|%Error|Assertion' $(SIM_DIR)/$$run.log)"; \
 	    failed=1; \
 	  fi; \
 	done; \

@@ -171,6 +171,11 @@ module tre_tb;
   bit        traffic_enable[32];
   bit        traffic_run;
 
+  // egress log of one context
+  int        log_ctx;
+  bit [31:0] log_seq[$];
+  bit        log_eor[$];
+
   // latency probe
   int        probe_ctx;
   bit        probe_seen;
@@ -861,6 +866,10 @@ module tre_tb;
       last_activity_cycle = cycle;
     end
     if (core_rst_n && egr_valid && egr_ready) begin
+      if (int'(egr_ctx) == log_ctx) begin
+        log_seq.push_back(egr_seq);
+        log_eor.push_back(egr_eor);
+      end
       model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
     end
     if (core_rst_n && spl_valid && spl_ready) begin
@@ -2505,6 +2514,154 @@ module tre_tb;
     check_registers(32'h0000_00FF);
   endtask
 
+  // Re-open of a context whose drained run is held up by egress part-way
+  task automatic test_reopen_drain();
+    bit [31:0] head;
+    bit        answered;
+
+    bench_reset();
+    open_ctx(0, random_head(1'b1));
+    open_ctx(1, random_head(1'b1));
+    head = gen_seq[1];
+
+    // two beats of lane 0 take egress space first
+    egr_mode = 1;
+    push_next(0, 1);
+    push_next(0, 1);
+    wait_ingress_sent();
+    wait_core(40);
+
+    // rows 1 to 9 and 12 to 15 wait for row 0, which starts a run of ten
+    push_run(1, head + 32, 9 * 32, ctx_salt[1]);
+    push_run(1, head + 12 * 32, 4 * 32, ctx_salt[1]);
+    wait_ingress_sent();
+    wait_core(40);
+    log_ctx = 1;
+    log_seq.delete();
+    log_eor.delete();
+    push_run(1, head, 32, ctx_salt[1]);
+    wait_ingress_sent();
+    wait_core(60);
+
+    // the open waits for the run, which waits for egress
+    answered = 1'b0;
+    fork
+      begin
+        open_ctx(1, head);
+        answered = 1'b1;
+      end
+      begin
+        wait_core(400);
+        if (answered) begin
+          fail("OPEN answered while its context's drained run was held up by egress");
+        end
+        egr_mode = 0;
+      end
+    join
+    quiesce();
+
+    if (log_seq.size() != 10) begin
+      fail($sformatf("the old flow's run left as %0d egress beats, expected 10", log_seq.size()));
+    end
+    foreach (log_seq[i]) begin
+      if (log_seq[i] != head + 32'(32 * i) || log_eor[i] != (i == 9)) begin
+        fail($sformatf("old flow's beat %0d: seq %08h eor %0d, expected seq %08h eor %0d", i, log_seq[i], log_eor[i],
+                       head + 32'(32 * i), i == 9));
+      end
+    end
+    log_ctx = -1;
+
+    // the new flow over the same sequence numbers, with the old rows 12 to 15
+    // still in the payload banks
+    push_run(1, head + 32, 11 * 32, ctx_salt[1]);
+    wait_ingress_sent();
+    wait_core(40);
+    run_expect[1] = 12;
+    push_run(1, head, 32, ctx_salt[1]);
+    quiesce();
+    if (ctx_head[1] != head + 12 * 32) begin
+      fail($sformatf("new flow delivered up to %08h, expected %08h", ctx_head[1], head + 12 * 32));
+    end
+    push_run(1, head + 13 * 32, 3 * 32, ctx_salt[1]);
+    wait_ingress_sent();
+    wait_core(40);
+    run_expect[1] = 4;
+    push_run(1, head + 12 * 32, 32, ctx_salt[1]);
+    gen_seq[1] = head + 16 * 32;
+    quiesce();
+    check_registers(32'h0000_0003);
+  endtask
+
+  // Re-open of a context whose old beats were accepted but still wait at the
+  // entrance of a full ingress buffer
+  task automatic test_reopen_queued();
+    bit [31:0] head;
+    bit [31:0] level;
+    bit [31:0] stale_before;
+
+    bench_reset();
+    reg_write(ADDR_FILL_THRESHOLD, 32'd120);
+    open_ctx(0, random_head(1'b1));
+    open_ctx(1, random_head(1'b1));
+    open_ctx(2, random_head(1'b1));
+    open_ctx(6, random_head(1'b1));
+    head = gen_seq[2];
+
+    // Both outputs held. Beats beyond the window of ctx 1 stop lane 1, and
+    // the ingress buffer fills behind them.
+    egr_mode = 1;
+    spl_mode = 1;
+    push_run(1, {gen_seq[1][31:5] + 27'd70, 5'd0}, 200 * 32, ctx_salt[1]);
+    for (int i = 0; i < 6; i++) begin
+      push_beat(2, head + 32'(32 * i), 32, 1'b1, ctx_salt[2]);
+    end
+    wait_core(600);
+    if (ing_ready || !ing_fill_warn) begin
+      fail($sformatf("ingress buffer not full behind lane 1: ing_ready %0d, ing_fill_warn %0d", ing_ready, ing_fill_warn));
+    end
+
+    // Spill lets one beat through now and then, until the last beat of ctx 2
+    // is accepted into the full buffer's entrance.
+    spl_mode = 2;
+    spl_percent = 5;
+    wait_ctx_sent(2);
+    spl_mode = 1;
+    spl_percent = 100;
+    wait_core(200);
+    reg_read(ADDR_FILL_LEVEL, level);
+    $display("reopen_queued: FILL_LEVEL %0d with the old beats of ctx 2 accepted", level);
+    if (level < 120 || !ing_fill_warn) begin
+      fail($sformatf("ingress buffer not full at the re-open: FILL_LEVEL %0d, ing_fill_warn %0d", level, ing_fill_warn));
+    end
+    reg_read(lane_addr(2, LANE_STALE_BEATS), stale_before);
+
+    // beats of other contexts follow the write before its response
+    model_change(2, 1'b1, head);
+    ctx_salt[2] = $urandom;
+    gen_seq[2] = head;
+    fork
+      reg_write(ADDR_OPEN + 16'(4 * 2), head);
+      begin
+        wait_core(10);
+        push_next(0, 3);
+        push_next(6, 3);
+      end
+    join
+
+    // none of the old beats was on its way to egress
+    old_valid[2] = 1'b0;
+    push_next(2, 6);
+    spl_mode = 0;
+    egr_mode = 0;
+    quiesce();
+    if (ctx_head[2] != head + 6 * 32) begin
+      fail($sformatf("new flow of ctx 2 delivered up to %08h, expected %08h", ctx_head[2], head + 6 * 32));
+    end
+    expect_reg(lane_addr(2, LANE_STALE_BEATS), stale_before + 6, "lane 2 STALE_BEATS");
+    reg_write(ADDR_FILL_THRESHOLD, FILL_THRESHOLD_RESET);
+    check_registers(32'h0000_0047);
+  endtask
+
   task automatic send_raw(int tag, bit write, bit [15:0] addr, bit [31:0] data, output longint sample_edge);
     longint sent;
     sent = ring_sent_count;
@@ -3067,6 +3224,7 @@ module tre_tb;
     probe_seen = 1'b0;
     probe_latency = 0;
     max_latency = 0;
+    log_ctx = -1;
     traffic_run = 1'b0;
     for (int c = 0; c < 32; c++) begin
       ctx_salt[c] = '0;
@@ -3091,6 +3249,8 @@ module tre_tb;
       "latency":     test_latency();
       "duplicate":   test_duplicate();
       "reopen":      test_reopen();
+      "reopen_drain": test_reopen_drain();
+      "reopen_queued": test_reopen_queued();
       "resets":      test_resets();
       "registers":   test_registers();
       default:       fail($sformatf("unknown test %s", test_name));
