@@ -168,8 +168,10 @@ run records under ``runs/``.
      - ``make own-checks`` on the routed databases; after the first clock
        tree pass both cores grew (lane 49.1% after its tree)
 
-A second reading of the plan raised three more cases. Each was run on the
-design as it stood, and each held, so the design was left alone.
+A second reading of the plan raised three more cases (R1 to R3), and a
+later review of the plan three more (R4 to R6). Each was run on the design
+as it stood. R5 fails there and is open. The others held, so the design
+was left alone for them.
 
 .. list-table::
    :header-rows: 1
@@ -208,3 +210,58 @@ design as it stood, and each held, so the design was left alone.
        the copy writes nothing visible.
      - lane bench (``make unit-lane``), directed sequences and three
        assertions, each seen to fire on a broken copy
+   * - R4
+     - A context is opened again while its lane drains a run of ten beats
+       of it, four of them granted and egress held. If the open took
+       effect at once, the run would end without ``egr_eor``, and rows of
+       the old flow held behind a gap could leave as the new flow's bytes.
+       Revision B holds the egress grant until a run's last beat, so a run
+       that never ends would stop egress for good.
+     - The lane applies the open only after the run's last offer and takes
+       no beat into its pipeline while the open waits. The run ends with
+       its ``egr_eor`` beat, and the open then clears the held rows. With
+       every offer granted at the earliest, the last beat was offered at
+       most 12 cycles after the first grant, with six beats not yet
+       offered, against the bound of 13 in the Interface specification
+       (Opening and closing a context). This is ``FIGURE
+       lane_reopen_run_end_cycles 12`` of the lane bench at 34cce4b.
+     - lane bench (``make unit-lane``), 0 to 5 of the ten beats granted,
+       grants held or resumed at the write, with and without
+       read-modify-writes in flight, and ``make -C tb/unit/lane
+       reopen-mutants``; bench run ``test=reopen_drain``
+   * - R5
+     - Single-byte runs of two contexts of a lane alternate in even rows
+       that already hold bytes, so each one is a read-modify-write of
+       payload bank 0. A third context of the lane has eight complete rows
+       from an even head row. If the write pipeline always has the bank
+       first, the drain waits for as long as the single-byte runs keep
+       coming.
+     - Fails on the design as it stands. The drain waits 231 cycles for
+       bank 0, from cycle 15,779 of the lane bench at 34cce4b until the
+       single-byte runs end, against the two cycles in the Interface
+       specification (Requests that meet). It waits with the first beat of
+       context 4's run on slot 0. A count added to the bench for one run
+       found ``fill_busy`` set for bank 0 in 230 of the 231 cycles, in 115
+       of them while the beat in L3 waited for the merge in L4, so the
+       bank is never free between two read-modify-writes. The case stays
+       in as a failing check until the lane is changed.
+     - lane bench (``make unit-lane``), which fails on it
+       (``FIGURE lane_bank_wait_cycles 231``)
+   * - R6
+     - Beats of a context's old flow, each a run of one beat, are accepted
+       while egress and spill are held and the ingress buffer is full, and
+       the last of them wait at its entrance when an ``OPEN`` of the
+       context arrives. Egress alone cannot fill the buffer, because beats
+       beyond a full window go to spill. If the epoch were taken where a
+       run enters the buffer, these beats would carry the new epoch and
+       leave as the new flow's bytes.
+     - The aligner stamps every beat with its context's epoch in the cycle
+       after the top's port register, ahead of its receive buffer, so a
+       beat accepted before the write keeps the old epoch however long it
+       waits. All six old beats were dropped, and the new flow's beats
+       over the same sequence numbers left with their own bytes
+       (``test=reopen_queued`` at 5570327, ``FILL_LEVEL`` 127 at the
+       write). A probe added for one run found two of the old beats in the
+       aligner's receive buffer at the write. An aligner that takes the
+       epoch where a run enters the buffer fails the run.
+     - bench run ``test=reopen_queued``

@@ -5,7 +5,10 @@ The top-level testbench ``tre_tb`` (``tb/tre_tb.sv`` with the package
 ``tb/tre_tb_pkg.sv``) drives ``tre_top`` at its ports only. It was written
 from the Interface specification alone, without reading the RTL, so that a
 misreading of the specification by the RTL does not carry over into the
-checks. ``make sim`` builds it with Verilator and runs every run below.
+checks. The runs ``test=reopen_drain`` and ``test=reopen_queued`` came
+later, for two cases of a plan review, and were written with the RTL at
+hand. They too use the ports only. ``make sim`` builds the bench with
+Verilator and runs every run below.
 
 Testbench
 ---------
@@ -177,6 +180,24 @@ covers.
        other data. A close with beats sent to the closed context, a
        re-open, and 17 opens of one context to wrap its epoch.
      - O5, L1
+   * - ``test=reopen_drain``
+     - An ``OPEN`` of a context while egress holds back a ten-beat drained
+       run of it, behind two beats of another lane. No response may come
+       while egress is held, the old run must leave as ten beats with
+       ``egr_eor`` on the last, and the new flow over the same sequence
+       numbers must drain as a run of exactly twelve beats, up to the old
+       flow's rows held behind a gap, and then the rest.
+     - R4
+   * - ``test=reopen_queued``
+     - Egress and spill held, and the ingress buffer filled behind beats
+       beyond the window of a context of lane 1. Six one-beat runs of a
+       context of lane 2 are then accepted while spill lets a beat through
+       now and then, so the last of them wait at the buffer's entrance.
+       The context is opened again at the same head, beats of two other
+       contexts follow the write, and the new flow's beats must leave with
+       their own bytes. No old beat may leave, and ``STALE_BEATS`` of
+       lane 2 must rise by exactly 6.
+     - R6
    * - ``test=resets``
      - Core reset in mid-traffic with five ring accesses during it, and a
        beat offered when ``ing_ready`` first rises. Two ``CORE_RESET``
@@ -203,8 +224,13 @@ covers.
        its copy, whole and partial, under both policies, then in-order rows
        up to 65 rows further on, so that the retired slot is reused. Checks
        in every cycle that the drain never takes a row that L3 or L4 is
-       writing, and that no row behind the head is made complete.
-     - O1, O5, L1
+       writing, and that no row behind the head is made complete. A
+       ten-beat run whose context is opened again after 0 to 5 grants,
+       against the run-end bound of the Interface specification.
+       Single-byte read-modify-writes of two contexts in bank 0 while a
+       third context's run waits for that bank, against the two-cycle
+       bound.
+     - O1, O5, L1, R4, R5
 
 Rules the specification leaves open
 -----------------------------------
@@ -246,7 +272,9 @@ Results
 -------
 
 ``make sim`` on the current RTL passes every run. The wall times are for
-the runs alone, after a build of about two minutes, and add up to 5.7 s.
+the runs alone, after a build of about two minutes, and the first twelve
+add up to 5.7 s. The two re-open runs were timed at 5570327 on a busier
+machine, where ``test=workload`` took 0.90 s.
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +312,12 @@ the runs alone, after a build of about two minutes, and add up to 5.7 s.
    * - ``test=reopen``
      - passes
      - 0.28
+   * - ``test=reopen_drain``
+     - passes
+     - 0.22
+   * - ``test=reopen_queued``
+     - passes
+     - 0.31
    * - ``test=resets``
      - passes
      - 0.64
@@ -306,6 +340,16 @@ Figures from the same runs:
 - With 100 spill beats held, the ingress buffer held 80 beats.
 - Single-byte runs of one context were accepted at one in every cycle.
 - ``ing_ready`` rose 4 cycles after ``core_rst_n``.
+- ``test=reopen_queued`` read ``FILL_LEVEL`` 127 when it issued the
+  ``OPEN`` (5570327).
+
+The lane bench (``make unit-lane``) at 34cce4b fails one check, the bank
+wait behind read-modify-writes (R5 in the Design review), so
+``make unit-lane`` fails. It prints ``FIGURE lane_bank_wait_cycles 231``
+against a limit of 2. Every other check of the bench passes. The re-open
+case prints ``FIGURE lane_reopen_run_end_cycles 12``, with six beats not
+yet offered (limit 13). Each mutant of ``make -C tb/unit/lane mutant
+retire-mutants reopen-mutants`` fires its check.
 
 Coverage
 ~~~~~~~~

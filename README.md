@@ -56,9 +56,11 @@ The top of commit 4aeb462 is routed to GDS (run route-top-1), with the
 partitions' own GDS inside it, but not signed off: this first pass left
 out all timing repair after the clock tree. The top of 2928bc4
 (route-top-2) is routed to GDS with repair at global route and none on
-the routed database. The RTL passes all 12 runs of
-the top-level testbench, the unit benches, the mutant and coverage bars,
-and the three cases of the second plan review.
+the routed database. The RTL passes all 14 runs of
+the top-level testbench, the mutant and coverage bars, and the cases R1 to
+R6 of the Design review except R5. The unit benches pass except for that
+case, the lane bench's bank wait, in which the drain waits 231 cycles for
+a payload bank against a limit of 2.
 
 This pass:
 
@@ -110,11 +112,15 @@ Open:
   from 2.94% to 39.8% with its denser M7 straps, whose connection to the
   aligner has not been read.
 - Revision B and the frozen-layer XOR.
+- The drain's wait for a payload bank behind read-modify-writes (R5),
+  which needs an RTL change. Until then `make unit-lane`, and with it CI,
+  fails.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
 22f7583) and the top's runs from trial-top-13 on were built from it, and
-no run since has called for an RTL change. A later change needs a reason
+no run since has called for an RTL change except the lane bench's bank
+wait case (R5). A later change needs a reason
 from a report, a review or a failing test, named in its commit and in
 `runs/`.
 
@@ -126,7 +132,7 @@ each, per level.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: what CI runs on every landing (see below) |
-| `make sim` | The top-level testbench, all 12 runs, with Verilator |
+| `make sim` | The top-level testbench, all 14 runs, with Verilator |
 | `make unit` | The unit benches of the lane, the aligner and the top's units |
 | `make model` | The Murphi models and the reference-model tests (outside CI) |
 | `make reset-sim` | Four-state reset simulation in Icarus of the top's RTL |
