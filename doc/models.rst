@@ -140,8 +140,9 @@ row, any mask, one of two values) is the beat in L1 in that cycle:
    * - L3
      - Second window test, bitmap write, full-beat payload write, or the
        payload read of a read-modify-write unless the write buffer holds
-       the row. L3 stalls when its bank is taken by the L4 write or by the
-       drain.
+       the row. L3 stalls when the L4 write takes its bank. It goes ahead
+       of the drain on a bank, except in the cycle after the drain waited
+       for that bank, when it stalls instead.
    * - L4
      - Payload write of the merged row, which also loads the write buffer.
    * - L5
@@ -152,8 +153,8 @@ row, any mask, one of two values) is the beat in L1 in that cycle:
 The tables are the bitmap, the row-valid bits, the drain's view of each row
 (summary bit and head-row mask), the payload banks, the write buffer and the
 bypass entry. The model has the same ownership and data checks as the
-message model, plus an error when L3 stalls for more than 2 cycles in a row.
-The search is complete and takes about 70 seconds.
+message model, plus an error when L3 stalls, or the drain waits for its
+bank, for more than 2 cycles in a row. The search is complete.
 
 Results
 -------
@@ -232,6 +233,15 @@ Pipeline, ``FORWARD_WAITS`` off
   the write buffer and retires row ``b`` while the L4 write of the third
   beat to row ``b`` is still pending, and that write then lands in a
   retired slot.
+
+Pipeline, ``DRAIN_AFTER_WAIT`` off
+  Keep-first, head at the start of row ``b``. Beats of row ``b`` are in L1
+  in cycle 1 (byte 0), cycle 2 (both bytes) and cycles 3, 5 and 6 (byte 1).
+  The drain sends byte 0 in cycle 5 and could send byte 1 from cycle 7 on,
+  but the last three beats pass L4 in cycles 7, 8 and 9, each merged from
+  the write buffer, and the drain waits for each of those writes. With the
+  rule on, the beat in L3 in cycle 8 holds and the drain sends byte 1 in
+  cycle 9.
 
 Message model, ``EPOCH_IN_ORDER`` off
   A beat of context ``c`` is accepted on ingress and is still ahead of the

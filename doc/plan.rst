@@ -137,7 +137,10 @@ Rules that keep the pipeline correct:
   writes in the same cycle.
 - A full new beat takes its payload bank ahead of the drain, and the
   drain waits one cycle instead, so no stall decision at L3 depends on the
-  drain.
+  drain's take in the same cycle.
+- A beat that would take a payload bank at L3 holds for one cycle when the
+  drain waited for that bank in the cycle before, so the drain waits at
+  most two cycles in a row for a bank.
 - A drained run's first beat uses the head-row mask as it was when the run
   was chosen. Bytes that arrive later go in the next run.
 - Beats whose epoch differs from the context's epoch are dropped. An open

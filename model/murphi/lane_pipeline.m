@@ -7,12 +7,14 @@ const
   BEAT_SPACE: 4;
   WINDOW: 2;            -- rows, so slot and bank are both beat[0]
   MAX_STALLS: 2;
+  MAX_DRAIN_WAITS: 2;
 
   -- Rules under test. Each can be switched off to show its counterexample.
   ROW_AFTER_WRITE: true;  -- row visible to the drain only once its payload write committed
   SECOND_TEST: true;      -- L3 tests the beat again against the head
   NEXT_HEAD: true;        -- that test sees the head as the drain moves it in the same cycle
   FORWARD_WAITS: true;    -- drain does not forward while L4 holds a newer write of the row
+  DRAIN_AFTER_WAIT: true; -- L3 gives its bank to a drain that waited in the last cycle
 
 type
   Seq: 0..SEQ_SPACE-1;
@@ -73,6 +75,7 @@ var
 
   gold: array [Seq] of Value;         -- ghost: bytes the policy keeps
   stalls: 0..MAX_STALLS;              -- ghost: cycles L3 has waited in a row
+  drain_waits: 0..MAX_DRAIN_WAITS;    -- cycles the drain has waited for its bank in a row
 
 -- HELPERS
 
@@ -126,7 +129,10 @@ var
   l1: Stage;
   previous_write: Written;
   drain: boolean;
+  wanted: boolean;
   forward: boolean;
+  l3_claim: boolean;
+  yield: boolean;
   drain_slot: Slot;
   drain_count: 0..BEAT_BYTES;
   drain_data: Bytes;
@@ -169,10 +175,37 @@ begin
   if forward then
     forward := write_buffer.beat = head_beat();
   endif;
+  wanted := drain;
   if drain & l4.valid & l4.beat % WINDOW = drain_slot then
     if (!forward & ROW_AFTER_WRITE) | (forward & FORWARD_WAITS) then
       drain := false;
     endif;
+  endif;
+
+  -- BANK BETWEEN L3 AND THE DRAIN
+  -- L3 claims the bank by the beat's type, before its second test. It goes
+  -- first unless the drain waited in the last cycle, and then it yields.
+  yield := DRAIN_AFTER_WAIT & drain_waits > 0;
+  l3_claim := false;
+  if l3.valid then
+    if l3.beat % WINDOW = drain_slot then
+      l3_claim := !(write_buffer.valid & write_buffer.beat = l3.beat);
+      if has(l3.mask, 0) & has(l3.mask, 1) & !l3.old[0] & !l3.old[1] then
+        l3_claim := true;
+      endif;
+    endif;
+  endif;
+  if drain & !forward & l3_claim & !yield then
+    drain := false;
+  endif;
+
+  if wanted & !drain then
+    if drain_waits = MAX_DRAIN_WAITS then
+      error "drain waited for its bank for too long";
+    endif;
+    drain_waits := drain_waits + 1;
+  else
+    drain_waits := 0;
   endif;
 
   drain_count := 0;
@@ -211,6 +244,9 @@ begin
       endif;
       if needs_bank then
         stall := (l4.valid & l4.beat % WINDOW = l3_slot) | (drain & !forward & drain_slot = l3_slot);
+      endif;
+      if yield & wanted & drain_slot = l3_slot then
+        stall := true;
       endif;
     endif;
   endif;
@@ -386,6 +422,7 @@ ruleset policy: boolean do
     last_write.valid := false;
     undefine gold;
     stalls := 0;
+    drain_waits := 0;
   end;
 endruleset;
 

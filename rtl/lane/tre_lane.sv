@@ -183,6 +183,7 @@ module tre_lane (
   logic                drain_read;
   logic                drain_bank;
   logic [7:0]          drain_addr;
+  logic                drain_wait;
   logic [1:0][255:0]   payload_rdata;
   logic                merge_busy;
   logic                merge_bank;
@@ -237,6 +238,7 @@ module tre_lane (
     .drain_read     (drain_read),
     .drain_bank     (drain_bank),
     .drain_addr     (drain_addr),
+    .drain_wait     (drain_wait),
     .payload_rdata  (payload_rdata),
     .merge_busy     (merge_busy),
     .merge_bank     (merge_bank),
@@ -301,6 +303,7 @@ module tre_lane (
     .drain_read    (drain_read),
     .drain_bank    (drain_bank),
     .drain_addr    (drain_addr),
+    .drain_wait    (drain_wait),
     .take_valid    (take_valid),
     .take_ctx      (take_ctx),
     .take_select   (take_select),

@@ -33,6 +33,7 @@ module tre_lane_drain (
   output logic                 drain_read,
   output logic                 drain_bank,
   output logic [7:0]           drain_addr,
+  output logic                 drain_wait,     // held off drain_bank in the last cycle
 
   // head update
   output logic                 take_valid,
@@ -199,6 +200,17 @@ module tre_lane_drain (
   assign drain_read = take && !hit_new && !hit_old;
   assign drain_bank = beat_slot[0];
   assign drain_addr = {run_ctx, beat_slot[5:1]};
+
+  // The beat at L3 yields drain_bank in the cycle after a wait. The beat
+  // of a waiting run does not change, so drain_bank is still the bank
+  // waited for.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_wait <= 1'b0;
+    end else begin
+      drain_wait <= run_valid && room && !take;
+    end
+  end
 
   logic [26:0] row_after;
 

@@ -39,6 +39,7 @@ module tre_lane_pipe (
   input  logic                 drain_read,
   input  logic                 drain_bank,
   input  logic [7:0]           drain_addr,
+  input  logic                 drain_wait,
   output logic [1:0][255:0]    payload_rdata,
   output logic                 merge_busy,
   output logic                 merge_bank,
@@ -451,6 +452,7 @@ module tre_lane_pipe (
   logic        l3_bank;
   logic        l3_act;
   logic        l3_direct;
+  logic        l3_yield;
 
   // Only the beat that left L3 in the last cycle can have written this row
   // since L2 read it.
@@ -466,7 +468,13 @@ module tre_lane_pipe (
   // bytes to the drain since then still takes its slot, and writes nothing
   // that the drain can see. A full new beat writes its bank ahead of the
   // drain, which waits instead, so that no stall decision here depends on
-  // the drain.
+  // the drain's take in the same cycle.
+  //
+  // A beat that would start on the bank the drain waited for in the last
+  // cycle holds for one cycle instead. Without it, read-modify-writes that
+  // follow each other on one bank keep the drain off it for good.
+  assign l3_yield = drain_wait && (drain_bank == l3_bank) && !l3_probe;
+
   always_comb begin
     if (!l3_valid) begin
       advance3 = 1'b1;
@@ -474,6 +482,8 @@ module tre_lane_pipe (
       advance3 = !l4_valid;
     end else if (!l3_write) begin
       advance3 = 1'b1;
+    end else if (l3_yield) begin
+      advance3 = 1'b0;
     end else if (!l3_rmw) begin
       advance3 = !l4_valid;
     end else begin
@@ -485,7 +495,7 @@ module tre_lane_pipe (
   assign l3_direct    = l3_act && l3_write && !l3_rmw;
   assign bitmap_write = l3_act && l3_write && l3_kept;
 
-  assign fill_busy   = l3_valid && l3_old_any;
+  assign fill_busy   = l3_valid && l3_old_any && !l3_yield;
   assign fill_bank   = l3_bank;
   assign direct_busy = l3_direct;
 
