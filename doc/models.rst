@@ -180,10 +180,16 @@ including the runs with each rule switched off and the 38 pytest tests.
      - no error
    * - ``lane_pipeline.m``
      - complete
-     - 2,387,280
-     - 31,034,640
-     - 73 s
+     - 4,101,576
+     - 53,320,488
+     - 203 s
      - no error
+
+The ``lane_pipeline.m`` row comes from ``make model-murphi-lane_pipeline
+MODEL_THREADS=3`` alone at commit 0aa0c81, after the drain's wait entered
+the model. At commit 5570327 the same run found 2,387,280 states in 102 s.
+On 3 threads the search now takes about two thirds of the 300 s limit of
+``make model``.
 
 Note that the bounded search does not give the same count every time. An
 earlier run of the same model found 24,102,045 states in 97 s, because the

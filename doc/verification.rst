@@ -301,10 +301,14 @@ Figures from the same runs:
   segments (limit 20). It left after 18 cycles before the top registered
   the lanes' offers and its outbound buses.
 - A beat of lane 2 behind six partial beats into a draining lane 1 left
-  after 20 cycles (limit 40).
+  after 23 cycles (limit 40) in ``test=gaps`` at commit 0aa0c81, and after
+  24 at 5570327.
 - With ``spl_ready`` low, egress carried 1,000 beats in 1,000 cycles.
 - With 100 spill beats held, the ingress buffer held 80 beats.
-- Single-byte runs of one context were accepted at one in every cycle.
+- In ``test=malformed`` at commit 0aa0c81, 252 single-byte runs of one
+  context were accepted in 400 cycles (limit 133), against 400 at 5570327.
+  The drain now takes the head row between these runs, and a beat at L3
+  gives it the bank for a cycle whenever it has waited.
 - ``ing_ready`` rose 4 cycles after ``core_rst_n``.
 
 Coverage
