@@ -336,6 +336,30 @@ out between the levels, because their drops add: 1.5% inside each
 partition and 1.5% at the top. SRAM power for IR is 1.4 mW for each
 ``fakeram_256x128`` and 0.6 mW for each ``fakeregfile_128x64``.
 
+The top's drop analysis sees a partition as one load at its centre, fed
+through its M6 pins from the top's M7 straps where they cross. The top's
+part of a block's drop is therefore the block's current times the
+resistance from the strap pins through the V6 arrays to the pins near
+the centre, and it falls with the number of straps over the block. The
+aligner is the hardest case:
+
+- It draws 31.27 mW at 0.7 V (sign-off power of dd229c2 on the workload),
+  44.7 mA on each rail, at 2.7 times the lane's power for its area. Its
+  nine M6 pins a rail are 0.288 um wide and 5.4 um apart.
+- With VDD straps every 10.8 um (route-top-1) the drop at its centre was
+  2.94%, 20.6 mV, so the path stood at about 0.46 ohm.
+- The top's 1.5% allows 10.5 mV, or 0.23 ohm. That needs at least twice
+  the straps, one every 5.4 um. We place them every 2.7 um, four times
+  the core grid's, which by the same scaling gives about 0.74%.
+- The straps keep the core grid's width of 0.544 um. Along a strap the
+  check sees no drop, because the whole strap is a supply pin, and at
+  0.64 mA a strap (44.7 mA over 70) the current is small.
+
+The block straps must be supply pins like the core grid's. On
+route-top-2 they stopped short of the core straps and were fed only from
+the channels, and the aligner dropped by 39.8%. With them as pins, the
+same database read 0.96% on VDD and 1.01% on VSS (``runs/top_closure.rst``).
+
 Spares and the metal-only revision
 ----------------------------------
 
@@ -366,9 +390,8 @@ Verification
 - The interface specification and a Python reference model come first.
 - Two Murphi models check the lane's message-level rules and its L1 to L5
   pipeline (see the model notes).
-- A self-checking top-level testbench, written from the specification by
-  an engineer who did not write the RTL, runs every case that the review
-  asked for. One run is the sustained workload that gives the throughput
+- A self-checking top-level testbench, written from the specification
+  apart from the RTL, runs every case that the review asked for. One run is the sustained workload that gives the throughput
   figure and the activity for power.
 - The machine's sign-off command judges function, logic, timing, layout
   and decks. Our own scripts cover scan shift through every chain, a
