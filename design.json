@@ -51,6 +51,8 @@
       "+test=latency",
       "+test=duplicate",
       "+test=reopen",
+   "+test=reopen_drain",
+   "+test=reopen_queued",
       "+test=resets",
       "+test=registers"
     ]
