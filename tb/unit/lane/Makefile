@@ -14,9 +14,8 @@ $(BUILD)/Vtre_lane_tb: tre_lane_tb.sv $(SOURCES)
 	verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tre_lane_tb --Mdir $(BUILD) -o Vtre_lane_tb tre_lane_tb.sv $(SOURCES)
 
-# The bench must fail on a lane that ignores keep-first. A byte that leaves
-# with the later value is looked for, because the bench as a whole also
-# fails on its bank wait case.
+# The bench must fail on a lane that ignores keep-first, with a byte that
+# leaves with the later value
 MUTANT := $(BUILD)/mutant
 
 mutant:
@@ -74,7 +73,7 @@ reopen_stop_EDIT    := -e 's/assign take  = run_valid \&\& !block;/assign take  
 reopen_stop_EXPECT  := register access not answered
 reopen_hold_FILE    := tre_lane_pipe.sv
 reopen_hold_EDIT    := -e 's/assign src_take = src_valid \&\& !hold \&\& !probe_go \&\& advance2;/assign src_take = src_valid \&\& !probe_go \&\& advance2;/'
-reopen_hold_EXPECT  := beats unoffered, limit
+reopen_hold_EXPECT  := while the OPEN waited
 
 reopen-mutants: reopen-apply reopen-rows reopen-stop reopen-hold
 

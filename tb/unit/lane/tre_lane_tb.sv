@@ -410,6 +410,28 @@ module tre_lane_tb;
     end
   end
 
+  // BEATS TAKEN WHILE AN OPEN WAITS
+  // A credit returns in the cycle after the lane takes a beat from its input
+  // buffer. The lane registers a request and decodes it a cycle later, so
+  // the beats taken in the two cycles after the write are not counted.
+  bit open_watch = 1'b0;
+  int open_seen = -1;              // cycle in which the watched write was sampled
+  int open_credits = 0;
+  int open_credit_first = -1;
+
+  always @(posedge clk) begin
+    if (open_watch && csr_valid && csr_write) begin
+      open_seen         = cycle;
+      open_credits      = 0;
+      open_credit_first = -1;
+    end else if (open_seen >= 0 && csr_ack) begin
+      open_seen = -1;
+    end else if (open_seen >= 0 && in_credit && cycle - open_seen >= 3) begin
+      open_credits++;
+      if (open_credit_first < 0) open_credit_first = cycle - open_seen;
+    end
+  end
+
   // EVENT COUNTS
   int probes = 0;
   int merges = 0;
@@ -706,9 +728,11 @@ module tre_lane_tb;
     int          start_cycle;
     bit          reopen_done;
     int          reopen_run_end_longest;
+    int          reopen_taken_most;
 
     reopen_done = 1'b0;
     reopen_run_end_longest = 0;
+    reopen_taken_most      = 0;
     for (int c = 0; c < 8; c++) begin
       expect_head[c] = '0;
       epoch[c]       = '0;
@@ -1007,7 +1031,9 @@ module tre_lane_tb;
     // Context 2 drains a run of ten rows, with four more rows held behind a
     // gap. After 0 to 5 grants the grants stop and context 2 is opened again
     // at the same head, either while they stay stopped or as they resume,
-    // and with or without read-modify-writes of context 3 in flight.
+    // and with or without read-modify-writes of context 3 in flight. The
+    // beats of context 3 still queued at the write must stay out of the
+    // pipeline until the write is answered.
     open_ctx(3, 32'h0B00_0000, 1'b0);
     for (int granted = 0; granted < 6; granted++) begin
       for (int pause = 0; pause < 2; pause++) begin
@@ -1048,6 +1074,7 @@ module tre_lane_tb;
           end
 
           ack_cycle = -1;
+          open_watch = 1'b1;
           fork
             begin
               logic [31:0] unused;
@@ -1072,13 +1099,14 @@ module tre_lane_tb;
             waited++;
           end
           resume_watch = 1'b0;
+          open_watch   = 1'b0;
           settle();
 
           run_end = last_offer_cycle - resume_grant_cycle;
           grants_text  = pause ? "stopped for 40 cycles" : "resumed at once";
           traffic_text = busy ? "read-modify-writes in flight" : "no other beats";
-          $display("re-open: %0d of 10 beats granted, %0d offered, grants %s, %s: last beat offered %0d cycles after the first grant, OPEN answered %0d cycles after it",
-                   granted, offered, grants_text, traffic_text, run_end, ack_cycle - last_offer_cycle);
+          $display("re-open: %0d of 10 beats granted, %0d offered, grants %s, %s: last beat offered %0d cycles after the first grant, OPEN answered %0d cycles after it, %0d beats taken while it waited",
+                   granted, offered, grants_text, traffic_text, run_end, ack_cycle - last_offer_cycle, open_credits);
           if (drain_requests - requests != 10 || drain_lasts - lasts != 1 || last_offer_index - requests != 10) begin
             fail($sformatf("re-open: run of %0d offers with %0d flagged last, the last flag on offer %0d, expected 10, 1 and 10",
                            drain_requests - requests, drain_lasts - lasts, last_offer_index - requests));
@@ -1090,6 +1118,11 @@ module tre_lane_tb;
           if (left > 0 && run_end > left + 7) begin
             fail($sformatf("re-open: last beat offered %0d cycles after the first grant with %0d beats unoffered, limit %0d",
                            run_end, left, left + 7));
+          end
+          if (open_credits > reopen_taken_most) reopen_taken_most = open_credits;
+          if (open_credits > 0) begin
+            fail($sformatf("re-open: %0d beats taken into the pipeline while the OPEN waited, the first credit %0d cycles after the write",
+                           open_credits, open_credit_first));
           end
           if (expect_head[2] != head + 10 * 32) begin
             fail($sformatf("re-open: old flow drained up to %h, expected %h", expect_head[2], head + 10 * 32));
@@ -1111,6 +1144,7 @@ module tre_lane_tb;
       end
     end
     $display("FIGURE lane_reopen_run_end_cycles %0d", reopen_run_end_longest);
+    $display("FIGURE lane_reopen_beats_taken %0d", reopen_taken_most);
     check_counters("re-open while draining");
 
     // BANK WAIT BEHIND READ-MODIFY-WRITES
