@@ -170,8 +170,8 @@ run records under ``runs/``.
 
 A second reading of the plan raised three more cases (R1 to R3), and a
 later review of the plan three more (R4 to R6). Each was run on the design
-as it stood. R5 fails there and is open. The others held, so the design
-was left alone for them.
+as it stood. R5 failed there, and commit 0aa0c81 changed the lane for it.
+The others held, so the design was left alone for them.
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +221,19 @@ was left alone for them.
        no beat into its pipeline while the open waits. The run ends with
        its ``egr_eor`` beat, and the open then clears the held rows. With
        every offer granted at the earliest, the last beat was offered at
-       most 12 cycles after the first grant, with six beats not yet
+       most 11 cycles after the first grant, with six beats not yet
        offered, against the bound of 13 in the Interface specification
-       (Opening and closing a context). This is ``FIGURE
-       lane_reopen_run_end_cycles 12`` of the lane bench at 34cce4b.
-     - lane bench (``make unit-lane``), 0 to 5 of the ten beats granted,
-       grants held or resumed at the write, with and without
-       read-modify-writes in flight, and ``make -C tb/unit/lane
+       (Opening and closing a context). No credit came back while the
+       write waited, although beats of another context were waiting at
+       the lane's input. These are ``FIGURE lane_reopen_run_end_cycles
+       11`` and ``FIGURE lane_reopen_beats_taken 0`` of the lane bench at
+       92077b9. A lane that keeps taking beats while the write waits now
+       ends the run at 13 cycles, exactly on the bound, and returns up to
+       12 credits in that time (``reopen-hold`` mutant at 92077b9).
+     - lane bench (``make unit-lane``), re-open case with 0 to 5 of the
+       ten beats granted, grants held or resumed at the write, with and
+       without read-modify-writes queued, and a count of the credits
+       returned while the write waits; ``make -C tb/unit/lane
        reopen-mutants``; bench run ``test=reopen_drain``
    * - R5
      - Single-byte runs of two contexts of a lane alternate in even rows
@@ -236,17 +242,19 @@ was left alone for them.
        from an even head row. If the write pipeline always has the bank
        first, the drain waits for as long as the single-byte runs keep
        coming.
-     - Fails on the design as it stands. The drain waits 231 cycles for
+     - Failed on the design as it stood. The drain waited 231 cycles for
        bank 0, from cycle 15,779 of the lane bench at 34cce4b until the
-       single-byte runs end, against the two cycles in the Interface
-       specification (Requests that meet). It waits with the first beat of
-       context 4's run on slot 0. A count added to the bench for one run
-       found ``fill_busy`` set for bank 0 in 230 of the 231 cycles, in 115
-       of them while the beat in L3 waited for the merge in L4, so the
-       bank is never free between two read-modify-writes. The case stays
-       in as a failing check until the lane is changed.
-     - lane bench (``make unit-lane``), which fails on it
-       (``FIGURE lane_bank_wait_cycles 231``)
+       single-byte runs ended, against the two cycles in the Interface
+       specification (Requests that meet). It waited with the first beat
+       of context 4's run on slot 0. A count added to the bench for one
+       run found ``fill_busy`` set for bank 0 in 230 of the 231 cycles, in
+       115 of them while the beat in L3 waited for the merge in L4, so the
+       bank was never free between two read-modify-writes. Commit 0aa0c81
+       fixed it. A beat at L3 now yields its payload bank for one cycle to
+       a drain that waited for it, and the drain waits 1 cycle against
+       the limit of 2 (``FIGURE lane_bank_wait_cycles 1``, lane bench at
+       0aa0c81).
+     - lane bench (``make unit-lane``), bank wait case
    * - R6
      - Beats of a context's old flow, each a run of one beat, are accepted
        while egress and spill are held and the ingress buffer is full, and
@@ -261,7 +269,8 @@ was left alone for them.
        waits. All six old beats were dropped, and the new flow's beats
        over the same sequence numbers left with their own bytes
        (``test=reopen_queued`` at 5570327, ``FILL_LEVEL`` 127 at the
-       write). A probe added for one run found two of the old beats in the
+       write). The run passes again at 92077b9, after the lane change of
+       0aa0c81. A probe added for one run found two of the old beats in the
        aligner's receive buffer at the write. An aligner that takes the
        epoch where a run enters the buffer fails the run.
      - bench run ``test=reopen_queued``

@@ -226,7 +226,8 @@ covers.
        in every cycle that the drain never takes a row that L3 or L4 is
        writing, and that no row behind the head is made complete. A
        ten-beat run whose context is opened again after 0 to 5 grants,
-       against the run-end bound of the Interface specification.
+       against the run-end bound of the Interface specification, with no
+       beat of another context taken in while the write waits.
        Single-byte read-modify-writes of two contexts in bank 0 while a
        third context's run waits for that bank, against the two-cycle
        bound.
@@ -256,6 +257,9 @@ chose them as follows, and each one is a check that can fail.
 - An aligned beat is stored in the lane as a whole. A run that fits in one
   aligned beat is therefore complete when the drain first sees its head
   byte, and leaves as one beat.
+- In the lane bench, a lane may still take a beat in each of the two
+  cycles after an ``OPEN`` request, while it decodes the request. From the
+  third cycle until ``csr_ack``, ``in_credit`` must stay low.
 
 Running
 -------
@@ -347,13 +351,17 @@ Figures from the same runs:
 - ``test=reopen_queued`` read ``FILL_LEVEL`` 127 when it issued the
   ``OPEN`` (5570327).
 
-The lane bench (``make unit-lane``) at 34cce4b fails one check, the bank
-wait behind read-modify-writes (R5 in the Design review), so
-``make unit-lane`` fails. It prints ``FIGURE lane_bank_wait_cycles 231``
-against a limit of 2. Every other check of the bench passes. The re-open
-case prints ``FIGURE lane_reopen_run_end_cycles 12``, with six beats not
-yet offered (limit 13). Each mutant of ``make -C tb/unit/lane mutant
-retire-mutants reopen-mutants`` fires its check.
+The lane bench (``make unit-lane``) passes at 92077b9. The bank wait
+behind read-modify-writes (R5 in the Design review) prints ``FIGURE
+lane_bank_wait_cycles 1`` against a limit of 2, where it printed 231 at
+34cce4b, before the lane change of 0aa0c81. The re-open case prints
+``FIGURE lane_reopen_run_end_cycles 11``, with six beats not yet offered
+(limit 13), and ``FIGURE lane_reopen_beats_taken 0``. Each mutant of
+``make -C tb/unit/lane mutant retire-mutants reopen-mutants`` fires its
+check at 92077b9. The ``reopen-hold`` mutant, a lane that keeps taking
+beats while an ``OPEN`` waits, now ends the run at 13 cycles, exactly on
+the bound. It is caught because it returns 11 or 12 credits while the
+write waits, in each of the 12 cases with beats of context 3 queued.
 
 Coverage
 ~~~~~~~~

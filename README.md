@@ -56,11 +56,10 @@ The top of commit 4aeb462 is routed to GDS (run route-top-1), with the
 partitions' own GDS inside it, but not signed off: this first pass left
 out all timing repair after the clock tree. The top of 2928bc4
 (route-top-2) is routed to GDS with repair at global route and none on
-the routed database. The RTL passes all 14 runs of
-the top-level testbench, the mutant and coverage bars, and the cases R1 to
-R6 of the Design review except R5. The unit benches pass except for that
-case, the lane bench's bank wait, in which the drain waits 231 cycles for
-a payload bank against a limit of 2.
+the routed database. The RTL of 0aa0c81 passes all 14 runs of the
+top-level testbench, the unit benches and the cases R1 to R6 of the
+Design review (runs at 92077b9). The coverage and mutant figures in the
+Verification notes predate that change.
 
 This pass:
 
