@@ -51,8 +51,6 @@
       "+test=latency",
       "+test=duplicate",
       "+test=reopen",
-   "+test=reopen_drain",
-   "+test=reopen_queued",
       "+test=resets",
       "+test=registers"
     ]

@@ -1,12 +1,15 @@
 # CI
 # Sign-off of sources, bench, coverage and mutants, the reference-model
-# tests, the unit benches, the four-state reset simulation, the lane through
-# global placement with its checks and kept nets, and early sign-off of
-# every level
+# tests, every run of the top-level testbench, the unit benches, the
+# four-state reset simulation, the lane through global placement with its
+# checks and kept nets, and early sign-off of every level
+#
+# Sign-off takes at most 12 bench runs, so the runs beyond them
+# (reopen_drain and reopen_queued) come from make sim.
 
 SIGNOFF_JOBS ?= 8
 
-ci: ci-model ci-function unit reset-sim ci-lane-place ci-kept-nets ci-early
+ci: ci-model ci-function sim unit reset-sim ci-lane-place ci-kept-nets ci-early
 	@echo "CI: every step passed"
 
 ci-model: model-test
