@@ -98,12 +98,7 @@ if {![info exists eco_hold_margin]} {
 if {$eco_repair_design} {
   repair_design -max_utilization $repair_utilization_limit
 }
-# A level may have setup repair take every violating endpoint in hand
-# (eco_repair_tns 100) instead of the worst fifth
-if {![info exists eco_repair_tns]} {
-  set eco_repair_tns 20
-}
-repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns $eco_repair_tns -max_buffer_percent 10 \
+repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_buffering
 

@@ -215,9 +215,6 @@ set groute_incremental 0
 set eco_repair 1
 set eco_sdc_on_spef 1
 set eco_repair_design 1
-# With the worst fifth only, 13 of 68 endpoints were taken and the scan
-# output of lane 2 was left at -85.5 ps (route-top-3)
-set eco_repair_tns 100
 
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair
