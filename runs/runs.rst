@@ -518,6 +518,16 @@ revision B checks in Hand-off views and revision B checks.
      - 387 after the first route
      - 0 (router, 14 passes)
      - 5,778.5 (the top's own cells)
+   * - route-top-3
+     - 9f40d3b (stages to placement with 19acebc's scripts), on clean-lane and clean-aligner, 10 threads
+     - top
+     - final database and GDS; ECO stage on; final report -84.4 setup at SS, +6.5 hold at FF; sign-off run top3-part: setup -17.5, output -85.5, hold met, IR 1.29%, port skew 109.5 ps (``runs/top_closure.rst``)
+     - -40.7 (global-route estimates)
+     - -83.1
+     - -10.1 (global-route estimates)
+     - 741 after the first route
+     - 0 (router, 10 passes; ECO route one round)
+     - 5,751.4 (the top's own cells)
 
 RTL freeze
 ----------

@@ -1,0 +1,299 @@
+Top closure, class by class
+===========================
+
+Route-top-2 (2928bc4) left the top with four classes of misses in its
+partial sign-off run: slack, electrical, clocks and ir. We read each
+class from the tool's reports, fixed it at its cause, and put every fix
+into one run, route-top-3. Its stages up to placement ran with the
+scripts of 19acebc and the rest with those of 9f40d3b, which differ only
+in a setting that the tree stage reads. The lane and the aligner are the
+signed-off databases of clean-lane and clean-aligner, with their views
+written again from them.
+
+Supply grid over the aligner
+----------------------------
+
+The sign-off drop analysis of route-top-2 read::
+
+    Worstcase IR drop: 2.79e-01 V
+    Percentage drop  : 39.79 %
+
+with the worst node on ``u_aligner`` at (107.0, 35.5) um, its centre. The
+analysis feeds each net from its top-level pins only and sees a hardened
+block as one load at its centre. The top's M7 straps over the aligner,
+every 2.7 um since d87c004, belong to the block's own grid, which pdngen
+does not make into pins. They ran from y = 12.63 to 57.20 um, while the
+core grid's pin straps stop at 11.81 um below the block and start again at
+60.55 um above it, so the aligner was fed only through the top's M6 in
+the channels.
+
+The fix (19acebc, ``flow/pdn.tcl``) adds the block grid's M7 straps to
+the supply pins, 70 a rail over the aligner. We checked it before the
+run on route-top-2's own database, with the analysis's script run by hand
+and those straps added to its sources. The derivation of pitch and width
+is in the plan, section Power grid and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M7 over the aligner
+     - VDD drop
+     - VSS drop
+     - Worst node
+   * - route-top-1 (4aeb462)
+     - core straps every 10.8 um, pins
+     - 2.94%
+     - not read
+     - ``u_aligner``
+   * - route-top-2 (2928bc4)
+     - block straps every 2.7 um, not pins
+     - 39.80%
+     - 39.78%
+     - ``u_aligner``
+   * - route-top-2 database, straps added as sources
+     - block straps every 2.7 um, as sources
+     - 0.96%
+     - 1.01%
+     - ``u_lane2`` (VDD), ``u_aligner`` (VSS)
+
+Steer read path
+---------------
+
+Route-top-2's worst setup path in sign-off ran from the steer's read
+pointer into the broadcast register that feeds all four lanes::
+
+    0.7361 ^ u_steer.read_pointer[2]_reg/CLK
+    0.8817 v _16368_/Y (INVx8)        18 loads
+    1.0269 v place13122/Y (BUFx5)     27 loads
+    1.1779 v place13121/Y (BUFx3)     17 loads
+    1.2807 v place13119/Y (BUFx2)     17 loads
+    1.5352 ^ lane_in_data[165]_reg/D
+    1.4722 ^ lane_in_data[165]_reg/CLK, under u_steer.u_bus_gate
+   -0.1020   slack (VIOLATED)
+
+Two causes add up here. The binary pointer selects among six entries of
+325 bits, so each of its bits fans out to every bit of the mux, and the
+buffer tree for that took 450 ps of the 800 ps data path. The capture
+clock came 205 ps before the launch clock, because the steer's gates were
+balanced against the mean of all ungated registers, the ring clock's 429
+included (next section).
+
+The RTL now holds the select one-hot in five copies, each for 65 bits of
+the mux (bbaaac6). The select advances on the same send as the pointer
+did, so the latency stays as it was, and ``make sim``, the steer's unit
+bench and the sign-off bench, coverage and mutant checks pass (coverage
+99.52% of lines, mutants 28 of 30 and 17 of 20 in control, run top-func on
+6920594).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst path into ``lane_in_data``
+     - Worst path from the read select
+   * - route-top-2, sign-off
+     - -102.0 ps
+     - -102.0 ps (``read_pointer[2]``)
+   * - route-top-3, sign-off
+     - +292.1 ps (``g_select[2].select_q[3]``)
+     - +3.0 ps into the bus gate's enable (``g_select[4].select_q[1]``)
+
+Clock tree
+----------
+
+We measured the clock arrival at SS of each register group with
+``scripts/clock_groups.tcl``, on the tree stage's estimates and on the
+sign-off SPEF. Three causes stood out on route-top-2:
+
+- ``balance_clock_gates`` took its target as the mean of every ungated
+  register, the ring clock's 429 included, so it brought the top's gates
+  about 50 ps early. The steer's bus gate, whose registers are the lanes'
+  port registers, ended 20 ps under the core clock's free mean at the tree
+  stage and the egress port gate 120 ps under the ingress port registers
+  after routing.
+- The tree builder's long wires were buffered only by the repair of long
+  clock nets after the tree, which put buffers on the far branches alone.
+- Four of the steer's registers sat on a trunk net of their gate's tree,
+  up to 110 um from its buffer, which gave the 212 ps of clock slew at TT.
+
+The fixes are in 19acebc and 9f40d3b. Each gate is balanced to the free
+registers of its own clock, the builder buffers its wires every 60 um
+(``cts_buffer_distance``), and a register further than 40 um from its
+net's driver on a trunk net goes onto the nearest leaf buffer of that net
+(``trunk_sink_distance``, one register moved at the top).
+
+Arrival means in ps at SS, on the tree stage's estimates and on the
+sign-off SPEF. A block's figure is its clock pin plus the latency its view
+states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - route-top-2, tree stage
+     - route-top-3, tree stage
+     - route-top-2, routed
+     - route-top-3, routed
+   * - free registers, ``core_clk`` (min to max)
+     - 626.3 (539.6 to 749.6)
+     - 623.5 (523.8 to 740.9)
+     - 655.7 (520.9 to 760.4)
+     - 632.2 (512.8 to 772.1)
+   * - ingress port registers (``aligner_in_``)
+     - 650.5 (627.7 to 670.2)
+     - 659.4 (638.5 to 680.7)
+     - 713.9 (646.6 to 751.7)
+     - 697.2 (652.2 to 744.2)
+   * - egress port registers (``egr_``)
+     - 606.5
+     - 630.5
+     - 590.6
+     - 598.8
+   * - spill port registers (``spl_``)
+     - 652.8
+     - 668.6
+     - 636.7
+     - 637.3
+   * - lanes' port registers (``lane_in_``, bus gate)
+     - 588.4
+     - 651.9
+     - 636.4
+     - 674.2
+   * - lanes' registers
+     - 599.1 to 613.2
+     - 598.0 to 614.2
+     - 622.7 to 633.9
+     - 652.3 to 668.9
+   * - aligner's registers
+     - 644.0
+     - 643.2
+     - 644.9
+     - 712.7
+   * - ring port registers (``ring_clk``)
+     - 457.1
+     - 425.9
+     - 511.7
+     - 468.7
+
+The gates now sit on the free registers' mean at the tree stage, and the
+four steer registers no longer break the clock slew limit. The port
+registers still drift apart between the tree stage and the routed
+database: the ingress port registers along the south edge under the
+aligner come 38 ps later and the egress port registers 32 ps earlier,
+and sign-off reads a port skew of 109.5 ps against 47.05 ps. The ingress
+port registers hang on the free tree, whose far leaves gain the most from
+the routed wires, while the egress ones sit behind a gate balanced on
+estimates. This is still open.
+
+Hold at FF and slew
+-------------------
+
+Route-top-2 had no repair after global route, and its ECO stage read the
+SDC before the SPEF, so its port budgets came from estimated clock
+arrivals. The stage now reads the SDC once the extracted wires are in
+(``eco_sdc_on_spef``), mends slew and load first (``eco_repair_design``),
+then repairs setup by sizing and hold by buffers on the routed database.
+On route-top-3 it read, before repair::
+
+    worst slack max -76.2
+    worst slack min -23.4
+
+and repair_design inserted 48 buffers in 68 nets for 70 slew misses,
+setup repair resized 153 cells, and hold repair inserted 405 buffers
+(estimate +9.8 ps). The 571 new and resized cells were routed again in
+one round with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Slew misses at SS
+     - Source
+   * - route-top-2
+     - -102.0 ps, 129 endpoints
+     - -30.1 ps, 302 endpoints
+     - 124 pins, worst 849 ps
+     - sign-off, top2-part
+   * - route-top-3
+     - -17.5 ps, 12 endpoints (TNS -125.5 ps)
+     - met in every mode and corner (+6.5 ps in the final report)
+     - 37 pins, worst 685 ps
+     - sign-off, top3-part
+
+Three groups of misses are left on route-top-3:
+
+- ``spl_ready`` into the spill queue's fill counter and its port gate's
+  enable, -17.5 ps, and ``egr_ready`` into the egress port gate, -13.7 ps
+  in the final report. The inputs' budgets count from the registers' mean
+  arrival, and these endpoints sit 5 to 30 ps under it.
+- ``scan_out[6]`` from lane 2 in mode ``func``, -85.5 ps against the
+  scan ports' quarter period. The ECO's slew repair drove the 193 um run
+  from the spine to the west edge with a ``BUFx2``.
+- The slew misses are long nets of the ring clock's tree (685 and 356 ps
+  at ``wire16777`` and ``wire16756``, about 172 um from their drivers,
+  because the spare groups put ring-clock flops all over the die), that
+  scan net, and the steer's fan-out buffers into the four lanes (up to
+  355 ps).
+
+Flat timing
+-----------
+
+``make flat-timing`` on route-top-3's final databases, with the top's
+SPEF and each partition's own SPEF for its copies, reads in mode
+``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+   * - SS
+     - -100.8 ps, ``lane_in_mask[19]_reg`` into ``u_lane2/src_beat[275]_reg``
+     - +14.1 ps
+   * - FF
+     - +127.2 ps
+     - +2.4 ps, inside the aligner (``land_eor_reg`` into ``tail_pending_reg``)
+
+The top's sign-off, which times the lanes by their Liberty views, reads
++55.3 ps at the same pin (``u_lane2/in_mask[19]``), so the views are
+156 ps more optimistic than the flat netlist on the broadcast into the
+lanes. In the flat path one ``BUFx4`` drives the pins of all four lanes,
+92 fF at 275 ps of slew, and the wire to lane 2's first buffer takes
+436 ps. The broadcast register sits beside the steer under the lanes,
+so each of its 323 nets runs up the whole spine. Hold reads no worse
+inside the top than alone, so no block needs more hold margin.
+
+What is left, and the next run
+-------------------------------
+
+Route-top-3 was built on the partitions signed off before the review case
+R5 changed the lane's RTL (0aa0c81), so the next top run is built on the
+lane rebuilt from that RTL. We put into it the fixes that these reports
+point to:
+
+- The broadcast register into the lanes (``lane_in_*``) moves up the
+  spine to the crossing of the channels between the lane rows, where no
+  lane pin is more than about 180 um away, instead of beside the steer.
+  Its read path has 292 ps to spare for the longer wire from the steer.
+- The port gates of egress and spill are placed beside their ready pins
+  on the south edge, so that ``egr_ready`` and ``spl_ready`` reach the
+  gates' enables within their budgets.
+- The ECO stage's slew repair keeps its buffers from driving long wires
+  with the smallest sizes, which left the scan output of lane 2 at
+  -85.5 ps.
+- The ring clock's tree reaches a spare flop in every spare group, and
+  two of its nets run 172 um to a buffer at the west edge, although the
+  tree builder was given a buffer distance of 60 um. Why those buffers
+  stand at the far end of their nets has not been read yet.
+- The ingress port registers hang on the free tree and spread from 652 to
+  744 ps after routing. They need a subtree of their own, balanced
+  against the egress and spill port registers on the extracted wires.
+
+Not run on route-top-3: DRC, LVS, antenna, the routing and level checks,
+equivalence, power, our own checks and the scan shift. The goals check
+failed to run in the partial run, because its figures come from checks
+that the run left out.

@@ -13,15 +13,16 @@ copies of one lane partition, and the top with its ring node.
 ## Targets and results
 
 Function figures are from `make sim` and the sign-off function checks at
-commit 97d5c25. Layout figures name their run in `runs/runs.rst`. The
-aligner and the lane are signed off. The top is routed to GDS (route-top-1,
-then route-top-2 with repair at global route but none after it), and its
-sign-off run is open. The memories have typical views only.
+commit 6920594, whose RTL is that of 0aa0c81. Layout figures name their
+run in `runs/runs.rst`. The aligner and the lane are signed off on the
+RTL before 0aa0c81. The top is routed to GDS (route-top-3) and misses
+setup, slew and port skew in sign-off. The memories have typical views
+only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -102.0 ps in sign-off, no repair after global route (2928bc4, route-top-2); flat -138.9 ps on route-top-1 | `runs/signoff.rst`, `runs/routing.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top -30.1 ps at FF, met at SS (route-top-2) | `runs/signoff.rst`, `runs/routing.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -17.5 ps in sign-off, -85.5 ps at the scan output of lane 2 (9f40d3b, route-top-3); flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -30,16 +31,17 @@ sign-off run is open. The memories have typical views only.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 39.8% over the aligner, open (route-top-2; 2.94% on route-top-1) | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 1.29% (9.05 mV, route-top-3; 39.8% on route-top-2) | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (97d5c25); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.51% lines, 99.27% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (6920594); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
 
 ## Status
 
 The design is not signed off. Two of its three levels pass the sign-off
-command in full (`runs/signoff.rst`):
+command in full (`runs/signoff.rst`), on the RTL as it was before the
+review case R5 changed the lane:
 
 - the aligner built with the scripts of commit dd229c2, and again from an
   empty build folder with those of 275f010: +37.9 ps of setup at SS,
@@ -47,82 +49,54 @@ command in full (`runs/signoff.rst`):
 - the lane built with the scripts of commit 22f7583 (run route-lane-8),
   and again from an empty build folder with those of 2928bc4:
   +3.3 ps of setup at SS, +1.2 ps of hold at FF, clock slew 41.6 ps at TT
-  and port skew 27.7 ps, 0.84% static IR drop, 37.45 mW, no routing or
-  DRC violation. Its routed netlist passes `make scan-shift-lane` and
-  `make own-checks-lane`, and its views (LEF, and Liberty at SS, FF and
-  TT, one corner a session) are written from it.
+  and port skew 27.7 ps, 0.84% static IR drop, 37.45 mW.
 
-The top of commit 4aeb462 is routed to GDS (run route-top-1), with the
-partitions' own GDS inside it, but not signed off: this first pass left
-out all timing repair after the clock tree. The top of 2928bc4
-(route-top-2) is routed to GDS with repair at global route and none on
-the routed database. The RTL of 0aa0c81 passes all 14 runs of the
-top-level testbench, the unit benches and the cases R1 to R6 of the
-Design review (runs at 92077b9). The coverage and mutant figures in the
-Verification notes predate that change.
+The top of route-top-3 (9f40d3b) is routed to GDS on those partitions
+with its ECO stage on. Its sign-off run for slack, electrical, clocks and
+IR (`runs/top_closure.rst`) passes hold in every mode and corner, static
+IR drop (1.29%, 39.8% on route-top-2) and clock slew (54.5 ps, 212.3 ps
+on route-top-2). It misses setup by 17.5 ps (``spl_ready``) and 85.5 ps
+(the scan output of lane 2 in mode `func`), 37 pins over the slew limit
+and the port skew, 109.5 ps against 47.05 ps. Flat timing reads -100.8 ps
+of setup at SS from the lanes' port registers into lanes 2 and 3.
 
 This pass:
 
-- On a new machine, `make signoff-top` rebuilt every level from an empty
-  build folder. The lane and the aligner came out as the databases that
-  were signed off before and pass their full sign-off runs again, after
-  275f010 set the aligner's ECO hold margin to 2 ps (at 10 ps its
-  utilization was 53.03% against 53%). The top of this build is
-  route-top-2 (`runs/signoff.rst`, `runs/routing.rst`).
-- The top obstructs only the partitions' own M6 wires instead of the
-  whole layer over them, and the ring node and the scan, test, clock and
-  reset ports moved beside the channel between the lane rows (9aaa0cd,
-  850ee9e). The top's trial global route fell from 22,686 to 1,888
-  overflow, and 15 iterations of the full route left 367, which the
-  detailed router resolved with no violation in 31 minutes.
-- The top's whole sign-off run on route-top-1, with `--record`, passes
-  its netlist, layout, routing, DRC (no judged marker on the 342 of 1,710
-  windows it drew), LVS, levels and power checks and misses slack,
-  electrical and clocks, all three from the missing repair, and static IR
-  drop over the aligner (`runs/signoff.rst`).
-- The scan shift flushes every chain of the routed netlists: the top's
-  16 chains through the partitions, the lane's 3 and the aligner's 2
-  (`make scan-shift`, route-top-1).
-- Flat timing of all five partitions and the top in one session a corner
-  and mode (`make flat-timing`): -138.9 ps of setup at SS and -137.3 ps
-  of hold, both on the top's paths into the lanes and from the aligner.
-  A query typed into the same kind of session (not a committed script)
-  reads +3.3 ps of setup at SS and +6.6 ps of hold at FF inside lanes 0
-  and 2, and +42.6 ps and +2.4 ps inside the aligner.
-- The RTL is frozen (below).
+- The last three cases of the second plan review were written as tests
+  (R4 to R6 in the Design review). R4 and R6 held. R5, the drain's wait
+  for a payload bank behind read-modify-writes, had no bound, and commit
+  0aa0c81 changed the lane so that a beat at L3 yields its bank to a
+  drain that waited for it (1 cycle against a bound of 2). The RTL of
+  that commit passes all 14 runs of the top-level testbench, the unit
+  benches and the lane bench's mutants, and the top's sign-off bench,
+  coverage and mutant checks (99.52% of lines, 28 of 30 and 17 of 20).
+- The steer reads its head with a one-hot select in five copies
+  (bbaaac6): its path into the lanes went from -102.0 ps to +292.1 ps.
+- The block straps over the aligner are supply pins, each gate is
+  balanced against its own clock's registers, the tree builder buffers
+  its wires, registers on trunk nets move to a leaf, and the ECO stage
+  reads the SDC on the extracted wires and mends slew
+  (`runs/top_closure.rst`).
+- Revision B: RTL and bench patches in `eco/` (`make sim-revb` passes 14
+  of 15 runs, `test=gaps` a listed miss on its revision A limit), the
+  frozen-layer XOR and the gate count as own scripts with their self-tests,
+  and a `make handoff` target for the views of chip integration
+  (`runs/revision_b.rst`, `runs/handoff.rst`).
 
 Open:
 
-- The top's timing. Route-top-1 had no repair after its tree (setup
-  -93.2 ps at SS, hold -114.7 ps at SS and -94.8 ps at FF in sign-off,
-  409 slew pins over the limit, port skew 72.9 ps and four clock pins at
-  189.1 ps of slew). From d87c004 and 2928bc4 the global-route stage
-  balances the partitions' clocks against their neighbours and repairs in
-  a second session, the steer's far clock gates get a buffer, and the
-  aligner gets M7 straps every 2.7 um. Route-top-2 left -24.0 ps of setup
-  and -21.6 ps of hold on its global-route estimates, routed with no
-  violation in 14 passes, and its final report reads -102.0 ps of setup
-  at SS and -28.4 ps of hold at FF on the extracted wires, with the
-  steer's read pointer into the lanes still the worst path
-  (`runs/routing.rst`). In sign-off, hold at SS now passes, 124 pins
-  are over the slew limit instead of 409, hold at FF misses by 30.1 ps,
-  port skew is 115.0 ps and the four steer clock pins are at 212.3 ps.
-  The top's ECO stage is still off. Static IR drop over the aligner rose
-  from 2.94% to 39.8% with its denser M7 straps, whose connection to the
-  aligner has not been read.
-- Revision B. Its RTL and its bench additions are patches in `eco/`
-  that leave `rtl/` and `tb/` as revision A. `make sim-revb` passes 14
-  of 15 runs, and `test=gaps` is a listed miss, because its 40-cycle
-  limit assumes revision A's beat-by-beat merge. The spare-cell change
-  and the frozen-layer XOR on its layouts are not done.
+- The lane with the RTL of 0aa0c81 has not been signed off, and the
+  top has not been built on it.
+- The top's setup, slew and port skew above, and flat timing. The causes
+  and the next fixes are in `runs/top_closure.rst`.
+- Revision B's spare-cell change on the layouts, its sign-off and the
+  XOR on its GDS.
+- `make signoff` has not run end to end in one go.
 
-RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
-commit that changed it. Both signed-off partitions (aligner dd229c2, lane
-22f7583) and the top's runs from trial-top-13 on were built from it, and
-no run since has called for an RTL change except the lane bench's bank
-wait case (R5). A later change needs a reason
-from a report, a review or a failing test, named in its commit and in
-`runs/`.
+RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
+the steer changed for the setup report of route-top-2 (bbaaac6) and the
+lane for review case R5 (0aa0c81). A later change needs a reason from a
+report, a review or a failing test, named in its commit and in `runs/`.
 
 Items that a full sign-off run fails stand in `signoff/pending`, a row
 each, per level.
