@@ -258,6 +258,9 @@ SPEF and each partition's own SPEF for its copies, reads in mode
      - +127.2 ps
      - +2.4 ps, inside the aligner (``land_eor_reg`` into ``tail_pending_reg``)
 
+In mode ``shift`` setup has over 6.7 ns to spare at both corners, and hold
+reads +23.3 ps at SS and +2.4 ps at FF.
+
 The top's sign-off, which times the lanes by their Liberty views, reads
 +55.3 ps at the same pin (``u_lane2/in_mask[19]``), so the views are
 156 ps more optimistic than the flat netlist on the broadcast into the
@@ -279,6 +282,11 @@ point to:
   spine to the crossing of the channels between the lane rows, where no
   lane pin is more than about 180 um away, instead of beside the steer.
   Its read path has 292 ps to spare for the longer wire from the steer.
+  In a placement trial from route-top-3's power grid with this region
+  (d1f9f41), the worst paths into the lanes' ``in_`` pins went from
+  +305.4 to +358.0 ps for lanes 0 and 1 and from +200.6 to +268.5 ps for
+  lanes 2 and 3 on placement estimates, and the worst path into the
+  register from +310.7 to +167.5 ps.
 - The port gates of egress and spill are placed beside their ready pins
   on the south edge, so that ``egr_ready`` and ``spl_ready`` reach the
   gates' enables within their budgets.
