@@ -31,7 +31,7 @@
    // aligner run tracker
    bit         run_active;
    bit [4:0]   run_ctx;
-@@ -266,6 +290,11 @@
+@@ -271,6 +295,11 @@
      piece_beat = '0;
      piece_mask = '0;
      piece_data = '0;
@@ -43,7 +43,7 @@
    endfunction
  
    // Aligned beat as the lane receives it, tested against both bounds of the
-@@ -707,6 +736,109 @@
+@@ -712,6 +741,109 @@
      end
    endfunction
  
@@ -153,7 +153,7 @@
    // CORE SIDE DRIVER AND MONITORS
  
    ing_item_t ing_queue[$];
-@@ -864,7 +996,19 @@
+@@ -869,11 +1001,23 @@
      if (egr_valid || spl_valid || (ing_valid && ing_ready)) begin
        last_activity_cycle = cycle;
      end
@@ -169,11 +169,15 @@
 +      end
 +    end
      if (core_rst_n && egr_valid && egr_ready) begin
+       if (int'(egr_ctx) == log_ctx) begin
+         log_seq.push_back(egr_seq);
+         log_eor.push_back(egr_eor);
+       end
 +      grant_check(int'(egr_ctx), egr_seq, int'(egr_count), egr_eor);
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -3002,6 +3146,583 @@
+@@ -3159,6 +3303,583 @@
      check_registers('1);
    endtask
  
@@ -757,18 +761,18 @@
    // MAIN
  
    initial begin : clocks
-@@ -3089,6 +3810,9 @@
-     probe_seen = 1'b0;
+@@ -3247,6 +3968,9 @@
      probe_latency = 0;
      max_latency = 0;
+     log_ctx = -1;
 +    held_runs = 0;
 +    rotation_watch = 1'b0;
 +    rotation_checks = 0;
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3115,6 +3839,9 @@
-       "reopen":      test_reopen();
+@@ -3275,6 +3999,9 @@
+       "reopen_queued": test_reopen_queued();
        "resets":      test_resets();
        "registers":   test_registers();
 +      "grant_hold":    test_grant_hold();

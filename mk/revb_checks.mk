@@ -3,28 +3,28 @@
 # that its metal-only change uses, for every level. Revision B's databases
 # are under revb/ in the build folder.
 
-REVB_DIR := $(BUILD)/checks/revb
+REVB_CHECK_DIR := $(BUILD)/checks/revb
 REVB_LEVELS := tre_lane tre_aligner tre_top
 GATE_LIMIT := 30
 KLAYOUT_PYTHON := $${PYTHON_EXE:-python3}
 
 revb-xor:
-	@mkdir -p $(REVB_DIR)
+	@mkdir -p $(REVB_CHECK_DIR)
 	@status=0; \
 	for level in $(REVB_LEVELS); do \
 	  $(KLAYOUT_PYTHON) scripts/gds_xor.py $(BUILD)/$$level/6_final.gds $(BUILD)/revb/$$level/6_final.gds \
-	    > $(REVB_DIR)/$${level}_xor.log 2>&1 || status=1; \
-	  cat $(REVB_DIR)/$${level}_xor.log; \
+	    > $(REVB_CHECK_DIR)/$${level}_xor.log 2>&1 || status=1; \
+	  cat $(REVB_CHECK_DIR)/$${level}_xor.log; \
 	done; \
 	exit $$status
 
 revb-gate-count:
-	@mkdir -p $(REVB_DIR)
+	@mkdir -p $(REVB_CHECK_DIR)
 	@status=0; \
 	for level in $(REVB_LEVELS); do \
 	  python3 scripts/gate_count.py $(BUILD)/$$level/6_final.v $(BUILD)/revb/$$level/6_final.v --limit $(GATE_LIMIT) \
-	    > $(REVB_DIR)/$${level}_gates.log 2>&1 || status=1; \
-	  cat $(REVB_DIR)/$${level}_gates.log; \
+	    > $(REVB_CHECK_DIR)/$${level}_gates.log 2>&1 || status=1; \
+	  cat $(REVB_CHECK_DIR)/$${level}_gates.log; \
 	done; \
 	exit $$status
 
@@ -32,7 +32,7 @@ revb-gate-count:
 # The XOR must pass on the lane's GDS against itself and fail on a copy
 # with one cell moved by a site. The gate count must pass on 3 rewired
 # spare inputs and fail on 31.
-SELFTEST_DIR := $(REVB_DIR)/selftest
+SELFTEST_DIR := $(REVB_CHECK_DIR)/selftest
 XOR_GDS ?= $(BUILD)/tre_lane/6_final.gds
 GATE_NETLIST ?= $(BUILD)/tre_lane/6_final.v
 

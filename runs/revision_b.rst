@@ -128,3 +128,15 @@ from equal flop states found it equal to the RTL of the added logic, and
 found a copy with one AOI22 input moved unequal. The mapping assumes that
 revision A's netlist has ``drain_ready & egress_space`` for each lane,
 ``drain_pick != 0``, ``drain_after_q`` and ``run_end_kept`` as nets.
+
+Bench patches rebased on the review cases
+-----------------------------------------
+
+The top-level bench gained the runs ``reopen_drain`` and
+``reopen_queued`` (R4 and R6), and the bench patches no longer applied
+without offsets. They were made again from the same changes on the bench
+of c5c6479, with the two hunks of ``eco/bench_revb.patch`` that met the
+new lines placed by hand. ``make sim-revb`` then ran the 14 runs of
+revision A and revision B's three on the RTL of 0aa0c81 with both RTL
+patches: 16 pass, and ``test=gaps`` stays a listed miss (85 cycles
+against its limit of 40).

@@ -112,7 +112,11 @@ each, per level.
 | `make reset-sim` | Four-state reset simulation in Icarus of the top's RTL |
 | `make kept-nets` | Checks that the revision B nets survive the lane's synthesis |
 | `make revb-tree` | Copies `rtl/`, `tb/` and `constraints/` to `build/revb/tree` and applies the revision B patches in `eco/`, failing on any offset, fuzz or reject |
-| `make sim-revb` | The top-level testbench, all 12 runs, on revision B |
+| `make sim-revb` | The top-level testbench, its 14 runs and revision B's three, on revision B |
+| `make xor-selftest`, `revb-xor` | The frozen-layer XOR of two GDS (every layer through V0 and M1), its self-test on a GDS with one cell moved, and its run on each level's revisions |
+| `make gate-count-selftest`, `revb-gate-count` | The count of gates that the revision B change uses, held to 30, with its self-test |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level for chip integration, into `build/handoff/` |
+| `make ir-map-top` (`-lane`, `-aligner`) | Draws the static IR drop of each rail from a sign-off run (`IR_DIR`) into `runs/` |
 | `make revb-synth` | Synthesis of the lane and the top of both revisions, with their cell counts |
 | `make lane-place`, `aligner-place`, `top-place` | The flow of one level through placement |
 | `make lane-cts`, `-groute`, `-route`, `-eco`, `-final` | Later stages, likewise for `aligner-` and `top-` |
@@ -126,12 +130,13 @@ each, per level.
 | `make signoff` | Every level from RTL to GDS, then the sign-off command on each level and our own checks; takes hours, outside CI |
 
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants`,
-the reference-model tests, the unit benches, the four-state reset
+the reference-model tests, `make sim`, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit f105156 passed it in 22 minutes on this
-machine with an empty home folder, with three make jobs and the top's
-detailed route beside it.
+level. A clean clone of commit e0b2f98 passed it in 29 minutes on this
+machine with an empty home folder, with three make jobs beside the top's
+ECO route and a lane rebuild at 4 threads (22 minutes at f105156 beside a
+detailed route alone).
 
 Tools the project needs, all used where they are installed:
 
