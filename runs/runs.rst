@@ -518,6 +518,16 @@ revision B checks in Hand-off views and revision B checks.
      - 387 after the first route
      - 0 (router, 14 passes)
      - 5,778.5 (the top's own cells)
+   * - route-lane-9
+     - e8c4337 (RTL of 0aa0c81, review case R5) from an empty build folder, 4 threads
+     - lane
+     - GDS; tree stage -3.8 / +4.4, global route +4.7 / +5.0; ECO from -23.7 / -3.5 with 30 cells resized and 695 hold buffers, routed in two rounds (one DRT-1231); final report +2.9 setup at SS, +3.5 hold at FF; utilization 49.10%, SLVT 1.00%, spares 3.53% and 20.07 um, scan shift 3 of 3 chains
+     - +2.9
+     - 0
+     - +3.5
+     - 0
+     - 0 (router, 7 passes)
+     - 8,062.6
    * - route-top-3
      - 9f40d3b (stages to placement with 19acebc's scripts), on clean-lane and clean-aligner, 10 threads
      - top
