@@ -13,18 +13,18 @@ tre_aligner,synth_cells,16498
 tre_aligner,timed_endpoints,20912
 tre_aligner,wire_length_um,162374
 tre_lane,bench_throughput_gbps,272.05
-tre_lane,cell_area_um2,7852.42
+tre_lane,cell_area_um2,7899.59
 tre_lane,core_area_um2,29009.5
 tre_lane,die_area_um2,29750.2
 tre_lane,excepted_endpoints,0
 tre_lane,exceptions,4
-tre_lane,hold_slack_ns,0.001171
+tre_lane,hold_slack_ns,0.003523
 tre_lane,period_ns,0.941
-tre_lane,power_mw,37.4451
-tre_lane,setup_slack_ns,0.003293
-tre_lane,synth_cells,44751
-tre_lane,timed_endpoints,39210
-tre_lane,wire_length_um,551131
+tre_lane,power_mw,37.4421
+tre_lane,setup_slack_ns,0.002871
+tre_lane,synth_cells,44787
+tre_lane,timed_endpoints,39214
+tre_lane,wire_length_um,547816
 tre_top,bench_throughput_gbps,272.05
 tre_top,cell_area_um2,5199.14
 tre_top,core_area_um2,165631

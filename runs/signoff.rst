@@ -562,3 +562,50 @@ database as it is. Both partitions thus rebuild from committed files to
 the databases that were signed off before, with the same figures. The
 runs were made without ``--record``, so ``runs/signoff.csv`` is
 unchanged.
+
+Lane on the RTL of review case R5 (route-lane-9)
+------------------------------------------------
+
+Commit 0aa0c81 changed the lane's pipeline for case R5 of the second plan
+review, so the lane was built again from an empty build folder with the
+scripts of e8c4337 at 4 threads and given a full sign-off run with
+``--record``, whose figures replace the lane's rows in
+``runs/signoff.csv``. It ends with::
+
+    SIGNOFF PASS tre_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clean-lane (2928bc4)
+     - route-lane-9 (e8c4337)
+   * - setup at SS / hold at FF
+     - +3.3 ps / +1.2 ps
+     - +2.9 ps / +3.5 ps
+   * - clock slew at TT, port skew
+     - 41.6 ps, 27.7 ps
+     - 47.5 ps, 29.1 ps
+   * - static IR drop
+     - 0.84%
+     - 0.84% (5.87 mV)
+   * - power on the workload
+     - 37.45 mW
+     - 37.44 mW
+   * - cells at synthesis, cell area
+     - 44,751, 7,852.4 um2
+     - 44,787, 7,899.6 um2
+   * - coverage, mutants
+     - mutants 27 of 30 and 17 of 20 (route-lane-8)
+     - 99.56% of lines and 99.28% of branches, 27 of 30 and 17 of 20
+   * - ``make own-checks-lane``
+     - utilization 48.93%, SLVT 1.37%, spares 3.55%, 20.01 um
+     - utilization 49.10%, SLVT 1.00%, spares 3.53%, 20.07 um
+   * - ``make scan-shift-lane``
+     - 3 of 3 chains
+     - 3 of 3 chains
+
+Its ECO stage took 695 hold buffers, against 214 on clean-lane, and its
+second routing round followed a pin without an access point (DRT-1231).
+The top has not yet been built on this lane: route-top-3 holds the lane
+of clean-lane.

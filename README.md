@@ -21,38 +21,38 @@ only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +3.3 ps, signed off (22f7583, route-lane-8); top -17.5 ps in sign-off, -85.5 ps at the scan output of lane 2 (9f40d3b, route-top-3); flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +1.2 ps, signed off (22f7583), +6.6 ps inside lanes 0 and 2 in flat timing; top met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF in both modes (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +2.9 ps, signed off (e8c4337, route-lane-9); top -17.5 ps in sign-off, -85.5 ps at the scan output of lane 2 (9f40d3b, route-top-3); flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +3.5 ps, signed off (e8c4337, route-lane-9); top met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF in both modes (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 48.93% (22f7583) | sign-off `placement`, `make own-checks` |
+| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 49.10% (route-lane-9) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.87 to 11.90 um | `make own-checks-top` on the routed top (route-top-1) |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.37% (22f7583), top 0.63% (route-top-1), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.55%, 20.0 um (22f7583); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.88 mV, 22f7583); top 1.29% (9.05 mV, route-top-3; 39.8% on route-top-2) | sign-off `ir` |
-| Power | | aligner 31.27 mW, lane 37.45 mW on the workload (dd229c2, 22f7583) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (6920594); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (22f7583) | sign-off `mutants` |
+| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.87 mV, route-lane-9); top 1.29% (9.05 mV, route-top-3; 39.8% on route-top-2) | sign-off `ir` |
+| Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (6920594); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (route-lane-9) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
-| Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | 44,757, 16,502, 18,787 | `runs/synthesis.rst` |
+| Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,787 (route-lane-9), aligner 16,502, top 18,787 (before bbaaac6) | `runs/synthesis.rst`, `runs/signoff.rst` |
 
 ## Status
 
 The design is not signed off. Two of its three levels pass the sign-off
-command in full (`runs/signoff.rst`), on the RTL as it was before the
-review case R5 changed the lane:
+command in full (`runs/signoff.rst`):
 
 - the aligner built with the scripts of commit dd229c2, and again from an
   empty build folder with those of 275f010: +37.9 ps of setup at SS,
   +2.2 ps of hold at FF, 0.82% static IR drop, 31.27 mW;
-- the lane built with the scripts of commit 22f7583 (run route-lane-8),
-  and again from an empty build folder with those of 2928bc4:
-  +3.3 ps of setup at SS, +1.2 ps of hold at FF, clock slew 41.6 ps at TT
-  and port skew 27.7 ps, 0.84% static IR drop, 37.45 mW.
+- the lane on the RTL of 0aa0c81 (review case R5), built from an empty
+  build folder with the scripts of e8c4337 (route-lane-9): +2.9 ps of
+  setup at SS, +3.5 ps of hold at FF, clock slew 47.5 ps at TT and port
+  skew 29.1 ps, 0.84% static IR drop, 37.44 mW. Its own checks and scan
+  shift pass.
 
-The top of route-top-3 (9f40d3b) is routed to GDS on those partitions
-with its ECO stage on. Its sign-off run for slack, electrical, clocks and
+The top of route-top-3 (9f40d3b) is routed to GDS with its ECO stage on,
+on the lane as it was before 0aa0c81 (clean-lane). Its sign-off run for slack, electrical, clocks and
 IR (`runs/top_closure.rst`) passes hold in every mode and corner, static
 IR drop (1.29%, 39.8% on route-top-2) and clock slew (54.5 ps, 212.3 ps
 on route-top-2). It misses setup by 17.5 ps (``spl_ready``) and 85.5 ps
@@ -85,8 +85,7 @@ This pass:
 
 Open:
 
-- The lane with the RTL of 0aa0c81 has not been signed off, and the
-  top has not been built on it.
+- The top has not been built on the lane of route-lane-9.
 - The top's setup, slew and port skew above, and flat timing. The causes
   and the next fixes are in `runs/top_closure.rst`.
 - Revision B's spare-cell change on the layouts, its sign-off and the
