@@ -49,3 +49,49 @@ sim-revb: $(REVB_DIR)/tree.done
 	  SIM_DIR=$(abspath $(REVB_DIR))/sim sim
 
 .PHONY: revb-tree revb-synth sim-revb
+
+# METAL-ONLY ECO
+# Spare cells of the frozen revision A layouts are rewired into revision B.
+# The frozen databases are only read here, so their flow rules never run:
+# the netlist that the final stage writes beside each database stands for it.
+REVB_THREADS ?= 4
+
+$(REVB_DIR)/%/nets.tcl: scripts/revb_logic.py $(BUILD)/%/6_final.v
+	@mkdir -p $(@D)
+	python3 scripts/revb_logic.py nets $* $(BUILD)/$*/6_final.v $@
+
+define revb_eco_rules
+$(REVB_DIR)/$(1)/6_final.odb: flow/eco_revb.tcl flow/eco_revb_route.tcl flow/eco_revb_check.tcl $(FLOW_COMMON) flow/$(1).tcl $(REVB_DIR)/$(1)/nets.tcl $(BUILD)/$(1)/6_final.v $(2)
+	@test -f $(BUILD)/$(1)/6_final.odb || { echo "no frozen database $(BUILD)/$(1)/6_final.odb"; exit 1; }
+	LEVEL=$(1) START_DIR=$(BUILD)/$(1) OUT_DIR=$(REVB_DIR)/$(1) THREADS=$(REVB_THREADS) $(OPENROAD) flow/eco_revb.tcl \
+	  > $(REVB_DIR)/$(1)/eco.log 2>&1 || (tail -20 $(REVB_DIR)/$(1)/eco.log; exit 1)
+	@grep '^ECO:' $(REVB_DIR)/$(1)/eco.log
+
+$(REVB_DIR)/$(1)/6_final.spef: $(REVB_DIR)/$(1)/6_final.odb flow/extract.tcl
+	LEVEL=$(1) BUILD_DIR=$(REVB_DIR)/$(1) STAGE=6_final SPEF=$$@ THREADS=$(REVB_THREADS) $(OPENROAD) flow/extract.tcl \
+	  > $(REVB_DIR)/$(1)/extract.log 2>&1 || (tail -20 $(REVB_DIR)/$(1)/extract.log; exit 1)
+
+# Next state of every register that the rewired nets reach, against the
+# synthesized revision B
+$(REVB_DIR)/$(1)/equiv.done: $(REVB_DIR)/$(1)/6_final.odb $(REVB_DIR)/$(1)/1_synth_stat.txt scripts/revb_logic.py
+	rm -f $$@
+	python3 scripts/revb_logic.py equiv $(REVB_DIR)/$(1)/6_final.v $(REVB_DIR)/$(1)/1_synth.v \
+	  $(REVB_DIR)/$(1)/eco_map.txt $(REVB_DIR)/$(1)/equiv
+	touch $$@
+endef
+
+$(eval $(call revb_eco_rules,tre_lane,))
+$(eval $(call revb_eco_rules,tre_top,$(REVB_DIR)/tre_lane/6_final.odb))
+
+revb-lane-eco: $(REVB_DIR)/tre_lane/equiv.done $(REVB_DIR)/tre_lane/6_final.spef
+revb-top-eco: $(REVB_DIR)/tre_top/equiv.done $(REVB_DIR)/tre_top/6_final.spef
+
+# The proof must fail on a copy of each rewired netlist with one spare
+# input tied low
+revb-equiv-selftest: $(REVB_DIR)/tre_lane/equiv.done $(REVB_DIR)/tre_top/equiv.done
+	@for level in tre_lane tre_top; do \
+	  python3 scripts/revb_logic.py selftest $(REVB_DIR)/$$level/6_final.v $(REVB_DIR)/$$level/1_synth.v \
+	    $(REVB_DIR)/$$level/eco_map.txt $(REVB_DIR)/$$level/selftest || exit 1; \
+	done
+
+.PHONY: revb-lane-eco revb-top-eco revb-equiv-selftest

@@ -1,0 +1,81 @@
+{
+  "top": "tre_top",
+  "files": [
+    "build/revb/tree/rtl/*.sv",
+    "build/revb/tree/rtl/aligner/*.sv",
+    "build/revb/tree/rtl/lane/*.sv",
+    "build/revb/tree/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tre_tb",
+    "files": [
+      "build/revb/tree/tb/tre_tb_pkg.sv",
+      "build/revb/tree/tb/tre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_context",
+      "+test=gaps",
+      "+test=overlap",
+      "+test=window",
+      "+test=malformed",
+      "+test=stalls",
+      "+test=latency",
+      "+test=duplicate",
+      "+test=reopen",
+      "+test=resets",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "tre_lane",
+    "tre_aligner"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tre_top.tcl",
+    "sdc": [
+      "constraints/tre_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,534 @@
+set level $::env(LEVEL)
+set start_dir $::env(START_DIR)
+set out_dir $::env(OUT_DIR)
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_views $hardened_modules {}
+read_db $start_dir/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $out_dir/reports
+
+# Nets of revision A that carry the signals the change needs, found by
+# function in its netlist (scripts/revb_logic.py nets)
+set revb_nets [dict create]
+source $out_dir/nets.tcl
+
+proc centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: [$inst getName]/$pin has no net"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "ECO: net [$net getName] has no driving cell"
+}
+
+# Copy of a signal in the given polarity with its driver nearest to a
+# point. Copies behind logic other than buffers and inverters are not taken.
+proc nearest_copy {signal polarity point} {
+  global revb_nets
+  if {![dict exists $revb_nets $signal]} {
+    error "ECO: no net found for $signal"
+  }
+  set best ""
+  set best_distance 1e9
+  foreach entry [dict get $revb_nets $signal] {
+    lassign $entry name sign kind
+    if {$sign ne $polarity || $kind eq "other"} {
+      continue
+    }
+    set net [find_net $name]
+    lassign [centre [driver_of $net]] x y
+    set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no copy of $signal with polarity $polarity"
+  }
+  return $best
+}
+
+# Root nets of a signal, whose loads move to the gated copy
+proc signal_roots {signal polarity} {
+  global revb_nets
+  set roots {}
+  foreach entry [dict get $revb_nets $signal] {
+    lassign $entry name sign kind
+    if {$kind ne "root"} {
+      continue
+    }
+    if {$sign ne $polarity} {
+      error "ECO: root $name of $signal has polarity $sign, the mapping takes $polarity"
+    }
+    lappend roots [find_net $name]
+  }
+  if {![llength $roots]} {
+    error "ECO: $signal has no root net"
+  }
+  return $roots
+}
+
+# SPARE GROUPS
+# A group is every cell named spare_<group>_*. A spare is free while its
+# inputs sit on the group's tie net and its output drives nothing.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+if {![dict size $groups]} {
+  error "ECO: no spare cells"
+}
+
+proc is_free {inst tie} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SE SI CLK}} {
+        continue
+      }
+      if {$net ne $tie} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [[$inst getMaster] getName] ne $::scan_cell} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc free_spares {group} {
+  global groups
+  set tie [find_net spare_${group}_low]
+  set free [dict create]
+  foreach inst [dict get $groups $group] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match *_tie $name]} {
+      continue
+    }
+    if {$master eq $::scan_cell && ![string match "spare_${group}_core_clk_flop_*" $name]} {
+      continue
+    }
+    if {[is_free $inst $tie]} {
+      dict lappend free $master $inst
+    }
+  }
+  return $free
+}
+
+# Free spares of the groups nearest to the cells that the change connects
+# to, nearest group first. A top group holds two gates of each kind, so a
+# change of more gates takes them from several groups.
+proc nearest_spares {anchors needs} {
+  global groups
+  set sum_x 0
+  set sum_y 0
+  foreach inst $anchors {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set point [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
+  set order {}
+  foreach group [dict keys $groups] {
+    lassign [centre [find_inst spare_${group}_tie]] x y
+    lappend order [list $group [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]]
+  }
+  set pool [dict create]
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry group distance
+    set enough 1
+    dict for {master count} $needs {
+      if {![dict exists $pool $master] || [llength [dict get $pool $master]] < $count} {
+        set enough 0
+      }
+    }
+    if {$enough} {
+      break
+    }
+    dict for {master members} [free_spares $group] {
+      dict lappend pool $master {*}$members
+    }
+    puts [format "ECO: spare group %s, %.1f um from the centre of the connected cells (%.1f, %.1f)" \
+      $group $distance {*}$point]
+  }
+  dict for {master count} $needs {
+    if {![dict exists $pool $master] || [llength [dict get $pool $master]] < $count} {
+      error "ECO: fewer than $count free $master in all spare groups"
+    }
+  }
+  return [list $pool $point]
+}
+
+# REWIRING
+set touched {}
+set used {}
+set pin_cells [dict create]
+
+proc touch {net} {
+  global touched pin_cells
+  if {$net eq "NULL" || [$net isSpecial]} {
+    return
+  }
+  if {$net ni $touched} {
+    lappend touched $net
+  }
+  foreach iterm [$net getITerms] {
+    dict set pin_cells [$iterm getInst] 1
+  }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name exists already"
+  }
+  touch $net
+  return $net
+}
+
+proc take_spare {master} {
+  global spare_pool used
+  if {![dict exists $spare_pool $master] || ![llength [dict get $spare_pool $master]]} {
+    error "ECO: no free $master left in the chosen groups"
+  }
+  set inst [lindex [dict get $spare_pool $master] 0]
+  dict set spare_pool $master [lrange [dict get $spare_pool $master] 1 end]
+  lappend used $inst
+  return $inst
+}
+
+# Spares and kept buffers are do-not-touch, which odb also applies to
+# their connections, so it is lifted for the change and set again
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: [$inst getName] has no pin $pin"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  $inst setDoNotTouch $kept
+}
+
+# Spare gate with inputs as {pin net ...} and its output on a new net
+proc spare_gate {master inputs output} {
+  set inst [take_spare $master]
+  foreach {pin net} $inputs {
+    connect $inst $pin $net
+  }
+  set net [new_net $output]
+  connect $inst Y $net
+  return $net
+}
+
+proc move_loads {from to} {
+  set loads {}
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $to
+  }
+  return [llength $loads]
+}
+
+set masters [dict create]
+foreach kind {NOR2 INV AO22} {
+  dict set masters $kind ${kind}x1_ASAP7_75t_L
+}
+set register_map {}
+
+if {$level eq "tre_lane"} {
+  # MISMATCH FLAG
+  # The flop holds the flag, reset by the register block's reset copy:
+  #   flag_next = reset_n & (mismatch_event | flag & ~status_clear)
+  # Its QN already carries the scan chain, which stays as it is.
+  set flag_read [find_inst u_csr.u_mismatch_flag_read.u_buf]
+  set clear_net [[[find_inst u_csr.u_status_clear_strobe.u_buf] findITerm A] getNet]
+  set event_register [find_inst mismatch_event_reg]
+  set anchors [list $flag_read [driver_of $clear_net] $event_register [find_inst rst_n_csr_reg]]
+  lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] 1 \
+    [dict get $masters NOR2] 1 [dict get $masters INV] 1]] spare_pool point
+
+  set flop [take_spare $scan_cell]
+  set flag_n [output_net $flop QN]
+  set event_n [output_net $event_register QN]
+  set reset [nearest_copy reset_n - $point]
+
+  set keep_n [spare_gate [dict get $masters AO22] [list A1 $event_n A2 $flag_n B1 $event_n B2 $clear_net] revb_mismatch_keep_n]
+  set flag_next [spare_gate [dict get $masters NOR2] [list A $reset B $keep_n] revb_mismatch_flag_next]
+  connect $flop D $flag_next
+  set flag [spare_gate [dict get $masters INV] [list A $flag_n] revb_mismatch_flag]
+  connect $flag_read A $flag
+  lappend register_map [list [$flop getName] u_csr.mismatch_flag_q_reg]
+} else {
+  # GRANT HOLD
+  # The flop holds drain_hold_q, reset by the merge unit's reset copy:
+  #   hold_next = reset_n & (pick_any ? ~run_end_kept : hold)
+  # Each lane's drain_ready root, which the netlist has in low polarity,
+  # is gated while the hold blocks that lane:
+  #   held_i = ~after_i & after_i+1, held_3 = ~after_3
+  #   block_i = hold & ~held_i
+  # The held lane is the one below the lowest set bit of drain_after_q.
+  # AOI22 is left out: the router found no guide over its output pin, which
+  # spans the cell on M1 and was never routed (DRT-0218).
+  set run_end_keep [find_inst u_merge.u_run_end_keep.u_buf]
+  set after {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lappend after [find_inst "u_merge.drain_after_q\\\[$lane\\\]_reg"]
+  }
+  set anchors [concat [list $run_end_keep [driver_of [nearest_copy drain_pick_any + {0 0}]]] $after]
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach root [signal_roots drain_ready_$lane -] {
+      lappend anchors [driver_of $root]
+    }
+  }
+  lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] 5 \
+    [dict get $masters NOR2] 8 [dict get $masters INV] 4]] spare_pool point
+
+  set flop [take_spare $scan_cell]
+  set hold_n [output_net $flop QN]
+  set pick [nearest_copy drain_pick_any + $point]
+  set reset_low [nearest_copy reset_n - $point]
+  set run_end_kept [output_net $run_end_keep Y]
+
+  set pick_n [spare_gate [dict get $masters INV] [list A $pick] revb_drain_pick_none]
+  set keep_n [spare_gate [dict get $masters AO22] [list A1 $pick A2 $run_end_kept B1 $pick_n B2 $hold_n] revb_drain_hold_keep_n]
+  set hold_next [spare_gate [dict get $masters NOR2] [list A $reset_low B $keep_n] revb_drain_hold_next]
+  connect $flop D $hold_next
+
+  set after_n {}
+  foreach register $after {
+    lappend after_n [output_net $register QN]
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    if {$lane < 3} {
+      set after_net [spare_gate [dict get $masters INV] [list A [lindex $after_n $lane]] revb_drain_after_$lane]
+      set held_net [spare_gate [dict get $masters NOR2] \
+        [list A $after_net B [lindex $after_n [expr {$lane + 1}]]] revb_drain_held_$lane]
+      set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B $held_net] revb_drain_block_$lane]
+    } else {
+      set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B [lindex $after_n 3]] revb_drain_block_3]
+    }
+    set index 0
+    foreach root [signal_roots drain_ready_$lane -] {
+      set gated [new_net revb_drain_ready_n_${lane}_$index]
+      set moved [move_loads $root $gated]
+      set inst [take_spare [dict get $masters AO22]]
+      foreach {pin net} [list A1 $root A2 $root B1 $block_net B2 $block_net] {
+        connect $inst $pin $net
+      }
+      connect $inst Y $gated
+      puts "ECO: [$root getName] gated for lane $lane, $moved loads moved"
+      incr index
+    }
+  }
+  lappend register_map [list [$flop getName] u_merge.drain_hold_q_reg]
+}
+
+puts "ECO: [llength $used] spare cells used:"
+foreach inst $used {
+  puts "  [$inst getName] [[$inst getMaster] getName]"
+}
+
+# A tie left with no load loses its net, which the router would reject
+# with a single pin (DRT-0222). The tie stays in place, like a spare.
+foreach net $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "ECO: net [$net getName] left with one pin is removed"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $kept
+    }
+    set touched [lsearch -all -inline -not -exact $touched $net]
+    odb::dbNet_destroy $net
+  }
+}
+write_db $out_dir/eco_rewired.odb
+
+set channel [open $out_dir/eco_map.txt w]
+foreach entry $register_map {
+  puts $channel "register [lindex $entry 0] [lindex $entry 1]"
+}
+foreach net $touched {
+  puts $channel "net [$net getName]"
+}
+close $channel
+
+# ROUTING
+# The router keeps a design between runs in one session, and a second run
+# stopped on a net it had not read before (DRT-0053). Each round routes in
+# a session of its own (flow/eco_revb_route.tcl), and the router's checker
+# then reads the result afresh in the box of the connected cells
+# (flow/eco_revb_check.tcl). The router does not apply every rule against
+# the held special wires: in the lane it passed a corner spacing on M2
+# between spare_6_low and a held net, which the checker found. A held net
+# with a marker against a routed one is routed again with them in the
+# next round.
+set x0 Inf
+set y0 Inf
+set x1 -Inf
+set y1 -Inf
+foreach inst [dict keys $pin_cells] {
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]
+  set y0 [expr {min($y0, [$box yMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]
+  set y1 [expr {max($y1, [$box yMax])}]
+}
+set margin [expr {2 * $dbu}]
+set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+
+set route_nets [lmap net $touched {$net getName}]
+for {set round 1} {1} {incr round} {
+  set channel [open $out_dir/eco_route_nets.txt w]
+  puts $channel [join $route_nets \n]
+  close $channel
+  puts "ECO: round $round, [llength $route_nets] nets to route: [lsort $route_nets]"
+  set log $out_dir/reports/eco_route_$round.log
+  if {[catch {exec env ROUTE_NETS=$out_dir/eco_route_nets.txt openroad -no_init -exit flow/eco_revb_route.tcl \
+      > $log 2>@1}]} {
+    error "ECO: routing round $round failed, see $log"
+  }
+  foreach line [split [exec grep {^ECO route:} $log] \n] {
+    puts [string map {{ECO route:} ECO:} $line]
+  }
+  exec env CHECK_DB=$out_dir/6_final.odb CHECK_BOX=$check_box CHECK_REPORT=$out_dir/reports/eco_check.rpt \
+    openroad -no_init -exit flow/eco_revb_check.tcl > $out_dir/reports/eco_check.log 2>@1
+
+  # Markers between nets that the ECO left alone are those of the frozen
+  # layout, or the checker's own at the edges of its box
+  set neighbours {}
+  set report [open $out_dir/reports/eco_check.rpt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    set nets {}
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets $name
+      }
+    }
+    set own 0
+    foreach name $nets {
+      if {$name in $route_nets} {
+        set own 1
+      }
+    }
+    if {!$own} {
+      continue
+    }
+    set others 0
+    foreach name $nets {
+      if {$name ni $route_nets} {
+        puts "ECO: marker against held net $name: $line"
+        lappend neighbours $name
+        incr others
+      }
+    }
+    if {!$others} {
+      error "ECO: marker on routed nets alone: $line"
+    }
+  }
+  close $report
+  if {![llength $neighbours]} {
+    break
+  }
+  if {$round == 4} {
+    error "ECO: markers against held nets after $round rounds: $neighbours"
+  }
+  lappend route_nets {*}[lsort -unique $neighbours]
+}
+file delete $out_dir/eco_rewired.odb $out_dir/eco_route_nets.txt
+puts "ECO: routed in $round rounds, no router marker on the routed nets"
+
+# GDS
+# As in flow/finish.tcl. A partition that revision B changes comes in as
+# its revision B layout.
+set revb_root [file dirname $out_dir]
+set lyt $out_dir/klayout.lyt
+set lefs [concat [list $tech_lef] $cell_lefs]
+foreach master $memory_masters {
+  lappend lefs $lef_dir/$master.lef
+}
+foreach module $hardened_modules {
+  lappend lefs [file normalize build/$module/$module.lef]
+}
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $lyt \
+  --lef-files {*}$lefs --reference-dir $out_dir
+set cell_gds {}
+foreach vt $vt_tags {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+foreach module $hardened_modules {
+  if {$module eq "tre_lane"} {
+    set gds [file normalize $revb_root/$module/6_final.gds]
+  } else {
+    set gds [file normalize build/$module/6_final.gds]
+  }
+  if {![file exists $gds]} {
+    error "no GDS of partition $module: $gds"
+  }
+  lappend cell_gds $gds
+}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd design_name=$top_module -rd in_def=$out_dir/6_final.def \
+  -rd in_files=[join $cell_gds] -rd seal_file= -rd out_file=$out_dir/6_final.gds \
+  -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $out_dir/6_final_gds.log 2>@1
+puts "ECO: wrote $out_dir/6_final.odb, .v, .def and .gds"
