@@ -413,11 +413,12 @@ close $channel
 # stopped on a net it had not read before (DRT-0053). Each round routes in
 # a session of its own (flow/eco_revb_route.tcl), and the router's checker
 # then reads the result afresh in the box of the connected cells
-# (flow/eco_revb_check.tcl). The router does not apply every rule against
-# the held special wires: in the lane it passed a corner spacing on M2
-# between spare_6_low and a held net, which the checker found. A held net
-# with a marker against a routed one is routed again with them in the
-# next round.
+# (flow/eco_revb_check.tcl). The router does not apply the corner spacing
+# of M2 and M3 against held special wires: the checker found one such
+# marker in the lane and four in the top. Routing the held net again with
+# the new ones spread the markers to further neighbours at the top (4, 3,
+# then 3 in three rounds), so instead the next round blocks each marker's
+# spot, grown by 50 nm, for the new routes alone.
 set x0 Inf
 set y0 Inf
 set x1 -Inf
@@ -433,14 +434,19 @@ set margin [expr {2 * $dbu}]
 set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 
 set route_nets [lmap net $touched {$net getName}]
+set channel [open $out_dir/eco_route_nets.txt w]
+puts $channel [join $route_nets \n]
+close $channel
+set blocked {}
+set grow [expr {round(0.05 * $dbu)}]
 for {set round 1} {1} {incr round} {
-  set channel [open $out_dir/eco_route_nets.txt w]
-  puts $channel [join $route_nets \n]
+  set channel [open $out_dir/eco_blocked.txt w]
+  puts -nonewline $channel [join $blocked \n]
   close $channel
-  puts "ECO: round $round, [llength $route_nets] nets to route: [lsort $route_nets]"
+  puts "ECO: round $round, [llength $route_nets] nets to route, [llength $blocked] spots blocked"
   set log $out_dir/reports/eco_route_$round.log
-  if {[catch {exec env ROUTE_NETS=$out_dir/eco_route_nets.txt openroad -no_init -exit flow/eco_revb_route.tcl \
-      > $log 2>@1}]} {
+  if {[catch {exec env ROUTE_NETS=$out_dir/eco_route_nets.txt BLOCKED=$out_dir/eco_blocked.txt \
+      openroad -no_init -exit flow/eco_revb_route.tcl > $log 2>@1}]} {
     error "ECO: routing round $round failed, see $log"
   }
   foreach line [split [exec grep {^ECO route:} $log] \n] {
@@ -451,49 +457,42 @@ for {set round 1} {1} {incr round} {
 
   # Markers between nets that the ECO left alone are those of the frozen
   # layout, or the checker's own at the edges of its box
-  set neighbours {}
+  set markers 0
   set report [open $out_dir/reports/eco_check.rpt]
-  foreach line [split [read $report] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    set nets {}
+  set text [read $report]
+  close $report
+  foreach {all type sources bx0 by0 bx1 by1 layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set own {}
+    set others {}
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets $name
+        if {$name in $route_nets} {
+          lappend own $name
+        } else {
+          lappend others $name
+        }
       }
     }
-    set own 0
-    foreach name $nets {
-      if {$name in $route_nets} {
-        set own 1
-      }
-    }
-    if {!$own} {
+    if {![llength $own]} {
       continue
     }
-    set others 0
-    foreach name $nets {
-      if {$name ni $route_nets} {
-        puts "ECO: marker against held net $name: $line"
-        lappend neighbours $name
-        incr others
-      }
+    if {![llength $others]} {
+      error "ECO: $type on routed nets alone ([join $own {, }]) at $bx0 $by0 on $layer"
     }
-    if {!$others} {
-      error "ECO: marker on routed nets alone: $line"
-    }
+    puts "ECO: $type between [join $own { and }] and held [join $others { and }] at $bx0 $by0 on $layer"
+    lappend blocked [list $layer [expr {round($bx0 * $dbu) - $grow}] [expr {round($by0 * $dbu) - $grow}] \
+      [expr {round($bx1 * $dbu) + $grow}] [expr {round($by1 * $dbu) + $grow}]]
+    incr markers
   }
-  close $report
-  if {![llength $neighbours]} {
+  if {!$markers} {
     break
   }
   if {$round == 4} {
-    error "ECO: markers against held nets after $round rounds: $neighbours"
+    error "ECO: markers against held nets after $round rounds"
   }
-  lappend route_nets {*}[lsort -unique $neighbours]
 }
-file delete $out_dir/eco_rewired.odb $out_dir/eco_route_nets.txt
+file delete $out_dir/eco_rewired.odb $out_dir/eco_route_nets.txt $out_dir/eco_blocked.txt
 puts "ECO: routed in $round rounds, no router marker on the routed nets"
 
 # GDS

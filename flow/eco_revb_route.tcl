@@ -1,5 +1,5 @@
-# One routing round of the revision B ECO (flow/eco_revb.tcl): the nets
-# listed in ROUTE_NETS are routed again, every other wire is held
+# One routing round of the revision B ECO (flow/eco_revb.tcl). The nets
+# listed in ROUTE_NETS are routed again, and every other wire is held.
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source flow/kit.tcl
@@ -165,6 +165,18 @@ foreach net [$block getNets] {
 }
 puts "ECO route: [llength $routed] nets to route, [llength $held] held"
 
+# Spots where an earlier round left a marker against a held wire
+set blockages {}
+set channel [open $::env(BLOCKED)]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line layer x0 y0 x1 y1
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+}
+close $channel
+
 # ROUTING
 # Pin access comes from the database, because run afresh with held nets
 # the router crashed while writing the access points back (signal 11 in
@@ -182,6 +194,9 @@ detailed_route -no_pin_access -output_drc $out_dir/reports/eco_drc.rpt \
   -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
 
 # RELEASE
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 set changed 0
 foreach entry $held {
   lassign $entry net wire guides length count
