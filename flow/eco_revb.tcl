@@ -298,7 +298,7 @@ if {$level eq "tre_lane"} {
   set event_register [find_inst mismatch_event_reg]
   set anchors [list $flag_read [driver_of $clear_net] $event_register [find_inst rst_n_csr_reg]]
   lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] 1 \
-    [dict get $masters NOR2] 1 [dict get $masters INV] 1]] spare_pool point
+    [dict get $masters NOR2] 1 [dict get $masters INV] 2]] spare_pool point
 
   set flop [take_spare $scan_cell]
   set flag_n [output_net $flop QN]
@@ -320,8 +320,8 @@ if {$level eq "tre_lane"} {
   #   held_i = ~after_i & after_i+1, held_3 = ~after_3
   #   block_i = hold & ~held_i
   # The held lane is the one below the lowest set bit of drain_after_q.
-  # AOI22 is left out: the router found no guide over its output pin, which
-  # spans the cell on M1 and was never routed (DRT-0218).
+  # AOI22 is left out, because the router found no guide over its output,
+  # an M1 pin that spans the cell and was never routed (DRT-0218).
   set run_end_keep [find_inst u_merge.u_run_end_keep.u_buf]
   set after {}
   for {set lane 0} {$lane < 4} {incr lane} {
@@ -381,21 +381,20 @@ foreach inst $used {
   puts "  [$inst getName] [[$inst getMaster] getName]"
 }
 
-# A tie left with no load loses its net, which the router would reject
-# with a single pin (DRT-0222). The tie stays in place, like a spare.
+# A tie left with no load takes over the input of a free inverter among
+# the spares. The router rejects a net with a single pin (DRT-0222), and
+# sign-off counts a cell with no connection as removed.
 foreach net $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    puts "ECO: net [$net getName] left with one pin is removed"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $kept
-    }
-    set touched [lsearch -all -inline -not -exact $touched $net]
-    odb::dbNet_destroy $net
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    continue
   }
+  set tie [driver_of $net]
+  if {[[$tie getMaster] getName] ne [lindex $tie_low 0]} {
+    error "ECO: net [$net getName] is left with its driver [$tie getName] alone"
+  }
+  set load [take_spare [dict get $masters INV]]
+  connect $load A $net
+  puts "ECO: tie net [$net getName] left without a load now drives [$load getName]"
 }
 write_db $out_dir/eco_rewired.odb
 
