@@ -128,3 +128,206 @@ from equal flop states found it equal to the RTL of the added logic, and
 found a copy with one AOI22 input moved unequal. The mapping assumes that
 revision A's netlist has ``drain_ready & egress_space`` for each lane,
 ``drain_pick != 0``, ``drain_after_q`` and ``run_end_kept`` as nets.
+
+Metal-only ECO
+--------------
+
+Revision B is put onto the frozen revision A layouts by rewiring spare
+cells that are already placed. No cell is added, moved, resized or
+removed, the clock tree stays as it is, and the new routes start on M2.
+``make revb-lane-eco`` and ``make revb-top-eco`` run ``flow/eco_revb.tcl``
+on ``build/tre_<level>/6_final.odb`` and write ``build/revb/<level>/``
+(database, netlist, DEF, GDS and SPEF). The top's GDS takes the revision B
+lane GDS. The figures below come from run eco-revb-lane-2 with the
+scripts of commit 7dd7106 and run eco-revb-top-1 with those of 10e5998,
+both on the frozen samples of revision A, with four threads on a shared
+machine. The two commits differ only in how a tie left without a load
+is handled, which happens in the lane alone.
+
+How the change is found
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The script does not use instance or net numbers of one build:
+
+- Spare groups are the cells named ``spare_<group>_*``. A spare is free
+  while its inputs sit on the group's tie net, and the groups nearest to
+  the cells that the change connects to are used first.
+- Named cells give most of the taps: ``mismatch_event_reg``,
+  ``rst_n_csr_reg``, the kept buffers, ``u_merge.drain_after_q[*]_reg``
+  and ``u_merge.u_run_end_keep``.
+- The other nets have no name that survives synthesis.
+  ``scripts/revb_logic.py nets`` simulates the netlist with the Liberty
+  functions over 4,096 random states of the registers and ports and lists
+  every net that equals a signal defined from named registers, with its
+  polarity: the merge unit's reset, each lane's ``drain_ready`` and
+  ``drain_pick != 0``. The script then takes the copy nearest to the
+  spares, and the final proof decides whether the choice was right.
+
+Revision A's netlist has no net for ``drain_ready & egress_space`` of
+lanes 0 and 2, which the earlier hand mapping assumed. It does have each
+``drain_ready`` in low polarity, used only by the drain arbiter, so the
+hold gates ``drain_ready`` instead: all loads of that net move to an AO22
+that ORs in the lane's block signal.
+
+.. list-table:: Logic put onto spares
+   :header-rows: 1
+
+   * - Level
+     - Function
+     - Spares
+   * - lane
+     - ``flag_next = reset_n & (mismatch_event | flag & ~status_clear)``,
+       and ``STATUS`` bit 0 from the flop's QN through an inverter into
+       ``u_csr.u_mismatch_flag_read``
+     - scan flop, AO22, NOR2 and INV of group 6, 3.2 um from the centre
+       of the connected cells, and a second INV of the group as the load
+       of a freed tie
+   * - top
+     - ``hold_next = reset_n & (drain_pick != 0 ? ~run_end_kept : hold)``;
+       ``held_i = ~after_i & after_i+1`` and ``held_3 = ~after_3``;
+       ``block_i = hold & ~held_i``; ``drain_ready_n_i`` OR ``block_i``
+     - scan flop, 4 INV, 8 NOR2 and 5 AO22 from groups 0, 96, 94 and 23,
+       6.7 to 26.7 um from the centre of the connected cells
+
+That is 20 gates and 2 flops, within the plan's 30 gates. AOI22 is not
+used. In a first mapping with three of them the detailed router found no
+guide over the AOI22 output, an M1 pin that spans the cell and was never
+routed in revision A (``DRT-0218 Guide is not connected to design for net
+revb_drain_block_0``), also with extra M1 and M2 guides over the pin. Two
+NOR2 and an inverter replace each one.
+
+The spare flops are stitched into the scan chains. Their QN stays on the
+chain and gets the new loads, and SE and SI stay as they are. The tie
+that held the kept buffer's input low in the lane (``scan_out_tie_0``) is
+left without a load. It takes over the input of a second spare inverter
+of group 6, because the router rejects a net with one pin (DRT-0222) and
+sign-off counted the tie as removed when its net was deleted.
+
+Routing
+~~~~~~~
+
+Every net whose pins changed is routed again, and every other net is held
+as a special net for the route. Its wire is detached and comes back
+unchanged afterwards, which the script checks by length and shape count.
+The lane's new routes keep to M2 to M5, because the top routes over the
+lane on M6 around the lane's own M6 wires. The router takes pin access
+from the database.
+
+.. list-table:: Routing of the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Lane (eco-revb-lane-2)
+     - Top (eco-revb-top-1)
+   * - nets routed again
+     - 9
+     - 33
+   * - nets held and unchanged
+     - 50,891
+     - 33,218
+   * - rounds, spots blocked after the first
+     - 1, 0
+     - 2, 4
+   * - router markers, checker markers on the routed nets
+     - 0, 0
+     - 0, 0
+   * - wire and vias of the routed nets
+     - 165 um, 309 vias
+     - 829 um, 775 vias
+   * - V1 pads of the routed nets before and after
+     - 108 and 111
+     - 181 and 199
+   * - ECO session
+     - 3.5 min
+     - 9 min
+
+In the lane the nets routed again are the flop's QN (also a scan chain
+net), ``mismatch_event_reg``'s QN, ``u_csr.status_clear``, the reset copy
+``net9730``, the tie nets ``spare_6_low`` and ``scan_out_tie_0``, and
+three new nets. At the top they are the QN of the four ``drain_after_q``
+flops, the four ``drain_ready`` roots, ``drain_pick != 0``, a reset copy,
+the kept ``run_end`` buffer's output, the new flop's QN, four tie nets
+and seventeen new nets.
+
+The router does not apply the corner spacing of M2 and M3 against held
+special wires. Each round's result is therefore read afresh by the
+router's checker in the box of the connected cells, and each marker
+between a new route and a held wire is blocked, grown by 50 nm, for the
+new routes of the next round. In run eco-revb-lane-1 (10e5998) the first
+round left one (``Corner Spacing between spare_6_low and held _32630_ at
+15.0710 40.9680 on M2``), which sign-off's routing check had also found
+on an earlier run. In eco-revb-top-1 the first round left four on M3, and
+in eco-revb-lane-2 none. Routing the held net again with the new ones,
+tried first, spread the markers to further neighbours at the top in every
+round (4, 3 and 3).
+
+Two other ways were tried and dropped. A plain detailed route of the
+whole lane spent 10 minutes on pin access and 13 minutes on its first
+pass, and its session ended in the second pass with no message in its
+log. With the held nets near the new guides left regular, the router
+rerouted all 2,269 of them.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+- ``scripts/revb_logic.py equiv`` proves the next state of every register
+  that a rewired net reaches, and of the new flop, equal to the
+  synthesized revision B (``build/revb/<level>/1_synth.v``), with Yosys'
+  SAT over the extracted cones from the register outputs and ports. The
+  cones hold 278 registers in the lane and 90 at the top, and the proofs
+  take 37 and 55 seconds. In the top's synthesized revision B,
+  ``drain_pending`` and ``spill_pending`` come out as ``[0..1][0..7]``
+  against the frozen ``[0..3][0..3]``, and are matched by their position.
+  ``make revb-equiv-selftest`` ties one input of a rewired spare low in a
+  copy of each netlist, and the proof failed on both (``ERROR: Called
+  with -verify and proof did fail!``).
+- The sign-off command with ``signoff/tre_lane_revb.toml --only
+  frozen,equiv,routing -j 4`` on eco-revb-lane-2 took 8.6 minutes, with
+  the results below. Its equivalence is against the same synthesized
+  revision B, over the whole lane.
+- ``signoff validate`` reads both revision B configurations without
+  error.
+- ``--only frozen`` of ``signoff/tre_top_revb.toml`` on eco-revb-top-1
+  (4.2 minutes) gives the same picture as in the lane. M1 fails with 33
+  changed nets (``_00711_ (VIA12 new at 240.381 70.857)`` first), the
+  other items pass, and no cell is added, removed, resized or moved.
+
+.. list-table:: Sign-off of eco-revb-lane-2
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``equiv``
+     - passes, 6 of 6 items, compared with ``scan_en = 0``
+   * - ``frozen``
+     - fails on ``layer/M1`` (``9 changes: _02725_ (VIA12 new at 18.549
+       31.437), net9730 (VIA12 new at 10.125 46.557), ...``). Placement,
+       base layers, pins, outline, clock tree, V0 and M6 pass with no
+       change. No cell added, removed, resized or moved, 9 nets rerouted.
+   * - ``routing``
+     - passes, no violation, open or short, no net above M6
+
+The frozen check fails on M1, as expected from the way it counts vias.
+Every V1 via has a pad on M1, and the check counts a V1 via that is new,
+gone or on another net as a change of M1. The router draws no M1 wire,
+but every new connection to a cell pin needs a V1 via, and a route that
+replaces a net's wire puts its vias elsewhere along the pins. In the lane
+55 V1 vias stand where revision A had none and 52 of revision A's are
+gone, compared in the DEFs of the frozen check. The pad is 22 nm high,
+so on the 18 nm horizontal pin bars it also reaches 2 nm past the pin.
+That holds for 34 of the 111 pads of the lane's new routes and 41 of the
+108 removed ones, and for 64 of 199 and 60 of 181 at the top, so the M1
+mask changes by those slivers. Keeping every layer through M1 identical,
+as the plan asks, is therefore not possible with this router.
+
+Open
+~~~~
+
+- M1 is not identical to revision A (above). Both levels' frozen M1
+  items stand in ``signoff/pending``.
+- Timing of the ECO is not read, neither the new flops' paths nor the
+  drain arbiter's paths that the gated ``drain_ready`` lengthens.
+- Of the top's sign-off checks on its ECO result only ``frozen`` and
+  ``routing`` ran.
+- The lanes keep their revision A abstracts and timing views at the top.
+- The revision B bench was not run on the ECO netlists.

@@ -10,8 +10,8 @@ count in ``synthesis.rst``, placement of the three levels in
 scan shift check in ``scan_shift.rst``, the first clock tree and routing
 attempts in ``route_aligner.rst``, the clock tree steps in
 ``clock_tree.rst``, routing in ``routing.rst``, the full sign-off
-runs in ``signoff.rst``, and the bench and synthesis runs of revision B
-in the record titled Revision B runs.
+runs in ``signoff.rst``, and the bench, synthesis and ECO runs of
+revision B in the record titled Revision B runs.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,26 @@ in the record titled Revision B runs.
      - 387 after the first route
      - 0 (router, 14 passes)
      - 5,778.5 (the top's own cells)
+   * - eco-revb-lane-2
+     - 7dd7106 on the frozen sample of the lane
+     - lane
+     - revision B by spare cells, final database and GDS (``runs/revision_b.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 9 routed nets (router and checker, 1 round)
+     - unchanged, no cell added
+   * - eco-revb-top-1
+     - 10e5998 on the frozen sample of the top
+     - top
+     - revision B by spare cells, final database and GDS (``runs/revision_b.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 33 routed nets (router and checker, 2 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

@@ -112,8 +112,11 @@ Open:
 - Revision B. Its RTL is a set of patches in `eco/` that leave `rtl/`
   as revision A. `make sim-revb` passes 11 of 12 runs, and `test=gaps`
   is a listed miss, because its 40-cycle limit assumes revision A's
-  beat-by-beat merge. Its directed tests, the spare-cell change and the
-  frozen-layer XOR are not done (see Revision B runs).
+  beat-by-beat merge. The spare-cell change is made as an ECO on the
+  frozen layouts (runs eco-revb-lane-2 and eco-revb-top-1, 20 gates and
+  2 flops) and proved against the synthesized revision B, but its V1 vias
+  change M1, which sign-off's frozen check fails. Its timing and the
+  directed tests are not done (see Revision B runs).
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
@@ -138,6 +141,8 @@ each, per level.
 | `make revb-tree` | Copies `rtl/`, `tb/` and `constraints/` to `build/revb/tree` and applies the revision B patches in `eco/`, failing on any offset, fuzz or reject |
 | `make sim-revb` | The top-level testbench, all 12 runs, on revision B |
 | `make revb-synth` | Synthesis of the lane and the top of both revisions, with their cell counts |
+| `make revb-lane-eco`, `revb-top-eco` | Revision B as a metal-only ECO of the frozen `build/tre_<level>/6_final.odb` into `build/revb/<level>/`, with the proof of every register that the rewired nets reach |
+| `make revb-equiv-selftest` | The ECO's proof on a copy of each rewired netlist with one spare input tied low, where it must fail |
 | `make lane-place`, `aligner-place`, `top-place` | The flow of one level through placement |
 | `make lane-cts`, `-groute`, `-route`, `-eco`, `-final` | Later stages, likewise for `aligner-` and `top-` |
 | `make lane-abstract`, `aligner-abstract` | LEF and one timing view a corner, from the final database unless `ABSTRACT_STAGE` names another stage |
