@@ -88,8 +88,12 @@ Open:
 - The top has not been built on the lane of route-lane-9.
 - The top's setup, slew and port skew above, and flat timing. The causes
   and the next fixes are in `runs/top_closure.rst`.
-- Revision B's spare-cell change on the layouts, its sign-off and the
-  XOR on its GDS.
+- Revision B's spare-cell change is made as an ECO on the frozen layouts
+  (runs eco-revb-lane-2 and eco-revb-top-1, 20 gates and 2 flops on
+  spares) and proved against the synthesized revision B, but the pads of
+  its V1 vias change M1, which sign-off's frozen check fails. Its timing,
+  its full sign-off and the XOR on its GDS are not done
+  (`runs/revision_b.rst`).
 - `make signoff` has not run end to end in one go.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
@@ -117,6 +121,8 @@ each, per level.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level for chip integration, into `build/handoff/` |
 | `make ir-map-top` (`-lane`, `-aligner`) | Draws the static IR drop of each rail from a sign-off run (`IR_DIR`) into `runs/` |
 | `make revb-synth` | Synthesis of the lane and the top of both revisions, with their cell counts |
+| `make revb-lane-eco`, `revb-top-eco` | Revision B as a metal-only ECO of the frozen `build/tre_<level>/6_final.odb` into `build/revb/<level>/`, with the proof of every register that the rewired nets reach |
+| `make revb-equiv-selftest` | The ECO's proof on a copy of each rewired netlist with one spare input tied low, where it must fail |
 | `make lane-place`, `aligner-place`, `top-place` | The flow of one level through placement |
 | `make lane-cts`, `-groute`, `-route`, `-eco`, `-final` | Later stages, likewise for `aligner-` and `top-` |
 | `make lane-abstract`, `aligner-abstract` | LEF and one timing view a corner, from the final database unless `ABSTRACT_STAGE` names another stage |
