@@ -138,10 +138,9 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, `make sim`, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit e0b2f98 passed it in 29 minutes on this
-machine with an empty home folder, with three make jobs beside the top's
-ECO route and a lane rebuild at 4 threads (22 minutes at f105156 beside a
-detailed route alone).
+level. A clean clone of commit 68ffc4e passed it in 20 minutes on this
+machine with an empty home folder and three make jobs (29 minutes at
+e0b2f98 beside the top's ECO route and a lane rebuild).
 
 Tools the project needs, all used where they are installed:
 
