@@ -291,6 +291,8 @@ What was checked
   (4.2 minutes) gives the same picture as in the lane. M1 fails with 33
   changed nets (``_00711_ (VIA12 new at 240.381 70.857)`` first), the
   other items pass, and no cell is added, removed, resized or moved.
+  Its ``--only routing`` passes (9.3 minutes, no violation, open or
+  short).
 
 .. list-table:: Sign-off of eco-revb-lane-2
    :header-rows: 1
@@ -306,6 +308,40 @@ What was checked
        change. No cell added, removed, resized or moved, 9 nets rerouted.
    * - ``routing``
      - passes, no violation, open or short, no net above M6
+
+Timing was read in sta sessions typed by hand, not by a committed
+script, on each netlist with its extracted SPEF and the level's SDC, one
+corner a session. The ECO leaves the worst slacks as they were, within
+0.1 ps, and the new logic has margin at both corners.
+
+.. list-table:: Timing by hand (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Lane, revision A
+     - Lane, eco-revb-lane-2
+     - Top, revision A
+     - Top, eco-revb-top-1
+   * - worst setup slack at SS
+     - +3.3
+     - +3.3
+     - -102.0
+     - -102.0
+   * - worst hold slack at FF
+     - +1.8
+     - +1.8
+     - -29.2
+     - -29.3
+   * - worst setup slack through the new logic at SS
+     - 
+     - +593.1
+     - 
+     - +108.8
+   * - worst hold slack through the new logic at FF
+     - 
+     - +35.9
+     - 
+     - +67.1
 
 The frozen check fails on M1, as expected from the way it counts vias.
 Every V1 via has a pad on M1, and the check counts a V1 via that is new,
@@ -325,8 +361,8 @@ Open
 
 - M1 is not identical to revision A (above). Both levels' frozen M1
   items stand in ``signoff/pending``.
-- Timing of the ECO is not read, neither the new flops' paths nor the
-  drain arbiter's paths that the gated ``drain_ready`` lengthens.
+- The timing above comes from sessions typed by hand. No committed
+  script reports the ECO's timing.
 - Of the top's sign-off checks on its ECO result only ``frozen`` and
   ``routing`` ran.
 - The lanes keep their revision A abstracts and timing views at the top.

@@ -115,8 +115,8 @@ Open:
   beat-by-beat merge. The spare-cell change is made as an ECO on the
   frozen layouts (runs eco-revb-lane-2 and eco-revb-top-1, 20 gates and
   2 flops) and proved against the synthesized revision B, but its V1 vias
-  change M1, which sign-off's frozen check fails. Its timing and the
-  directed tests are not done (see Revision B runs).
+  change M1, which sign-off's frozen check fails. Its timing was read by
+  hand only, and the directed tests are not done (see Revision B runs).
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 97d5c25, the last
 commit that changed it. Both signed-off partitions (aligner dd229c2, lane
