@@ -275,7 +275,7 @@ What was checked
   synthesized revision B (``build/revb/<level>/1_synth.v``), with Yosys'
   SAT over the extracted cones from the register outputs and ports. The
   cones hold 278 registers in the lane and 90 at the top, and the proofs
-  take 37 and 55 seconds. In the top's synthesized revision B,
+  take 32 and 55 seconds. In the top's synthesized revision B,
   ``drain_pending`` and ``spill_pending`` come out as ``[0..1][0..7]``
   against the frozen ``[0..3][0..3]``, and are matched by their position.
   ``make revb-equiv-selftest`` ties one input of a rewired spare low in a
