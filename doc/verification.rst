@@ -144,9 +144,11 @@ covers.
      - L5
    * - ``test=malformed``
      - Each malformed case, alone and combined, with ``MALFORMED`` exact
-       (12). Then 700 single-byte runs of one context, of which at least
-       133 must be accepted in 400 cycles of steady state, 320 single-byte
-       runs over two contexts and 60 runs of 31 bytes.
+       (14). One case is a beat with a bad count between a beat of a run
+       and a beat with a sequence gap. Then 700 single-byte runs of one
+       context, of which at least 133 must be accepted in 400 cycles of
+       steady state, 320 single-byte runs over two contexts and 60 runs
+       of 31 bytes.
      - B3
    * - ``test=stalls``
      - ``spl_ready`` low for over 1,300 cycles while four contexts stream

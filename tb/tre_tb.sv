@@ -2042,11 +2042,17 @@ module tre_tb;
     push_beat(3, s + 999, 0, 0, ctx_salt[3]);
     push_beat(3, s + 32, 32, 1, ctx_salt[3]);
     s += 64;
+    // a dropped beat between a beat of a run and a sequence gap
+    push_beat(3, s, 32, 0, ctx_salt[3]);
+    push_beat(3, s + 32, 40, 0, ctx_salt[3]);
+    push_beat(3, s + 70, 32, 1, ctx_salt[3]);
+    push_run(3, s + 32, 38, ctx_salt[3]);
+    s += 102;
     push_run(13, s13, 1, ctx_salt[13]);
     s13 += 1;
     quiesce();
-    if (malformed_total != 12) begin
-      fail($sformatf("bench: %0d malformed beats counted by the model, 12 sent", malformed_total));
+    if (malformed_total != 14) begin
+      fail($sformatf("bench: %0d malformed beats counted by the model, 14 sent", malformed_total));
     end
     if (ctx_head[3] != s || ctx_head[8] != s8 || ctx_head[13] != s13) begin
       fail("malformed: not every byte of the well-formed runs was delivered");
