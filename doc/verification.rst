@@ -158,7 +158,9 @@ covers.
        ``FILL_LEVEL``, ``FILL_THRESHOLD`` and ``ing_fill_warn`` checked
        against each other. Contexts of every lane are re-opened while
        their beats wait in the buffer (``STALE_BEATS`` exact in each
-       lane).
+       lane). Last, 32 runs held in the buffer behind held spill beats,
+       31 of them one-beat runs with idle cycles between them, with
+       ``FILL_LEVEL`` exact.
      - O4, L2, O5
    * - ``test=latency``
      - Single full beats on an idle engine, with and without ``ing_eor``,
@@ -259,6 +261,10 @@ chose them as follows, and each one is a check that can fail.
 - An aligned beat is stored in the lane as a whole. A run that fits in one
   aligned beat is therefore complete when the drain first sees its head
   byte, and leaves as one beat.
+- The ingress buffer holds 32 runs, the count of run descriptors given
+  for ``ing_fill_warn``. With both outputs held, a 32nd run is therefore
+  taken into the buffer, and each beat taken in is counted in
+  ``FILL_LEVEL`` within 20 cycles.
 - In the lane bench, a lane may still take a beat in each of the two
   cycles after an ``OPEN`` request, while it decodes the request. From the
   third cycle until ``csr_ack``, ``in_credit`` must stay low.

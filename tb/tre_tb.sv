@@ -2234,6 +2234,26 @@ module tre_tb;
     spl_mode = 0;
     quiesce();
     expect_reg(lane_addr(1, LANE_STALE_BEATS), stale_before[1] + 6, "lane 1 STALE_BEATS");
+
+    // 32 runs held, the one-beat runs spaced by idle cycles
+    spl_mode = 1;
+    beat = gen_seq[3][31:5];
+    push_run(3, {beat + 27'd200, 5'd0}, 60 * 32, ctx_salt[3]);
+    wait_ingress_sent();
+    wait_core(100);
+    reg_read(ADDR_FILL_LEVEL, level);
+    if (level == 0) begin
+      fail("bench: no spill beat held in the ingress buffer");
+    end
+    for (int i = 0; i < 31; i++) begin
+      push_next(0, 1);
+      push_idle(3);
+    end
+    wait_ingress_sent();
+    wait_core(20);
+    expect_reg(ADDR_FILL_LEVEL, level + 31, "FILL_LEVEL with 32 runs held");
+    spl_mode = 0;
+    quiesce();
     reg_write(ADDR_FILL_THRESHOLD, FILL_THRESHOLD_RESET);
     check_registers(32'h0000_0F3F);
   endtask
