@@ -140,7 +140,9 @@ covers.
        0xFFFF_FF00 and 0xFFFF_FFF7. Beats just behind the head, at
        distances 2^26 and 2^26 - 1, at the last window beat, across the
        window end and far beyond. The window is then filled and drained
-       to its end across the wrap.
+       to its end across the wrap. Heads in the upper half of the sequence
+       space, at the last beat of a 2 KB block, with beats at sequence
+       numbers 0 to 2047, which lie beyond their window and must spill.
      - L5
    * - ``test=malformed``
      - Each malformed case, alone and combined, with ``MALFORMED`` exact

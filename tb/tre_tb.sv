@@ -1973,6 +1973,18 @@ module tre_tb;
     end
     quiesce();
     check_registers(32'h0000_00FF);
+
+    // heads in the upper half of the sequence space, beats at 0 to 2047 beyond their window
+    for (int c = 0; c < 8; c++) begin
+      open_ctx(c, 32'h8000_07E0 + 32'(c) * 32'h0F00_0000);
+    end
+    for (int c = 0; c < 8; c++) begin
+      push_run(c, 32'h0000_0000, 32, ctx_salt[c]);
+      push_run(c, 32'h0000_03F0, 40, ctx_salt[c]);
+      push_run(c, 32'h0000_07C5, 27, ctx_salt[c]);
+    end
+    quiesce();
+    check_registers(32'h0000_00FF);
   endtask
 
   // Every malformed case, then minimum-size runs
