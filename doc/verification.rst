@@ -169,7 +169,10 @@ covers.
        on all 32 contexts. 1460-byte segments with a pause after each,
        whose tails must leave within 64 cycles. 48 back-to-back segments.
        Partial head rows on all 32 contexts (31, 1, 5, 25 and 2 bytes),
-       each of which must leave as one beat. A context opened at a head
+       each of which must leave as one beat. Half rows ahead of the head
+       on all 32 contexts: the first half of the third row, then the two
+       rows before it, then the first halves of the other rows of the
+       window and last every second half. A context opened at a head
        inside a beat.
      - O2
    * - ``test=duplicate``

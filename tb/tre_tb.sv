@@ -2372,6 +2372,29 @@ module tre_tb;
       send_alone(c, gen_seq[c], 2);
     end
 
+    // half rows ahead of the head on every context
+    for (int c = 0; c < 32; c++) begin
+      push_run(c, gen_seq[c] + 2 * 32, 16, ctx_salt[c]);
+    end
+    for (int c = 0; c < 32; c++) begin
+      push_run(c, gen_seq[c], 2 * 32, ctx_salt[c]);
+    end
+    quiesce();
+    for (int k = 3; k < 64; k++) begin
+      for (int c = 0; c < 32; c++) begin
+        push_run(c, gen_seq[c] + 32'(32 * k), 16, ctx_salt[c]);
+      end
+    end
+    for (int k = 2; k < 64; k++) begin
+      for (int c = 0; c < 32; c++) begin
+        push_run(c, gen_seq[c] + 32'(32 * k + 16), 16, ctx_salt[c]);
+      end
+    end
+    for (int c = 0; c < 32; c++) begin
+      gen_seq[c] = gen_seq[c] + 64 * 32;
+    end
+    quiesce();
+
     // head inside a beat
     open_ctx(9, random_head(1'b0) | 32'h0000_000C);
     for (int i = 0; i < 3; i++) begin
