@@ -187,7 +187,9 @@ covers.
      - Twelve re-opens in mid-traffic, each with its head placed so that
        the old flow's beats in flight fall inside the new window with
        other data. A close with beats sent to the closed context, a
-       re-open, and 17 opens of one context to wrap its epoch.
+       re-open, and 17 opens of one context to wrap its epoch. Then 16
+       opens of one context in every lane, each followed by a beat that
+       must leave.
      - O5, L1
    * - ``test=reopen_drain``
      - An ``OPEN`` of a context while egress holds back a ten-beat drained
@@ -270,6 +272,8 @@ chose them as follows, and each one is a check that can fail.
   for ``ing_fill_warn``. With both outputs held, a 32nd run is therefore
   taken into the buffer, and each beat taken in is counted in
   ``FILL_LEVEL`` within 20 cycles.
+- A run of 32 bytes sent to an idle engine right after an ``OPEN`` must
+  have left within 200 cycles, from any head.
 - In the lane bench, a lane may still take a beat in each of the two
   cycles after an ``OPEN`` request, while it decodes the request. From the
   third cycle until ``csr_ack``, ``in_credit`` must stay low.

@@ -2573,6 +2573,17 @@ module tre_tb;
     push_next(7, 20);
     quiesce();
     check_registers(32'h0000_00FF);
+
+    // every epoch in every lane, with a beat delivered after each open
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        open_ctx(c, random_head(1'b0));
+        push_next(c, 1);
+        wait_delivered(c, gen_seq[c], 200, "beat after an open");
+      end
+    end
+    quiesce();
+    check_registers(32'h0000_00FF);
   endtask
 
   // Re-open of a context whose drained run is held up by egress part-way
