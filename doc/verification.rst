@@ -218,7 +218,9 @@ covers.
        it, a flit at the fourth ``ring_clk`` edge after it, 16 more ring
        resets at points of a ``FILL_THRESHOLD`` write and 10 at points of
        a ``CTRL`` write, which the core can finish after the ring node
-       forgot it. Both resets together.
+       forgot it. Both resets together. Core reset of the minimum width
+       (33 cycles) once the first beat of four 64-beat drained runs, one
+       in each lane, has left egress. No beat may leave after it.
      - L4
    * - ``test=registers``
      - Reset values of every register, ``NO_REGISTER`` for writes to every

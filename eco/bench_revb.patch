@@ -177,7 +177,7 @@
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -3231,6 +3375,583 @@
+@@ -3249,6 +3393,583 @@
      check_registers('1);
    endtask
  
@@ -761,7 +761,7 @@
    // MAIN
  
    initial begin : clocks
-@@ -3319,6 +4040,9 @@
+@@ -3337,6 +4058,9 @@
      probe_latency = 0;
      max_latency = 0;
      log_ctx = -1;
@@ -771,7 +771,7 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3347,6 +4071,9 @@
+@@ -3365,6 +4089,9 @@
        "reopen_queued": test_reopen_queued();
        "resets":      test_resets();
        "registers":   test_registers();

@@ -3001,6 +3001,24 @@ module tre_tb;
     end
     wait_ring(4);
     check_registers('1);
+
+    // core reset of the minimum width as 64-beat drained runs of every lane start to leave
+    for (int c = 0; c < 4; c++) begin
+      open_ctx(c, random_head(1'b1));
+      push_run(c, gen_seq[c] + 32, 63 * 32, ctx_salt[c]);
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "rows behind a missing head row");
+    for (int c = 0; c < 4; c++) begin
+      push_next(c, 1);
+      gen_seq[c] = gen_seq[c] + 63 * 32;
+    end
+    wait_delivered(0, gen_seq[0] - 63 * 32, 100, "head row of a 64-beat run");
+    core_rst_n = 1'b0;
+    wait_core(33);
+    core_rst_n = 1'b1;
+    wait_core(150);
+    check_registers('1);
   endtask
 
   // Every register, error codes, BUSY and the ring itself
