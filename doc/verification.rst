@@ -171,9 +171,9 @@ covers.
        Partial head rows on all 32 contexts (31, 1, 5, 25 and 2 bytes),
        each of which must leave as one beat. Half rows ahead of the head
        on all 32 contexts: the first half of the third row, then the two
-       rows before it, then the first halves of the other rows of the
-       window and last every second half. A context opened at a head
-       inside a beat.
+       rows before it, then the first halves of the rest of the window,
+       and last the second halves. A context opened at a head inside a
+       beat.
      - O2
    * - ``test=duplicate``
      - Eight times a 64-beat drain, with retransmissions of the first 12
@@ -295,9 +295,11 @@ Results
 -------
 
 ``make sim`` on the current RTL passes every run. The wall times are for
-the runs alone, after a build of about two minutes, and the first twelve
-add up to 5.7 s. The two re-open runs were timed at 5570327 on a busier
-machine, where ``test=workload`` took 0.90 s.
+the runs alone, after a build of about two minutes, and were taken with
+the bench of e20c38b on a shared machine while other flows ran. The first
+twelve add up to 15.7 s there. The bench before the steps of the later
+mutant draw took 15.0 s for the same twelve on that machine shortly
+before, so the new steps add less than a second.
 
 .. list-table::
    :header-rows: 1
@@ -307,46 +309,46 @@ machine, where ``test=workload`` took 0.90 s.
      - Wall time (s)
    * - ``test=workload``
      - passes
-     - 0.33
+     - 1.12
    * - ``test=one_context``
      - passes
-     - 0.26
+     - 1.09
    * - ``test=gaps``
      - passes
-     - 0.80
+     - 2.37
    * - ``test=overlap``
      - passes
-     - 0.26
+     - 0.41
    * - ``test=window``
      - passes
-     - 0.50
+     - 1.13
    * - ``test=malformed``
      - passes
-     - 0.13
+     - 0.39
    * - ``test=stalls``
      - passes
-     - 0.26
+     - 0.85
    * - ``test=latency``
      - passes
-     - 0.48
+     - 1.89
    * - ``test=duplicate``
      - passes
-     - 0.22
+     - 0.62
    * - ``test=reopen``
      - passes
-     - 0.28
+     - 1.01
    * - ``test=reopen_drain``
      - passes
-     - 0.22
+     - 0.13
    * - ``test=reopen_queued``
      - passes
-     - 0.31
+     - 0.22
    * - ``test=resets``
      - passes
-     - 0.64
+     - 1.81
    * - ``test=registers``
      - passes
-     - 1.51
+     - 3.00
 
 Figures from the same runs:
 
@@ -361,7 +363,7 @@ Figures from the same runs:
   after 23 cycles (limit 40) in ``test=gaps`` at commit 0aa0c81, and after
   24 at 5570327.
 - With ``spl_ready`` low, egress carried 1,000 beats in 1,000 cycles.
-- With 100 spill beats held, the ingress buffer held 80 beats.
+- With 100 spill beats held, the ingress buffer held 79 beats.
 - In ``test=malformed`` at commit 0aa0c81, 252 single-byte runs of one
   context were accepted in 400 cycles (limit 133), against 400 at 5570327.
   The drain now takes the head row between these runs, and a beat at L3
@@ -412,6 +414,60 @@ stale beats in every lane (the epoch compare of lane 0), and
 ``CORE_RESET`` responses held behind passed flits (a ring node that took
 the core's response code in every cycle).
 
+Later draws were made on the lane's RTL of 0aa0c81, in lane 0 of the top
+bench, on the top at 6920594 and on the aligner at dd229c2. None of these
+blocks has changed since. The five mutants that survived the top's draw
+are all in the second table below. Eight survivors of the lane's and the
+aligner's draws change what the ports show, and each now fails a run. We
+put each mutation by hand into a copy of the RTL under the build folder
+and ran the run named below on it. Every one of these runs passes on the
+unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Run that fails
+   * - ``tre_lane``, ``stale[5]`` left out of the probe pick (lane 0)
+     - Context 5 stays stale, because its head row is never read again,
+       and ctx 20 keeps bytes at its head.
+     - ``test=latency``
+   * - ``tre_lane_context``, ``clear_bits[35]`` inverted in
+       ``row_valid_next`` (lane 0, context 5)
+     - Row 35 loses its row-valid bit at the next update of its context,
+       so the first half held there is lost to the drain. Ctx 20 keeps
+       bytes at its head.
+     - ``test=latency``
+   * - ``tre_lane_context``, ``after_slot[2]`` inverted in
+       ``after_written`` (lane 0, context 3)
+     - The row two ahead of the head is looked up four rows off, so a
+       partial row there is taken for an empty one. Ctx 12 keeps bytes at
+       its head.
+     - ``test=latency``
+   * - ``tre_lane_drain``, the reset of the run state lost (lane 0)
+     - A drained run goes on through core reset, and its last beats leave
+       for a context that the reset closed.
+     - ``test=resets``
+   * - ``tre_lane_pipe``, ``&upper_head`` stuck at 1 in ``upper_next``
+       (lane 0)
+     - A beat below sequence number 2048 passes the window test as one in
+       the 2 KB block after the head's, so a beat beyond the window is
+       stored instead of spilled.
+     - ``test=window``
+   * - ``tre_lane_context``, ``epoch_q[2]`` stuck at 0 (lane 0, context 0)
+     - Once the epoch of ctx 0 reaches 4, its beats carry an epoch that
+       the lane does not hold, and they are dropped as stale.
+     - ``test=reopen``
+   * - ``tre_aligner_store``, ``run_push`` stuck at 1 in ``runs_ahead``
+     - A run that arrives after idle cycles is not taken while 31 runs are
+       held, so the buffer holds one run less than its 32.
+     - ``test=stalls``
+   * - ``tre_aligner_packer``, ``take`` stuck at 1 for ``last_end``
+     - A run ended by a sequence gap right after a dropped beat is closed
+       at the dropped beat's end, and wrong bytes leave on egress.
+     - ``test=malformed``
+
 These mutants change nothing that the specification constrains at the
 ports, so no test from the specification can catch them:
 
@@ -451,10 +507,34 @@ ports, so no test from the specification can catch them:
      - The extra write has an all-zero bit mask, because the half-row
        selects pick only register file 1, so no bit changes.
 
-We compared the egress traces with and without each mutant. For the last
-three they are the same in all 12 runs. For the first two we compared
-seven runs, and only ``test=gaps`` differs, in the cycles and the
-interleaving of the beats alone.
+For the earlier draw we compared the egress traces with and without each
+mutant. For the last three they were the same in all 12 runs. For the
+first two we compared seven runs, and only ``test=gaps`` differed, in the
+cycles and the interleaving of the beats alone.
+
+For the top's later draw we compared again, with the bench of e20c38b,
+every egress and spill transfer (cycle, context, sequence number, count,
+``eor`` and valid bytes) of the 12 sign-off runs, with and without each
+of its five mutants:
+
+- The write buffer's tag, ``next_full_q`` and the register file parity
+  term give the same transfers, cycle by cycle, in all 12 runs.
+- With ``!l2_probe`` stuck at 0, ten runs are the same cycle by cycle.
+  In ``test=latency`` every context delivers the same bytes in the same
+  order, but from cycle 14223 on some drained runs end at other beats,
+  and the beats of different contexts leave in other cycles. A run that
+  starts a cycle later can take in one more complete row. In
+  ``test=gaps`` the transfers differ from cycle 8194, inside the random
+  step, whose traffic follows what egress has delivered.
+- With ``probe_busy`` never set, ten runs are the same cycle by cycle.
+  In ``test=latency`` the beats are cut differently from cycle 14194 on,
+  and every context delivers the same bytes up to the last step, whose
+  random head then differs between the two runs. In ``test=gaps`` the
+  transfers differ from cycle 2600, and the bytes delivered differ as
+  well. The bench checks every byte against what it sent, so the two
+  runs no longer sent the same traffic.
+
+Every one of these runs passes.
 
 Revision B
 ----------
@@ -599,6 +679,10 @@ Figures from the same runs:
   answered at 32121. The run still left 64 beats.
 - Egress carried 45 beats during the 45 ns ring reset.
 - 9 of the 12 ``STATUS_CLEAR`` writes cut by ring reset were completed.
+
+With the bench of e20c38b, ``make sim-revb`` gives the same results. The
+beat of lane 2 in ``test=gaps`` left after 85 cycles, at cycle 6605, and
+the other 16 runs pass.
 
 With revision A's RTL and both bench patches of 2ee0699, all three runs
 fail:
