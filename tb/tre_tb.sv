@@ -1973,6 +1973,18 @@ module tre_tb;
     end
     quiesce();
     check_registers(32'h0000_00FF);
+
+    // heads in the upper half of the sequence space, beats at 0 to 2047 beyond their window
+    for (int c = 0; c < 8; c++) begin
+      open_ctx(c, 32'h8000_07E0 + 32'(c) * 32'h0F00_0000);
+    end
+    for (int c = 0; c < 8; c++) begin
+      push_run(c, 32'h0000_0000, 32, ctx_salt[c]);
+      push_run(c, 32'h0000_03F0, 40, ctx_salt[c]);
+      push_run(c, 32'h0000_07C5, 27, ctx_salt[c]);
+    end
+    quiesce();
+    check_registers(32'h0000_00FF);
   endtask
 
   // Every malformed case, then minimum-size runs
@@ -2042,11 +2054,17 @@ module tre_tb;
     push_beat(3, s + 999, 0, 0, ctx_salt[3]);
     push_beat(3, s + 32, 32, 1, ctx_salt[3]);
     s += 64;
+    // a dropped beat between a beat of a run and a sequence gap
+    push_beat(3, s, 32, 0, ctx_salt[3]);
+    push_beat(3, s + 32, 40, 0, ctx_salt[3]);
+    push_beat(3, s + 70, 32, 1, ctx_salt[3]);
+    push_run(3, s + 32, 38, ctx_salt[3]);
+    s += 102;
     push_run(13, s13, 1, ctx_salt[13]);
     s13 += 1;
     quiesce();
-    if (malformed_total != 12) begin
-      fail($sformatf("bench: %0d malformed beats counted by the model, 12 sent", malformed_total));
+    if (malformed_total != 14) begin
+      fail($sformatf("bench: %0d malformed beats counted by the model, 14 sent", malformed_total));
     end
     if (ctx_head[3] != s || ctx_head[8] != s8 || ctx_head[13] != s13) begin
       fail("malformed: not every byte of the well-formed runs was delivered");
@@ -2228,6 +2246,26 @@ module tre_tb;
     spl_mode = 0;
     quiesce();
     expect_reg(lane_addr(1, LANE_STALE_BEATS), stale_before[1] + 6, "lane 1 STALE_BEATS");
+
+    // 32 runs held, the one-beat runs spaced by idle cycles
+    spl_mode = 1;
+    beat = gen_seq[3][31:5];
+    push_run(3, {beat + 27'd200, 5'd0}, 60 * 32, ctx_salt[3]);
+    wait_ingress_sent();
+    wait_core(100);
+    reg_read(ADDR_FILL_LEVEL, level);
+    if (level == 0) begin
+      fail("bench: no spill beat held in the ingress buffer");
+    end
+    for (int i = 0; i < 31; i++) begin
+      push_next(0, 1);
+      push_idle(3);
+    end
+    wait_ingress_sent();
+    wait_core(20);
+    expect_reg(ADDR_FILL_LEVEL, level + 31, "FILL_LEVEL with 32 runs held");
+    spl_mode = 0;
+    quiesce();
     reg_write(ADDR_FILL_THRESHOLD, FILL_THRESHOLD_RESET);
     check_registers(32'h0000_0F3F);
   endtask
@@ -2333,6 +2371,29 @@ module tre_tb;
       send_alone(c, gen_seq[c], 25);
       send_alone(c, gen_seq[c], 2);
     end
+
+    // half rows ahead of the head on every context
+    for (int c = 0; c < 32; c++) begin
+      push_run(c, gen_seq[c] + 2 * 32, 16, ctx_salt[c]);
+    end
+    for (int c = 0; c < 32; c++) begin
+      push_run(c, gen_seq[c], 2 * 32, ctx_salt[c]);
+    end
+    quiesce();
+    for (int k = 3; k < 64; k++) begin
+      for (int c = 0; c < 32; c++) begin
+        push_run(c, gen_seq[c] + 32'(32 * k), 16, ctx_salt[c]);
+      end
+    end
+    for (int k = 2; k < 64; k++) begin
+      for (int c = 0; c < 32; c++) begin
+        push_run(c, gen_seq[c] + 32'(32 * k + 16), 16, ctx_salt[c]);
+      end
+    end
+    for (int c = 0; c < 32; c++) begin
+      gen_seq[c] = gen_seq[c] + 64 * 32;
+    end
+    quiesce();
 
     // head inside a beat
     open_ctx(9, random_head(1'b0) | 32'h0000_000C);
@@ -2510,6 +2571,17 @@ module tre_tb;
     end
     expect_reg(ADDR_EPOCH + 16'(4 * 7), {28'd0, ctx_epoch[7]}, "EPOCH[7]");
     push_next(7, 20);
+    quiesce();
+    check_registers(32'h0000_00FF);
+
+    // every epoch in every lane, with a beat delivered after each open
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 16; i++) begin
+        open_ctx(c, random_head(1'b0));
+        push_next(c, 1);
+        wait_delivered(c, gen_seq[c], 200, "beat after an open");
+      end
+    end
     quiesce();
     check_registers(32'h0000_00FF);
   endtask
@@ -2928,6 +3000,24 @@ module tre_tb;
       fail("beat offered when ing_ready first rose after both resets was not accepted");
     end
     wait_ring(4);
+    check_registers('1);
+
+    // core reset of the minimum width as 64-beat drained runs of every lane start to leave
+    for (int c = 0; c < 4; c++) begin
+      open_ctx(c, random_head(1'b1));
+      push_run(c, gen_seq[c] + 32, 63 * 32, ctx_salt[c]);
+    end
+    wait_ingress_sent();
+    wait_outputs_idle(40, 5000, "rows behind a missing head row");
+    for (int c = 0; c < 4; c++) begin
+      push_next(c, 1);
+      gen_seq[c] = gen_seq[c] + 63 * 32;
+    end
+    wait_delivered(0, gen_seq[0] - 63 * 32, 100, "head row of a 64-beat run");
+    core_rst_n = 1'b0;
+    wait_core(33);
+    core_rst_n = 1'b1;
+    wait_core(150);
     check_registers('1);
   endtask
 
