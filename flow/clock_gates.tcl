@@ -23,7 +23,7 @@ proc gate_above {net} {
       return ""
     }
     set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] || [string match port_root_* [$driver getName]]} {
       return $driver
     }
     if {![string match BUF* $master] && ![string match INV* $master]} {
@@ -71,13 +71,22 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Clock input of a gate, or of a port register root
+proc gate_clock_pin {gate_name} {
+  set inst [[ord::get_db_block] findInst $gate_name]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return CLK
+  }
+  return A
+}
+
 proc insert_gate_delay {block gate_name buffer_cell index} {
-  set pin [[$block findInst $gate_name] findITerm CLK]
+  set pin [[$block findInst $gate_name] findITerm [gate_clock_pin $gate_name]]
   lassign [$pin getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
   set name "gate_delay_$index"
   insert_buffer -buffer_cell $buffer_cell -net [[$pin getNet] getName] \
-    -load_pins [list $gate_name/CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -load_pins [list $gate_name/[gate_clock_pin $gate_name]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name ${name}_net
 }
 
@@ -130,7 +139,7 @@ proc balance_clock_gates {buffer_cell step rounds} {
       if {$count < 1} {
         continue
       }
-      set before [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+      set before [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise]
       for {set i 0} {$i < $count} {incr i} {
         insert_gate_delay $block $gate_name $buffer_cell $added
         incr added
@@ -147,7 +156,7 @@ proc balance_clock_gates {buffer_cell step rounds} {
     set buffers 0
     foreach entry $inserted {
       lassign $entry gate_name count before
-      set gained [expr {$gained + [get_property [get_pins $gate_name/CLK] arrival_max_rise] - $before}]
+      set gained [expr {$gained + [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise] - $before}]
       incr buffers $count
     }
     set step [expr {$gained / $buffers}]
@@ -169,13 +178,13 @@ proc delay_clock_gates {buffer_cell gate_delays} {
       error "delay_clock_gates: no clock gate $gate_name"
     }
     estimate_parasitics -placement
-    set before [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    set before [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise]
     for {set i 0} {$i < $count} {incr i} {
       insert_gate_delay $block $gate_name $buffer_cell "port_$index"
       incr index
     }
     estimate_parasitics -placement
-    set after [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    set after [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise]
     puts [format "Clock gate %s: %d buffers, clock %.1f ps later" $gate_name $count [expr {$after - $before}]]
   }
 }

@@ -44,6 +44,14 @@ if {[llength $hardened_modules]} {
   set block_pins [detach_block_clocks $hardened_modules core_clk]
 }
 
+if {[info exists port_clock_roots]} {
+  source flow/clock_gates.tcl
+  source flow/port_clocks.tcl
+  foreach {clock ports} $port_clock_roots {
+    insert_port_clock_root $clock $ports BUFx12f_ASAP7_75t_L
+  }
+}
+
 # CLOCK TREE
 # Leaf clusters are held to 20 um across unless the level names its own
 # clustering. On the aligner's routed database one leaf reached flops 36 um
@@ -208,6 +216,9 @@ if {[llength $hardened_modules]} {
   attach_block_clocks $block_pins core_clk
   balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L
   detailed_placement
+}
+if {[info exists port_clock_roots]} {
+  balance_port_root_leaves BUFx2_ASAP7_75t_L 20.0
 }
 balance_clock_gates BUFx2_ASAP7_75t_L 16.0 3
 if {[info exists gate_delays]} {

@@ -94,9 +94,60 @@ if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
 }
 
-# A level that sets eco_repair_design mends slew and load first
+# A level that sets eco_repair_design mends slew and load first. The two
+# smallest buffer sizes stay out of it: at the top it put a BUFx2 on the
+# 193 um wire from lane 2's scan output to its port, which then missed
+# setup by 85.5 ps (route-top-3).
 if {$eco_repair_design} {
+  set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
+  set_dont_use $small_buffers
   repair_design -max_utilization $repair_utilization_limit
+  unset_dont_use $small_buffers
+  set_dont_use $dont_use
+}
+
+# HOLD BUFFERS THAT SETUP CANNOT AFFORD
+# Hold buffers put in on the estimates of the earlier stages can outlast
+# their need. At the top eight of them, 160 ps at SS, sat on the paths from
+# spl_ready into the spill queue's fill count, which missed setup by
+# 17.5 ps, while hold there had about 100 ps to spare at FF (route-top-3).
+# A level that sets eco_unbuffer removes, one at a time, the hold buffer on
+# a failing setup path whose hold slack exceeds twice its own delay plus
+# the hold margin, and measures again after each.
+set unbuffered_nets {}
+if {[info exists eco_unbuffer] && $eco_unbuffer} {
+  set removed 0
+  while {$removed < 200} {
+    set best ""
+    set best_surplus 0.0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match hold* $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [get_pins $name/Y]
+      set setup [get_property $output slack_max]
+      if {$setup >= 0} {
+        continue
+      }
+      set hold [get_property $output slack_min]
+      set delay [expr {[get_property $output arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
+      set surplus [expr {$hold - 2 * $delay - $eco_hold_margin}]
+      if {$surplus > $best_surplus} {
+        set best $inst
+        set best_surplus $surplus
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set name [$best getName]
+    set nets [list [[[$best findITerm A] getNet] getName] [[[$best findITerm Y] getNet] getName]]
+    remove_buffers [list $name]
+    lappend unbuffered_nets {*}$nets
+    incr removed
+  }
+  puts "Hold buffers removed from failing setup paths: $removed"
 }
 repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
@@ -128,6 +179,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+foreach name $unbuffered_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 puts "Cells added or resized: $changed"

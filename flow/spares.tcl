@@ -125,13 +125,51 @@ proc insert_spare_groups {reach fraction clocks anchors} {
   }
   set sites [spare_sites [row_points 2.0] $cells $reach $anchors]
 
+  # A level may hold a clock's spare flops to the groups within reach of
+  # that clock's own registers: at the top the ring clock clocks only the
+  # ring node, and with a ring flop in every group its tree spanned the
+  # die, with wires of 172 um to single buffers and 685 ps of slew
+  # (route-top-3).
+  global spare_clock_reach
+  set clock_sites [dict create]
+  foreach clock $clocks {
+    if {![info exists spare_clock_reach] || ![dict exists $spare_clock_reach $clock]} {
+      continue
+    }
+    set clock_net [[$block findBTerm $clock] getNet]
+    set registers {}
+    foreach cell $cells {
+      set iterm [[lindex $cell 3] findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] eq $clock_net} {
+        lappend registers [lrange $cell 0 1]
+      }
+    }
+    if {![llength $registers]} {
+      error "spare_clock_reach: no register on $clock"
+    }
+    set kept {}
+    foreach site $sites {
+      lassign $site x y
+      lappend kept [expr {[nearest_distance $x $y $registers] <= [dict get $spare_clock_reach $clock]}]
+    }
+    dict set clock_sites $clock $kept
+    puts [format "Spare flops on %s: %d of %d groups, within %.1f um of its %d registers" $clock \
+      [tcl::mathop::+ {*}$kept] [llength $sites] [dict get $spare_clock_reach $clock] [llength $registers]]
+  }
+
   # Repeat the gate set until the groups reach their share of the cell area
   set group_area 0
   foreach name [concat [lrepeat [llength $clocks] $scan_cell] $spare_gates] {
     set master [$db findMaster $name]
     set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
-  set copies [expr {int(ceil($fraction * $cell_area / ([llength $sites] * $group_area)))}]
+  # Flops that a clock leaves out of some groups count out of the area
+  set scan_area [expr {[[$db findMaster $scan_cell] getWidth] * [[$db findMaster $scan_cell] getHeight] / double($dbu) / $dbu}]
+  set total_area [expr {[llength $sites] * $group_area}]
+  dict for {clock kept} $clock_sites {
+    set total_area [expr {$total_area - ([llength $kept] - [tcl::mathop::+ {*}$kept]) * $scan_area}]
+  }
+  set copies [expr {int(ceil($fraction * $cell_area / $total_area))}]
 
   set enable_net [[$block findBTerm scan_en] getNet]
   set untouchable {}
@@ -149,6 +187,9 @@ proc insert_spare_groups {reach fraction clocks anchors} {
 
     for {set copy 0} {$copy < $copies} {incr copy} {
       foreach clock $clocks {
+        if {[dict exists $clock_sites $clock] && ![lindex [dict get $clock_sites $clock] $index]} {
+          continue
+        }
         set flop [odb::dbInst_create $block [$db findMaster $scan_cell] ${prefix}_${clock}_flop_$copy]
         [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
         [$flop findITerm D] connect $tie_net

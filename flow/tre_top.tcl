@@ -223,6 +223,9 @@ set groute_incremental 0
 set eco_repair 1
 set eco_sdc_on_spef 1
 set eco_repair_design 1
+# Hold buffers from the earlier stages on the spill queue's paths from
+# spl_ready cost 17.5 ps of setup where hold had 100 ps to spare
+set eco_unbuffer 1
 
 # Chains cross the die at the top, so the reorder's hops get slew and load
 # repair
@@ -231,6 +234,9 @@ set repair_after_reorder 1
 # One spare group sits beside the egress arbiter, the rest follow the cells
 # channel by channel
 set spare_anchors {u_merge.drain_*}
+# The ring clock clocks only the ring node and the ring's side of the
+# register crossing, so its spare flops stay in the groups near them
+set spare_clock_reach {ring_clk 25.0}
 
 # CLOCK TREE
 # The builder's own wires are buffered every 60 um. Left to the repair of
@@ -256,3 +262,9 @@ set gate_output_distance 15.0
 # (86.6 ps) brought it close enough that hold repair put four buffers on
 # spl_ready's path, and setup there fell to -74.4 ps. Two buffers.
 set gate_delays {u_spill_queue.u_port_gate.u_icg 2}
+
+# The ingress port registers hung on the far leaves of the free tree, and
+# sign-off read their clock 109.5 ps after the mean of all registers,
+# against 5% of the period (route-top-3). They get a tree of their own in
+# the channel under the aligner.
+set port_clock_roots {core_clk {ing_*}}

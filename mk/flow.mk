@@ -75,7 +75,7 @@ $$($(1)_DIR)/3_place.sum: flow/place.tcl $$($(1)_SETTINGS) constraints/$(1).sdc 
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sum
 	$$($(1)_ENV) $(OPENROAD) flow/place.tcl > $$($(1)_DIR)/3_place.log 2>&1 || (tail -20 $$($(1)_DIR)/3_place.log; exit 1)
 
-$$($(1)_DIR)/4_cts.sum: flow/cts.tcl flow/clock_gates.tcl $$(if $$($(1)_HARDENED),flow/block_clocks.tcl) flow/scan_reorder.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_place.odb FORCE
+$$($(1)_DIR)/4_cts.sum: flow/cts.tcl flow/clock_gates.tcl flow/port_clocks.tcl $$(if $$($(1)_HARDENED),flow/block_clocks.tcl) flow/scan_reorder.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/3_place.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sum
 	$$($(1)_ENV) $(OPENROAD) flow/cts.tcl > $$($(1)_DIR)/4_cts.log 2>&1 || (tail -20 $$($(1)_DIR)/4_cts.log; exit 1)
