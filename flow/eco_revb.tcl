@@ -58,8 +58,19 @@ proc driver_of {net} {
 
 # Copy of a signal in the given polarity with its driver nearest to a
 # point. Copies behind logic other than buffers and inverters are not taken.
+#
+# net9763, the reset copy nearest to the lane's spare group on route-lane-9,
+# runs 57 um along the lane's west edge. Routed again with its new load, it
+# kept a corner spacing marker against a held net at one of its own pins
+# through all four rounds, so the next copy serves.
+set avoid_copies {tre_lane {net9763}}
+
 proc nearest_copy {signal polarity point} {
-  global revb_nets
+  global revb_nets avoid_copies level
+  set avoid {}
+  if {[dict exists $avoid_copies $level]} {
+    set avoid [dict get $avoid_copies $level]
+  }
   if {![dict exists $revb_nets $signal]} {
     error "ECO: no net found for $signal"
   }
@@ -67,7 +78,7 @@ proc nearest_copy {signal polarity point} {
   set best_distance 1e9
   foreach entry [dict get $revb_nets $signal] {
     lassign $entry name sign kind
-    if {$sign ne $polarity || $kind eq "other"} {
+    if {$sign ne $polarity || $kind eq "other" || $name in $avoid} {
       continue
     }
     set net [find_net $name]
