@@ -47,8 +47,10 @@ if {[llength $hardened_modules]} {
 if {[info exists port_clock_roots]} {
   source flow/clock_gates.tcl
   source flow/port_clocks.tcl
+  set index 0
   foreach {clock ports} $port_clock_roots {
-    insert_port_clock_root $clock $ports BUFx12f_ASAP7_75t_L
+    insert_port_clock_root $clock $ports BUFx12f_ASAP7_75t_L $index
+    incr index
   }
 }
 

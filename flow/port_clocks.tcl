@@ -6,8 +6,8 @@
 # the clock pin against a mean of about 630 ps (route-top-3). Sign-off read
 # 109.5 ps against 47.05 ps.
 #
-# Before the tree, the ungated port registers of a clock go behind one
-# buffer at their centre. The tree builder then gives them a tree of their
+# Before the tree, the ungated port registers of each interface go behind
+# one buffer at their centre. The tree builder then gives them a tree of their
 # own in the channel, as it does for a clock gate, and the gate balance
 # brings that buffer to the free registers' mean like a gate.
 
@@ -45,7 +45,7 @@ proc port_path_registers {clock ports} {
   return [dict values $found]
 }
 
-proc insert_port_clock_root {clock ports buffer_cell} {
+proc insert_port_clock_root {clock ports buffer_cell index} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock] getNet]
   set registers {}
@@ -65,7 +65,7 @@ proc insert_port_clock_root {clock ports buffer_cell} {
     error "insert_port_clock_root: no ungated port register on $clock"
   }
 
-  set name port_root_$clock
+  set name port_root_${clock}_$index
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK

@@ -177,6 +177,11 @@ set scan_chains {core_clk {14} ring_clk {15}}
 # from where the csr_ bus goes up and down the spine to the lanes' ports
 # and down to the aligner.
 #
+# The registers that take egr_ready and spl_ready for the merge stay near
+# those pins, since the ports leave them 423 ps. Drawn up to the lanes'
+# grant inputs, spill_fire_reg stood 380 um from spl_ready and missed
+# setup by 51.7 ps in a trial.
+#
 # The broadcast register into the lanes stands on the spine just under
 # that crossing. Placed beside the steer under the lanes, one buffer drove
 # each of its nets up the whole spine to all four lanes, and flat timing
@@ -189,6 +194,7 @@ set place_regions {
   ring_node {1.08 250.02 120.0 259.74} {u_ring_node.* u_reset.u_ring_sync.*}
   csr_regs {150.0 250.02 222.0 259.74} {u_regs.*}
   lane_bus {180.6 190.0 192.0 248.8} {lane_in_*}
+  port_fire {262.0 1.08 371.5 30.0} {spill_fire_reg egress_fire_reg}
 }
 
 # Synthesis maps every constant to one tie cell, which at the top drove
@@ -267,4 +273,8 @@ set gate_delays {u_spill_queue.u_port_gate.u_icg 2}
 # sign-off read their clock 109.5 ps after the mean of all registers,
 # against 5% of the period (route-top-3). They get a tree of their own in
 # the channel under the aligner.
-set port_clock_roots {core_clk {ing_*}}
+# The registers behind egr_ready and spl_ready hung on the free tree after
+# its mean, and the hold buffers that their zero hold budget then needed
+# also delayed the port gates' enables, which missed setup by 45.1 ps in a
+# trial. Each interface gets its own tree.
+set port_clock_roots {core_clk {ing_*} core_clk {egr_*} core_clk {spl_*}}
