@@ -596,7 +596,12 @@ lane's ``in_valid`` at cycle 7147, and the check failed at cycle 7151.
        ring reset at twelve points, where the other lanes must stay set.
 
 The waiting rule, 32 egress beats in a 45 ns ring reset and 60 spill beats
-in 300 cycles are our own choices. The following is stated by the specification
+in 300 cycles are our own choices. So is the limit on the beat of lane 2
+behind the draining lane 1 in ``test=gaps``, which the revision B bench
+sets to 104 cycles: the 40 cycles of revision A and the 64 beats of lane
+1's run, which the grant hold lets finish first (Interface specification,
+section Revision B). The patch kept revision A's 40 cycles up to commit
+26ae5b1, and the run failed there with 84 and 85 cycles, as listed below. The following is stated by the specification
 but cannot be observed at the ports, so it is not checked:
 
 - The round-robin start at lane 0 after core reset. Ingress takes one beat
