@@ -687,7 +687,9 @@ Figures from the same runs:
 
 With the bench of e20c38b, ``make sim-revb`` gives the same results. The
 beat of lane 2 in ``test=gaps`` left after 85 cycles, at cycle 6605, and
-the other 16 runs pass.
+the other 16 runs pass. With the revision B limit of 104 cycles in the
+bench patch (51db41a), all 17 runs pass, and that beat leaves after 85
+cycles.
 
 With revision A's RTL and both bench patches of 2ee0699, all three runs
 fail:

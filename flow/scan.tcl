@@ -116,10 +116,19 @@ proc stitch_scan_chains {chains map_file {band_height 10.0}} {
         set chain [lreverse $chain]
       }
 
-      # A chain must not end on a synchronizer's first stage
+      # A chain must not end on a synchronizer's first stage, so the last
+      # other flop moves to its end. Swapping the last two looped for ever
+      # where two first stages ended the ring clock's chain.
       set last [expr {[llength $chain] - 1}]
-      while {$last > 0 && [string match *stage1_q* [[lindex $chain $last] getName]]} {
-        set chain [linsert [lreplace $chain $last $last] [expr {$last - 1}] [lindex $chain $last]]
+      set other $last
+      while {$other >= 0 && [string match *stage1_q* [[lindex $chain $other] getName]]} {
+        incr other -1
+      }
+      if {$other < 0} {
+        error "scan chain $index holds only synchronizer first stages"
+      }
+      if {$other != $last} {
+        set chain [concat [lreplace $chain $other $other] [list [lindex $chain $other]]]
       }
 
       # An input that the RTL leaves unread may have lost its net
