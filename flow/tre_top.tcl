@@ -182,18 +182,16 @@ set scan_chains {core_clk {14} ring_clk {15}}
 # grant inputs, spill_fire_reg stood 380 um from spl_ready and missed
 # setup by 51.7 ps in a trial.
 #
-# The broadcast register into the lanes stands on the spine just under
-# that crossing. Placed beside the steer under the lanes, one buffer drove
-# each of its nets up the whole spine to all four lanes, and flat timing
-# read -100.8 ps into lanes 2 and 3 (route-top-3). Placed here in a trial
-# from route-top-3's power grid, the paths into the lanes' pins gained 53
-# to 68 ps at placement, and the steer's read path into it kept 167 ps.
+# The broadcast register into the lanes has no region. Held on the spine
+# under the crossing, it gained 53 to 68 ps into the lanes at placement,
+# but the trial global route of route-top-4's tree stage overflowed by
+# 23,923 against 3,414 without the region, mostly over lanes 0 and 1 and
+# on the spine.
 set place_regions {
   core_reset {200.0 1.08 260.0 25.0} {u_reset.u_core_sync.*}
   merge_west {1.08 1.08 60.0 11.5} {u_merge.west_beat_q*}
   ring_node {1.08 250.02 120.0 259.74} {u_ring_node.* u_reset.u_ring_sync.*}
   csr_regs {150.0 250.02 222.0 259.74} {u_regs.*}
-  lane_bus {180.6 190.0 192.0 248.8} {lane_in_*}
   port_fire {262.0 1.08 371.5 30.0} {spill_fire_reg egress_fire_reg}
 }
 

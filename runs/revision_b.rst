@@ -368,6 +368,52 @@ That holds for 34 of the 111 pads of the lane's new routes and 41 of the
 mask changes by those slivers. Keeping every layer through M1 identical,
 as the plan asks, is therefore not possible with this router.
 
+The lane on route-lane-9
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run eco-revb-lane-3 (26ae5b1) made the lane's change on the final
+database of route-lane-9, the lane that the next top is built on. The
+nearest copy of the core reset, ``net9763``, runs 57 um along the lane's
+west edge. Routed again with its new load, it kept a corner spacing marker
+against a held net at one of its own pins in all four rounds, and the
+first attempt stopped there. The script now passes over that copy, and
+with the next one (``net9765``) the nine nets routed in two rounds with
+no marker. The proof covers the next state of 130 registers.
+
+The full sign-off run lane-revb on it, with the bench patch that still
+held revision A's 40 cycles in ``test=gaps``, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - passes, +2.9 ps of setup at SS and +3.4 ps of hold at FF, as in
+       revision A
+   * - ``clocks``, ``electrical``, ``ir``, ``power``
+     - pass, port skew 29.1 ps, clock slew 47.5 ps, 0.84%, 37.44 mW
+   * - ``equiv``, ``rtl``, ``lvs``, ``drc``, ``routing``, ``placement``
+     - pass
+   * - ``frozen``
+     - fails on ``layer/M1`` alone (9 nets, ``_02724_ (VIA12 new at
+       14.769 42.165)`` first). No cell added, removed, resized or moved.
+   * - ``bench``, ``coverage``, ``mutants``, ``gatesim``
+     - fail on ``test=gaps`` (84 cycles against 40), which the others
+       need as a passing run
+
+The bench's limit for revision B is now 104 cycles (51db41a), and
+``make sim-revb`` passes all 17 runs. The gate count on the two lane
+netlists reads 6 gates used (limit 30): five spares connected and the
+read buffer of ``STATUS`` bit 0 moved onto the flag. The XOR of the two
+GDS files takes 217 s and differs only on M1, in 23 shapes, the V1 pads
+of the frozen check.
+
+Keeping M1 as it is needs every spare pin to reach M2 already in
+revision A, through a V1 via and a short M2 stub of its own, so that
+the ECO only draws M2 and above. That is a change to revision A's spare
+insertion and routing, and it is not made.
+
 Open
 ~~~~
 

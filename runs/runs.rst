@@ -558,6 +558,36 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the 33 routed nets (router and checker, 2 rounds)
      - unchanged, no cell added
+   * - route-top-4
+     - bd5e6e4, on route-lane-9 and clean-aligner, 10 threads
+     - top
+     - stopped in the repair on the first global route (``runs/top_closure.rst``); tree stage -52.9 setup, +5.0 hold
+     - -779.7 (first global route, before repair); -184.6 after 1,500 repair moves
+     - -3,733.9 after those moves
+     - -542.6 (first global route)
+     - 5,779 after the first route (741 on route-top-3)
+     - not run
+     - not read
+   * - trial-top-16
+     - 1d8fbc2 without the broadcast register's region, from route-top-4's power grid, 4 threads
+     - top
+     - tree stage and a trial global route of two iterations (``runs/top_closure.rst``)
+     - -11.3 (tree stage)
+     - -11.3
+     - +4.6 (tree stage)
+     - 3,414 after two iterations (route-top-4: 23,923)
+     - not run
+     - not read
+   * - eco-revb-lane-3
+     - 26ae5b1 on route-lane-9
+     - lane
+     - revision B by spare cells, final database and GDS; sign-off run lane-revb (``runs/revision_b.rst``)
+     - +2.9 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - not run
+     - 0 on the 9 routed nets (router and checker, 2 rounds); sign-off drc passes
+     - unchanged, no cell added
 
 RTL freeze
 ----------

@@ -1,17 +1,17 @@
 name,figure,value
 tre_aligner,bench_throughput_gbps,272.05
-tre_aligner,cell_area_um2,3413.37
+tre_aligner,cell_area_um2,3448.61
 tre_aligner,core_area_um2,8734.53
 tre_aligner,die_area_um2,9246.64
 tre_aligner,excepted_endpoints,0
 tre_aligner,exceptions,4
-tre_aligner,hold_slack_ns,0.000312
+tre_aligner,hold_slack_ns,0.00215
 tre_aligner,period_ns,0.941
-tre_aligner,power_mw,31.2152
-tre_aligner,setup_slack_ns,0.031331
+tre_aligner,power_mw,31.2698
+tre_aligner,setup_slack_ns,0.037852
 tre_aligner,synth_cells,16498
 tre_aligner,timed_endpoints,20912
-tre_aligner,wire_length_um,162374
+tre_aligner,wire_length_um,165094
 tre_lane,bench_throughput_gbps,272.05
 tre_lane,cell_area_um2,7899.59
 tre_lane,core_area_um2,29009.5

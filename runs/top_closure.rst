@@ -305,3 +305,157 @@ Not run on route-top-3: DRC, LVS, antenna, the routing and level checks,
 equivalence, power, our own checks and the scan shift. The goals check
 failed to run in the partial run, because its figures come from checks
 that the run left out.
+
+Route-top-4
+-----------
+
+Route-top-4 was built on the lane of route-lane-9 with the scripts of
+bd5e6e4 and every fix that the section above lists. We stopped it in its
+repair on the first global route, because the global route left 5,779
+overflow and the top's clock tree read far slower on the routed
+estimates than at the tree stage. It was not routed. What it showed:
+
+- The broadcast register into the lanes, placed at the crossing of the
+  spine with the channel between the lane rows (d1f9f41), moved the
+  overflow onto the lower lanes and the spine. The partitions' M6 is
+  obstructed, so over a lane the top has M7 alone. A trial from the same
+  power grid without that region overflowed seven times less, and the
+  region is gone again.
+- The port register trees did what they were meant to at the tree stage.
+- Hold on the scan paths between spare flops (-542.6 ps at
+  ``spare_72_core_clk_flop_1/SI``) and setup into the lanes' grant inputs
+  (-310.2 ps at ``u_lane3/out_drain_grant`` after 1,500 repair moves)
+  show the tree's leaves spreading under the detours. The top's
+  registers read 90 to 146 ps later than the lanes' on those estimates.
+
+Port registers on trees of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On route-top-3 the ingress port registers hung on the far leaves of the
+free tree, fed from the spine over two long-wire buffers
+(``wire16755`` and ``wire16754``, 52 and 65 ps at SS on the routed
+wires), from a branch point 185 um up the spine. Their leaves ran from
+652.2 to 744.2 ps. The input paths into them also carried up to 17 hold
+buffers (about 500 ps at SS), because the input budget's hold side counts
+from the mean arrival, about 100 ps before those registers.
+
+We first tried giving each late leaf a buffer of its own fed from a net
+higher up its branch, measured with the buffer in place. On route-top-4's
+placement it moved two leaves and left the port registers at 546.6 to
+659.4 ps, against 546.6 to 659.0 ps before, so it was not kept.
+
+The kept fix (``flow/port_clocks.tcl``, ``port_clock_roots``) puts the
+ungated port registers of each interface behind one buffer at their
+centre before the tree. The tree builder gives that buffer a tree of its
+own, as it does a clock gate, and the gate balance delays it to the mean
+of the free registers. A leaf of such a tree more than half a buffer
+ahead of its tree's mean gets buffers at its input. The fire registers of
+``egr_ready`` and ``spl_ready`` also got a region beside their pins
+(``port_fire``), since on the first placement of this run
+``spill_fire_reg`` stood 380 um from ``spl_ready`` and missed setup by
+51.7 ps at the tree stage.
+
+Arrival at SS on the tree stage's estimates (ps, mean and range):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - route-top-3
+     - route-top-4
+   * - free registers, ``core_clk``
+     - 623.5 (523.8 to 740.9)
+     - 585.6 (505.8 to 715.2)
+   * - ingress port registers (``aligner_in_``)
+     - 659.4 (638.5 to 680.7)
+     - 595.9 (587.6 to 603.1)
+   * - egress port registers (``egr_``)
+     - 630.5
+     - 589.9 (587.0 to 594.0)
+   * - spill port registers (``spl_``)
+     - 668.6
+     - 619.0 (613.4 to 623.5)
+   * - registers behind ``egr_ready``, ``spl_ready``
+     - on the free tree
+     - 593.0 and 590.5
+   * - ring clock, free registers
+     - not read at the tree stage (477.7, 337.2 to 671.1 routed)
+     - 107.2 (102.9 to 110.7)
+
+The ring clock's tree now serves the ring node and four spare flops, so
+it no longer crosses the die.
+
+Congestion
+~~~~~~~~~~
+
+``scripts/overflow_regions.py`` on the global router's congestion
+reports. The trial global route (``flow/groute_trial.tcl``, two overflow
+iterations) ran on route-top-4's tree-stage database and on trial-top-16,
+which is route-top-4 placed again from its power grid with the scripts
+of 1d8fbc2 and without the broadcast register's region, at 4 threads
+(``make`` runs the top at 10, so its placement can differ).
+The fifteen-iteration route is route-top-4's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - route-top-4, two iterations
+     - route-top-4, fifteen iterations
+     - trial-top-16, two iterations
+   * - over lane 0
+     - 9,079
+     - 2,522
+     - 1,520
+   * - over lane 1
+     - 9,403
+     - 2,291
+     - 732
+   * - spine
+     - 4,018
+     - 920
+     - 73
+   * - over the aligner
+     - 420
+     - 1
+     - 442
+   * - south edge
+     - 725
+     - 3
+     - 524
+   * - total
+     - 23,923
+     - 5,779 (M6 3,562)
+     - 3,414
+
+Among the nets over lane 0 are the broadcast register's
+(``lane_in_data[83]`` over 41 gcells) and the register bus down to the
+aligner (``aligner_csr_wdata``). The tree stage's global route read::
+
+    worst slack max -779.7
+    worst slack min -542.6
+    u_lane0: registers 600.1 ps, 706 neighbouring registers 746.4 ps
+    u_lane1: registers 588.4 ps, 706 neighbouring registers 678.8 ps
+    u_lane2: registers 603.2 ps, 706 neighbouring registers 745.9 ps
+
+On trial-top-16 the tree stage ends at -11.3 ps of setup and +4.6 ps of
+hold (route-top-4: -52.9 and +5.0), and the port register groups arrive
+between 580.8 and 641.7 ps against a free mean of 585.0 ps. The spill
+port registers are the late end (629.1 to 641.7 ps), because the spill
+port gate carries two delay buffers for the enable from ``spl_ready``.
+
+The scan stitching hung in trial-top-16's global placement: with three
+spare groups holding ring clock flops, two synchronizer first stages
+ended the ring clock's chain, and the loop that moved the last flop
+forward swapped them for ever. It now moves the last other flop to the
+end (1d8fbc2), which gives the same order where one first stage ended a
+chain.
+
+Next run
+~~~~~~~~
+
+The next top run is trial-top-16's placement carried through routing,
+with the port register trees and without the broadcast region. The
+broadcast's setup into lanes 2 and 3 in flat timing (-100.8 ps on
+route-top-3) is still open, and the spill port gate's delay sits between
+the enable from ``spl_ready`` and the spill port registers' skew.
