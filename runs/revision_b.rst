@@ -40,6 +40,11 @@ on revision B in ``make sim-revb``. A scratch copy of the bench with that
 limit at 400 cycles, which is not committed, ran all 12 runs to
 ``BENCH PASS`` on revision B.
 
+Since 51db41a the revision B bench allows that beat 104 cycles, the 40 of
+revision A and the 64 beats of the run that the hold lets lane 1 finish
+first. ``make sim-revb`` then passes all 17 runs, with the beat leaving
+after 85 cycles, and the run is no longer a miss.
+
 The same scratch copy counted egress beats of another context inside a
 drained run. It found none in the 12 runs of revision B, with 1,254 runs
 of more than one beat in ``test=gaps``, and 1,637 in ``test=gaps`` of

@@ -12,12 +12,13 @@ copies of one lane partition, and the top with its ring node.
 
 ## Targets and results
 
-Function figures are from `make sim` and the sign-off function checks at
-commit 6920594, whose RTL is that of 0aa0c81. Layout figures name their
-run in `runs/runs.rst`. The aligner and the lane are signed off on the
-RTL before 0aa0c81. The top is routed to GDS (route-top-3) and misses
-setup, slew and port skew in sign-off. The memories have typical views
-only, so every timing and power figure that rests on them is an estimate.
+Function figures are from `make sim` and the sign-off function checks on
+the RTL of 0aa0c81, the commit or run named in each row. Layout figures
+name their run in `runs/runs.rst`. The aligner and the lane are signed off
+on the current RTL and bench. The top is routed to GDS on the earlier lane
+(route-top-3) and misses setup, slew and port skew in sign-off. The
+memories have typical views only, so every timing and power figure that
+rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,14 +34,15 @@ only, so every timing and power figure that rests on them is an estimate.
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
 | Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.87 mV, route-lane-9); top 1.29% (9.05 mV, route-top-3; 39.8% on route-top-2) | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 17 of 20 (6920594); aligner 29 of 30, 19 of 20 (dd229c2); lane 27 of 30, 17 of 20 (route-lane-9) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (sign-off runs lane-rec and aligner-rec, bench of 3564fe6); top 28 of 30, 17 of 20 (CI on 26ae5b1; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,787 (route-lane-9), aligner 16,502, top 18,787 (before bbaaac6) | `runs/synthesis.rst`, `runs/signoff.rst` |
 
 ## Status
 
 The design is not signed off. Two of its three levels pass the sign-off
-command in full (`runs/signoff.rst`):
+command in full (`runs/signoff.rst`), and both passed again with
+`--record` on the bench of 3564fe6 (runs lane-rec and aligner-rec):
 
 - the aligner built with the scripts of commit dd229c2, and again from an
   empty build folder with those of 275f010: +37.9 ps of setup at SS,
@@ -62,6 +64,23 @@ of setup at SS from the lanes' port registers into lanes 2 and 3.
 
 This pass:
 
+- Route-top-4 (bd5e6e4), the top on the lane of route-lane-9, was stopped
+  in the repair on its first global route. The broadcast register's
+  region on the spine raised the overflow to 5,779 (741 on route-top-3),
+  and a trial without it overflowed seven times less, so the region is
+  gone. Its tree stage put every port register group within 587.0 to
+  623.5 ps, now that each interface's port registers have a tree of their
+  own, and the ring clock's tree serves the ring node alone
+  (`runs/top_closure.rst`).
+- Bench steps catch every mutant of the lane's and the aligner's draws
+  that the ports can see (3564fe6). The top's five survivors are shown
+  unobservable at the ports in `doc/verification.rst`.
+- Revision B's lane was made on route-lane-9 (eco-revb-lane-3). It keeps
+  revision A's slack (+2.9 ps setup, +3.4 ps hold), proves equal to the
+  synthesized revision B, uses 6 gates on spares, and changes 23 M1
+  shapes, the pads of its new V1 vias. The revision B bench now allows
+  lane 1's held run in `test=gaps` (51db41a), and `make sim-revb` passes
+  17 of 17.
 - The last three cases of the second plan review were written as tests
   (R4 to R6 in the Design review). R4 and R6 held. R5, the drain's wait
   for a payload bank behind read-modify-writes, had no bound, and commit
@@ -77,23 +96,22 @@ This pass:
   its wires, registers on trunk nets move to a leaf, and the ECO stage
   reads the SDC on the extracted wires and mends slew
   (`runs/top_closure.rst`).
-- Revision B: RTL and bench patches in `eco/` (`make sim-revb` passes 14
-  of 15 runs, `test=gaps` a listed miss on its revision A limit), the
-  frozen-layer XOR and the gate count as own scripts with their self-tests,
+- Revision B: RTL and bench patches in `eco/`, the frozen-layer XOR and the gate count as own scripts with their self-tests,
   and a `make handoff` target for the views of chip integration
   (`runs/revision_b.rst`, `runs/handoff.rst`).
 
 Open:
 
-- The top has not been built on the lane of route-lane-9.
+- The top has not been routed on the lane of route-lane-9. The next run
+  is trial-top-16's placement carried through routing.
 - The top's setup, slew and port skew above, and flat timing. The causes
   and the next fixes are in `runs/top_closure.rst`.
 - Revision B's spare-cell change is made as an ECO on the frozen layouts
-  (runs eco-revb-lane-2 and eco-revb-top-1, 20 gates and 2 flops on
-  spares) and proved against the synthesized revision B, but the pads of
-  its V1 vias change M1, which sign-off's frozen check fails. Its timing,
-  its full sign-off and the XOR on its GDS are not done
-  (`runs/revision_b.rst`).
+  (eco-revb-lane-3 on route-lane-9; the top only on a sample of
+  route-top-2, eco-revb-top-1) and proved against the synthesized
+  revision B, but the pads of its V1 vias change M1, which sign-off's
+  frozen check and the XOR fail. Keeping M1 needs every spare pin brought
+  to M2 in revision A (`runs/revision_b.rst`).
 - `make signoff` has not run end to end in one go.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
