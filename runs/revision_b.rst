@@ -408,7 +408,12 @@ held revision A's 40 cycles in ``test=gaps``, gives:
        need as a passing run
 
 The bench's limit for revision B is now 104 cycles (51db41a), and
-``make sim-revb`` passes all 17 runs. The gate count on the two lane
+``make sim-revb`` passes all 17 runs. The full sign-off run lane-revb2
+with ``--record`` on that bench (355d6ae) then gives ``SIGNOFF OPEN``:
+28 checks pass, ``frozen`` stays open on M1 alone, and bench, coverage
+(99.57% of lines, 99.29% of branches), mutants (every mutant of both draws
+caught) and gatesim pass, with the same slack, skew, IR and power as
+above. The gate count on the two lane
 netlists reads 6 gates used (limit 30): five spares connected and the
 read buffer of ``STATUS`` bit 0 moved onto the flag. The XOR of the two
 GDS files takes 217 s and differs only on M1, in 23 shapes, the V1 pads

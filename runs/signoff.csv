@@ -25,6 +25,19 @@ tre_lane,setup_slack_ns,0.002871
 tre_lane,synth_cells,44787
 tre_lane,timed_endpoints,39214
 tre_lane,wire_length_um,547816
+tre_lane_revb,bench_throughput_gbps,272.05
+tre_lane_revb,cell_area_um2,7899.59
+tre_lane_revb,core_area_um2,29009.5
+tre_lane_revb,die_area_um2,29750.2
+tre_lane_revb,excepted_endpoints,0
+tre_lane_revb,exceptions,4
+tre_lane_revb,hold_slack_ns,0.003423
+tre_lane_revb,period_ns,0.941
+tre_lane_revb,power_mw,37.4424
+tre_lane_revb,setup_slack_ns,0.002871
+tre_lane_revb,synth_cells,44289
+tre_lane_revb,timed_endpoints,39216
+tre_lane_revb,wire_length_um,548014
 tre_top,bench_throughput_gbps,272.05
 tre_top,cell_area_um2,5199.14
 tre_top,core_area_um2,165631

@@ -80,7 +80,8 @@ This pass:
   synthesized revision B, uses 6 gates on spares, and changes 23 M1
   shapes, the pads of its new V1 vias. The revision B bench now allows
   lane 1's held run in `test=gaps` (51db41a), and `make sim-revb` passes
-  17 of 17.
+  17 of 17. Its full sign-off run (lane-revb2) passes every check but
+  `frozen`, which stays open on M1.
 - The last three cases of the second plan review were written as tests
   (R4 to R6 in the Design review). R4 and R6 held. R5, the drain's wait
   for a payload bank behind read-modify-writes, had no bound, and commit
