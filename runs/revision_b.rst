@@ -409,7 +409,7 @@ held revision A's 40 cycles in ``test=gaps``, gives:
 
 The bench's limit for revision B is now 104 cycles (51db41a), and
 ``make sim-revb`` passes all 17 runs. The full sign-off run lane-revb2
-with ``--record`` on that bench (355d6ae) then gives ``SIGNOFF OPEN``:
+with ``--record`` on that bench (the patches of 51db41a) then gives ``SIGNOFF OPEN``:
 28 checks pass, ``frozen`` stays open on M1 alone, and bench, coverage
 (99.57% of lines, 99.29% of branches), mutants (every mutant of both draws
 caught) and gatesim pass, with the same slack, skew, IR and power as
