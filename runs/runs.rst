@@ -578,6 +578,16 @@ revision B checks in Hand-off views and revision B checks.
      - 3,414 after two iterations (route-top-4: 23,923)
      - not run
      - not read
+   * - route-top-5
+     - 355d6ae (scripts of de8ea3f), on route-lane-9 and clean-aligner, 10 threads
+     - top
+     - repair on the first global route, not finished when read (``runs/top_closure.rst``); tree stage -11.3 setup, +4.6 hold
+     - -286.3 (first global route, before repair); -25.7 after repair_design and 190 setup moves
+     - -67.5 (endpoints) after those moves
+     - -99.5 (first global route)
+     - 899 after the first route
+     - not run
+     - not read
    * - eco-revb-lane-3
      - 26ae5b1 on route-lane-9
      - lane

@@ -451,11 +451,43 @@ forward swapped them for ever. It now moves the last other flop to the
 end (1d8fbc2), which gives the same order where one first stage ended a
 chain.
 
+Route-top-5
+~~~~~~~~~~~
+
+Route-top-5 runs the committed scripts without the broadcast region
+(355d6ae, 10 threads). Its placement and tree stage came out the same as
+trial-top-16's (tree stage -11.3 ps and +4.6 ps, the same group
+arrivals). Its first global route, fifteen iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-top-4
+     - route-top-5
+   * - overflow after the first route
+     - 5,779
+     - 899 (537 over lane 0, 325 over lane 1)
+   * - setup and hold on its estimates
+     - -779.7 and -542.6 ps
+     - -286.3 and -99.5 ps
+   * - the top's registers next to the lanes
+     - 90 to 146 ps after the lanes'
+     - 42 to 100 ps after the lanes'; the aligner 76 ps
+   * - setup after repair_design and 190 setup moves
+     - -184.6 ps, 657 endpoints
+     - -25.7 ps, 10 endpoints, worst at ``u_spill_queue.u_port_gate.u_icg/ENA``
+
+The stage was still repairing hold and had not routed again when these
+figures were read. The stop of the session ends the run, so the stages up
+to the tree stage and the first route (``5_1_global_first.odb``) are what
+it leaves.
+
 Next run
 ~~~~~~~~
 
-The next top run is trial-top-16's placement carried through routing,
-with the port register trees and without the broadcast region. The
+The next top run carries route-top-5 through routing, with the port
+register trees and without the broadcast region. The
 broadcast's setup into lanes 2 and 3 in flat timing (-100.8 ps on
 route-top-3) is still open, and the spill port gate's delay sits between
 the enable from ``spl_ready`` and the spill port registers' skew.

@@ -103,8 +103,11 @@ This pass:
 
 Open:
 
-- The top has not been routed on the lane of route-lane-9. The next run
-  is trial-top-16's placement carried through routing.
+- The top has not been routed on the lane of route-lane-9. Route-top-5,
+  without the broadcast region, overflowed by 899 on its first global
+  route and read -25.7 ps of setup there after repair, at the spill port
+  gate's enable. It had not reached detailed routing at the end of this
+  pass.
 - The top's setup, slew and port skew above, and flat timing. The causes
   and the next fixes are in `runs/top_closure.rst`.
 - Revision B's spare-cell change is made as an ECO on the frozen layouts
