@@ -17,11 +17,14 @@ congestion-map-lane congestion-map-aligner congestion-map-top: congestion-map-%:
 
 .PHONY: congestion-map-lane congestion-map-aligner congestion-map-top
 
-# Layout picture of a level's final GDS, for the README and runs/. It needs
-# the Python that has the klayout module, named by PYTHON_EXE.
+# Layout picture of a level's final DEF, for the README and runs/, with the
+# partitions, the memories, the level's own cells and its signal routing.
+# The top's memories are taken from the partitions' own final DEFs, so those
+# and the partitions' abstracts must be in the build folder too. It needs the
+# Python that has the klayout module, named by PYTHON_EXE.
 layout-picture-lane layout-picture-aligner layout-picture-top: layout-picture-%:
 	@mkdir -p runs
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/tre_$*/6_final.gds runs/tre_$*_layout.png --width 700
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD) tre_$* runs/tre_$*_layout.png --width 700
 
 .PHONY: layout-picture-lane layout-picture-aligner layout-picture-top
 

@@ -153,7 +153,7 @@ each, per level.
 | `make flat-timing` | Every level's netlist and parasitics in one sta session a corner and mode |
 | `make top-groute-trial` (`lane-`, `aligner-`) | A two-iteration global route of the tree stage with its overflow kept, for judging congestion |
 | `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` (`CONGESTION_STAGE=5_1_trial` for the trial) |
-| `make layout-picture-top` (`-lane`, `-aligner`) | Draws a level's final GDS into `runs/` with `scripts/layout_picture.py` (needs `PYTHON_EXE`, the Python with the klayout module) |
+| `make layout-picture-top` (`-lane`, `-aligner`) | Draws a level's partitions, memories, own cells and signal routing from its final DEF into `runs/` with `scripts/layout_picture.py` (needs `PYTHON_EXE`, the Python with the klayout module) |
 | `make signoff` | Every level from RTL to GDS, then the sign-off command on each level and our own checks; takes hours, outside CI |
 
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants`,
