@@ -3,7 +3,7 @@
 # and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
 # target, after every step has run. The partitions run at 4 threads each,
-# side by side, and the top, which runs alone, at 14: the counts of the runs
+# side by side, and the top, which runs alone, at 10: the counts of the runs
 # recorded in runs/, since placement and routing repeat exactly only at the
 # same count.
 
@@ -19,7 +19,7 @@ signoff-partitions:
 
 signoff-top: signoff-partitions
 	$(MAKE) --no-print-directory lane-abstract aligner-abstract FLOW_THREADS=4
-	$(MAKE) --no-print-directory top-final FLOW_THREADS=14
+	$(MAKE) --no-print-directory top-final FLOW_THREADS=10
 
 signoff-levels: signoff-top
 	@mkdir -p $(SIGNOFF_DIR)

@@ -598,6 +598,46 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the 9 routed nets (router and checker, 2 rounds); sign-off drc passes
      - unchanged, no cell added
+   * - rebuild-lane
+     - 8b10513 from an empty build folder on a new machine (``make signoff-partitions``, 4 threads)
+     - lane
+     - GDS; the same final report as route-lane-9, whose scripts differ only in steps that the lane does not take; sign-off run lane-rebuild, SIGNOFF PASS (28 checks)
+     - +2.9
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 8,062.6
+   * - rebuild-aligner
+     - 8b10513 from an empty build folder on a new machine (``make signoff-partitions``, 4 threads)
+     - aligner
+     - GDS; the same final report as clean-aligner; sign-off run aligner-rebuild, SIGNOFF PASS (28 checks)
+     - +37.9
+     - 0
+     - +2.2
+     - 0
+     - 0 (router)
+     - 3,448.6
+   * - eco-revb-lane-4
+     - 8b10513 on rebuild-lane (``make revb-lane-eco``)
+     - lane
+     - revision B by spare cells; the same spare cells, rounds and proof (130 registers) as eco-revb-lane-3
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 9 routed nets (router and checker, 2 rounds)
+     - unchanged, no cell added
+   * - route-top-6
+     - 8b10513 on rebuild-lane and rebuild-aligner, 10 threads
+     - top
+     - final database and GDS (``runs/top_closure.rst``); stages to the first global route as route-top-5; global-route stage -25.7 setup, -11.1 hold; ECO from -35.8 / -5.2 with 98 cells resized and 404 hold buffers; final report -38.9 setup at SS, +8.9 hold at FF, 18 pins over the slew limit
+     - -38.9
+     - -389.7
+     - +8.9
+     - 899 after the first route
+     - 0 (router)
+     - 5,515.5 (the top's own cells)
 
 RTL freeze
 ----------

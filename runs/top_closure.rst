@@ -483,11 +483,122 @@ figures were read. The stop of the session ends the run, so the stages up
 to the tree stage and the first route (``5_1_global_first.odb``) are what
 it leaves.
 
+Route-top-6
+~~~~~~~~~~~
+
+The build folder was lost with its machine, so every level was built
+again from an empty folder on commit 8b10513. The lane and the aligner came
+out with the final reports of route-lane-9 and clean-aligner (+2.9 and
++37.9 ps of setup, +3.5 and +2.2 ps of hold) and passed the sign-off
+command again (runs lane-rebuild and aligner-rebuild). The top, at 10
+threads as route-top-5, repeated that run through its first global route
+(tree stage -11.3 and +4.6 ps, 899 overflow) and this time went on to GDS.
+
+At the tree stage the spill port gate's enable had +44.6 ps. Its clock
+pin sits 155 ps ahead of the registers' mean, behind the two delay buffers
+(37.2 ps), and the path from ``spl_ready`` takes 79.5 ps on the pin's own
+wire before its first buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Setup TNS (ps)
+     - Endpoints
+     - Hold (ps)
+   * - global-route stage, after repair and the second route
+     - -25.7
+     - -79.5
+     - 10
+     - -11.1
+   * - routed, extracted, before the ECO stage
+     - -35.8
+     - -1,782.5
+     - 44
+     - -5.2
+   * - final report (SS, FF)
+     - -38.9
+     - -389.7
+     - not read
+     - +8.9
+
+The ECO stage mended 84 slew misses (34 buffers, 37 cells resized), found
+no hold buffer to take off a failing setup path, swapped 98 cells to a
+faster Vt and added 404 hold buffers. The router left no marker. The
+final report's worst paths::
+
+    lane_in_beat[17]_reg -> u_lane3/in_data       -38.9
+    spill_fire_reg -> u_merge.last_read[3][2]_reg  -38.7
+    spill_fire_reg -> u_regs.spill_beats_q[30]_reg -38.1
+    spill_fire_reg -> u_merge.drain_pending[1][4]  -36.4
+    wire16894/A  max slew 522.5 ps against 320 ps
+
+Most of the failing endpoints start at ``spill_fire_reg``, which the
+``port_fire`` region keeps beside ``spl_ready`` in the south-east corner.
+The spill beat counter in the register block adds ``spill_fire`` as the
+carry-in of a 32-bit incrementer. Synthesis made that a ripple chain of
+seven OR5 cells (470 ps at SS), and the flag first crosses 317 ps of wire
+and four buffers up to the register block in the middle of the die. The
+merge's drain bookkeeping takes the same flag across the die. Routing
+cost 10 to 35 ps against the global-route estimates on many endpoints,
+while the global-route stage repairs with 5 ps of margin and only a fifth
+of the failing endpoints.
+
+The sign-off run top6-part (``--only slack,electrical,clocks,ir``) on
+route-top-6's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-top-3
+     - route-top-6
+   * - setup at SS, ``func``
+     - -17.5 ps
+     - -38.9 ps, 17 endpoints
+   * - output setup at SS, ``func``
+     - -85.5 ps (``scan_out[6]``)
+     - -18.2 ps (``scan_out[7]`` from lane 2)
+   * - hold, worst mode and corner
+     - met
+     - +8.9 ps at FF
+   * - pins over the slew limit at SS
+     - 37
+     - 18
+   * - port skew at SS
+     - 109.5 ps
+     - 31.2 ps, passes
+   * - clock slew at TT
+     - 54.5 ps, passes
+     - 133.3 ps on 3 pins of ``u_steer.entry``
+   * - static IR drop
+     - 1.29%
+     - 1.41% (9.89 mV), passes
+
+The port register trees bring the port skew within the bar for the first
+time. The clock slew on three of the steer's entry registers is new and
+was not read further in this pass.
+
+``make flat-timing STAGE=6_final`` on route-top-6 and the rebuilt
+partitions fails in ``func``: -162.4 ps of setup at SS and -2.9 ps of
+hold at FF. Mode ``shift`` passes (hold +23.3 ps at SS, +2.4 ps at FF).
+Which paths miss was not read in this pass.
+
 Next run
 ~~~~~~~~
 
-The next top run carries route-top-5 through routing, with the port
-register trees and without the broadcast region. The
-broadcast's setup into lanes 2 and 3 in flat timing (-100.8 ps on
-route-top-3) is still open, and the spill port gate's delay sits between
-the enable from ``spl_ready`` and the spill port registers' skew.
+The fixes that route-top-6's reports justify, for the next top run:
+
+- The beat counters count with an enable, so that ``spill_fire`` and
+  ``egress_fire`` select between the count and its increment instead of
+  starting the carry chain. This is an RTL change after freeze, with this
+  report as its reason.
+- The global-route stage repairs every failing endpoint with a margin
+  that covers what routing lost here (about 30 ps).
+- The input of ``wire16894`` (522.5 ps of slew), one of a chain of
+  long-wire buffers, and the 17 other slew misses that the ECO stage's
+  slew repair left. Which nets they are was not read in this pass.
+- The clock slew on the three ``u_steer.entry`` clock pins.
+
+None of these was run in this pass.

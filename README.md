@@ -15,15 +15,16 @@ copies of one lane partition, and the top with its ring node.
 Function figures are from `make sim` and the sign-off function checks on
 the RTL of 0aa0c81, the commit or run named in each row. Layout figures
 name their run in `runs/runs.rst`. The aligner and the lane are signed off
-on the current RTL and bench. The top is routed to GDS on the earlier lane
-(route-top-3) and misses setup, slew and port skew in sign-off. The
+on the current RTL and bench, and were rebuilt from an empty build folder
+on commit 8b10513 with the same results. The top is routed to GDS on that
+lane (route-top-6) and misses setup and slew in its final report. The
 memories have typical views only, so every timing and power figure that
 rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +2.9 ps, signed off (e8c4337, route-lane-9); top -17.5 ps in sign-off, -85.5 ps at the scan output of lane 2 (9f40d3b, route-top-3); flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +3.5 ps, signed off (e8c4337, route-lane-9); top met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF in both modes (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +2.9 ps, signed off (e8c4337, route-lane-9); top -38.9 ps in the final report (8b10513, route-top-6), -17.5 ps in sign-off on route-top-3; flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +3.5 ps, signed off (e8c4337, route-lane-9); top +8.9 ps at FF in the final report (route-top-6), met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF in both modes (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -32,7 +33,7 @@ rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.87 mV, route-lane-9); top 1.29% (9.05 mV, route-top-3; 39.8% on route-top-2) | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.87 mV, route-lane-9); top 1.41% (9.89 mV, route-top-6), 1.29% on route-top-3 and 39.8% on route-top-2 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (sign-off runs lane-rec and aligner-rec, bench of 3564fe6); top 28 of 30, 17 of 20 (CI on 26ae5b1; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
@@ -64,59 +65,46 @@ of setup at SS from the lanes' port registers into lanes 2 and 3.
 
 This pass:
 
-- Route-top-4 (bd5e6e4), the top on the lane of route-lane-9, was stopped
-  in the repair on its first global route. The broadcast register's
-  region on the spine raised the overflow to 5,779 (741 on route-top-3),
-  and a trial without it overflowed seven times less, so the region is
-  gone. Its tree stage put every port register group within 587.0 to
-  623.5 ps, now that each interface's port registers have a tree of their
-  own, and the ring clock's tree serves the ring node alone
+- The build folder was lost with its machine, and every level was built
+  again from an empty folder on commit 8b10513. The lane and the aligner
+  repeated route-lane-9 and clean-aligner exactly and passed the sign-off
+  command again (runs lane-rebuild and aligner-rebuild, SIGNOFF PASS).
+  Revision B's lane repeated eco-revb-lane-3 (eco-revb-lane-4).
+- Route-top-6, the top on that lane at 10 threads, repeated route-top-5
+  and went on to GDS with no router marker. Its final report reads
+  -38.9 ps of setup at SS, +8.9 ps of hold at FF and 18 pins over the slew
+  limit. Its sign-off run for slack, electrical, clocks and IR (top6-part)
+  passes IR (1.41%) and, for the first time, the port skew (31.2 ps
+  against 47.05 ps), and misses setup, slew and the clock slew on three
+  of the steer's registers (133.3 ps at TT against 60 ps). Most failing paths start at `spill_fire_reg`, among them the
+  spill beat counter, whose incrementer takes the flag as its carry-in
   (`runs/top_closure.rst`).
-- Bench steps catch every mutant of the lane's and the aligner's draws
-  that the ports can see (3564fe6). The top's five survivors are shown
-  unobservable at the ports in `doc/verification.rst`.
-- Revision B's lane was made on route-lane-9 (eco-revb-lane-3). It keeps
-  revision A's slack (+2.9 ps setup, +3.4 ps hold), proves equal to the
-  synthesized revision B, uses 6 gates on spares, and changes 23 M1
-  shapes, the pads of its new V1 vias. The revision B bench now allows
-  lane 1's held run in `test=gaps` (51db41a), and `make sim-revb` passes
-  17 of 17. Its full sign-off run (lane-revb2) passes every check but
-  `frozen`, which stays open on M1.
-- The last three cases of the second plan review were written as tests
-  (R4 to R6 in the Design review). R4 and R6 held. R5, the drain's wait
-  for a payload bank behind read-modify-writes, had no bound, and commit
-  0aa0c81 changed the lane so that a beat at L3 yields its bank to a
-  drain that waited for it (1 cycle against a bound of 2). The RTL of
-  that commit passes all 14 runs of the top-level testbench, the unit
-  benches and the lane bench's mutants, and the top's sign-off bench,
-  coverage and mutant checks (99.52% of lines, 28 of 30 and 17 of 20).
-- The steer reads its head with a one-hot select in five copies
-  (bbaaac6): its path into the lanes went from -102.0 ps to +292.1 ps.
-- The block straps over the aligner are supply pins, each gate is
-  balanced against its own clock's registers, the tree builder buffers
-  its wires, registers on trunk nets move to a leaf, and the ECO stage
-  reads the SDC on the extracted wires and mends slew
-  (`runs/top_closure.rst`).
-- Revision B: RTL and bench patches in `eco/`, the frozen-layer XOR and the gate count as own scripts with their self-tests,
-  and a `make handoff` target for the views of chip integration
-  (`runs/revision_b.rst`, `runs/handoff.rst`).
+- `make signoff` now runs the top at 10 threads, the count of the
+  recorded top runs.
+
+Earlier passes brought the port register trees, the removal of the
+broadcast region, the bench steps that catch every visible mutant of the
+partitions, revision B's lane on route-lane-9 (eco-revb-lane-3, 6 gates,
+23 M1 shapes changed), the review cases R4 to R6 with the lane change for
+R5 (0aa0c81), and the steer's one-hot read (bbaaac6). Their records are in
+`runs/`.
 
 Open:
 
-- The top has not been routed on the lane of route-lane-9. Route-top-5,
-  without the broadcast region, overflowed by 899 on its first global
-  route and read -25.7 ps of setup there after repair, at the spill port
-  gate's enable. It had not reached detailed routing at the end of this
-  pass.
-- The top's setup, slew and port skew above, and flat timing. The causes
-  and the next fixes are in `runs/top_closure.rst`.
-- Revision B's spare-cell change is made as an ECO on the frozen layouts
-  (eco-revb-lane-3 on route-lane-9; the top only on a sample of
-  route-top-2, eco-revb-top-1) and proved against the synthesized
-  revision B, but the pads of its V1 vias change M1, which sign-off's
-  frozen check and the XOR fail. Keeping M1 needs every spare pin brought
-  to M2 in revision A (`runs/revision_b.rst`).
-- `make signoff` has not run end to end in one go.
+- The top misses setup by 38.9 ps, the slew limit on 18 pins and the
+  clock slew on 3 pins (route-top-6). The fixes that its reports justify are listed in
+  `runs/top_closure.rst` and have not been run. The beat counters need an
+  RTL change after freeze.
+- The revision B ECO of the top stops on route-top-6: in its netlist the
+  root of `drain_ready_1` has the positive polarity, and the script maps
+  only the low one. Revision B of the top is therefore only made on a
+  sample of route-top-2 (eco-revb-top-1).
+- Revision B's spare-cell change adds V1 vias whose pads change M1, which
+  sign-off's frozen check and the XOR fail. Keeping M1 needs every spare
+  pin brought to M2 in revision A (`runs/revision_b.rst`).
+- Flat timing on route-top-6 misses in mode `func` (-162.4 ps of setup
+  at SS, -2.9 ps of hold at FF), and `make signoff` has not run end to end
+  in one go.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
 the steer changed for the setup report of route-top-2 (bbaaac6) and the
@@ -160,9 +148,8 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, `make sim`, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit 68ffc4e passed it in 20 minutes on this
-machine with an empty home folder and three make jobs (29 minutes at
-e0b2f98 beside the top's ECO route and a lane rebuild).
+level. A clean clone of commit 8b10513 passed it in 9 minutes on this
+machine with an empty home folder, beside a lane and an aligner build.
 
 Tools the project needs, all used where they are installed:
 
