@@ -8,7 +8,7 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![The routed top of run route-top-2, M4 to M7 with the partitions inside, drawn by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
+![The routed top of run route-top-2, M4 to M7 with the partitions inside, drawn from its GDS by the earlier version of scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
@@ -102,6 +102,10 @@ Open:
 - Revision B's spare-cell change adds V1 vias whose pads change M1, which
   sign-off's frozen check and the XOR fail. Keeping M1 needs every spare
   pin brought to M2 in revision A (`runs/revision_b.rst`).
+- The layout picture script, which now draws partitions, memories and
+  channels from the final DEF, ran on the lane and the aligner. On
+  route-top-6 the DEF reader leaves the partitions' cells empty and the
+  script stops, so the picture above is still route-top-2's.
 - Flat timing on route-top-6 misses in mode `func` (-162.4 ps of setup
   at SS, -2.9 ps of hold at FF), and `make signoff` has not run end to end
   in one go.
