@@ -404,8 +404,10 @@ Mutation check
 ~~~~~~~~~~~~~~
 
 The sign-off mutant check passes its bars, with 28 of 30 mutants caught
-in the draw over all modules (26 needed) and 16 of 20 in control logic
-(14 needed). Each mutant that survived an earlier draw now fails a run,
+in the draw over all modules (26 needed) and 17 of 20 in control logic
+(14 needed), in the sign-off run of the checks lock, design, bench,
+coverage and mutants on the top's RTL with the beat counters counted by
+enable (fn-regs). Each mutant that survived an earlier draw now fails a run,
 except those below. The checks that catch them are the exact run lengths
 (a drain that ended every run after two beats), the partial head rows on
 every context (a bit of the head-row mask lost in the drain's pick),

@@ -168,7 +168,17 @@ if {$groute_repair} {
   if {[info exists groute_repair_hold] && !$groute_repair_hold} {
     set repair_kind -setup
   }
-  repair_timing {*}$repair_kind -setup_margin 5 -hold_margin 5 -repair_tns 20 -max_buffer_percent 40 \
+  # A level may ask for more setup margin on more endpoints, where routing
+  # loses against these estimates (10 to 35 ps at the top in route-top-6)
+  set setup_margin 5
+  if {[info exists groute_setup_margin]} {
+    set setup_margin $groute_setup_margin
+  }
+  set tns_share 20
+  if {[info exists groute_repair_tns]} {
+    set tns_share $groute_repair_tns
+  }
+  repair_timing {*}$repair_kind -setup_margin $setup_margin -hold_margin 5 -repair_tns $tns_share -max_buffer_percent 40 \
     -max_utilization $repair_utilization_limit
   # As in the tree stage, a level may repair hold once more on its own
   if {$repair_kind eq "" && [info exists hold_repair_alone] && $hold_repair_alone} {

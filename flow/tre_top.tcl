@@ -222,6 +222,11 @@ set groute_sdc_after_route 1
 set groute_balance_blocks 1
 set groute_repair 1
 set groute_incremental 0
+# Routing lost 10 to 35 ps against this stage's estimates in route-top-6,
+# and repair on a fifth of the failing endpoints left 10 of them: repair
+# every endpoint, to 30 ps of margin
+set groute_setup_margin 30
+set groute_repair_tns 100
 # Repair on the extracted wires mends hold at FF, where the ingress port
 # registers missed by 30 ps, and the 124 slew misses of route-top-2
 set eco_repair 1

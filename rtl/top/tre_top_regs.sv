@@ -252,8 +252,11 @@ module tre_top_regs (
       egress_beats_q <= 32'h0000_0000;
       spill_beats_q <= 32'h0000_0000;
     end else begin
-      egress_beats_q <= egress_beats_q + {31'h0000_0000, egress_fire};
-      spill_beats_q <= spill_beats_q + {31'h0000_0000, spill_fire};
+      // Counted with an enable, not with the strobe as the carry-in: as a
+      // carry-in, spill_fire rippled through the whole incrementer and made
+      // the top's worst setup paths (runs/top_closure.rst, route-top-6)
+      if (egress_fire) egress_beats_q <= egress_beats_q + 32'h0000_0001;
+      if (spill_fire) spill_beats_q <= spill_beats_q + 32'h0000_0001;
     end
   end
 
