@@ -95,8 +95,9 @@ proc nearest_copy {signal polarity point} {
   return $best
 }
 
-# Root nets of a signal, whose loads move to the gated copy
-proc signal_roots {signal polarity} {
+# Root nets of a signal, whose loads move to the gated copy, each as
+# {net polarity}
+proc signal_roots {signal} {
   global revb_nets
   set roots {}
   foreach entry [dict get $revb_nets $signal] {
@@ -104,10 +105,10 @@ proc signal_roots {signal polarity} {
     if {$kind ne "root"} {
       continue
     }
-    if {$sign ne $polarity} {
-      error "ECO: root $name of $signal has polarity $sign, the mapping takes $polarity"
+    if {$sign ni {+ -}} {
+      error "ECO: root $name of $signal has no polarity"
     }
-    lappend roots [find_net $name]
+    lappend roots [list [find_net $name] $sign]
   }
   if {![llength $roots]} {
     error "ECO: $signal has no root net"
@@ -326,10 +327,14 @@ if {$level eq "tre_lane"} {
   # GRANT HOLD
   # The flop holds drain_hold_q, reset by the merge unit's reset copy:
   #   hold_next = reset_n & (pick_any ? ~run_end_kept : hold)
-  # Each lane's drain_ready root, which the netlist has in low polarity,
-  # is gated while the hold blocks that lane:
+  # Each lane's drain_ready root is gated while the hold blocks that lane:
   #   held_i = ~after_i & after_i+1, held_3 = ~after_3
   #   block_i = hold & ~held_i
+  # A root in low polarity becomes ready_n | block_i (AO22 with both inputs
+  # of each pair joined). A root in high polarity, as drain_ready_1 is in
+  # route-top-6's netlist, becomes ready & ~block_i: an inverter gives
+  # ~block_i once for the lane, and the AO22's second pair stays on its
+  # group's tie-low net.
   # The held lane is the one below the lowest set bit of drain_after_q.
   # AOI22 is left out, because the router found no guide over its output,
   # an M1 pin that spans the cell and was never routed (DRT-0218).
@@ -339,13 +344,22 @@ if {$level eq "tre_lane"} {
     lappend after [find_inst "u_merge.drain_after_q\\\[$lane\\\]_reg"]
   }
   set anchors [concat [list $run_end_keep [driver_of [nearest_copy drain_pick_any + {0 0}]]] $after]
+  set root_count 0
+  set high_lanes 0
   for {set lane 0} {$lane < 4} {incr lane} {
-    foreach root [signal_roots drain_ready_$lane -] {
+    set high 0
+    foreach entry [signal_roots drain_ready_$lane] {
+      lassign $entry root sign
       lappend anchors [driver_of $root]
+      incr root_count
+      if {$sign eq "+"} {
+        set high 1
+      }
     }
+    incr high_lanes $high
   }
-  lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] 5 \
-    [dict get $masters NOR2] 8 [dict get $masters INV] 4]] spare_pool point
+  lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] [expr {1 + $root_count}] \
+    [dict get $masters NOR2] 8 [dict get $masters INV] [expr {4 + $high_lanes}]]] spare_pool point
 
   set flop [take_spare $scan_cell]
   set hold_n [output_net $flop QN]
@@ -372,15 +386,26 @@ if {$level eq "tre_lane"} {
       set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B [lindex $after_n 3]] revb_drain_block_3]
     }
     set index 0
-    foreach root [signal_roots drain_ready_$lane -] {
-      set gated [new_net revb_drain_ready_n_${lane}_$index]
+    set unblock_net ""
+    foreach entry [signal_roots drain_ready_$lane] {
+      lassign $entry root sign
+      if {$sign eq "-"} {
+        set gated [new_net revb_drain_ready_n_${lane}_$index]
+        set inputs [list A1 $root A2 $root B1 $block_net B2 $block_net]
+      } else {
+        if {$unblock_net eq ""} {
+          set unblock_net [spare_gate [dict get $masters INV] [list A $block_net] revb_drain_unblock_$lane]
+        }
+        set gated [new_net revb_drain_ready_${lane}_$index]
+        set inputs [list A1 $root A2 $unblock_net]
+      }
       set moved [move_loads $root $gated]
       set inst [take_spare [dict get $masters AO22]]
-      foreach {pin net} [list A1 $root A2 $root B1 $block_net B2 $block_net] {
+      foreach {pin net} $inputs {
         connect $inst $pin $net
       }
       connect $inst Y $gated
-      puts "ECO: [$root getName] gated for lane $lane, $moved loads moved"
+      puts "ECO: [$root getName] ($sign) gated for lane $lane, $moved loads moved"
       incr index
     }
   }

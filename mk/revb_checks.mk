@@ -4,7 +4,9 @@
 # are under revb/ in the build folder.
 
 REVB_CHECK_DIR := $(BUILD)/checks/revb
-REVB_LEVELS := tre_lane tre_aligner tre_top
+# The aligner does not change in revision B, which uses its revision A
+# database, so only the lane and the top have a revision B to compare
+REVB_LEVELS := tre_lane tre_top
 GATE_LIMIT := 30
 KLAYOUT_PYTHON := $${PYTHON_EXE:-python3}
 

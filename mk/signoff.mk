@@ -1,6 +1,6 @@
 # SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command on each level
-# and our own checks. The partitions are built side by side, the top on
+# Every level from its RTL to GDS, then the sign-off command on each level,
+# revision B of the changed levels with its own checks, and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
 # target, after every step has run. The partitions run at 4 threads each,
 # side by side, and the top, which runs alone, at 10: the counts of the runs
@@ -31,9 +31,29 @@ signoff-levels: signoff-top
 	done; \
 	exit $$status
 
+# Revision B: the metal-only ECO of the lane and then the top on the frozen
+# revision A databases, the frozen-layer XOR and the gate count, and the
+# sign-off command on each changed level. The aligner does not change, so
+# its revision B is its revision A database and sign-off.
+REVB_SIGNOFF_LEVELS := tre_lane tre_top
+
+signoff-revb: signoff-top
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory revb-lane-eco revb-top-eco || status=1; \
+	$(MAKE) --no-print-directory revb-xor || status=1; \
+	$(MAKE) --no-print-directory revb-gate-count || status=1; \
+	for level in $(REVB_SIGNOFF_LEVELS); do \
+	  signoff run signoff/$${level}_revb.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_DIR)/$${level}_revb \
+	    > $(SIGNOFF_DIR)-$${level}_revb.log 2>&1 || status=1; \
+	  tail -3 $(SIGNOFF_DIR)-$${level}_revb.log; \
+	done; \
+	exit $$status
+
 signoff: signoff-top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory flat-timing STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
@@ -42,4 +62,4 @@ signoff: signoff-top
 	else echo "SIGN-OFF: some level or check failed, see above"; fi; \
 	exit $$status
 
-.PHONY: signoff signoff-partitions signoff-top signoff-levels
+.PHONY: signoff signoff-partitions signoff-top signoff-levels signoff-revb
