@@ -77,33 +77,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
-# Pins are not swapped, gates not cloned and buffers not removed, since
-# each would change the connections of a cell that keeps its name and
-# master, whose routes stay as they are. Setup is not rebuffered either:
-# on the lane's routed database the rebuffering could not build its trees
-# from the incremental global routes and stopped the stage (RSZ-0074), so
-# setup repair sizes cells and swaps their threshold voltage, and hold
-# repair inserts buffers.
-#
-# Hold is repaired to 10 ps unless the level sets eco_hold_margin. With
-# 2 ps, the lane of commit f90eb40 ended at -3.3 ps once the new buffers
-# were routed (estimate +2.0 ps), and a block's hold reads a few
-# picoseconds worse again inside the top.
+# Hold is repaired to eco_hold_margin (below)
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 10
-}
-
-# A level that sets eco_repair_design mends slew and load first. The two
-# smallest buffer sizes stay out of it: at the top it put a BUFx2 on the
-# 193 um wire from lane 2's scan output to its port, which then missed
-# setup by 85.5 ps (route-top-3).
-if {$eco_repair_design} {
-  set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
-  set_dont_use $small_buffers
-  repair_design -max_utilization $repair_utilization_limit
-  unset_dont_use $small_buffers
-  set_dont_use $dont_use
 }
 
 # HOLD BUFFERS THAT SETUP CANNOT AFFORD
@@ -113,7 +89,12 @@ if {$eco_repair_design} {
 # 17.5 ps, while hold there had about 100 ps to spare at FF (route-top-3).
 # A level that sets eco_unbuffer removes, one at a time, the hold buffer on
 # a failing setup path whose hold slack exceeds twice its own delay plus
-# the hold margin, and measures again after each.
+# the hold margin, and measures again after each. The buffers are removed
+# before incremental global routing starts: removed inside it, on
+# route-top-7 the router stopped at the fifth (GRT-0703, no segment that
+# connects to the pin position). The merged nets are then taken off and
+# put on their pins again while incremental routing watches, so that it
+# routes them afresh.
 set unbuffered_nets {}
 if {[info exists eco_unbuffer] && $eco_unbuffer} {
   set removed 0
@@ -149,6 +130,49 @@ if {[info exists eco_unbuffer] && $eco_unbuffer} {
   }
   puts "Hold buffers removed from failing setup paths: $removed"
 }
+global_route -start_incremental
+foreach name [lsort -unique $unbuffered_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set kept_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept_inst
+  }
+  $net setDoNotTouch $kept_net
+}
+# Pins are not swapped, gates not cloned and buffers not removed, since
+# each would change the connections of a cell that keeps its name and
+# master, whose routes stay as they are. Setup is not rebuffered either:
+# on the lane's routed database the rebuffering could not build its trees
+# from the incremental global routes and stopped the stage (RSZ-0074), so
+# setup repair sizes cells and swaps their threshold voltage, and hold
+# repair inserts buffers.
+#
+# Hold is repaired to 10 ps unless the level sets eco_hold_margin. With
+# 2 ps, the lane of commit f90eb40 ended at -3.3 ps once the new buffers
+# were routed (estimate +2.0 ps), and a block's hold reads a few
+# picoseconds worse again inside the top.
+
+# A level that sets eco_repair_design mends slew and load first. The two
+# smallest buffer sizes stay out of it: at the top it put a BUFx2 on the
+# 193 um wire from lane 2's scan output to its port, which then missed
+# setup by 85.5 ps (route-top-3).
+if {$eco_repair_design} {
+  set small_buffers {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}
+  set_dont_use $small_buffers
+  repair_design -max_utilization $repair_utilization_limit
+  unset_dont_use $small_buffers
+  set_dont_use $dont_use
+}
+
 repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_buffering

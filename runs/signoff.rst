@@ -609,3 +609,51 @@ Its ECO stage took 695 hold buffers, against 214 on clean-lane, and its
 second routing round followed a pin without an access point (DRT-1231).
 The top has not yet been built on this lane: route-top-3 holds the lane
 of clean-lane.
+
+Release runs of the partitions (commit 552dad0)
+-----------------------------------------------
+
+The machine was replaced once more and its build folder lost, so both
+partitions were built again from an empty folder with ``make
+signoff-partitions`` (4 threads each, side by side) on the scripts and
+RTL of commit 552dad0. That commit changes the partitions' inputs only in
+``flow/global_route.tcl``, whose repair margin and endpoint share now come
+from the level, with the lane's and the aligner's unchanged at 5 ps and
+20%. Both final reports equal those of route-lane-9 and clean-aligner to
+the tenth of a picosecond (runs rebuild-lane-2 and rebuild-aligner-2).
+``signoff run --release`` on each then ended::
+
+    SIGNOFF PASS tre_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tre_aligner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane (run lane-release)
+     - Aligner (run aligner-release)
+   * - setup at SS / hold at FF, mode ``func``
+     - +2.9 ps / +3.5 ps
+     - +37.9 ps / +2.2 ps
+   * - clock slew at TT, port skew
+     - 47.5 ps, 29.1 ps
+     - 54.5 ps, 27.7 ps
+   * - static IR drop
+     - 0.84% (5.87 mV)
+     - 0.82% (5.72 mV)
+   * - power on the workload
+     - 37.44 mW
+     - 31.27 mW
+   * - cells at synthesis, cell area, utilization
+     - 44,787, 7,899.6 um2, 49.10%
+     - 16,498, 3,448.6 um2, 52.80%
+   * - coverage of lines and branches
+     - 99.56%, 99.28%
+     - 98.82%, 98.32%
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+
+Both runs were made at ``-j 4`` beside the top's run, and with
+``--release`` nothing may be open, so neither level has a pending row.
+The release runs write no row to ``runs/signoff.csv``.
