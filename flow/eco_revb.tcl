@@ -512,10 +512,14 @@ for {set round 1} {1} {incr round} {
     if {![llength $own]} {
       continue
     }
+    # A marker between routed nets alone is blocked the same way, for the
+    # new routes: on route-top-7 the checker found an M3 spacing marker
+    # between two of them where the router had reported none
     if {![llength $others]} {
-      error "ECO: $type on routed nets alone ([join $own {, }]) at $bx0 $by0 on $layer"
+      puts "ECO: $type between routed nets [join $own { and }] at $bx0 $by0 on $layer"
+    } else {
+      puts "ECO: $type between [join $own { and }] and held [join $others { and }] at $bx0 $by0 on $layer"
     }
-    puts "ECO: $type between [join $own { and }] and held [join $others { and }] at $bx0 $by0 on $layer"
     lappend blocked [list $layer [expr {round($bx0 * $dbu) - $grow}] [expr {round($by0 * $dbu) - $grow}] \
       [expr {round($bx1 * $dbu) + $grow}] [expr {round($by1 * $dbu) + $grow}]]
     incr markers
@@ -524,7 +528,7 @@ for {set round 1} {1} {incr round} {
     break
   }
   if {$round == 4} {
-    error "ECO: markers against held nets after $round rounds"
+    error "ECO: markers on the routed nets after $round rounds"
   }
 }
 file delete $out_dir/eco_rewired.odb $out_dir/eco_route_nets.txt $out_dir/eco_blocked.txt

@@ -638,6 +638,46 @@ revision B checks in Hand-off views and revision B checks.
      - 899 after the first route
      - 0 (router)
      - 5,515.5 (the top's own cells)
+   * - rebuild-lane-2
+     - 552dad0 from an empty build folder on a new machine (``make signoff-partitions``, 4 threads)
+     - lane
+     - GDS; the same final report as route-lane-9; sign-off run lane-release (``--release``), SIGNOFF PASS (28 checks)
+     - +2.9
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 8,062.6
+   * - rebuild-aligner-2
+     - 552dad0 from an empty build folder on a new machine (``make signoff-partitions``, 4 threads)
+     - aligner
+     - GDS; the same final report as clean-aligner; sign-off run aligner-release (``--release``), SIGNOFF PASS (28 checks)
+     - +37.9
+     - 0
+     - +2.2
+     - 0
+     - 0 (router)
+     - 3,448.6
+   * - eco-revb-lane-5
+     - 552dad0 on rebuild-lane-2 (``make revb-lane-eco``)
+     - lane
+     - revision B by spare cells; the spare cells, rounds and proof (130 registers) of eco-revb-lane-3; sign-off run lane-revb-3 SIGNOFF OPEN (29 passed, frozen M1 open), gate count 6, XOR 23 M1 shapes
+     - +2.9
+     - 0
+     - +3.4
+     - not run
+     - 0 on the 9 routed nets (router and checker, 2 rounds)
+     - unchanged, no cell added
+   * - route-top-7
+     - 552dad0 on rebuild-lane-2 and rebuild-aligner-2, 10 threads; ECO stage and final with 1592d21
+     - top
+     - final database and GDS (``runs/top_closure.rst``); tree stage -22.7 setup; global-route stage -114.7 setup, -38.5 hold; routed and extracted -161.5 / -20.6; ECO removed 168 hold buffers, resized 16 cells, mended 98 slew misses, added 362 hold buffers; sign-off run top7-part: setup -10.3 ps (3 endpoints), output setup -30.6 ps, 28 slew pins, clock slew 68.0 ps, port skew and IR pass
+     - -29.0
+     - -65.8
+     - +8.6
+     - 1,946 after the first route
+     - 18 (router)
+     - 5,712.4 (the top's own cells)
 
 RTL freeze
 ----------
@@ -646,7 +686,9 @@ The RTL is frozen at commit 97d5c25, the last commit that changed
 ``rtl/``. The signed-off aligner (dd229c2) and lane (22f7583, route-lane-8)
 and the top's runs from trial-top-13 on were built from it; none of their
 reports has asked for an RTL change. A later change names the report,
-review or failing test that asks for it.
+review or failing test that asks for it. Commit 552dad0 changed the top's
+beat counters to count with an enable, for the setup report of
+route-top-6 (``runs/top_closure.rst``).
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

@@ -602,3 +602,144 @@ The fixes that route-top-6's reports justify, for the next top run:
 - The clock slew on the three ``u_steer.entry`` clock pins.
 
 None of these was run in this pass.
+
+Route-top-7
+~~~~~~~~~~~
+
+The machine was replaced again and its build folder lost. The partitions
+were rebuilt on 552dad0 with the final reports of route-lane-9 and
+clean-aligner, and the top was built on them at 10 threads with the two
+fixes of 552dad0 that the tools could judge before routing:
+
+- The beat counters count with an enable (an RTL change after freeze, for
+  route-top-6's report). ``make sim`` passes its 14 runs, the top's unit
+  benches pass, and the sign-off run fn-regs (lock, design, bench,
+  coverage, mutants) passes with the same five survivors.
+- The global-route stage repairs every failing endpoint to 30 ps of
+  margin, where route-top-6 repaired a fifth of them to 5 ps.
+
+The netlist change moved the placement, and the run came out worse than
+route-top-6 at every stage from the first route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-top-6
+     - route-top-7
+   * - tree stage, setup / hold
+     - -11.3 / +4.6 ps
+     - -22.7 / +4.6 ps (the spill port gate's enable alone, -37.1 ps TNS)
+   * - first global route, overflow
+     - 899
+     - 1,946, 1,810 of it on M6 over lanes 0 and 1
+   * - global-route stage, after repair and the second route
+     - -25.7 ps, TNS -79.5 ps; hold -11.1 ps
+     - -114.7 ps, TNS -44,161 ps; hold -38.5 ps
+   * - detailed route
+     - 0 markers
+     - 25 markers after 64 passes
+   * - routed and extracted, before the ECO stage
+     - -35.8 / -5.2 ps
+     - -161.5 / -20.6 ps, TNS -49,696 ps
+
+Read at the global-route stage (``report_checks`` on
+``5_1_global.odb`` with the global-route estimates):
+
+- Before repair the first route read -511.8 ps of setup and -141.0 ps of
+  hold. Balancing the blocks' clock pins needed 9 and 10 buffers for lanes
+  0 and 2, whose neighbouring top registers are clocked at 742.8 ps,
+  against 661 ps beside lanes 1 and 3: the top's own tree is 80 ps later
+  on its west half than on its east half.
+- The repair then ran on all 1,743 failing endpoints and reached -37.8 ps
+  (margin included), but added 520 slew buffers, 60 setup buffers and
+  2,006 hold buffers; 8,421 nets were routed again, and the second route
+  read -114.7 ps.
+- The worst path after it, ``u_merge.drain_bus_q[3]_reg`` into the clock
+  gate of egress queue entry 4, crosses three long-wire buffers whose
+  wires take 137, 133 and 29 ps. One of them is routed 105 um along M2 in
+  the 12 um channel between the lane rows and then 108 um down M3 in the
+  east channel: the channels' horizontal layers M4 and M6 were full.
+
+A run of the repair alone on the same first route with route-top-6's
+settings (5 ps, a fifth of the endpoints) was started at 3 threads to
+separate the effect of the margin from that of the placement; it had not
+finished its setup repair after 45 minutes and was stopped, so that
+comparison was not made.
+
+The ECO stage first stopped on the routed database: removing hold
+buffers inside the incremental global route ended at the fifth with
+GRT-0703. Commit 1592d21 removes them before incremental routing starts.
+The stage then took off 168 hold buffers from failing setup paths, which
+alone took the repair's estimate from -161.5 ps to -91.3 ps, sized 16
+cells to -5.6 ps, mended 98 slew misses (54 buffers, 30 cells resized)
+and added 362 hold buffers for 10 ps of hold margin.
+
+Its router left 18 markers (25 before the ECO stage), and the final
+report reads -29.0 ps of setup at SS (TNS -65.8 ps) and +8.6 ps of hold
+at FF, cell area 5,712.4 um2. The sign-off run top7-part (``--only
+slack,electrical,clocks,ir``, commit 1592d21 on this database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-top-6
+     - route-top-7
+   * - setup at SS, ``func``
+     - -38.9 ps, 17 endpoints
+     - -10.3 ps, 3 endpoints (``spl_ready`` into the spill port gate's
+       enable), -16.8 ps in all
+   * - output setup at SS, ``func``
+     - -18.2 ps (``scan_out[7]``)
+     - -30.6 ps (``scan_out[11]`` from lane 3), 2 endpoints
+   * - hold, worst mode and corner
+     - +8.9 ps at FF
+     - +8.6 ps at FF
+   * - pins over the slew limit at SS / TT / FF
+     - 18 / 2 / 1
+     - 28 / 8 / 3 (worst ``wire21426/A``, 432 ps at SS)
+   * - clock slew at TT
+     - 133.3 ps on 3 pins
+     - 68.0 ps on 1 pin (``u_regs.wdata_q[6]_reg/CLK``)
+   * - port skew at SS
+     - 31.2 ps
+     - 27.0 ps, passes
+   * - static IR drop
+     - 1.41% (9.89 mV)
+     - 1.50% (10.48 mV), passes at the bar of 1.5%
+
+The clock pin over the limit was already the second worst at the tree
+stage (75.9 ps at SS on placement estimates), on a branch of 13 registers
+behind a long-wire buffer (``wire17169``) that repair put on the clock
+net.
+
+``make flat-timing STAGE=6_final`` on route-top-7 and the rebuilt
+partitions: hold passes in both modes at both corners for the first time
+(worst +2.2 ps at FF inside the aligner, as alone), and so does mode
+``shift``. Mode ``func`` misses setup at SS by 142.9 ps (TNS -3,684.9 ps)
+on paths from the top's port registers into the blocks'
+first registers, ``aligner_csr_wdata[22]_reg`` into
+``u_aligner/u_csr.request_wdata[22]_reg`` and ``lane_in_data[78]_reg``
+into lane 3's input buffer, which the top's own timing on the blocks'
+views reads as met. Why the views and the flat session differ on these
+paths was not read in this pass.
+
+Next run
+~~~~~~~~
+
+What route-top-7 shows, for the next top run (none of it run yet):
+
+- The 2,006 hold buffers of the global-route stage, repaired on the first
+  route's estimates, cost setup that the ECO stage then had to win back by
+  removing 168 of them. The top can leave hold to the ECO stage, which
+  repairs it on extracted wires (``groute_repair_hold``, as the lane
+  does).
+- The top's tree is 80 ps later on its west half than on its east half at
+  the first route (the blocks' neighbours at 742.8 against 661 ps), and
+  the blocks are balanced to each half.
+- Horizontal top wires crowd M4 and M6 in the 12 um channel between the
+  lane rows and fall back to M2, where a long-wire buffer's wire takes
+  130 ps.
+- The spill port gate's enable (3 endpoints) and lane 3's scan output
+  remain; the slew misses are again long-wire buffers.

@@ -81,7 +81,9 @@ def main():
     memory_masters = {os.path.basename(path)[:-4] for path in memory_lefs}
     kit_lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + \
         sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*.lef"))) + memory_lefs
-    partition_lefs = {os.path.basename(os.path.dirname(path)): path
+    # Absolute paths, since the reader takes a relative LEF path from the
+    # DEF's folder and leaves a cell whose LEF it cannot find empty
+    partition_lefs = {os.path.basename(os.path.dirname(path)): os.path.abspath(path)
                       for path in glob.glob(os.path.join(args.build, "*", "*.lef"))
                       if os.path.basename(path) == os.path.basename(os.path.dirname(path)) + ".lef"}
     partition_lefs.pop(args.level, None)
@@ -105,6 +107,8 @@ def main():
     partitions = []
     for inst in top.each_inst():
         name = inst.cell.name
+        if inst.bbox().empty() and (name in memory_masters or name in partition_lefs):
+            fail(f"{level_def}: {name} has no outline; its LEF was not read")
         if inst.bbox().empty() or name.startswith(SKIPPED):
             continue
         if name in memory_masters:

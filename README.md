@@ -8,23 +8,23 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![The routed top of run route-top-2, M4 to M7 with the partitions inside, drawn from its GDS by the earlier version of scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
+![The routed top of run route-top-7: the four lanes and the aligner in blue with their memories in red, the top's own cells in yellow in the channels and the south-east region, and its signal routing in grey, drawn from its final DEF by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
 Function figures are from `make sim` and the sign-off function checks on
-the RTL of 0aa0c81, the commit or run named in each row. Layout figures
-name their run in `runs/runs.rst`. The aligner and the lane are signed off
-on the current RTL and bench, and were rebuilt from an empty build folder
-on commit 8b10513 with the same results. The top is routed to GDS on that
-lane (route-top-6) and misses setup and slew in its final report. The
-memories have typical views only, so every timing and power figure that
-rests on them is an estimate.
+the RTL of 0aa0c81 and, for the top, 552dad0, the commit or run named in
+each row. Layout figures name their run in `runs/runs.rst`. The aligner
+and the lane pass `signoff run --release`, rebuilt from an empty build
+folder on commit 552dad0 (runs lane-release and aligner-release). The top
+is routed to GDS on them (route-top-7) and misses setup, output setup,
+slew and clock slew by the figures below. The memories have typical views
+only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, signed off (dd229c2); lane +2.9 ps, signed off (e8c4337, route-lane-9); top -38.9 ps in the final report (8b10513, route-top-6), -17.5 ps in sign-off on route-top-3; flat -100.8 ps into lanes 2 and 3 (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, signed off (dd229c2); lane +3.5 ps, signed off (e8c4337, route-lane-9); top +8.9 ps at FF in the final report (route-top-6), met in every mode and corner in sign-off (route-top-3), flat +2.4 ps at FF in both modes (route-top-3) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -10.3 ps in sign-off (3 endpoints) and -30.6 ps at the output `scan_out[11]` (route-top-7, run top7-part), -29.0 ps in its final report; flat -142.9 ps from the top's port registers into the blocks (route-top-7) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +8.6 ps, met in every mode and corner in sign-off (route-top-7); flat +2.2 ps at FF in `func`, +2.4 ps in `shift` (route-top-7) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -33,86 +33,75 @@ rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV, dd229c2); lane 0.84% (5.87 mV, route-lane-9); top 1.41% (9.89 mV, route-top-6), 1.29% on route-top-3 and 39.8% on route-top-2 | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.50% (10.48 mV, route-top-7), 1.41% on route-top-6 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (sign-off runs lane-rec and aligner-rec, bench of 3564fe6); top 28 of 30, 17 of 20 (CI on 26ae5b1; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,787 (route-lane-9), aligner 16,502, top 18,787 (before bbaaac6) | `runs/synthesis.rst`, `runs/signoff.rst` |
 
 ## Status
 
-The design is not signed off. Two of its three levels pass the sign-off
-command in full (`runs/signoff.rst`), and both passed again with
-`--record` on the bench of 3564fe6 (runs lane-rec and aligner-rec):
+The design is not signed off. The lane and the aligner pass the sign-off
+command with `--release`, rebuilt from an empty build folder on commit
+552dad0 (`runs/signoff.rst`):
 
-- the aligner built with the scripts of commit dd229c2, and again from an
-  empty build folder with those of 275f010: +37.9 ps of setup at SS,
-  +2.2 ps of hold at FF, 0.82% static IR drop, 31.27 mW;
-- the lane on the RTL of 0aa0c81 (review case R5), built from an empty
-  build folder with the scripts of e8c4337 (route-lane-9): +2.9 ps of
-  setup at SS, +3.5 ps of hold at FF, clock slew 47.5 ps at TT and port
-  skew 29.1 ps, 0.84% static IR drop, 37.44 mW. Its own checks and scan
-  shift pass.
-
-The top of route-top-3 (9f40d3b) is routed to GDS with its ECO stage on,
-on the lane as it was before 0aa0c81 (clean-lane). Its sign-off run for slack, electrical, clocks and
-IR (`runs/top_closure.rst`) passes hold in every mode and corner, static
-IR drop (1.29%, 39.8% on route-top-2) and clock slew (54.5 ps, 212.3 ps
-on route-top-2). It misses setup by 17.5 ps (``spl_ready``) and 85.5 ps
-(the scan output of lane 2 in mode `func`), 37 pins over the slew limit
-and the port skew, 109.5 ps against 47.05 ps. Flat timing reads -100.8 ps
-of setup at SS from the lanes' port registers into lanes 2 and 3.
+- the aligner: +37.9 ps of setup at SS, +2.2 ps of hold at FF, 0.82%
+  static IR drop, 31.27 mW;
+- the lane: +2.9 ps of setup at SS, +3.5 ps of hold at FF, clock slew
+  47.5 ps at TT and port skew 29.1 ps, 0.84% static IR drop, 37.44 mW.
 
 This pass:
 
-- The build folder was lost with its machine, and every level was built
-  again from an empty folder on commit 8b10513. The lane and the aligner
-  repeated route-lane-9 and clean-aligner exactly and passed the sign-off
-  command again (runs lane-rebuild and aligner-rebuild, SIGNOFF PASS).
-  Revision B's lane repeated eco-revb-lane-3 (eco-revb-lane-4).
-- Route-top-6, the top on that lane at 10 threads, repeated route-top-5
-  and went on to GDS with no router marker. Its final report reads
-  -38.9 ps of setup at SS, +8.9 ps of hold at FF and 18 pins over the slew
-  limit. Its sign-off run for slack, electrical, clocks and IR (top6-part)
-  passes IR (1.41%) and, for the first time, the port skew (31.2 ps
-  against 47.05 ps), and misses setup, slew and the clock slew on three
-  of the steer's registers (133.3 ps at TT against 60 ps). Most failing paths start at `spill_fire_reg`, among them the
-  spill beat counter, whose incrementer takes the flag as its carry-in
-  (`runs/top_closure.rst`).
-- `make signoff` now runs the top at 10 threads, the count of the
-  recorded top runs.
+- The build folder was lost with its machine again, and every level was
+  built from an empty folder. The partitions repeated route-lane-9 and
+  clean-aligner exactly (rebuild-lane-2, rebuild-aligner-2).
+- The top's beat counters now count with an enable (552dad0, an RTL
+  change for route-top-6's report), and its global-route stage repairs
+  every endpoint to 30 ps. The ECO stage removes the hold buffers that
+  setup cannot afford before incremental routing starts (1592d21): it had
+  stopped with GRT-0703 on route-top-7.
+- Route-top-7 came out of global and detailed routing worse than
+  route-top-6 (-161.5 ps routed, 18 router markers), and its ECO stage,
+  which took off 168 hold buffers, brought the final report to -29.0 ps of
+  setup (TNS -65.8 ps) and +8.6 ps of hold. Its sign-off run top7-part
+  misses setup by 10.3 ps on three endpoints behind `spl_ready`, the
+  output `scan_out[11]` by 30.6 ps, the slew limit on 28 pins and the
+  clock slew on one pin (68.0 ps); port skew and IR (1.50%) pass. Flat
+  timing now passes hold everywhere and mode `shift`, and misses setup in
+  `func` by 142.9 ps into the blocks' first registers.
+- The revision B ECO of the top now maps a `drain_ready` root of either
+  polarity (3dd319e), and `make signoff` builds and signs off revision B
+  of the lane and the top as well.
+- The layout picture script read the partitions' LEFs by a path relative
+  to the DEF's folder, which left them empty; it now reads them by
+  absolute path and stops if a partition or memory has no outline. The
+  picture above is route-top-7's.
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
-partitions, revision B's lane on route-lane-9 (eco-revb-lane-3, 6 gates,
-23 M1 shapes changed), the review cases R4 to R6 with the lane change for
-R5 (0aa0c81), and the steer's one-hot read (bbaaac6). Their records are in
+partitions, the review cases R4 to R6 with the lane change for R5
+(0aa0c81), and the steer's one-hot read (bbaaac6). Their records are in
 `runs/`.
 
 Open:
 
-- The top misses setup by 38.9 ps, the slew limit on 18 pins and the
-  clock slew on 3 pins (route-top-6). The fixes that its reports justify are listed in
-  `runs/top_closure.rst` and have not been run. The beat counters need an
-  RTL change after freeze.
-- The revision B ECO of the top stops on route-top-6: in its netlist the
-  root of `drain_ready_1` has the positive polarity, and the script maps
-  only the low one. Revision B of the top is therefore only made on a
-  sample of route-top-2 (eco-revb-top-1).
+- The top misses setup, output setup, slew and clock slew (route-top-7,
+  above). What its reports show for the next run is listed in
+  `runs/top_closure.rst` and has not been run.
+- Flat timing misses setup in mode `func` on the paths from the top's
+  port registers into the blocks; why the blocks' views read them as met
+  was not read.
 - Revision B's spare-cell change adds V1 vias whose pads change M1, which
-  sign-off's frozen check and the XOR fail. Keeping M1 needs every spare
-  pin brought to M2 in revision A (`runs/revision_b.rst`).
-- The layout picture script, which now draws partitions, memories and
-  channels from the final DEF, ran on the lane and the aligner. On
-  route-top-6 the DEF reader leaves the partitions' cells empty and the
-  script stops, so the picture above is still route-top-2's.
-- Flat timing on route-top-6 misses in mode `func` (-162.4 ps of setup
-  at SS, -2.9 ps of hold at FF), and `make signoff` has not run end to end
-  in one go.
+  sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
+  frozen M1 alone, 23 M1 shapes). Keeping M1 needs every spare pin brought
+  to M2 in revision A (`runs/revision_b.rst`).
+- `make signoff` has not run end to end in one go, and there is no
+  release: the top is not signed off.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
-the steer changed for the setup report of route-top-2 (bbaaac6) and the
-lane for review case R5 (0aa0c81). A later change needs a reason from a
+the steer changed for the setup report of route-top-2 (bbaaac6), the
+lane for review case R5 (0aa0c81) and the top's beat counters for that of
+route-top-6 (552dad0). A later change needs a reason from a
 report, a review or a failing test, named in its commit and in `runs/`.
 
 Items that a full sign-off run fails stand in `signoff/pending`, a row
@@ -146,7 +135,7 @@ each, per level.
 | `make top-groute-trial` (`lane-`, `aligner-`) | A two-iteration global route of the tree stage with its overflow kept, for judging congestion |
 | `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` (`CONGESTION_STAGE=5_1_trial` for the trial) |
 | `make layout-picture-top` (`-lane`, `-aligner`) | Draws a level's partitions, memories, own cells and signal routing from its final DEF into `runs/` with `scripts/layout_picture.py` (needs `PYTHON_EXE`, the Python with the klayout module) |
-| `make signoff` | Every level from RTL to GDS, then the sign-off command on each level and our own checks; takes hours, outside CI |
+| `make signoff` | Every level from RTL to GDS, the sign-off command on each level, revision B of the lane and the top with its XOR, gate count and sign-off, and our own checks; takes hours, outside CI |
 
 CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,mutants`,
 the reference-model tests, `make sim`, the unit benches, the four-state reset
