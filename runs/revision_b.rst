@@ -424,6 +424,49 @@ revision A, through a V1 via and a short M2 stub of its own, so that
 the ECO only draws M2 and above. That is a change to revision A's spare
 insertion and routing, and it is not made.
 
+Both levels on the databases of 552dad0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On rebuild-lane-2 the lane's change (eco-revb-lane-5) took the spare
+cells, rounds and proof of eco-revb-lane-3 again. Sign-off run lane-revb-3
+gives ``SIGNOFF OPEN``: 29 checks pass, ``frozen`` stays open on M1 alone
+(the same 9 nets), and slack (+2.9 ps at SS, +3.4 ps at FF), clocks,
+IR (0.84%), bench, coverage (99.57% of lines, 99.29% of branches) and
+mutants (100% of both draws) pass. The gate count reads 6 gates, and the
+XOR of the two GDS files differs in 23 M1 shapes (97 s). The log of that
+ECO run was overwritten by a second start that was stopped before it
+wrote anything else; the figures above come from the first run's output
+read at the time.
+
+On route-top-7 the top's change (eco-revb-top-2) ran for the first time
+since eco-revb-top-1. Its netlist has the root of ``drain_ready_3`` in
+high polarity (``_12962_``, a NAND2 output), which the script now gates as
+``ready & ~block_3`` through an inverter and an AO22 whose second pair
+stays on its group's tie-low net (3dd319e). It took 19 spare cells from
+groups 0, 47, 41 and 40, 2.8 to 28.8 um from the centre of the connected
+cells, and routed the 34 nets in four rounds: the checker found markers
+between the new nets and held ones near (230, 253) um, in the channel
+between the lane rows, and once an M3 end-of-line marker between two new
+nets alone, which the script now blocks for the next round instead of
+stopping (7d796f1). The fourth round left no marker on the routed nets
+(the router reported 7 markers in its own box, which the checker did not
+place on a routed net).
+
+The gate count on the two top netlists reads 29 gates used, within the
+limit of 30; the inverter for the high-polarity lane is the 29th.
+
+The proof fails. The solver's counter-example holds the grant
+(``drain_hold_q`` set) with ``drain_after_q`` all clear, so lane 3 is the
+held lane and lanes 0 to 2 are blocked. Revision B's synthesized netlist
+then does not grant lane 2, while the rewired netlist does
+(``lane_drain_grant[2]``, ``drain_after_q[3]`` and the lane's pending and
+last-read registers differ). So some use of lane 2's ready in
+route-top-7's netlist does not pass through the root net that
+``scripts/revb_logic.py`` found for it (``_12948_``, 3 loads moved). Which
+one was not found in this pass. The database is therefore not revision B,
+and it was not given to the sign-off command; the XOR on it was started
+and its result is in ``build/checks/revb/tre_top_xor.log`` only.
+
 Open
 ~~~~
 

@@ -678,6 +678,16 @@ revision B checks in Hand-off views and revision B checks.
      - 1,946 after the first route
      - 18 (router)
      - 5,712.4 (the top's own cells)
+   * - eco-revb-top-2
+     - 1592d21 and the script of 7d796f1 on route-top-7 (``make revb-top-eco``)
+     - top
+     - revision B by spare cells: 19 spares, 34 nets routed in 4 rounds with no checker marker on them, gate count 29; the proof fails (lane 2 granted while held off), so not revision B (``runs/revision_b.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the routed nets (checker, 4 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

@@ -71,7 +71,11 @@ This pass:
   `func` by 142.9 ps into the blocks' first registers.
 - The revision B ECO of the top now maps a `drain_ready` root of either
   polarity (3dd319e), and `make signoff` builds and signs off revision B
-  of the lane and the top as well.
+  of the lane and the top as well. On route-top-7 it routed its 34 nets
+  with 29 gates (limit 30), but its proof fails: with the grant held for
+  lane 3, the rewired netlist still grants lane 2 (eco-revb-top-2,
+  `runs/revision_b.rst`). The lane's revision B (lane-revb-3) passes
+  sign-off except frozen M1.
 - The layout picture script read the partitions' LEFs by a path relative
   to the DEF's folder, which left them empty; it now reads them by
   absolute path and stops if a partition or memory has no outline. The
@@ -91,6 +95,9 @@ Open:
 - Flat timing misses setup in mode `func` on the paths from the top's
   port registers into the blocks; why the blocks' views read them as met
   was not read.
+- Revision B of the top is not made: the ECO's proof fails on
+  route-top-7, for a use of lane 2's ready that the rewiring misses, not
+  yet found.
 - Revision B's spare-cell change adds V1 vias whose pads change M1, which
   sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
   frozen M1 alone, 23 M1 shapes). Keeping M1 needs every spare pin brought
@@ -141,8 +148,8 @@ CI runs `signoff run signoff/tre_top.toml --only lock,design,bench,coverage,muta
 the reference-model tests, `make sim`, the unit benches, the four-state reset
 simulation, the lane flow through global placement with its constraint and
 floorplan checks, the kept-net check, and `signoff run --early` on every
-level. A clean clone of commit 8b10513 passed it in 9 minutes on this
-machine with an empty home folder, beside a lane and an aligner build.
+level. A clean clone of commit 7d796f1 passed it in 10 minutes on this
+machine with an empty home folder, beside a revision B ECO run of the top.
 
 Tools the project needs, all used where they are installed:
 
