@@ -332,9 +332,9 @@ if {$level eq "tre_lane"} {
   #   block_i = hold & ~held_i
   # A root in low polarity becomes ready_n | block_i (AO22 with both inputs
   # of each pair joined). A root in high polarity, as drain_ready_1 is in
-  # route-top-6's netlist, becomes ready & ~block_i: an inverter gives
-  # ~block_i once for the lane, and the AO22's second pair stays on its
-  # group's tie-low net.
+  # route-top-6's netlist, becomes ready & ~block_i = ready & (~hold |
+  # held_i), one AO22 with the root on both pairs: block_i is then made
+  # only for a lane that has a low root.
   # The held lane is the one below the lowest set bit of drain_after_q.
   # AOI22 is left out, because the router found no guide over its output,
   # an M1 pin that spans the cell and was never routed (DRT-0218).
@@ -345,21 +345,28 @@ if {$level eq "tre_lane"} {
   }
   set anchors [concat [list $run_end_keep [driver_of [nearest_copy drain_pick_any + {0 0}]]] $after]
   set root_count 0
-  set high_lanes 0
+  set low_lanes 0
+  set held_count 0
   for {set lane 0} {$lane < 4} {incr lane} {
-    set high 0
+    set low 0
     foreach entry [signal_roots drain_ready_$lane] {
       lassign $entry root sign
       lappend anchors [driver_of $root]
       incr root_count
-      if {$sign eq "+"} {
-        set high 1
+      if {$sign eq "-"} {
+        set low 1
       }
     }
-    incr high_lanes $high
+    dict set low_root $lane $low
+    incr low_lanes $low
+    if {$lane < 3} {
+      incr held_count
+    }
   }
+  # NOR2: the hold's next state, held_0 to held_2 and block_i of each lane
+  # with a low root; INV: the pick's complement and after_0 to after_2
   lassign [nearest_spares $anchors [dict create $scan_cell 1 [dict get $masters AO22] [expr {1 + $root_count}] \
-    [dict get $masters NOR2] 8 [dict get $masters INV] [expr {4 + $high_lanes}]]] spare_pool point
+    [dict get $masters NOR2] [expr {1 + $held_count + $low_lanes}] [dict get $masters INV] [expr {1 + $held_count}]]] spare_pool point
 
   set flop [take_spare $scan_cell]
   set hold_n [output_net $flop QN]
@@ -377,27 +384,26 @@ if {$level eq "tre_lane"} {
     lappend after_n [output_net $register QN]
   }
   for {set lane 0} {$lane < 4} {incr lane} {
+    # held_3 = ~after_3 is the after register's own output
     if {$lane < 3} {
       set after_net [spare_gate [dict get $masters INV] [list A [lindex $after_n $lane]] revb_drain_after_$lane]
       set held_net [spare_gate [dict get $masters NOR2] \
         [list A $after_net B [lindex $after_n [expr {$lane + 1}]]] revb_drain_held_$lane]
-      set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B $held_net] revb_drain_block_$lane]
     } else {
-      set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B [lindex $after_n 3]] revb_drain_block_3]
+      set held_net [lindex $after_n 3]
+    }
+    if {[dict get $low_root $lane]} {
+      set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B $held_net] revb_drain_block_$lane]
     }
     set index 0
-    set unblock_net ""
     foreach entry [signal_roots drain_ready_$lane] {
       lassign $entry root sign
       if {$sign eq "-"} {
         set gated [new_net revb_drain_ready_n_${lane}_$index]
         set inputs [list A1 $root A2 $root B1 $block_net B2 $block_net]
       } else {
-        if {$unblock_net eq ""} {
-          set unblock_net [spare_gate [dict get $masters INV] [list A $block_net] revb_drain_unblock_$lane]
-        }
         set gated [new_net revb_drain_ready_${lane}_$index]
-        set inputs [list A1 $root A2 $unblock_net]
+        set inputs [list A1 $root A2 $hold_n B1 $root B2 $held_net]
       }
       set moved [move_loads $root $gated]
       set inst [take_spare [dict get $masters AO22]]

@@ -221,8 +221,10 @@ def top_signals(netlist):
                | ~test_mode & simulation.state("\\u_reset.u_core_sync.u_stage2")) & mask
     signals = {"reset_n": reset_n}
     for lane in range(4):
-        signals[f"drain_ready_{lane}"] = (simulation.state(f"\\u_merge.drain_waiting_q[{lane}]_reg")
-                                          | simulation.state(f"\\u_merge.drain_req_q[{lane}]_reg"))
+        waiting = simulation.state(f"\\u_merge.drain_waiting_q[{lane}]_reg")
+        request = simulation.state(f"\\u_merge.drain_req_q[{lane}]_reg")
+        signals[f"drain_ready_{lane}"] = waiting | request
+        PARTS[f"drain_ready_{lane}"] = (waiting, request)
 
     # The grant flops take drain_pick under reset, so the pick is read with
     # every copy of the reset held inactive
@@ -241,6 +243,14 @@ def top_signals(netlist):
 
 
 LEVELS = {"tre_lane": lane_signals, "tre_top": top_signals}
+
+# A signal that is the OR of two register outputs may have no net of its
+# own where synthesis folded the OR into a larger cell: in route-top-7's
+# netlist an OA211 takes drain_waiting_q[2] and drain_req_q[2] on its A1
+# and A2 pins, and its output carries drain_ready_2 & B & C. Such a net is
+# a root too, of polarity + where it implies the signal, and - where its
+# complement does. The proof of the rewired netlist decides the rest.
+PARTS = {}
 
 
 def database_name(net):
@@ -267,6 +277,26 @@ def find_nets(level, netlist_path, output):
                 members[net] = "-"
         if not members:
             raise LogicError(f"no net of {level} carries {signal}")
+
+        if signal in PARTS:
+            part_nets = []
+            for part in PARTS[signal]:
+                part_nets.append({net for net, value in simulation.values.items()
+                                  if value in (part, ~part & mask)})
+            for net, value in sorted(simulation.values.items()):
+                found = netlist.combinational(net)
+                if net in members or not found:
+                    continue
+                pins = netlist.cells[found[0]][1]
+                inputs = {pins[port] for port in set(re.findall(r"\b([A-Z][A-Z0-9]*)\b", found[2])) if port in pins}
+                if not all(inputs & nets for nets in part_nets):
+                    continue
+                if value & ~target & mask == 0:
+                    members[net] = "+"
+                elif ~value & ~target & mask == 0:
+                    members[net] = "-"
+                else:
+                    raise LogicError(f"{net} takes both parts of {signal} but neither it nor its complement implies it")
 
         # A root's driver takes no other net of the signal, a copy's driver
         # is a buffer or an inverter of one
