@@ -56,6 +56,15 @@ proc driver_of {net} {
   error "ECO: net [$net getName] has no driving cell"
 }
 
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  error "ECO: net [$net getName] has no driving cell"
+}
+
 # Copy of a signal in the given polarity with its driver nearest to a
 # point. Copies behind logic other than buffers and inverters are not taken.
 #
@@ -281,19 +290,6 @@ proc spare_gate {master inputs output} {
   return $net
 }
 
-proc move_loads {from to} {
-  set loads {}
-  foreach iterm [$from getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    connect [$iterm getInst] [[$iterm getMTerm] getName] $to
-  }
-  return [llength $loads]
-}
-
 set masters [dict create]
 foreach kind {NOR2 INV AO22} {
   dict set masters $kind ${kind}x1_ASAP7_75t_L
@@ -395,23 +391,28 @@ if {$level eq "tre_lane"} {
     if {[dict get $low_root $lane]} {
       set block_net [spare_gate [dict get $masters NOR2] [list A $hold_n B $held_net] revb_drain_block_$lane]
     }
+    # The root's driver moves onto a new net into the AO22, which then
+    # drives the root net and its loads: one existing cell is rewired
+    # instead of every load (12 cells on route-top-7's netlist)
     set index 0
     foreach entry [signal_roots drain_ready_$lane] {
       lassign $entry root sign
+      set driver [driver_of $root]
       if {$sign eq "-"} {
-        set gated [new_net revb_drain_ready_n_${lane}_$index]
-        set inputs [list A1 $root A2 $root B1 $block_net B2 $block_net]
+        set source [new_net revb_drain_ready_n_${lane}_$index]
+        set inputs [list A1 $source A2 $source B1 $block_net B2 $block_net]
       } else {
-        set gated [new_net revb_drain_ready_${lane}_$index]
-        set inputs [list A1 $root A2 $hold_n B1 $root B2 $held_net]
+        set source [new_net revb_drain_ready_${lane}_$index]
+        set inputs [list A1 $source A2 $hold_n B1 $source B2 $held_net]
       }
-      set moved [move_loads $root $gated]
+      set output [driver_pin $root]
+      connect $driver $output $source
       set inst [take_spare [dict get $masters AO22]]
       foreach {pin net} $inputs {
         connect $inst $pin $net
       }
-      connect $inst Y $gated
-      puts "ECO: [$root getName] ($sign) gated for lane $lane, $moved loads moved"
+      connect $inst Y $root
+      puts "ECO: [$root getName] ($sign) gated for lane $lane behind [$driver getName]/$output"
       incr index
     }
   }

@@ -129,17 +129,15 @@ def describe(name, before, after):
     return f"  {name} ({after[1]}): " + ", ".join(changes)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Gates used by a metal-only ECO between two netlists of one level")
-    parser.add_argument("netlist_a")
-    parser.add_argument("netlist_b")
-    parser.add_argument("--limit", type=int, required=True, help="most gates allowed")
-    args = parser.parse_args()
-
-    before, assigns_a = read_netlist(args.netlist_a)
-    after, assigns_b = read_netlist(args.netlist_b)
-    print(f"A {args.netlist_a}: {len(before)} instances")
-    print(f"B {args.netlist_b}: {len(after)} instances")
+# Both changes of revision B together stay within the limit, so the gates
+# of every level are summed: each pair is one level's revision A and
+# revision B netlist. Every instance that differs counts, rewired existing
+# cells too.
+def level_gates(netlist_a, netlist_b):
+    before, assigns_a = read_netlist(netlist_a)
+    after, assigns_b = read_netlist(netlist_b)
+    print(f"A {netlist_a}: {len(before)} instances")
+    print(f"B {netlist_b}: {len(after)} instances")
 
     groups = {"spare cells connected": [], "instances changed": [], "instances added": [], "instances removed": []}
     for name in sorted(set(before) | set(after)):
@@ -159,8 +157,23 @@ def main():
             print(line)
     if assigns_a != assigns_b:
         print(f"Assigns differ, not counted as gates: {len(assigns_a - assigns_b)} only in A, {len(assigns_b - assigns_a)} only in B")
-
     count = sum(len(lines) for lines in groups.values())
+    print(f"Gates used in this level: {count}")
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Gates used by a metal-only ECO, summed over levels")
+    parser.add_argument("netlists", nargs="+", help="revision A and revision B netlist of each level, in pairs")
+    parser.add_argument("--limit", type=int, required=True, help="most gates allowed over all levels")
+    args = parser.parse_args()
+    if len(args.netlists) % 2:
+        print("GATE COUNT FAIL: the netlists do not come in pairs")
+        return 1
+
+    count = 0
+    for index in range(0, len(args.netlists), 2):
+        count += level_gates(args.netlists[index], args.netlists[index + 1])
     print(f"Gates used: {count} (limit {args.limit})")
     if count > args.limit:
         print(f"GATE COUNT FAIL: {count} gates, above the limit of {args.limit}")
