@@ -46,6 +46,16 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# PARTITION PINS
+# The partitions' timing views give their input pins no slew limit, and
+# their setup tables end far below a slow top net's slew. On route-top-7's
+# final database 564 partition input pins took more than the cells' 320 ps
+# (csr_wdata[22] of the aligner 1,246 ps), which the top's own timing and
+# repair never saw, while flat timing read the same nets 142.9 ps short of
+# setup. The cells' limit holds on every pin of the design, partition pins
+# included, so repair buffers those nets too.
+set_max_transition 320 [current_design]
+
 # CLOCK CROSSINGS
 # The two clocks share no edge. Each synchronizer input is bounded to one
 # core period, so a crossing never costs more than one cycle beyond its

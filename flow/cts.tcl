@@ -214,6 +214,17 @@ read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
 
+# A level may split every clock wire longer than clock_wire_length um with
+# buffers, before the gates and blocks are balanced. At the top the tree
+# builder left a 135 um leaf net from a latency buffer to the west merge
+# gate, which the first global route read at 493 ps of slew and 149 ps of
+# wire delay, 209 ps later than the tree stage's estimate (route-top-7).
+if {[info exists clock_wire_length]} {
+  repair_clock_nets -max_wire_length $clock_wire_length
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 if {[llength $hardened_modules]} {
   attach_block_clocks $block_pins core_clk
   balance_blocks core_clk $hardened_modules BUFx12f_ASAP7_75t_L

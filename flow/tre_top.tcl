@@ -260,6 +260,10 @@ set memory_clock_lead 0
 # Three of the steer's six gates sat 90 to 96 um from the first buffers of
 # their trees (route-top-1)
 set gate_output_distance 15.0
+# Clock nets longer than the builder's buffer distance get buffers: the
+# west merge gate's clock pin hung 135 um from its leaf buffer and came
+# 209 ps late at the first global route (route-top-7)
+set clock_wire_length 60
 
 # spl_ready arrives 518 ps after the registers' mean clock and enables the
 # spill port register's clock gate, whose clock pin sits 190 ps ahead of
