@@ -208,6 +208,10 @@ set hold_repair_alone 1
 # the top once ten had run, so it stops after fifteen and leaves what
 # overflow is left to the detailed router (367 in run route-top-1).
 set groute_iterations 15
+# The detailed router stops after 45 passes: on route-top-8 it had 24 to
+# 37 markers from pass 25 on, and its 53rd pass ran for over 40 minutes
+# on a few tiles; the ECO stage routes again and reports what is left
+set route_end_iter 45
 set groute_allow_congestion 1
 
 # The routes made the top's registers about 50 ps later than the tree
