@@ -467,6 +467,46 @@ one was not found in this pass. The database is therefore not revision B,
 and it was not given to the sign-off command; the XOR on it was started
 and its result is in ``build/checks/revb/tre_top_xor.log`` only.
 
+The missed use of lane 2's ready was then read from the netlist (commit
+8d5f2ec). Besides ``_12948_ = AND2(drain_waiting_q[2] QN, drain_req_q[2]
+QN)``, which carries ``~drain_ready_2``, an OA211 (``_22690_``) takes the
+positive copies of both registers on its A1 and A2 pins, so its output
+``_12954_`` is ``drain_ready_2 & B & C`` and no net of its own carries
+the OR. A structural search over the four lanes (every cell whose inputs
+include a copy of both registers of one lane) found only this one beyond
+the five roots already known. ``scripts/revb_logic.py`` now takes such a
+cell's output as a root too, of high polarity where it implies the
+signal and of low polarity where its complement does, and the proof
+decides the rest. A high root is now gated by one AO22 with the root on
+both pairs, ``ready & (~hold | held_i)``, so ``block_i`` and an inverter
+are made only for lanes with a low root.
+
+On route-top-7 and the rebuilt lane (``make revb-top-eco`` in a build
+folder of its own, 4 threads):
+
+- eco-revb-top-3 (8d5f2ec): 18 spare cells; the proof passes for all 71
+  registers that the rewired nets reach. The gate count, which counted
+  each load of a gated root as a changed cell, read 30 for the top alone.
+- eco-revb-top-4 (a16e2d1): each root's driver now moves onto a new net
+  into the AO22, which drives the root net and its loads, so one existing
+  cell changes per root instead of every load (5 instead of 12). The
+  proof passes for all 71 registers; the router left no marker on the 34
+  routed nets after three rounds.
+
+The gate count checked each level against 30 on its own, while the two
+changes together must stay within 30. ``make revb-gate-count`` now sums
+the lane's and the top's netlists, every differing instance counted
+(spares and rewired cells alike); its self-test also fails on 16 rewired
+spares in each of two levels. On eco-revb-lane and eco-revb-top-4: lane 6
+(5 spares, 1 rewired), top 23 (18 spares, 5 rewired), 29 together.
+
+``make revb-xor`` on the same pair: the lane's GDS differs from revision
+A in 23 M1 shapes (113 s), the top's in 144 M1 shapes (1,355 s), which
+include the four placements of the lane's revision B (how many are the
+top's own was not counted); no other layer
+through M1 differs. M1 therefore stays open at both levels, for the
+reason given above.
+
 Open
 ~~~~
 

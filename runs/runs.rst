@@ -688,6 +688,36 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the routed nets (checker, 4 rounds)
      - unchanged, no cell added
+   * - eco-revb-top-3
+     - 8d5f2ec on route-top-7 and eco-revb-lane (``make revb-top-eco`` in a build folder of its own, 4 threads)
+     - top
+     - revision B by spare cells, with the OA211 root of lane 2 gated: 18 spares, proof passes (71 registers); the gate count then counted 30 for the top alone (``runs/revision_b.rst``)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 34 routed nets (checker, 2 rounds)
+     - unchanged, no cell added
+   * - eco-revb-top-4
+     - a16e2d1 on route-top-7 and eco-revb-lane (as eco-revb-top-3)
+     - top
+     - revision B by spare cells, each root's driver moved onto the AO22's input: 18 spares and 5 rewired cells, proof passes (71 registers), gate count 29 with the lane's 6; XOR 144 M1 shapes, the four placements of the lane's revision B included (how many are the top's own was not counted)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 34 routed nets (checker, 3 rounds)
+     - unchanged, no cell added
+   * - route-top-8
+     - 87fd7fc on rebuild-lane-2 and rebuild-aligner-2, 10 threads to the global-route stage; detailed route (45 passes), ECO and final at 12 threads with 1424244
+     - top
+     - final database and GDS (``runs/top_closure.rst``); tree stage +3.5 setup; global-route stage -122.5 setup, -2.2 hold, 798 hold buffers; routed and extracted -87.3 / -8.2; ECO 49 slew buffers, 45 resized, 572 hold buffers; sign-off run top8-part: setup -69.1 ps (36 endpoints), 5 slew pins, port skew 94.9 ps on one spare flop, output setup, clock slew (48.9 ps) and IR (1.01%) pass; flat timing func setup -79.3 ps, hold met
+     - -69.4
+     - -669.9
+     - +8.2
+     - 2,720 after the first route
+     - 26 (router)
+     - 5,693.5 (the top's own cells)
 
 RTL freeze
 ----------

@@ -657,3 +657,18 @@ the tenth of a picosecond (runs rebuild-lane-2 and rebuild-aligner-2).
 Both runs were made at ``-j 4`` beside the top's run, and with
 ``--release`` nothing may be open, so neither level has a pending row.
 The release runs write no row to ``runs/signoff.csv``.
+
+Top, route-top-8: slack, electrical, clocks and IR
+--------------------------------------------------
+
+``signoff run signoff/tre_top.toml -j 8 --only slack,electrical,clocks,ir
+--out build/signoff/top8-part`` on commit 1424244 and route-top-8 (about
+12 minutes beside flat timing) gave SIGNOFF PARTIAL: IR passes (1.01%,
+7.04 mV on VSS; 0.96% on VDD); slack misses setup by 69.1 ps at SS on 36
+endpoints and passes hold (+8.2 ps at FF) and output setup; electrical
+misses the slew limit on 5 pins at SS (worst 392.5 ps), with the top's
+SDC now holding partition pins to it too; clocks passes clock slew (48.9
+ps at TT) and misses port skew on one spare flop (94.9 ps). Figures and
+the before-and-after table against route-top-7 are in
+``runs/top_closure.rst``. The other checks, DRC and LVS among them, were
+not run on this database.

@@ -743,3 +743,150 @@ What route-top-7 shows, for the next top run (none of it run yet):
   130 ps.
 - The spill port gate's enable (3 endpoints) and lane 3's scan output
   remain; the slew misses are again long-wire buffers.
+
+Route-top-8
+~~~~~~~~~~~
+
+Two causes read on route-top-7's databases before the run:
+
+- Flat timing's worst setup paths (-142.9 ps) end in nets from the top
+  into partition pins. ``net13000`` takes ``aligner_csr_wdata[22]`` to
+  the aligner and lanes 0 and 1 over 83.7 fF and 13.2 kOhm of extracted
+  wire, and reaches ``u_aligner/hold6231/A`` with 1,247 ps of slew and
+  418 ps of wire delay. The partitions' timing views give their input
+  pins no slew limit, and their setup tables end far below that slew, so
+  neither the top's repair nor its own timing saw these nets. A session
+  on route-top-7's final database with the cells' 320 ps limit set on the
+  whole design counted 564 partition input pins over it, 366 of them the
+  broadcast ``in_data`` of lanes 2 and 3 (worst 1,246 ps). The top's SDC
+  now sets that limit (87fd7fc).
+- The tree builder left the west merge gate's clock pin (31, 8) um on a
+  135 um leaf net from a latency buffer at (167, 10) um. At the tree
+  stage its arrival was 497 ps; on the first global route's wires it was
+  706 ps, with 493 ps of slew at its first delay buffer, and the 298
+  registers behind it came 214 ps later than at the tree stage. The top
+  now splits every clock net longer than 60 um with ``repair_clock_nets``
+  before the gates and blocks are balanced (87fd7fc).
+
+Both reran the top from synthesis (its settings file changed) at 10
+threads on the partitions of 552dad0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-top-7
+     - route-top-8
+   * - tree stage, setup / hold
+     - -22.7 / +4.6 ps
+     - +3.5 / +4.6 ps (101 buffers on 59 clock nets)
+   * - first global route, overflow
+     - 1,946
+     - 2,720, 2,508 of it on M6
+   * - first global route, setup / hold
+     - -511.8 / -141.0 ps
+     - -345.1 / -60.6 ps
+   * - global-route stage: slew buffers, hold buffers
+     - 520, 2,006
+     - 566, 798
+   * - global-route stage, after repair and the second route
+     - -114.7 ps, TNS -44,161 ps; hold -38.5 ps
+     - -122.5 ps, TNS -6,036 ps; hold -2.2 ps
+
+The overflow lies where lanes 0 and 1 face the spine, 160 to 220 um
+across and 120 to 180 um up (2,240 gcells, 97% horizontal): there each
+lane has 404 pins on its spine edge, one on every M4 track over 39 um, and nets that climb to M7 over the lanes to pass that
+stretch find no horizontal layer back, since M6 over the partitions is
+theirs.
+
+The worst paths at the global-route stage all start at
+``egress_fire_reg``, the register that takes ``egr_ready`` beside its pin
+at (262, 29) um: its wire to the egress arbiter at (229, 253) um and the
+beat counters at (186, 257) um crosses three long-wire buffers (350 ps),
+and on these estimates its clock comes at 741 ps while the arbiter's
+registers come at 557 ps (602 and 668 ps at the tree stage). On
+route-top-7 the same paths read -100 to -115 ps here and passed after the
+ECO stage, so the run went on to detailed routing.
+
+The detailed router of that run (10 threads, 64 passes allowed) had 34
+markers after pass 15, 22 to 31 from pass 20 on, and 22 after pass 45;
+its 53rd pass, of the stubborn-tiles kind, ran for about 50 minutes and
+its 55th had not finished after 10 more, so it was stopped after 2 h 19
+min without a database. The router now stops after 45 passes at the top
+(``route_end_iter``), since the passes after the 20th won little and the
+ECO stage routes again. The detailed route, the ECO stage and the final
+stage then ran from the same global-route database at 12 threads, in a
+folder of their own with the flow files of this commit, and their
+results were copied into the build folder (run route-top-8, commit of
+this record):
+
+- detailed route: 45 passes in 33 min, 22 markers;
+- routed and extracted, before the ECO stage: -87.3 ps of setup at SS
+  (TNS -2,778 ps), -8.2 ps of hold at FF (route-top-7: -161.5 and
+  -20.6 ps, TNS -49,696 ps);
+- ECO stage: no hold buffer stood on a failing setup path; 49 buffers on
+  48 nets over the slew limit, 45 cells resized, 572 hold buffers; the
+  setup repair did not move the worst endpoint
+  (``u_regs.egress_beats_q[30]``, -87.3 ps).
+
+The final report reads -69.4 ps of setup at SS (TNS -669.9 ps) and
++8.2 ps of hold at FF, 26 router markers, cell area 5,693.5 um2. The
+sign-off run top8-part (``--only slack,electrical,clocks,ir``, commit
+1424244 on this database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-top-7 (SDC of 1592d21)
+     - route-top-8
+   * - setup at SS, ``func``
+     - -10.3 ps, 3 endpoints
+     - -69.1 ps, 36 endpoints, -668 ps in all (``ing_valid`` into
+       ``u_ingress.ready_q_reg``, -69.1 and -50.1 ps; then
+       ``egress_fire_reg`` into the beat counters, -49.3 ps)
+   * - output setup at SS, ``func``
+     - -30.6 ps (``scan_out[11]``)
+     - met
+   * - hold, worst mode and corner
+     - +8.6 ps at FF
+     - +8.2 ps at FF
+   * - pins over the slew limit at SS / TT / FF
+     - 28 / 8 / 3, partition pins not limited
+     - 5 / 2 / 2, every pin limited (worst ``wire21758/A``, 392.5 ps at SS)
+   * - clock slew at TT
+     - 68.0 ps on 1 pin
+     - 48.9 ps, passes
+   * - port skew at SS
+     - 27.0 ps, passes
+     - 94.9 ps on 1 of 925 port registers (``spare_49_core_clk_flop_1``)
+   * - static IR drop
+     - 1.50% (10.48 mV)
+     - 1.01% (7.04 mV on VSS), passes
+
+``make flat-timing STAGE=6_final`` on route-top-8 and the partitions of
+552dad0: the paths into the partitions' pins no longer miss. Hold passes
+in both modes at both corners (worst +0.6 ps at FF, ``u_aligner`` into
+the steer), and mode ``shift`` passes. Mode ``func`` misses setup at SS by
+79.3 ps (TNS -2,187.3 ps) on the top's own paths: ``ing_valid`` into
+``u_ingress.ready_q_reg`` (-79.3 ps) and ``egress_fire_reg`` into the beat
+counters (-49.3 ps).
+
+Revision B was not made on route-top-8 in this pass.
+
+Next run
+^^^^^^^^
+
+What route-top-8 shows, for the next top run (none of it run):
+
+- ``egress_fire_reg`` must stand beside ``egr_ready`` (the port leaves it
+  423 ps), while the arbiter's space test at (229, 253) um and the beat
+  counters at (186, 257) um read it in the same cycle, 250 um away. A
+  copy of the register beside the arbiter, fed from ``egr_ready`` through
+  the same AND, changes no function and leaves the wire inside the
+  port's budget; the same holds for ``spill_fire_reg``. The copies must
+  be kept from synthesis's merging of equal registers. This is an RTL
+  change after freeze, with this record as its reason.
+- The spine beside lanes 0 and 1 carries the broadcast to lanes 2 and 3
+  past 404 pins a side. The first global route's 2,508 M6 overflow lies
+  there.

@@ -8,7 +8,7 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![The routed top of run route-top-7: the four lanes and the aligner in blue with their memories in red, the top's own cells in yellow in the channels and the south-east region, and its signal routing in grey, drawn from its final DEF by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
+![The routed top of run route-top-8: the four lanes and the aligner in blue with their memories in red, the top's own cells in yellow in the channels and the south-east region, and its signal routing in grey, drawn from its final DEF by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
@@ -17,14 +17,14 @@ the RTL of 0aa0c81 and, for the top, 552dad0, the commit or run named in
 each row. Layout figures name their run in `runs/runs.rst`. The aligner
 and the lane pass `signoff run --release`, rebuilt from an empty build
 folder on commit 552dad0 (runs lane-release and aligner-release). The top
-is routed to GDS on them (route-top-7) and misses setup, output setup,
-slew and clock slew by the figures below. The memories have typical views
+is routed to GDS on them (route-top-8) and misses setup, slew and port
+skew by the figures below. The memories have typical views
 only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -10.3 ps in sign-off (3 endpoints) and -30.6 ps at the output `scan_out[11]` (route-top-7, run top7-part), -29.0 ps in its final report; flat -142.9 ps from the top's port registers into the blocks (route-top-7) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +8.6 ps, met in every mode and corner in sign-off (route-top-7); flat +2.2 ps at FF in `func`, +2.4 ps in `shift` (route-top-7) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -69.1 ps in sign-off (36 endpoints; output setup met), -69.4 ps in its final report; flat -79.3 ps in `func` on the top's own paths (route-top-8, run top8-part) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +8.2 ps, met in every mode and corner in sign-off; flat +0.6 ps at FF in `func`, met in `shift` (route-top-8) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -33,7 +33,7 @@ only, so every timing and power figure that rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.50% (10.48 mV, route-top-7), 1.41% on route-top-6 | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, route-top-8), 1.50% on route-top-7 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
@@ -52,34 +52,34 @@ command with `--release`, rebuilt from an empty build folder on commit
 
 This pass:
 
-- The build folder was lost with its machine again, and every level was
-  built from an empty folder. The partitions repeated route-lane-9 and
-  clean-aligner exactly (rebuild-lane-2, rebuild-aligner-2).
-- The top's beat counters now count with an enable (552dad0, an RTL
-  change for route-top-6's report), and its global-route stage repairs
-  every endpoint to 30 ps. The ECO stage removes the hold buffers that
-  setup cannot afford before incremental routing starts (1592d21): it had
-  stopped with GRT-0703 on route-top-7.
-- Route-top-7 came out of global and detailed routing worse than
-  route-top-6 (-161.5 ps routed, 18 router markers), and its ECO stage,
-  which took off 168 hold buffers, brought the final report to -29.0 ps of
-  setup (TNS -65.8 ps) and +8.6 ps of hold. Its sign-off run top7-part
-  misses setup by 10.3 ps on three endpoints behind `spl_ready`, the
-  output `scan_out[11]` by 30.6 ps, the slew limit on 28 pins and the
-  clock slew on one pin (68.0 ps); port skew and IR (1.50%) pass. Flat
-  timing now passes hold everywhere and mode `shift`, and misses setup in
-  `func` by 142.9 ps into the blocks' first registers.
-- The revision B ECO of the top now maps a `drain_ready` root of either
-  polarity (3dd319e), and `make signoff` builds and signs off revision B
-  of the lane and the top as well. On route-top-7 it routed its 34 nets
-  with 29 gates (limit 30), but its proof fails: with the grant held for
-  lane 3, the rewired netlist still grants lane 2 (eco-revb-top-2,
-  `runs/revision_b.rst`). The lane's revision B (lane-revb-3) passes
-  sign-off except frozen M1.
-- The layout picture script read the partitions' LEFs by a path relative
-  to the DEF's folder, which left them empty; it now reads them by
-  absolute path and stops if a partition or memory has no outline. The
-  picture above is route-top-7's.
+- Flat timing's setup miss on route-top-7 (-142.9 ps) came from top nets
+  into partition pins with up to 1,246 ps of slew, which no check saw:
+  the partitions' views give their input pins no slew limit. The top's
+  SDC now holds every pin of the design to the cells' 320 ps (87fd7fc);
+  564 partition pins of route-top-7 break it.
+- The top splits every clock wire over 60 um before its gates and blocks
+  are balanced (87fd7fc): a 135 um leaf net had made the west merge gate
+  209 ps late at global route.
+- Route-top-8 (87fd7fc; detailed route, ECO and final with the router
+  stopped after 45 passes, 1424244) reached -122.5 ps at the
+  global-route stage with 798 hold buffers (route-top-7: -114.7 ps, 2,006)
+  and -87.3 ps routed and extracted (route-top-7: -161.5 ps). Every worst
+  path starts at `egress_fire_reg` beside the `egr_ready` pin and crosses
+  the die to the egress arbiter and the beat counters; the ECO stage
+  could not mend it. The final report reads -69.4 ps of setup and +8.2 ps
+  of hold. Sign-off run top8-part: setup -69.1 ps on 36 endpoints
+  (`ing_valid` into `u_ingress.ready_q_reg`, then the beat counters),
+  5 pins over the slew limit (392.5 ps), port skew 94.9 ps on one spare
+  flop; output setup, hold (+8.2 ps), clock slew (48.9 ps) and IR (1.01%)
+  pass. Flat timing passes hold in both modes and `shift`, and misses
+  `func` setup by 79.3 ps on the top's own paths, no longer on the
+  partitions' pins.
+- Revision B of the top is now proved on route-top-7 (eco-revb-top-4):
+  synthesis had folded lane 2's ready into an OA211 that the rewiring
+  missed (8d5f2ec). Each gated root now keeps its loads, and the gate count
+  sums both changes: 29 gates, lane 6 and top 23 (a16e2d1). The XOR still
+  differs in M1 (lane 23 shapes, top 144). Revision B has not been made on
+  route-top-8.
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
@@ -89,21 +89,20 @@ partitions, the review cases R4 to R6 with the lane change for R5
 
 Open:
 
-- The top misses setup, output setup, slew and clock slew (route-top-7,
-  above). What its reports show for the next run is listed in
-  `runs/top_closure.rst` and has not been run.
-- Flat timing misses setup in mode `func` on the paths from the top's
-  port registers into the blocks; why the blocks' views read them as met
-  was not read.
-- Revision B of the top is not made: the ECO's proof fails on
-  route-top-7, for a use of lane 2's ready that the rewiring misses, not
-  yet found.
+- The top is not signed off: route-top-8 misses setup by 69.1 ps, the slew limit on 5 pins
+  and port skew on one spare flop, and flat timing misses `func` setup by
+  79.3 ps (above). The fix that its reports
+  point to next is a copy of the egress and spill fire registers beside
+  the arbiter and the beat counters, and relief for the spine beside
+  lanes 0 and 1, where the first global route overflows on M6
+  (`runs/top_closure.rst`); neither has been run.
 - Revision B's spare-cell change adds V1 vias whose pads change M1, which
   sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
-  frozen M1 alone, 23 M1 shapes). Keeping M1 needs every spare pin brought
-  to M2 in revision A (`runs/revision_b.rst`).
+  frozen M1 alone). Keeping M1 needs every spare pin brought to M2 in
+  revision A (`runs/revision_b.rst`). Revision B of the top has not been
+  signed off.
 - `make signoff` has not run end to end in one go, and there is no
-  release: the top is not signed off.
+  release.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
 the steer changed for the setup report of route-top-2 (bbaaac6), the
@@ -127,7 +126,7 @@ each, per level.
 | `make revb-tree` | Copies `rtl/`, `tb/` and `constraints/` to `build/revb/tree` and applies the revision B patches in `eco/`, failing on any offset, fuzz or reject |
 | `make sim-revb` | The top-level testbench, its 14 runs and revision B's three, on revision B |
 | `make xor-selftest`, `revb-xor` | The frozen-layer XOR of two GDS (every layer through V0 and M1), its self-test on a GDS with one cell moved, and its run on each level's revisions |
-| `make gate-count-selftest`, `revb-gate-count` | The count of gates that the revision B change uses, held to 30, with its self-test |
+| `make gate-count-selftest`, `revb-gate-count` | The count of gates that both revision B changes use in the lane and the top together, held to 30, with its self-test |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level for chip integration, into `build/handoff/` |
 | `make ir-map-top` (`-lane`, `-aligner`) | Draws the static IR drop of each rail from a sign-off run (`IR_DIR`) into `runs/` |
 | `make revb-synth` | Synthesis of the lane and the top of both revisions, with their cell counts |
