@@ -507,6 +507,13 @@ top's own was not counted); no other layer
 through M1 differs. M1 therefore stays open at both levels, for the
 reason given above.
 
+On route-top-8 (eco-revb-top-5, ``make revb-top-eco`` at 8 threads, commit
+e738a47, on eco-revb-lane of a16e2d1's script): the same five roots
+gated, 18 spare cells, 34 nets routed in two rounds with no marker on
+them, the proof passes for all 70 registers that the rewired nets reach,
+and the gate count reads 29 for both changes (lane 6, top 23). Its XOR
+and its sign-off run were not made in this pass.
+
 Open
 ~~~~
 

@@ -718,6 +718,16 @@ revision B checks in Hand-off views and revision B checks.
      - 2,720 after the first route
      - 26 (router)
      - 5,693.5 (the top's own cells)
+   * - eco-revb-top-5
+     - e738a47 on route-top-8 and eco-revb-lane (``make revb-top-eco``, 8 threads)
+     - top
+     - revision B by spare cells: 18 spares and 5 rewired cells, 34 nets in 2 rounds, proof passes (70 registers), gate count 29 with the lane's 6; XOR and sign-off not run
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 34 routed nets (checker, 2 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

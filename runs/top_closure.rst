@@ -872,7 +872,7 @@ the steer), and mode ``shift`` passes. Mode ``func`` misses setup at SS by
 ``u_ingress.ready_q_reg`` (-79.3 ps) and ``egress_fire_reg`` into the beat
 counters (-49.3 ps).
 
-Revision B was not made on route-top-8 in this pass.
+Revision B of route-top-8 (eco-revb-top-5) is recorded in ``runs/revision_b.rst``.
 
 Next run
 ^^^^^^^^

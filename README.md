@@ -78,8 +78,9 @@ This pass:
   synthesis had folded lane 2's ready into an OA211 that the rewiring
   missed (8d5f2ec). Each gated root now keeps its loads, and the gate count
   sums both changes: 29 gates, lane 6 and top 23 (a16e2d1). The XOR still
-  differs in M1 (lane 23 shapes, top 144). Revision B has not been made on
-  route-top-8.
+  differs in M1 (lane 23 shapes, top 144). On route-top-8 the top's
+  revision B (eco-revb-top-5) is proved for its 70 registers with the same
+  29 gates; its XOR and sign-off have not run.
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
