@@ -4,9 +4,23 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
+# ROUNDS
+# The first round starts from the detailed route (5_route) and writes
+# 5_2_eco. A level in LATE_ECO_LEVELS (mk/flow.mk) runs a late round
+# (ECO_ROUND=2) on that database and its own routes, which writes 5_3_eco;
+# what it does beyond the first round is under LATE ROUND below.
+set eco_in 5_route
+set eco_out 5_2_eco
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
+  set eco_in 5_2_eco
+  set eco_out 5_3_eco
+  set eco_round 2
+}
+
 # READ
 read_views $hardened_modules
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_in.odb
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 
@@ -22,16 +36,29 @@ if {!$eco_sdc_on_spef} {
   set_propagated_clock [all_clocks]
 }
 set_dont_use $dont_use
-# Repair sizes new wires from the layer values, and reads the SPEF for the rest
+# The layer values for wires that are estimated. In the first round no net
+# is estimated, so the nets that the repair makes are timed as bare pins
+# (EST-0027); the late round estimates them (below).
 set_wire_parasitics
 file mkdir $build_dir/reports
 
 # EXTRACTION
 # Timing on the routed wires, one set of rules read into both corners. The
 # extraction runs in a session of its own (flow/extract.tcl).
-set spef $build_dir/reports/5_2_eco_before.spef
-exec env STAGE=5_route SPEF=$spef openroad -no_init -exit flow/extract.tcl \
-  > $build_dir/reports/5_2_eco_extract.log 2>@1
+set spef $build_dir/reports/${eco_out}_before.spef
+exec env STAGE=$eco_in SPEF=$spef openroad -no_init -exit flow/extract.tcl \
+  > $build_dir/reports/${eco_out}_extract.log 2>@1
+# Nets that the repair makes or merges have no extracted wire. Without an
+# estimate the timer takes them as bare pins (EST-0027, wire load models
+# with no wire): on route-top-8 the net that ing_valid drove once two hold
+# buffers had left read +64.6 ps of setup into ready_q and 6.4 ps of hold
+# into aligner_in_valid, against -4.4 and 45.3 ps with its wire estimated
+# from the placement. The late round therefore estimates every net from
+# the placement first and reads the extracted wires over it, so that the
+# nets it changes keep an estimate.
+if {$eco_round == 2} {
+  estimate_parasitics -placement
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
@@ -64,8 +91,8 @@ if {![info exists eco_repair_design]} {
 }
 if {($setup_before >= 0 && $hold_before >= 0 && !$eco_repair_design) || !$eco_repair} {
   puts "No repair (setup $setup_before ps, hold $hold_before ps, eco_repair $eco_repair): the routed database is kept"
-  file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_2_eco_drc.rpt
-  file copy -force $build_dir/5_route.odb $build_dir/5_2_eco.odb
+  file copy -force $build_dir/reports/${eco_in}_drc.rpt $build_dir/reports/${eco_out}_drc.rpt
+  file copy -force $build_dir/$eco_in.odb $build_dir/$eco_out.odb
   exit
 }
 
@@ -95,6 +122,13 @@ if {![info exists eco_hold_margin]} {
 # connects to the pin position). The merged nets are then taken off and
 # put on their pins again while incremental routing watches, so that it
 # routes them afresh.
+#
+# In the late round a level may set eco_late_unbuffer_factor, the multiple
+# of the buffer's own delay that the hold slack must exceed.
+set unbuffer_factor 2
+if {$eco_round == 2 && [info exists eco_late_unbuffer_factor]} {
+  set unbuffer_factor $eco_late_unbuffer_factor
+}
 set unbuffered_nets {}
 if {[info exists eco_unbuffer] && $eco_unbuffer} {
   set removed 0
@@ -113,7 +147,7 @@ if {[info exists eco_unbuffer] && $eco_unbuffer} {
       }
       set hold [get_property $output slack_min]
       set delay [expr {[get_property $output arrival_min_fall] - [get_property [get_pins $name/A] arrival_min_fall]}]
-      set surplus [expr {$hold - 2 * $delay - $eco_hold_margin}]
+      set surplus [expr {$hold - $unbuffer_factor * $delay - $eco_hold_margin}]
       if {$surplus > $best_surplus} {
         set best $inst
         set best_surplus $surplus
@@ -124,12 +158,14 @@ if {[info exists eco_unbuffer] && $eco_unbuffer} {
     }
     set name [$best getName]
     set nets [list [[[$best findITerm A] getNet] getName] [[[$best findITerm Y] getNet] getName]]
+    puts [format "Hold buffer %s removed, surplus %.1f ps" $name $best_surplus]
     remove_buffers [list $name]
     lappend unbuffered_nets {*}$nets
     incr removed
   }
   puts "Hold buffers removed from failing setup paths: $removed"
 }
+
 global_route -start_incremental
 foreach name [lsort -unique $unbuffered_nets] {
   set net [$block findNet $name]
@@ -148,6 +184,64 @@ foreach name [lsort -unique $unbuffered_nets] {
   }
   $net setDoNotTouch $kept_net
 }
+
+# LATE ROUND: USEFUL SKEW
+# A level that sets eco_late_skew gives registers that still miss setup
+# after the first round a later clock (flow/eco_skew.tcl): the clock buffer
+# cell, the scan input's hold buffer cell, the setup and hold margins in ps
+# and the most buffers a pin. Clock gates that the level lists in
+# eco_late_gate_skew are treated alike. The buffers go in while
+# incremental routing watches, so that their nets get routes.
+if {$eco_round == 2 && [info exists eco_late_skew]} {
+  source flow/eco_skew.tcl
+  lassign $eco_late_skew skew_cell skew_hold_cell skew_setup_margin skew_hold_margin skew_buffers
+  set skewed [useful_skew $skew_cell $skew_hold_cell $skew_setup_margin $skew_hold_margin $skew_buffers \
+    scan_en {scan_en test_mode}]
+  puts "Useful skew: [expr {[llength $skewed] / 2}] registers"
+  if {[info exists eco_late_gate_skew]} {
+    skew_gates $eco_late_gate_skew $skew_cell $skew_setup_margin $skew_hold_margin $skew_buffers
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# In the late round the nets of every path with less setup slack than
+# eco_late_hold_guard ps are held as they are while hold is repaired, so
+# that the repair puts its buffers on the branches whose hold needs them
+# and not on a path that setup cannot spare. Its own setup check let it
+# put them there: on route-top-8 it put one back on the trunk from
+# ing_valid (hold23390, 56 ps at SS) and the ingress port register missed
+# setup by 23.9 ps; with only the trunk's nets that had lost a buffer held,
+# it put two on the trunk's next nets, and the miss grew to 84.1 ps.
+set held_nets {}
+if {$eco_round == 2 && [info exists eco_late_hold_guard]} {
+  set guarded {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $eco_late_hold_guard] {
+    foreach point [get_property $path points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {[string first / $pin_name] < 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      if {$net ne ""} {
+        lappend guarded [get_full_name $net]
+      }
+    }
+  }
+  foreach name [lsort -unique $guarded] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "Nets held through hold repair: [llength $held_nets]"
+}
+
 # Pins are not swapped, gates not cloned and buffers not removed, since
 # each would change the connections of a cell that keeps its name and
 # master, whose routes stay as they are. Setup is not rebuffered either:
@@ -176,6 +270,47 @@ if {$eco_repair_design} {
 repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_buffer_percent 10 \
   -max_utilization $repair_utilization_limit -skip_pin_swap -skip_buffer_removal \
   -skip_gate_cloning -skip_buffering
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# LATE ROUND: LONG WIRES
+# repair_design sizes its buffers on estimated wires (EST-0027), so on the
+# routed top it left the wires that the router had stretched: wire21758/A
+# kept 392.5 ps of slew through both rounds of route-top-8. In the late
+# round a level that names a cell in eco_late_slew_buffer puts one halfway
+# along each wire whose load pin the extracted timing shows over the slew
+# limit, in front of that pin alone.
+if {$eco_round == 2 && [info exists eco_late_slew_buffer]} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_index 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [string first / [get_full_name $driver]] < 0} {
+      puts "Long wire into $pin_name: no single driver, left as it is"
+      continue
+    }
+    set load_xy [[sta::sta_to_db_pin $pin] getAvgXY]
+    set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
+    set x [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([lindex $load_xy 2] + [lindex $driver_xy 2]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $eco_late_slew_buffer -net [get_full_name $net] -load_pins [list $pin_name] \
+      -location [list $x $y] -buffer_name long_wire_$slew_index -net_name long_wire_net_$slew_index
+    puts [format "Long wire into %s (%.1f ps): buffer long_wire_%d at %.1f %.1f um" $pin_name $slew $slew_index $x $y]
+    incr slew_index
+  }
+  puts "Long wires buffered: $slew_index"
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -212,21 +347,24 @@ foreach name $unbuffered_nets {
   }
 }
 puts "Cells added or resized: $changed"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 global_route -end_incremental
 
 # DETAILED ROUTE
 # In sessions of their own (flow/eco_route.tcl). When the router stops on a
 # pin without an access point (DRT-1231), the net of that pin loses its wire
 # too and the route runs again, at most eight times.
-write_db $build_dir/5_2_eco_unrouted.odb
-set pins_file $build_dir/reports/5_2_eco_pins.txt
+write_db $build_dir/${eco_out}_unrouted.odb
+set pins_file $build_dir/reports/${eco_out}_pins.txt
 set pins {}
 for {set round 1} {1} {incr round} {
   set channel [open $pins_file w]
   puts -nonewline $channel [join $pins "\n"]
   close $channel
-  set log $build_dir/reports/5_2_eco_route_$round.log
-  if {![catch {exec env PINS_FILE=$pins_file openroad -no_init -exit flow/eco_route.tcl > $log 2>@1}]} {
+  set log $build_dir/reports/${eco_out}_route_$round.log
+  if {![catch {exec env PINS_FILE=$pins_file ECO_OUT=$eco_out openroad -no_init -exit flow/eco_route.tcl > $log 2>@1}]} {
     puts "ECO route: round $round ended without error"
     break
   }
@@ -245,4 +383,4 @@ for {set round 1} {1} {incr round} {
   puts "ECO route: round $round stopped on $pin without access point"
   lappend pins $pin
 }
-file delete $build_dir/5_2_eco_unrouted.odb
+file delete $build_dir/${eco_out}_unrouted.odb

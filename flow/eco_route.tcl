@@ -10,8 +10,13 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(THREADS)
 
+# ECO_OUT names the database that the round writes, 5_2_eco by default
+set eco_out 5_2_eco
+if {[info exists ::env(ECO_OUT)]} {
+  set eco_out $::env(ECO_OUT)
+}
 read_views $hardened_modules
-read_db $build_dir/5_2_eco_unrouted.odb
+read_db $build_dir/${eco_out}_unrouted.odb
 set block [ord::get_db_block]
 
 set channel [open $::env(PINS_FILE)]
@@ -47,8 +52,8 @@ if {![info exists clock_bottom_layer]} {
   set clock_bottom_layer M4
 }
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt \
+detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt \
   -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
 global_connect
 
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_out.odb

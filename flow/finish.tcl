@@ -6,7 +6,12 @@ set_thread_count $::env(THREADS)
 
 # READ
 read_views $hardened_modules
-read_db $build_dir/5_2_eco.odb
+# FINAL_INPUT names the last ECO round's database, 5_2_eco by default
+set final_input 5_2_eco
+if {[info exists ::env(FINAL_INPUT)]} {
+  set final_input $::env(FINAL_INPUT)
+}
+read_db $build_dir/$final_input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -87,7 +92,7 @@ foreach corner {SS FF} {
 
 # Router markers from its last report
 set markers 0
-set report [open $build_dir/reports/5_2_eco_drc.rpt]
+set report [open $build_dir/reports/${final_input}_drc.rpt]
 foreach line [split [read $report] \n] {
   if {[string match "violation type*" $line]} {
     incr markers

@@ -289,3 +289,38 @@ set gate_delays {u_spill_queue.u_port_gate.u_icg 2}
 # also delayed the port gates' enables, which missed setup by 45.1 ps in a
 # trial. Each interface gets its own tree.
 set port_clock_roots {core_clk {ing_*} core_clk {egr_*} core_clk {spl_*}}
+
+# LATE ECO ROUND (mk/flow.mk, flow/eco.tcl)
+# Route-top-8's first ECO round left 36 endpoints short of setup. Its hold
+# repair put three buffers on the trunk from ing_valid (hold23252,
+# hold23253 and hold23292, 42 to 62 ps each at SS), and the ingress port
+# registers behind them missed setup by 69.1 ps, while hold on those paths
+# had 50 to 75 ps to spare at FF, where each buffer gives 17 to 24 ps. The
+# first round's rule, a hold slack over twice the buffer's delay, kept
+# them all. The late round takes a buffer out when the hold slack exceeds
+# its delay once plus the hold margin, measured again after each.
+set eco_late_unbuffer_factor 1
+# The rest of the misses end in the register bus's beat counters and the
+# merge's pending counts, clocked 65 to 130 ps before egress_fire_reg,
+# which launches them from beside egr_ready 250 um away. Each of them
+# launches paths with 419 to 661 ps to spare and takes hold on its data
+# input with 26 to 70 ps at FF: the late round clocks them later, with at
+# most four BUFx2_ASAP7_75t_L in front of each clock pin, to 5 ps of setup
+# margin and 10 ps of hold margin. A first try on route-top-8 stopped nine
+# of them at their scan input's hold (under the margin with one buffer
+# more), while the data inputs of the six read kept 32 to 70 ps, so a scan
+# input gets hold buffers of its own (BUFx2_ASAP7_75t_R, the hold repair's
+# cell).
+set eco_late_skew {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 5 10 4}
+# The egress port register's clock gate took egr_ready through the same
+# trunk of hold buffers as egress_fire_reg and missed its enable's setup by
+# 38.3 ps in sign-off of route-top-8, with 101 ps of hold to spare at FF.
+# Its 300 registers launch the egr_ outputs, with 238 ps of setup and 29 ps
+# of hold to spare, and their clock came about 38 ps before the port
+# registers' mean: the late round clocks the gate later too.
+set eco_late_gate_skew {u_egress_queue.u_port_gate.u_icg}
+# Hold repair in the late round leaves the nets of paths with less than
+# 20 ps of setup slack as they are (flow/eco.tcl), and wires that routing
+# stretched over the slew limit get a buffer halfway
+set eco_late_hold_guard 20
+set eco_late_slew_buffer BUFx12f_ASAP7_75t_R
