@@ -512,7 +512,18 @@ e738a47, on eco-revb-lane of a16e2d1's script): the same five roots
 gated, 18 spare cells, 34 nets routed in two rounds with no marker on
 them, the proof passes for all 70 registers that the rewired nets reach,
 and the gate count reads 29 for both changes (lane 6, top 23). Its XOR
-and its sign-off run were not made in this pass.
+and its sign-off run were not made in that pass.
+
+On late-top-8d, route-top-8 with the late ECO round (eco-revb-top-6,
+``make revb-top-eco`` at 4 threads, commit 653fa3d): the same five roots
+gated, 18 spare cells and 5 rewired cells, 34 nets routed in two rounds
+with no marker on them, and the proof passes for all 70 registers. The
+gate count reads 29 (lane 6, top 23). Of the V1 pads of the routed nets,
+52 of 151 reached past their pin before and 62 of 168 after. ``make
+revb-xor`` (about 22 minutes) fails on M1 alone: 23 shapes in the lane
+and 140 in the top, whose GDS holds the four placements of the lane's
+revision B (how many of the 140 are the top's own was not counted). Its
+sign-off run was not made.
 
 Open
 ~~~~

@@ -728,6 +728,56 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the 34 routed nets (checker, 2 rounds)
      - unchanged, no cell added
+   * - late-top-8a
+     - late ECO round (flow of this try, 12 threads) on route-top-8's first ECO round, in a folder of its own
+     - top
+     - final: give-back of 4 hold buffers, useful skew on 31 registers in one pass, the egress port gate two buffers later, 223 hold buffers; ``hold23390`` put back on the trunk from ``ing_valid`` (``runs/top_closure.rst``)
+     - -23.9
+     - -42.9
+     - +1.5
+     - not read
+     - 34 (router)
+     - 5,715.0
+   * - late-top-8b
+     - as late-top-8a with a second skew pass, held nets and long-wire buffers (12 threads)
+     - top
+     - final: hold repair put two buffers on the trunk's next nets
+     - -84.1
+     - -154.0
+     - +1.4
+     - not read
+     - 22 (router)
+     - 5,715.5
+   * - late-top-8c
+     - as late-top-8b with paths under 20 ps of setup held instead (14 threads)
+     - top
+     - final: hold repair put ``hold23390`` back on the net from the port, timed as bare pins
+     - -23.9
+     - -33.4
+     - +1.5
+     - not read
+     - 25 (router)
+     - 5,715.4
+   * - late-top-8d
+     - 653fa3d (14 threads) on route-top-8's first ECO round; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
+     - top
+     - final database and GDS: 5 hold buffers off, 31 registers skewed (61 clock, 9 scan buffers), gate 2 buffers, 221 hold buffers, 1 long-wire buffer; sign-off run top8-late: setup -4.9 ps on 1 endpoint, hold +1.4 ps, electrical passes, port skew 92.9 ps on one spare flop, clock slew 48.9 ps, IR 1.01%; flat timing ``func`` setup -35.5 ps into lane 0 (``runs/top_closure.rst``)
+     - -4.7
+     - -4.7
+     - +1.4
+     - not read
+     - 27 (router)
+     - 5,715.7
+   * - eco-revb-top-6
+     - 653fa3d on late-top-8d and eco-revb-lane (``make revb-top-eco``, 4 threads)
+     - top
+     - revision B by spare cells: 18 spares and 5 rewired cells, 34 nets in 2 rounds, proof passes (70 registers), gate count 29 with the lane's 6; XOR 140 M1 shapes, the four placements of the lane's revision B included (how many are the top's own was not counted), lane alone 23 (``make revb-xor``, 20 min)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 34 routed nets (checker, 2 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

@@ -672,3 +672,20 @@ ps at TT) and misses port skew on one spare flop (94.9 ps). Figures and
 the before-and-after table against route-top-7 are in
 ``runs/top_closure.rst``. The other checks, DRC and LVS among them, were
 not run on this database.
+
+Top, late-top-8d: slack, electrical, clocks and IR
+--------------------------------------------------
+
+``signoff run signoff/tre_top.toml -j 5 --only slack,electrical,clocks,ir
+--out build/signoff/top8-late`` on commit 653fa3d and late-top-8d
+(route-top-8 with the late ECO round; about 8 minutes beside flat timing
+and revision B) gave SIGNOFF FAIL, for one reason only: electrical
+passes, so its pending row had nothing left to hold and was removed (the
+record of this run). IR passes (1.01% on VSS, 0.96% on VDD); slack
+misses setup by 4.9 ps at SS on one endpoint, the egress port gate's
+enable from ``egr_ready``, and passes hold (+1.4 ps at FF) and output
+setup (+29.4 ps); electrical passes (worst slew 318.1 ps at SS); clocks
+passes clock slew (48.9 ps at TT) and misses port skew on one spare flop
+(92.9 ps). Figures and the table against route-top-8 are in
+``runs/top_closure.rst``. The other checks, DRC and LVS among them, were
+not run on this database.

@@ -890,3 +890,212 @@ What route-top-8 shows, for the next top run (none of it run):
 - The spine beside lanes 0 and 1 carries the broadcast to lanes 2 and 3
   past 404 pins a side. The first global route's 2,508 M6 overflow lies
   there.
+
+Late ECO round on route-top-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run top8-part left 36 endpoints short of setup. Read from its
+report and from timing sessions on route-top-8's final database (the
+level's SDC read after the SPEF, both corners), they fall into three
+groups:
+
+- ``ing_valid`` into the ingress port registers (``ready_q``, -69.1 ps;
+  ``credit_q[2]``, -50.1 ps). The first ECO round's hold repair had put
+  three buffers on the trunk from the port (``hold23292``, ``hold23252``,
+  ``hold23253``, 42 to 62 ps each at SS), while the five registers behind
+  it had 50 to 75 ps of hold to spare at FF, where each buffer gives 17 to
+  24 ps. The round's rule for taking a hold buffer off a failing setup path
+  asks for a hold slack over twice the buffer's delay, and kept all three.
+- ``egress_fire_reg`` into the register bus's beat counters (-49.3 to
+  -4.1 ps) and the merge's pending counts (-19.7 to -0.6 ps), 31
+  registers. They are clocked 65 to 130 ps before ``egress_fire_reg``,
+  which stands beside ``egr_ready`` 250 um away, and every one of them
+  launches paths with 419 to 661 ps to spare and takes hold with 26 to
+  70 ps at FF on its data input.
+- ``egr_ready`` into the egress port register's clock gate
+  (``u_egress_queue.u_port_gate.u_icg/ENA``, -38.3 ps) and the queue's
+  fill count (-26.5 and -3.2 ps), through the same trunk of hold buffers as
+  ``egress_fire_reg``, whose own hold (9 ps at FF) needs them. The gate's
+  300 registers launch the ``egr_`` outputs with 238 ps of setup and 29 ps
+  of hold to spare.
+
+The flow now has a late ECO round (``flow/eco.tcl`` with ECO_ROUND=2,
+stage ``5_3_eco`` for the levels in LATE_ECO_LEVELS, the top alone),
+which starts from the first round's routed database and its own
+extraction:
+
+- a hold buffer leaves a failing setup path when the hold slack exceeds
+  its delay once plus the hold margin (``eco_late_unbuffer_factor``);
+- registers that still miss setup, and are on no port path, get clock
+  buffers in front of their clock pin alone (``flow/eco_skew.tcl``), one
+  at a time while the paths they launch keep 5 ps and their data input
+  10 ps of hold, in two passes since a counter bit's hold comes from its
+  neighbours; a scan input whose hold then falls under 10 ps gets hold
+  buffers of its own, and the clock buffers come out again where those
+  cannot keep its shift setup;
+- the clock gate named in ``eco_late_gate_skew`` gets its clock later in
+  the same way;
+- hold is repaired with the nets of every path under 20 ps of setup slack
+  held as they are (``eco_late_hold_guard``);
+- a wire that the extracted timing shows over the slew limit gets a
+  buffer halfway, in front of the pin alone (``eco_late_slew_buffer``),
+  since ``repair_design`` sizes on estimated wires (EST-0027) and left
+  ``wire21758/A`` at 392.5 ps through the first round.
+
+Each try ran on route-top-8's ``5_2_eco`` database in a folder of its own
+with the flow files of that try, at 12 threads (the last at 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What it added
+     - Final report: setup at SS, TNS, hold at FF
+     - Slew misses, router markers
+   * - late-top-8a
+     - the give-back rule, useful skew in one pass with scan-input hold
+       buffers (31 registers, 59 clock and 9 scan buffers), the gate two
+       buffers later; 223 hold buffers, most on the gate's scan inputs
+     - -23.9 ps, -42.9 ps, +1.5 ps
+     - 3, 34
+   * - late-top-8b
+     - a second skew pass (61 clock buffers), the nets that lost a hold
+       buffer held through hold repair, a buffer halfway along long wires
+       (one, into ``wire21758/A``)
+     - -84.1 ps, -154.0 ps, +1.4 ps
+     - 2, 22
+   * - late-top-8c
+     - the nets of paths under 20 ps of setup slack held instead
+     - -23.9 ps, -33.4 ps, +1.5 ps
+     - 2, 25
+   * - late-top-8d
+     - every net estimated from the placement before the extracted wires
+       are read over it
+     - -4.7 ps, -4.7 ps, +1.4 ps
+     - 0, 27
+
+Three earlier starts were stopped before their routes, each once a
+session on the final database had shown a fault in it: the first found
+only one register, since the timer gives flattened names with plain
+brackets and the database keeps them escaped; the second and the fourth
+lacked the gate's skew and the second pass.
+
+In late-top-8a the skew and the gate did what they were meant to: the
+beat counters, the merge's counts and the gate's enable all came within
+the margins except ``egress_beats_q[31]`` (-9.3 ps), whose data hold
+comes from the counter's lower bits, skewed after it; the second pass
+mends that. But the round's hold repair put a buffer back on the trunk
+from ``ing_valid`` (``hold23390``, 56 ps at SS), and ``ready_q`` missed
+by 23.9 ps. In late-top-8b it put two on the trunk's next nets instead,
+and in late-top-8c, with the near-critical paths held, again one on the
+net from the port, whose path was not among them: bare pins read it with
+a wide surplus (below).
+
+The cause was the estimate, not the repair. A net that the repair makes or
+merges has no extracted wire, and this session had no estimate for it
+(EST-0027): it timed the net from ``ing_valid``, now reaching
+``wire10459`` directly, as bare pins. A session on route-top-8's final
+database that removed the same two buffers read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After removing hold23292 and hold23252
+     - Bare pins (the ECO stage until now)
+     - Net estimated from the placement
+   * - setup into ``u_ingress.ready_q_reg`` at SS
+     - +64.6 ps
+     - -4.4 ps
+   * - hold into ``aligner_in_valid_reg`` at FF
+     - 6.4 ps
+     - 45.3 ps
+   * - hold into ``u_ingress.credit_q[1]_reg`` at FF
+     - 15.6 ps
+     - 23.8 ps
+
+so the repair saw a hold miss under its margin that was not there and a
+setup surplus that was not there either. The late round now estimates
+every net from the placement before it reads the extracted wires over
+them (late-top-8d). The first round still times its new nets as bare
+pins; its 572 hold buffers on route-top-8 were chosen that way. It is
+left as it is, so that the recorded runs rebuild, and is listed as a
+weakness below.
+
+Late-top-8d (653fa3d, 14 threads) took all three hold
+buffers off the trunk from ``ing_valid`` and two off the branches of
+``egr_ready`` (``hold22736``, ``hold20901``), gave 31 registers 61 clock
+buffers and 9 of their scan inputs hold buffers, put the gate two buffers
+later, added 221 hold buffers (most on the scan inputs of the gate's
+registers, which now come later) and one buffer halfway along the wire
+into ``wire21758/A``: 299 cells added or resized, 27 router markers left
+after 45 passes. Its final report reads -4.7 ps of setup at SS on one
+endpoint, the gate's enable from ``egr_ready`` (estimated +7.4 ps before
+the route), +1.4 ps of hold at FF and no pin over the slew limit. The
+results were copied into the build folder as the top's ``5_3_eco`` and
+``6_final`` stages.
+
+Sign-off run top8-late (``--only slack,electrical,clocks,ir``, commit
+653fa3d on late-top-8d, ``-j 5`` beside flat timing and revision B):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-top-8 (run top8-part)
+     - late-top-8d (run top8-late)
+   * - setup at SS, ``func``
+     - -69.1 ps, 36 endpoints
+     - -4.9 ps, 1 endpoint (``egr_ready`` into
+       ``u_egress_queue.u_port_gate.u_icg/ENA``)
+   * - output setup at SS
+     - met
+     - +29.4 ps
+   * - hold, worst mode and corner
+     - +8.2 ps at FF
+     - +1.4 ps at FF (``u_egress_queue.entry[736]_reg`` into
+       ``egr_data[136]_reg``)
+   * - pins over the slew limit at SS / TT / FF
+     - 5 / 2 / 2 (392.5 ps)
+     - 0 / 0 / 0 (worst ``place11384/A``, 318.1 ps at SS)
+   * - clock slew at TT
+     - 48.9 ps
+     - 48.9 ps
+   * - port skew at SS
+     - 94.9 ps on ``spare_49_core_clk_flop_1``
+     - 92.9 ps on the same flop
+   * - static IR drop
+     - 1.01%
+     - 1.01% on VSS, 0.96% on VDD
+
+Electrical now passes, and its pending row is gone. The spare flop is the
+head of scan chain 14, so ``scan_in[14]`` makes it a port register, and it
+hangs with its neighbour on a leaf of its own behind a 95 ps wire stage
+of the register tree's trunk to the west edge; the late round does not
+move clock sinks, and no leaf within 80 um comes within 30 ps of the port
+registers' mean (a session on route-top-8's final database).
+
+``make flat-timing STAGE=6_final`` on late-top-8d and the partitions of
+552dad0: hold passes in both modes at both corners (worst +0.5 ps at FF
+in ``func``), ``shift`` passes, and ``func`` setup at SS misses by
+35.5 ps (TNS -1,582.8 ps) from ``lane_spill_grant[0]_reg`` into lane 0's
+output register (``u_lane0/out_data[130]_reg``). The top's sign-off reads
+that path through the lane's view at +23.7 ps on ``u_lane0/out_spill_grant``
+(+25.1 ps on route-top-8), so the gap of about 59 ps between the view and
+flat timing predates this round; on route-top-8 it lay behind the
+-79.3 ps of the top's own paths. Inside the lane the pin fans out through
+five BUFx16f load buffers (350 ps at SS) to the output register. Neither
+its cause nor a fix has been worked out.
+
+The other checks, DRC and LVS among them, were not run on this database.
+
+Weaknesses found and left:
+
+- The first ECO round times the nets that its repair makes as bare pins
+  (above); its hold repair on route-top-8 chose its 572 buffers that way.
+- The late round's hold repair adds buffers on the scan inputs of the
+  egress port registers that the gate's skew makes later (221 in
+  late-top-8d), and hold ends at +1.4 ps at FF against the round's 10 ps
+  target once routed.
+- After the gate's skew and before the repair the session read -1203.2 ps
+  of setup on a path that it did not print; the repair's own count and the
+  final report do not show it, and it was not traced.

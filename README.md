@@ -17,14 +17,14 @@ the RTL of 0aa0c81 and, for the top, 552dad0, the commit or run named in
 each row. Layout figures name their run in `runs/runs.rst`. The aligner
 and the lane pass `signoff run --release`, rebuilt from an empty build
 folder on commit 552dad0 (runs lane-release and aligner-release). The top
-is routed to GDS on them (route-top-8) and misses setup, slew and port
-skew by the figures below. The memories have typical views
+is routed to GDS on them (route-top-8, then the late ECO round of
+late-top-8d) and misses setup and port skew by the figures below. The memories have typical views
 only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -69.1 ps in sign-off (36 endpoints; output setup met), -69.4 ps in its final report; flat -79.3 ps in `func` on the top's own paths (route-top-8, run top8-part) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +8.2 ps, met in every mode and corner in sign-off; flat +0.6 ps at FF in `func`, met in `shift` (route-top-8) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -4.9 ps in sign-off (1 endpoint; output setup met), -4.7 ps in its final report; flat -35.5 ps in `func` from a top register into lane 0, a path that the lane's view passes (late-top-8d, run top8-late) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +1.4 ps, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-8d) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -33,7 +33,7 @@ only, so every timing and power figure that rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, route-top-8), 1.50% on route-top-7 | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, late-top-8d and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
@@ -52,35 +52,27 @@ command with `--release`, rebuilt from an empty build folder on commit
 
 This pass:
 
-- Flat timing's setup miss on route-top-7 (-142.9 ps) came from top nets
-  into partition pins with up to 1,246 ps of slew, which no check saw:
-  the partitions' views give their input pins no slew limit. The top's
-  SDC now holds every pin of the design to the cells' 320 ps (87fd7fc);
-  564 partition pins of route-top-7 break it.
-- The top splits every clock wire over 60 um before its gates and blocks
-  are balanced (87fd7fc): a 135 um leaf net had made the west merge gate
-  209 ps late at global route.
-- Route-top-8 (87fd7fc; detailed route, ECO and final with the router
-  stopped after 45 passes, 1424244) reached -122.5 ps at the
-  global-route stage with 798 hold buffers (route-top-7: -114.7 ps, 2,006)
-  and -87.3 ps routed and extracted (route-top-7: -161.5 ps). Every worst
-  path starts at `egress_fire_reg` beside the `egr_ready` pin and crosses
-  the die to the egress arbiter and the beat counters; the ECO stage
-  could not mend it. The final report reads -69.4 ps of setup and +8.2 ps
-  of hold. Sign-off run top8-part: setup -69.1 ps on 36 endpoints
-  (`ing_valid` into `u_ingress.ready_q_reg`, then the beat counters),
-  5 pins over the slew limit (392.5 ps), port skew 94.9 ps on one spare
-  flop; output setup, hold (+8.2 ps), clock slew (48.9 ps) and IR (1.01%)
-  pass. Flat timing passes hold in both modes and `shift`, and misses
-  `func` setup by 79.3 ps on the top's own paths, no longer on the
-  partitions' pins.
-- Revision B of the top is now proved on route-top-7 (eco-revb-top-4):
-  synthesis had folded lane 2's ready into an OA211 that the rewiring
-  missed (8d5f2ec). Each gated root now keeps its loads, and the gate count
-  sums both changes: 29 gates, lane 6 and top 23 (a16e2d1). The XOR still
-  differs in M1 (lane 23 shapes, top 144). On route-top-8 the top's
-  revision B (eco-revb-top-5) is proved for its 70 registers with the same
-  29 gates; its XOR and sign-off have not run.
+- The top's flow has a late ECO round (653fa3d) that starts from the
+  first round's routes. It takes hold buffers off failing setup paths when
+  hold keeps its margin without them, clocks registers that still miss
+  setup later where their own paths and hold allow (not port registers),
+  clocks the egress port gate later, keeps hold repair off paths under
+  20 ps of setup slack, buffers wires that the router stretched over the
+  slew limit halfway, and estimates the nets it changes from the
+  placement. The last was the cause of three tries going wrong: without
+  it the session timed a net that had lost two hold buffers as bare pins
+  and put a hold buffer back on the trunk from `ing_valid`.
+- On route-top-8 (late-top-8d) the final report reads -4.7 ps of setup on
+  one endpoint and +1.4 ps of hold. Sign-off run top8-late: setup -4.9 ps
+  on the egress port gate's enable from `egr_ready`, electrical passes
+  (no pin over the slew limit), port skew 92.9 ps on one spare flop at
+  the head of a scan chain, hold, output setup, clock slew (48.9 ps) and
+  IR (1.01%) pass. Flat timing passes hold and `shift`, and misses `func`
+  setup by 35.5 ps from `lane_spill_grant[0]_reg` into lane 0's output
+  register, which the top reads through the lane's view at +23.7 ps; the
+  gap was there on route-top-8 too, behind its -79.3 ps.
+- Revision B of the top on late-top-8d (eco-revb-top-6) is proved for its
+  70 registers with the same 29 gates; its XOR still differs in M1 alone (lane 23 shapes, top 140).
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
@@ -90,13 +82,12 @@ partitions, the review cases R4 to R6 with the lane change for R5
 
 Open:
 
-- The top is not signed off: route-top-8 misses setup by 69.1 ps, the slew limit on 5 pins
-  and port skew on one spare flop, and flat timing misses `func` setup by
-  79.3 ps (above). The fix that its reports
-  point to next is a copy of the egress and spill fire registers beside
-  the arbiter and the beat counters, and relief for the spine beside
-  lanes 0 and 1, where the first global route overflows on M6
-  (`runs/top_closure.rst`); neither has been run.
+- The top is not signed off: late-top-8d misses setup by 4.9 ps on one
+  endpoint and port skew on one spare flop, and flat timing misses `func`
+  setup by 35.5 ps into lane 0 (above). DRC, LVS and the other checks have
+  not run on this database. The fixes that route-top-8's reports point to,
+  a kept copy of the egress and spill fire registers and relief for the
+  spine beside lanes 0 and 1, have not been run (`runs/top_closure.rst`).
 - Revision B's spare-cell change adds V1 vias whose pads change M1, which
   sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
   frozen M1 alone). Keeping M1 needs every spare pin brought to M2 in
