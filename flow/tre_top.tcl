@@ -311,7 +311,11 @@ set eco_late_unbuffer_factor 1
 # more), while the data inputs of the six read kept 32 to 70 ps, so a scan
 # input gets hold buffers of its own (BUFx2_ASAP7_75t_R, the hold repair's
 # cell).
-set eco_late_skew {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 5 10 4}
+#
+# In late-top-8d the gate's enable read +7.4 ps before the route and
+# -4.7 ps after it, and merge registers skewed to 5 ps ended at +0.3 ps,
+# so the setup margin of the skew is 15 ps.
+set eco_late_skew {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R 15 10 4}
 # The egress port register's clock gate took egr_ready through the same
 # trunk of hold buffers as egress_fire_reg and missed its enable's setup by
 # 38.3 ps in sign-off of route-top-8, with 101 ps of hold to spare at FF.
