@@ -525,6 +525,17 @@ and 140 in the top, whose GDS holds the four placements of the lane's
 revision B (how many of the 140 are the top's own was not counted). Its
 sign-off run was not made.
 
+On late-top-8e (eco-revb-top-7, the same make target at 4 threads, commit
+e52dc42), the build folder's top since then: the same roots, spares and
+rewired cells, but the checker found an M2 short between
+``revb_drain_pick_none`` and the held net ``_00711_`` at (240.04,
+251.24) um after each of the four routing rounds, each round blocking the
+spot anew, and the ECO stopped with its error. The spot lies among the
+merge's registers, where the late round put clock buffers beside the
+registers it skewed; whether those caused the short was not checked.
+Proof, gate count and XOR were not run on it, and revision B has no
+database on the top of the build folder.
+
 Open
 ~~~~
 
@@ -534,5 +545,7 @@ Open
   script reports the ECO's timing.
 - Of the top's sign-off checks on its ECO result only ``frozen`` and
   ``routing`` ran.
+- The top's ECO does not route on late-top-8e: one M2 short against a
+  held net stays through its four rounds (above).
 - The lanes keep their revision A abstracts and timing views at the top.
 - The revision B bench was not run on the ECO netlists.

@@ -759,7 +759,7 @@ revision B checks in Hand-off views and revision B checks.
      - 25 (router)
      - 5,715.4
    * - late-top-8d
-     - 653fa3d (14 threads) on route-top-8's first ECO round; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
+     - 653fa3d (14 threads) on route-top-8's first ECO round, in a folder of its own
      - top
      - final database and GDS: 5 hold buffers off, 31 registers skewed (61 clock, 9 scan buffers), gate 2 buffers, 221 hold buffers, 1 long-wire buffer; sign-off run top8-late: setup -4.9 ps on 1 endpoint, hold +1.4 ps, electrical passes, port skew 92.9 ps on one spare flop, clock slew 48.9 ps, IR 1.01%; flat timing ``func`` setup -35.5 ps into lane 0 (``runs/top_closure.rst``)
      - -4.7
@@ -777,6 +777,26 @@ revision B checks in Hand-off views and revision B checks.
      - not read
      - not run
      - 0 on the 34 routed nets (checker, 2 rounds)
+     - unchanged, no cell added
+   * - late-top-8e
+     - e52dc42 (12 threads) on route-top-8's first ECO round; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
+     - top
+     - final database and GDS: skew margin 15 ps, 31 registers skewed (81 clock, 20 scan buffers), gate 3 buffers, 551 hold buffers, 714 cells added or resized; sign-off run top8-late2: slack and electrical pass (setup +0.1 ps, hold +0.8 ps), port skew 92.0 ps on one spare flop, clock slew 48.9 ps, IR 1.01%; flat timing ``func`` setup -38.3 ps into lane 0 (``runs/top_closure.rst``)
+     - +0.1
+     - 0
+     - +0.8
+     - not read
+     - 28 (router)
+     - 5,746.0
+   * - eco-revb-top-7
+     - e52dc42 on late-top-8e and eco-revb-lane (``make revb-top-eco``, 4 threads)
+     - top
+     - revision B by spare cells, the same 18 spares and 5 rewired cells: routing left an M2 short between ``revb_drain_pick_none`` and the held net ``_00711_`` at (240.04, 251.24) um through all four rounds, and the ECO stopped (``make revb-top-eco`` fails); proof, gate count and XOR not run on it
+     - not read
+     - not read
+     - not read
+     - not run
+     - 4 router markers in the fourth round
      - unchanged, no cell added
 
 RTL freeze

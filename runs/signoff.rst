@@ -689,3 +689,12 @@ passes clock slew (48.9 ps at TT) and misses port skew on one spare flop
 (92.9 ps). Figures and the table against route-top-8 are in
 ``runs/top_closure.rst``. The other checks, DRC and LVS among them, were
 not run on this database.
+
+``signoff run signoff/tre_top.toml -j 5 --only slack,electrical,clocks,ir
+--out build/signoff/top8-late2`` on commit e52dc42 and late-top-8e (about
+7 minutes) gave SIGNOFF FAIL for the same kind of reason: slack passes,
+with +0.1 ps of setup at SS, +0.8 ps of hold at FF and +29.7 ps of output
+setup, so its pending row was removed too. Electrical passes (318.1 ps),
+IR passes (1.01% on VSS, 0.96% on VDD), and clocks passes clock slew
+(48.9 ps) and misses port skew on the same spare flop (92.0 ps), its only
+open item. DRC, LVS and the other checks were not run on this database.

@@ -973,6 +973,10 @@ with the flow files of that try, at 12 threads (the last at 14):
        are read over it
      - -4.7 ps, -4.7 ps, +1.4 ps
      - 0, 27
+   * - late-top-8e
+     - the skew's setup margin 15 ps instead of 5
+     - +0.1 ps, 0, +0.8 ps
+     - 0, 28
 
 Three earlier starts were stopped before their routes, each once a
 session on the final database had shown a fault in it: the first found
@@ -1030,12 +1034,22 @@ registers, which now come later) and one buffer halfway along the wire
 into ``wire21758/A``: 299 cells added or resized, 27 router markers left
 after 45 passes. Its final report reads -4.7 ps of setup at SS on one
 endpoint, the gate's enable from ``egr_ready`` (estimated +7.4 ps before
-the route), +1.4 ps of hold at FF and no pin over the slew limit. The
-results were copied into the build folder as the top's ``5_3_eco`` and
-``6_final`` stages.
+the route), +1.4 ps of hold at FF and no pin over the slew limit.
 
-Sign-off run top8-late (``--only slack,electrical,clocks,ir``, commit
-653fa3d on late-top-8d, ``-j 5`` beside flat timing and revision B):
+The gate's enable lost 12 ps from its estimate in the route, and merge
+registers skewed to the 5 ps margin ended at +0.3 ps, so the skew's setup
+margin is now 15 ps (e52dc42). Late-top-8e (12 threads) took the same
+five hold buffers off, gave 31 registers 81 clock buffers and 20 of their
+scan inputs hold buffers, put the gate three buffers later, and added
+551 hold buffers, most again on the scan inputs behind the gate: 714 cells
+added or resized, cell area 5,746.0 um2, 28 router markers. Its final
+report reads +0.1 ps of setup at SS and +0.8 ps of hold at FF, with no pin
+over the slew limit. Its results were copied into the build folder as the
+top's ``5_3_eco`` and ``6_final`` stages.
+
+Sign-off runs top8-late (``--only slack,electrical,clocks,ir``, commit
+653fa3d on late-top-8d) and top8-late2 (the same on e52dc42 and
+late-top-8e), each at ``-j 5`` beside flat timing and revision B:
 
 .. list-table::
    :header-rows: 1
@@ -1043,31 +1057,43 @@ Sign-off run top8-late (``--only slack,electrical,clocks,ir``, commit
    * - Check
      - route-top-8 (run top8-part)
      - late-top-8d (run top8-late)
+     - late-top-8e (run top8-late2)
    * - setup at SS, ``func``
      - -69.1 ps, 36 endpoints
      - -4.9 ps, 1 endpoint (``egr_ready`` into
        ``u_egress_queue.u_port_gate.u_icg/ENA``)
+     - +0.1 ps, met (``egress_fire_reg`` into
+       ``u_merge.spill_pending[0][4]_reg``)
    * - output setup at SS
      - met
      - +29.4 ps
+     - +29.7 ps
    * - hold, worst mode and corner
      - +8.2 ps at FF
      - +1.4 ps at FF (``u_egress_queue.entry[736]_reg`` into
        ``egr_data[136]_reg``)
+     - +0.8 ps at FF (``u_egress_queue.entry[912]_reg`` into
+       ``egr_data[12]_reg``)
    * - pins over the slew limit at SS / TT / FF
      - 5 / 2 / 2 (392.5 ps)
      - 0 / 0 / 0 (worst ``place11384/A``, 318.1 ps at SS)
+     - 0 / 0 / 0 (318.1 ps)
    * - clock slew at TT
+     - 48.9 ps
      - 48.9 ps
      - 48.9 ps
    * - port skew at SS
      - 94.9 ps on ``spare_49_core_clk_flop_1``
      - 92.9 ps on the same flop
+     - 92.0 ps on the same flop
    * - static IR drop
      - 1.01%
      - 1.01% on VSS, 0.96% on VDD
+     - 1.01% on VSS, 0.96% on VDD
 
-Electrical now passes, and its pending row is gone. The spare flop is the
+Slack and electrical now pass, and their pending rows are gone.
+
+The spare flop is the
 head of scan chain 14, so ``scan_in[14]`` makes it a port register, and it
 hangs with its neighbour on a leaf of its own behind a 95 ps wire stage
 of the register tree's trunk to the west edge; the late round does not
@@ -1082,11 +1108,13 @@ output register (``u_lane0/out_data[130]_reg``). The top's sign-off reads
 that path through the lane's view at +23.7 ps on ``u_lane0/out_spill_grant``
 (+25.1 ps on route-top-8), so the gap of about 59 ps between the view and
 flat timing predates this round; on route-top-8 it lay behind the
--79.3 ps of the top's own paths. Inside the lane the pin fans out through
+-79.3 ps of the top's own paths. On late-top-8e flat timing gives the
+same picture: hold +0.5 ps at FF, ``shift`` passes, ``func`` setup
+-38.3 ps on the same path, which sign-off reads at +20.9 ps on the pin. Inside the lane the pin fans out through
 five BUFx16f load buffers (350 ps at SS) to the output register. Neither
 its cause nor a fix has been worked out.
 
-The other checks, DRC and LVS among them, were not run on this database.
+The other checks, DRC and LVS among them, were not run on these databases.
 
 Weaknesses found and left:
 
@@ -1094,8 +1122,8 @@ Weaknesses found and left:
   (above); its hold repair on route-top-8 chose its 572 buffers that way.
 - The late round's hold repair adds buffers on the scan inputs of the
   egress port registers that the gate's skew makes later (221 in
-  late-top-8d), and hold ends at +1.4 ps at FF against the round's 10 ps
-  target once routed.
+  late-top-8d, 551 in late-top-8e), and hold ends at +1.4 and +0.8 ps at
+  FF against the round's 10 ps target once routed.
 - After the gate's skew and before the repair the session read -1203.2 ps
   of setup on a path that it did not print; the repair's own count and the
   final report do not show it, and it was not traced.

@@ -18,13 +18,14 @@ each row. Layout figures name their run in `runs/runs.rst`. The aligner
 and the lane pass `signoff run --release`, rebuilt from an empty build
 folder on commit 552dad0 (runs lane-release and aligner-release). The top
 is routed to GDS on them (route-top-8, then the late ECO round of
-late-top-8d) and misses setup and port skew by the figures below. The memories have typical views
+late-top-8e), meets setup and hold in sign-off, and misses port skew on
+one spare flop and flat setup into lane 0 by the figures below. The memories have typical views
 only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top -4.9 ps in sign-off (1 endpoint; output setup met), -4.7 ps in its final report; flat -35.5 ps in `func` from a top register into lane 0, a path that the lane's view passes (late-top-8d, run top8-late) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +1.4 ps, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-8d) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top +0.1 ps in sign-off (output setup +29.7 ps), +0.1 ps in its final report; flat -38.3 ps in `func` from a top register into lane 0, a path that the lane's view passes (late-top-8e, run top8-late2) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +0.8 ps, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-8e) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -33,7 +34,7 @@ only, so every timing and power figure that rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, late-top-8d and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
@@ -62,17 +63,21 @@ This pass:
   placement. The last was the cause of three tries going wrong: without
   it the session timed a net that had lost two hold buffers as bare pins
   and put a hold buffer back on the trunk from `ing_valid`.
-- On route-top-8 (late-top-8d) the final report reads -4.7 ps of setup on
-  one endpoint and +1.4 ps of hold. Sign-off run top8-late: setup -4.9 ps
-  on the egress port gate's enable from `egr_ready`, electrical passes
-  (no pin over the slew limit), port skew 92.9 ps on one spare flop at
-  the head of a scan chain, hold, output setup, clock slew (48.9 ps) and
-  IR (1.01%) pass. Flat timing passes hold and `shift`, and misses `func`
-  setup by 35.5 ps from `lane_spill_grant[0]_reg` into lane 0's output
-  register, which the top reads through the lane's view at +23.7 ps; the
-  gap was there on route-top-8 too, behind its -79.3 ps.
+- On route-top-8 with the round's skew margin at 15 ps (late-top-8e,
+  e52dc42) the final report reads +0.1 ps of setup and +0.8 ps of hold.
+  Sign-off run top8-late2: slack and electrical pass (no pin over the
+  slew limit), clock slew (48.9 ps) and IR (1.01%) pass, and port skew
+  misses by 92.0 ps on one spare flop at the head of a scan chain. Flat
+  timing passes hold and `shift`, and misses `func` setup by 38.3 ps from
+  `lane_spill_grant[0]_reg` into lane 0's output register, which the top
+  reads through the lane's view at +20.9 ps; the gap was there on
+  route-top-8 too, behind its -79.3 ps. With the 5 ps margin
+  (late-top-8d, 653fa3d) the round had ended at -4.7 ps.
 - Revision B of the top on late-top-8d (eco-revb-top-6) is proved for its
-  70 registers with the same 29 gates; its XOR still differs in M1 alone (lane 23 shapes, top 140).
+  70 registers with the same 29 gates; its XOR still differs in M1 alone
+  (lane 23 shapes, top 140). On late-top-8e, the build folder's top, its
+  routing kept an M2 short against a held net through all four rounds and
+  stopped (eco-revb-top-7), so revision B has no database on it.
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
@@ -82,9 +87,9 @@ partitions, the review cases R4 to R6 with the lane change for R5
 
 Open:
 
-- The top is not signed off: late-top-8d misses setup by 4.9 ps on one
-  endpoint and port skew on one spare flop, and flat timing misses `func`
-  setup by 35.5 ps into lane 0 (above). DRC, LVS and the other checks have
+- The top is not signed off: late-top-8e misses port skew on one spare
+  flop, and flat timing misses `func` setup by 38.3 ps into lane 0
+  (above). DRC, LVS and the other checks have
   not run on this database. The fixes that route-top-8's reports point to,
   a kept copy of the egress and spill fire registers and relief for the
   spine beside lanes 0 and 1, have not been run (`runs/top_closure.rst`).
@@ -92,7 +97,7 @@ Open:
   sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
   frozen M1 alone). Keeping M1 needs every spare pin brought to M2 in
   revision A (`runs/revision_b.rst`). Revision B of the top has not been
-  signed off.
+  signed off, and its ECO does not route on late-top-8e (above).
 - `make signoff` has not run end to end in one go, and there is no
   release.
 
