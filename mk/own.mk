@@ -25,6 +25,27 @@ own-checks:
 	$(MAKE) --no-print-directory own-checks-top || status=1; \
 	exit $$status
 
+# VIEW CHECK
+# Each partition's timing view at SS and FF against the constraints that its
+# own final database gives with its derates (scripts/view_check.tcl). Four
+# sessions side by side, each on two threads.
+VIEW_CHECK_TOLERANCE_PS ?= 1
+view-check:
+	@mkdir -p $(OWN_DIR)
+	@status=0; pids=""; \
+	for level in tre_lane tre_aligner; do for corner in SS FF; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level CORNER=$$corner VIEW=$(BUILD)/$$level/$${level}_$$corner.lib \
+	    TOLERANCE_PS=$(VIEW_CHECK_TOLERANCE_PS) $(OWN_OPENROAD) scripts/view_check.tcl \
+	    > $(OWN_DIR)/view_check_$${level}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in tre_lane tre_aligner; do for corner in SS FF; do \
+	  grep -E '^view_check' $(OWN_DIR)/view_check_$${level}_$$corner.log \
+	    || { echo "view_check $$level $$corner: no result, see $(OWN_DIR)/view_check_$${level}_$$corner.log"; status=1; }; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "VIEW CHECK PASS"; else echo "VIEW CHECK FAIL"; fi; \
+	exit $$status
+
 # FLAT TIMING
 # One session for each corner and mode, two at a time. PARASITICS names the
 # folder that holds the levels' SPEF, or none for an estimate on plain
@@ -62,4 +83,4 @@ flat-timing:
 own-checks-selftest:
 	scripts/own_checks_selftest.sh
 
-.PHONY: own-checks own-checks-lane own-checks-aligner own-checks-top flat-timing own-checks-selftest
+.PHONY: own-checks own-checks-lane own-checks-aligner own-checks-top flat-timing view-check own-checks-selftest
