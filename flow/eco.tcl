@@ -166,6 +166,28 @@ if {[info exists eco_unbuffer] && $eco_unbuffer} {
   puts "Hold buffers removed from failing setup paths: $removed"
 }
 
+# LATE ROUND: PORT REGISTER SKEW
+# A level that sets eco_late_port_skew (the leaf buffer cell, the delay
+# buffer cell, the limit and the target in ps) moves port registers that
+# lie further than the limit from the port registers' mean clock arrival
+# (flow/eco_skew.tcl). Like the buffers removed above, this is done before
+# incremental global routing starts, and the nets whose pins changed are
+# put on their pins again inside it.
+if {$eco_round == 2 && [info exists eco_late_port_skew]} {
+  source flow/eco_skew.tcl
+  lassign $eco_late_port_skew port_skew_cell port_skew_delay_cell port_skew_limit port_skew_target
+  set port_skew_skip {scan_en test_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend port_skew_skip [get_full_name $source]
+    }
+  }
+  set port_skew_nets [port_skew_repair $port_skew_cell $port_skew_delay_cell $port_skew_limit $port_skew_target \
+    $port_skew_skip]
+  puts "Port skew: [llength $port_skew_nets] nets rewired"
+  lappend unbuffered_nets {*}$port_skew_nets
+}
+
 global_route -start_incremental
 foreach name [lsort -unique $unbuffered_nets] {
   set net [$block findNet $name]

@@ -476,12 +476,19 @@ set margin [expr {2 * $dbu}]
 set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 
 set route_nets [lmap net $touched {$net getName}]
-set channel [open $out_dir/eco_route_nets.txt w]
-puts $channel [join $route_nets \n]
-close $channel
 set blocked {}
 set grow [expr {round(0.05 * $dbu)}]
+# A marker against a held net that stays at the same spot through two
+# rounds, its spot blocked in between, releases that held net: the next
+# round routes it again with the new ones. On late-top-8e an M2 short
+# between revb_drain_pick_none and the held net _00711_ at
+# (240.04, 251.24) um stayed through all four rounds with its spot blocked.
+set last_pairs {}
+set released {}
 for {set round 1} {1} {incr round} {
+  set channel [open $out_dir/eco_route_nets.txt w]
+  puts $channel [join $route_nets \n]
+  close $channel
   set channel [open $out_dir/eco_blocked.txt w]
   puts -nonewline $channel [join $blocked \n]
   close $channel
@@ -500,6 +507,8 @@ for {set round 1} {1} {incr round} {
   # Markers between nets that the ECO left alone are those of the frozen
   # layout, or the checker's own at the edges of its box
   set markers 0
+  set pairs {}
+  set release {}
   set report [open $out_dir/reports/eco_check.rpt]
   set text [read $report]
   close $report
@@ -526,6 +535,11 @@ for {set round 1} {1} {incr round} {
       puts "ECO: $type between routed nets [join $own { and }] at $bx0 $by0 on $layer"
     } else {
       puts "ECO: $type between [join $own { and }] and held [join $others { and }] at $bx0 $by0 on $layer"
+      set pair [list $layer $bx0 $by0 [lsort $others]]
+      lappend pairs $pair
+      if {$pair in $last_pairs} {
+        lappend release {*}$others
+      }
     }
     lappend blocked [list $layer [expr {round($bx0 * $dbu) - $grow}] [expr {round($by0 * $dbu) - $grow}] \
       [expr {round($bx1 * $dbu) + $grow}] [expr {round($by1 * $dbu) + $grow}]]
@@ -534,9 +548,29 @@ for {set round 1} {1} {incr round} {
   if {!$markers} {
     break
   }
-  if {$round == 4} {
+  if {$round == 6} {
     error "ECO: markers on the routed nets after $round rounds"
   }
+  foreach name [lsort -unique $release] {
+    if {$name ni $route_nets} {
+      puts "ECO: held net $name released, its marker stayed through two rounds"
+      lappend route_nets $name
+      lappend released $name
+      # The checker's box grows to the released net's cells
+      foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+      set check_box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  set last_pairs $pairs
+}
+if {[llength $released]} {
+  puts "ECO: held nets routed again: [join $released { }]"
 }
 file delete $out_dir/eco_rewired.odb $out_dir/eco_route_nets.txt $out_dir/eco_blocked.txt
 puts "ECO: routed in $round rounds, no router marker on the routed nets"

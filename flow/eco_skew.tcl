@@ -272,3 +272,280 @@ proc skew_gates {gates cell setup_margin hold_margin max_buffers} {
       $name [llength $records] [llength $registers] $before [skew_setup $name ENA] [skew_hold $name ENA]]
   }
 }
+
+# PORT REGISTER SKEW
+# Sign-off holds every register on a port path, through its data or scan
+# input or its output, within 5% of the period of the mean clock arrival of
+# the port registers. A level that sets eco_late_port_skew moves each port
+# register that the tree left further than the limit from that mean, at the
+# slow corner: a late one onto a buffer of its own on the leaf of the same
+# clock, ungated, whose registers come early enough and that lies nearest;
+# an early one behind clock buffers in series at its clock pin. On
+# route-top-8 the head of scan chain 14, a spare flop that scan_in[14]
+# makes a port register, hung with its neighbour on a leaf of its own
+# behind a 95 ps wire stage to the west edge, 92.0 ps after the mean.
+
+# Port registers of every clock, as a dict of clock port to database
+# instances. Clock ports and ports that the SDC holds by case analysis in
+# every mode do not make a register a port register.
+proc port_skew_registers {skip_ports} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $skip_ports} {
+      lappend inputs $port
+    }
+  }
+  set pins [get_fanout -from $inputs -endpoints_only -flat]
+  set pins [concat $pins [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set found [dict create]
+  foreach pin $pins {
+    set cell [$pin instance]
+    if {$cell eq "NULL" || $cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![is_register $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set clock [clock_root_port $net]
+    if {$clock eq ""} {
+      continue
+    }
+    dict set found $clock [$inst getName] $inst
+  }
+  return $found
+}
+
+# A clock net reached from its port through buffers, inverters and port
+# register roots alone
+proc port_skew_ungated {net} {
+  while 1 {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+proc port_skew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A buffer that drives nothing leaves, and so does the buffer above it that
+# then drives nothing. Returns the nets left with fewer pins, whose routes
+# must be drawn again.
+proc port_skew_prune {net} {
+  set changed {}
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      lappend changed $net
+      break
+    }
+    set driver [port_skew_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      lappend changed $net
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+    puts "Port skew: [$driver getName] drives nothing and leaves"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+  return $changed
+}
+
+# Returns the nets whose pins changed and that keep a route
+proc port_skew_repair {cell delay_cell limit target skip_ports} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  if {$master eq "NULL" || $delay_master eq "NULL"} {
+    error "port_skew_repair: no cell $cell or $delay_cell"
+  }
+  set registers [port_skew_registers $skip_ports]
+  if {![dict size $registers]} {
+    error "port_skew_repair: no port register found"
+  }
+  set rewired {}
+  set index 0
+  dict for {clock members} $registers {
+    set arrivals {}
+    dict for {name inst} $members {
+      lappend arrivals [clock_arrival $inst]
+    }
+    set mean_arrival [mean $arrivals]
+    set sorted [lsort -real $arrivals]
+    set spread [expr {max([lindex $sorted end] - $mean_arrival, $mean_arrival - [lindex $sorted 0])}]
+    puts [format "Port skew: %d port registers of %s, mean clock arrival %.1f ps, furthest %.1f ps from it" \
+      [dict size $members] $clock $mean_arrival $spread]
+
+    # Late registers, grouped by the leaf that clocks them
+    set late [dict create]
+    dict for {name inst} $members {
+      set arrival [clock_arrival $inst]
+      set off [expr {$arrival - $mean_arrival}]
+      if {$off > $limit} {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {![port_skew_ungated $leaf]} {
+          puts [format "Port skew: %s %.1f ps after the mean, behind a clock gate, left as it is" $name $off]
+          continue
+        }
+        dict lappend late [$leaf getName] $inst
+        puts [format "Port skew: %s %.1f ps after the mean" $name $off]
+      } elseif {$off < -$limit} {
+        set records {}
+        while {[clock_arrival $inst] - $mean_arrival < -$target && [llength $records] < 8} {
+          lappend records [skew_insert_buffer $inst CLK $delay_master port_skew_delay $index]
+          incr index
+        }
+        foreach record $records {
+          lappend rewired [[lindex $record 1] getName] [[lindex $record 2] getName]
+        }
+        puts [format "Port skew: %s %.1f ps before the mean, %d buffers, now %.1f ps" $name [expr {-$off}] \
+          [llength $records] [expr {[clock_arrival $inst] - $mean_arrival}]]
+      }
+    }
+    if {![dict size $late]} {
+      continue
+    }
+
+    # Ungated leaves of the clock, with the mean arrival and centre of their
+    # registers
+    set leaves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+          lappend sinks [$iterm getInst]
+        }
+      }
+      if {![llength $sinks] || [dict exists $late [$net getName]]} {
+        continue
+      }
+      if {[clock_root_port $net] ne $clock || ![port_skew_ungated $net]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set leaf_arrivals {}
+      foreach sink $sinks {
+        lassign [[$sink findITerm CLK] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend leaf_arrivals [clock_arrival $sink]
+      }
+      lappend leaves [list $net [mean $leaf_arrivals] [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    }
+
+    dict for {leaf_name insts} $late {
+      set old_net [$block findNet $leaf_name]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $insts {
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set cx [expr {$sum_x / [llength $insts]}]
+      set cy [expr {$sum_y / [llength $insts]}]
+      # Leaves whose registers come early enough for a buffer's delay, the
+      # nearest first
+      set candidates {}
+      foreach leaf $leaves {
+        lassign $leaf net arrival x y
+        set early [expr {$mean_arrival - $arrival}]
+        if {$early < 0 || $early > 2 * $limit} {
+          continue
+        }
+        lappend candidates [list $net [expr {hypot($x - $cx, $y - $cy)}] $x $y $arrival]
+      }
+      set candidates [lsort -real -index 1 $candidates]
+      set done 0
+      foreach candidate [lrange $candidates 0 9] {
+        lassign $candidate net distance x y arrival
+        set name port_skew_buffer_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block port_skew_net_$index]
+        incr index
+        $new_net setSigType CLOCK
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        foreach inst $insts {
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $new_net
+        }
+        # The leaf and the new net get wires estimated from the placement
+        foreach changed [list $net $new_net] {
+          est::estimate_parasitic_net [get_nets [$changed getName]]
+        }
+        set worst 0.0
+        foreach inst $insts {
+          set off [expr {[clock_arrival $inst] - $mean_arrival}]
+          if {abs($off) > abs($worst)} {
+            set worst $off
+          }
+        }
+        if {abs($worst) <= $target} {
+          puts [format "Port skew: %d registers of leaf %s onto %s from leaf %s (%.1f um away, registers %.1f ps early), now %.1f ps from the mean" \
+            [llength $insts] $leaf_name $name [$net getName] [expr {$distance / [$block getDbUnitsPerMicron]}] \
+            [expr {$mean_arrival - $arrival}] $worst]
+          lappend rewired [$net getName] [$new_net getName]
+          foreach changed [port_skew_prune $old_net] {
+            lappend rewired [$changed getName]
+          }
+          set done 1
+          break
+        }
+        foreach inst $insts {
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $old_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $new_net
+      }
+      if {!$done} {
+        puts "Port skew: no leaf brings the registers of $leaf_name within $target ps of the mean, left as they are"
+      }
+    }
+  }
+  return [lsort -unique $rewired]
+}

@@ -328,3 +328,11 @@ set eco_late_gate_skew {u_egress_queue.u_port_gate.u_icg}
 # stretched over the slew limit get a buffer halfway
 set eco_late_hold_guard 20
 set eco_late_slew_buffer BUFx12f_ASAP7_75t_R
+# Sign-off read the head of scan chain 14, spare_49_core_clk_flop_1, 92.0 ps
+# after the port registers' mean clock arrival in late-top-8e, against 5% of
+# the period (47.05 ps): scan_in[14] makes it a port register, and it hung
+# on a leaf of its own behind a 95 ps wire stage to the west edge. The late
+# round moves a port register more than 40 ps from the mean onto a buffer
+# of the tree's cell on the nearest ungated leaf that brings it within
+# 20 ps, and puts delay buffers in front of an early one.
+set eco_late_port_skew {BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_L 40 20}

@@ -3,9 +3,10 @@
 # revision B of the changed levels with its own checks, and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
 # target, after every step has run. The partitions run at 4 threads each,
-# side by side, and the top, which runs alone, at 10: the counts of the runs
-# recorded in runs/, since placement and routing repeat exactly only at the
-# same count.
+# side by side, and the top, which runs alone, at 10 threads to its global
+# route and at 12 from detailed routing on: the counts of the runs recorded
+# in runs/ (route-top-8 and late-top-8e), since placement and routing repeat
+# exactly only at the same count.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN_JOBS ?= 8
@@ -19,7 +20,8 @@ signoff-partitions:
 
 signoff-top: signoff-partitions
 	$(MAKE) --no-print-directory lane-abstract aligner-abstract FLOW_THREADS=4
-	$(MAKE) --no-print-directory top-final FLOW_THREADS=10
+	$(MAKE) --no-print-directory top-groute FLOW_THREADS=10
+	$(MAKE) --no-print-directory top-final FLOW_THREADS=12
 
 signoff-levels: signoff-top
 	@mkdir -p $(SIGNOFF_DIR)
@@ -56,6 +58,7 @@ signoff: signoff-top
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
 	$(MAKE) --no-print-directory own-checks STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory flat-timing STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory kept-nets || status=1; \
 	if [ $$status -eq 0 ]; then echo "SIGN-OFF: every level and check passed"; \

@@ -536,6 +536,26 @@ registers it skewed; whether those caused the short was not checked.
 Proof, gate count and XOR were not run on it, and revision B has no
 database on the top of the build folder.
 
+Frozen M1 on the rebuilt lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On eco-revb-lane-6 (rebuild-lane-3, commit 0b9c096) sign-off's frozen
+check lists 9 nets that change M1, each with a new V1 via, and a
+KLayout session that merges M1 of both GDS and lists the pieces of their
+XOR found 23, every one an 18 nm wide and 11 nm tall sliver: 12 in
+revision A alone and 11 in revision B alone, in pairs on one pin. Each is
+the half of a V1 pad that lies past the end of a pin bar or stub, where
+the router had landed the via; revision A's via on such a pin stood at
+another spot of the same pin than revision B's. A pad that lies wholly
+inside its pin leaves the M1 mask as it was, but sign-off's frozen check
+counts each new via by its net (``VIA12 new at``), so no new connection
+to a cell, whose pins are all on M1, can pass it.
+
+A try in a folder of its own set each routed pin's preferred access point
+to the spot of a via that revision A had on that pin (76 pins), or to a
+spot whose pad stays inside the pin (6 pins), before routing: the router
+kept its own spots, and 22 slivers remained. The script was not kept.
+
 Open
 ~~~~
 

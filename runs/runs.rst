@@ -798,6 +798,36 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 4 router markers in the fourth round
      - unchanged, no cell added
+   * - rebuild-lane-3
+     - 0b9c096 from an empty build folder on a new machine (``make signoff-top``, 4 threads)
+     - lane
+     - GDS; the same final report as route-lane-9; sign-off run lane-release (``--release``), SIGNOFF PASS (28 checks)
+     - +2.9
+     - 0
+     - +3.5
+     - 0
+     - 0 (router)
+     - 8,062.6
+   * - rebuild-aligner-3
+     - 0b9c096 from an empty build folder on a new machine (``make signoff-top``, 4 threads)
+     - aligner
+     - GDS; the same final report as clean-aligner; sign-off run aligner-release (``--release``), SIGNOFF PASS (28 checks)
+     - +37.9
+     - 0
+     - +2.2
+     - 0
+     - 0 (router)
+     - 3,448.6
+   * - eco-revb-lane-6
+     - 0b9c096 on rebuild-lane-3 (``make revb-lane-eco``, 4 threads)
+     - lane
+     - revision B by spare cells: the spare cells, rounds and proof (130 registers) of eco-revb-lane-3; sign-off run lane-revb SIGNOFF OPEN (29 passed, frozen M1 open: 9 nets with a new V1 via); 23 M1 shapes differ from revision A in the GDS
+     - +2.9
+     - 0
+     - +3.4
+     - not run
+     - 0 on the 9 routed nets (router and checker, 2 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

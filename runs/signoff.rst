@@ -698,3 +698,27 @@ setup, so its pending row was removed too. Electrical passes (318.1 ps),
 IR passes (1.01% on VSS, 0.96% on VDD), and clocks passes clock slew
 (48.9 ps) and misses port skew on the same spare flop (92.0 ps), its only
 open item. DRC, LVS and the other checks were not run on this database.
+
+Partitions rebuilt on a new machine, commit 0b9c096
+---------------------------------------------------
+
+The build folder was empty on a new machine. ``make signoff-top`` on
+commit 0b9c096 (with the thread counts of ``mk/signoff.mk`` as it now
+stands, which differ from 0b9c096 for the top only) rebuilt both
+partitions side by side at 4 threads in about 70 minutes, to the same
+final reports as before: lane +2.9 ps of setup at SS and +3.5 ps of hold
+at FF (rebuild-lane-3), aligner +37.9 and +2.2 ps (rebuild-aligner-3).
+``signoff run signoff/tre_aligner.toml --release -j 4 --out
+build/signoff/aligner-release`` gave SIGNOFF PASS in about 20 minutes and
+``signoff run signoff/tre_lane.toml --release -j 4 --out
+build/signoff/lane-release`` SIGNOFF PASS in about 35, both with 28 checks
+passed and the same figures as the release runs of 552dad0 (setup +37.9
+and +2.9 ps, hold +2.2 and +3.5 ps, 31.27 and 37.44 mW). Both ran beside
+the top's build.
+
+Revision B of the lane on it (eco-revb-lane-6, ``make revb-lane-eco``):
+the proof passes for 130 registers, and ``signoff run
+signoff/tre_lane_revb.toml -j 4 --out build/signoff/lane-revb`` gave
+SIGNOFF OPEN: 29 checks pass, with setup +2.9 ps and hold +3.4 ps, and
+frozen fails on M1 alone, 9 nets each with a new V1 via (the pending
+row).

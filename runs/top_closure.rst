@@ -1127,3 +1127,58 @@ Weaknesses found and left:
 - After the gate's skew and before the repair the session read -1203.2 ps
   of setup on a path that it did not print; the repair's own count and the
   final report do not show it, and it was not traced.
+Partition views against flat timing
+-----------------------------------
+
+Flat timing had read about 59 ps less setup slack than sign-off on the
+path from ``lane_spill_grant[0]_reg`` into lane 0's output register since
+route-top-8 (above). Sessions on rebuild-lane-3's final database at SS
+(its SDC with ``TIMING_MODEL`` set, as ``flow/abstract.tcl`` writes the
+views, and its SPEF) took the lane's side of that path apart:
+
+- The view's setup constraint on ``out_spill_grant`` is 98.02 ps for a
+  rising and 121.18 ps for a falling input. The same database with an
+  input delay of 0 and no uncertainty gives 128.39 and 152.12 ps with the
+  SDC's derates, and exactly 98.02 and 121.18 ps with the derates set to
+  1.0: ``write_timing_model`` leaves the derates out of the check arcs,
+  and the top's derates act on cell delays only, so no derate reaches the
+  partition's side of a path into its pins. Its hold constraints are
+  likewise 19.1 and 19.3 ps short.
+- The constraint is a scalar, taken at the view's own input transition of
+  0 ps. The pin's first buffer slows with the slew that the top brings:
+  the lane's slack on this path falls from 27.9 ps at 0 ps of input
+  transition to 14.5, 4.4, -4.2 and -11.2 ps at 50, 100, 150 and 200 ps.
+
+``make view-check`` (``scripts/view_check.tcl``, 6fd8d1e) now derives every
+constraint of each partition's views this way and compares. On the
+partitions of this rebuild every constraint of both views at both corners
+is smaller than the derived one (the check fails):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup constraints short by
+     - Hold constraints short by
+   * - lane at SS
+     - 10.9 to 30.9 ps
+     - 18.2 to 25.0 ps
+   * - lane at FF
+     - 7.4 to 23.2 ps
+     - 11.2 to 14.8 ps
+   * - aligner at SS
+     - 16.5 to 25.6 ps
+     - 17.1 to 26.2 ps
+   * - aligner at FF
+     - 9.5 to 14.6 ps
+     - 9.8 to 15.0 ps
+
+(1,480 constraints in each of the lane's views, 1,380 in each of the
+aligner's; ``make view-check`` in about a minute.) Sign-off reads the top
+through these views, so its setup slack at SS on paths into a partition's
+pins and its hold slack at FF on them are optimistic by up to these
+figures; flat timing, which times the partitions' own cells with the
+derates, is the figure to trust there. Writing the views with the derived
+constraints changes the views and with them every stage of the top, so
+it is left for the next top run, with the input transition that the
+top's wires give at the pins (not done).
