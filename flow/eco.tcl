@@ -174,6 +174,7 @@ if {[info exists eco_unbuffer] && $eco_unbuffer} {
 # incremental global routing starts, and the nets whose pins changed are
 # put on their pins again inside it.
 if {$eco_round == 2 && [info exists eco_late_port_skew]} {
+  source flow/clock_gates.tcl
   source flow/eco_skew.tcl
   lassign $eco_late_port_skew port_skew_cell port_skew_delay_cell port_skew_limit port_skew_target
   set port_skew_skip {scan_en test_mode}

@@ -280,7 +280,7 @@ proc skew_gates {gates cell setup_margin hold_margin max_buffers} {
 # register that the tree left further than the limit from that mean, at the
 # slow corner: a late one onto a buffer of its own on the leaf of the same
 # clock, ungated, whose registers come early enough and that lies nearest;
-# an early one behind clock buffers in series at its clock pin. On
+# an ungated early one behind clock buffers in series at its clock pin. On
 # route-top-8 the head of scan chain 14, a spare flop that scan_in[14]
 # makes a port register, hung with its neighbour on a leaf of its own
 # behind a 95 ps wire stage to the west edge, 92.0 ps after the mean.
@@ -427,6 +427,16 @@ proc port_skew_repair {cell delay_cell limit target skip_ports} {
         dict lappend late [$leaf getName] $inst
         puts [format "Port skew: %s %.1f ps after the mean" $name $off]
       } elseif {$off < -$limit} {
+        # A gated register moves with its gate, which the round may clock
+        # later afterwards: in late-top-9 six egress port registers read 40
+        # to 42 ps early here, before the egress port gate's skew made all
+        # 300 of them later, and the delay buffers put on their leaf had its
+        # wire routed again, which clocked the leaf's other registers later
+        # and left hold at -13.8 ps at SS on them
+        if {![port_skew_ungated [[$inst findITerm CLK] getNet]]} {
+          puts [format "Port skew: %s %.1f ps before the mean, behind a clock gate, left as it is" $name [expr {-$off}]]
+          continue
+        }
         set records {}
         while {[clock_arrival $inst] - $mean_arrival < -$target && [llength $records] < 8} {
           lappend records [skew_insert_buffer $inst CLK $delay_master port_skew_delay $index]

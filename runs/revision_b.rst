@@ -565,7 +565,15 @@ Open
   script reports the ECO's timing.
 - Of the top's sign-off checks on its ECO result only ``frozen`` and
   ``routing`` ran.
-- The top's ECO does not route on late-top-8e: one M2 short against a
-  held net stays through its four rounds (above).
+- The top's ECO did not route on late-top-8e: one M2 short against a
+  held net stayed through its four rounds. Routing now releases a held
+  net whose marker comes back at the same spot in the next round, and
+  runs up to six rounds. On late-top-9 (eco-revb-top-8) the short between
+  ``revb_drain_pick_none`` and ``_00711_`` came back in rounds 2, 4 and 5
+  (at 240.007 um in round 2, at 240.043 um in rounds 4 and 5, so it was
+  released after round 5), and round 6 routed ``_00711_`` again with the
+  34 new nets and left no marker; the proof passes for 70 registers. Its
+  gate count, XOR and sign-off were not run, and no revision B has run on
+  late-top-10, the build folder's top.
 - The lanes keep their revision A abstracts and timing views at the top.
 - The revision B bench was not run on the ECO netlists.

@@ -828,6 +828,46 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the 9 routed nets (router and checker, 2 rounds)
      - unchanged, no cell added
+   * - route-top-9
+     - 0b9c096 from an empty build folder on a new machine (``make signoff-top``: 10 threads to the global-route stage, 12 from detailed routing on)
+     - top
+     - the stages of route-top-8 again, with the same figures at each (tree stage +3.5 ps, 2,720 overflow after the first global route, first ECO round from -87.3 / -8.2 ps with 49 slew buffers, 45 resized cells and 572 hold buffers); its first ECO round is the start of late-top-9 and late-top-10
+     - -69.4
+     - -669.9
+     - +8.2
+     - 2,720 after the first route
+     - not read
+     - not read
+   * - late-top-9
+     - eb29c74 with ``flow/clock_gates.tcl`` sourced in the late round, 12 threads, on route-top-9
+     - top
+     - late round with the port-skew step in its first form: spare flop moved onto a leaf buffer (89.9 to -5.9 ps), six early egress port registers delayed, 537 hold buffers; sign-off run top9-late: hold -13.8 ps at SS and -7.3 ps at FF on egress registers whose leaf was routed again, port skew 48.9 ps on ``egr_data[89]_reg``, electrical and IR pass; flat timing ``func`` setup -39.5 ps (``runs/top_closure.rst``)
+     - +0.2
+     - 0
+     - -7.3
+     - not read
+     - 34 (router)
+     - 5,746.1
+   * - late-top-10
+     - the scripts of this commit, 12 threads, on route-top-9's first ECO round in a folder of its own; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
+     - top
+     - final database and GDS: spare flop moved onto a leaf buffer, early gated registers left, 31 registers skewed, gate 3 buffers, 559 hold buffers, 724 cells added or resized; sign-off run top10-late: slack, electrical, clocks (port skew 35.4 ps, clock slew 48.9 ps) and IR (1.01%) pass; flat timing ``func`` setup -34.7 ps into lane 0, hold +0.5 ps (``runs/top_closure.rst``)
+     - +0.3
+     - 0
+     - +0.8
+     - not read
+     - 41 (router)
+     - 5,746.9
+   * - eco-revb-top-8
+     - the scripts of this commit on late-top-9 and eco-revb-lane-6 (``make revb-top-eco``, 4 threads)
+     - top
+     - revision B by spare cells: the same five roots gated, 18 spares; the M2 short between ``revb_drain_pick_none`` and ``_00711_`` came back in rounds 2, 4 and 5, so round 6 routed ``_00711_`` again with the 34 new nets and left no marker; proof passes (70 registers); gate count, XOR and sign-off not run, and the database was removed since its revision A is no longer the build folder's top
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the 35 routed nets (checker, 6 rounds)
+     - unchanged, no cell added
 
 RTL freeze
 ----------

@@ -722,3 +722,22 @@ signoff/tre_lane_revb.toml -j 4 --out build/signoff/lane-revb`` gave
 SIGNOFF OPEN: 29 checks pass, with setup +2.9 ps and hold +3.4 ps, and
 frozen fails on M1 alone, 9 nets each with a new V1 via (the pending
 row).
+
+Top, late-top-9 and late-top-10: slack, electrical, clocks and IR
+-----------------------------------------------------------------
+
+``signoff run signoff/tre_top.toml -j 5 --only slack,electrical,clocks,ir
+--out build/signoff/top9-late`` on late-top-9 gave SIGNOFF FAIL: hold
+misses by 13.8 ps at SS and 7.3 ps at FF on egress port registers, and
+port skew by 48.9 ps on ``egr_data[89]_reg``; electrical and IR pass.
+The same run on late-top-10 (``-j 6 --out build/signoff/top10-late``,
+about 10 minutes) passes all four checks: setup +0.3 ps at SS, hold
++0.8 ps at FF, output setup +29.7 ps, no pin over the slew limit, port
+skew 35.4 ps against 47.05 ps, clock slew 48.9 ps at TT, IR 1.01% on VSS
+and 0.96% on VDD. Its verdict was SIGNOFF FAIL only because the pending
+row ``tre_top:clocks`` had nothing left under it, and the row is removed.
+The partitions' views that these runs read are optimistic on every input
+constraint (``runs/top_closure.rst``, ``make view-check``), so the slack
+on paths into the partitions is read too high; flat timing misses
+``func`` setup by 34.7 ps there. DRC, LVS and the other checks were not
+run on either database.

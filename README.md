@@ -16,16 +16,20 @@ Function figures are from `make sim` and the sign-off function checks on
 the RTL of 0aa0c81 and, for the top, 552dad0, the commit or run named in
 each row. Layout figures name their run in `runs/runs.rst`. The aligner
 and the lane pass `signoff run --release`, rebuilt from an empty build
-folder on commit 552dad0 (runs lane-release and aligner-release). The top
-is routed to GDS on them (route-top-8, then the late ECO round of
-late-top-8e), meets setup and hold in sign-off, and misses port skew on
-one spare flop and flat setup into lane 0 by the figures below. The memories have typical views
+folder on a new machine (commit 0b9c096, runs lane-release and
+aligner-release, as on 552dad0 before). The top is routed to GDS on them
+(route-top-9, then the late ECO round of late-top-10) and passes sign-off's
+slack, electrical, clocks and IR checks (run top10-late); its other checks,
+DRC and LVS among them, have not run on it. Flat timing misses setup into
+lane 0 by the figure below, and the partitions' timing views, through
+which sign-off times the top, are optimistic on every input constraint
+(`make view-check`). The memories have typical views
 only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (552dad0); top +0.1 ps in sign-off (output setup +29.7 ps), +0.1 ps in its final report; flat -38.3 ps in `func` from a top register into lane 0, a path that the lane's view passes (late-top-8e, run top8-late2) | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (552dad0); top +0.8 ps, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-8e) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (0b9c096 and 552dad0); top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late); flat -34.7 ps in `func` from a top register into lane 0, a path that the lane's view passes, since the views leave the derates out of their input constraints | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (0b9c096 and 552dad0); top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-10) | `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -34,7 +38,7 @@ only, so every timing and power figure that rests on them is an estimate.
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
 | SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
 | Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV, late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
+| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV on VSS, late-top-10, as on late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
@@ -43,8 +47,9 @@ only, so every timing and power figure that rests on them is an estimate.
 ## Status
 
 The design is not signed off. The lane and the aligner pass the sign-off
-command with `--release`, rebuilt from an empty build folder on commit
-552dad0 (`runs/signoff.rst`):
+command with `--release`, rebuilt from an empty build folder on a new
+machine on commit 0b9c096 with the same figures as on 552dad0
+(`runs/signoff.rst`):
 
 - the aligner: +37.9 ps of setup at SS, +2.2 ps of hold at FF, 0.82%
   static IR drop, 31.27 mW;
@@ -53,31 +58,33 @@ command with `--release`, rebuilt from an empty build folder on commit
 
 This pass:
 
-- The top's flow has a late ECO round (653fa3d) that starts from the
-  first round's routes. It takes hold buffers off failing setup paths when
-  hold keeps its margin without them, clocks registers that still miss
-  setup later where their own paths and hold allow (not port registers),
-  clocks the egress port gate later, keeps hold repair off paths under
-  20 ps of setup slack, buffers wires that the router stretched over the
-  slew limit halfway, and estimates the nets it changes from the
-  placement. The last was the cause of three tries going wrong: without
-  it the session timed a net that had lost two hold buffers as bare pins
-  and put a hold buffer back on the trunk from `ing_valid`.
-- On route-top-8 with the round's skew margin at 15 ps (late-top-8e,
-  e52dc42) the final report reads +0.1 ps of setup and +0.8 ps of hold.
-  Sign-off run top8-late2: slack and electrical pass (no pin over the
-  slew limit), clock slew (48.9 ps) and IR (1.01%) pass, and port skew
-  misses by 92.0 ps on one spare flop at the head of a scan chain. Flat
-  timing passes hold and `shift`, and misses `func` setup by 38.3 ps from
-  `lane_spill_grant[0]_reg` into lane 0's output register, which the top
-  reads through the lane's view at +20.9 ps; the gap was there on
-  route-top-8 too, behind its -79.3 ps. With the 5 ps margin
-  (late-top-8d, 653fa3d) the round had ended at -4.7 ps.
-- Revision B of the top on late-top-8d (eco-revb-top-6) is proved for its
-  70 registers with the same 29 gates; its XOR still differs in M1 alone
-  (lane 23 shapes, top 140). On late-top-8e, the build folder's top, its
-  routing kept an M2 short against a held net through all four rounds and
-  stopped (eco-revb-top-7), so revision B has no database on it.
+- The same build on an empty folder reproduced route-top-8 exactly once
+  `make signoff-top` routes the top at 12 threads, the count that
+  route-top-8 used (route-top-9).
+- The late ECO round now moves a port register that sits more than 40 ps
+  after the port registers' mean clock arrival onto a buffer of its own
+  on the nearest ungated leaf that brings it within 20 ps. It moved the
+  head of scan chain 14, 89.9 ps late, to -5.9 ps. Its first form also
+  delayed six early egress port registers, whose leaf was then routed
+  again and left hold at -13.8 ps (late-top-9); early registers behind a
+  clock gate are now left alone.
+- late-top-10: +0.3 ps of setup and +0.8 ps of hold in the final report.
+  Sign-off run top10-late passes slack, electrical, clocks (port skew and
+  clock slew) and IR, so the top's pending rows for them are gone. Flat
+  timing passes hold (+0.5 ps at FF) and `shift`, and misses `func` setup
+  by 34.7 ps from `lane_spill_grant[0]_reg` into lane 0's output
+  register.
+- The cause of that gap is found: `write_timing_model` leaves the derates
+  out of the views' setup and hold constraints, and they are scalars
+  taken at 0 ps of input transition. `make view-check` derives each
+  constraint from the partition's own timing and fails: the lane's view
+  at SS is short by up to 30.9 ps of setup, and hold constraints are
+  short by up to 15.0 ps at FF. Sign-off's top slack is therefore
+  optimistic on paths into the partitions; the views are not yet
+  rewritten, since that changes every stage of the top.
+- Revision B of the top: routing now releases a held net whose marker
+  stays through two rounds. Its run on late-top-9 is recorded in
+  `runs/revision_b.rst`; none has run on late-top-10.
 
 Earlier passes brought the port register trees, the removal of the
 broadcast region, the bench steps that catch every visible mutant of the
@@ -87,17 +94,17 @@ partitions, the review cases R4 to R6 with the lane change for R5
 
 Open:
 
-- The top is not signed off: late-top-8e misses port skew on one spare
-  flop, and flat timing misses `func` setup by 38.3 ps into lane 0
-  (above). DRC, LVS and the other checks have
-  not run on this database. The fixes that route-top-8's reports point to,
-  a kept copy of the egress and spill fire registers and relief for the
-  spine beside lanes 0 and 1, have not been run (`runs/top_closure.rst`).
-- Revision B's spare-cell change adds V1 vias whose pads change M1, which
-  sign-off's frozen check and the XOR fail (lane-revb-3: SIGNOFF OPEN on
-  frozen M1 alone). Keeping M1 needs every spare pin brought to M2 in
-  revision A (`runs/revision_b.rst`). Revision B of the top has not been
-  signed off, and its ECO does not route on late-top-8e (above).
+- The top is not signed off: flat timing misses `func` setup by 34.7 ps
+  into lane 0, the partitions' views are optimistic (above), and DRC, LVS
+  and the other sign-off checks have not run on late-top-10. The fixes
+  that route-top-8's reports point to, a kept copy of the egress and spill
+  fire registers and relief for the spine beside lanes 0 and 1, have not
+  been run (`runs/top_closure.rst`).
+- Revision B's spare-cell change adds V1 vias whose pads change M1: the
+  lane's GDS differs in 23 slivers of 18 by 11 nm where pads reach past a
+  pin's end, and sign-off's frozen check counts every new V1 via
+  (lane-revb: SIGNOFF OPEN on frozen M1 alone). Revision B of the top has
+  not been signed off and has no database on late-top-10.
 - `make signoff` has not run end to end in one go, and there is no
   release.
 
@@ -135,6 +142,7 @@ each, per level.
 | `make scan-shift` | Flushes every scan chain of the levels' databases (`SCAN_STAGE`, final by default) in shift mode |
 | `make own-checks`, `own-checks-selftest` | Utilization, channels, SLVT share and spares on each level (`STAGE`, final by default), and the checks' self-test |
 | `make flat-timing` | Every level's netlist and parasitics in one sta session a corner and mode |
+| `make view-check` | Each partition's timing view at SS and FF against the setup and hold constraints that its own final database gives with its derates |
 | `make top-groute-trial` (`lane-`, `aligner-`) | A two-iteration global route of the tree stage with its overflow kept, for judging congestion |
 | `make congestion-map-lane` (`-aligner`, `-top`) | Draws a level's global-route congestion into `runs/` (`CONGESTION_STAGE=5_1_trial` for the trial) |
 | `make layout-picture-top` (`-lane`, `-aligner`) | Draws a level's partitions, memories, own cells and signal routing from its final DEF into `runs/` with `scripts/layout_picture.py` (needs `PYTHON_EXE`, the Python with the klayout module) |
