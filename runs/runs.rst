@@ -849,7 +849,7 @@ revision B checks in Hand-off views and revision B checks.
      - 34 (router)
      - 5,746.1
    * - late-top-10
-     - the scripts of this commit, 12 threads, on route-top-9's first ECO round in a folder of its own; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
+     - c1e7697's scripts, 12 threads, on route-top-9's first ECO round in a folder of its own; copied into the build folder as the top's ``5_3_eco`` and ``6_final``
      - top
      - final database and GDS: spare flop moved onto a leaf buffer, early gated registers left, 31 registers skewed, gate 3 buffers, 559 hold buffers, 724 cells added or resized; sign-off run top10-late: slack, electrical, clocks (port skew 35.4 ps, clock slew 48.9 ps) and IR (1.01%) pass; flat timing ``func`` setup -34.7 ps into lane 0, hold +0.5 ps (``runs/top_closure.rst``)
      - +0.3
@@ -859,7 +859,7 @@ revision B checks in Hand-off views and revision B checks.
      - 41 (router)
      - 5,746.9
    * - eco-revb-top-8
-     - the scripts of this commit on late-top-9 and eco-revb-lane-6 (``make revb-top-eco``, 4 threads)
+     - eb29c74's scripts on late-top-9 and eco-revb-lane-6 (``make revb-top-eco``, 4 threads)
      - top
      - revision B by spare cells: the same five roots gated, 18 spares; the M2 short between ``revb_drain_pick_none`` and ``_00711_`` came back in rounds 2, 4 and 5, so round 6 routed ``_00711_`` again with the 34 new nets and left no marker; proof passes (70 registers); gate count, XOR and sign-off not run, and the database was removed since its revision A is no longer the build folder's top
      - not read
