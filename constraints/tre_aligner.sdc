@@ -26,8 +26,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # TEST MODE
 if {$mode eq "shift"} {
-  # The chains shift
-  set_case_analysis 1 [get_ports scan_en]
+  # The chains shift. The enable is held at the scan flops' SE pins and not
+  # at the port, because a clock gate whose test enable is held high passes
+  # no clock edge in the timer and would leave its registers untimed.
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  if {[llength $scan_enables]} {
+    # Shift paths only into the scan flops
+    set_case_analysis 1 $scan_enables
+  }
   # Reset bypass on, as on the tester
   set_case_analysis 1 [get_ports test_mode]
 } else {

@@ -74,6 +74,112 @@ if {$stage in {3_1_global 3_place}} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+
+# INPUT CONSTRAINTS
+# write_timing_model gives each input a scalar setup and hold taken without
+# the derates and at no input transition, so the top passed paths that the
+# partition's own timing fails (flat setup -34.7 ps into lane 0 on
+# late-top-10). Each constraint is derived here again from the partition's
+# timing with its derates, as a table over the input transition. With the
+# input at 0 ps against the clock port and no uncertainty, setup is the
+# period less the worst setup slack through the pin, and hold is the
+# negated worst hold slack.
+set view_transitions {2 20 50 100 200}
+proc constrained_pins {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {timing_type\s*:\s*(setup|hold)_rising} $line]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc derive_constraints {pins transitions} {
+  set clock [lindex [all_clocks] 0]
+  set period [get_property $clock period]
+  set ports [lmap pin $pins {get_ports $pin}]
+  set_clock_uncertainty 0 [all_clocks]
+  set_input_delay 0 -clock $clock $ports
+  set tables {}
+  foreach transition $transitions {
+    set_input_transition $transition $ports
+    foreach pin $pins port $ports {
+      foreach edge {rise fall} {
+        foreach {type property offset} [list setup slack_max_$edge $period hold slack_min_$edge 0] {
+          set slack [get_property $port $property]
+          if {![string is double -strict $slack] || abs($slack) > 1e6} {
+            error "abstract: no $property through $pin at $transition ps"
+          }
+          set values {}
+          if {[dict exists $tables $pin $type/$edge]} {
+            set values [dict get $tables $pin $type/$edge]
+          }
+          dict set tables $pin $type/$edge [linsert $values end [format %.3f [expr {$offset - $slack}]]]
+        }
+      }
+    }
+  }
+  return $tables
+}
+
+proc write_constraint_tables {file tables transitions} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set index [join $transitions ", "]
+  set kept {}
+  set pin ""
+  set type ""
+  set edge ""
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+      lappend kept "  lu_table_template(constraint_by_transition) \{"
+      lappend kept "    variable_1 : constrained_pin_transition;"
+      lappend kept "    index_1(\"$index\");"
+      lappend kept "  \}"
+    }
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set type ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> value]} {
+      set type $value
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent value] && $type in {setup_rising hold_rising}} {
+      set edge $value
+      lappend kept "${indent}${edge}_constraint(constraint_by_transition) \{"
+      continue
+    } elseif {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+      set key "[string range $type 0 end-7]/$edge"
+      if {![dict exists $tables $pin $key]} {
+        error "abstract: no derived $key constraint for $pin"
+      }
+      lappend kept "${indent}index_1(\"$index\");"
+      lappend kept "${indent}values(\"[join [dict get $tables $pin $key] {, }]\");"
+      set edge ""
+      incr replaced
+      continue
+    }
+    lappend kept $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  return $replaced
+}
+
+set view_file $build_dir/${level}_$corner.lib
+set view_pins [constrained_pins $view_file]
+set view_tables [derive_constraints $view_pins $view_transitions]
+set replaced [write_constraint_tables $view_file $view_tables $view_transitions]
+puts "Input constraints derived with derates: $replaced tables on [llength $view_pins] pins"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   strip_top_obstruction $build_dir/$level.lef $max_routing_layer

@@ -37,10 +37,7 @@ set unconstrained [sta::redirect_string_end]
 set channel [open $prefix.unconstrained w]
 puts -nonewline $channel $unconstrained
 close $channel
-# OpenSTA passes no clock edge through a clock gate whose enable is held
-# high, so in shift the gated registers read as unconstrained. Only the
-# functional mode is judged here.
-if {[string trim $unconstrained] ne "" && $mode eq "func"} {
+if {[string trim $unconstrained] ne ""} {
   lappend failures "unconstrained endpoints, see $prefix.unconstrained"
 }
 
@@ -101,6 +98,42 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 3 -digits 1 > $prefix.hold_paths
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical
 
+# GATED REGISTERS
+# Registers behind a clock gate get figures of their own, so that shift
+# timing shows them apart from the free ones
+source flow/clock_gates.tcl
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set gate [gate_above [$clock getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  foreach name {D SI} {
+    if {[$inst findITerm $name] ne "NULL"} {
+      lappend gated_pins [sta::find_pin "[$inst getName]/$name"]
+    }
+  }
+}
+set gated_figures {}
+if {[llength $gated_pins]} {
+  foreach {check side} {setup max hold min} {
+    set path [lindex [find_timing_paths -to $gated_pins -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      lappend failures "no $check path into the [llength $gated_pins] inputs of gated registers"
+      continue
+    }
+    lappend gated_figures [format "gated_%s_wns_ps %.1f" $check [get_property $path slack]]
+    lappend gated_figures "gated_${check}_endpoint [get_full_name [get_property $path endpoint]]"
+  }
+}
+
 # CELLS AND AREA
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
@@ -128,6 +161,10 @@ set channel [open $prefix.summary w]
 puts $channel [format "setup_wns_ps %.1f" $setup_wns]
 puts $channel [format "setup_tns_ps %.1f" $setup_tns]
 puts $channel [format "hold_wns_ps %.1f" $hold_wns]
+puts $channel "gated_register_inputs [llength $gated_pins]"
+foreach line $gated_figures {
+  puts $channel $line
+}
 puts $channel "cells $cells"
 puts $channel "cells_by_vt $counts"
 puts $channel [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]

@@ -70,7 +70,7 @@ flat-timing:
 	  done; \
 	done; \
 	for corner in SS FF; do for mode in func shift; do \
-	  grep -E '^(Parasitics|Worst|  |FAIL|flat_timing)' $(FLAT_DIR)/$(STAGE)_$${corner}_$$mode.log; \
+	  grep -E '^(Parasitics|Worst|Gated|  |FAIL|flat_timing)' $(FLAT_DIR)/$(STAGE)_$${corner}_$$mode.log; \
 	done; done; \
 	if [ $$worst -eq 3 ]; then echo "FLAT TIMING NOT FINAL: run without parasitics"; \
 	elif [ $$worst -ne 0 ]; then echo "FLAT TIMING FAIL"; \

@@ -185,6 +185,14 @@ if {$tree_built} {
 # TIMING
 file mkdir $report_dir
 set prefix $report_dir/${stage}_${corner}_$mode
+
+# Every endpoint is timed in both modes
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set unconstrained [string trim [sta::redirect_string_end]]
+if {$unconstrained ne ""} {
+  fail "unconstrained endpoints: [lindex [split $unconstrained \n] 0]"
+}
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -207,14 +215,81 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# GATED REGISTERS
+# Registers whose clock comes through a clock gate, traced back from the
+# clock pin through the tree's buffers and inverters, get figures of their
+# own for each level
+proc clock_gate_above {pin} {
+  while 1 {
+    set driver ""
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return $cell
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set gated_inputs {}
+foreach clock_pin [get_pins -hierarchical -filter "name == CLK"] {
+  set cell [get_cells -of_objects $clock_pin]
+  if {![string match SDFH* [get_property $cell ref_name]] && ![string match DFF* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[clock_gate_above $clock_pin] eq ""} {
+    continue
+  }
+  set path [get_full_name $cell]
+  set level tre_top
+  if {[regexp {^u_lane\d/} $path]} {
+    set level tre_lane
+  } elseif {[string match u_aligner/* $path]} {
+    set level tre_aligner
+  }
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[get_name $input] in {D SI}} {
+      dict lappend gated_inputs $level $input
+    }
+  }
+}
+foreach level {tre_top tre_lane tre_aligner} {
+  if {![dict exists $gated_inputs $level]} {
+    fail "no gated register found in $level"
+    continue
+  }
+  foreach {check side} {setup max hold min} {
+    set path [lindex [find_timing_paths -to [dict get $gated_inputs $level] -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      fail "no $check path into the gated registers of $level"
+      continue
+    }
+    set slack [get_property $path slack]
+    dict set figures gated_${check}_$level [format "%.1f" $slack]
+    puts [format "Gated registers of %s: worst %s slack %.1f ps at %s (%d inputs)" $level $check $slack \
+      [get_full_name [get_property $path endpoint]] [llength [dict get $gated_inputs $level]]]
+    if {$slack < 0 && $parasitics ne "none"} {
+      fail [format "worst %s slack %.1f ps into gated registers of %s at %s %s" $check $slack $level $corner $mode]
+    }
+  }
+}
+
 # SUMMARY
 # Without parasitics the run ends with exit 3, which no make target takes
 # as a pass
 set summary [open $prefix.summary w]
-foreach check {setup hold} {
-  if {[dict exists $figures $check]} {
-    puts $summary "${check}_wns_ps [dict get $figures $check]"
-  }
+dict for {check value} $figures {
+  puts $summary "${check}_wns_ps $value"
 }
 puts $summary "parasitics $parasitics"
 puts $summary "failures [llength $failures]"
