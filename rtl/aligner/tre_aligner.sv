@@ -88,6 +88,7 @@ module tre_aligner (
 
   // PACKER
   logic         beat_room;
+  logic         tail_room;
   logic         run_room;
   logic         beat_write;
   logic [255:0] beat_data;
@@ -97,6 +98,7 @@ module tre_aligner (
   logic [31:0]  push_start;
   logic         run_close;
   logic [12:0]  close_end;
+  logic         close_eor;
   logic         malformed;
 
   tre_aligner_packer u_packer (
@@ -116,6 +118,7 @@ module tre_aligner (
     .head_mismatch  (head_mismatch),
     .head_pop       (head_pop),
     .beat_room      (beat_room),
+    .tail_room      (tail_room),
     .run_room       (run_room),
     .beat_write     (beat_write),
     .beat_data      (beat_data),
@@ -125,6 +128,7 @@ module tre_aligner (
     .push_start     (push_start),
     .run_close      (run_close),
     .close_end      (close_end),
+    .close_eor      (close_eor),
     .malformed      (malformed)
   );
 
@@ -144,7 +148,9 @@ module tre_aligner (
     .push_start (push_start),
     .run_close  (run_close),
     .close_end  (close_end),
+    .close_eor  (close_eor),
     .beat_room  (beat_room),
+    .tail_room  (tail_room),
     .run_room   (run_room),
     .fill_level (fill_level),
     .run_count  (run_count),

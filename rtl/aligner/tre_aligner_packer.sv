@@ -18,6 +18,7 @@ module tre_aligner_packer (
   output logic         head_pop,
 
   input  logic         beat_room,
+  input  logic         tail_room,
   input  logic         run_room,
 
   output logic         beat_write,
@@ -28,6 +29,7 @@ module tre_aligner_packer (
   output logic [31:0]  push_start,
   output logic         run_close,
   output logic [12:0]  close_end,
+  output logic         close_eor,
   output logic         malformed
 );
 
@@ -42,9 +44,14 @@ module tre_aligner_packer (
   // BEAT CHECKS
   logic seq_gap;
   logic last_beat;
+  logic room;
 
   assign seq_gap = in_run && head_mismatch;
   assign last_beat = head_eor || head_short;
+
+  // Only the last beat of a run that crosses a row brings a tail beat in the
+  // next cycle, so only that beat waits for a second free place.
+  assign room = tail_room || (beat_room && !(last_beat && head_crossing));
 
   // CYCLE DECISION
   logic drop;
@@ -53,7 +60,7 @@ module tre_aligner_packer (
 
   assign drop = !tail_pending && head_valid && head_count_bad;
   assign close_gap = !tail_pending && head_valid && !head_count_bad && seq_gap && beat_room;
-  assign take = !tail_pending && head_valid && !head_count_bad && !seq_gap && beat_room && (in_run || run_room);
+  assign take = !tail_pending && head_valid && !head_count_bad && !seq_gap && room && (in_run || run_room);
   assign head_pop = drop || take;
 
   // MERGE WITH RESIDUE
@@ -150,6 +157,7 @@ module tre_aligner_packer (
     push_ctx   <= head_ctx;
     push_epoch <= head_epoch;
     push_start <= head_seq;
+    close_eor  <= !close_gap;
     if (tail_pending || close_gap) begin
       close_end <= last_end;
     end else begin

@@ -10,6 +10,7 @@ module tre_aligner_run_fifo (
   input  logic [31:0] push_start,
   input  logic        close,
   input  logic [12:0] close_end,
+  input  logic        close_eor,
 
   input  logic        pop,
   output logic [5:0]  count,
@@ -17,7 +18,8 @@ module tre_aligner_run_fifo (
   output logic [3:0]  head_epoch,
   output logic [31:0] head_start,
   output logic        head_closed,
-  output logic [12:0] head_end
+  output logic [12:0] head_end,
+  output logic        head_eor
 );
 
   // POINTERS
@@ -49,8 +51,11 @@ module tre_aligner_run_fifo (
 
   // ENTRIES
   wire  [31:0][40:0] start_field;   // ctx, epoch, start sequence
-  wire  [31:0][12:0] end_field;     // sequence of the last byte, bits 12:0
+  wire  [31:0][13:0] end_field;     // eor, sequence of the last byte bits 12:0
   logic [31:0]       closed;
+  logic [13:0]       close_value;
+
+  assign close_value = {close_eor, close_end};
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_entry
     logic        start_enable;
@@ -58,7 +63,7 @@ module tre_aligner_run_fifo (
     logic        start_clk;
     logic        end_clk;
     logic [40:0] start_value;
-    logic [12:0] end_value;
+    logic [13:0] end_value;
 
     assign start_enable = push && write_ptr[4:0] == slot;
     assign end_enable = close && close_slot == slot;
@@ -82,7 +87,7 @@ module tre_aligner_run_fifo (
     end
 
     always_ff @(posedge end_clk) begin
-      end_value <= close_end;
+      end_value <= close_value;
     end
 
     assign start_field[slot] = start_value;
@@ -105,14 +110,14 @@ module tre_aligner_run_fifo (
   logic [4:0]  head_slot;
   logic [40:0] next_start;
   logic        next_closed;
-  logic [12:0] next_end;
+  logic [13:0] next_end;
   logic [40:0] hold_start [2];
-  logic [12:0] hold_end [2];
+  logic [13:0] hold_end [2];
   logic [1:0]  hold_closed;
 
   assign head_slot = read_ptr[4:0];
   assign next_start = (push && write_ptr[4:0] == next_slot) ? {push_ctx, push_epoch, push_start} : start_field[next_slot];
-  assign next_end = (close && close_slot == next_slot) ? close_end : end_field[next_slot];
+  assign next_end = (close && close_slot == next_slot) ? close_value : end_field[next_slot];
   assign next_closed = (close && close_slot == next_slot) || (!(push && write_ptr[4:0] == next_slot) && closed[next_slot]);
 
   always_ff @(posedge clk) begin
@@ -133,7 +138,7 @@ module tre_aligner_run_fifo (
           hold_start[side] <= {push_ctx, push_epoch, push_start};
         end
         if (close && close_slot == head_slot) begin
-          hold_end[side] <= close_end;
+          hold_end[side] <= close_value;
         end
       end
     end
@@ -152,7 +157,7 @@ module tre_aligner_run_fifo (
   end
 
   assign {head_ctx, head_epoch, head_start} = hold_start[current];
-  assign head_end = hold_end[current];
+  assign {head_eor, head_end} = hold_end[current];
   assign head_closed = hold_closed[current];
 
 endmodule

@@ -12,8 +12,10 @@ module tre_aligner_store (
   input  logic [31:0]  push_start,
   input  logic         run_close,
   input  logic [12:0]  close_end,
+  input  logic         close_eor,
 
   output logic         beat_room,
+  output logic         tail_room,
   output logic         run_room,
   output logic [7:0]   fill_level,
   output logic [5:0]   run_count,
@@ -51,10 +53,11 @@ module tre_aligner_store (
 
   assign fill_level = write_ptr - read_ptr;
 
-  // A taken beat can bring a tail beat in the next cycle, so room is kept
-  // for two beats on top of the one in the write stage.
+  // Both limits count the beat in the write stage. tail_room leaves a second
+  // place for the tail beat of a run that ends across a row.
   assign fill_ahead = {1'b0, fill_level} + {8'd0, beat_write};
-  assign beat_room = fill_ahead <= 9'd126;
+  assign beat_room = fill_ahead <= 9'd127;
+  assign tail_room = fill_ahead <= 9'd126;
   assign runs_ahead = {1'b0, run_count} + {6'd0, run_push};
   assign run_room = runs_ahead <= 7'd31;
 
@@ -81,6 +84,7 @@ module tre_aligner_store (
   logic [31:0] head_start;
   logic        head_closed;
   logic [12:0] head_end;
+  logic        head_eor;     // run ended by ing_eor or a short beat
 
   tre_aligner_run_fifo u_run_fifo (
     .clk         (clk),
@@ -92,13 +96,15 @@ module tre_aligner_store (
     .push_start  (push_start),
     .close       (run_close),
     .close_end   (close_end),
+    .close_eor   (close_eor),
     .pop         (run_pop),
     .count       (run_count),
     .head_ctx    (head_ctx),
     .head_epoch  (head_epoch),
     .head_start  (head_start),
     .head_closed (head_closed),
-    .head_end    (head_end)
+    .head_end    (head_end),
+    .head_eor    (head_eor)
   );
 
   // OUTPUT CREDITS
@@ -199,7 +205,7 @@ module tre_aligner_store (
     read_ctx   <= head_ctx;
     read_epoch <= head_epoch;
     read_beat  <= beat_number;
-    read_eor   <= last;
+    read_eor   <= last && head_eor;
   end
 
   // OUTPUT REGISTER

@@ -16,7 +16,6 @@ module tre_aligner_tb;
     logic [3:0]   epoch;
     logic [26:0]  beat;
     logic         eor;
-    logic         eor_free;   // run cut by a gap at a beat boundary
   } aligned_beat_t;
 
   typedef struct {
@@ -135,8 +134,10 @@ module tre_aligner_tb;
         expect_beat.mask[lane] = 1'b1;
         expect_beat.data[8*lane +: 8] = run_bytes[offset];
       end
-      expect_beat.eor = k == beats - 1;
-      expect_beat.eor_free = cut_by_gap && k == beats - 1 && last_seq[4:0] == 5'd31;
+
+      // A run cut by a gap or a context change has no ing_eor, so none of
+      // its beats carries eor, the flushed residue beat included.
+      expect_beat.eor = !cut_by_gap && k == beats - 1;
       expected.push_back(expect_beat);
     end
     run_bytes.delete();
@@ -191,7 +192,7 @@ module tre_aligner_tb;
       checked_beats++;
       if (got.ctx != want.ctx || got.epoch != want.epoch || got.beat != want.beat || got.mask != want.mask) begin
         fail($sformatf("sideband ctx %0d/%0d epoch %0d/%0d beat %h/%h mask %h/%h", got.ctx, want.ctx, got.epoch, want.epoch, got.beat, want.beat, got.mask, want.mask));
-      end else if (!want.eor_free && got.eor != want.eor) begin
+      end else if (got.eor != want.eor) begin
         fail($sformatf("eor %0d expected %0d on beat %h", got.eor, want.eor, got.beat));
       end else begin
         for (int lane = 0; lane < 32; lane++) begin
@@ -642,6 +643,26 @@ module tre_aligner_tb;
       fail($sformatf("bench counted %0d malformed beats, the cases hold 14", model_malformed - malformed_before));
     end
 
+    // Gap, gap with residue and context change long after the last row left
+    for (int step = 0; step < 3; step++) begin
+      logic [31:0] seq;
+
+      seq = 32'h0000_1000 + 32'(256 * step) + ((step == 1) ? 32'd7 : 32'd0);
+      queue_beat(5'd11, seq, 32, 1'b0);
+      queue_beat(5'd11, seq + 32, 32, 1'b0);
+      while (send_queue.size() > 0) begin
+        @(posedge core_clk);
+      end
+      repeat (30) @(posedge core_clk);
+      if (step == 2) begin
+        queue_beat(5'd12, seq + 64, 32, 1'b1);
+      end else begin
+        queue_beat(5'd11, seq + 128, 32, 1'b1);
+      end
+    end
+    wait_idle("late gap");
+    expect_read(8'h08, 32'(model_malformed), "MALFORMED after late gaps");
+
     // Random streams with every kind of malformed beat mixed in
     malformed_before = model_malformed;
     send_idle_percent = 10;
@@ -713,7 +734,7 @@ module tre_aligner_tb;
       queue_beat(5'd8, 32'h0001_0000 + 32'(32 * beat), 32, beat == OUT_CREDITS + 159);
     end
     repeat (200) @(posedge core_clk);
-    expect_read(8'h04, 32'd127, "FILL_LEVEL when full");
+    expect_read(8'h04, 32'd128, "FILL_LEVEL when full");
     if (send_queue.size() == 0 || send_credits != 0) begin
       fail("ingress did not stop on a full buffer");
     end
@@ -722,6 +743,28 @@ module tre_aligner_tb;
     repeat (4) @(posedge core_clk);
     if (fill_warn) begin
       fail("fill_warn still asserted on an empty buffer");
+    end
+
+    // The tail beat of a run that ends across a row needs a second place, so
+    // the buffer stops at 127 or 128 depending on where the runs fall.
+    for (int beats = 7; beats <= 8; beats++) begin
+      logic [31:0] level;
+      bit          error;
+
+      credit_percent = 0;
+      for (int run = 0; run < 20; run++) begin
+        queue_run(5'd8, 32'h0005_0010 + 32'(4096 * run), 32 * beats);
+      end
+      repeat (200) @(posedge core_clk);
+      csr_access(1'b0, 8'h04, 32'd0, level, error);
+      if (error || (level != 32'd127 && level != 32'd128)) begin
+        fail($sformatf("FILL_LEVEL full with runs of %0d beats read %h error %0d, expected 127 or 128", beats, level, error));
+      end
+      if (send_queue.size() == 0 || send_credits != 0) begin
+        fail("ingress did not stop on a full buffer of runs ending across a row");
+      end
+      credit_percent = 100;
+      wait_idle("fill across rows");
     end
 
     // Run descriptors alone raise the warning at 24 runs held
