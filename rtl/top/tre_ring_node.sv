@@ -87,7 +87,7 @@ module tre_ring_node (
   assign bounce = addressed & busy_q;
   assign pass = in_valid_q & ~addressed;
 
-  // A taken request leaves its slot empty, so a waiting response can use it
+  // Response into the first slot that is neither passed on nor bounced
   assign send_response = response_ready_q & ~pass & ~bounce;
 
   assign response_error = code_q != 2'd0;

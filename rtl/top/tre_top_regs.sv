@@ -129,12 +129,17 @@ module tre_top_regs (
   end
 
   // ACCESS SEQUENCE
+  // Core reset leaves ring_code and ring_rdata alone and lowers ring_ack only
+  // once the request has fallen. A rising acknowledge can already be in the
+  // ring node's synchronizer, and the node samples the response when it
+  // passes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= CHECK;
       dropped_q <= 1'b0;
-      ring_ack <= 1'b0;
-      ring_code <= CODE_OK;
+      if (!req_sync) begin
+        ring_ack <= 1'b0;
+      end
       aligner_csr_valid <= 1'b0;
       lane_csr_valid <= 4'b0000;
       aligner_wait_q <= 1'b0;
@@ -147,8 +152,11 @@ module tre_top_regs (
       end
 
       case (state_q)
+        // An acknowledge still high from before the reset keeps its own code
         CHECK: begin
-          if (req_sync) begin
+          if (ring_ack) begin
+            state_q <= HOLD;
+          end else if (req_sync) begin
             ring_code <= CODE_CORE_RESET;
             ring_ack <= 1'b1;
             state_q <= HOLD;
