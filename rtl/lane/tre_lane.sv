@@ -92,7 +92,10 @@ module tre_lane (
   logic [5:0]       vis_slot;
   logic [31:0]      vis_mask;
   logic             vis_full;
-  logic             vis_probe;
+  logic             reply_valid;
+  logic [2:0]       reply_ctx;
+  logic [5:0]       reply_slot;
+  logic [31:0]      reply_mask;
   logic             fill_valid;
   logic [2:0]       fill_ctx;
   logic [5:0]       fill_slot;
@@ -111,6 +114,20 @@ module tre_lane (
   logic             policy_write;
   logic [2:0]       policy_ctx;
   logic             policy_value;
+  logic [7:0]       frozen;
+  logic             drain_hold;
+  logic             run_valid;
+  logic [2:0]       run_ctx;
+
+  assign frozen = apply_pending ? (8'd1 << apply_ctx) : 8'h0;
+
+  // An open or close that finds its context's drained run in progress takes
+  // no beat into the pipeline until it is applied, so only the beats
+  // already in it can hold a payload bank from the drain. The drain starts
+  // no run of a waiting context, so the hold can only begin with the write.
+  logic drain_wait_q;    // the write found its context's drained run in progress
+
+  assign drain_hold = apply_pending && ((run_valid && (run_ctx == apply_ctx)) || drain_wait_q);
 
   tre_lane_context u_context (
     .clk          (core_clk),
@@ -121,7 +138,10 @@ module tre_lane (
     .vis_slot     (vis_slot),
     .vis_mask     (vis_mask),
     .vis_full     (vis_full),
-    .vis_probe    (vis_probe),
+    .reply_valid  (reply_valid),
+    .reply_ctx    (reply_ctx),
+    .reply_slot   (reply_slot),
+    .reply_mask   (reply_mask),
     .fill_valid   (fill_valid),
     .fill_ctx     (fill_ctx),
     .fill_slot    (fill_slot),
@@ -176,7 +196,7 @@ module tre_lane (
   // WRITE PIPELINE
   logic                probe_request;
   logic [2:0]          probe_ctx;
-  logic                pipe_busy;
+  logic [7:0]          pipe_select;
   logic                spill_room;
   logic                spill_push;
   logic [297:0]        spill_entry;
@@ -230,8 +250,13 @@ module tre_lane (
     .take_offset    (take_head[4:0]),
     .probe_request  (probe_request),
     .probe_ctx      (probe_ctx),
-    .hold           (apply_pending),
-    .busy           (pipe_busy),
+    .reply_valid    (reply_valid),
+    .reply_ctx      (reply_ctx),
+    .reply_slot     (reply_slot),
+    .reply_mask     (reply_mask),
+    .frozen         (frozen),
+    .hold           (drain_hold),
+    .busy           (pipe_select),
     .spill_room     (spill_room),
     .spill_push     (spill_push),
     .spill_entry    (spill_entry),
@@ -253,7 +278,6 @@ module tre_lane (
     .vis_slot       (vis_slot),
     .vis_mask       (vis_mask),
     .vis_full       (vis_full),
-    .vis_probe      (vis_probe),
     .fill_valid     (fill_valid),
     .fill_ctx       (fill_ctx),
     .fill_slot      (fill_slot),
@@ -268,11 +292,6 @@ module tre_lane (
   logic         drain_room;
   logic         drain_push;
   logic [297:0] drain_entry;
-  logic         run_valid;
-  logic [2:0]   run_ctx;
-  logic [7:0]   frozen;
-
-  assign frozen = apply_pending ? (8'd1 << apply_ctx) : 8'h0;
 
   tre_lane_drain u_drain (
     .clk           (core_clk),
@@ -379,8 +398,32 @@ module tre_lane (
   );
 
   // REGISTERS
+  // An open or close waits only for its own context, for the beats that
+  // will still write its state and for its drained run. Beats of the other
+  // contexts go on through the lane.
+  //
+  // The wait for beats is taken from flops, to keep the compare off the
+  // context state. A beat of the context can enter L2 only up to the first
+  // cycle of the wait, so once the write has waited a cycle, a context
+  // with no such beat in the last cycle has none now.
+  logic pipe_busy;
+  logic apply_waited;    // the write waited in the last cycle
+  logic busy_last;       // a beat of the context to store was in L2 to L4 in the last cycle
   logic apply_ready;
 
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_csr) begin
+      apply_waited <= 1'b0;
+      busy_last    <= 1'b0;
+      drain_wait_q <= 1'b0;
+    end else begin
+      apply_waited <= apply_pending;
+      busy_last    <= pipe_select[apply_ctx];
+      drain_wait_q <= drain_hold && !apply_ready;
+    end
+  end
+
+  assign pipe_busy   = !apply_waited || busy_last;
   assign apply_ready = !pipe_busy && !(run_valid && (run_ctx == apply_ctx));
 
   tre_lane_csr u_csr (

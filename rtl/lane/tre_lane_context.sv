@@ -4,13 +4,18 @@ module tre_lane_context (
   input  logic [7:0]       rst_n,          // one copy for each context
   input  logic             scan_en,
 
-  // row made visible to the drain, or head-row refresh
+  // row made visible to the drain
   input  logic             vis_valid,
   input  logic [2:0]       vis_ctx,
   input  logic [5:0]       vis_slot,
   input  logic [31:0]      vis_mask,
   input  logic             vis_full,
-  input  logic             vis_probe,
+
+  // bitmap word of a stale head row
+  input  logic             reply_valid,
+  input  logic [2:0]       reply_ctx,
+  input  logic [5:0]       reply_slot,
+  input  logic [31:0]      reply_mask,
 
   // bitmap word written
   input  logic             fill_valid,
@@ -101,6 +106,8 @@ module tre_lane_context (
     logic        fill_here;
     logic        take_here;
     logic        apply_here;
+    logic        reply_seen;
+    logic        reply_here;
     logic        state_clk;
     logic        next_full;
     logic        next_written;
@@ -118,10 +125,11 @@ module tre_lane_context (
     assign fill_here  = fill_valid && (fill_ctx == c);
     assign take_here  = take_valid && take_select[c];
     assign apply_here = apply_valid && (apply_ctx == c);
+    assign reply_seen = reply_valid && (reply_ctx == c);
 
     tre_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (vis_here || fill_here || take_here || apply_here || recheck_q || !rst_n[c]),
+      .enable      (vis_here || fill_here || take_here || apply_here || reply_seen || recheck_q || !rst_n[c]),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -140,6 +148,11 @@ module tre_lane_context (
     assign after_written = row_valid_q[after_slot];
     assign after_seen    = vis_here && (vis_slot == after_slot);
     assign head_seen     = vis_here && (vis_slot == head_q[10:5]);
+
+    // A reply counts only while its row is the stale head row. One that
+    // arrives after an open or close, or for a head that has moved on, is
+    // dropped.
+    assign reply_here    = reply_seen && stale_q && (reply_slot == head_q[10:5]);
 
     assign clear_bits     = (take_here && take_row) ? head_bit : 64'd0;
     assign summary_next   = (summary_q & ~clear_bits) | ((vis_here && vis_full) ? vis_bit : 64'd0);
@@ -219,14 +232,15 @@ module tre_lane_context (
             recheck_q <= 1'b1;
           end else begin
             present_q <= present_q || (recheck_q && ((head_mask_q & offset_bit) != 32'h0)) ||
-                         (head_seen && ((vis_mask & offset_bit) != 32'h0));
+                         (head_seen && ((vis_mask & offset_bit) != 32'h0)) ||
+                         (reply_here && ((reply_mask & offset_bit) != 32'h0));
             recheck_q <= 1'b0;
           end
-          if (head_seen) begin
-            head_mask_q <= head_mask_q | vis_mask;
-            if (vis_probe) begin
-              stale_q <= 1'b0;
-            end
+          if (head_seen || reply_here) begin
+            head_mask_q <= head_mask_q | (head_seen ? vis_mask : 32'h0) | (reply_here ? reply_mask : 32'h0);
+          end
+          if (reply_here) begin
+            stale_q <= 1'b0;
           end
           if (next_seen) begin
             next_mask_q <= next_mask_q | vis_mask;

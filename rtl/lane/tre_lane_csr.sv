@@ -190,7 +190,7 @@ module tre_lane_csr (
 
   // OPEN AND CLOSE
   // The write is answered only after the new state is in place, which
-  // waits for the write pipeline to empty.
+  // waits for the context's stored beats in flight and its drained run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_pending <= 1'b0;

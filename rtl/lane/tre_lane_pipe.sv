@@ -27,8 +27,13 @@ module tre_lane_pipe (
   // head-row refresh and open/close
   input  logic                 probe_request,
   input  logic [2:0]           probe_ctx,
-  input  logic                 hold,
-  output logic                 busy,
+  output logic                 reply_valid,    // head-row probe reply
+  output logic [2:0]           reply_ctx,
+  output logic [5:0]           reply_slot,
+  output logic [31:0]          reply_mask,
+  input  logic [7:0]           frozen,         // open or close waiting
+  input  logic                 hold,           // open or close waiting for its drained run
+  output logic [7:0]           busy,           // contexts with a beat to store in L2 to L4
 
   // spill
   input  logic                 spill_room,
@@ -56,7 +61,6 @@ module tre_lane_pipe (
   output logic [5:0]           vis_slot,
   output logic [31:0]          vis_mask,
   output logic                 vis_full,
-  output logic                 vis_probe,
   output logic                 fill_valid,
   output logic [2:0]           fill_ctx,
   output logic [5:0]           fill_slot,
@@ -138,7 +142,6 @@ module tre_lane_pipe (
   logic [2:0]   l2_ctx;
   logic [26:0]  l2_number;
   logic         l2_eor;
-  logic         l2_probe;
   logic         l2_store;
   logic         l2_spill;
   logic         l2_stale;
@@ -154,7 +157,6 @@ module tre_lane_pipe (
   logic [31:0]  l3_mask;
   logic [2:0]   l3_ctx;
   logic [7:0]   l3_beat;
-  logic         l3_probe;
   logic         l3_write;      // some byte is kept
   logic         l3_rmw;        // the row may hold bytes, so read it first
   logic         l3_old_any;
@@ -196,6 +198,7 @@ module tre_lane_pipe (
   logic         src_eor;
   logic [31:0]  src_head;
   logic         src_open;
+  logic         src_frozen;
   logic [3:0]   src_epoch_now;
   logic [26:0]  src_distance;
   logic         src_stale;
@@ -204,12 +207,10 @@ module tre_lane_pipe (
   logic [31:0]  src_drop;
   logic [31:0]  src_keep;
   logic         probe_go;
-  logic         probe_pick;
   logic         probe_waiting;
   logic [2:0]   probe_target;
-  logic [26:0]  probe_number;
+  logic [5:0]   probe_slot;
   logic [31:0]  probe_head;
-  logic         load2;
 
   assign src_data   = src_beat[255:0];
   assign src_mask   = src_beat[287:256];
@@ -221,10 +222,12 @@ module tre_lane_pipe (
   always_comb begin
     src_head  = '0;
     src_open  = 1'b0;
+    src_frozen = 1'b0;
     src_epoch_now = '0;
     for (int c = 0; c < 8; c++) begin
       src_head      = src_head | (src_select[c] ? head[c] : 32'h0);
       src_open      = src_open | (src_select[c] && open[c]);
+      src_frozen    = src_frozen | (src_select[c] && frozen[c]);
       src_epoch_now = src_epoch_now | (src_select[c] ? epoch[c] : 4'h0);
     end
   end
@@ -269,7 +272,9 @@ module tre_lane_pipe (
   assign upper_next = (upper_differ[0] && (&next_bit_ok)) ||
                       ((&upper_head) && (upper_number == 21'd0));
 
-  assign src_stale  = !src_open || (src_epoch_now != src_epoch);
+  // Every beat of a context whose open or close waits is old, so it is
+  // dropped as stale at once. Holding it would stop the beats behind it.
+  assign src_stale  = !src_open || src_frozen || (src_epoch_now != src_epoch);
   assign src_behind = src_distance[26];
   assign src_window = lower_borrow ? upper_next : upper_equal;
   assign src_drop   = src_behind ? 32'hFFFF_FFFF :
@@ -289,9 +294,7 @@ module tre_lane_pipe (
   assign take_l2   = take_valid && (take_ctx == l2_ctx) && (take_slot == l2_number[5:0]);
   assign take_l3   = take_valid && (take_ctx == l3_ctx) && (take_slot == l3_beat[5:0]);
 
-  assign probe_go = probe_pick && advance2;
   assign src_take = src_valid && !hold && !probe_go && advance2;
-  assign load2    = probe_go || src_take;
 
   // L1 BITMAP READ
   logic [31:0] bitmap_old;
@@ -311,15 +314,15 @@ module tre_lane_pipe (
 
   always_ff @(posedge clk) begin
     probe_target <= probe_ctx;
-    probe_number <= probe_head[31:5];
+    probe_slot   <= probe_head[10:5];
   end
 
   assign probe_head = head[probe_ctx];
   // The read address does not wait for the stall decision. A read that is
   // not used is repeated, and a held beat keeps its own copy of the word.
-  assign probe_pick   = probe_waiting && probe_request && !probe_busy && !hold;
-  assign read_ctx     = probe_pick ? probe_target : src_ctx;
-  assign read_slot    = probe_pick ? probe_number[5:0] : src_number[5:0];
+  assign probe_go     = probe_waiting && !probe_busy;
+  assign read_ctx     = probe_go ? probe_target : src_ctx;
+  assign read_slot    = probe_go ? probe_slot : src_number[5:0];
 
   // The row-valid bit is looked up with the read. A row retired in the same
   // cycle is behind the head by then, so its bytes are dropped anyway.
@@ -331,11 +334,11 @@ module tre_lane_pipe (
   assign src_rows      = row_valid[src_ctx];
   assign probe_rows    = row_valid[probe_target];
   assign src_written   = src_rows[src_number[5:0]];
-  assign probe_written = probe_rows[probe_number[5:0]];
+  assign probe_written = probe_rows[probe_slot];
 
   tre_lane_bitmap u_bitmap (
     .clk        (clk),
-    .read       (probe_pick || src_valid),
+    .read       (probe_go || src_valid),
     .read_ctx   (read_ctx),
     .read_slot  (read_slot),
     .read_mask  (bitmap_old),
@@ -350,28 +353,27 @@ module tre_lane_pipe (
 
   tre_clock_gate u_l2_gate (
     .clk         (clk),
-    .enable      (load2),
+    .enable      (src_take),
     .test_enable (scan_en),
     .gated_clk   (l2_clk)
   );
 
   always_ff @(posedge l2_clk) begin
     l2_data    <= src_data;
-    l2_mask    <= probe_pick ? 32'h0 : (src_window ? src_keep : src_mask);
-    l2_ctx     <= read_ctx;
-    l2_written <= probe_pick ? probe_written : src_written;
-    l2_number  <= probe_pick ? probe_number : src_number;
+    l2_mask    <= src_window ? src_keep : src_mask;
+    l2_ctx     <= src_ctx;
+    l2_written <= src_written;
+    l2_number  <= src_number;
     l2_eor     <= src_eor;
-    l2_probe   <= probe_pick;
-    l2_store   <= probe_pick || (!src_stale && src_window);
-    l2_spill   <= !probe_pick && !src_stale && !src_behind && !src_window;
-    l2_stale   <= !probe_pick && src_stale;
-    l2_dropped <= (probe_pick || src_stale || (!src_behind && !src_window)) ? 32'h0 : (src_mask & src_drop);
+    l2_store   <= !src_stale && src_window;
+    l2_spill   <= !src_stale && !src_behind && !src_window;
+    l2_stale   <= src_stale;
+    l2_dropped <= (src_stale || (!src_behind && !src_window)) ? 32'h0 : (src_mask & src_drop);
   end
 
   always_ff @(posedge clk) begin
-    if (load2) begin
-      l2_drop <= probe_pick ? 32'h0 : (src_drop | (take_src ? take_drop : 32'h0));
+    if (src_take) begin
+      l2_drop <= src_drop | (take_src ? take_drop : 32'h0);
     end else begin
       l2_drop <= l2_drop | (take_l2 ? take_drop : 32'h0);
     end
@@ -412,15 +414,15 @@ module tre_lane_pipe (
   // The L3 beat writes its row at the end of this cycle, so a beat on the
   // same row is sent as a read-modify-write. The type uses the head seen at
   // L1, which can only ask for more reads than needed.
-  assign l2_same_row = l3_valid && !l3_probe && (l3_ctx == l2_ctx) && (l3_beat[5:0] == l2_number[5:0]);
+  assign l2_same_row = l3_valid && (l3_ctx == l2_ctx) && (l3_beat[5:0] == l2_number[5:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l2_valid <= 1'b0;
       l2_fresh <= 1'b0;
     end else if (advance2) begin
-      l2_valid <= load2;
-      l2_fresh <= load2;
+      l2_valid <= src_take;
+      l2_fresh <= src_take;
     end else begin
       l2_fresh <= 1'b0;
     end
@@ -435,10 +437,10 @@ module tre_lane_pipe (
   // The next bitmap write to bypass comes from the beat in L3 now
   logic l3_row_read;
 
-  assign l3_row_read = l3_valid && !l3_probe && (l3_ctx == read_ctx) && (l3_beat[5:0] == read_slot);
+  assign l3_row_read = l3_valid && (l3_ctx == src_ctx) && (l3_beat[5:0] == src_number[5:0]);
 
   always_ff @(posedge clk) begin
-    l2_last_hit <= load2 ? l3_row_read : l2_same_row;
+    l2_last_hit <= src_take ? l3_row_read : l2_same_row;
   end
 
   // L3 FILL
@@ -473,13 +475,11 @@ module tre_lane_pipe (
   // A beat that would start on the bank the drain waited for in the last
   // cycle holds for one cycle instead. Without it, read-modify-writes that
   // follow each other on one bank keep the drain off it for good.
-  assign l3_yield = drain_wait && (drain_bank == l3_bank) && !l3_probe;
+  assign l3_yield = drain_wait && (drain_bank == l3_bank);
 
   always_comb begin
     if (!l3_valid) begin
       advance3 = 1'b1;
-    end else if (l3_probe) begin
-      advance3 = !l4_valid;
     end else if (!l3_write) begin
       advance3 = 1'b1;
     end else if (l3_yield) begin
@@ -514,10 +514,9 @@ module tre_lane_pipe (
     l3_ctx     <= l2_ctx;
     l3_beat    <= l2_number[7:0];
     l3_half    <= 4'd1 << l2_number[1:0];
-    l3_probe   <= l2_probe;
-    l3_write   <= !l2_probe && (l2_mask != 32'h0);
+    l3_write   <= (l2_mask != 32'h0);
     l3_rmw     <= ((l2_old & ~l2_drop) != 32'h0) || l2_same_row;
-    l3_old_any <= !l2_probe && ((l2_old != 32'h0) || l2_same_row);
+    l3_old_any <= (l2_old != 32'h0) || l2_same_row;
     l3_last_hit <= l2_same_row;
     keep_first <= !policy[l2_ctx];
   end
@@ -534,17 +533,9 @@ module tre_lane_pipe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l3_valid   <= 1'b0;
-      probe_busy <= 1'b0;
-    end else begin
-      if (advance3) begin
-        l3_valid <= l2_valid && l2_store;
-      end
-      if (probe_go) begin
-        probe_busy <= 1'b1;
-      end else if (l3_act && l3_probe) begin
-        probe_busy <= 1'b0;
-      end
+      l3_valid <= 1'b0;
+    end else if (advance3) begin
+      l3_valid <= l2_valid && l2_store;
     end
   end
 
@@ -747,22 +738,69 @@ module tre_lane_pipe (
     vis_valid = 1'b0;
     vis_ctx   = l3_ctx;
     vis_slot  = l3_beat[5:0];
-    vis_mask  = l3_probe ? l3_old_now : l3_merged;
-    vis_full  = !l3_probe && l3_full;
-    vis_probe = l3_probe;
+    vis_mask  = l3_merged;
+    vis_full  = l3_full;
     if (l4_valid_state) begin
       vis_valid = 1'b1;
       vis_ctx   = l4_ctx;
       vis_slot  = l4_slot;
       vis_mask  = l4_merged;
       vis_full  = l4_full;
-      vis_probe = 1'b0;
-    end else if (l3_act && (l3_probe || (l3_direct && l3_kept))) begin
+    end else if (l3_direct && l3_kept) begin
       vis_valid = 1'b1;
     end
   end
 
-  assign busy = l2_valid || l3_valid || l4_valid;
+  // Spill and stale beats at L2 write no context state, so they leave busy
+  // clear and never keep an open or close waiting.
+  for (genvar c = 0; c < 8; c++) begin : g_busy
+    assign busy[c] = (l2_valid && l2_store && (l2_ctx == 3'(c))) ||
+                     (l3_valid && (l3_ctx == 3'(c))) ||
+                     (l4_valid_state && (l4_ctx == 3'(c)));
+  end
+
+  // HEAD-ROW PROBE
+  // The probe reads the bitmap in place of the L1 beat and replies to its
+  // context two cycles later, beside the stages, so a spill beat held at L2
+  // never holds it up. The word needs no bypass, because every write to
+  // the row since the head moved there reaches the context on its own.
+  //
+  // The next probe starts from flops only and waits for the cycle after the
+  // reply, until the stale bit that the reply cleared has reached
+  // probe_waiting. A probe of a context that is no longer stale is still
+  // possible, and the context drops its reply.
+  logic       probe_read;      // the probe's word arrives
+  logic       reply_settle;    // a reply in the last cycle
+  logic [2:0] probe_read_ctx;
+  logic [5:0] probe_read_slot;
+  logic       probe_read_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_read   <= 1'b0;
+      reply_valid  <= 1'b0;
+      reply_settle <= 1'b0;
+    end else begin
+      probe_read   <= probe_go;
+      reply_valid  <= probe_read;
+      reply_settle <= reply_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_go) begin
+      probe_read_ctx     <= probe_target;
+      probe_read_slot    <= probe_slot;
+      probe_read_written <= probe_written;
+    end
+    if (probe_read) begin
+      reply_ctx  <= probe_read_ctx;
+      reply_slot <= probe_read_slot;
+      reply_mask <= probe_read_written ? bitmap_old : 32'h0;
+    end
+  end
+
+  assign probe_busy = probe_read || reply_valid || reply_settle;
 
   // COUNTER EVENTS
   logic [31:0] l3_dropped;
@@ -777,7 +815,7 @@ module tre_lane_pipe (
     end else begin
       stale_pulse   <= l2_leave && l2_stale;
       spill_pulse   <= spill_push;
-      l3_dropped    <= (l3_act && !l3_probe) ? (l3_mask & l3_drop) : 32'h0;
+      l3_dropped    <= l3_act ? (l3_mask & l3_drop) : 32'h0;
       behind_first  <= l2_leave ? popcount32(l2_dropped) : 6'd0;
       behind_second <= popcount32(l3_dropped);
     end

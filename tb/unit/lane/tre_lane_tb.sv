@@ -410,25 +410,21 @@ module tre_lane_tb;
     end
   end
 
-  // BEATS TAKEN WHILE AN OPEN WAITS
+  // BEATS TAKEN AROUND AN OPEN
   // A credit returns in the cycle after the lane takes a beat from its input
   // buffer. The lane registers a request and decodes it a cycle later, so
-  // the beats taken in the two cycles after the write are not counted.
+  // a beat taken in the two cycles after the write is never held, and its
+  // credit is not counted.
   bit open_watch = 1'b0;
   int open_seen = -1;              // cycle in which the watched write was sampled
-  int open_credits = 0;
-  int open_credit_first = -1;
+  int open_credits [$];            // cycles of the credits returned since then
 
   always @(posedge clk) begin
     if (open_watch && csr_valid && csr_write) begin
-      open_seen         = cycle;
-      open_credits      = 0;
-      open_credit_first = -1;
-    end else if (open_seen >= 0 && csr_ack) begin
-      open_seen = -1;
-    end else if (open_seen >= 0 && in_credit && cycle - open_seen >= 3) begin
-      open_credits++;
-      if (open_credit_first < 0) open_credit_first = cycle - open_seen;
+      open_seen = cycle;
+      open_credits.delete();
+    end else if (open_watch && open_seen >= 0 && in_credit) begin
+      open_credits.push_back(cycle);
     end
   end
 
@@ -1033,7 +1029,7 @@ module tre_lane_tb;
     // at the same head, either while they stay stopped or as they resume,
     // and with or without read-modify-writes of context 3 in flight. The
     // beats of context 3 still queued at the write must stay out of the
-    // pipeline until the write is answered.
+    // pipeline until the run's last beat has been offered.
     open_ctx(3, 32'h0B00_0000, 1'b0);
     for (int granted = 0; granted < 6; granted++) begin
       for (int pause = 0; pause < 2; pause++) begin
@@ -1047,6 +1043,9 @@ module tre_lane_tb;
           int          waited;
           int          run_end;
           int          ack_cycle;
+          int          taken;
+          int          taken_first;
+          int          before_answer;
           string       grants_text;
           string       traffic_text;
 
@@ -1102,11 +1101,24 @@ module tre_lane_tb;
           open_watch   = 1'b0;
           settle();
 
+          // The drain takes the run's last beat in the cycle before its
+          // offer, so the credits of the wait end with the offer's cycle.
+          taken         = 0;
+          taken_first   = -1;
+          before_answer = 0;
+          foreach (open_credits[i]) begin
+            if (open_credits[i] - open_seen >= 3 && open_credits[i] <= last_offer_cycle) begin
+              taken++;
+              if (taken_first < 0) taken_first = open_credits[i] - open_seen;
+            end
+            if (open_credits[i] - open_seen >= 3 && open_credits[i] < ack_cycle) before_answer++;
+          end
+
           run_end = last_offer_cycle - resume_grant_cycle;
           grants_text  = pause ? "stopped for 40 cycles" : "resumed at once";
           traffic_text = busy ? "read-modify-writes in flight" : "no other beats";
-          $display("re-open: %0d of 10 beats granted, %0d offered, grants %s, %s: last beat offered %0d cycles after the first grant, OPEN answered %0d cycles after it, %0d beats taken while it waited",
-                   granted, offered, grants_text, traffic_text, run_end, ack_cycle - last_offer_cycle, open_credits);
+          $display("re-open: %0d of 10 beats granted, %0d offered, grants %s, %s: last beat offered %0d cycles after the first grant, OPEN answered %0d cycles after it, %0d beats taken while it waited for the run, %0d before the answer",
+                   granted, offered, grants_text, traffic_text, run_end, ack_cycle - last_offer_cycle, taken, before_answer);
           if (drain_requests - requests != 10 || drain_lasts - lasts != 1 || last_offer_index - requests != 10) begin
             fail($sformatf("re-open: run of %0d offers with %0d flagged last, the last flag on offer %0d, expected 10, 1 and 10",
                            drain_requests - requests, drain_lasts - lasts, last_offer_index - requests));
@@ -1119,10 +1131,10 @@ module tre_lane_tb;
             fail($sformatf("re-open: last beat offered %0d cycles after the first grant with %0d beats unoffered, limit %0d",
                            run_end, left, left + 7));
           end
-          if (open_credits > reopen_taken_most) reopen_taken_most = open_credits;
-          if (open_credits > 0) begin
-            fail($sformatf("re-open: %0d beats taken into the pipeline while the OPEN waited, the first credit %0d cycles after the write",
-                           open_credits, open_credit_first));
+          if (taken > reopen_taken_most) reopen_taken_most = taken;
+          if (taken > 0) begin
+            fail($sformatf("re-open: %0d beats taken into the pipeline while the OPEN waited for the run, the first credit %0d cycles after the write and the last offer %0d",
+                           taken, taken_first, last_offer_cycle - open_seen));
           end
           if (expect_head[2] != head + 10 * 32) begin
             fail($sformatf("re-open: old flow drained up to %h, expected %h", expect_head[2], head + 10 * 32));
@@ -1198,6 +1210,66 @@ module tre_lane_tb;
       check_drained(5, head_first + 5 * 32, "bank wait, first partial context");
       check_drained(6, head_second + 5 * 32, "bank wait, second partial context");
       check_counters("bank wait");
+    end
+
+    // OPEN AND CLOSE OF AN IDLE CONTEXT
+    // Context 7 has no beat and no run when it is opened and then closed,
+    // while context 0 sends full beats back to back. The lane must go on
+    // taking a beat of context 0 in every cycle from the write until the
+    // cycle after its answer.
+    begin : idle_case
+      logic [31:0] stream_head;
+      logic [31:0] unused;
+      bit          error;
+      int          ack_cycle;
+      int          credit_count;
+      int          missed_first;
+      string       write_name;
+
+      csr_write_ok(8'h60 + 8'(4 * 7), 32'h0);
+      overwrite[7] = 1'b0;
+      for (int close = 0; close < 2; close++) begin
+        write_name  = close ? "CLOSE" : "OPEN";
+        stream_head = expect_head[0];
+        send_range(0, stream_head, 40 * 32, 0);
+        repeat (16) @(negedge clk);
+
+        open_watch = 1'b1;
+        epoch[7]++;
+        if (close) begin
+          csr(1'b1, 8'h80 + 8'(4 * 7), 32'h0, unused, error);
+        end else begin
+          old_open[7]    = 1'b0;
+          expect_head[7] = 32'h0D00_0000;
+          csr(1'b1, 8'h40 + 8'(4 * 7), 32'h0D00_0000, unused, error);
+        end
+        if (error) fail($sformatf("idle context: write of %s failed", write_name));
+        ack_cycle = cycle;
+        repeat (3) @(negedge clk);
+        open_watch = 1'b0;
+        if (send_queue.size() == 0) fail($sformatf("idle context: context 0 ran out of beats around the %s", write_name));
+
+        credit_count = 0;
+        missed_first = -1;
+        for (int c = open_seen + 1; c <= ack_cycle + 2; c++) begin
+          if (c inside {open_credits}) begin
+            credit_count++;
+          end else if (missed_first < 0) begin
+            missed_first = c - open_seen;
+          end
+        end
+        $display("idle context: %s answered %0d cycles after the write, %0d credits in the %0d cycles up to two after the answer",
+                 write_name, ack_cycle - open_seen, credit_count, ack_cycle + 2 - open_seen);
+        if (missed_first >= 0) begin
+          fail($sformatf("idle context: %s of context 7 stopped beats of context 0, no credit %0d cycles after the write, answer after %0d",
+                         write_name, missed_first, ack_cycle - open_seen));
+        end
+        settle();
+        check_drained(0, stream_head + 40 * 32, "idle context");
+      end
+      csr_read(8'h60 + 8'(4 * 7), value);
+      if (value != 32'h0) fail($sformatf("CTRL[7] after the idle close reads %h", value));
+      check_counters("idle context");
     end
 
     if (spill_expect.size() != 0) fail("expected spill beats did not leave");
