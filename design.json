@@ -52,7 +52,12 @@
       "+test=duplicate",
       "+test=reopen",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=spill_stall",
+      "+test=apply_rate",
+      "+test=run_end_eor",
+      "+test=fill_full",
+      "+test=reset_answer"
     ]
   },
   "spec": "doc/interface.rst",

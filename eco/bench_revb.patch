@@ -43,7 +43,7 @@
    endfunction
  
    // Aligned beat as the lane receives it, tested against both bounds of the
-@@ -712,6 +741,109 @@
+@@ -713,6 +742,109 @@
      end
    endfunction
  
@@ -153,7 +153,7 @@
    // CORE SIDE DRIVER AND MONITORS
  
    ing_item_t ing_queue[$];
-@@ -869,11 +1001,23 @@
+@@ -870,11 +1002,23 @@
      if (egr_valid || spl_valid || (ing_valid && ing_ready)) begin
        last_activity_cycle = cycle;
      end
@@ -177,7 +177,7 @@
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -1746,8 +1890,9 @@
+@@ -1747,8 +1891,9 @@
      latency = probe_latency;
      probe_ctx = -1;
      $display("gaps: lane 2 beat behind 6 partial beats of draining lane 1 left after %0d cycles", latency);
@@ -189,7 +189,7 @@
      end
      quiesce();
  
-@@ -3249,6 +3394,583 @@
+@@ -3541,6 +3686,583 @@
      check_registers('1);
    endtask
  
@@ -773,7 +773,7 @@
    // MAIN
  
    initial begin : clocks
-@@ -3337,6 +4059,9 @@
+@@ -3629,6 +4351,9 @@
      probe_latency = 0;
      max_latency = 0;
      log_ctx = -1;
@@ -783,10 +783,10 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3365,6 +4090,9 @@
-       "reopen_queued": test_reopen_queued();
-       "resets":      test_resets();
-       "registers":   test_registers();
+@@ -3662,6 +4387,9 @@
+       "run_end_eor": test_run_end_eor();
+       "fill_full":   test_fill_full();
+       "reset_answer": test_reset_answer();
 +      "grant_hold":    test_grant_hold();
 +      "mismatch_flag": test_mismatch_flag();
 +      "revb_resets":   test_revb_resets();

@@ -3,7 +3,7 @@
 SIM_DIR       ?= $(BUILD)/sim
 SIM_PERIOD_NS := 0.941
 SIM_RUNS      := workload one_context gaps overlap window malformed stalls latency duplicate reopen reopen_drain \
-                 reopen_queued resets registers
+                 reopen_queued resets registers spill_stall apply_rate run_end_eor fill_full reset_answer
 SIM_TB        := tb/tre_tb_pkg.sv tb/tre_tb.sv
 SIM_DESIGN    ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/macros/*.sv)) \
                  $(sort $(wildcard rtl/aligner/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \

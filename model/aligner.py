@@ -25,8 +25,9 @@ class Aligner:
 
     Complete aligned beats leave as soon as their last byte arrives. A run
     that ends on a sequence gap or a context change flushes its partial
-    aligned beat with ``eor`` set. When that run ended on a beat boundary
-    there is nothing left to flush, so no beat of it carries ``eor``.
+    aligned beat without ``eor``, so no beat of such a run carries it. Only
+    a run ended by ``ing_eor`` or a short beat sets ``eor`` on its last
+    aligned beat.
     """
 
     def __init__(self):
@@ -58,7 +59,7 @@ class Aligner:
         # run boundary checks
         if self.in_run and (ctx != self.run_ctx or seq != self.run_next):
             malformed = True
-            aligned += self._end_run()
+            aligned += self._end_run(False)
         if count < BEAT_BYTES and not eor:
             malformed = True
             eor = True
@@ -86,7 +87,7 @@ class Aligner:
 
         self.run_next = (seq + count) % SEQ_MODULUS
         if eor:
-            aligned += self._end_run()
+            aligned += self._end_run(True)
         return aligned
 
     def _flush(self, eor):
@@ -94,8 +95,8 @@ class Aligner:
         self.residue = None
         return AlignedBeat(self.run_ctx, self.run_epoch, beat, mask, bytes(data), eor)
 
-    def _end_run(self):
+    def _end_run(self, eor):
         self.in_run = False
         if self.residue is None:
             return []
-        return [self._flush(True)]
+        return [self._flush(eor)]

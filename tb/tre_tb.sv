@@ -423,7 +423,8 @@ module tre_tb;
     malformed = 1'b0;
     if (run_active && (beat.ctx != run_ctx || beat.seq != run_next)) begin
       malformed = 1'b1;
-      flush_piece(1'b1, stamp);
+      // a run cut by a gap or another context carries no eor
+      flush_piece(1'b0, stamp);
       run_active = 1'b0;
     end
     if (!run_active) begin
@@ -3227,6 +3228,297 @@ module tre_tb;
     check_registers('1);
   endtask
 
+  // A partial head row behind full rows, then spill beats of the same lane
+  // that stop at the held spill port. The partial row must still leave.
+  task automatic stalled_partial(int ctx, int spill_ctx, int rows, int egress_percent);
+    bit [31:0] head;
+    bit [31:0] far;
+    int        limit;
+
+    open_ctx(ctx, random_head(1'b1));
+    head = gen_seq[ctx];
+    if (egress_percent == 0) begin
+      egr_mode = 1;
+    end else begin
+      egr_mode = 2;
+      egr_percent = egress_percent;
+    end
+    push_run(ctx, head, 32 * rows + 13, ctx_salt[ctx]);
+    gen_seq[ctx] = head + 32'(32 * rows + 13);
+    wait_ingress_sent();
+    if (egress_percent == 0) begin
+      wait_core(100);
+    end
+
+    spl_mode = 1;
+    far = {gen_seq[spill_ctx][31:5] + 27'h8000, 5'd0};
+    for (int i = 0; i < 5; i++) begin
+      push_run(spill_ctx, far + 32'(128 * i), 128, ctx_salt[spill_ctx]);
+    end
+    wait_ingress_sent();
+    if (egress_percent == 0) begin
+      wait_core(400);
+      egr_mode = 0;
+    end
+
+    limit = (egress_percent == 0) ? 200 : 1500;
+    wait_delivered(ctx, gen_seq[ctx], limit,
+                   $sformatf("13-byte head row behind %0d rows, spill beats of ctx %0d held, egress ready %0d%%", rows,
+                             spill_ctx, (egress_percent == 0) ? 100 : egress_percent));
+    $display("spill_stall: ctx %0d head at %08h, %0d rows and 13 bytes sent, spill beats of ctx %0d held", ctx,
+             ctx_head[ctx], rows, spill_ctx);
+    quiesce();
+  endtask
+
+  // Spill held off never stops egress of a partial head row
+  task automatic test_spill_stall();
+    bench_reset();
+    open_ctx(5, random_head(1'b1));
+    stalled_partial(1, 1, 16, 0);
+    stalled_partial(1, 1, 12, 0);
+    stalled_partial(1, 5, 16, 0);
+    stalled_partial(1, 5, 12, 0);
+    stalled_partial(1, 1, 20, 10);
+    check_registers(32'h0000_0022);
+  endtask
+
+  int apply_writes;               // OPEN and CLOSE writes while the rate is measured
+
+  // One beat in and one out in every cycle, checked in windows of 200 cycles
+  // so that egress never lags by a whole window before a loss is seen
+  task automatic measure_rate(int windows, string what);
+    longint egress_beats;
+    longint egress_bytes;
+    longint ingress_beats;
+    for (int w = 0; w < windows; w++) begin
+      measure(200, egress_beats, egress_bytes, ingress_beats);
+      if (egress_beats < 200 || ingress_beats < 200) begin
+        fail($sformatf("%s: %0d egress and %0d ingress beats in 200 cycles after %0d OPEN and CLOSE writes to idle contexts, expected one per cycle",
+                       what, egress_beats, ingress_beats, apply_writes));
+      end
+    end
+  endtask
+
+  // Full beats at one per cycle while idle contexts are opened and closed
+  task automatic test_apply_rate();
+    longint    start;
+    int        total;
+    int        n;
+    int        ctx;
+    bit        measuring;
+    bit [31:0] value;
+
+    bench_reset();
+
+    // one context of lane 0, the other seven of the lane opened and closed
+    open_ctx(0, random_head(1'b1));
+    @(negedge core_clk);
+    start = ing_accepted;
+    total = 0;
+    while (total < 3600) begin
+      n = $urandom_range(16, 1);
+      push_next(0, n);
+      total += n;
+    end
+    wait_accepted(start + 200);
+    apply_writes = 0;
+    measuring = 1'b1;
+    fork
+      begin
+        measure_rate(15, "one context of lane 0");
+        measuring = 1'b0;
+      end
+      for (int k = 0; measuring; k++) begin
+        ctx = 4 + 4 * (k % 7);
+        open_ctx(ctx, random_head(1'b1));
+        close_ctx(ctx);
+        apply_writes += 2;
+      end
+    join
+    $display("apply_rate: one beat in and out per cycle for 3000 cycles of ctx 0, %0d OPEN and CLOSE writes in lane 0",
+             apply_writes);
+    quiesce();
+
+    // 28 contexts of every lane, the other four opened and closed among reads
+    for (int c = 1; c < 28; c++) begin
+      open_ctx(c, random_head(1'b1));
+    end
+    @(negedge core_clk);
+    start = ing_accepted;
+    ctx = 0;
+    total = 0;
+    while (total < 3600) begin
+      n = $urandom_range(6, 1);
+      push_next(ctx, n);
+      total += n;
+      ctx = (ctx + 1) % 28;
+    end
+    wait_accepted(start + 200);
+    apply_writes = 0;
+    measuring = 1'b1;
+    fork
+      begin
+        measure_rate(15, "28 contexts");
+        measuring = 1'b0;
+      end
+      for (int k = 0; measuring; k++) begin
+        ctx = 28 + k % 4;
+        open_ctx(ctx, random_head(1'b1));
+        reg_read(lane_addr(k % 4, LANE_SPILL_BEATS), value);
+        close_ctx(ctx);
+        reg_read(ADDR_EGRESS_BEATS, value);
+        apply_writes += 2;
+      end
+    join
+    $display("apply_rate: one beat in and out per cycle for 3000 cycles of 28 contexts, %0d OPEN and CLOSE writes",
+             apply_writes);
+    quiesce();
+    check_registers('1);
+  endtask
+
+  // Runs beyond the window of ctx 2 cut by a gap or by a beat of another
+  // context, with the ingress buffer held or empty. The model gives the cut
+  // run's last aligned beat no eor, which the spill check compares.
+  task automatic test_run_end_eor();
+    bit [31:0] base;
+    bit [31:0] start;
+    string     cause;
+    string     buffer;
+
+    bench_reset();
+    open_ctx(2, 32'h0000_0000);
+    open_ctx(3, 32'h0000_0000);
+    open_ctx(6, 32'h0000_0000);
+    for (int held = 1; held >= 0; held--) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        for (int cut = 0; cut < 3; cut++) begin
+          base = 32'h0010_0000 + 32'(held * 'h8_0000 + offset * 'h4_0000 + cut * 'h1_0000);
+          start = base + (offset == 0 ? 32'h0 : 32'hC);
+          if (held == 1) begin
+            spl_mode = 1;
+            push_run(3, base + 32'h0100_0000, 40 * 32, ctx_salt[3]);
+          end
+          push_beat(2, start, 32, 1'b0, ctx_salt[2]);
+          push_beat(2, start + 32, 32, 1'b0, ctx_salt[2]);
+          case (cut)
+            0: push_beat(2, base + 32'h1000, 32, 1'b1, ctx_salt[2]);
+            1: push_beat(3, base + 32'h0200_0000, 32, 1'b1, ctx_salt[3]);
+            default: push_beat(6, base + 32'h0200_0000, 32, 1'b1, ctx_salt[6]);
+          endcase
+          wait_ingress_sent();
+          wait_core(50);
+          spl_mode = 0;
+          wait_outputs_idle(40, 2000, "run cut on spill");
+          cause = (cut == 0) ? "a gap" : (cut == 1) ? "ctx 3" : "ctx 6";
+          buffer = (held == 1) ? "held" : "empty";
+          $display("run_end_eor: run from %08h cut by %s, ingress buffer %s", start, cause, buffer);
+        end
+      end
+    end
+    quiesce();
+    check_registers(32'h0000_004C);
+  endtask
+
+  // The ingress buffer takes 128 beats before ing_ready falls
+  task automatic test_fill_full();
+    bit [31:0] far;
+    bit [31:0] level;
+    longint    accepted;
+    int        beats;
+    int        n;
+    bit        refused;
+
+    bench_reset();
+    open_ctx(0, 32'h0000_0000);
+    spl_mode = 1;
+    far = 32'h0010_0000;
+
+    // one beat at a time, in runs of 8 that cross no row
+    refused = 1'b0;
+    beats = 0;
+    while (!refused && beats < 240) begin
+      accepted = ing_accepted;
+      push_beat(0, far + 32'(32 * beats), 32, beats % 8 == 7, ctx_salt[0]);
+      beats++;
+      n = 0;
+      while (ing_accepted == accepted && n < 40) begin
+        @(negedge core_clk);
+        n++;
+      end
+      if (ing_accepted == accepted) begin
+        refused = 1'b1;
+      end else begin
+        wait_core(4);
+        reg_read(ADDR_FILL_LEVEL, level);
+        if (level > 128) begin
+          fail($sformatf("FILL_LEVEL reads %0d, above the 128 beats of the buffer", level));
+        end
+      end
+    end
+    if (!refused) begin
+      fail("bench: ing_ready never fell with spl_ready low");
+    end
+    wait_core(20);
+    reg_read(ADDR_FILL_LEVEL, level);
+    $display("fill_full: ing_ready fell at beat %0d with FILL_LEVEL %0d", beats, level);
+    if (level != 128) begin
+      fail($sformatf("ing_ready fell with FILL_LEVEL %0d, expected 128", level));
+    end
+
+    // the run in progress ends with eor
+    while (beats % 8 != 0) begin
+      push_beat(0, far + 32'(32 * beats), 32, beats % 8 == 7, ctx_salt[0]);
+      beats++;
+    end
+    spl_mode = 0;
+    quiesce();
+    check_registers(32'h0000_0001);
+  endtask
+
+  // Refused accesses cut by core reset, over a sweep of reset times
+  task automatic test_reset_answer();
+    longint    sample_edge;
+    int        tag;
+    bit        write;
+    bit [15:0] addr;
+    string     what;
+    bit [63:0] flit;
+    real       delay;
+    int        counts[4];
+
+    bench_reset();
+    for (int i = 0; i < 4; i++) begin
+      counts[i] = 0;
+    end
+    for (int i = 0; i < 123; i++) begin
+      delay = 10.0 + 0.5 * real'(i / 3);
+      write = (i % 3 != 1);
+      addr = (i % 3 == 0) ? 16'h2400 : (i % 3 == 1) ? 16'h0004 : ADDR_ID;
+      what = (i % 3 == 0) ? "write of 2400, no register" : (i % 3 == 1) ? "read of 0004, no register" : "write of ID";
+      reg_write(ADDR_FILL_THRESHOLD, 32'd77);
+      tag = claim_tag();
+      send_raw(tag, write, addr, write ? 32'h0000_0055 : 32'h0, sample_edge);
+      #(delay);
+      core_rst_n = 1'b0;
+      wait_response(tag);
+      tag_wait[tag] = 1'b0;
+      check_response(tag, write, addr);
+      flit = resp_flit[tag];
+      wait_core(40);
+      core_rst_n = 1'b1;
+      wait_core(12);
+      if (!flit[61] || (flit[31:0] != ERR_NO_REGISTER && flit[31:0] != ERR_CORE_RESET)) begin
+        fail($sformatf("%s cut by core reset %.1f ns after the node took it answered with %016h, expected NO_REGISTER or CORE_RESET",
+                       what, delay, flit));
+      end
+      counts[flit[61] ? int'(flit[1:0]) : 0]++;
+    end
+    $display("reset_answer: %0d NO_REGISTER and %0d CORE_RESET of 123 accesses cut by core reset",
+             counts[ERR_NO_REGISTER], counts[ERR_CORE_RESET]);
+    expect_reg(ADDR_FILL_THRESHOLD, FILL_THRESHOLD_RESET, "FILL_THRESHOLD after core reset");
+    check_registers('1);
+  endtask
+
   // MAIN
 
   initial begin : clocks
@@ -3343,6 +3635,11 @@ module tre_tb;
       "reopen_queued": test_reopen_queued();
       "resets":      test_resets();
       "registers":   test_registers();
+      "spill_stall": test_spill_stall();
+      "apply_rate":  test_apply_rate();
+      "run_end_eor": test_run_end_eor();
+      "fill_full":   test_fill_full();
+      "reset_answer": test_reset_answer();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

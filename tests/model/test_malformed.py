@@ -44,7 +44,7 @@ def test_sequence_gap_starts_new_run(held):
 
     assert held.read(MALFORMED) == (0, 1)
     spilled = [(beat.seq, beat.count, beat.eor) for beat in held.spill]
-    assert spilled == [(0x910, 16, False), (0x920, 16, True), (0xA00, 32, True)]
+    assert spilled == [(0x910, 16, False), (0x920, 16, False), (0xA00, 32, True)]
 
 
 def test_context_change_starts_new_run(held):
@@ -56,6 +56,24 @@ def test_context_change_starts_new_run(held):
     assert held.read(MALFORMED) == (0, 1)
     assert held.lane_register(0, 0xC0) == 1
     assert held.lane_register(1, 0xC0) == 1
+
+
+def test_context_change_flushes_without_eor(held):
+    held.open(0, 0)
+    held.open(1, 0)
+    held.ingress(pattern(0x90C, 32), 0, 0x90C, 32)
+    held.ingress(pattern(0xA00, 32), 1, 0xA00, 32, eor=True)
+
+    spilled = [(beat.ctx, beat.seq, beat.count, beat.eor) for beat in held.spill]
+    assert spilled == [(0, 0x90C, 20, False), (0, 0x920, 12, False), (1, 0xA00, 32, True)]
+
+
+def test_short_beat_keeps_eor_on_spill(held):
+    held.open(0, 0)
+    held.ingress(pattern(0x900, 32), 0, 0x900, 32)
+    held.ingress(pattern(0x920, 12), 0, 0x920, 12)
+
+    assert [(beat.seq, beat.count, beat.eor) for beat in held.spill] == [(0x900, 32, False), (0x920, 12, True)]
 
 
 def test_gap_without_residue_leaves_no_eor(held):
