@@ -57,18 +57,19 @@ foreach region [$block getRegions] {
 # PORT BUFFERS
 # Every port gets a buffer of its own. The lane's register request and
 # beat inputs met logic directly (32 ports in its first sign-off run).
+# Case analysis holds scan_en and test_mode constant here, and both
+# buffer_ports and repair leave a constant net alone: scan_en stayed one
+# net on every scan flop, and with shift timed through the clock gates it
+# met logic with no buffer (aligner-24). They are freed for the buffers
+# and the repair and held again after them.
+set test_controls [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_controls
 buffer_ports
 
 # DESIGN REPAIR
 # Long nets are buffered before the spares go in, so that the groups also
 # cover the buffers in the channels
 estimate_parasitics -placement
-
-# Case analysis holds scan_en and test_mode constant, and repair leaves a
-# constant net alone, so scan_en stayed one net on every scan flop. They
-# are freed for this repair and held again after it.
-set test_controls [get_ports -quiet {scan_en test_mode}]
-unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 
@@ -89,9 +90,9 @@ if {[info exists split_ties] && $split_ties} {
 }
 global_connect
 
-# The spare flops' scan enables join the scan_en port net, which reached a
-# slew of 1.4 ns on the aligner's routed database, so that net is repaired
-# once more
+# The spare flops' scan enables join the scan enable net behind the port
+# buffer, which reached a slew of 1.4 ns on the aligner's routed database
+# when they were added to it unrepaired, so that net is repaired once more
 estimate_parasitics -placement
 unset_case_analysis $test_controls
 repair_design

@@ -171,7 +171,15 @@ proc insert_spare_groups {reach fraction clocks anchors} {
   }
   set copies [expr {int(ceil($fraction * $cell_area / $total_area))}]
 
+  # The spare flops' scan enables join the net behind the port's own
+  # buffer, so that the port still meets nothing but its buffer
   set enable_net [[$block findBTerm scan_en] getNet]
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set enable_net [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
+  }
   set untouchable {}
   set spare_area 0
   set index 0
