@@ -217,19 +217,22 @@ The others held, so the design was left alone for them.
        the old flow held behind a gap could leave as the new flow's bytes.
        Revision B holds the egress grant until a run's last beat, so a run
        that never ends would stop egress for good.
-     - The lane applies the open only after the run's last offer and takes
-       no beat into its pipeline while the open waits. The run ends with
+     - The lane applies the open only after the run's last offer, and an
+       open that finds the run in progress takes no beat into the
+       pipeline until it is applied. An open of a context without a run
+       in progress stops no other context (e160770). The run ends with
        its ``egr_eor`` beat, and the open then clears the held rows. With
        every offer granted at the earliest, the last beat was offered at
        most 11 cycles after the first grant, with six beats not yet
        offered, against the bound of 13 in the Interface specification
        (Opening and closing a context). No credit came back while the
-       write waited, although beats of another context were waiting at
-       the lane's input. These are ``FIGURE lane_reopen_run_end_cycles
+       write waited for the run, although beats of another context were
+       waiting at the lane's input. These are ``FIGURE lane_reopen_run_end_cycles
        11`` and ``FIGURE lane_reopen_beats_taken 0`` of the lane bench at
-       92077b9. A lane that keeps taking beats while the write waits now
-       ends the run at 13 cycles, exactly on the bound, and returns up to
-       12 credits in that time (``reopen-hold`` mutant at 92077b9).
+       92077b9, and the same at e160770. A lane that keeps taking beats
+       while the write waits ends the run at 13 cycles, exactly on the
+       bound, and returns up to 12 credits in that time (``reopen-hold``
+       mutant at 92077b9, 11 at e160770).
      - lane bench (``make unit-lane``), re-open case with 0 to 5 of the
        ten beats granted, grants held or resumed at the write, with and
        without read-modify-writes queued, and a count of the credits

@@ -64,7 +64,10 @@ Core reset alone
   access that arrives while the core is in reset is answered with an error
   response (code ``CORE_RESET``). An access that the core had not finished
   when the reset asserted is answered with the same error, and has no effect
-  after the core leaves reset.
+  after the core leaves reset. An access that the core had finished keeps
+  its own response. A request that reaches the node at the first rising
+  edge of ``ring_clk`` after ``core_rst_n`` rises can still be answered
+  with ``CORE_RESET``. From the second edge on, it is carried out.
 
 Ring reset alone
   From the moment ``ring_rst_n`` falls, ``ring_out_valid`` is low and flits
@@ -127,11 +130,17 @@ interleaved. A run can start at any sequence number. There is no minimum
 gap between runs.
 
 ``ing_ready`` stays high while the buffers have room. A run whose last
-bytes cross an aligned beat boundary needs one extra internal cycle, so
-``ing_ready`` can drop for one cycle after such a run.
+bytes cross an aligned beat boundary, and a beat that ends a run by a
+sequence gap or a change of context, each need one extra internal cycle,
+so ``ing_ready`` can drop for one cycle after them. On an idle engine the
+drop comes four cycles after the beat that causes it is accepted. When
+several such beats come close together, each costs one cycle and its drop
+comes at most seven cycles after the beat is accepted.
 
 ``ing_fill_warn`` is asserted while the ingress buffer holds at least
-``FILL_THRESHOLD`` beats, or at least 24 run descriptors (of 32). Because
+``FILL_THRESHOLD`` aligned beats, or at least 24 run descriptors (of 32).
+The buffer holds aligned beats, so a run of n beats that ends across a row
+holds n + 1. Because
 the threshold is at most 120 of 128 beats, the warning is asserted before
 ``ing_ready`` falls for lack of buffer space.
 
@@ -281,7 +290,7 @@ after it arrived when it is passed on.
      - Byte address of a 32-bit register; bits 1:0 are ignored.
    * - 31:0
      - ``data``
-     - Write data, read data, or the error code.
+     - Write data, read data, or the error code. Ignored in a read request.
 
 Node behaviour:
 
@@ -292,9 +301,10 @@ Node behaviour:
   access. If an access is already in progress, the node replaces the
   request in the same slot by an error response with code ``BUSY``; the
   requester sends the request again later.
-- When an access ends, its response waits for the first empty slot, which
-  can be the slot that a taken request left. At most one response waits at
-  a time, because the node takes one access at a time.
+- When an access ends, its response waits for the first empty slot. The
+  access is in progress until its response has left, so a request
+  addressed to the node meanwhile gets ``BUSY``. A request in the slot
+  right after the one that carries the response is taken.
 - A response keeps the request's ``write``, ``tag`` and ``address`` and
   has ``hops`` zero. A read response carries the register's value. A write
   response carries zero in ``data``.
@@ -376,14 +386,15 @@ of a WO register give ``NO_REGISTER``.
      - ``FILL_THRESHOLD``
      - RW
      - 96
-     - Buffer occupancy in beats at which ``ing_fill_warn`` is asserted.
+     - Buffer occupancy in aligned beats at which ``ing_fill_warn`` is
+       asserted.
        A write of 0 stores 1 and a write of any 32-bit value above 120
        stores 120.
    * - 0x1004
      - ``FILL_LEVEL``
      - RO
      - 0
-     - Beats held in the ingress buffer.
+     - Aligned beats held in the ingress buffer.
    * - 0x1008
      - ``MALFORMED``
      - RO
@@ -455,6 +466,9 @@ context ``l = c / 4``. Its registers are at ``0x2000 + 0x100*n``:
      - Window rows of local context ``l`` whose bytes are all held or
        behind the head (0 to 64).
 
+The lane's beat counters count aligned beats, so an ingress beat that
+spans two rows can count twice.
+
 Other addresses, and the lane offsets 0x40 to 0x5F and 0x80 to 0x9F, give
 ``NO_REGISTER``.
 
@@ -472,9 +486,12 @@ Every beat that the engine accepted for context ``c`` before the write
 carries the old epoch and is dropped when it reaches the lane (counted in
 ``STALE_BEATS``). Drained beats of the old flow that were already on their
 way to egress can leave after the acknowledgement, but always before any
-beat of the new flow. The classifier must not send beats of context ``c``
-between the write and its response; it sends the new flow's beats after
-the response.
+beat of the new flow. At most 10 such beats leave after the
+acknowledgement: 4 offered beats wait in the lane and 6 in the top's
+egress queue. In the same way, up to 5 spill beats of the old flow per
+lane and 6 in the top's spill queue can leave on spill after it. The
+classifier must not send beats of context ``c`` between the write and its
+response; it sends the new flow's beats after the response.
 
 After it issues the write, the classifier may go on sending beats of every
 other context, and they are handled as usual. It issues the write only
@@ -492,9 +509,11 @@ context's drained run in progress has sent its last beat, so a drained run
 is never cut. A beat's epoch is the one in force when its ingress run
 started, so a run that continues across a re-open is dropped as stale.
 
-While the write waits for the drained run, the lane takes no further beat
-into its pipeline, so only the beats already inside it (at most three) can
-delay the drain. When the top grants each drain offer in the cycle after
+An ``OPEN`` or ``CLOSE`` of a context without a drained run in progress
+costs the other contexts no cycle, and a stalled spill port delays no
+``OPEN`` or ``CLOSE``. While the write waits for the drained run, the lane
+takes no further beat into its pipeline, so only the beats already inside
+it (at most three) can delay the drain. When the top grants each drain offer in the cycle after
 it, the lane offers the run's last beat at most ``r + 7`` cycles after the
 first grant it receives once the write has arrived, where ``r`` is the
 number of the run's beats not yet offered at that grant. The first new
@@ -506,6 +525,7 @@ held off.
 
 Beats for a closed context are dropped and counted in ``STALE_BEATS``.
 ``BEATS[l]`` reads 0 after a close, which discards the bytes held.
+``CLOSE`` leaves ``HEAD[l]`` as it was.
 After core reset every context is closed.
 
 The epoch is four bits wide, so a beat could be taken for the new flow if

@@ -295,9 +295,6 @@ reference model assume them, and the specification should record them.
   row being written by L4 in the same cycle.
 - The epoch of a beat is the epoch of its context when its run started, so
   a run that continues across a re-open is dropped as stale.
-- A run that ends on a sequence gap or a context change sets ``eor`` on its
-  last aligned beat only when that beat has not left yet. A run that ended
-  on a beat boundary then has no ``eor`` beat on spill.
 - ``FILL_THRESHOLD`` clamps the whole 32-bit value, so a write of 0x100
   stores 120.
 - ``BEATS[l]`` counts rows of the window in which every byte is held or

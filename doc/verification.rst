@@ -232,6 +232,40 @@ covers.
        ``BUSY`` on a burst of three requests, and flits passed on for
        other nodes.
      - none
+   * - ``test=spill_stall``
+     - Egress held while a run of 16 full rows and 13 bytes is stored,
+       then 20 beats beyond the window stop at a held spill port. Once
+       ``egr_ready`` rises with ``spl_ready`` still low, the 13-byte head
+       beat must leave within 200 cycles. Also with 12 rows, with the spill
+       beats from another context of the same lane, and with 20 rows and
+       egress ready in 10% of the cycles (limit 1,500 cycles).
+     - none
+   * - ``test=apply_rate``
+     - One context streams full aligned beats in runs of 1 to 16 while
+       ``OPEN`` and ``CLOSE`` writes follow one another to idle contexts of
+       the same lane, then 28 contexts stream while the other four are
+       opened and closed among register reads. Every 200-cycle window must
+       carry 200 beats in and 200 out.
+     - none
+   * - ``test=run_end_eor``
+     - Runs of two beats beyond the window, starting on a row boundary or
+       12 bytes into a row, ended by a sequence gap, by a context of
+       another lane or by one of the same lane, with the ingress buffer
+       holding 40 beats or empty. ``spl_eor`` must be low on every beat of
+       such a run, the flushed partial beat included.
+     - none
+   * - ``test=fill_full``
+     - Spill held, beats beyond the window sent one at a time in runs of 8
+       that cross no row, with ``FILL_LEVEL`` read after each. It must
+       never exceed 128, and must read exactly 128 once ``ing_ready`` stays
+       low.
+     - none
+   * - ``test=reset_answer``
+     - A write to 0x2400, a read of 0x0004 and a write to ``ID`` cut by
+       core reset 10 to 30 ns after the ring node took them, in 0.5 ns
+       steps (123 accesses). Each must be answered with ``NO_REGISTER`` or
+       ``CORE_RESET``, never with success.
+     - none
    * - ``make unit-lane`` (lane bench)
      - A beat that completes the head row, followed 0 to 4 cycles later by
        its copy, whole and partial, under both policies, then in-order rows
@@ -277,8 +311,12 @@ chose them as follows, and each one is a check that can fail.
 - A run of 32 bytes sent to an idle engine right after an ``OPEN`` must
   have left within 200 cycles, from any head.
 - In the lane bench, a lane may still take a beat in each of the two
-  cycles after an ``OPEN`` request, while it decodes the request. From the
-  third cycle until ``csr_ack``, ``in_credit`` must stay low.
+  cycles after an ``OPEN`` request, while it decodes the request. When
+  the ``OPEN`` finds its context's drained run in progress,
+  ``in_credit`` must stay low from the third cycle until the run's last
+  offer. An ``OPEN`` or ``CLOSE`` of an idle context must return a credit
+  in every cycle from the first after the request to the second after
+  ``csr_ack`` while another context streams.
 
 Running
 -------
@@ -372,7 +410,31 @@ Figures from the same runs:
 - ``test=reopen_queued`` read ``FILL_LEVEL`` 127 when it issued the
   ``OPEN`` (5570327).
 
-The lane bench (``make unit-lane``) passes at 92077b9. The bank wait
+The five runs added at 6acfcd0 took 0.19 s (``test=spill_stall``), 0.56 s
+(``test=apply_rate``), 0.15 s (``test=run_end_eor``), 0.34 s
+(``test=fill_full``) and 0.63 s (``test=reset_answer``) in ``make sim`` on
+the RTL of e160770, with layout runs on the same machine, and all 19 runs
+passed there. Each of the five failed on the RTL before the repairs of
+d7ed865, 62ef84d and e160770:
+
+- ``test=spill_stall``: the head was delivered up to the 16th row and
+  never reached the 13-byte beat within 200 cycles.
+- ``test=apply_rate``: 188 egress beats in a window of 200 cycles after
+  two writes to idle contexts.
+- ``test=run_end_eor``: 9 of its 12 cases left with ``spl_eor`` on the
+  run's last aligned beat. The three that passed end on a row with an
+  empty buffer.
+- ``test=fill_full``: ``ing_ready`` fell with ``FILL_LEVEL`` at 127.
+- ``test=reset_answer``: 60 of 123 accesses, cut 14.5 to 24.0 ns after
+  the take, were answered with success.
+
+One check of the lane is not shown to matter by any bench. The head-row
+probe's reply is used only while its context is still stale, so that a
+reply that arrives after an ``OPEN`` cannot reach the new state. A copy of
+the lane without that condition passed the lane bench and the 19 runs of
+the top-level bench.
+
+The lane bench (``make unit-lane``) passes at 92077b9 and at e160770. The bank wait
 behind read-modify-writes (R5 in the Design review) prints ``FIGURE
 lane_bank_wait_cycles 1`` against a limit of 2, where it printed 231 at
 34cce4b, before the lane change of 0aa0c81. The re-open case prints
@@ -382,7 +444,12 @@ lane_bank_wait_cycles 1`` against a limit of 2, where it printed 231 at
 check at 92077b9. The ``reopen-hold`` mutant, a lane that keeps taking
 beats while an ``OPEN`` waits, now ends the run at 13 cycles, exactly on
 the bound. It is caught because it returns 11 or 12 credits while the
-write waits, in each of the 12 cases with beats of context 3 queued.
+write waits, in each of the 12 cases with beats of context 3 queued. At
+e160770 the bench counts the credits while the write waits for the run,
+the figures are the same, and the mutant returns up to 11 in that time.
+The same bench fails the lane of 62ef84d on its new case, with an
+``OPEN`` and a ``CLOSE`` of an idle context that stop the beats of another
+context.
 
 Coverage
 ~~~~~~~~
