@@ -46,18 +46,13 @@
       "+test=gaps",
       "+test=overlap",
       "+test=window",
-      "+test=malformed",
-      "+test=stalls",
+      "+test=malformed+run_end_eor",
+      "+test=stalls+spill_stall+fill_full",
       "+test=latency",
       "+test=duplicate",
-      "+test=reopen",
+      "+test=reopen+apply_rate",
       "+test=resets",
-      "+test=registers",
-      "+test=spill_stall",
-      "+test=apply_rate",
-      "+test=run_end_eor",
-      "+test=fill_full",
-      "+test=reset_answer"
+      "+test=registers+reset_answer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -31,17 +31,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=one_context",
+      "+test=one_context+grant_hold",
       "+test=gaps",
-      "+test=overlap",
+      "+test=overlap+mismatch_flag",
       "+test=window",
-      "+test=malformed",
-      "+test=stalls",
-      "+test=latency",
+      "+test=malformed+run_end_eor",
+      "+test=stalls+spill_stall+fill_full",
+      "+test=latency+revb_resets",
       "+test=duplicate",
-      "+test=reopen",
+      "+test=reopen+apply_rate",
       "+test=resets",
-      "+test=registers"
+      "+test=registers+reset_answer"
     ]
   },
   "spec": "doc/interface.rst",

@@ -322,7 +322,11 @@ Running
 -------
 
 ``make sim`` builds the bench under ``build/sim/`` and runs each run with
-``+period_ns=0.941`` appended, as the sign-off command does. A run passes
+``+period_ns=0.941`` appended, as the sign-off command does. The sign-off
+command takes at most 12 runs, so its list in ``design.json`` chains the
+five runs added at 6acfcd0 behind related ones (for example
+``+test=stalls+spill_stall+fill_full``). Each test of a chain starts with a
+reset of the design and the model. A run passes
 when its last line, after Verilator's own report, is ``BENCH PASS``. Each
 run also has a watchdog of 2 ms of simulated time.
 

@@ -1,6 +1,6 @@
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -158,6 +158,30 @@
+@@ -159,6 +159,30 @@
    longint    spill_beats_total;
    bit        spill_either;        // a beat beyond the delivered window may be stored or spilled
  
@@ -31,7 +31,7 @@
    // aligner run tracker
    bit         run_active;
    bit [4:0]   run_ctx;
-@@ -271,6 +295,11 @@
+@@ -272,6 +296,11 @@
      piece_beat = '0;
      piece_mask = '0;
      piece_data = '0;
@@ -43,7 +43,7 @@
    endfunction
  
    // Aligned beat as the lane receives it, tested against both bounds of the
-@@ -713,6 +742,109 @@
+@@ -714,6 +743,109 @@
      end
    endfunction
  
@@ -153,7 +153,7 @@
    // CORE SIDE DRIVER AND MONITORS
  
    ing_item_t ing_queue[$];
-@@ -870,11 +1002,23 @@
+@@ -871,11 +1003,23 @@
      if (egr_valid || spl_valid || (ing_valid && ing_ready)) begin
        last_activity_cycle = cycle;
      end
@@ -177,7 +177,7 @@
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -1747,8 +1891,9 @@
+@@ -1764,8 +1908,9 @@
      latency = probe_latency;
      probe_ctx = -1;
      $display("gaps: lane 2 beat behind 6 partial beats of draining lane 1 left after %0d cycles", latency);
@@ -189,7 +189,7 @@
      end
      quiesce();
  
-@@ -3541,6 +3686,583 @@
+@@ -3558,6 +3703,583 @@
      check_registers('1);
    endtask
  
@@ -773,7 +773,7 @@
    // MAIN
  
    initial begin : clocks
-@@ -3629,6 +4351,9 @@
+@@ -3646,6 +4368,9 @@
      probe_latency = 0;
      max_latency = 0;
      log_ctx = -1;
@@ -783,13 +783,13 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3662,6 +4387,9 @@
-       "run_end_eor": test_run_end_eor();
-       "fill_full":   test_fill_full();
-       "reset_answer": test_reset_answer();
-+      "grant_hold":    test_grant_hold();
-+      "mismatch_flag": test_mismatch_flag();
-+      "revb_resets":   test_revb_resets();
-       default:       fail($sformatf("unknown test %s", test_name));
-     endcase
- 
+@@ -3698,6 +4423,9 @@
+         "run_end_eor": test_run_end_eor();
+         "fill_full":   test_fill_full();
+         "reset_answer": test_reset_answer();
++        "grant_hold":    test_grant_hold();
++        "mismatch_flag": test_mismatch_flag();
++        "revb_resets":   test_revb_resets();
+         default:       fail($sformatf("unknown test %s", test_name));
+       endcase
+     end

@@ -1,6 +1,6 @@
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -147,6 +147,8 @@
+@@ -148,6 +148,8 @@
    longint    behind_hi[4];
    longint    mismatch_lo[4];
    longint    mismatch_hi[4];
@@ -9,7 +9,7 @@
    longint    stale_lo[4];
    longint    stale_hi[4];
    longint    spill_seen[4];
-@@ -252,6 +254,8 @@
+@@ -253,6 +255,8 @@
        behind_hi[l] = 0;
        mismatch_lo[l] = 0;
        mismatch_hi[l] = 0;
@@ -18,7 +18,7 @@
        stale_lo[l] = 0;
        stale_hi[l] = 0;
        spill_seen[l] = 0;
-@@ -1332,6 +1336,22 @@
+@@ -1333,6 +1337,22 @@
      high = longint'(value);
    endtask
  
@@ -41,7 +41,7 @@
    // Counters and per-context registers against the model, after quiesce
    task automatic check_registers_job(bit [31:0] contexts);
      longint spill_count;
-@@ -1346,7 +1366,7 @@
+@@ -1347,7 +1367,7 @@
        check_bounds(lane_addr(l, LANE_MISMATCH_BEATS), mismatch_lo[l], mismatch_hi[l],
                     $sformatf("lane %0d MISMATCH_BEATS", l));
        check_bounds(lane_addr(l, LANE_STALE_BEATS), stale_lo[l], stale_hi[l], $sformatf("lane %0d STALE_BEATS", l));
@@ -50,7 +50,7 @@
      end
      for (int c = 0; c < 32; c++) begin
        if (contexts[c]) begin
-@@ -3063,7 +3083,9 @@
+@@ -3080,7 +3100,9 @@
        expect_error(1'b1, lane_addr(l, LANE_HEAD + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "HEAD");
        expect_error(1'b1, lane_addr(l, LANE_BEATS + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "BEATS");
        expect_error(1'b0, lane_addr(l, LANE_STATUS_CLEAR), '0, ERR_NO_REGISTER, "STATUS_CLEAR");

@@ -8,6 +8,7 @@ module tre_tb;
   // CLOCKS AND RESETS
   real    period_ns;
   string  test_name;
+  string  run_names[$];
   logic   core_clk;
   logic   ring_clk;
   logic   core_rst_n;
@@ -1391,6 +1392,22 @@ module tre_tb;
     while (job_kind != 0) begin
       @(negedge core_clk);
     end
+  endtask
+
+  task automatic bench_defaults();
+    egr_percent = 100;
+    spl_percent = 100;
+    egr_hold = 1'b0;
+    spl_hold = 1'b0;
+    ready_watch = 1'b0;
+    ready_low_cycles = 0;
+    hang_watch = 1'b0;
+    hang_cycles = 0;
+    spill_either = 1'b0;
+    release_watch = 1'b0;
+    probe_ctx = -1;
+    probe_seen = 1'b0;
+    log_ctx = -1;
   endtask
 
   task automatic bench_reset();
@@ -3620,28 +3637,48 @@ module tre_tb;
     end
     #1;
 
-    case (test_name)
-      "workload":    test_workload();
-      "one_context": test_one_context();
-      "gaps":        test_gaps();
-      "overlap":     test_overlap();
-      "window":      test_window();
-      "malformed":   test_malformed();
-      "stalls":      test_stalls();
-      "latency":     test_latency();
-      "duplicate":   test_duplicate();
-      "reopen":      test_reopen();
-      "reopen_drain": test_reopen_drain();
-      "reopen_queued": test_reopen_queued();
-      "resets":      test_resets();
-      "registers":   test_registers();
-      "spill_stall": test_spill_stall();
-      "apply_rate":  test_apply_rate();
-      "run_end_eor": test_run_end_eor();
-      "fill_full":   test_fill_full();
-      "reset_answer": test_reset_answer();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // TEST LIST
+    // A run may chain several tests, as in +test=stalls+spill_stall. Each
+    // test starts with a reset of the design and the model, and the knobs
+    // that bench_reset leaves alone go back to their defaults.
+    run_names.delete();
+    run_names.push_back("");
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name.substr(i, i) == "+") begin
+        run_names.push_back("");
+      end else begin
+        run_names[$] = {run_names[$], test_name.substr(i, i)};
+      end
+    end
+
+    foreach (run_names[run]) begin
+      if (run > 0) begin
+        bench_defaults();
+      end
+      test_name = run_names[run];
+      case (test_name)
+        "workload":    test_workload();
+        "one_context": test_one_context();
+        "gaps":        test_gaps();
+        "overlap":     test_overlap();
+        "window":      test_window();
+        "malformed":   test_malformed();
+        "stalls":      test_stalls();
+        "latency":     test_latency();
+        "duplicate":   test_duplicate();
+        "reopen":      test_reopen();
+        "reopen_drain": test_reopen_drain();
+        "reopen_queued": test_reopen_queued();
+        "resets":      test_resets();
+        "registers":   test_registers();
+        "spill_stall": test_spill_stall();
+        "apply_rate":  test_apply_rate();
+        "run_end_eor": test_run_end_eor();
+        "fill_full":   test_fill_full();
+        "reset_answer": test_reset_answer();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     wait_core(5);
     if (!failed) begin

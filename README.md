@@ -122,13 +122,13 @@ each, per level.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: what CI runs on every landing (see below) |
-| `make sim` | The top-level testbench, all 14 runs, with Verilator |
+| `make sim` | The top-level testbench, all 19 runs, with Verilator |
 | `make unit` | The unit benches of the lane, the aligner and the top's units |
 | `make model` | The Murphi models and the reference-model tests (outside CI) |
 | `make reset-sim` | Four-state reset simulation in Icarus of the top's RTL |
 | `make kept-nets` | Checks that the revision B nets survive the lane's synthesis |
 | `make revb-tree` | Copies `rtl/`, `tb/` and `constraints/` to `build/revb/tree` and applies the revision B patches in `eco/`, failing on any offset, fuzz or reject |
-| `make sim-revb` | The top-level testbench, its 14 runs and revision B's three, on revision B |
+| `make sim-revb` | The top-level testbench, its 19 runs and revision B's three, on revision B |
 | `make xor-selftest`, `revb-xor` | The frozen-layer XOR of two GDS (every layer through V0 and M1), its self-test on a GDS with one cell moved, and its run on each level's revisions |
 | `make gate-count-selftest`, `revb-gate-count` | The count of gates that both revision B changes use in the lane and the top together, held to 30, with its self-test |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level for chip integration, into `build/handoff/` |
