@@ -177,7 +177,7 @@
        model_egress(int'(egr_ctx), egr_seq, int'(egr_count), egr_data, egr_eor);
      end
      if (core_rst_n && spl_valid && spl_ready) begin
-@@ -1764,8 +1908,9 @@
+@@ -1769,8 +1913,9 @@
      latency = probe_latency;
      probe_ctx = -1;
      $display("gaps: lane 2 beat behind 6 partial beats of draining lane 1 left after %0d cycles", latency);
@@ -189,7 +189,7 @@
      end
      quiesce();
  
-@@ -3558,6 +3703,583 @@
+@@ -3563,6 +3708,583 @@
      check_registers('1);
    endtask
  
@@ -773,7 +773,7 @@
    // MAIN
  
    initial begin : clocks
-@@ -3646,6 +4368,9 @@
+@@ -3651,6 +4373,9 @@
      probe_latency = 0;
      max_latency = 0;
      log_ctx = -1;
@@ -783,7 +783,7 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3698,6 +4423,9 @@
+@@ -3703,6 +4428,9 @@
          "run_end_eor": test_run_end_eor();
          "fill_full":   test_fill_full();
          "reset_answer": test_reset_answer();

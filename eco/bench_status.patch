@@ -18,7 +18,7 @@
        stale_lo[l] = 0;
        stale_hi[l] = 0;
        spill_seen[l] = 0;
-@@ -1333,6 +1337,22 @@
+@@ -1338,6 +1342,22 @@
      high = longint'(value);
    endtask
  
@@ -41,7 +41,7 @@
    // Counters and per-context registers against the model, after quiesce
    task automatic check_registers_job(bit [31:0] contexts);
      longint spill_count;
-@@ -1347,7 +1367,7 @@
+@@ -1352,7 +1372,7 @@
        check_bounds(lane_addr(l, LANE_MISMATCH_BEATS), mismatch_lo[l], mismatch_hi[l],
                     $sformatf("lane %0d MISMATCH_BEATS", l));
        check_bounds(lane_addr(l, LANE_STALE_BEATS), stale_lo[l], stale_hi[l], $sformatf("lane %0d STALE_BEATS", l));
@@ -50,7 +50,7 @@
      end
      for (int c = 0; c < 32; c++) begin
        if (contexts[c]) begin
-@@ -3080,7 +3100,9 @@
+@@ -3085,7 +3105,9 @@
        expect_error(1'b1, lane_addr(l, LANE_HEAD + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "HEAD");
        expect_error(1'b1, lane_addr(l, LANE_BEATS + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "BEATS");
        expect_error(1'b0, lane_addr(l, LANE_STATUS_CLEAR), '0, ERR_NO_REGISTER, "STATUS_CLEAR");

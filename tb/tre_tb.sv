@@ -819,7 +819,7 @@ module tre_tb;
     cycle = cycle + 1;
 
     // reset gating and release
-    if (!core_rst_n && cycle > 3 && (ing_ready || egr_valid || spl_valid)) begin
+    if (!core_rst_n && cycle > 3 && $time > core_rst_fall && (ing_ready || egr_valid || spl_valid)) begin
       fail("ing_ready, egr_valid or spl_valid high during core reset");
     end
     if (release_watch && core_rst_n) begin
@@ -890,7 +890,12 @@ module tre_tb;
     spl_ready <= ready_draw(spl_mode, spl_percent);
   end
 
+  // A reset that falls in the same time step as a clock edge is not yet
+  // seen by the design when the edge's checks run
+  time core_rst_fall;
+
   always @(negedge core_rst_n) begin
+    core_rst_fall = $time;
     model_reset();
     #0.01;
     if (ing_ready || egr_valid || spl_valid) begin
