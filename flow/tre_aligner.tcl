@@ -70,9 +70,10 @@ set place_regions {}
 set memory_clock_lead 2
 # The receive buffer's entry trees left leaf nets 45 to 58 um across with
 # about 30 flops, routed from M4, and 57 flops saw up to 86.5 ps of clock
-# slew at TT in sign-off (aligner-24), against 60 ps. Clock wires longer
-# than 40 um are split with buffers.
-set clock_wire_length 40
+# slew at TT in sign-off (aligner-24), against 60 ps. Splitting clock wires
+# over 40 um with buffers in series left two such leaves at 80.3 ps
+# (aligner-25), so a leaf wider than 30 um gets a second leaf buffer.
+set clock_leaf_width 30
 
 # ECO
 # Hold is repaired to 2 ps here. At the stage's default of 10 ps the ECO
