@@ -68,12 +68,16 @@ set place_regions {}
 # paths into them start at flops beside them, so the lead saves hold
 # buffers and read time.
 set memory_clock_lead 2
+
+# GLOBAL ROUTE
 # The receive buffer's entry trees left leaf nets 45 to 58 um across with
-# about 30 flops, routed from M4, and 57 flops saw up to 86.5 ps of clock
-# slew at TT in sign-off (aligner-24), against 60 ps. Splitting clock wires
-# over 40 um with buffers in series left two such leaves at 80.3 ps
-# (aligner-25), so a leaf wider than 30 um gets a second leaf buffer.
-set clock_leaf_width 30
+# about 30 flops, and routed from M4 their far flops saw up to 86.5 ps of
+# clock slew at TT in sign-off (aligner-24), against 60 ps. Splitting
+# clock wires over 40 um with buffers in series still left 80.3 ps
+# (aligner-25), and a second leaf buffer on every leaf over 30 um took
+# 3,110 hold buffers at the tree stage. The wire's resistance sets the
+# slew, so clocks are routed from M5, as in the lane.
+set clock_bottom_layer M5
 
 # ECO
 # Hold is repaired to 2 ps here. At the stage's default of 10 ps the ECO
