@@ -296,3 +296,65 @@ proc move_trunk_sinks {max_distance} {
   }
   puts "Registers moved off trunk nets: $moved"
 }
+
+# WIDE LEAVES
+# A leaf net whose registers spread wider than max_width um is split by x
+# into two halves, and the far half gets a leaf buffer of its own fed from
+# the same net, so both halves keep the leaf's latency.
+proc split_wide_leaves {buffer_cell max_width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne $buffer_cell} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set feed [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $feed eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] < 4} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set width [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+    if {$width <= $max_width} {
+      continue
+    }
+
+    # The half farther from the present buffer moves
+    set half [expr {[llength $sinks] / 2}]
+    set low [lrange $sinks 0 [expr {$half - 1}]]
+    set high [lrange $sinks $half end]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set moved [expr {abs([lindex $low 0 0] - $buffer_x) > abs([lindex $high end 0] - $buffer_x) ? $low : $high}]
+    set name [$inst getName]_split
+    set buffer [odb::dbInst_create $block $master $name]
+    set split_net [odb::dbNet_create $block [$net getName]_split]
+    $split_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach sink $moved {
+      lassign $sink x y iterm
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    puts [format "Leaf %s split: %d registers over %.1f um, %d onto %s" [$net getName] [llength $sinks] $width [llength $moved] $name]
+    incr count
+  }
+  puts "Wide leaves split: $count"
+}

@@ -204,6 +204,10 @@ if {[info exists gate_output_distance]} {
   buffer_gate_outputs BUFx12f_ASAP7_75t_L $gate_output_distance
   detailed_placement
 }
+if {[info exists clock_leaf_width]} {
+  split_wide_leaves BUFx12f_ASAP7_75t_L $clock_leaf_width
+  detailed_placement
+}
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the registers' mean clock arrival, which the

@@ -68,15 +68,16 @@ set place_regions {}
 # paths into them start at flops beside them, so the lead saves hold
 # buffers and read time.
 set memory_clock_lead 2
+# The receive buffer's entry trees left leaf nets 45 to 58 um across with
+# about 30 flops, and four of them gave their far flops 80 to 87 ps of
+# clock slew at TT in sign-off, against 60 ps (aligner-24 to aligner-26,
+# with clock wires split in series and with clocks from M5). A leaf wider
+# than 40 um gets a second leaf buffer for its far half (75 leaves), which
+# left no flop over 60 ps at TT on the routed database of rtl-aligner-4.
+set clock_leaf_width 40
 
 # GLOBAL ROUTE
-# The receive buffer's entry trees left leaf nets 45 to 58 um across with
-# about 30 flops, and routed from M4 their far flops saw up to 86.5 ps of
-# clock slew at TT in sign-off (aligner-24), against 60 ps. Splitting
-# clock wires over 40 um with buffers in series still left 80.3 ps
-# (aligner-25), and a second leaf buffer on every leaf over 30 um took
-# 3,110 hold buffers at the tree stage. The wire's resistance sets the
-# slew, so clocks are routed from M5, as in the lane.
+# Clocks are routed from M5, as in the lane
 set clock_bottom_layer M5
 
 # ECO
