@@ -12,7 +12,8 @@ attempts in ``route_aligner.rst``, the clock tree steps in
 ``clock_tree.rst``, routing in ``routing.rst``, the full sign-off
 runs in ``signoff.rst``, the bench, synthesis and ECO runs of revision B
 in the record titled Revision B runs, and the views for the chip with the
-revision B checks in Hand-off views and revision B checks.
+revision B checks in Hand-off views and revision B checks, and the RTL
+repairs with the layout pass on them in ``repairs.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +869,46 @@ revision B checks in Hand-off views and revision B checks.
      - not run
      - 0 on the 35 routed nets (checker, 6 rounds)
      - unchanged, no cell added
+   * - rtl-aligner-1
+     - 1e1e299 with the aligner of d7ed865 (``make aligner-final``, 4 threads)
+     - aligner
+     - GDS; sign-off run aligner-24: clock slew 86.5 ps at TT (57 flops over 60 ps) and no buffer at ``scan_en``, all else passes (``runs/repairs.rst``)
+     - +41.8
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - not read
+   * - rtl-aligner-2
+     - 7072f78 (clock wires over 40 um split in series)
+     - aligner
+     - GDS; sign-off run aligner-25: clock slew 80.3 ps (31 flops), the record's cell area and wire length, all else passes
+     - +25.4
+     - 0
+     - +2.3
+     - 0
+     - 0 (router)
+     - 3,378.4
+   * - rtl-aligner-3
+     - 54e4a9c (clocks routed from M5)
+     - aligner
+     - GDS; sign-off run aligner-26 with ``--record``: clock slew 83.6 ps at TT (68 flops), all else passes; view check passes
+     - +19.1
+     - 0
+     - +1.0
+     - 0
+     - 0 (router)
+     - 3,383.0
+   * - rtl-lane-1
+     - 7072f78 with the lane of e160770 (``make lane-final``, 4 threads)
+     - lane
+     - GDS; the clock-gating checks of the ingress buffer's entry gates from ``in_valid`` miss behind a hold buffer at the port; sign-off run lane-26 with ``--record``: setup -36.9 ps (69 endpoints); view check passes
+     - -37.7
+     - -959.1
+     - +8.5
+     - 0
+     - 0 (router)
+     - not read
 
 RTL freeze
 ----------
@@ -878,7 +919,9 @@ and the top's runs from trial-top-13 on were built from it; none of their
 reports has asked for an RTL change. A later change names the report,
 review or failing test that asks for it. Commit 552dad0 changed the top's
 beat counters to count with an enable, for the setup report of
-route-top-6 (``runs/top_closure.rst``).
+route-top-6 (``runs/top_closure.rst``). Commits d7ed865 (aligner), 62ef84d
+(top) and e160770 (lane) mend five faults, each for a bench run that
+failed on the RTL before them (``runs/repairs.rst``).
 
 Runs place0 to place5 used ``FLOW_THREADS=4`` in ``build/lane-timing``.
 Run scanfix used ``FLOW_THREADS=6`` in ``build/scanfix``, the placement

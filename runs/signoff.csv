@@ -1,30 +1,30 @@
 name,figure,value
 tre_aligner,bench_throughput_gbps,272.05
-tre_aligner,cell_area_um2,3448.61
+tre_aligner,cell_area_um2,3383.03
 tre_aligner,core_area_um2,8734.53
 tre_aligner,die_area_um2,9246.64
 tre_aligner,excepted_endpoints,0
 tre_aligner,exceptions,4
-tre_aligner,hold_slack_ns,0.00215
+tre_aligner,hold_slack_ns,0.000963
 tre_aligner,period_ns,0.941
-tre_aligner,power_mw,31.2698
-tre_aligner,setup_slack_ns,0.037852
-tre_aligner,synth_cells,16498
-tre_aligner,timed_endpoints,20912
-tre_aligner,wire_length_um,165094
+tre_aligner,power_mw,31.1372
+tre_aligner,setup_slack_ns,0.019129
+tre_aligner,synth_cells,16660
+tre_aligner,timed_endpoints,21124
+tre_aligner,wire_length_um,161987
 tre_lane,bench_throughput_gbps,272.05
-tre_lane,cell_area_um2,7899.59
+tre_lane,cell_area_um2,7926.13
 tre_lane,core_area_um2,29009.5
 tre_lane,die_area_um2,29750.2
 tre_lane,excepted_endpoints,0
 tre_lane,exceptions,4
-tre_lane,hold_slack_ns,0.003523
+tre_lane,hold_slack_ns,0.008546
 tre_lane,period_ns,0.941
-tre_lane,power_mw,37.4421
-tre_lane,setup_slack_ns,0.002871
-tre_lane,synth_cells,44787
-tre_lane,timed_endpoints,39214
-tre_lane,wire_length_um,547816
+tre_lane,power_mw,37.6008
+tre_lane,setup_slack_ns,-0.036933
+tre_lane,synth_cells,44818
+tre_lane,timed_endpoints,39372
+tre_lane,wire_length_um,589016
 tre_lane_revb,bench_throughput_gbps,272.05
 tre_lane_revb,cell_area_um2,7899.59
 tre_lane_revb,core_area_um2,29009.5

@@ -1,0 +1,242 @@
+RTL repairs and shift timing: the layout pass
+=============================================
+
+Five faults were found against the Interface specification, and shift
+mode left every register behind a clock gate untimed in our own reports.
+The repairs change the lane, the aligner and the top, so every level is
+laid out again. This record gives the repairs with their tests, the
+constraint and flow changes, and the partition runs so far. The top has
+not been laid out on the new RTL.
+
+RTL repairs
+-----------
+
+Each repair has a run of the top-level bench that failed on the RTL
+before it (commit ad14397) and passes after it. The runs are in ``make
+sim`` and, chained behind related runs, in sign-off's list of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Repair
+     - Bench run, before
+   * - A stalled spill port stops egress of a partial head row
+     - The head-row probe went through the write pipeline and could not
+       pass a spill beat held at L2
+     - The probe reads the bitmap in place of the L1 beat and answers from
+       its own registers (e160770)
+     - ``test=spill_stall``: the head never reached the 13-byte beat
+   * - ``OPEN`` or ``CLOSE`` of an idle context costs stream cycles
+     - The write held the pipeline's input until the whole pipeline was
+       empty
+     - The write waits for its own context's beats and drained run only
+       (e160770)
+     - ``test=apply_rate``: 188 egress beats in a window of 200 cycles
+   * - A run ended by a gap or a context change gets ``spl_eor``
+     - The read side set eor on the last beat of every closed descriptor
+     - The descriptor keeps how its run ended (d7ed865)
+     - ``test=run_end_eor``: 9 of 12 cases with eor
+   * - The ingress buffer holds at most 127 beats
+     - Room for a tail beat was kept after every taken beat
+     - Two free places only for the last beat of a run that ends across a
+       row (d7ed865)
+     - ``test=fill_full``: ``ing_ready`` fell at 127
+   * - Core reset turns the error of a finished access into success
+     - The register block cleared its response code while the ring node's
+       synchronizer already held the acknowledge
+     - Core reset leaves the code and data alone and lowers the
+       acknowledge only after the request (62ef84d)
+     - ``test=reset_answer``: 60 of 123 accesses answered with success
+
+The lane keeps the rule of review case R4: a write that finds its
+context's drained run in progress takes no beat into the pipeline until it
+is applied. The lane bench's re-open case prints the same figures as at
+92077b9 (run end 11 cycles, no beat taken while the write waits for the
+run). The flow's synthesis gives 44,824 cells for the lane (44,787 before),
+16,664 for the aligner (16,502) and 17,862 for the top (18,787 before
+bbaaac6).
+
+Shift timing through the clock gates
+------------------------------------
+
+The shift constraints held ``scan_en`` at 1 on the port, which reaches the
+test enable of every clock gate, and the timer then passes no clock edge
+through an ``ICGx1``. The lane's final database read 9,497 unconstrained
+endpoints in shift. The enable is now held at the scan flops' SE pins
+(1e1e299), so every gated register is timed in both modes. Our reports
+judge unconstrained endpoints in both modes and give the gated registers'
+worst setup and hold.
+
+``make flat-timing`` on the late-top-10 databases (the RTL before the
+repairs) with the new constraints gives these figures for the gated
+registers in shift, at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated register inputs
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - top
+     - 12,938
+     - +9,063.8
+     - +3.2
+     - +0.5
+   * - lane (four copies)
+     - 63,240
+     - +9,024.3
+     - +15.7
+     - +5.1
+   * - aligner
+     - 7,788
+     - +6,968.2
+     - +14.1
+     - +3.3
+
+No endpoint is unconstrained in either mode there. Sign-off's shift
+timing already read the gated registers: its worst shift hold on the
+lane's release database equals ours with the new constraints (+3.52 ps at
+``u_csr.request_wdata[6]_reg``). With ``scan_en`` no longer constant in
+shift, sign-off wants a buffer at the port (aligner-24 failed
+``port_buffers``), so the flow now buffers ``scan_en`` and the spare flops
+join the net behind that buffer (7072f78). No partition or top on the
+repaired RTL has had its shift figures read yet.
+
+Partition views
+---------------
+
+``write_timing_model`` gives each input a scalar setup and hold taken
+without the derates and at no input transition. The abstracts now replace
+them by tables over the input transition (2 to 200 ps), derived from the
+partition's own timing with its derates (1e1e299). ``make view-check``
+passes on the views of the new partitions (worst -0.00 ps at both
+corners), and failed on the old lane view at SS by 30.94 ps.
+
+Partition runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Sign-off
+   * - rtl-aligner-1
+     - 1e1e299
+     - +41.8
+     - +0.7
+     - aligner-24: clock slew 86.5 ps at TT (57 flops over 60), no buffer
+       at ``scan_en``
+   * - rtl-aligner-2
+     - 7072f78, clock wires over 40 um split in series
+     - +25.4
+     - +2.3
+     - aligner-25: clock slew 80.3 ps (31 flops), the record's area and
+       wire length
+   * - rtl-aligner-3
+     - 54e4a9c, clocks routed from M5
+     - +19.1
+     - +1.0
+     - aligner-26 (``--record``): clock slew 83.6 ps (68 flops), all else
+       passes
+   * - rtl-aligner-4
+     - 64f004b's leaf split at 40 um, from rtl-aligner-3's placement, 3
+       threads, outside the build folder
+     - +33.7
+     - +1.6
+     - not run; our TT timing puts no clock pin over 60 ps
+   * - rtl-lane-1
+     - 7072f78
+     - -37.7
+     - +8.5
+     - lane-26 (``--record``): setup -36.9 ps (69 endpoints), clock slew
+       133.9 ps at TT on one flop, all else passes
+
+The aligner's clock slew comes from four leaves of the receive buffer's
+entry trees, ``clknet_leaf_5`` of each entry, 45 to 49 um across with 30
+or 31 flops. Other leaves of the same trees are as wide and stay under the
+limit, and we have not found what sets these four apart. Splitting long
+clock wires in series (rtl-aligner-2) and routing the clocks from M5
+(rtl-aligner-3) left them at 80.3 and 83.6 ps. A second leaf buffer for
+the far half of each leaf wider than 40 um (75 leaves) removed the miss in
+rtl-aligner-4, where the tree stage took 2,765 hold buffers against 2,957
+without it. The full build of 64f004b, which should repeat rtl-aligner-4
+at 4 threads, had not finished when this record was written.
+
+The lane misses setup on the clock-gating checks of the ingress buffer's
+four entry gates. ``in_valid`` arrives 564.6 ps after the mean clock
+(60% of the period outside), passes a hold buffer that hold repair put
+between the port and its buffer (``hold15127``, 39.2 ps), and the gates'
+clock pins sit 158 to 170 ps before the mean, with 71 ps of setup on the
+enable::
+
+   357.3  357.3   clock network delay (propagated)
+   564.6  921.9 ^ input external delay
+    39.2  967.0 ^ hold15127/Y (BUFx2_ASAP7_75t_R)
+    30.6  997.6 ^ input10498/Y (BUFx4f_ASAP7_75t_SL)
+    57.5 1055.1 ^ _58487_/Y (AND3x4_ASAP7_75t_SL)
+   187.4 1128.4   clock network delay (propagated)
+   -71.1 1029.3   library setup time
+                 -37.7   slack (VIOLATED)
+
+The misses of rtl-lane-1's final database at SS, by start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Endpoints
+     - Worst (ps)
+   * - ``in_valid`` to the ingress buffer's entry gates
+     - 4
+     - -36.9
+   * - ``out_spill_grant`` to ``out_seq``
+     - 26
+     - -32.4
+   * - ``in_beat`` to ``src_beat``
+     - 9
+     - -26.5
+   * - ``in_mask`` to ``src_beat``
+     - 10
+     - -16.5
+   * - ``out_spill_grant`` to ``out_eor``, ``out_count`` and ``out_data``
+     - 20
+     - -15.1
+
+All of them start at an input port. On the routed database before the ECO
+round the grants' paths into the output register were the worst
+(``out_seq[29]_reg``, -38.7 ps), and that register's leaf sits 67 ps
+before the mean clock arrival. The ECO round's estimate after sizing was
+-12.0 ps, and the final report reads -32.4 ps there. A run from the tree
+stage that delays the output register's gate by one buffer (24.0 ps) was
+started outside the build folder and had not finished when this record was
+written. The hold buffer at ``in_valid`` leaves 35.1 ps of hold at FF on
+the paths through it, more than twice its own 16.3 ps there, so hold would
+be met without it. The one flop of 133.9 ps clock slew has not been looked
+into.
+
+The top
+-------
+
+A top run on rtl-lane-1 and rtl-aligner-3 reached the tree stage at
+-7.1 ps of setup and +4.5 ps of hold with 2,833 hold buffers, against
++3.5 ps at the tree stage of route-top-8 on the old views, and was
+stopped in global routing, since both partitions change again. The
+derated view constraints exceed the old views' by up to 30.9 ps of setup
+and 26.2 ps of hold (the view check on the old views).
+
+Not run
+-------
+
+- No level of the new RTL has been signed off. The top has no layout,
+  flat timing and the shift figures of the gated registers have not been
+  read on the new partitions, and neither has ``make own-checks``.
+- Revision B has not been laid out on the new RTL. Its patches apply
+  without offset, and ``make sim-revb`` passes all its runs on it.
+- ``make signoff`` has not run end to end.

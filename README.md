@@ -12,24 +12,19 @@ copies of one lane partition, and the top with its ring node.
 
 ## Targets and results
 
-Function figures are from `make sim` and the sign-off function checks on
-the RTL of 0aa0c81 and, for the top, 552dad0, the commit or run named in
-each row. Layout figures name their run in `runs/runs.rst`. The aligner
-and the lane pass `signoff run --release`, rebuilt from an empty build
-folder on a new machine (commit 0b9c096, runs lane-release and
-aligner-release, as on 552dad0 before). The top is routed to GDS on them
-(route-top-9, then the late ECO round of late-top-10) and passes sign-off's
-slack, electrical, clocks and IR checks (run top10-late); its other checks,
-DRC and LVS among them, have not run on it. Flat timing misses setup into
-lane 0 by the figure below, and the partitions' timing views, through
-which sign-off times the top, are optimistic on every input constraint
-(`make view-check`). The memories have typical views
+The layout figures below are of the RTL before the repairs of d7ed865,
+62ef84d and e160770 (commit ad14397 and earlier), on which the aligner
+and the lane passed `signoff run --release` (runs lane-release and
+aligner-release on 0b9c096) and the top was routed to GDS (late-top-10),
+unless a row names a run of the new RTL. The function figures are from
+`make sim` and the sign-off function checks on the RTL named in each row.
+Layout runs are listed in `runs/runs.rst`. The memories have typical views
 only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | aligner +37.9 ps, lane +2.9 ps, both signed off with `--release` (0b9c096 and 552dad0); top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late); flat -34.7 ps in `func` from a top register into lane 0, a path that the lane's view passes, since the views leave the derates out of their input constraints | `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | aligner +2.2 ps, lane +3.5 ps, signed off (0b9c096 and 552dad0); top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`, met in `shift` (late-top-10) | `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +19.1 ps (rtl-aligner-3), lane -37.7 ps (rtl-lane-1), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.0 ps, lane +8.5 ps. Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -42,76 +37,67 @@ only, so every timing and power figure that rests on them is an estimate.
 | Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
-| Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,787 (route-lane-9), aligner 16,502, top 18,787 (before bbaaac6) | `runs/synthesis.rst`, `runs/signoff.rst` |
+| Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,824, aligner 16,664, top 17,862 on the RTL of e160770; before it lane 44,787 (route-lane-9), aligner 16,502 | `runs/synthesis.rst`, `runs/signoff.rst` |
 
 ## Status
 
-The design is not signed off. The lane and the aligner pass the sign-off
-command with `--release`, rebuilt from an empty build folder on a new
-machine on commit 0b9c096 with the same figures as on 552dad0
-(`runs/signoff.rst`):
+The design is not signed off. The RTL changed for five faults found
+against the Interface specification: a stalled spill port stopped egress
+of a partial head row, an `OPEN` or `CLOSE` of an idle context cost its
+lane's stream cycles, a run ended by a gap or a change of context got
+`spl_eor`, the ingress buffer held 127 beats, and core reset turned the
+error of a finished access into success. Each has a bench run that failed
+before its repair (d7ed865, 62ef84d, e160770) and passes now
+(`runs/repairs.rst`). Shift mode is now timed through the clock gates, and
+the partitions' timing views carry derated input constraints over the
+input transition, which `make view-check` passes on the new partitions.
 
-- the aligner: +37.9 ps of setup at SS, +2.2 ps of hold at FF, 0.82%
-  static IR drop, 31.27 mW;
-- the lane: +2.9 ps of setup at SS, +3.5 ps of hold at FF, clock slew
-  47.5 ps at TT and port skew 29.1 ps, 0.84% static IR drop, 37.44 mW.
+Every level is being laid out again on this RTL:
 
-This pass:
+- The aligner (rtl-aligner-3, 54e4a9c): +19.1 ps of setup at SS and
+  +1.0 ps of hold at FF, no router marker. Sign-off run aligner-26 passes
+  every check but clock slew, 83.6 ps at TT on 68 flops of four leaves of
+  the receive buffer's entry trees, against 60 ps. The second leaf buffer
+  of 64f004b cleared that in a run from the tree stage (rtl-aligner-4,
+  our TT timing, not sign-off); the full build of 64f004b had not finished
+  when these records were written.
+- The lane (rtl-lane-1, 7072f78): setup misses by 37.7 ps at SS. The
+  clock-gating checks of the ingress buffer's entry gates from `in_valid`
+  lie behind a hold buffer that hold repair put at the port. Sign-off run
+  lane-26 also reads 133.9 ps of clock slew at TT on one flop,
+  `u_csr.count_value[23]_reg`.
+- The top has not been laid out on the new RTL. A run on the partitions
+  above reached the tree stage at -7.1 ps of setup and +4.5 ps of hold
+  with 2,833 hold buffers, and was stopped.
+- Revision B has not been laid out on the new RTL. Its patches apply to
+  it, and its bench runs pass on it (`make sim-revb`).
 
-- The same build on an empty folder reproduced route-top-8 exactly once
-  `make signoff-top` routes the top at 12 threads, the count that
-  route-top-8 used (route-top-9).
-- The late ECO round now moves a port register that sits more than 40 ps
-  after the port registers' mean clock arrival onto a buffer of its own
-  on the nearest ungated leaf that brings it within 20 ps. It moved the
-  head of scan chain 14, 89.9 ps late, to -5.9 ps. Its first form also
-  delayed six early egress port registers, whose leaf was then routed
-  again and left hold at -13.8 ps (late-top-9); early registers behind a
-  clock gate are now left alone.
-- late-top-10: +0.3 ps of setup and +0.8 ps of hold in the final report.
-  Sign-off run top10-late passes slack, electrical, clocks (port skew and
-  clock slew) and IR, so the top's pending rows for them are gone. Flat
-  timing passes hold (+0.5 ps at FF) and `shift`, and misses `func` setup
-  by 34.7 ps from `lane_spill_grant[0]_reg` into lane 0's output
-  register.
-- The cause of that gap is found: `write_timing_model` leaves the derates
-  out of the views' setup and hold constraints, and they are scalars
-  taken at 0 ps of input transition. `make view-check` derives each
-  constraint from the partition's own timing and fails: the lane's view
-  at SS is short by up to 30.9 ps of setup, and hold constraints are
-  short by up to 15.0 ps at FF. Sign-off's top slack is therefore
-  optimistic on paths into the partitions; the views are not yet
-  rewritten, since that changes every stage of the top.
-- Revision B of the top: routing now releases a held net whose marker
-  stays through two rounds. Its run on late-top-9 is recorded in
-  `runs/revision_b.rst`; none has run on late-top-10.
-
-Earlier passes brought the port register trees, the removal of the
-broadcast region, the bench steps that catch every visible mutant of the
-partitions, the review cases R4 to R6 with the lane change for R5
-(0aa0c81), and the steer's one-hot read (bbaaac6). Their records are in
-`runs/`.
+The layout figures in the table above, and the sign-off runs that they
+name, are of the RTL before the repairs (ad14397 and earlier) unless a row
+says otherwise. On that RTL the lane and the aligner passed `signoff run
+--release` (runs lane-release and aligner-release on 0b9c096), and the
+top (late-top-10) passed sign-off's slack, electrical, clocks and IR
+checks, with flat timing 34.7 ps short in `func` setup into lane 0, which
+the optimistic views of that time hid.
 
 Open:
 
-- The top is not signed off: flat timing misses `func` setup by 34.7 ps
-  into lane 0, the partitions' views are optimistic (above), and DRC, LVS
-  and the other sign-off checks have not run on late-top-10. The fixes
-  that route-top-8's reports point to, a kept copy of the egress and spill
-  fire registers and relief for the spine beside lanes 0 and 1, have not
-  been run (`runs/top_closure.rst`).
-- Revision B's spare-cell change adds V1 vias whose pads change M1: the
-  lane's GDS differs in 23 slivers of 18 by 11 nm where pads reach past a
-  pin's end, and sign-off's frozen check counts every new V1 via
-  (lane-revb: SIGNOFF OPEN on frozen M1 alone). Revision B of the top has
-  not been signed off and has no database on late-top-10.
+- The lane's setup and clock slew, and the aligner's clock slew until its
+  build of 64f004b has been signed off.
+- The top on the new partitions, with DRC, LVS and every other sign-off
+  check, and flat timing.
+- Revision B of both changed levels on the new layouts, with the XOR of
+  the frozen layers. Revision B's spare-cell change adds V1 vias whose pads
+  change M1 (23 slivers of 18 by 11 nm in the lane's GDS on the old RTL),
+  and sign-off's frozen check counts every new V1 via.
 - `make signoff` has not run end to end in one go, and there is no
   release.
 
 RTL freeze: the RTL in `rtl/` was frozen at commit 97d5c25. Since then
 the steer changed for the setup report of route-top-2 (bbaaac6), the
-lane for review case R5 (0aa0c81) and the top's beat counters for that of
-route-top-6 (552dad0). A later change needs a reason from a
+lane for review case R5 (0aa0c81), the top's beat counters for that of
+route-top-6 (552dad0), and the aligner, the top and the lane for the five
+failing bench runs above (d7ed865, 62ef84d, e160770). A later change needs a reason from a
 report, a review or a failing test, named in its commit and in `runs/`.
 
 Items that a full sign-off run fails stand in `signoff/pending`, a row
