@@ -109,3 +109,9 @@ set clock_bottom_layer M5
 set cts_cluster_args {}
 set memory_clock_buffers 1
 set memory_clock_lead 0
+# The output register's gate clocked its 298 registers 16 ps before the
+# ungated mean on rtl-lane-1's routed database, and its earliest leaf 67 ps
+# before it, where the grants' paths from the input ports missed setup by
+# up to 38.7 ps. One buffer at the gate's clock pin (24 ps) took the
+# lane's final setup from -37.7 to -14.9 ps (rtl-lane-2).
+set gate_delays {u_output.u_beat_gate.u_icg 1}
