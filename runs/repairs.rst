@@ -97,14 +97,37 @@ registers in shift, at 10 ns:
      - +14.1
      - +3.3
 
-No endpoint is unconstrained in either mode there. Sign-off's shift
+No endpoint is unconstrained in either mode there. On the new partitions
+(rtl-aligner-5 and rtl-lane-1) a session of ours on each final database
+and its SPEF, outside the committed scripts, read no unconstrained
+endpoint in shift, and these figures for the gated registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated register inputs
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - lane
+     - 15,806
+     - +3,636.0
+     - +10.0
+     - +8.5
+   * - aligner
+     - 7,852
+     - +3,800.9
+     - +7.6
+     - +1.6
+ Sign-off's shift
 timing already read the gated registers: its worst shift hold on the
 lane's release database equals ours with the new constraints (+3.52 ps at
 ``u_csr.request_wdata[6]_reg``). With ``scan_en`` no longer constant in
 shift, sign-off wants a buffer at the port (aligner-24 failed
 ``port_buffers``), so the flow now buffers ``scan_en`` and the spare flops
-join the net behind that buffer (7072f78). No partition or top on the
-repaired RTL has had its shift figures read yet.
+join the net behind that buffer (7072f78). The top on the repaired RTL has
+not had its shift figures read.
 
 Partition views
 ---------------
@@ -151,12 +174,25 @@ Partition runs
      - +33.7
      - +1.6
      - not run; our TT timing puts no clock pin over 60 ps
+   * - rtl-aligner-5
+     - 64f004b (``make aligner-final``, 4 threads)
+     - +33.7
+     - +1.6
+     - aligner-27 (``--record``): every check passes, clock slew 54.6 ps
+       at TT, port skew 25.7 ps, IR 0.79%, 31.17 mW; it failed only on
+       the pending row for the clock slew, which is removed. aligner-28 (``-j 5``): SIGNOFF PASS, 28 checks
    * - rtl-lane-1
      - 7072f78
      - -37.7
      - +8.5
      - lane-26 (``--record``): setup -36.9 ps (69 endpoints), clock slew
        133.9 ps at TT on one flop, all else passes
+   * - rtl-lane-2
+     - cb22e18, one buffer at the output register's gate, from
+       rtl-lane-1's placement at 4 threads
+     - -14.9
+     - +5.2
+     - not run
 
 The aligner's clock slew comes from four leaves of the receive buffer's
 entry trees, ``clknet_leaf_5`` of each entry, 45 to 49 um across with 30
@@ -166,8 +202,8 @@ clock wires in series (rtl-aligner-2) and routing the clocks from M5
 (rtl-aligner-3) left them at 80.3 and 83.6 ps. A second leaf buffer for
 the far half of each leaf wider than 40 um (75 leaves) removed the miss in
 rtl-aligner-4, where the tree stage took 2,765 hold buffers against 2,957
-without it. The full build of 64f004b, which should repeat rtl-aligner-4
-at 4 threads, had not finished when this record was written.
+without it. The full build of 64f004b at 4 threads (rtl-aligner-5) gave
+the same final report as rtl-aligner-4 at 3 threads.
 
 The lane misses setup on the clock-gating checks of the ingress buffer's
 four entry gates. ``in_valid`` arrives 564.6 ps after the mean clock
@@ -213,30 +249,34 @@ All of them start at an input port. On the routed database before the ECO
 round the grants' paths into the output register were the worst
 (``out_seq[29]_reg``, -38.7 ps), and that register's leaf sits 67 ps
 before the mean clock arrival. The ECO round's estimate after sizing was
--12.0 ps, and the final report reads -32.4 ps there. A run from the tree
-stage that delays the output register's gate by one buffer (24.0 ps) was
-started outside the build folder and had not finished when this record was
-written. The hold buffer at ``in_valid`` leaves 35.1 ps of hold at FF on
-the paths through it, more than twice its own 16.3 ps there, so hold would
-be met without it. The one flop of 133.9 ps clock slew has not been looked
-into.
+-12.0 ps, and the final report reads -32.4 ps there. With one buffer at
+that gate's clock pin (24.0 ps at the tree stage, cb22e18) a run from rtl-
+lane-1's placement (rtl-lane-2) ends at -14.9 ps (TNS -480.5 ps), with
+``csr_valid`` into ``u_csr.request_wdata[16]_reg`` and the grants into
+``out_seq[26]_reg`` (-14.4 ps) worst, and the gating checks from
+``in_valid`` no longer the worst. Its outputs are the build folder's lane,
+and its abstract gives the lane's views. On rtl-lane-1 the hold buffer at
+``in_valid`` leaves 35.1 ps of hold at FF on the paths through it, more
+than twice its own 16.3 ps there, so hold would be met without it. The one
+flop of 133.9 ps clock slew has not been looked into.
 
 The top
 -------
 
 A top run on rtl-lane-1 and rtl-aligner-3 reached the tree stage at
 -7.1 ps of setup and +4.5 ps of hold with 2,833 hold buffers, against
-+3.5 ps at the tree stage of route-top-8 on the old views, and was
-stopped in global routing, since both partitions change again. The
++3.5 ps at the tree stage of route-top-8 on the old views. Its first
+global route ended with 6,689 overflow, 5,645 of it on M6, against 2,720
+in route-top-9, after 26 minutes at 10 threads. The run was stopped there,
+since both partitions change again. The
 derated view constraints exceed the old views' by up to 30.9 ps of setup
 and 26.2 ps of hold (the view check on the old views).
 
 Not run
 -------
 
-- No level of the new RTL has been signed off. The top has no layout,
-  flat timing and the shift figures of the gated registers have not been
-  read on the new partitions, and neither has ``make own-checks``.
+- The top has no layout on the new RTL, so flat timing has not run on
+  it, and ``make own-checks`` has not run on the new partitions.
 - Revision B has not been laid out on the new RTL. Its patches apply
   without offset, and ``make sim-revb`` passes all its runs on it.
 - ``make signoff`` has not run end to end.

@@ -899,6 +899,26 @@ repairs with the layout pass on them in ``repairs.rst``.
      - 0
      - 0 (router)
      - 3,383.0
+   * - rtl-aligner-4
+     - 64f004b's leaf split at 40 um from rtl-aligner-3's placement, stage scripts at 3 threads outside the build folder
+     - aligner
+     - GDS; 75 clock leaves split, 2,765 hold buffers at the tree stage; our TT timing puts no clock pin over 60 ps
+     - +33.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - not read
+   * - rtl-aligner-5
+     - 64f004b (``make aligner-final``, 4 threads)
+     - aligner
+     - GDS; the same final report as rtl-aligner-4; sign-off run aligner-27 with ``--record``: every check passes (clock slew 54.6 ps at TT), failed only on the pending row of the clock slew, which is removed; sign-off run aligner-28: SIGNOFF PASS (28 checks)
+     - +33.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 3,408.9
    * - rtl-lane-1
      - 7072f78 with the lane of e160770 (``make lane-final``, 4 threads)
      - lane
@@ -906,6 +926,16 @@ repairs with the layout pass on them in ``repairs.rst``.
      - -37.7
      - -959.1
      - +8.5
+     - 0
+     - 0 (router)
+     - not read
+   * - rtl-lane-2
+     - cb22e18 (one buffer at the output register's gate), stage scripts from rtl-lane-1's placement at 4 threads outside the build folder; its outputs are the build folder's lane
+     - lane
+     - GDS; the worst paths are ``csr_valid`` into ``u_csr.request_wdata[16]_reg`` and the grants into ``out_seq[26]_reg`` (-14.4 ps); not signed off
+     - -14.9
+     - -480.5
+     - +5.2
      - 0
      - 0 (router)
      - not read

@@ -1,17 +1,17 @@
 name,figure,value
 tre_aligner,bench_throughput_gbps,272.05
-tre_aligner,cell_area_um2,3383.03
+tre_aligner,cell_area_um2,3408.86
 tre_aligner,core_area_um2,8734.53
 tre_aligner,die_area_um2,9246.64
 tre_aligner,excepted_endpoints,0
 tre_aligner,exceptions,4
-tre_aligner,hold_slack_ns,0.000963
+tre_aligner,hold_slack_ns,0.001603
 tre_aligner,period_ns,0.941
-tre_aligner,power_mw,31.1372
-tre_aligner,setup_slack_ns,0.019129
+tre_aligner,power_mw,31.1677
+tre_aligner,setup_slack_ns,0.033665
 tre_aligner,synth_cells,16660
 tre_aligner,timed_endpoints,21124
-tre_aligner,wire_length_um,161987
+tre_aligner,wire_length_um,161435
 tre_lane,bench_throughput_gbps,272.05
 tre_lane,cell_area_um2,7926.13
 tre_lane,core_area_um2,29009.5

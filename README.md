@@ -23,8 +23,8 @@ only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +19.1 ps (rtl-aligner-3), lane -37.7 ps (rtl-lane-1), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.0 ps, lane +8.5 ps. Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-5, signed off), lane -14.9 ps (rtl-lane-2), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-5), lane +5.2 ps (rtl-lane-2). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -54,21 +54,21 @@ input transition, which `make view-check` passes on the new partitions.
 
 Every level is being laid out again on this RTL:
 
-- The aligner (rtl-aligner-3, 54e4a9c): +19.1 ps of setup at SS and
-  +1.0 ps of hold at FF, no router marker. Sign-off run aligner-26 passes
-  every check but clock slew, 83.6 ps at TT on 68 flops of four leaves of
-  the receive buffer's entry trees, against 60 ps. The second leaf buffer
-  of 64f004b cleared that in a run from the tree stage (rtl-aligner-4,
-  our TT timing, not sign-off); the full build of 64f004b had not finished
-  when these records were written.
-- The lane (rtl-lane-1, 7072f78): setup misses by 37.7 ps at SS. The
-  clock-gating checks of the ingress buffer's entry gates from `in_valid`
-  lie behind a hold buffer that hold repair put at the port. Sign-off run
-  lane-26 also reads 133.9 ps of clock slew at TT on one flop,
-  `u_csr.count_value[23]_reg`.
-- The top has not been laid out on the new RTL. A run on the partitions
-  above reached the tree stage at -7.1 ps of setup and +4.5 ps of hold
-  with 2,833 hold buffers, and was stopped.
+- The aligner (rtl-aligner-5, 64f004b): +33.7 ps of setup at SS and
+  +1.6 ps of hold at FF, no router marker. Sign-off run aligner-27 passes
+  every check (clock slew 54.6 ps at TT, port skew 25.7 ps, IR 0.79%,
+  31.17 mW), after a second leaf buffer for each clock leaf wider than
+  40 um. The full run aligner-28 gives SIGNOFF PASS with 28 checks.
+- The lane (rtl-lane-2, cb22e18): setup misses by 14.9 ps at SS, on
+  paths from input ports (`csr_valid`, the grants into the output
+  register). Its first build (rtl-lane-1) missed by 37.7 ps, and sign-off
+  run lane-26 on it also read 133.9 ps of clock slew at TT on one flop,
+  `u_csr.count_value[23]_reg`. One buffer at the output register's clock
+  gate brought the 37.7 ps down to 14.9 ps.
+- The top has not been laid out on the new RTL. A run on rtl-lane-1 and
+  rtl-aligner-3 reached the tree stage at -7.1 ps of setup and +4.5 ps of
+  hold with 2,833 hold buffers, and its first global route ended with
+  6,689 overflow. It was stopped there.
 - Revision B has not been laid out on the new RTL. Its patches apply to
   it, and its bench runs pass on it (`make sim-revb`).
 
@@ -82,8 +82,7 @@ the optimistic views of that time hid.
 
 Open:
 
-- The lane's setup and clock slew, and the aligner's clock slew until its
-  build of 64f004b has been signed off.
+- The lane's setup and clock slew.
 - The top on the new partitions, with DRC, LVS and every other sign-off
   check, and flat timing.
 - Revision B of both changed levels on the new layouts, with the XOR of
