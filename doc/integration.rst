@@ -38,7 +38,10 @@ stages before it. Nothing of the hand-off is kept in the repository.
      - ``write_abstract_lef`` in the SS session
    * - Timing
      - ``tre_top_{SS,TT,FF}.lib``
-     - ``write_timing_model``, one corner a session
+     - ``write_timing_model``, one corner a session. Its input
+       constraints leave out the derates and assume no input transition.
+       The partitions' views replace them by derated tables over the
+       input transition, and this view does not yet.
    * - Clock latency
      - ``tre_top_latency_{SS,TT,FF}.txt``
      - the same sessions
