@@ -260,6 +260,16 @@ and its abstract gives the lane's views. On rtl-lane-1 the hold buffer at
 than twice its own 16.3 ps there, so hold would be met without it. The one
 flop of 133.9 ps clock slew has not been looked into.
 
+On rtl-lane-2 the worst path, from ``csr_valid`` (564.6 ps after the mean
+clock) into ``u_csr.request_wdata[16]_reg``, passes three hold buffers
+(``hold15618``, ``hold14231``, ``hold13093``, 99.2 ps at SS). The first
+ECO round's step that removes hold buffers from failing setup paths
+(``eco_unbuffer``, set for the top only) was tried on rtl-lane-2's routed
+database outside the build folder and removed none: no such buffer had
+hold to spare at twice its own delay plus the 10 ps margin, and the worst
+hold there read -7.5 ps before repair. That run was stopped after the
+step.
+
 The top
 -------
 
@@ -272,11 +282,22 @@ since both partitions change again. The
 derated view constraints exceed the old views' by up to 30.9 ps of setup
 and 26.2 ps of hold (the view check on the old views).
 
+Revision B
+----------
+
+The revision B patches apply to the new RTL without offset, and ``make
+sim-revb`` passes its runs on it. ``make revb-lane-eco`` on rtl-lane-2
+found the same nets to rewire (18 reset nets and one mismatch event net
+as roots, 9 nets to route). Its first routing round left no router marker
+but 14 spacing markers against held nets, mostly on M3, and V1 pads of the
+routed nets reached past their pin in 32 places; the second round had not
+ended when the session stopped it, so no proof, XOR or sign-off has run.
+
 Not run
 -------
 
 - The top has no layout on the new RTL, so flat timing has not run on
   it, and ``make own-checks`` has not run on the new partitions.
-- Revision B has not been laid out on the new RTL. Its patches apply
-  without offset, and ``make sim-revb`` passes all its runs on it.
+- Revision B's ECO on the new lane did not finish (above), and none has
+  run on a top of the new RTL.
 - ``make signoff`` has not run end to end.
