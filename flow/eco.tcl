@@ -27,9 +27,15 @@ set ::clock_tree_built 1
 # The SDC measures the port budgets from the registers' clock arrival, so
 # a level that sets eco_sdc_on_spef reads it once the extracted wires are
 # in, as the final report does. The partitions' signed-off databases were
-# repaired with it read on the estimates.
+# repaired with it read on the estimates. A level that sets
+# eco_late_sdc_on_spef does so in the late round alone: read on the
+# estimates, the lane of rtl-lane-2 showed +0.3 ps of setup where its
+# final report read -14.9 ps.
 if {![info exists eco_sdc_on_spef]} {
   set eco_sdc_on_spef 0
+}
+if {$eco_round == 2 && [info exists eco_late_sdc_on_spef]} {
+  set eco_sdc_on_spef $eco_late_sdc_on_spef
 }
 if {!$eco_sdc_on_spef} {
   read_sdc constraints/$level.sdc
@@ -208,6 +214,55 @@ foreach name [lsort -unique $unbuffered_nets] {
   $net setDoNotTouch $kept_net
 }
 
+# LATE ROUND: CLOCK CHANGES ON THE ROUTED TREE
+# Done while incremental routing watches, with the procedures of the tree
+# stage (flow/clock_gates.tcl). A level that sets eco_late_trunk_sink_distance
+# moves each register that the tree left on a trunk net, further than that
+# many um from the net's driver, onto the nearest leaf buffer of that net:
+# on rtl-lane-2 u_csr.count_value[23]_reg hung on a net that fed 15 leaf
+# buffers over 40 x 26 um and saw 132.2 ps of clock slew at TT, against the
+# 60 ps of sign-off. A level that sets eco_late_gate_delays (a clock gate
+# or clock buffer, and a count) puts that many BUFx2 buffers in series at
+# its clock input, as
+# gate_delays does at the tree stage, through the database as the late
+# round's useful skew does (flow/eco_skew.tcl).
+if {$eco_round == 2 && ([info exists eco_late_trunk_sink_distance] || [info exists eco_late_gate_delays])} {
+  source flow/clock_gates.tcl
+  source flow/eco_skew.tcl
+}
+if {$eco_round == 2 && [info exists eco_late_trunk_sink_distance]} {
+  set clock_nets_before {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      dict set clock_nets_before [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+    }
+  }
+  move_trunk_sinks $eco_late_trunk_sink_distance
+  dict for {name net_name} $clock_nets_before {
+    set new_name [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    if {$new_name ne $net_name} {
+      lappend unbuffered_nets $net_name $new_name
+    }
+  }
+}
+if {$eco_round == 2 && [info exists eco_late_gate_delays]} {
+  set gate_delay_index 0
+  foreach {gate_name count} $eco_late_gate_delays {
+    if {[$block findInst $gate_name] eq "NULL"} {
+      error "eco_late_gate_delays: no cell $gate_name"
+    }
+    set clock_before [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise]
+    for {set i 0} {$i < $count} {incr i} {
+      skew_insert_buffer [$block findInst $gate_name] [gate_clock_pin $gate_name] \
+        [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] gate_delay_eco $gate_delay_index
+      incr gate_delay_index
+    }
+    set clock_after [get_property [get_pins $gate_name/[gate_clock_pin $gate_name]] arrival_max_rise]
+    puts [format "Clock gate %s: %d buffers, clock %.1f ps later before routing" $gate_name $count \
+      [expr {$clock_after - $clock_before}]]
+  }
+}
+
 # LATE ROUND: USEFUL SKEW
 # A level that sets eco_late_skew gives registers that still miss setup
 # after the first round a later clock (flow/eco_skew.tcl): the clock buffer
@@ -295,6 +350,43 @@ repair_timing -setup_margin 2 -hold_margin $eco_hold_margin -repair_tns 20 -max_
   -skip_gate_cloning -skip_buffering
 foreach net $held_nets {
   $net setDoNotTouch 0
+}
+# A level that sets eco_late_setup_after_hold repairs setup once more in
+# the late round, after hold, by the same moves: on the lane of
+# rtl-lane-2 the late round's hold repair took its estimate from +2.2 ps
+# after the setup repair to -29.1 ps.
+if {$eco_round == 2 && [info exists eco_late_setup_after_hold] && $eco_late_setup_after_hold} {
+  repair_timing -setup -setup_margin 2 -repair_tns 100 -max_utilization $repair_utilization_limit \
+    -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# LATE ROUND: HOLD PINS
+# A level that sets eco_late_hold_pins (a pin and a buffer cell, in pairs)
+# puts that buffer in front of each pin after the repairs, through the
+# database (flow/eco_skew.tcl). It serves hold misses that the routed
+# database shows and the estimates here do not: on rtl-lane-5 a scan input
+# missed hold by 0.4 ps at FF in sign-off, where this round had repaired
+# it to 10 ps on its estimates.
+if {$eco_round == 2 && [info exists eco_late_hold_pins]} {
+  if {![llength [info procs skew_insert_buffer]]} {
+    source flow/eco_skew.tcl
+  }
+  set hold_pin_index 0
+  foreach {pin_name cell} $eco_late_hold_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco_late_hold_pins: no pin $pin_name"
+    }
+    set hold_before [get_property $pin slack_min]
+    set db_pin [sta::sta_to_db_pin $pin]
+    skew_insert_buffer [$db_pin getInst] [[$db_pin getMTerm] getName] [[ord::get_db] findMaster $cell] \
+      hold_pin $hold_pin_index
+    incr hold_pin_index
+    puts [format "Hold pin %s: %s in front, hold %.1f ps before, %.1f ps after" $pin_name $cell \
+      $hold_before [get_property [get_pins $pin_name] slack_min]]
+  }
 }
 
 # LATE ROUND: LONG WIRES

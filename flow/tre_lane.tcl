@@ -115,3 +115,45 @@ set memory_clock_lead 0
 # up to 38.7 ps. One buffer at the gate's clock pin (24 ps) took the
 # lane's final setup from -37.7 to -14.9 ps (rtl-lane-2).
 set gate_delays {u_output.u_beat_gate.u_icg 1}
+
+# ECO
+# The routed lane of rtl-lane-2 missed setup only on paths from its input
+# ports: by 14.9 ps from csr_valid into u_csr.request_wdata through three
+# hold buffers on the trunk (99.2 ps at SS), the first of them put there
+# by the first ECO round, which times its new nets as bare pins and read
+# +3.2 ps before routing; and by 14.4 ps from out_spill_grant into
+# out_seq, whose registers the output gate still clocked 46.5 ps before
+# the mean arrival. Holding the nets of paths with less than 20 ps of
+# setup slack through the first round's hold repair did not serve: on
+# bare pins it put 867 hold buffers on other branches, and the lane read
+# -104.2 ps once they were routed (rtl-lane-3). The lane therefore runs a
+# late round (mk/flow.mk), which estimates its new nets from the placement
+# and reads the SDC on the extracted wires, as the final report does
+# (flow/eco.tcl). The round
+# - takes out each hold buffer on a failing setup path whose hold slack
+#   exceeds its own delay and the hold margin (eco_unbuffer, which finds
+#   none to take in the first round at twice the delay): 12 on rtl-lane-5;
+# - holds the nets of paths with less than 20 ps of setup slack through
+#   hold repair, and repairs setup again after hold;
+# - gives the output gate one more buffer at its clock pin;
+# - moves the one register that the tree left on a trunk net onto a leaf.
+# With that alone it ended at -4.8 ps (rtl-lane-4), on csr_valid into
+# u_csr.request_wdata, whose registers hang on clock leaves 1 and 2 at the
+# west edge, clocked 46 ps before the mean arrival at SS: each of these
+# two leaf buffers gets one buffer at its input as well (rtl-lane-5).
+# Sign-off run lane-27 on rtl-lane-5 passed setup and missed hold by
+# 0.4 ps at FF on one scan input, from u_csr.count_value[18]_reg, where
+# the round had repaired hold to 10 ps on its estimates: that pin gets a
+# hold buffer of its own after the repairs (rtl-lane-6).
+set eco_late_sdc_on_spef 1
+set eco_unbuffer 1
+set eco_late_unbuffer_factor 1
+set eco_late_hold_guard 20
+set eco_late_setup_after_hold 1
+set eco_late_gate_delays {
+  u_output.u_beat_gate.u_icg 1
+  clkbuf_leaf_1_core_clk_regs 1
+  clkbuf_leaf_2_core_clk_regs 1
+}
+set eco_late_trunk_sink_distance 20
+set eco_late_hold_pins {u_in_buffer.entry[627]_reg/SI BUFx2_ASAP7_75t_R}

@@ -12,7 +12,7 @@ tre_top_HARDENED := tre_lane tre_aligner
 
 FLOW_COMMON := flow/kit.tcl
 # Levels whose flow has a late ECO round (flow/eco.tcl)
-LATE_ECO_LEVELS := tre_top
+LATE_ECO_LEVELS := tre_top tre_lane
 ABSTRACT_STAGE ?= 6_final
 # The partitions' top routing layer, as partition_top_layer in flow/tre_top.tcl
 PARTITION_TOP_LAYER := M6
@@ -99,7 +99,7 @@ $$($(1)_DIR)/5_2_eco.odb: $$($(1)_DIR)/5_2_eco.sum
 
 # A level in LATE_ECO_LEVELS runs a late ECO round on the first round's
 # routes, and its final stage starts from that
-$$($(1)_DIR)/5_3_eco.sum: flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/extract.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_2_eco.odb FORCE
+$$($(1)_DIR)/5_3_eco.sum: flow/eco.tcl flow/eco_skew.tcl flow/clock_gates.tcl flow/eco_route.tcl flow/extract.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_2_eco.odb FORCE
 	$$(checksum)
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sum
 	$$($(1)_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_3_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_3_eco.log; exit 1)
