@@ -193,6 +193,14 @@ Partition runs
      - -14.9
      - +5.2
      - not run
+   * - rtl-lane-6
+     - b5113d3, late ECO round (below), from rtl-lane-2's first ECO
+       round at 4 threads
+     - +0.1
+     - +0.8
+     - lane-28 (``--record``): every check passes, setup +0.8 ps, hold
+       +0.8 ps; it failed only on the pending row of the slack, which is
+       removed. lane-29 (``-j 4``): SIGNOFF PASS, 28 checks
 
 The aligner's clock slew comes from four leaves of the receive buffer's
 entry trees, ``clknet_leaf_5`` of each entry, 45 to 49 um across with 30
@@ -257,8 +265,7 @@ lane-1's placement (rtl-lane-2) ends at -14.9 ps (TNS -480.5 ps), with
 ``in_valid`` no longer the worst. Its outputs are the build folder's lane,
 and its abstract gives the lane's views. On rtl-lane-1 the hold buffer at
 ``in_valid`` leaves 35.1 ps of hold at FF on the paths through it, more
-than twice its own 16.3 ps there, so hold would be met without it. The one
-flop of 133.9 ps clock slew has not been looked into.
+than twice its own 16.3 ps there, so hold would be met without it.
 
 On rtl-lane-2 the worst path, from ``csr_valid`` (564.6 ps after the mean
 clock) into ``u_csr.request_wdata[16]_reg``, passes three hold buffers
@@ -269,6 +276,69 @@ database outside the build folder and removed none: no such buffer had
 hold to spare at twice its own delay plus the 10 ps margin, and the worst
 hold there read -7.5 ps before repair. That run was stopped after the
 step.
+
+The lane's late ECO round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three further facts were read on rtl-lane-2's databases outside the build
+folder. Of the three hold buffers on the ``csr_valid`` trunk, only
+``hold15618`` was put in by the ECO round; the other two were in the
+routed database before it. The ECO round read the SDC on the estimates,
+so its port budgets differed from the final report's: read that way,
+rtl-lane-2's final database shows +0.3 ps where its final report gives
+-14.9 ps. And the flop of 133.9 ps clock slew on rtl-lane-1,
+``u_csr.count_value[23]_reg``, hangs on rtl-lane-2 too on a trunk net,
+``clknet_4_0_0_core_clk_regs``, that feeds 15 leaf buffers over
+40 x 26 um (132.2 ps at TT).
+
+Each run below starts from rtl-lane-2's first ECO round (its
+``5_2_eco``) and ran the stage scripts at 4 threads outside the build
+folder, except rtl-lane-3, which reran the first round on rtl-lane-2's
+detailed route at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - rtl-lane-3
+     - first round with the nets of paths under 20 ps of setup slack
+       held through hold repair, new nets on bare pins: 867 hold
+       buffers on other branches, +3.0 ps read before routing
+     - -104.2 (TNS -1,036.0)
+     - -1.9
+   * - rtl-lane-4
+     - late round: SDC read on the extracted wires, 12 hold buffers
+       taken off failing setup paths (unbuffer factor 1), the trunk
+       register moved to its nearest leaf (2.9 um away), one buffer more
+       at the output register's gate, hold guard of 20 ps, setup repaired
+       again after hold (from -29.1 to +2.2 ps on the estimates)
+     - -4.8 (6 endpoints, ``csr_valid`` into
+       ``u_csr.request_wdata``)
+     - -1.9
+   * - rtl-lane-5
+     - as rtl-lane-4, and one buffer at the inputs of the leaf buffers
+       of ``u_csr.request_wdata`` (leaves 1 and 2, 46 ps before the mean
+       clock arrival at SS)
+     - +0.1
+     - -0.4
+   * - rtl-lane-6
+     - as rtl-lane-5, and one hold buffer in front of
+       ``u_in_buffer.entry[627]_reg/SI``, the scan input that sign-off
+       run lane-27 found 0.4 ps short (12.4 ps of hold on the round's
+       estimates, 22.9 ps with the buffer)
+     - +0.1
+     - +0.8
+
+Sign-off run lane-27 on rtl-lane-5 passed every check but hold (one
+endpoint, -0.4 ps at FF in ``func`` and ``shift``, from
+``u_csr.count_value[18]_reg`` to that scan input) and the record, which
+still held lane-26's figures; its clock check passed, so the pending row
+for the lane's clock slew is removed. rtl-lane-6's outputs are the build
+folder's lane, restamped to b5113d3's settings, and its abstract gives
+the lane's views.
 
 The top
 -------
@@ -282,6 +352,21 @@ since both partitions change again. The
 derated view constraints exceed the old views' by up to 30.9 ps of setup
 and 26.2 ps of hold (the view check on the old views).
 
+A top run on b5113d3 with rtl-lane-6 and rtl-aligner-5 (rtl-top-1,
+``make top-groute`` at 10 threads) reached the tree stage at -9.5 ps of
+setup and +4.5 ps of hold with 538 hold buffers. Its first global route
+ended with 5,726 overflow, 4,821 of it on M6, and the global-route stage
+stopped in the reroute after repair with GRT-0232 (routing congestion too
+high), after repair_design had put in 666 buffers and setup repair had
+started at -219.6 ps. A trial on rtl-lane-2's and rtl-aligner-5's views
+(trial-top-17, 4b8ce72, 6 threads outside the build folder) had passed
+that stage at -59.0 ps of setup and -112.3 ps of hold (one spare flop's
+scan input), with 5,601 overflow after its first route, 4,794 of it on
+M6; its detailed route had 32,359 markers after the first pass and 1,426
+after the fourteenth, against 25,498 and 168 after nine on route-top-8,
+and it was stopped. Why the tree stage of rtl-top-1 needed 538 hold
+buffers where trial-top-17 needed 2,837 has not been looked into.
+
 Revision B
 ----------
 
@@ -293,11 +378,18 @@ but 14 spacing markers against held nets, mostly on M3, and V1 pads of the
 routed nets reached past their pin in 32 places; the second round had not
 ended when the session stopped it, so no proof, XOR or sign-off has run.
 
+On rtl-lane-6 (eco-revb-lane-7, ``make revb-lane-eco`` at 4 threads) the
+same 4 spare cells and 9 nets were routed in 3 rounds with no router
+marker, V1 pads reaching past their pin in 31 places, and the proof
+passes (next state of 55 registers equal to revision B). The GDS XOR
+against rtl-lane-6 differs in 26 M1 shapes and in no other layer. Its
+sign-off run had not ended when this record was written.
+
 Not run
 -------
 
 - The top has no layout on the new RTL, so flat timing has not run on
   it, and ``make own-checks`` has not run on the new partitions.
-- Revision B's ECO on the new lane did not finish (above), and none has
-  run on a top of the new RTL.
+- Revision B's sign-off on the new lane had not ended, and no revision B
+  has run on a top of the new RTL.
 - ``make signoff`` has not run end to end.

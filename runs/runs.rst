@@ -939,6 +939,76 @@ repairs with the layout pass on them in ``repairs.rst``.
      - 0
      - 0 (router)
      - not read
+   * - rtl-lane-3
+     - rtl-lane-2's detailed route, first ECO round with a hold guard of 20 ps (working tree of b5113d3's parent), 8 threads outside the build folder
+     - lane
+     - GDS; 867 hold buffers on bare pins, +3.0 ps read before routing (``runs/repairs.rst``); discarded
+     - -104.2
+     - -1,036.0
+     - -1.9
+     - 0
+     - 0 (router)
+     - 8,123.3
+   * - rtl-lane-4
+     - rtl-lane-2's first ECO round, late round of b5113d3 without the leaf and hold-pin buffers, 4 threads outside the build folder
+     - lane
+     - GDS; ``csr_valid`` into ``u_csr.request_wdata`` worst; discarded
+     - -4.8
+     - -19.7
+     - -1.9
+     - 0
+     - 0 (router)
+     - 8,119.1
+   * - rtl-lane-5
+     - as rtl-lane-4 with the two leaf buffers
+     - lane
+     - GDS; sign-off run lane-27: hold -0.4 ps on one scan input, all else passes (the record still held lane-26's figures)
+     - +0.1
+     - 0
+     - -0.4
+     - 0
+     - 0 (router)
+     - not read
+   * - rtl-lane-6
+     - b5113d3's late round on rtl-lane-2's first ECO round, 4 threads outside the build folder; its outputs are the build folder's lane
+     - lane
+     - GDS; sign-off run lane-28 with ``--record``: every check passes (setup +0.8 ps, hold +0.8 ps), failed only on the pending row of the slack, which is removed
+     - +0.1
+     - 0
+     - +0.8
+     - 0
+     - 0 (router)
+     - 8,119.6
+   * - rtl-top-1
+     - b5113d3 on rtl-lane-6 and rtl-aligner-5 (``make top-groute``, 10 threads)
+     - top
+     - global-route stage stopped with GRT-0232 in the reroute after repair; tree stage -9.5 / +4.5 ps with 538 hold buffers (``runs/repairs.rst``)
+     - -9.5 (tree stage)
+     - not read
+     - +4.5 (tree stage)
+     - 5,726 after the first route, 4,821 of it on M6
+     - not routed
+     - not read
+   * - eco-revb-lane-7
+     - b5113d3 on rtl-lane-6 (``make revb-lane-eco``, 4 threads)
+     - lane
+     - revision B: 4 spare cells, 9 nets routed in 3 rounds, proof passes (55 registers); GDS XOR differs in 26 M1 shapes; sign-off not ended
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 on the routed nets (checker, 3 rounds)
+     - unchanged, no cell added
+   * - trial-top-17
+     - 4b8ce72 on rtl-lane-2 and rtl-aligner-5, stage scripts at 6 threads outside the build folder
+     - top
+     - detailed route stopped after 14 passes with 1,426 markers (32,359 after the first); tree stage +4.6 / +4.6 ps with 2,837 hold buffers; global-route stage -59.0 ps, hold -112.3 ps on ``spare_49_core_clk_flop_1/SI``
+     - -59.0
+     - -798.7
+     - -112.3
+     - 5,601 after the first route, 4,794 of it on M6
+     - 1,426 (router, pass 14, stopped)
+     - not read
 
 RTL freeze
 ----------

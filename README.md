@@ -23,8 +23,8 @@ only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-5, signed off), lane -14.9 ps (rtl-lane-2), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-5), lane +5.2 ps (rtl-lane-2). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-5, signed off), lane +0.1 ps in its final report and +0.8 ps in sign-off (rtl-lane-6, run lane-28), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-5), lane +0.8 ps (rtl-lane-6, final report and sign-off run lane-28). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
@@ -59,18 +59,34 @@ Every level is being laid out again on this RTL:
   every check (clock slew 54.6 ps at TT, port skew 25.7 ps, IR 0.79%,
   31.17 mW), after a second leaf buffer for each clock leaf wider than
   40 um. The full run aligner-28 gives SIGNOFF PASS with 28 checks.
-- The lane (rtl-lane-2, cb22e18): setup misses by 14.9 ps at SS, on
-  paths from input ports (`csr_valid`, the grants into the output
-  register). Its first build (rtl-lane-1) missed by 37.7 ps, and sign-off
-  run lane-26 on it also read 133.9 ps of clock slew at TT on one flop,
-  `u_csr.count_value[23]_reg`. One buffer at the output register's clock
-  gate brought the 37.7 ps down to 14.9 ps.
-- The top has not been laid out on the new RTL. A run on rtl-lane-1 and
-  rtl-aligner-3 reached the tree stage at -7.1 ps of setup and +4.5 ps of
-  hold with 2,833 hold buffers, and its first global route ended with
-  6,689 overflow. It was stopped there.
-- Revision B has not been laid out on the new RTL. Its patches apply to
-  it, and its bench runs pass on it (`make sim-revb`).
+- The lane (rtl-lane-6, b5113d3): +0.1 ps of setup at SS and +0.8 ps of
+  hold at FF in its final report, no router marker. A late ECO round on
+  the routed lane reads the SDC on the extracted wires, takes 12 hold
+  buffers off failing setup paths, clocks the output register and the
+  `u_csr` request registers one buffer later, moves the one flop of
+  133.9 ps clock slew off a trunk net, and gives one scan input a hold
+  buffer. Sign-off run lane-28 passes every check (setup +0.8 ps, hold
+  +0.8 ps, clock slew within the limit) and failed only on the pending
+  row of the slack, which is removed; the clock slew passed already in
+  run lane-27, and its row is removed too. Run lane-29 gives SIGNOFF PASS
+  with 28 checks.
+- The top (rtl-top-1, b5113d3 on rtl-lane-6 and rtl-aligner-5) reached
+  the tree stage at -9.5 ps of setup and +4.5 ps of hold with 538 hold
+  buffers. Its first global route ended with 5,726 overflow, 4,821 of it
+  on M6 where the lanes face the spine, and the global-route stage
+  stopped in its reroute after repair with GRT-0232 (routing congestion
+  too high). A trial on the views of rtl-lane-2 (trial-top-17) passed
+  that stage at -59.0 ps, but its detailed route still had 1,426 markers
+  after 14 passes and was stopped. The top's routability on the new RTL
+  is open.
+- Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
+  eco-revb-lane-7): 4 spare cells, 9 nets routed in 3 rounds with no
+  router marker, and the proof passes (next state of 55 registers). Its
+  GDS XOR against revision A differs in 26 M1 shapes, the V1 pads of the
+  new connections, as listed in `signoff/pending`. Its sign-off run was
+  started but had not ended when this was written. The top's revision B
+  waits for the top. Its patches apply to the new RTL, and its bench runs
+  pass on it (`make sim-revb`).
 
 The layout figures in the table above, and the sign-off runs that they
 name, are of the RTL before the repairs (ad14397 and earlier) unless a row
@@ -82,7 +98,6 @@ the optimistic views of that time hid.
 
 Open:
 
-- The lane's setup and clock slew.
 - The top on the new partitions, with DRC, LVS and every other sign-off
   check, and flat timing.
 - Revision B of both changed levels on the new layouts, with the XOR of
