@@ -383,7 +383,13 @@ same 4 spare cells and 9 nets were routed in 3 rounds with no router
 marker, V1 pads reaching past their pin in 31 places, and the proof
 passes (next state of 55 registers equal to revision B). The GDS XOR
 against rtl-lane-6 differs in 26 M1 shapes and in no other layer. Its
-sign-off run had not ended when this record was written.
+sign-off run lane-revb-10 had not ended when this record was written; by
+then its slack check had passed and its electrical check had failed on
+slew: ``u_csr.u_mismatch_flag_read.u_buf/A`` reads 338.4 ps at SS against
+320 ps in ``func`` and ``shift``, since the spare flop of group 7 drives
+``revb_mismatch_flag`` over the route to the register read at the west
+edge without a buffer. Its frozen check found the 9 nets' new V1 vias on
+M1, as the pending row says.
 
 Not run
 -------

@@ -83,8 +83,11 @@ Every level is being laid out again on this RTL:
   eco-revb-lane-7): 4 spare cells, 9 nets routed in 3 rounds with no
   router marker, and the proof passes (next state of 55 registers). Its
   GDS XOR against revision A differs in 26 M1 shapes, the V1 pads of the
-  new connections, as listed in `signoff/pending`. Its sign-off run was
-  started but had not ended when this was written. The top's revision B
+  new connections, as listed in `signoff/pending`. Its sign-off run
+  (lane-revb-10, not ended when this was written) passes slack and
+  misses slew: the spare flop drives `revb_mismatch_flag` to the register
+  read at the west edge with no buffer, 338.4 ps at
+  `u_csr.u_mismatch_flag_read.u_buf/A` against 320 ps, in both modes. The top's revision B
   waits for the top. Its patches apply to the new RTL, and its bench runs
   pass on it (`make sim-revb`).
 
