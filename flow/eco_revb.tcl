@@ -279,9 +279,44 @@ proc connect {inst pin net} {
   $inst setDoNotTouch $kept
 }
 
-# Spare gate with inputs as {pin net ...} and its output on a new net
-proc spare_gate {master inputs output} {
-  set inst [take_spare $master]
+# A free spare of the group nearest to a point, taken out of the pool if
+# the pool holds it
+proc take_spare_near {master point} {
+  global groups spare_pool used
+  set order {}
+  foreach group [dict keys $groups] {
+    lassign [centre [find_inst spare_${group}_tie]] x y
+    lappend order [list $group [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]]
+  }
+  foreach entry [lsort -real -index 1 $order] {
+    lassign $entry group distance
+    set free [free_spares $group]
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach inst [dict get $free $master] {
+      if {$inst in $used} {
+        continue
+      }
+      if {[dict exists $spare_pool $master]} {
+        dict set spare_pool $master [lsearch -all -inline -not -exact [dict get $spare_pool $master] $inst]
+      }
+      lappend used $inst
+      puts [format "ECO: %s from spare group %s, %.1f um from (%.1f, %.1f)" [$inst getName] $group $distance {*}$point]
+      return $inst
+    }
+  }
+  error "ECO: no free $master in any spare group"
+}
+
+# Spare gate with inputs as {pin net ...} and its output on a new net. A
+# gate may come from the group nearest to a point instead of the pool.
+proc spare_gate {master inputs output {point {}}} {
+  if {[llength $point]} {
+    set inst [take_spare_near $master $point]
+  } else {
+    set inst [take_spare $master]
+  }
   foreach {pin net} $inputs {
     connect $inst $pin $net
   }
@@ -316,7 +351,16 @@ if {$level eq "tre_lane"} {
   set keep_n [spare_gate [dict get $masters AO22] [list A1 $event_n A2 $flag_n B1 $event_n B2 $clear_net] revb_mismatch_keep_n]
   set flag_next [spare_gate [dict get $masters NOR2] [list A $reset B $keep_n] revb_mismatch_flag_next]
   connect $flop D $flag_next
-  set flag [spare_gate [dict get $masters INV] [list A $flag_n] revb_mismatch_flag]
+  # The inverter drives the register read at the west edge, 97 um from the
+  # flop. Taken from the flop's group it drove the whole route, and the
+  # read's input reached 338.4 ps of slew at SS against 320 ps
+  # (lane-revb-10). It comes from the group nearest to the midpoint between
+  # the flop and the read, so that the flop and the inverter each drive
+  # about half of the route.
+  lassign [centre $flop] flop_x flop_y
+  lassign [centre $flag_read] read_x read_y
+  set midpoint [list [expr {($flop_x + $read_x) / 2.0}] [expr {($flop_y + $read_y) / 2.0}]]
+  set flag [spare_gate [dict get $masters INV] [list A $flag_n] revb_mismatch_flag $midpoint]
   connect $flag_read A $flag
   lappend register_map [list [$flop getName] u_csr.mismatch_flag_q_reg]
 } else {

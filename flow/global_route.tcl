@@ -27,6 +27,14 @@ if {[info exists ::env(GROUTE_PHASE)]} {
 read_views $hardened_modules
 if {$phase eq "repair"} {
   read_db $build_dir/5_1_global_first.odb
+  # The repairs below update the routes of the nets they change through the
+  # router's incremental mode, which stops with GRT-0232 on any overflow
+  # unless congestion is allowed: rtl-top-1 stopped there after its repairs
+  # although the level allows congestion. A level that allows it at the
+  # first route allows it for these updates too.
+  if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
+    grt::set_allow_congestion 1
+  }
 } else {
   read_db $build_dir/4_cts.odb
 }
@@ -107,7 +115,7 @@ proc placement_snapshot {} {
 # taking each of their pins off and on again while incremental routing
 # watches
 proc reroute_changed {before options} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$options
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

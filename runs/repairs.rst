@@ -367,6 +367,73 @@ after the fourteenth, against 25,498 and 168 after nine on route-top-8,
 and it was stopped. Why the tree stage of rtl-top-1 needed 538 hold
 buffers where trial-top-17 needed 2,837 has not been looked into.
 
+Where the first route of rtl-top-1 overflows: binned by 12 um, the
+congestion report puts nearly all of it between 108 and 192 um of height
+and 156 to 216 um across, that is over the spine-side strips of lanes 0
+and 1 beside their ``in_`` and ``csr_`` pins (the lane's pins on that
+edge lie between 60.7 and 99.4 um of its height, 133 to 172 um at the
+top), and 3,419 of the 3,995 entries are horizontal. Of the nets listed
+in overflowing gcells over lane 0, most run from repair buffers beside
+the aligner's ``out_`` pins (93 to 124 um along its north edge) to the
+steer's entry registers, which the placer spread up the spine to 170 um,
+or carry register writes from the register block down the spine to the
+lanes' ``csr_wdata``. Counted on the first route's guides
+(``5_1_global_first.odb``), about 400 distinct nets cross the line at
+125 um of height between 150 and 222 um across on M3, M5 or M7, and
+about 500 cross it at 200 um; the spine alone has about 570 vertical
+tracks after the 0.25 adjustment, and the rest climb on M7 over the
+lanes and come back over them on M6, where the lane's own M6 wires are
+densest beside its pins. Trial-top-17's detailed route had most of its
+markers there too: of 2,058 after pass 11, 1,247 on M6, mostly shorts
+with the lane's obstructions between 168 and 216 um across and 120 and
+192 um high.
+
+Two placements with a region for the steer in the corner east of the
+aligner (203.4 to 300 x 36 to 72.3 um) were tried on rtl-top-1's
+floorplan, each judged by two overflow iterations of the router on its
+placement, at 5 threads outside the build folder; the same judgement on
+rtl-top-1's own placement gave 45,549:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Region
+     - Overflow after two iterations
+   * - trial-top-18
+     - ``u_steer.*`` and the broadcast registers ``lane_in_*``
+     - 11,081 (M6 5,998)
+   * - trial-top-19
+     - ``u_steer.*`` alone
+     - 17,512 (M6 9,592)
+
+Trial-top-18 then went through the tree stage (-29.6 ps of setup on
+``u_egress_queue.u_port_gate.u_icg/ENA``, +5.0 ps of hold, 1,831 hold
+buffers) and a full first route at 10 threads, which ended with 7,153
+overflow (M6 4,420), more than rtl-top-1's 5,726: the broadcast then
+climbs from the corner over lane 1 on M7 and comes back over its west
+strip on M6, and the aligner's outbound bus crosses the aligner's north-east
+corner. The two-iteration figure did not predict the full route, and the
+steer stays without a region.
+
+The global-route stage of rtl-top-1 stopped in its repair session with
+GRT-0232. The repairs there update the routes of the nets they change
+through the router's incremental mode, which refuses any overflow unless
+congestion is allowed, and that session had not allowed it: the flag
+was given only to the first route and to the end of the final reroute.
+From this commit the repair session allows congestion when the level
+does (``groute_allow_congestion``), and the reroute's start takes the
+level's options too. The repair session alone, run again on rtl-top-1's
+first route (``GROUTE_PHASE=repair``, 10 threads; rtl-top-2), put in 666
+buffers for slew and load, took setup from -219.6 to -41.2 ps and hold
+from -153.5 ps (the scan input of a spare flop,
+``spare_86_core_clk_flop_1/SI``) to its margin, rerouted 4,883 nets and
+ended the stage at -21.8 ps of setup (TNS -36.7 ps) and +0.8 ps of hold
+on the routes' estimates. The change does nothing on the partitions,
+which allow no congestion and repair in one session, so their
+global-route sums were restamped to it. ``make top-final`` at 12
+threads continues rtl-top-2 from there.
+
 Revision B
 ----------
 
@@ -390,6 +457,21 @@ slew: ``u_csr.u_mismatch_flag_read.u_buf/A`` reads 338.4 ps at SS against
 ``revb_mismatch_flag`` over the route to the register read at the west
 edge without a buffer. Its frozen check found the 9 nets' new V1 vias on
 M1, as the pending row says.
+
+From this commit the flag's inverter comes from the spare group nearest
+to the midpoint between the flop and the register read, so that each
+drives about half of the route (``flow/eco_revb.tcl``). On rtl-lane-6
+(eco-revb-lane-8, ``make revb-lane-eco`` at 4 threads) that is
+``spare_12_INVx1_0``, 7.6 um from the midpoint; 10 nets were routed in
+3 rounds with no router marker, and the proof passes (next state of 55
+registers equal to revision B). The GDS XOR against rtl-lane-6 differs
+in 53 M1 shapes and in no other layer. Sign-off run lane-revb-11 passed
+every check but three: frozen on the new V1 vias on M1 (pending),
+electrical, where nothing failed any more under the two slew rows (now
+removed; the worst slew at SS is 282.3 ps, on ``_71341_/B``), and
+record, on the wire length (588,080 um against the old RTL's 548,010
+um). Run lane-revb-12 (``--only routing,electrical,record --record``)
+passed electrical and wrote the new wire length to ``runs/signoff.csv``.
 
 Not run
 -------

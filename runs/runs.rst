@@ -1009,6 +1009,46 @@ repairs with the layout pass on them in ``repairs.rst``.
      - 5,601 after the first route, 4,794 of it on M6
      - 1,426 (router, pass 14, stopped)
      - not read
+   * - eco-revb-lane-8
+     - this commit on rtl-lane-6 (``make revb-lane-eco``, 4 threads)
+     - lane
+     - revision B: 4 spare cells and one inverter of the group nearest the flag's route, 10 nets routed in 3 rounds, proof passes (55 registers); GDS XOR differs in 53 M1 shapes; sign-off lane-revb-11 fails only frozen (pending), electrical (two pending rows with nothing under them, now removed) and record (wire length); lane-revb-12 passes electrical and records
+     - +0.8 (sign-off)
+     - not read
+     - +0.8 (sign-off)
+     - not run
+     - 0 on the routed nets (checker, 3 rounds); sign-off drc passes
+     - unchanged, no cell added
+   * - trial-top-18
+     - b5113d3 with a steer region east of the aligner for ``u_steer.*`` and ``lane_in_*``, stage scripts at 5 and 10 threads outside the build folder
+     - top
+     - first global route; tree stage -29.6 / +5.0 ps with 1,831 hold buffers; two-iteration route on the placement 11,081 against 45,549 for rtl-top-1's placement
+     - -29.6 (tree stage)
+     - -39.9 (tree stage)
+     - +5.0 (tree stage)
+     - 7,153 after the first route, 4,420 of it on M6
+     - not routed
+     - not read
+   * - trial-top-19
+     - b5113d3 with a steer region east of the aligner for ``u_steer.*`` alone, 5 threads outside the build folder
+     - top
+     - two-iteration route on the placement
+     - not read
+     - not read
+     - not read
+     - 17,512 after two iterations, 9,592 of it on M6
+     - not routed
+     - not read
+   * - rtl-top-2
+     - this commit: rtl-top-1's tree stage and first route, its repair session again (``GROUTE_PHASE=repair``, 10 threads), then ``make top-final`` at 12 threads
+     - top
+     - global-route stage passed; see ``runs/repairs.rst`` for the later stages
+     - -21.8 (global-route stage)
+     - -36.7 (global-route stage)
+     - +0.8 (global-route stage)
+     - 5,726 after the first route
+     - 28,082 markers after the router's first pass
+     - not read
 
 RTL freeze
 ----------

@@ -37,7 +37,7 @@ tre_lane_revb,power_mw,37.4424
 tre_lane_revb,setup_slack_ns,0.002871
 tre_lane_revb,synth_cells,44289
 tre_lane_revb,timed_endpoints,39216
-tre_lane_revb,wire_length_um,548014
+tre_lane_revb,wire_length_um,588077
 tre_top,bench_throughput_gbps,272.05
 tre_top,cell_area_um2,5199.14
 tre_top,core_area_um2,165631

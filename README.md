@@ -73,23 +73,26 @@ Every level is being laid out again on this RTL:
 - The top (rtl-top-1, b5113d3 on rtl-lane-6 and rtl-aligner-5) reached
   the tree stage at -9.5 ps of setup and +4.5 ps of hold with 538 hold
   buffers. Its first global route ended with 5,726 overflow, 4,821 of it
-  on M6 where the lanes face the spine, and the global-route stage
-  stopped in its reroute after repair with GRT-0232 (routing congestion
-  too high). A trial on the views of rtl-lane-2 (trial-top-17) passed
-  that stage at -59.0 ps, but its detailed route still had 1,426 markers
-  after 14 passes and was stopped. The top's routability on the new RTL
-  is open.
+  on M6 over the lanes' strips beside the spine, where their pins are.
+  Its repair session stopped with GRT-0232, since the repairs' route
+  updates did not allow congestion; with that allowed (rtl-top-2, the
+  same first route), the stage ends at -21.8 ps of setup and +0.8 ps of
+  hold on the routes' estimates, and its detailed route had 28,082
+  markers after the first pass when this was written. A region for the
+  steer east of the aligner raised the first route's overflow to 7,153
+  (trial-top-18). The top's routability on the new RTL is open.
 - Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
-  eco-revb-lane-7): 4 spare cells, 9 nets routed in 3 rounds with no
-  router marker, and the proof passes (next state of 55 registers). Its
-  GDS XOR against revision A differs in 26 M1 shapes, the V1 pads of the
-  new connections, as listed in `signoff/pending`. Its sign-off run
-  (lane-revb-10, not ended when this was written) passes slack and
-  misses slew: the spare flop drives `revb_mismatch_flag` to the register
-  read at the west edge with no buffer, 338.4 ps at
-  `u_csr.u_mismatch_flag_read.u_buf/A` against 320 ps, in both modes. The top's revision B
-  waits for the top. Its patches apply to the new RTL, and its bench runs
-  pass on it (`make sim-revb`).
+  eco-revb-lane-8): 4 spare cells and an inverter from the group nearest
+  the middle of the mismatch flag's route, 10 nets routed in 3 rounds
+  with no router marker, and the proof passes (next state of 55
+  registers). Its GDS XOR against revision A differs in 53 M1 shapes, the
+  V1 pads of the new connections, as listed in `signoff/pending`. Sign-off
+  run lane-revb-11 failed only on that pending row, on two slew rows with
+  nothing left under them (removed; the flag's route had missed slew by
+  18.4 ps in eco-revb-lane-7) and on the recorded wire length, which run
+  lane-revb-12 renewed. The top's revision B waits for the top. Its
+  patches apply to the new RTL, and its bench runs pass on it (`make
+  sim-revb`).
 
 The layout figures in the table above, and the sign-off runs that they
 name, are of the RTL before the repairs (ad14397 and earlier) unless a row
