@@ -42,8 +42,31 @@ place_level_macros [list $core_x0 $core_y0 $core_x1 $core_y1]
 # layer's end-of-line spacing. The rest of the layer is the top's. The lane
 # routes only about a tenth of its M6 tracks, and with the whole layer
 # obstructed the top had no horizontal track over a partition at all.
+#
+# Where the partition's wires take more than a share of the layer's track
+# length in a small window, the whole window is obstructed as well. Each
+# wire, grown by the spacing, closes its own track and both neighbours,
+# so such a window leaves the top no usable track, but the global router
+# counted capacity between the short pieces there. On rtl-top-2 the
+# detailed router still had 1,991 markers after nine passes, 1,915 of them
+# on M6 within 8 um of the lanes' spine-side edges between 124 and 156 um
+# of height, where the lane routes its inbound pins on M6 over 28 to 57%
+# of the track length in windows of 2 x 4 um.
+set dense_window {2.0 4.0}
+set dense_share 0.25
+
 proc obstruct_partition_shapes {inst file layer grow} {
+  global dense_window dense_share
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window_x [expr {round([lindex $dense_window 0] * $dbu)}]
+  set window_y [expr {round([lindex $dense_window 1] * $dbu)}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set pitch [$layer getPitch]
+  if {$pitch <= 0} {
+    error "layer [$layer getName] has no track pitch"
+  }
+  set used [dict create]
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -74,11 +97,46 @@ proc obstruct_partition_shapes {inst file layer grow} {
     odb::dbObstruction_create $block $layer [expr {$x0 + $xa - $grow}] [expr {$y0 + $ya - $grow}] \
       [expr {$x0 + $xb + $grow}] [expr {$y0 + $yb + $grow}]
     incr count
+    # Track length in each window, along the layer's direction, in the
+    # top's orientation
+    if {$horizontal} {
+      set row [expr {(($ya + $yb) / 2) / $window_y}]
+      for {set column [expr {$xa / $window_x}]} {$column * $window_x < $xb} {incr column} {
+        set length [expr {min($xb, ($column + 1) * $window_x) - max($xa, $column * $window_x)}]
+        dict incr used "$column $row" $length
+      }
+    } else {
+      set column [expr {(($xa + $xb) / 2) / $window_x}]
+      for {set row [expr {$ya / $window_y}]} {$row * $window_y < $yb} {incr row} {
+        set length [expr {min($yb, ($row + 1) * $window_y) - max($ya, $row * $window_y)}]
+        dict incr used "$column $row" $length
+      }
+    }
   }
   close $channel
   if {!$count} {
     error "no shapes in $file"
   }
+  set tracks [expr {($horizontal ? $window_y : $window_x) / double($pitch)}]
+  set capacity [expr {$tracks * ($horizontal ? $window_x : $window_y)}]
+  set dense 0
+  dict for {key length} $used {
+    if {$length <= $dense_share * $capacity} {
+      continue
+    }
+    lassign $key column row
+    set wx0 [expr {max(0, $column * $window_x)}]
+    set wy0 [expr {max(0, $row * $window_y)}]
+    set wx1 [expr {min($width, ($column + 1) * $window_x)}]
+    set wy1 [expr {min($height, ($row + 1) * $window_y)}]
+    if {$wx1 <= $wx0 || $wy1 <= $wy0} {
+      continue
+    }
+    odb::dbObstruction_create $block $layer [expr {$x0 + $wx0}] [expr {$y0 + $wy0}] \
+      [expr {$x0 + $wx1}] [expr {$y0 + $wy1}]
+    incr dense
+  }
+  puts "Dense windows obstructed on [$layer getName] over [$inst getName]: $dense"
   return $count
 }
 

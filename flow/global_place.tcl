@@ -33,6 +33,23 @@ foreach {name box patterns} $place_regions {
   puts "Region $name: [llength [$group getInsts]] cells"
 }
 
+# PLACEMENT BLOCKAGES
+# A level may keep every cell out of some areas: place_blockages lists
+# {x0 y0 x1 y1} boxes in um. They stay in the database, so every later
+# legalization keeps out of them too. The global placer counts a
+# blockage's whole area as fixed area inside every region as well (a box
+# of 570 um2 in the spine put the top's 614 um2 region merge_west at
+# 245.6% with GPL-0301), so a box must leave each region room at the
+# target density. A box over tap cells fails the placement check
+# (DPL-0004), so it keeps clear of them.
+if {[info exists place_blockages]} {
+  foreach box $place_blockages {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    puts "Placement blockage: $box"
+  }
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven for the wide selects, and routability-driven because the
 # lane's global route was left with about 60 overflowing edges around its

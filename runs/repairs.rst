@@ -431,8 +431,49 @@ from -153.5 ps (the scan input of a spare flop,
 ended the stage at -21.8 ps of setup (TNS -36.7 ps) and +0.8 ps of hold
 on the routes' estimates. The change does nothing on the partitions,
 which allow no congestion and repair in one session, so their
-global-route sums were restamped to it. ``make top-final`` at 12
-threads continues rtl-top-2 from there.
+global-route sums were restamped to it.
+
+``make top-final`` at 12 threads took rtl-top-2 on into detailed
+routing, which had 28,082 markers after its first pass and then fell by
+only 2 to 5% a pass: 2,245, 2,153, 2,061, 2,037 and 1,991 after passes
+5 to 9, where it was stopped. Of the 1,991 markers 1,915 lay on M6, all
+within 8 um of the lanes' spine-side edges (172 to 179 um and 193 to
+200 um across) and between 124 and 156 um of height, mostly shorts and
+spacing against the lanes' obstructions. In the lane's own coordinates
+that is 1 to 8 um from its west edge and 52 to 84 um high, where it
+routes its inbound pins on M6: in windows of 2 x 4 um its wires there
+take 28 to 57% of the track length, and each of them, grown by the
+spacing, closes its own track and both neighbours, while the global
+router counted capacity between the short pieces. From this commit the
+top's floorplan also obstructs every window of 2 x 4 um in which a
+partition's wires take more than a quarter of the M6 track length
+(``flow/floorplan.tcl``): 266 or 270 windows over each lane, depending
+on its orientation, and 256 over the aligner. The partitions' floorplan
+sums were restamped to the change, which does nothing where there is no
+partition below. ``make top-groute`` at 10 threads then built the top
+again from its floorplan (rtl-top-3). Placement and the tree stage came
+out as rtl-top-1's (-9.5 ps of setup, +4.5 ps of hold, 538 hold
+buffers). The first route ended with 5,827 overflow, 5,027 of it on M6,
+and its horizontal overflow still lies at the lanes' spine-side edges
+between 126 and 192 um of height, now on edges the router counts with no
+capacity: the nets there run from buffers in the channel above the
+aligner (146 to 158 um across) or from the register block over the
+lanes on M7, and turn onto M6 at that height to reach the steer's entry
+registers, which the placer put in the spine between 141 and 170 um. The
+repair session put in 693 buffers for slew and load, took setup from
+-444.8 to -55.2 ps and hold from -266.9 ps (``spare_86_core_clk_flop_1/SI``
+again) to +5.0 ps with 864 hold buffers, rerouted 5,812 nets, and ended
+the stage at -54.4 ps of setup (TNS -79.7 ps) and -5.7 ps of hold on the
+routes' estimates. ``make top-final`` at 12 threads takes it on into
+detailed routing.
+
+A placement blockage over the spine beside lane 0's and lane 1's pins
+(181.6 to 191.0 um across, 132 to 168 um high, clear of the tap cells)
+is under trial outside the build folder at 3 and 4 threads (trial-top-20),
+to keep the entry registers and every other cell out of the stretch of
+spine where the pins are, so that the nets that end there are only the
+lanes' own. ``flow/global_place.tcl`` takes such boxes as
+``place_blockages``; no level sets any yet.
 
 Revision B
 ----------
@@ -472,12 +513,21 @@ removed; the worst slew at SS is 282.3 ps, on ``_71341_/B``), and
 record, on the wire length (588,080 um against the old RTL's 548,010
 um). Run lane-revb-12 (``--only routing,electrical,record --record``)
 passed electrical and wrote the new wire length to ``runs/signoff.csv``.
+The full run lane-revb-13 then gave SIGNOFF OPEN: 29 checks passed, and
+frozen stays open on the pending M1 row (10 nets with new V1 vias), with
+setup +0.8 ps and hold +0.8 ps.
+
+``make own-checks-lane`` and ``make own-checks-aligner`` pass on
+rtl-lane-6 and rtl-aligner-5: utilization 49.29% and 52.34%, SLVT 1.38%
+and 0.53% of the standard cells, spare area 3.51% and 3.55%, no cell
+farther than 20.09 um and 19.70 um from a spare group, and 322 and 140
+spare flops, each on a leaf buffer with no clock gate on the way and in
+a complete chain of its own clock.
 
 Not run
 -------
 
-- The top has no layout on the new RTL, so flat timing has not run on
-  it, and ``make own-checks`` has not run on the new partitions.
-- Revision B's sign-off on the new lane had not ended, and no revision B
-  has run on a top of the new RTL.
+- The top has no layout on the new RTL, so flat timing and
+  ``make own-checks-top`` have not run on it.
+- No revision B has run on a top of the new RTL.
 - ``make signoff`` has not run end to end.

@@ -1042,12 +1042,22 @@ repairs with the layout pass on them in ``repairs.rst``.
    * - rtl-top-2
      - this commit: rtl-top-1's tree stage and first route, its repair session again (``GROUTE_PHASE=repair``, 10 threads), then ``make top-final`` at 12 threads
      - top
-     - global-route stage passed; see ``runs/repairs.rst`` for the later stages
+     - detailed route stopped after 10 passes, 1,991 markers (1,915 on M6 beside the lanes' inbound pins)
      - -21.8 (global-route stage)
      - -36.7 (global-route stage)
      - +0.8 (global-route stage)
      - 5,726 after the first route
-     - 28,082 markers after the router's first pass
+     - 1,991 (router, pass 10, stopped; 28,082 after the first)
+     - not read
+   * - rtl-top-3
+     - this commit (``make top-groute`` at 10 threads from the floorplan, then ``make top-final`` at 12)
+     - top
+     - global-route stage passed; detailed route running when this was written (``runs/repairs.rst``)
+     - -54.4 (global-route stage)
+     - -79.7 (global-route stage)
+     - -5.7 (global-route stage)
+     - 5,827 after the first route, 5,027 of it on M6
+     - not read yet
      - not read
 
 RTL freeze

@@ -77,10 +77,15 @@ Every level is being laid out again on this RTL:
   Its repair session stopped with GRT-0232, since the repairs' route
   updates did not allow congestion; with that allowed (rtl-top-2, the
   same first route), the stage ends at -21.8 ps of setup and +0.8 ps of
-  hold on the routes' estimates, and its detailed route had 28,082
-  markers after the first pass when this was written. A region for the
-  steer east of the aligner raised the first route's overflow to 7,153
-  (trial-top-18). The top's routability on the new RTL is open.
+  hold on the routes' estimates, but its detailed route fell only from
+  2,245 to 1,991 markers over passes 5 to 9, 1,915 of them on M6 beside
+  the lanes' inbound pins, where the lane's own M6 wires close nearly
+  every track, and was stopped. The top's floorplan now obstructs those
+  dense stretches whole (rtl-top-3: 5,827 overflow, stage at -54.4 ps of
+  setup and -5.7 ps of hold, detailed route running when this was
+  written). A region for the steer east of the aligner raised the first
+  route's overflow to 7,153 (trial-top-18). The top's routability on the
+  new RTL is open.
 - Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
   eco-revb-lane-8): 4 spare cells and an inverter from the group nearest
   the middle of the mismatch flag's route, 10 nets routed in 3 rounds
@@ -90,7 +95,9 @@ Every level is being laid out again on this RTL:
   run lane-revb-11 failed only on that pending row, on two slew rows with
   nothing left under them (removed; the flag's route had missed slew by
   18.4 ps in eco-revb-lane-7) and on the recorded wire length, which run
-  lane-revb-12 renewed. The top's revision B waits for the top. Its
+  lane-revb-12 renewed. The full run lane-revb-13 gives SIGNOFF OPEN: 29
+  checks pass and only the frozen M1 row stays open. The top's revision B
+  waits for the top. Its
   patches apply to the new RTL, and its bench runs pass on it (`make
   sim-revb`).
 
