@@ -62,6 +62,23 @@ set_wire_parasitics
 set_dont_use $dont_use
 file mkdir $build_dir/reports
 
+# ROUTING KEEP-OUTS
+# A level may keep its own routes off a layer in some boxes:
+# route_keepouts lists {layer x0 y0 x1 y1}, in um. The obstructions stay in
+# the database for detailed routing and every ECO.
+if {$phase eq "route" && [info exists route_keepouts]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach keepout $route_keepouts {
+    lassign $keepout layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "route_keepouts: no layer $layer_name"
+    }
+    odb::dbObstruction_create [ord::get_db_block] $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    puts "Routing keep-out on $layer_name: $x0 $y0 $x1 $y1"
+  }
+}
+
 # GLOBAL ROUTE
 # Partitions route on M1 to M6, the top also on M7. M1 carries only pin
 # access, so the router starts on M2.

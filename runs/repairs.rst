@@ -467,13 +467,77 @@ the stage at -54.4 ps of setup (TNS -79.7 ps) and -5.7 ps of hold on the
 routes' estimates. ``make top-final`` at 12 threads takes it on into
 detailed routing.
 
+Its detailed route went the way of rtl-top-2's: 31,883 markers after the
+first pass, then 4,128, 2,914, 2,509, 2,311, 2,165, 2,063 and 1,897 after
+passes 4 to 10, when it was stopped; after pass 6, 1,342 of its 2,509
+markers lay on M6 at the same two strips beside the spine. Obstructing
+the dense windows whole therefore did not help: the router still has to
+turn those nets onto M6 there. The nets in the markers run from buffers
+in the channel above the aligner (146 to 162 um across), from the
+corner east of it (225 to 297 um) and from the register block at the
+crossing down to the steer's entry registers, the broadcast registers
+and the lanes' ``in_data`` pins between 136 and 155 um of height.
+
 A placement blockage over the spine beside lane 0's and lane 1's pins
-(181.6 to 191.0 um across, 132 to 168 um high, clear of the tap cells)
-is under trial outside the build folder at 3 and 4 threads (trial-top-20),
-to keep the entry registers and every other cell out of the stretch of
-spine where the pins are, so that the nets that end there are only the
-lanes' own. ``flow/global_place.tcl`` takes such boxes as
-``place_blockages``; no level sets any yet.
+(181.6 to 191.0 um across, 132 to 168 um high, clear of the tap cells;
+trial-top-20, outside the build folder at 3 and 4 threads) kept the
+entry registers and every other cell out of the stretch of spine where
+the pins are. Its tree stage ended at -294.2 ps of setup on the
+``egr_valid`` and ``spl_valid`` outputs with 4,174 hold buffers, and its
+first route at 7,858 overflow (M6 5,100): no better. It was stopped
+there. ``flow/global_place.tcl`` takes such boxes as
+``place_blockages``; no level sets any.
+
+How much of the overflow the lane's own M6 wires cause was measured by
+the top's first route alone on rtl-top-3's tree stage, with the lanes'
+M6 obstructions taken out of the database within a strip of the given
+width along their spine-side edges (trial-top-21, outside the build
+folder; 15 overflow iterations, as the flow runs them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip freed
+     - Threads
+     - Overflow
+     - of it on M6
+   * - none (rtl-top-3)
+     - 10
+     - 5,827
+     - 5,027
+   * - 10 um
+     - 10
+     - 3,662
+     - 3,204
+   * - 25 um
+     - 5
+     - 2,021
+     - 1,767
+   * - 40 um
+     - 9
+     - 2,667
+     - 2,286
+
+With 25 um freed the overflow falls to route-top-8's level (2,720),
+whose detailed route converged, and what is left lies in the spine
+beside lane 0's and lane 1's pins between 132 and 180 um of height. The
+figure at 40 um is above the one at 25 um; the runs used different
+thread counts, and the router's result depends on it, so the two are not
+an exact comparison. The lane's M6 near its inbound edge is therefore
+the main cause: the lane routes its inbound pins inward on M6, and the
+top's nets that come over the lanes on M7 have no M6 track left there to
+reach the spine.
+
+A trial of the lane with its own routes kept off M6 within 25 um of its
+inbound edge, over its whole height (``route_keepouts`` in
+``flow/global_route.tcl``, a level setting that makes a routing
+obstruction before the first route; trial-lane-1, from rtl-lane-6's
+tree stage, outside the build folder at 12 threads), was started to see
+whether the lane still routes and how its timing moves. Its global route
+needed 7 overflow iterations, against 3 for rtl-lane-6, and ended with
+no overflow; the stage ended at -15.3 ps of setup (TNS -24.2 ps) and
++1.2 ps of hold on the routes' estimates, against +4.7 ps and +1.6 ps
+for rtl-lane-6. Its detailed route had not ended when this was written.
 
 Revision B
 ----------

@@ -1052,11 +1052,41 @@ repairs with the layout pass on them in ``repairs.rst``.
    * - rtl-top-3
      - this commit (``make top-groute`` at 10 threads from the floorplan, then ``make top-final`` at 12)
      - top
-     - global-route stage passed; detailed route running when this was written (``runs/repairs.rst``)
+     - detailed route stopped after 10 passes, 1,897 markers, most on M6 beside the lanes' inbound pins (``runs/repairs.rst``)
      - -54.4 (global-route stage)
      - -79.7 (global-route stage)
      - -5.7 (global-route stage)
      - 5,827 after the first route, 5,027 of it on M6
+     - 1,897 (router, pass 10, stopped; 31,883 after the first)
+     - not read
+   * - trial-top-20
+     - facd4da with a placement blockage in the spine at 181.6 to 191.0 x 132 to 168 um, 3 and 4 threads outside the build folder
+     - top
+     - first global route; tree stage -294.2 ps on ``egr_valid`` and ``spl_valid`` with 4,174 hold buffers
+     - -294.2 (tree stage)
+     - not read
+     - +2.1 (tree stage)
+     - 7,858 after the first route, 5,100 of it on M6
+     - not routed
+     - not read
+   * - trial-top-21
+     - rtl-top-3's tree stage, first route alone with the lanes' M6 obstructions removed within 10, 25 or 40 um of the spine (5 to 10 threads, outside the build folder)
+     - top
+     - first global route, three times
+     - not read
+     - not read
+     - not read
+     - 3,662 (10 um), 2,021 (25 um), 2,667 (40 um)
+     - not routed
+     - not read
+   * - trial-lane-1
+     - this commit with ``route_keepouts`` of M6 within 25 um of the lane's inbound edge, from rtl-lane-6's tree stage, 12 threads outside the build folder
+     - lane
+     - global-route stage; detailed route not ended when this was written
+     - -15.3 (global-route stage)
+     - -24.2 (global-route stage)
+     - +1.2 (global-route stage)
+     - 0
      - not read yet
      - not read
 

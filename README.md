@@ -81,11 +81,17 @@ Every level is being laid out again on this RTL:
   2,245 to 1,991 markers over passes 5 to 9, 1,915 of them on M6 beside
   the lanes' inbound pins, where the lane's own M6 wires close nearly
   every track, and was stopped. The top's floorplan now obstructs those
-  dense stretches whole (rtl-top-3: 5,827 overflow, stage at -54.4 ps of
-  setup and -5.7 ps of hold, detailed route running when this was
-  written). A region for the steer east of the aligner raised the first
-  route's overflow to 7,153 (trial-top-18). The top's routability on the
-  new RTL is open.
+  dense stretches whole (rtl-top-3), which changed nothing: 5,827
+  overflow, and 1,897 markers after 10 passes. Neither a region for the
+  steer east of the aligner (7,153, trial-top-18) nor a placement
+  blockage in the spine beside the pins (7,858, trial-top-20) helped.
+  With the lanes' M6 freed within 25 um of the spine, the top's first
+  route overflows by 2,021 (trial-top-21), near route-top-8's 2,720,
+  which routed: the lane has to keep its own routes off M6 along its
+  inbound edge. A lane with such a keep-out (trial-lane-1) routes
+  globally with no overflow at -15.3 ps of setup on the route's
+  estimates, against +4.7 ps for rtl-lane-6. The top's routability on
+  the new RTL is open.
 - Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
   eco-revb-lane-8): 4 spare cells and an inverter from the group nearest
   the middle of the mismatch flag's route, 10 nets routed in 3 rounds
