@@ -537,7 +537,14 @@ whether the lane still routes and how its timing moves. Its global route
 needed 7 overflow iterations, against 3 for rtl-lane-6, and ended with
 no overflow; the stage ended at -15.3 ps of setup (TNS -24.2 ps) and
 +1.2 ps of hold on the routes' estimates, against +4.7 ps and +1.6 ps
-for rtl-lane-6. Its detailed route had not ended when this was written.
+for rtl-lane-6. Its detailed route had 19,767 markers after the first
+pass (18,695 for rtl-lane-6), stayed at 197 over passes 7 to 9, all on
+M2 to M5 at the lane's inbound edge between 50 and 70 um of height
+(inside the keep-out, where the lane's pins start), and then fell to 1
+by pass 33 and stayed there to pass 42, when this was written; rtl-lane-6
+had none from pass 7 on. The keep-out is therefore routable at the
+lane's pins, at the cost of about 20 ps of setup at the global-route
+stage; the lane's ECO rounds, sign-off and views on it have not run.
 
 Revision B
 ----------

@@ -1082,12 +1082,12 @@ repairs with the layout pass on them in ``repairs.rst``.
    * - trial-lane-1
      - this commit with ``route_keepouts`` of M6 within 25 um of the lane's inbound edge, from rtl-lane-6's tree stage, 12 threads outside the build folder
      - lane
-     - global-route stage; detailed route not ended when this was written
+     - detailed route: 1 marker from pass 33 to pass 42, not ended when this was written; no ECO round run
      - -15.3 (global-route stage)
      - -24.2 (global-route stage)
      - +1.2 (global-route stage)
      - 0
-     - not read yet
+     - 1 (router, pass 42; 19,767 after the first)
      - not read
 
 RTL freeze

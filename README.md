@@ -90,8 +90,9 @@ Every level is being laid out again on this RTL:
   which routed: the lane has to keep its own routes off M6 along its
   inbound edge. A lane with such a keep-out (trial-lane-1) routes
   globally with no overflow at -15.3 ps of setup on the route's
-  estimates, against +4.7 ps for rtl-lane-6. The top's routability on
-  the new RTL is open.
+  estimates, against +4.7 ps for rtl-lane-6, and its detailed route was
+  down to 1 marker after 42 passes; its ECO rounds and sign-off have not
+  run. The top's routability on the new RTL is open.
 - Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
   eco-revb-lane-8): 4 spare cells and an inverter from the group nearest
   the middle of the mismatch flag's route, 10 nets routed in 3 rounds
