@@ -220,7 +220,14 @@ covers.
        a ``CTRL`` write, which the core can finish after the ring node
        forgot it. Both resets together. Core reset of the minimum width
        (33 cycles) once the first beat of four 64-beat drained runs, one
-       in each lane, has left egress. No beat may leave after it.
+       in each lane, has left egress. No beat may leave after it. Last,
+       core reset asserted in each of the 24 cycles from the one in which
+       the first beat of a four-beat run is accepted. The run starts 5
+       bytes into an aligned beat, so its last beat ends across an aligned
+       beat boundary and one of these resets comes while the aligner holds
+       its tail. After each reset ``FILL_LEVEL`` must read 0, and the next
+       run of the same context must leave with its own bytes, with no
+       other beat on egress or spill.
      - L4
    * - ``test=registers``
      - Reset values of every register, ``NO_REGISTER`` for writes to every
@@ -432,6 +439,12 @@ d7ed865, 62ef84d and e160770:
 - ``test=reset_answer``: 60 of 123 accesses, cut 14.5 to 24.0 ns after
   the take, were answered with success.
 
+The last step of ``test=resets``, a core reset in each of 24 cycles after
+the first beat of a run that ends across an aligned beat boundary, was
+added on the RTL of 45534a6. With it the run took 1.08 s in ``make sim``,
+against 0.90 s for the bench without it, on an idle machine. All 19 runs
+of ``make sim`` and the 22 of ``make sim-revb`` passed with it.
+
 One check of the lane is not shown to matter by any bench. The head-row
 probe's reply is used only while its context is still stale, so that a
 reply that arrives after an ``OPEN`` cannot reach the new state. A copy of
@@ -488,10 +501,13 @@ stale beats in every lane (the epoch compare of lane 0), and
 the core's response code in every cycle).
 
 Later draws were made on the lane's RTL of 0aa0c81, in lane 0 of the top
-bench, on the top at 6920594 and on the aligner at dd229c2. None of these
-blocks has changed since. The five mutants that survived the top's draw
-are all in the second table below. Eight survivors of the lane's and the
-aligner's draws change what the ports show, and each now fails a run. We
+bench, on the top at 6920594 and on the aligner at dd229c2. The lane
+changed after its draw at e160770, the top at 552dad0 and 62ef84d and the
+aligner at d7ed865, and these draws were not made again. The five mutants
+that survived the top's draw are all in the second table below. Eight
+survivors of the lane's and the aligner's draws change what the ports
+show, and each now fails a run. So does the last row of the first table,
+a one-line fault of the aligner that passed every CI step at 45534a6. We
 put each mutation by hand into a copy of the RTL under the build folder
 and ran the run named below on it. Every one of these runs passes on the
 unchanged RTL.
@@ -540,6 +556,20 @@ unchanged RTL.
      - A run ended by a sequence gap right after a dropped beat is closed
        at the dropped beat's end, and wrong bytes leave on egress.
      - ``test=malformed``
+   * - ``tre_aligner_packer``, the reset of ``tail_pending`` lost
+     - A core reset that reaches the aligner in the cycle in which it holds
+       the tail of a run that ends across an aligned beat boundary leaves
+       the flag set. The tail is then written to the emptied beat buffer
+       after the reset, and that beat reaches a lane ahead of the next
+       run. On the RTL of 45534a6 with this fault, ``test=resets`` fails
+       at its fourth reset of the last step (cycle 34261) with a spill
+       beat of context 9 that the bench did not send. The four-state reset
+       simulation (``make reset-sim``) passes with the fault: the flag
+       starts unknown and stays so, but with idle inputs it reaches only
+       the aligner's internal write enables, none of the control signals
+       that it checks, and the simulator's ``if`` takes an unknown write
+       enable as false, so the buffer pointers stay known.
+     - ``test=resets``
 
 These mutants change nothing that the specification constrains at the
 ports, so no test from the specification can catch them:

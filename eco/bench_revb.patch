@@ -189,7 +189,7 @@
      end
      quiesce();
  
-@@ -3563,6 +3708,583 @@
+@@ -3599,6 +3744,583 @@
      check_registers('1);
    endtask
  
@@ -773,7 +773,7 @@
    // MAIN
  
    initial begin : clocks
-@@ -3651,6 +4373,9 @@
+@@ -3687,6 +4409,9 @@
      probe_latency = 0;
      max_latency = 0;
      log_ctx = -1;
@@ -783,7 +783,7 @@
      traffic_run = 1'b0;
      for (int c = 0; c < 32; c++) begin
        ctx_salt[c] = '0;
-@@ -3703,6 +4428,9 @@
+@@ -3739,6 +4464,9 @@
          "run_end_eor": test_run_end_eor();
          "fill_full":   test_fill_full();
          "reset_answer": test_reset_answer();

@@ -50,7 +50,7 @@
      end
      for (int c = 0; c < 32; c++) begin
        if (contexts[c]) begin
-@@ -3085,7 +3105,9 @@
+@@ -3121,7 +3141,9 @@
        expect_error(1'b1, lane_addr(l, LANE_HEAD + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "HEAD");
        expect_error(1'b1, lane_addr(l, LANE_BEATS + 8'(4 * l)), 32'd5, ERR_NO_REGISTER, "BEATS");
        expect_error(1'b0, lane_addr(l, LANE_STATUS_CLEAR), '0, ERR_NO_REGISTER, "STATUS_CLEAR");

@@ -3042,6 +3042,42 @@ module tre_tb;
     core_rst_n = 1'b1;
     wait_core(150);
     check_registers('1);
+
+    // Core reset asserted in each of the 24 cycles that follow the one in
+    // which the first beat of a four-beat run is accepted. The run starts 5
+    // bytes into an aligned beat, so its last beat ends across an aligned
+    // beat boundary. After each reset the ingress buffer must be empty, and
+    // the next run of the same context must leave with its own bytes and
+    // nothing else.
+    for (int i = 0; i < 24; i++) begin
+      open_ctx(9, 32'h0004_0005);
+      wait_core(4);
+      accepted = ing_accepted;
+      push_run(9, 32'h0004_0005, 128, ctx_salt[9]);
+      for (int n = 0; ing_accepted == accepted; n++) begin
+        if (n == 100) begin
+          fail($sformatf("bench: the run before core reset %0d was not accepted", i));
+        end
+        @(negedge core_clk);
+      end
+      wait_core(i);
+      #0.3;
+      core_rst_n = 1'b0;
+      ing_queue.delete();
+      ing_flush = 1'b1;
+      wait_core(33);
+      core_rst_n = 1'b1;
+      wait_core(12);
+      wait_ring(4);
+      expect_reg(ADDR_FILL_LEVEL, 32'd0, $sformatf("FILL_LEVEL after core reset %0d cycles after a run that ends across a beat", i));
+      open_ctx(9, 32'h0008_0000);
+      push_run(9, 32'h0008_0000, 96, ctx_salt[9]);
+      wait_ingress_sent();
+      wait_delivered(9, 32'h0008_0060, 200,
+                     $sformatf("run after core reset %0d cycles after a run that ends across a beat", i));
+      wait_outputs_idle(40, 2000, "run after core reset");
+    end
+    check_registers('1);
   endtask
 
   // Every register, error codes, BUSY and the ring itself
