@@ -132,10 +132,22 @@ gap between runs.
 ``ing_ready`` stays high while the buffers have room. A run whose last
 bytes cross an aligned beat boundary, and a beat that ends a run by a
 sequence gap or a change of context, each need one extra internal cycle,
-so ``ing_ready`` can drop for one cycle after them. On an idle engine the
-drop comes four cycles after the beat that causes it is accepted. When
-several such beats come close together, each costs one cycle and its drop
-comes at most seven cycles after the beat is accepted.
+so ``ing_ready`` can drop for one cycle after them; a beat that does both
+costs two cycles. On an idle engine the drop comes four cycles after a
+beat that ends a run by a gap or a change of context is accepted, and five
+cycles after the last beat of a run that crosses a boundary. When several
+such beats come close together, each costs one cycle, and its drop comes
+at most seven cycles after a beat that ends a run by a gap or a change of
+context is accepted, and at most nine cycles after the last beat of a
+crossing run. These bounds follow from the ingress credits: the engine
+takes a beat only when the beat four places before it has left the
+aligner's receive buffer at least two cycles before, so a beat waits behind
+at most three others, and between two neighbouring beats the aligner
+spends at most one extra cycle, since a gap can end only a run whose last
+beat has not come. A beat therefore leaves the receive buffer at most six cycles after
+it is accepted. The drop for a gap comes one cycle after that, and the
+drop for a crossing run three cycles after, because the extra cycle of a
+crossing run follows its last beat.
 
 ``ing_fill_warn`` is asserted while the ingress buffer holds at least
 ``FILL_THRESHOLD`` aligned beats, or at least 24 run descriptors (of 32).
