@@ -8,14 +8,18 @@ set_thread_count $::env(THREADS)
 # The first round starts from the detailed route (5_route) and writes
 # 5_2_eco. A level in LATE_ECO_LEVELS (mk/flow.mk) runs a late round
 # (ECO_ROUND=2) on that database and its own routes, which writes 5_3_eco;
-# what it does beyond the first round is under LATE ROUND below.
+# what it does beyond the first round is under LATE ROUND below. A level in
+# CLOSING_ECO_LEVELS runs a closing round (ECO_ROUND=3) on 5_3_eco, which
+# writes 5_4_eco. It repairs as the late round does, on the extracted wires
+# with the changed nets estimated, but adds no clock buffers and no named
+# hold buffers again: those changes are made once, in the late round.
 set eco_in 5_route
 set eco_out 5_2_eco
 set eco_round 1
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
-  set eco_in 5_2_eco
-  set eco_out 5_3_eco
-  set eco_round 2
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {2 3}} {
+  set eco_round $::env(ECO_ROUND)
+  set eco_in 5_${eco_round}_eco
+  set eco_out 5_[expr {$eco_round + 1}]_eco
 }
 
 # READ
@@ -34,7 +38,7 @@ set ::clock_tree_built 1
 if {![info exists eco_sdc_on_spef]} {
   set eco_sdc_on_spef 0
 }
-if {$eco_round == 2 && [info exists eco_late_sdc_on_spef]} {
+if {$eco_round >= 2 && [info exists eco_late_sdc_on_spef]} {
   set eco_sdc_on_spef $eco_late_sdc_on_spef
 }
 if {!$eco_sdc_on_spef} {
@@ -62,7 +66,7 @@ exec env STAGE=$eco_in SPEF=$spef openroad -no_init -exit flow/extract.tcl \
 # from the placement. The late round therefore estimates every net from
 # the placement first and reads the extracted wires over it, so that the
 # nets it changes keep an estimate.
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
   estimate_parasitics -placement
 }
 foreach corner {SS FF} {
@@ -132,7 +136,7 @@ if {![info exists eco_hold_margin]} {
 # In the late round a level may set eco_late_unbuffer_factor, the multiple
 # of the buffer's own delay that the hold slack must exceed.
 set unbuffer_factor 2
-if {$eco_round == 2 && [info exists eco_late_unbuffer_factor]} {
+if {$eco_round >= 2 && [info exists eco_late_unbuffer_factor]} {
   set unbuffer_factor $eco_late_unbuffer_factor
 }
 set unbuffered_nets {}
@@ -292,7 +296,7 @@ if {$eco_round == 2 && [info exists eco_late_skew]} {
 # setup by 23.9 ps; with only the trunk's nets that had lost a buffer held,
 # it put two on the trunk's next nets, and the miss grew to 84.1 ps.
 set held_nets {}
-if {$eco_round == 2 && [info exists eco_late_hold_guard]} {
+if {$eco_round >= 2 && [info exists eco_late_hold_guard]} {
   set guarded {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max $eco_late_hold_guard] {
@@ -355,7 +359,7 @@ foreach net $held_nets {
 # the late round, after hold, by the same moves: on the lane of
 # rtl-lane-2 the late round's hold repair took its estimate from +2.2 ps
 # after the setup repair to -29.1 ps.
-if {$eco_round == 2 && [info exists eco_late_setup_after_hold] && $eco_late_setup_after_hold} {
+if {$eco_round >= 2 && [info exists eco_late_setup_after_hold] && $eco_late_setup_after_hold} {
   repair_timing -setup -setup_margin 2 -repair_tns 100 -max_utilization $repair_utilization_limit \
     -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -skip_buffering
   report_worst_slack -max -digits 1
@@ -396,7 +400,7 @@ if {$eco_round == 2 && [info exists eco_late_hold_pins]} {
 # round a level that names a cell in eco_late_slew_buffer puts one halfway
 # along each wire whose load pin the extracted timing shows over the slew
 # limit, in front of that pin alone.
-if {$eco_round == 2 && [info exists eco_late_slew_buffer]} {
+if {$eco_round >= 2 && [info exists eco_late_slew_buffer]} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]

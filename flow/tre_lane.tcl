@@ -98,6 +98,22 @@ set place_regions {}
 # took it from -88.8 ps to +3.6 ps in 7 minutes.
 set clock_bottom_layer M5
 
+# The lane's inbound pins lie on M4 along its west edge, which faces the
+# top's spine. Routed freely, the lane took M6 inward from them, and the
+# top's nets that cross the lanes on M7 found no M6 track left beside the
+# spine: the top's first global route overflowed by 5,827, 5,027 of it on
+# M6 (rtl-top-3). With the lane's M6 wires left out of the top's
+# obstructions within 25 um of that edge it overflowed by 2,021
+# (trial-top-21). The lane therefore keeps its own routes off M6 within
+# 25 um of its west edge, over its whole height; trial-lane-1 routed so
+# with no global-route overflow and 1 router marker (runs/repairs.rst).
+set route_keepouts {{M6 0.0 0.0 25.0 176.58}}
+# With the keep-out the router was down to one marker by pass 33, an M2
+# short among the hold and input buffers beside the inbound pins, and held
+# it to pass 53, where each pass on that tile took over four minutes. It
+# stops after 40 passes, and the ECO rounds route again.
+set route_end_iter 40
+
 # CLOCK TREE
 # The tree builder chooses its own leaf clusters. Held to 20 um across, it
 # chose clusters of up to 30 flops, and the nets above the leaves reached
@@ -157,3 +173,12 @@ set eco_late_gate_delays {
 }
 set eco_late_trunk_sink_distance 20
 set eco_late_hold_pins {u_in_buffer.entry[627]_reg/SI BUFx2_ASAP7_75t_R}
+
+# CLOSING ECO ROUND
+# With the M6 keep-out the late round's routes stretched the input nets
+# beside the inbound pins, and the lane of rtl-lane-7 ended at -34.1 ps of
+# setup (three endpoints, from in_mask and in_beat through their hold
+# buffers) and -0.4 ps of hold at FF, where the late round had repaired
+# to +2.4 ps and +10 ps on its estimates. The lane therefore runs a
+# closing round on the late round's routes (CLOSING_ECO_LEVELS in
+# mk/flow.mk), which repairs again on the extracted wires.

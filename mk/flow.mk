@@ -13,6 +13,8 @@ tre_top_HARDENED := tre_lane tre_aligner
 FLOW_COMMON := flow/kit.tcl
 # Levels whose flow has a late ECO round (flow/eco.tcl)
 LATE_ECO_LEVELS := tre_top tre_lane
+# Levels whose flow has a closing ECO round after the late one
+CLOSING_ECO_LEVELS := tre_lane
 ABSTRACT_STAGE ?= 6_final
 # The partitions' top routing layer, as partition_top_layer in flow/tre_top.tcl
 PARTITION_TOP_LAYER := M6
@@ -103,7 +105,13 @@ $$($(1)_DIR)/5_3_eco.sum: flow/eco.tcl flow/eco_skew.tcl flow/clock_gates.tcl fl
 	$$(checksum)
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/5_3_eco.sum
 	$$($(1)_ENV) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_3_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_3_eco.log; exit 1)
-$(1)_FINAL_INPUT := $$(if $$(filter $(1),$(LATE_ECO_LEVELS)),5_3_eco,5_2_eco)
+# A level in CLOSING_ECO_LEVELS runs a closing round on the late round's
+# routes, and its final stage starts from that
+$$($(1)_DIR)/5_4_eco.sum: flow/eco.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/extract.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/5_3_eco.odb FORCE
+	$$(checksum)
+$$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/5_4_eco.sum
+	$$($(1)_ENV) ECO_ROUND=3 $(OPENROAD) flow/eco.tcl > $$($(1)_DIR)/5_4_eco.log 2>&1 || (tail -20 $$($(1)_DIR)/5_4_eco.log; exit 1)
+$(1)_FINAL_INPUT := $$(if $$(filter $(1),$(CLOSING_ECO_LEVELS)),5_4_eco,$$(if $$(filter $(1),$(LATE_ECO_LEVELS)),5_3_eco,5_2_eco))
 
 $$($(1)_DIR)/6_final.sum: flow/finish.tcl $$($(1)_SETTINGS) constraints/$(1).sdc $$($(1)_DIR)/$$($(1)_FINAL_INPUT).odb $$($(1)_LAYOUTS) FORCE
 	$$(checksum)
@@ -146,12 +154,13 @@ $(2)-groute-trial: $$($(1)_DIR)/4_cts.odb flow/groute_trial.tcl
 $(2)-route: $$($(1)_DIR)/5_route.odb
 $(2)-eco: $$($(1)_DIR)/5_2_eco.odb
 $(2)-eco-late: $$($(1)_DIR)/5_3_eco.odb
+$(2)-eco-closing: $$($(1)_DIR)/5_4_eco.odb
 $(2)-final: $$($(1)_DIR)/6_final.gds
 	@cat $$($(1)_DIR)/reports/6_final.summary
 $(2)-check: $$($(1)_DIR)/3_place.odb
 	$$($(1)_ENV) STAGE=3_place $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-groute-trial $(2)-route $(2)-eco $(2)-eco-late $(2)-final
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-global $(2)-place $(2)-abstract $(2)-check $(2)-cts $(2)-groute $(2)-groute-trial $(2)-route $(2)-eco $(2)-eco-late $(2)-eco-closing $(2)-final
 endef
 
 $(eval $(call level_rules,tre_lane,lane))

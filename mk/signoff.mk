@@ -2,18 +2,18 @@
 # Every level from its RTL to GDS, then the sign-off command on each level,
 # revision B of the changed levels with its own checks, and our own checks. The partitions are built side by side, the top on
 # their final abstracts. Any failure is reported at the end and fails the
-# target, after every step has run. The partitions run at 4 threads each,
-# side by side, and the top, which runs alone, at 10 threads to its global
-# route and at 12 from detailed routing on: the counts of the runs recorded
-# in runs/ (route-top-8 and late-top-8e), since placement and routing repeat
-# exactly only at the same count.
+# target, after every step has run. The lane runs at 8 threads and the
+# aligner at 4, side by side, and the top, which runs alone, at 10 threads
+# to its global route and at 12 from detailed routing on: the counts of the
+# runs recorded in runs/, since placement and routing repeat exactly only
+# at the same count.
 
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RUN_JOBS ?= 8
 
 signoff-partitions:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-final FLOW_THREADS=4 > $(BUILD)/signoff-lane.out 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory lane-final FLOW_THREADS=8 > $(BUILD)/signoff-lane.out 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory aligner-final FLOW_THREADS=4 || status=1; \
 	wait $$lane || { status=1; tail -20 $(BUILD)/signoff-lane.out; }; \
 	exit $$status
