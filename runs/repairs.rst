@@ -541,10 +541,91 @@ for rtl-lane-6. Its detailed route had 19,767 markers after the first
 pass (18,695 for rtl-lane-6), stayed at 197 over passes 7 to 9, all on
 M2 to M5 at the lane's inbound edge between 50 and 70 um of height
 (inside the keep-out, where the lane's pins start), and then fell to 1
-by pass 33 and stayed there to pass 42, when this was written; rtl-lane-6
-had none from pass 7 on. The keep-out is therefore routable at the
-lane's pins, at the cost of about 20 ps of setup at the global-route
-stage; the lane's ECO rounds, sign-off and views on it have not run.
+by pass 33 and stayed there to pass 42; rtl-lane-6 had none from pass 7
+on. The keep-out is therefore routable at the lane's pins, at the cost
+of about 20 ps of setup at the global-route stage.
+
+The lane with the keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced, and every level was built again from an empty
+build folder. The lane now keeps its routes off M6 within 25 um of its
+inbound edge (``route_keepouts`` in ``flow/tre_lane.tcl``).
+
+- The aligner (rtl-aligner-6, ``make aligner-final`` at 4 threads)
+  repeats rtl-aligner-5's final report exactly: +33.7 ps of setup,
+  +1.6 ps of hold at FF, no router marker. Sign-off run aligner-29
+  gives SIGNOFF PASS with 28 checks.
+- The lane (rtl-lane-7, ``make lane-final`` at 8 threads) repeats
+  trial-lane-1 up to the global-route stage: no overflow, -15.3 ps of
+  setup (TNS -24.2 ps), +1.2 ps of hold. Its detailed route at the
+  default 64 passes held 1 marker from pass 33, and from pass 52 each
+  pass took over four minutes on that one tile; it was stopped at pass
+  53. With 40 passes (``route_end_iter``) the router's own schedule ran
+  its slow single-tile passes earlier, and the route ended with the same
+  single marker, an M2 short among hold and input buffers at 6.9, 63.3
+  um, after 41 minutes.
+- Its first ECO round read -27.8 ps of setup and -4.9 ps of hold on the
+  extracted wires and put in 833 hold buffers (889 endpoints under the
+  10 ps margin), about 100 of them within 10 um of the inbound edge
+  between 50 and 90 um of height, where cells already covered 70 to 84%
+  of the area against 35 to 45% elsewhere. Its route ran twice (a pin
+  without access point, DRT-1231) and ended after 40 passes with 14
+  markers, all at that edge.
+- The late round read -52.5 ps of setup (TNS -583.9 ps) on the extracted
+  wires, took out 44 hold buffers from failing setup paths, put in 647,
+  and its route ended with no marker. The final report read -34.1 ps of
+  setup (TNS -48.1 ps; three endpoints, from ``in_mask[18]`` and
+  ``in_beat`` through two hold buffers each into ``src_beat``) and -0.4 ps
+  of hold at FF, where the round had repaired to +2.4 ps and +10 ps on
+  its estimates. The one-off clock changes of the late round, tuned on
+  rtl-lane-6, moved the clock of leaf buffers 1 and 2 10.0 and 6.7 ps
+  earlier instead of later on this placement.
+- A closing ECO round (``CLOSING_ECO_LEVELS`` in ``mk/flow.mk``,
+  ``ECO_ROUND=3`` in ``flow/eco.tcl``) repairs once more on the late
+  round's routes, as the late round does but with no clock buffers and
+  no named hold buffers. On rtl-lane-7 it read -34.1 ps and -0.4 ps,
+  took out 6 hold buffers (``hold12653`` on the worst path among them)
+  and put in 102, and reached +2.2 ps of setup and +10 ps of hold on its
+  estimates. Its route had no marker after 6 passes, and the final report
+  reads +2.3 ps of setup at SS and +10.0 ps of hold at FF, no router
+  marker, 59,895 cells of 8,157.5 um2 (rtl-lane-7). The round changes
+  nothing for the first and late rounds, which repeat as before.
+  Sign-off run lane-30 (``--record``) gives SIGNOFF PASS with 27 checks:
+  setup +2.6 ps, hold +10.0 ps, IR drop 0.85% (5.95 mV on VSS), clock
+  slew 32.8 ps at TT, port skew 40.2 ps, 37.62 mW, 592,733 um of wire.
+  ``make own-checks-lane`` and ``make own-checks-aligner`` pass on
+  rtl-lane-7 and rtl-aligner-6: utilization 49.42% and 52.34%, SLVT
+  1.23% and 0.53% of the standard cells, spare area 3.49% and 3.55%, no
+  cell farther than 20.09 um and 19.70 um from a spare group, and 322
+  and 140 spare flops, each on a leaf buffer with no clock gate on the
+  way and in a complete chain of its own clock.
+
+Two trials, outside the build folder at 4 threads, weighed the keep-out
+against the top:
+
+- trial-top-22: the top on views of rtl-lane-7's detailed route
+  (``ABSTRACT_STAGE=5_route``, estimated wires) and of rtl-aligner-6. Its
+  tree stage ended at -12.4 ps of setup and +0.6 ps of hold. Its first
+  global route alone, with the flow's 15 overflow iterations, overflows
+  by 2,948, 2,426 of it on M6, against 5,827 (5,027 on M6) for rtl-top-3
+  and 2,720 for route-top-8, which routed. With 2 iterations it was
+  6,623. What is left is mostly horizontal, beside the spine between lane
+  0 and lane 1, from 120 to 192 um of height.
+- trial-lane-2: the lane with M6 kept out in stripes over the same strip,
+  1.024 um blocked in every 2.048 um (half of the tracks), from
+  rtl-lane-7's tree stage. Its global-route stage ended at +2.2 ps of
+  setup and +2.3 ps of hold, its detailed route had no marker after 7
+  passes, its first ECO round read -1.8 ps and -5.6 ps on the extracted
+  wires, and that round's route had no marker after 7 passes of its
+  second run. Its late round read -19.3 ps of setup (TNS -373.3 ps) on
+  the extracted wires and was stopped during its route. But the top on its views (trial-top-23, as trial-top-22)
+  overflows by 4,880, 4,177 of it on M6: the top needs the whole strip,
+  so the stripes stay out of the flow.
+
+The keep-out costs the lane routing time and about 35 ps of setup after
+routing, mostly on its input paths, because its cells crowd the inbound
+edge. A lower cell density along that edge has not been tried.
 
 Revision B
 ----------
@@ -599,6 +680,11 @@ Not run
 -------
 
 - The top has no layout on the new RTL, so flat timing and
-  ``make own-checks-top`` have not run on it.
-- No revision B has run on a top of the new RTL.
+  ``make own-checks-top`` have not run on it. The top on rtl-lane-7
+  (rtl-top-4) overflows by 3,458 after its first global route, 2,702 of
+  it on M6; its global-route stage had not ended when this was written.
+- No revision B has run on a top of the new RTL. Revision B of rtl-lane-7
+  (eco-revb-lane-9) left 37 router markers against held nets after its
+  first routing round, most of them beside the inbound edge, and its
+  second round had not ended; its proof, XOR and sign-off have not run.
 - ``make signoff`` has not run end to end.

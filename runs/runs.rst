@@ -1080,14 +1080,84 @@ repairs with the layout pass on them in ``repairs.rst``.
      - not routed
      - not read
    * - trial-lane-1
-     - this commit with ``route_keepouts`` of M6 within 25 um of the lane's inbound edge, from rtl-lane-6's tree stage, 12 threads outside the build folder
+     - 29e2b34 with ``route_keepouts`` of M6 within 25 um of the lane's inbound edge, from rtl-lane-6's tree stage, 12 threads outside the build folder
      - lane
-     - detailed route: 1 marker from pass 33 to pass 42, not ended when this was written; no ECO round run
+     - detailed route: 1 marker from pass 33 to pass 42, then stopped; no ECO round run
      - -15.3 (global-route stage)
      - -24.2 (global-route stage)
      - +1.2 (global-route stage)
      - 0
      - 1 (router, pass 42; 19,767 after the first)
+     - not read
+   * - rtl-aligner-6
+     - d8e1f92's aligner flow from an empty build folder on a new machine (``make aligner-final``, 4 threads)
+     - aligner
+     - GDS, the same final report as rtl-aligner-5; sign-off run aligner-29: SIGNOFF PASS (28 checks)
+     - +33.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 3,448.1 (final report)
+   * - rtl-lane-7
+     - 5ad0600 from an empty build folder on a new machine (``make lane-final``, 8 threads), M6 kept out within 25 um of the inbound edge, detailed route of 40 passes
+     - lane
+     - GDS after the closing ECO round; sign-off run lane-30 with ``--record``: SIGNOFF PASS (27 checks; setup +2.6 ps, hold +10.0 ps)
+     - +2.3
+     - 0
+     - +10.0
+     - 0
+     - 0 (router)
+     - 8,157.5 (final report)
+   * - trial-top-22
+     - 5ad0600's top flow on views of rtl-lane-7's detailed route (``ABSTRACT_STAGE=5_route``) and rtl-aligner-6, 4 threads outside the build folder
+     - top
+     - first global route alone (15 overflow iterations)
+     - -12.4 (tree stage)
+     - -15.8 (tree stage)
+     - +0.6 (tree stage)
+     - 2,948, 2,426 of it on M6
+     - not routed
+     - not read
+   * - trial-lane-2
+     - as rtl-lane-7 with M6 kept out in stripes (1.024 um in every 2.048 um), from rtl-lane-7's tree stage, 4 threads outside the build folder
+     - lane
+     - late ECO round, stopped during its route
+     - -19.3 (first ECO round's routes, extracted)
+     - -373.3
+     - +9.0
+     - 0
+     - 0 (router, 7 passes; first ECO round 0 after 7 passes of its second run)
+     - not read
+   * - trial-top-23
+     - as trial-top-22 on views of trial-lane-2's detailed route
+     - top
+     - first global route alone (15 overflow iterations)
+     - +5.1 (tree stage)
+     - 0 (tree stage)
+     - +4.8 (tree stage)
+     - 4,880, 4,177 of it on M6
+     - not routed
+     - not read
+   * - rtl-top-4
+     - 5ad0600 on rtl-lane-7 and rtl-aligner-6 (``make top-groute``, 10 threads)
+     - top
+     - global-route stage, not ended when this was written; tree stage with 1,603 hold buffers
+     - -11.3 (tree stage)
+     - -11.3 (tree stage)
+     - +4.7 (tree stage)
+     - 3,458 after the first route, 2,702 of it on M6
+     - not routed
+     - not read
+   * - eco-revb-lane-9
+     - 5ad0600 on rtl-lane-7 (``make revb-lane-eco``, 4 threads)
+     - lane
+     - second routing round, not ended when this was written (37 markers against held nets after the first)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 37 (first round)
      - not read
 
 RTL freeze

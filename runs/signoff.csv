@@ -13,18 +13,18 @@ tre_aligner,synth_cells,16660
 tre_aligner,timed_endpoints,21124
 tre_aligner,wire_length_um,161435
 tre_lane,bench_throughput_gbps,272.05
-tre_lane,cell_area_um2,7956.66
+tre_lane,cell_area_um2,7994.56
 tre_lane,core_area_um2,29009.5
 tre_lane,die_area_um2,29750.2
 tre_lane,excepted_endpoints,0
 tre_lane,exceptions,4
-tre_lane,hold_slack_ns,0.000831
+tre_lane,hold_slack_ns,0.00998
 tre_lane,period_ns,0.941
-tre_lane,power_mw,37.5712
-tre_lane,setup_slack_ns,0.000798
+tre_lane,power_mw,37.6239
+tre_lane,setup_slack_ns,0.002567
 tre_lane,synth_cells,44818
 tre_lane,timed_endpoints,39372
-tre_lane,wire_length_um,587759
+tre_lane,wire_length_um,592733
 tre_lane_revb,bench_throughput_gbps,272.05
 tre_lane_revb,cell_area_um2,7899.59
 tre_lane_revb,core_area_um2,29009.5

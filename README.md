@@ -23,18 +23,18 @@ only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-5, signed off), lane +0.1 ps in its final report and +0.8 ps in sign-off (rtl-lane-6, run lane-28), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-5), lane +0.8 ps (rtl-lane-6, final report and sign-off run lane-28). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-6, run aligner-29, signed off), lane +2.3 ps in its final report and +2.6 ps in sign-off (rtl-lane-7, run lane-30, signed off), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-6, run aligner-29), lane +10.0 ps (rtl-lane-7, final report and sign-off run lane-30). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
-| Utilization on the routed database | lane 50%, aligner 53% | aligner 52.80% (dd229c2); lane 49.10% (route-lane-9) | sign-off `placement`, `make own-checks` |
+| Utilization on the routed database | lane 50%, aligner 53% | new RTL: aligner 52.34% (rtl-aligner-6), lane 49.42% (rtl-lane-7). Before the repairs: aligner 52.80% (dd229c2); lane 49.10% (route-lane-9) | sign-off `placement`, `make own-checks` |
 | Top channels | at most 12 um | 11.87 to 11.90 um | `make own-checks-top` on the routed top (route-top-1) |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | aligner 3.51%, farthest cell 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
-| Static IR drop | 3% per rail (1.5% a level) | aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV on VSS, late-top-10, as on late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
-| Power | | aligner 31.27 mW, lane 37.44 mW on the workload (dd229c2, route-lane-9) | sign-off `power` |
+| SLVT share | at most 25% of cells | new RTL: aligner 0.53% (rtl-aligner-6), lane 1.23% (rtl-lane-7). Before the repairs: aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | new RTL: aligner 3.55%, farthest cell 19.7 um (rtl-aligner-6); lane 3.49%, 20.1 um (rtl-lane-7). Before the repairs: aligner 3.51%, 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
+| Static IR drop | 3% per rail (1.5% a level) | new RTL: aligner 0.79% (5.55 mV, run aligner-29), lane 0.85% (5.95 mV on VSS, run lane-30). Before the repairs: aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV on VSS, late-top-10, as on late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
+| Power | | new RTL: aligner 31.17 mW (run aligner-29), lane 37.62 mW (run lane-30) on the workload. Before the repairs: aligner 31.27 mW, lane 37.44 mW (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.52% lines, 99.27% branches (6920594) | sign-off `coverage` |
 | Cells at synthesis | lane 22,000, aligner 18,000, top 12,000 (estimates) | lane 44,824, aligner 16,664, top 17,862 on the RTL of e160770; before it lane 44,787 (route-lane-9), aligner 16,502 | `runs/synthesis.rst`, `runs/signoff.rst` |
@@ -54,59 +54,43 @@ input transition, which `make view-check` passes on the new partitions.
 
 Every level is being laid out again on this RTL:
 
-- The aligner (rtl-aligner-5, 64f004b): +33.7 ps of setup at SS and
-  +1.6 ps of hold at FF, no router marker. Sign-off run aligner-27 passes
-  every check (clock slew 54.6 ps at TT, port skew 25.7 ps, IR 0.79%,
-  31.17 mW), after a second leaf buffer for each clock leaf wider than
-  40 um. The full run aligner-28 gives SIGNOFF PASS with 28 checks.
-- The lane (rtl-lane-6, b5113d3): +0.1 ps of setup at SS and +0.8 ps of
-  hold at FF in its final report, no router marker. A late ECO round on
-  the routed lane reads the SDC on the extracted wires, takes 12 hold
-  buffers off failing setup paths, clocks the output register and the
-  `u_csr` request registers one buffer later, moves the one flop of
-  133.9 ps clock slew off a trunk net, and gives one scan input a hold
-  buffer. Sign-off run lane-28 passes every check (setup +0.8 ps, hold
-  +0.8 ps, clock slew within the limit) and failed only on the pending
-  row of the slack, which is removed; the clock slew passed already in
-  run lane-27, and its row is removed too. Run lane-29 gives SIGNOFF PASS
-  with 28 checks.
-- The top (rtl-top-1, b5113d3 on rtl-lane-6 and rtl-aligner-5) reached
-  the tree stage at -9.5 ps of setup and +4.5 ps of hold with 538 hold
-  buffers. Its first global route ended with 5,726 overflow, 4,821 of it
-  on M6 over the lanes' strips beside the spine, where their pins are.
-  Its repair session stopped with GRT-0232, since the repairs' route
-  updates did not allow congestion; with that allowed (rtl-top-2, the
-  same first route), the stage ends at -21.8 ps of setup and +0.8 ps of
-  hold on the routes' estimates, but its detailed route fell only from
-  2,245 to 1,991 markers over passes 5 to 9, 1,915 of them on M6 beside
-  the lanes' inbound pins, where the lane's own M6 wires close nearly
-  every track, and was stopped. The top's floorplan now obstructs those
-  dense stretches whole (rtl-top-3), which changed nothing: 5,827
-  overflow, and 1,897 markers after 10 passes. Neither a region for the
-  steer east of the aligner (7,153, trial-top-18) nor a placement
-  blockage in the spine beside the pins (7,858, trial-top-20) helped.
-  With the lanes' M6 freed within 25 um of the spine, the top's first
-  route overflows by 2,021 (trial-top-21), near route-top-8's 2,720,
-  which routed: the lane has to keep its own routes off M6 along its
-  inbound edge. A lane with such a keep-out (trial-lane-1) routes
-  globally with no overflow at -15.3 ps of setup on the route's
-  estimates, against +4.7 ps for rtl-lane-6, and its detailed route was
-  down to 1 marker after 42 passes; its ECO rounds and sign-off have not
-  run. The top's routability on the new RTL is open.
-- Revision B of the lane on rtl-lane-6 (`make revb-lane-eco`, run
-  eco-revb-lane-8): 4 spare cells and an inverter from the group nearest
-  the middle of the mismatch flag's route, 10 nets routed in 3 rounds
-  with no router marker, and the proof passes (next state of 55
-  registers). Its GDS XOR against revision A differs in 53 M1 shapes, the
-  V1 pads of the new connections, as listed in `signoff/pending`. Sign-off
-  run lane-revb-11 failed only on that pending row, on two slew rows with
-  nothing left under them (removed; the flag's route had missed slew by
-  18.4 ps in eco-revb-lane-7) and on the recorded wire length, which run
-  lane-revb-12 renewed. The full run lane-revb-13 gives SIGNOFF OPEN: 29
-  checks pass and only the frozen M1 row stays open. The top's revision B
-  waits for the top. Its
-  patches apply to the new RTL, and its bench runs pass on it (`make
-  sim-revb`).
+- The aligner (rtl-aligner-6, from an empty build folder on a new
+  machine, 4 threads): +33.7 ps of setup at SS and +1.6 ps of hold at FF,
+  no router marker, the same final report as rtl-aligner-5 (64f004b).
+  Sign-off run aligner-29 gives SIGNOFF PASS with 28 checks.
+- The lane (rtl-lane-7, from an empty build folder, 8 threads) keeps its
+  routes off M6 within 25 um of its inbound edge, which faces the top's
+  spine, so that the top's nets can turn onto M6 there. Its detailed
+  route stops after 40 passes with one marker, and three ECO rounds
+  follow on the extracted wires: the first, the late round (after whose
+  route the lane read -34.1 ps of setup, on input paths beside the
+  crowded inbound edge), and a closing round that repairs once more. Final
+  report: +2.3 ps of setup at SS, +10.0 ps of hold at FF, no router
+  marker. Sign-off run lane-30 (with `--record`) gives SIGNOFF PASS with
+  27 checks: setup +2.6 ps, hold +10.0 ps, IR drop 0.85%, clock slew
+  32.8 ps, 37.62 mW.
+- The top on views of rtl-lane-7's detailed route (trial-top-22, outside
+  the build folder) has a first global route with 2,948 overflow, 2,426
+  of it on M6, against 5,827 for the top of the earlier lane (rtl-top-3)
+  and 2,720 for route-top-8, which routed. Keeping out only half of the
+  lane's M6 tracks in that strip routed the lane easily but left the top
+  at 4,880 (trial-lane-2, trial-top-23). The top in the build folder
+  (rtl-top-4, `make top-groute` at 10 threads on the final views of
+  rtl-lane-7 and rtl-aligner-6) reached the tree stage at -11.3 ps of
+  setup and +4.7 ps of hold with 1,603 hold buffers; its first global
+  route overflows by 3,458, 2,702 of it on M6. Its global-route stage
+  had not ended when this was written: the top has no detailed route,
+  sign-off, flat timing or revision B on the new RTL.
+- Revision B of the lane on rtl-lane-7 (`make revb-lane-eco`, run
+  eco-revb-lane-9) uses the same 4 spare cells and 10 nets as on
+  rtl-lane-6. Its first routing round left 37 markers against held nets,
+  most of them beside the inbound edge, and its second round had not
+  ended when this was written; no proof, XOR or sign-off has run on it.
+  On rtl-lane-6 (eco-revb-lane-8) the same change routed with no marker,
+  the proof passed, and sign-off run lane-revb-13 gave SIGNOFF OPEN with
+  only the pending frozen M1 row open. The top's revision B waits for
+  the top. Its patches apply to the new RTL, and its bench runs pass on
+  it (`make sim-revb`).
 
 The layout figures in the table above, and the sign-off runs that they
 name, are of the RTL before the repairs (ad14397 and earlier) unless a row
