@@ -685,6 +685,7 @@ Not run
   it on M6; its global-route stage had not ended when this was written.
 - No revision B has run on a top of the new RTL. Revision B of rtl-lane-7
   (eco-revb-lane-9) left 37 router markers against held nets after its
-  first routing round, most of them beside the inbound edge, and its
-  second round had not ended; its proof, XOR and sign-off have not run.
+  first routing round, most of them beside the inbound edge, and 49
+  after its second; its third round had not ended, and its proof, XOR
+  and sign-off have not run.
 - ``make signoff`` has not run end to end.

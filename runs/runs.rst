@@ -1152,12 +1152,12 @@ repairs with the layout pass on them in ``repairs.rst``.
    * - eco-revb-lane-9
      - 5ad0600 on rtl-lane-7 (``make revb-lane-eco``, 4 threads)
      - lane
-     - second routing round, not ended when this was written (37 markers against held nets after the first)
+     - third routing round, not ended when this was written (37 markers against held nets after the first round, 49 after the second)
      - not read
      - not read
      - not read
      - not run
-     - 37 (first round)
+     - 49 (second round)
      - not read
 
 RTL freeze

@@ -84,8 +84,9 @@ Every level is being laid out again on this RTL:
 - Revision B of the lane on rtl-lane-7 (`make revb-lane-eco`, run
   eco-revb-lane-9) uses the same 4 spare cells and 10 nets as on
   rtl-lane-6. Its first routing round left 37 markers against held nets,
-  most of them beside the inbound edge, and its second round had not
-  ended when this was written; no proof, XOR or sign-off has run on it.
+  most of them beside the inbound edge, its second 49, and its third had
+  not ended when this was written; no proof, XOR or sign-off has run on
+  it.
   On rtl-lane-6 (eco-revb-lane-8) the same change routed with no marker,
   the proof passed, and sign-off run lane-revb-13 gave SIGNOFF OPEN with
   only the pending frozen M1 row open. The top's revision B waits for
