@@ -352,15 +352,15 @@ if {$level eq "tre_lane"} {
   set flag_next [spare_gate [dict get $masters NOR2] [list A $reset B $keep_n] revb_mismatch_flag_next]
   connect $flop D $flag_next
   # The inverter drives the register read at the west edge, 97 um from the
-  # flop. Taken from the flop's group it drove the whole route, and the
-  # read's input reached 338.4 ps of slew at SS against 320 ps
-  # (lane-revb-10). It comes from the group nearest to the midpoint between
-  # the flop and the read, so that the flop and the inverter each drive
-  # about half of the route.
-  lassign [centre $flop] flop_x flop_y
-  lassign [centre $flag_read] read_x read_y
-  set midpoint [list [expr {($flop_x + $read_x) / 2.0}] [expr {($flop_y + $read_y) / 2.0}]]
-  set flag [spare_gate [dict get $masters INV] [list A $flag_n] revb_mismatch_flag $midpoint]
+  # flop, and comes from the group nearest to the read. Taken from the
+  # flop's group it drove the whole route, and the read's input reached
+  # 338.4 ps of slew at SS against 320 ps (lane-revb-10). Taken from the
+  # group nearest to the midpoint, its route ran along the crowded strip
+  # beside the inbound edge and kept markers against held nets through two
+  # rounds (eco-revb-lane-9). Near the read, the flop drives the long route
+  # outside that strip, with 212.5 ps of slew at SS on its output, and the
+  # inverter a 13 um hop (trial-revb-lane-2).
+  set flag [spare_gate [dict get $masters INV] [list A $flag_n] revb_mismatch_flag [centre $flag_read]]
   connect $flag_read A $flag
   lappend register_map [list [$flop getName] u_csr.mismatch_flag_q_reg]
 } else {
@@ -468,9 +468,12 @@ foreach inst $used {
   puts "  [$inst getName] [[$inst getMaster] getName]"
 }
 
-# A tie left with no load takes over the input of a free inverter among
-# the spares. The router rejects a net with a single pin (DRT-0222), and
-# sign-off counts a cell with no connection as removed.
+# A tie left with no load takes over the input of the free inverter
+# nearest to it among the spares. The router rejects a net with a single
+# pin (DRT-0222), and sign-off counts a cell with no connection as
+# removed. The lane's tie beside the register read, given an inverter of
+# the change's own group 70 um away, ran along the crowded inbound edge
+# and left most of the first round's 37 markers (eco-revb-lane-9).
 foreach net $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     continue
@@ -479,7 +482,7 @@ foreach net $touched {
   if {[[$tie getMaster] getName] ne [lindex $tie_low 0]} {
     error "ECO: net [$net getName] is left with its driver [$tie getName] alone"
   }
-  set load [take_spare [dict get $masters INV]]
+  set load [take_spare_near [dict get $masters INV] [centre $tie]]
   connect $load A $net
   puts "ECO: tie net [$net getName] left without a load now drives [$load getName]"
 }

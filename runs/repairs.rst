@@ -676,6 +676,38 @@ farther than 20.09 um and 19.70 um from a spare group, and 322 and 140
 spare flops, each on a leaf buffer with no clock gate on the way and in
 a complete chain of its own clock.
 
+On rtl-lane-7 (eco-revb-lane-9, ``make revb-lane-eco`` at 4 threads, on
+5ad0600) the change took the same 4 spare cells and 10 nets, but its
+first routing round left 37 markers against held nets and its second
+49, most of them within 7 um of the inbound edge, and its third
+was stopped. The tie beside the register read at (4.6, 99.5) um, whose
+only load the change takes, had been given ``spare_7_INVx1_0`` of the
+change's own group, 70 um away, and the flag's inverter came from group
+12 near the midpoint; both routes ran along the crowded strip to the
+read at (3.6, 99.2) um. Two trials outside the build folder at 2 threads:
+
+- trial-revb-lane-1, the tie's load from the group nearest to the tie
+  (``spare_18_INVx1_0``, 12.2 um away): 8 to 15 markers in each report
+  of its first round's detailed route up to pass 35, at pass 35 all on
+  ``revb_mismatch_flag`` beside the edge at 70 to 76 um of height; it
+  was stopped.
+- trial-revb-lane-2, with the flag's inverter also from the group
+  nearest to the read (``spare_18_INVx1_0``, 13.1 um away; the tie's load
+  ``spare_18_INVx1_1``): routed in 3 rounds with no marker. On its
+  extracted wires the flop's output, which now drives the long route
+  outside the strip, reads 212.5 ps of slew at SS, and the path through
+  the read +251.9 ps of setup.
+
+``flow/eco_revb.tcl`` now takes both. eco-revb-lane-10 (``make
+revb-lane-eco`` at 4 threads on rtl-lane-7) gives the same result: 3
+rounds, no router marker, V1 pads of the routed nets reaching past their
+pin in 69 places, and the proof passes (next state of 55 registers equal
+to revision B). The GDS XOR against rtl-lane-7 differs in 67 M1 shapes
+and in no other layer. Sign-off run lane-revb-14 (``-j 3``) gives
+SIGNOFF OPEN: 29 checks pass, and frozen stays open on the pending M1
+row alone (10 nets with new V1 vias); setup +2.6 ps at SS, hold +10.0 ps
+at FF, IR drop 0.85%, 37.62 mW.
+
 Not run
 -------
 
@@ -683,9 +715,5 @@ Not run
   ``make own-checks-top`` have not run on it. The top on rtl-lane-7
   (rtl-top-4) overflows by 3,458 after its first global route, 2,702 of
   it on M6; its global-route stage had not ended when this was written.
-- No revision B has run on a top of the new RTL. Revision B of rtl-lane-7
-  (eco-revb-lane-9) left 37 router markers against held nets after its
-  first routing round, most of them beside the inbound edge, and 49
-  after its second; its third round had not ended, and its proof, XOR
-  and sign-off have not run.
+- No revision B has run on a top of the new RTL.
 - ``make signoff`` has not run end to end.

@@ -1152,12 +1152,42 @@ repairs with the layout pass on them in ``repairs.rst``.
    * - eco-revb-lane-9
      - 5ad0600 on rtl-lane-7 (``make revb-lane-eco``, 4 threads)
      - lane
-     - third routing round, not ended when this was written (37 markers against held nets after the first round, 49 after the second)
+     - third routing round, stopped (37 markers against held nets after the first round, 49 after the second, most beside the inbound edge)
      - not read
      - not read
      - not read
      - not run
      - 49 (second round)
+     - not read
+   * - trial-revb-lane-1
+     - as eco-revb-lane-9 with the tie's load from the spare group nearest to the tie, 2 threads outside the build folder
+     - lane
+     - first routing round, stopped after 35 passes
+     - not read
+     - not read
+     - not read
+     - not run
+     - 8 to 15 (router, every 5 passes; at pass 35 all on ``revb_mismatch_flag``)
+     - not read
+   * - trial-revb-lane-2
+     - as trial-revb-lane-1 with the flag's inverter from the spare group nearest to the register read, 2 threads outside the build folder
+     - lane
+     - GDS after 3 routing rounds; flop output slew 212.5 ps at SS on the extracted wires
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 (router and checker)
+     - not read
+   * - eco-revb-lane-10
+     - this commit on rtl-lane-7 (``make revb-lane-eco``, 4 threads)
+     - lane
+     - GDS after 3 routing rounds, proof passes (55 registers), XOR differs in 67 M1 shapes alone; sign-off run lane-revb-14: SIGNOFF OPEN, frozen open on the pending M1 row
+     - +2.6 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - not run
+     - 0 (router and checker)
      - not read
 
 RTL freeze

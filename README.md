@@ -82,16 +82,15 @@ Every level is being laid out again on this RTL:
   had not ended when this was written: the top has no detailed route,
   sign-off, flat timing or revision B on the new RTL.
 - Revision B of the lane on rtl-lane-7 (`make revb-lane-eco`, run
-  eco-revb-lane-9) uses the same 4 spare cells and 10 nets as on
-  rtl-lane-6. Its first routing round left 37 markers against held nets,
-  most of them beside the inbound edge, its second 49, and its third had
-  not ended when this was written; no proof, XOR or sign-off has run on
-  it.
-  On rtl-lane-6 (eco-revb-lane-8) the same change routed with no marker,
-  the proof passed, and sign-off run lane-revb-13 gave SIGNOFF OPEN with
-  only the pending frozen M1 row open. The top's revision B waits for
-  the top. Its patches apply to the new RTL, and its bench runs pass on
-  it (`make sim-revb`).
+  eco-revb-lane-10) uses 4 spare cells and routes 10 nets in 3 rounds
+  with no router marker; the proof passes for 55 registers. The flag's
+  inverter and the load of the tie that the change frees come from the
+  spare group nearest to the register read, so that no new route runs
+  along the crowded inbound edge. Sign-off run lane-revb-14 gives
+  SIGNOFF OPEN: 29 checks pass (setup +2.6 ps, hold +10.0 ps), and
+  frozen is open on M1 alone, where the GDS XOR differs in 67 shapes
+  (the pending row). The top's revision B waits for the top. Its patches
+  apply to the new RTL, and its bench runs pass on it (`make sim-revb`).
 
 The layout figures in the table above, and the sign-off runs that they
 name, are of the RTL before the repairs (ad14397 and earlier) unless a row
