@@ -469,7 +469,19 @@ puts "Cells added or resized: $changed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-global_route -end_incremental
+# A level that allows congestion at its global route allows it here too,
+# with the same overflow iterations. Left at the router's 50 iterations
+# without it, the top's incremental route after its first round's repair
+# was still in maze routing after 37 minutes (rtl-top-4), on the overflow
+# that its global route had left to the detailed router.
+set eco_groute_options {}
+if {[info exists groute_iterations]} {
+  lappend eco_groute_options -congestion_iterations $groute_iterations
+}
+if {[info exists groute_allow_congestion] && $groute_allow_congestion} {
+  lappend eco_groute_options -allow_congestion
+}
+global_route -end_incremental {*}$eco_groute_options
 
 # DETAILED ROUTE
 # In sessions of their own (flow/eco_route.tcl). When the router stops on a
