@@ -627,6 +627,67 @@ The keep-out costs the lane routing time and about 35 ps of setup after
 routing, mostly on its input paths, because its cells crowd the inbound
 edge. A lower cell density along that edge has not been tried.
 
+The top on rtl-lane-7 (rtl-top-4)
+---------------------------------
+
+``make top-groute`` at 10 threads and ``make top-final`` at 12, on the
+final views of rtl-lane-7 and rtl-aligner-6, with the flow of 5ad0600
+and, from the first ECO round on, that of 8ffe9cb:
+
+- Tree stage: -11.3 ps of setup, +4.7 ps of hold, 1,603 hold buffers.
+- Global-route stage: the first route overflows by 3,458, 2,702 of it on
+  M6. Its repair session put in 709 hold buffers and rerouted 6,726
+  nets, and read -55.6 ps of setup (TNS -302.1 ps) and -0.7 ps of hold
+  on the new routes' estimates.
+- Detailed route: 45 passes, 28,126 markers after the first, 66 after
+  the 14th, 21 at the end: 20 M2 spacing markers between the top's wires
+  and the abstract of ``u_lane1`` on its west edge (x = 192.24 um), and
+  one short.
+- First ECO round: -113.8 ps of setup (TNS -1,859.7 ps) and -7.1 ps of
+  hold on the extracted wires; 61 buffers on 60 nets for slew, 112
+  cells resized, 704 hold buffers, -18.3 ps and +10.0 ps on its
+  estimates. Its incremental global route, at the router's default of 50
+  iterations with no congestion allowed, was still in maze routing after
+  37 minutes and was stopped; with the top's 15 iterations and congestion
+  allowed (8ffe9cb) it ended in 16 minutes. Its detailed route ran twice
+  (DRT-1231 on ``u_steer.entry[1457]_reg/D``) and left 17 markers.
+- Late round: -238.4 ps of setup (``u_aligner/csr_wdata[24]``) and +6.1
+  ps of hold on the extracted wires; 6 hold buffers taken out, no port
+  register moved (926 of ``core_clk`` within 27.7 ps of their mean of
+  733.3 ps), 9 registers skewed, 146 hold buffers and long-wire buffers
+  on the routes of over 700 ps. Its detailed route ran three times
+  (DRT-1231 on ``aligner_in_data[218]_reg/SE`` and
+  ``aligner_in_data[232]_reg/SE``) and left 17 markers.
+- Final report: -265.4 ps of setup at SS (TNS -3,175.5 ps), +5.6 ps of
+  hold at FF, 17 router markers, 42,729 cells of 5,718.6 um2.
+
+The worst paths run from ``u_aligner/out_data[161]`` into six steer
+entries. The net of ``wire22797`` at (143.6, 70.9) um, whose six loads
+are long-wire buffers 50 um away at (182 to 184, 105 to 109) um, is
+routed over 608 um, 362 um of it on M7 up to 251 um of height, and its
+wire takes 680 ps. Counting the nets whose wire is longer than three
+times their pins' half-perimeter plus 50 um: none on the detailed
+route's database, 72 after the first ECO round, 89 in the final
+database. The detours come from the ECO rounds' reroutes through the
+spine, where the global route left its overflow; the picture
+``tre_top_layout.png`` shows them on M7 over lanes 0 and 1.
+
+``make flat-timing STAGE=6_final`` on rtl-top-4: ``func`` setup -267.7 ps
+at SS (TNS -3,226.7 ps, ``u_aligner/out_data[161]`` into
+``u_steer.entry[1786]``) and +14.0 ps at FF; hold +7.6 ps at SS and
+-8.1 ps at FF (TNS -11.4 ps, ``u_lane1/out_data[240]`` into
+``u_merge.east_beat_q[240]``, and four more from lane 1 into the merge).
+In ``shift``: setup +2,733.9 ps at SS and +4,069.2 ps at FF, hold +7.6
+ps at SS and -8.1 ps at FF on the same path. The top's gated registers,
+timed through their clock gates in ``shift``: setup +8,791.3 ps at SS
+and +9,073.0 ps at FF (``u_steer.entry[1786]``), hold +18.9 ps at SS
+(``u_steer.entry[263]``) and -8.1 ps at FF (``u_merge.east_beat_q[240]``).
+
+``make own-checks-top STAGE=6_final`` on rtl-top-4 passes: channels
+11.87 to 11.90 um, SLVT 1.49% of 32,123 standard cells, spare area
+3.22% in 97 groups, no cell farther than 20.16 um from a spare group,
+202 spare flops on leaf buffers in complete chains of their own clock.
+
 Revision B
 ----------
 
@@ -711,9 +772,6 @@ at FF, IR drop 0.85%, 37.62 mW.
 Not run
 -------
 
-- The top has no layout on the new RTL, so flat timing and
-  ``make own-checks-top`` have not run on it. The top on rtl-lane-7
-  (rtl-top-4) overflows by 3,458 after its first global route, 2,702 of
-  it on M6; its global-route stage had not ended when this was written.
-- No revision B has run on a top of the new RTL.
+- No revision B has run on a top of the new RTL: rtl-top-4 misses setup
+  by 265.4 ps and is to be laid out again.
 - ``make signoff`` has not run end to end.

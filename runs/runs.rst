@@ -1140,15 +1140,15 @@ repairs with the layout pass on them in ``repairs.rst``.
      - not routed
      - not read
    * - rtl-top-4
-     - 5ad0600 on rtl-lane-7 and rtl-aligner-6 (``make top-groute``, 10 threads)
+     - 5ad0600 on rtl-lane-7 and rtl-aligner-6 (``make top-groute``, 10 threads), then ``make top-final`` at 12 threads with the ECO stage of 8ffe9cb
      - top
-     - global-route stage, not ended when this was written; tree stage with 1,603 hold buffers
-     - -11.3 (tree stage)
-     - -11.3 (tree stage)
-     - +4.7 (tree stage)
+     - GDS; 89 nets detoured by the ECO rounds' reroutes, the worst path from ``u_aligner/out_data[161]`` over a 608 um net; flat ``func`` setup -267.7 ps at SS, hold -8.1 ps at FF
+     - -265.4 (final report)
+     - -3,175.5
+     - +5.6 (final report, FF)
      - 3,458 after the first route, 2,702 of it on M6
-     - not routed
-     - not read
+     - 17 (router, after the late round)
+     - 5,718.6 (final report)
    * - eco-revb-lane-9
      - 5ad0600 on rtl-lane-7 (``make revb-lane-eco``, 4 threads)
      - lane
@@ -1214,6 +1214,10 @@ Pictures of the placed levels of commit a6d7f03: ``tre_top_place.png``
 and ``tre_aligner_place.png``. ``tre_lane_place.png`` is the lane placed
 with its memory row on the north edge and the bitmap register files in
 it (route-lane-7).
+
+Pictures of the final databases, drawn by ``make layout-picture-LEVEL``:
+``tre_top_layout.png`` (rtl-top-4), ``tre_lane_layout.png`` (rtl-lane-7)
+and ``tre_aligner_layout.png`` (rtl-aligner-6).
 
 The runs of c721f59 and later used ``FLOW_THREADS=6`` (aligner), 8 (lane)
 and 4 (top) side by side with sign-off runs at ``-j 3``, so their minutes

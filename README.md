@@ -8,7 +8,7 @@ on a 256-bit egress stream. Bytes beyond a window leave on a spill stream.
 The engine is built as three hardened levels: one aligner partition, four
 copies of one lane partition, and the top with its ring node.
 
-![The routed top of run route-top-8: the four lanes and the aligner in blue with their memories in red, the top's own cells in yellow in the channels and the south-east region, and its signal routing in grey, drawn from its final DEF by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
+![The routed top of run rtl-top-4: the four lanes and the aligner in blue with their memories in red, the top's own cells in yellow in the channels and the south-east region, and its signal routing in grey, drawn from its final DEF by scripts/layout_picture.py (runs/runs.rst)](runs/tre_top_layout.png)
 
 ## Targets and results
 
@@ -23,16 +23,16 @@ only, so every timing and power figure that rests on them is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-6, run aligner-29, signed off), lane +2.3 ps in its final report and +2.6 ps in sign-off (rtl-lane-7, run lane-30, signed off), top not laid out. Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
-| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-6, run aligner-29), lane +10.0 ps (rtl-lane-7, final report and sign-off run lane-30). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Core clock at SS, 5% OCV, 28 ps uncertainty | 941 ps | new RTL: aligner +33.7 ps (rtl-aligner-6, run aligner-29, signed off), lane +2.3 ps in its final report and +2.6 ps in sign-off (rtl-lane-7, run lane-30, signed off), top -265.4 ps in its final report and flat -267.7 ps in `func` (rtl-top-4, not met). Before the repairs: aligner +37.9 ps, lane +2.9 ps, both signed off with `--release`; top +0.3 ps in its final report, met in sign-off (late-top-10, run top10-late), flat -34.7 ps in `func` into lane 0, a path that the lane's view of that time passed | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
+| Hold at FF, 8 ps uncertainty | met | new RTL: aligner +1.6 ps (rtl-aligner-6, run aligner-29), lane +10.0 ps (rtl-lane-7, final report and sign-off run lane-30), top +5.6 ps in its final report and flat -8.1 ps in `func` (rtl-top-4, not met). Before the repairs: aligner +2.2 ps, lane +3.5 ps, signed off; top +0.8 ps in its final report, met in every mode and corner in sign-off; flat +0.5 ps at FF in `func`; in `shift`, timed through the clock gates since 1e1e299, the gated registers' worst hold is +0.5 ps (top), +5.1 ps (lanes) and +3.3 ps (aligner) at FF (late-top-10) | `runs/repairs.rst`, `runs/signoff.rst`, `runs/top_closure.rst` |
 | Throughput | 272 Gb/s | 272.05 Gb/s | bench `test=workload` |
 | Lane latency, in-order full beat | at most 8 cycles | 8 (offered in cycle 6) | lane unit bench |
 | Ingress to egress latency, idle engine | at most 20 cycles | 20 | bench `test=latency` |
 | Utilization on the routed database | lane 50%, aligner 53% | new RTL: aligner 52.34% (rtl-aligner-6), lane 49.42% (rtl-lane-7). Before the repairs: aligner 52.80% (dd229c2); lane 49.10% (route-lane-9) | sign-off `placement`, `make own-checks` |
-| Top channels | at most 12 um | 11.87 to 11.90 um | `make own-checks-top` on the routed top (route-top-1) |
+| Top channels | at most 12 um | 11.87 to 11.90 um | `make own-checks-top` on the routed top (rtl-top-4, as on route-top-1) |
 | Routing layers | partitions M1-M6, top M1-M7 | set in the flow | |
-| SLVT share | at most 25% of cells | new RTL: aligner 0.53% (rtl-aligner-6), lane 1.23% (rtl-lane-7). Before the repairs: aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
-| Spares | at least 3% of cell area, a group within 25 um | new RTL: aligner 3.55%, farthest cell 19.7 um (rtl-aligner-6); lane 3.49%, 20.1 um (rtl-lane-7). Before the repairs: aligner 3.51%, 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
+| SLVT share | at most 25% of cells | new RTL: aligner 0.53% (rtl-aligner-6), lane 1.23% (rtl-lane-7), top 1.49% (rtl-top-4). Before the repairs: aligner 0.42% (dd229c2), lane 1.00% (route-lane-9), top 0.63% (route-top-1), routed | `make own-checks` |
+| Spares | at least 3% of cell area, a group within 25 um | new RTL: aligner 3.55%, farthest cell 19.7 um (rtl-aligner-6); lane 3.49%, 20.1 um (rtl-lane-7); top 3.22%, 20.2 um (rtl-top-4). Before the repairs: aligner 3.51%, 19.7 um (dd229c2); lane 3.53%, 20.1 um (route-lane-9); top 4.75%, 19.9 um (route-top-1), routed | `make own-checks` |
 | Static IR drop | 3% per rail (1.5% a level) | new RTL: aligner 0.79% (5.55 mV, run aligner-29), lane 0.85% (5.95 mV on VSS, run lane-30). Before the repairs: aligner 0.82% (5.72 mV), lane 0.84% (5.87 mV), runs aligner-release and lane-release; top 1.01% (7.04 mV on VSS, late-top-10, as on late-top-8e and route-top-8), 1.50% on route-top-7 | sign-off `ir` |
 | Power | | new RTL: aligner 31.17 mW (run aligner-29), lane 37.62 mW (run lane-30) on the workload. Before the repairs: aligner 31.27 mW, lane 37.44 mW (dd229c2, route-lane-9) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 30 of 30, 20 of 20, and aligner 30 of 30, 20 of 20 (runs lane-release and aligner-release); top 28 of 30, 17 of 20 (run fn-regs on 552dad0; the five survivors are shown unobservable at the ports in `doc/verification.rst`) | sign-off `mutants` |
@@ -69,18 +69,23 @@ Every level is being laid out again on this RTL:
   marker. Sign-off run lane-30 (with `--record`) gives SIGNOFF PASS with
   27 checks: setup +2.6 ps, hold +10.0 ps, IR drop 0.85%, clock slew
   32.8 ps, 37.62 mW.
-- The top on views of rtl-lane-7's detailed route (trial-top-22, outside
-  the build folder) has a first global route with 2,948 overflow, 2,426
-  of it on M6, against 5,827 for the top of the earlier lane (rtl-top-3)
-  and 2,720 for route-top-8, which routed. Keeping out only half of the
-  lane's M6 tracks in that strip routed the lane easily but left the top
-  at 4,880 (trial-lane-2, trial-top-23). The top in the build folder
-  (rtl-top-4, `make top-groute` at 10 threads on the final views of
-  rtl-lane-7 and rtl-aligner-6) reached the tree stage at -11.3 ps of
-  setup and +4.7 ps of hold with 1,603 hold buffers; its first global
-  route overflows by 3,458, 2,702 of it on M6. Its global-route stage
-  had not ended when this was written: the top has no detailed route,
-  sign-off, flat timing or revision B on the new RTL.
+- The top (rtl-top-4, `make top-groute` at 10 threads and `make
+  top-final` at 12, on the final views of rtl-lane-7 and rtl-aligner-6)
+  is routed to GDS but misses setup by 265.4 ps at SS (TNS -3,175.5 ps)
+  in its final report, with +5.6 ps of hold at FF and 17 router markers,
+  20 of the detailed route's 21 on M2 beside lane 1's west edge. Its
+  first global route overflows by 3,458, 2,702 of it on M6, beside the
+  spine. The detailed route left no net far longer than its pins' span,
+  but the ECO rounds' reroutes through the overflowed spine detoured 89
+  nets, some over 600 um on M7 above lanes 0 and 1
+  (`runs/tre_top_layout.png`): the worst paths, from the aligner's
+  outputs into the steer, lose 680 ps on one such net. Flat timing
+  (`make flat-timing`) misses `func` setup by 267.7 ps at SS on the same
+  paths, and hold by 8.1 ps at FF, from lane 1 into the merge unit, in
+  `func` and in `shift`. In `shift` the top's gated registers, timed
+  through their clock gates, have +8,791.3 ps of setup at SS and -8.1
+  ps of hold at FF, on that merge register; shift setup passes at both
+  corners. `make own-checks-top` passes on it.
 - Revision B of the lane on rtl-lane-7 (`make revb-lane-eco`, run
   eco-revb-lane-10) uses 4 spare cells and routes 10 nets in 3 rounds
   with no router marker; the proof passes for 55 registers. The flag's
