@@ -670,7 +670,12 @@ times their pins' half-perimeter plus 50 um: none on the detailed
 route's database, 72 after the first ECO round, 89 in the final
 database. The detours come from the ECO rounds' reroutes through the
 spine, where the global route left its overflow; the picture
-``tre_top_layout.png`` shows them on M7 over lanes 0 and 1.
+``tre_top_layout.png`` shows them on M7 over lanes 0 and 1. Whether the
+ECO rounds' incremental global route would detour less without the
+congestion allowance of 8ffe9cb has not been tried: without it, that
+route had not ended after 37 minutes. The late round's long-wire buffers
+sit beside the drivers of the detoured wires and leave the detours as
+they are.
 
 ``make flat-timing STAGE=6_final`` on rtl-top-4: ``func`` setup -267.7 ps
 at SS (TNS -3,226.7 ps, ``u_aligner/out_data[161]`` into
@@ -687,6 +692,16 @@ and +9,073.0 ps at FF (``u_steer.entry[1786]``), hold +18.9 ps at SS
 11.87 to 11.90 um, SLVT 1.49% of 32,123 standard cells, spare area
 3.22% in 97 groups, no cell farther than 20.16 um from a spare group,
 202 spare flops on leaf buffers in complete chains of their own clock.
+
+Sign-off run top-31 (``signoff run signoff/tre_top.toml -j 10``, on
+rtl-top-4 with the partitions of rtl-lane-7 and rtl-aligner-6): slack
+fails on setup in ``func`` at SS (-265.4 ps, 20 endpoints) and TT
+(-85.2 ps, 9 endpoints), electrical on slew (156 pins over 320 ps at SS,
+the worst 1.418 ns at ``long_wire_1423679/A`` on one of the detoured
+nets), and routing on 17 M2 spacing markers against ``u_lane1``'s west
+edge; hold, clocks, IR, LVS, the bench, gate-level simulation, mutants,
+placement and the other checks pass. These misses stand in
+``signoff/pending``. DRC had not ended when this was written.
 
 Revision B
 ----------

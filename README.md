@@ -85,7 +85,12 @@ Every level is being laid out again on this RTL:
   `func` and in `shift`. In `shift` the top's gated registers, timed
   through their clock gates, have +8,791.3 ps of setup at SS and -8.1
   ps of hold at FF, on that merge register; shift setup passes at both
-  corners. `make own-checks-top` passes on it.
+  corners. `make own-checks-top` passes on it. Sign-off run top-31
+  fails on setup, on slew (156 pins at SS, at the ends of the detoured
+  nets) and on 17 M2 spacing markers beside lane 1; hold, clocks, IR,
+  LVS, the bench, gate-level simulation and mutants pass, and DRC had
+  not ended when this was written. These misses stand in
+  `signoff/pending`.
 - Revision B of the lane on rtl-lane-7 (`make revb-lane-eco`, run
   eco-revb-lane-10) uses 4 spare cells and routes 10 nets in 3 rounds
   with no router marker; the proof passes for 55 registers. The flag's
@@ -107,12 +112,12 @@ the optimistic views of that time hid.
 
 Open:
 
-- The top on the new partitions, with DRC, LVS and every other sign-off
-  check, and flat timing.
-- Revision B of both changed levels on the new layouts, with the XOR of
-  the frozen layers. Revision B's spare-cell change adds V1 vias whose pads
-  change M1 (23 slivers of 18 by 11 nm in the lane's GDS on the old RTL),
-  and sign-off's frozen check counts every new V1 via.
+- Setup and hold of the top on the new partitions (rtl-top-4 misses
+  setup by 265.4 ps), and with them its sign-off and flat timing.
+- Revision B of the top on the new layouts, with the XOR of the frozen
+  layers. Revision B's spare-cell change adds V1 vias whose pads change
+  M1 (67 shapes in the lane's GDS on rtl-lane-7), and sign-off's frozen
+  check counts every new V1 via.
 - `make signoff` has not run end to end in one go, and there is no
   release.
 
