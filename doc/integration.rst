@@ -65,6 +65,13 @@ partitions, which a hierarchical analysis of the top reads with
 
 - The kit has one set of extraction rules, so the three SPEF files of a
   level are the same extraction.
+- A timing model's output arc is the level's latest arrival at the pin
+  without derates. Its earliest derated arrival comes earlier than the
+  arc with the SDC's early derate: the abstract stage of the partitions
+  writes both as multiples of the arc (``<level>_arc_derates_<corner>.txt``
+  in the build folder, not in the hand-off; on rtl-aligner-7 0.90 early at
+  FF against 0.95), and the top's flow derates the partitions by them. A
+  chip that times hold through these views needs the same allowance.
 - Timing models are written without the input driver, which the SDC adds.
   Arcs through the memories rest on their typical views with 10% derate,
   so at SS and FF they are estimates.

@@ -180,6 +180,128 @@ set view_pins [constrained_pins $view_file]
 set view_tables [derive_constraints $view_pins $view_transitions]
 set replaced [write_constraint_tables $view_file $view_tables $view_transitions]
 puts "Input constraints derived with derates: $replaced tables on [llength $view_pins] pins"
+# OUTPUT ARCS
+# write_timing_model gives each output one arc from the clock pin: the
+# partition's latest arrival at the pin without its derates, which the
+# top derates as it derates a cell (0.95 early, 1.05 late). The earliest
+# arrival comes earlier than that: on rtl-top-4 lane 1's out_data[240]
+# into the merge read +5.6 ps of hold at FF in the top's final report and
+# -8.1 ps in flat timing. The arcs stay as written; for each output and
+# each load of the arc's table up to 11.52 fF, the partition's own earliest
+# and latest derated arrivals are divided by the arc, and the file beside
+# the view gives these derates pin by pin, with the smallest early and the
+# largest late one in its first line, for the top's flow to apply.
+proc output_arcs {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set arcs {}
+  set pin ""
+  set type ""
+  set kind ""
+  set index {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+      set type ""
+    } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> value]} {
+      set type $value
+    } elseif {$type eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall)\(} $line -> value]} {
+      set kind $value
+    } elseif {$kind ne "" && [regexp {index_1\("([^"]*)"\)} $line -> values]} {
+      set index [split [string map {" " ""} $values] ,]
+    } elseif {$kind ne "" && [regexp {values\("([^"]*)"\)} $line -> values]} {
+      set values [split [string map {" " ""} $values] ,]
+      if {[llength $values] != [llength $index]} {
+        error "abstract: arc $kind of $pin has [llength $values] values for [llength $index] loads"
+      }
+      dict set arcs $pin $kind [list $index $values]
+      set kind ""
+    }
+  }
+  return $arcs
+}
+
+proc output_arc_derates {arcs file} {
+  set clock [lindex [all_clocks] 0]
+  set period [get_property $clock period]
+  set pins [dict keys $arcs]
+  if {![llength $pins]} {
+    error "abstract: no output arc in the view"
+  }
+  set ports [lmap pin $pins {get_ports $pin}]
+  set_clock_uncertainty 0 [all_clocks]
+  set_output_delay 0 -clock $clock $ports
+  # Only the paths from the partition's registers make the arcs
+  set clock_ports {}
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend data_inputs $port
+    }
+  }
+  if {[llength $data_inputs]} {
+    set_false_path -from $data_inputs
+  }
+  set derates {}
+  set loads [lindex [dict get $arcs [lindex $pins 0] cell_rise] 0]
+  foreach load $loads {
+    if {$load > 11.52} {
+      continue
+    }
+    set_load $load $ports
+    foreach pin $pins port $ports {
+      foreach {edge kind} {rise cell_rise fall cell_fall} {
+        if {![dict exists $arcs $pin $kind]} {
+          error "abstract: no $kind arc for output $pin"
+        }
+        lassign [dict get $arcs $pin $kind] index values
+        set position [lsearch -exact $index $load]
+        if {$position < 0} {
+          error "abstract: arc $kind of $pin has no load $load"
+        }
+        set value [lindex $values $position]
+        set hold_slack [get_property $port slack_min_$edge]
+        set setup_slack [get_property $port slack_max_$edge]
+        if {![string is double -strict $hold_slack] || abs($hold_slack) > 1e6
+            || ![string is double -strict $setup_slack] || abs($setup_slack) > 1e6} {
+          error "abstract: no arrival at output $pin"
+        }
+        if {$value <= 0} {
+          error "abstract: arc $kind of $pin is $value at $load fF"
+        }
+        set early [expr {$hold_slack / $value}]
+        set late [expr {($period - $setup_slack) / $value}]
+        set worst_early 1e9
+        set worst_late -1e9
+        if {[dict exists $derates $pin]} {
+          lassign [dict get $derates $pin] worst_early worst_late
+        }
+        dict set derates $pin [list [expr {min($worst_early, $early)}] [expr {max($worst_late, $late)}]]
+      }
+    }
+  }
+  set worst_early 1e9
+  set worst_late -1e9
+  dict for {pin values} $derates {
+    lassign $values early late
+    set worst_early [expr {min($worst_early, $early)}]
+    set worst_late [expr {max($worst_late, $late)}]
+  }
+  set channel [open $file w]
+  puts $channel [format "derates early %.4f late %.4f" $worst_early $worst_late]
+  dict for {pin values} $derates {
+    puts $channel [format "%s %.4f %.4f" $pin {*}$values]
+  }
+  close $channel
+  puts [format "Output arcs: %d pins, derated arrivals from %.4f to %.4f times the arc" \
+    [dict size $derates] $worst_early $worst_late]
+}
+output_arc_derates [output_arcs $view_file] $build_dir/${level}_arc_derates_$corner.txt
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
   strip_top_obstruction $build_dir/$level.lef $max_routing_layer

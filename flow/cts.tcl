@@ -259,6 +259,8 @@ if {[info exists repair_after_reorder] && $repair_after_reorder} {
 }
 
 # TIMING REPAIR
+# With the partitions' arcs as their own timing gives them
+apply_arc_derates
 # A level may repair hold once more on its own after the joint repair. At
 # the top the joint repair stopped after 7 hold buffers at -110.9 ps
 # (RSZ-0064, trial-top-15), while hold repair alone on the same database

@@ -76,6 +76,10 @@ if {$eco_sdc_on_spef} {
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
 }
+
+# The partitions' arcs as their own timing gives them (flow/kit.tcl)
+apply_arc_derates
+
 # Worst of both corners, as the final reports give them
 set setup_before Inf
 set hold_before Inf
@@ -469,13 +473,20 @@ puts "Cells added or resized: $changed"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-# A level that allows congestion at its global route allows it here too,
-# with the same overflow iterations. Left at the router's 50 iterations
-# without it, the top's incremental route after its first round's repair
-# was still in maze routing after 37 minutes (rtl-top-4), on the overflow
-# that its global route had left to the detailed router.
+# A level that allows congestion at its global route allows it here too.
+# Left at the router's 50 iterations without it, the top's incremental
+# route after its first round's repair was still in maze routing after 37
+# minutes (rtl-top-4), on the overflow that its global route had left to
+# the detailed router. The overflow iterations are the level's, or
+# eco_groute_iterations where the level sets it: each iteration widens the
+# box in which the maze router may take a net round congestion, and with
+# the top's 15 the rounds' new nets went round the overflowed spine, 89 of
+# them over three times their pins' half-perimeter and up to 608 um long
+# (rtl-top-4), where the detailed route before them had none.
 set eco_groute_options {}
-if {[info exists groute_iterations]} {
+if {[info exists eco_groute_iterations]} {
+  lappend eco_groute_options -congestion_iterations $eco_groute_iterations
+} elseif {[info exists groute_iterations]} {
   lappend eco_groute_options -congestion_iterations $groute_iterations
 }
 if {[info exists groute_allow_congestion] && $groute_allow_congestion} {

@@ -56,4 +56,61 @@ detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt \
   -droute_end_iter $route_end_iter -drc_report_iter_step 5 -verbose 1
 global_connect
 
+# DETOURS
+# Reported, not judged: the signal nets whose routed wire is longer than
+# three times their pins' half-perimeter plus 50 um, and over 100 um. On
+# rtl-top-4 the detailed route had none and the ECO rounds' reroutes
+# through the overflowed spine left 72 and then 89, up to 608 um long.
+# The router's report gives each net's routed length; nets without a
+# detailed route (supplies) are left out of it.
+set lengths_file $build_dir/reports/${eco_out}_wire_lengths.csv
+suppress_message GRT 239
+suppress_message GRT 240
+report_wire_length -net [get_nets *] -detailed_route -file $lengths_file
+set dbu [$block getDbUnitsPerMicron]
+set detours {}
+set measured 0
+set channel [open $lengths_file]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^drt:\s+(\S+)\s+([0-9.eE+-]+)\s+\d+} $line -> name length]} {
+    continue
+  }
+  incr measured
+  if {$length <= 100.0} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO route: net $name of the length report is not in the database"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$length > 3.0 * $span + 50.0} {
+    lappend detours [list $name $length $span]
+  }
+}
+close $channel
+if {!$measured} {
+  error "ECO route: no routed length in $lengths_file"
+}
+set channel [open $build_dir/reports/${eco_out}_detours.txt w]
+puts $channel "# net, routed length and pins' half-perimeter in um"
+foreach detour [lsort -real -decreasing -index 1 $detours] {
+  puts $channel [format "%s %.1f %.1f" {*}$detour]
+}
+close $channel
+puts "Detoured nets (wire over 3 x span + 50 um and 100 um): [llength $detours] of $measured routed"
+
 write_db $build_dir/$eco_out.odb

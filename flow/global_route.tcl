@@ -54,6 +54,8 @@ proc read_level_sdc {} {
   set ::clock_tree_built 1
   read_sdc constraints/$level.sdc
   set_propagated_clock [all_clocks]
+  # The partitions' arcs as their own timing gives them
+  apply_arc_derates
 }
 if {!$groute_sdc_after_route} {
   read_level_sdc

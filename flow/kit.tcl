@@ -139,3 +139,46 @@ proc place_macro_at {inst x y orientation} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
+
+# PARTITION ARC DERATES
+# A partition's timing view gives each output one arc, its latest arrival
+# without derates, and its earliest arrival comes earlier: on rtl-top-4
+# lane 1's out_data[240] into the merge read +5.6 ps of hold at FF in the
+# top's final report and -8.1 ps flat. flow/abstract.tcl writes beside each
+# view the partition's own derated arrivals as multiples of the arc. A level
+# that sets arc_derates derates each partition instance's arcs by the
+# smallest early and the largest late multiple at SS and FF, but never less
+# than the SDC's 0.95 and 1.05, before its timing repairs, so that they
+# repair what flat timing reads. Reports and sign-off read the SDC alone.
+proc apply_arc_derates {} {
+  global arc_derates hardened_modules
+  if {![info exists arc_derates] || !$arc_derates} {
+    return
+  }
+  foreach module $hardened_modules {
+    set early 0.95
+    set late 1.05
+    foreach corner {SS FF} {
+      set file build/$module/${module}_arc_derates_$corner.txt
+      set channel [open $file]
+      set first [gets $channel]
+      close $channel
+      if {![regexp {^derates early ([0-9.]+) late ([0-9.]+)$} $first -> file_early file_late]} {
+        error "arc derates: none in $file"
+      }
+      set early [expr {min($early, $file_early)}]
+      set late [expr {max($late, $file_late)}]
+    }
+    set insts [instances_of $module]
+    if {![llength $insts]} {
+      error "arc derates: no instance of $module"
+    }
+    foreach inst $insts {
+      set cell [get_cells [$inst getName]]
+      set_timing_derate -early -cell_delay $early $cell
+      set_timing_derate -late -cell_delay $late $cell
+    }
+    puts [format "Arc derates of %s: early %.4f, late %.4f on %d instances" $module $early $late [llength $insts]]
+  }
+}
+

@@ -213,6 +213,11 @@ set groute_iterations 15
 # on a few tiles; the ECO stage routes again and reports what is left
 set route_end_iter 45
 set groute_allow_congestion 1
+# The ECO rounds' incremental route runs no overflow iteration: with the 15
+# above, its maze router took the rounds' new nets round the overflowed
+# spine, up to 608 um for a span of 75 um (rtl-top-4), while the detailed
+# router had routed the same region with no such detour
+set eco_groute_iterations 0
 
 # The routes made the top's registers about 50 ps later than the tree
 # stage's estimate and the blocks' pins 15 to 30 ps earlier; on the first
@@ -236,6 +241,10 @@ set groute_repair_tns 100
 set eco_repair 1
 set eco_sdc_on_spef 1
 set eco_repair_design 1
+# The partitions' views read the paths from their outputs better than
+# flat timing does: the tree, global-route and ECO stages derate the
+# partitions' arcs by what their own timing gives (flow/kit.tcl)
+set arc_derates 1
 # Hold buffers from the earlier stages on the spill queue's paths from
 # spl_ready cost 17.5 ps of setup where hold had 100 ps to spare
 set eco_unbuffer 1

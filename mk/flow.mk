@@ -50,7 +50,7 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(FLOW_THREADS)
 $(1)_SETTINGS := $(FLOW_COMMON) flow/$(1).tcl
-$(1)_VIEWS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/$$(block).lef $(BUILD)/$$(block)/$$(block)_SS.lib $(BUILD)/$$(block)/$$(block)_FF.lib $(BUILD)/$$(block)/$$(block)_$(PARTITION_TOP_LAYER).rects)
+$(1)_VIEWS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/$$(block).lef $(BUILD)/$$(block)/$$(block)_SS.lib $(BUILD)/$$(block)/$$(block)_FF.lib $(BUILD)/$$(block)/$$(block)_$(PARTITION_TOP_LAYER).rects $(BUILD)/$$(block)/$$(block)_arc_derates_SS.txt $(BUILD)/$$(block)/$$(block)_arc_derates_FF.txt)
 # The partitions' GDS goes into the level's own
 $(1)_LAYOUTS := $$(foreach block,$$($(1)_HARDENED),$(BUILD)/$$(block)/6_final.gds)
 
@@ -130,6 +130,10 @@ $(call report_rules,$(1),3_place,shift)
 $$($(1)_DIR)/$(1).lef: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	$$($(1)_ENV) CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) flow/abstract.tcl > $$($(1)_DIR)/abstract_SS.log 2>&1 || (tail -20 $$($(1)_DIR)/abstract_SS.log; exit 1)
 $$($(1)_DIR)/$(1)_SS.lib: $$($(1)_DIR)/$(1).lef
+# The partition's derated output arrivals against its view's arcs, a file
+# a corner beside the view (flow/abstract.tcl)
+$$($(1)_DIR)/$(1)_arc_derates_SS.txt: $$($(1)_DIR)/$(1).lef
+$$($(1)_DIR)/$(1)_arc_derates_FF.txt: $$($(1)_DIR)/$(1)_FF.lib
 # The partition's own wires on its top layer, which the top obstructs
 $$($(1)_DIR)/$(1)_$(PARTITION_TOP_LAYER).rects: $$($(1)_DIR)/$(ABSTRACT_STAGE).odb flow/partition_shapes.py
 	$(OPENROAD) -python flow/partition_shapes.py $$< $(PARTITION_TOP_LAYER) $$@ > $$($(1)_DIR)/partition_shapes.log 2>&1 || (tail -20 $$($(1)_DIR)/partition_shapes.log; exit 1)

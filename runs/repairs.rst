@@ -703,6 +703,100 @@ edge; hold, clocks, IR, LVS, the bench, gate-level simulation, mutants,
 placement and the other checks pass. These misses stand in
 ``signoff/pending``. DRC had not ended when this was written.
 
+The top laid out again: flow changes and trial-top-24
+-----------------------------------------------------
+
+The machine was replaced once more, and the partitions are being built
+again from an empty build folder with the flow of this pass.
+
+- The aligner (rtl-aligner-7, ``make aligner-final`` at 4 threads)
+  repeats rtl-aligner-6's final report exactly: +33.7 ps of setup at SS,
+  +1.6 ps of hold at FF, no router marker, 3,448.1 um2. Sign-off run
+  aligner-30 (``-j 4``) gives SIGNOFF PASS with 28 checks.
+- The lane (rtl-lane-8, ``make lane-final`` at 8 threads) repeats
+  rtl-lane-7 as far as it has run: one router marker after the detailed
+  route, -27.8 ps of setup and -4.9 ps of hold on the extracted wires at
+  the first ECO round, whose route stopped once on a pin without access
+  point (DRT-1231, ``u_drain.read_data[35]_reg/D``) and ran again.
+
+Partition output arcs
+~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` gives each output one arc from the clock pin. On
+rtl-aligner-7 the arc is the partition's latest arrival at the pin
+without the derates (the late derated arrival is 1.05 times it), and it is
+the same with the derates set to 1 or not; the earliest arrival, derated,
+comes up to 11.5 ps earlier than 0.95 times the arc at FF and 24.3 ps at
+SS. The top derates a view's arcs as it derates a cell, so its hold on
+paths from a partition read better than flat timing: on rtl-top-4 lane
+1's ``out_data[240]`` into the merge read +5.6 ps of hold at FF in the
+top's final report and -8.1 ps flat. The views stay as written.
+``flow/abstract.tcl`` now writes beside each view the partition's own
+derated earliest and latest arrivals at each output as multiples of the
+arc, for every load of the arc's table up to 11.52 fF, with the smallest
+early and the largest late multiple in the first line
+(``<level>_arc_derates_<corner>.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SS early / late
+     - FF early / late
+   * - rtl-aligner-7, final database
+     - 0.8892 / 1.0534
+     - 0.9017 / 1.0529
+   * - rtl-lane-8, detailed route's database with estimated wires
+     - 0.8633 / 1.0434
+     - 0.8799 / 1.0443
+
+At the top, the tree, global-route and ECO stages derate each partition
+instance's arcs by the smallest early and the largest late multiple of
+SS and FF, never less than the SDC's 0.95 and 1.05 (``apply_arc_derates``
+in ``flow/kit.tcl``, ``arc_derates`` in ``flow/tre_top.tcl``), before
+they repair. The final report and sign-off read the SDC alone. On
+trial-top-24's tree stage (below) this turned the worst hold from lane 1
+into the merge at FF from +5.0 ps to -19.6 ps
+(``u_merge.east_beat_q[115]``), which the repairs then see.
+
+ECO reroutes
+~~~~~~~~~~~~
+
+The ECO rounds' incremental global route at the top runs no overflow
+iteration (``eco_groute_iterations`` 0 in ``flow/tre_top.tcl``): each
+iteration widens the box in which the maze router takes a net round
+congestion, and with the top's 15 the rounds' new nets went round the
+overflowed spine, where the detailed route before them had none. Each
+ECO route now writes the nets whose routed wire is longer than three
+times their pins' half-perimeter plus 50 um, and over 100 um, to
+``reports/<eco>_detours.txt`` and counts them in its log; it reports and
+does not judge. Whether the change avoids the detours has not been run
+on a top yet.
+
+trial-top-24
+~~~~~~~~~~~~
+
+The top's flow of this pass, outside the build folder at 6 threads to the
+global route and 7 from the detailed route on, on views of rtl-lane-8's
+detailed route (``ABSTRACT_STAGE=5_route``, estimated wires) and of
+rtl-aligner-7. Its tree stage ran before the arc derates were in it.
+
+- Tree stage: -12.4 ps of setup (TNS -15.8 ps), +0.6 ps of hold, as
+  trial-top-22.
+- First global route: 2,948 overflow, 2,635 of it horizontal, in the
+  gcells from 168 to 204 um across and 132 to 180 um up, where lanes 0 and
+  1 have their 404 inbound pins each on M4 over 40 um of their spine
+  edges: the pins take every M4 track there, which the router's 25% layer
+  adjustment does not leave.
+- Repair session, with the arc derates: -237.9 ps of setup (TNS
+  -31,973.7 ps) and -9.7 ps of hold on the new routes' estimates. The
+  worst paths run from the core reset synchronizer's second stage
+  (``u_reset.u_core_sync.u_stage2``, kept beside the south-edge ports)
+  to ``cross_code[1]`` and the register bus's beat counters at the
+  ring node's crossing, about 250 um north: 984 ps of path, and the
+  launching register is clocked 164 ps after the capturing ones (734.7
+  against 570.3 ps).
+
 Revision B
 ----------
 

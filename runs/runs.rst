@@ -1189,6 +1189,26 @@ repairs with the layout pass on them in ``repairs.rst``.
      - not run
      - 0 (router and checker)
      - not read
+   * - rtl-aligner-7
+     - this commit's aligner flow from an empty build folder on a new machine (``make aligner-final``, 4 threads)
+     - aligner
+     - GDS, the same final report as rtl-aligner-6; sign-off run aligner-30: SIGNOFF PASS (28 checks)
+     - +33.7
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 3,448.1 (final report)
+   * - trial-top-24
+     - this commit's top flow on views of rtl-lane-8's detailed route (``ABSTRACT_STAGE=5_route``) and rtl-aligner-7, 6 threads outside the build folder, the tree stage without the arc derates
+     - top
+     - global-route stage
+     - -237.9 (global-route stage)
+     - -31,973.7
+     - -9.7
+     - 2,948, 2,635 of it horizontal at the lanes' inbound pin columns
+     - not routed
+     - not read
 
 RTL freeze
 ----------

@@ -57,7 +57,9 @@ Every level is being laid out again on this RTL:
 - The aligner (rtl-aligner-6, from an empty build folder on a new
   machine, 4 threads): +33.7 ps of setup at SS and +1.6 ps of hold at FF,
   no router marker, the same final report as rtl-aligner-5 (64f004b).
-  Sign-off run aligner-29 gives SIGNOFF PASS with 28 checks.
+  Sign-off run aligner-29 gives SIGNOFF PASS with 28 checks. Built again
+  on the next machine with the flow of this pass (rtl-aligner-7) it
+  repeats that report, and sign-off run aligner-30 gives SIGNOFF PASS.
 - The lane (rtl-lane-7, from an empty build folder, 8 threads) keeps its
   routes off M6 within 25 um of its inbound edge, which faces the top's
   spine, so that the top's nets can turn onto M6 there. Its detailed
@@ -110,10 +112,32 @@ top (late-top-10) passed sign-off's slack, electrical, clocks and IR
 checks, with flat timing 34.7 ps short in `func` setup into lane 0, which
 the optimistic views of that time hid.
 
+The top is to be laid out again with two flow changes
+(`runs/repairs.rst`, record of trial-top-24), neither yet run through a
+top to its final report:
+
+- A partition's timing view gives each output its latest arrival as the
+  one arc, and the earliest comes up to 11.5 ps (aligner) and about 21 ps
+  (lane) earlier at FF, so the top's own timing reads hold on paths from
+  the partitions better than flat timing does. The abstract stage now
+  writes the partitions' derated arrivals as multiples of the arcs, and
+  the top's tree, global-route and ECO stages derate the partitions' arcs
+  by them before they repair; reports and sign-off read the SDC alone.
+- The ECO rounds' incremental global route at the top runs no overflow
+  iteration, so that it no longer takes the rounds' new nets round the
+  overflowed spine, and each ECO route lists the nets it leaves over
+  three times their pins' half-perimeter plus 50 um.
+
+The last top routed to GDS is rtl-top-4 (flow of 5ad0600 with the ECO
+stage of 8ffe9cb), with the misses above.
+
 Open:
 
 - Setup and hold of the top on the new partitions (rtl-top-4 misses
-  setup by 265.4 ps), and with them its sign-off and flat timing.
+  setup by 265.4 ps), and with them its sign-off and flat timing. On
+  trial-top-24 (views of the lane's detailed route) the global-route
+  stage reads -237.9 ps of setup, from the core reset synchronizer at the
+  south edge to the register bus at the ring node's crossing.
 - Revision B of the top on the new layouts, with the XOR of the frozen
   layers. Revision B's spare-cell change adds V1 vias whose pads change
   M1 (67 shapes in the lane's GDS on rtl-lane-7), and sign-off's frozen
