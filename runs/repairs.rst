@@ -714,10 +714,15 @@ again from an empty build folder with the flow of this pass.
   +1.6 ps of hold at FF, no router marker, 3,448.1 um2. Sign-off run
   aligner-30 (``-j 4``) gives SIGNOFF PASS with 28 checks.
 - The lane (rtl-lane-8, ``make lane-final`` at 8 threads) repeats
-  rtl-lane-7 as far as it has run: one router marker after the detailed
-  route, -27.8 ps of setup and -4.9 ps of hold on the extracted wires at
-  the first ECO round, whose route stopped once on a pin without access
-  point (DRT-1231, ``u_drain.read_data[35]_reg/D``) and ran again.
+  rtl-lane-7 stage by stage: one router marker after the detailed route,
+  -27.8 ps of setup and -4.9 ps of hold on the extracted wires at the
+  first ECO round, whose route stopped once on a pin without access point
+  (DRT-1231, ``u_drain.read_data[35]_reg/D``) and ran again, -52.5 ps at
+  the late round, and the same final report: +2.3 ps of setup at SS,
+  +10.0 ps of hold at FF, no router marker, 59,895 cells of 8,157.5 um2.
+  The first ECO route's detour list is empty (0 of 51,913 routed nets).
+  No sign-off run has been made on rtl-lane-8; lane-30 signed off the
+  same final report on rtl-lane-7.
 
 Partition output arcs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -746,7 +751,11 @@ early and the largest late multiple in the first line
    * - rtl-aligner-7, final database
      - 0.8892 / 1.0534
      - 0.9017 / 1.0529
-   * - rtl-lane-8, detailed route's database with estimated wires
+   * - rtl-lane-8, final database
+     - 0.8860 / 1.0518
+     - 0.8993 / 1.0514
+   * - rtl-lane-8, detailed route's database with estimated wires (the
+       views of trial-top-24)
      - 0.8633 / 1.0434
      - 0.8799 / 1.0443
 
@@ -796,6 +805,33 @@ rtl-aligner-7. Its tree stage ran before the arc derates were in it.
   ring node's crossing, about 250 um north: 984 ps of path, and the
   launching register is clocked 164 ps after the capturing ones (734.7
   against 570.3 ps).
+- Detailed route (45 passes, 2 h 24 min at 7 threads beside the lane's
+  run): 23 markers, every one on ``u_lane1``'s west edge between 118 and
+  234 um of height: 13 M2 and 8 M4 spacing markers between the top's wires
+  and the lane's abstract (x = 192.17 to 192.23 um, the edge at 192.24)
+  and 2 M3 shorts beside them. Lane 0's mirrored edge facing it across
+  the spine has none, as on rtl-top-4. Their cause has not been found.
+- First ECO round, with the arc derates: -201.2 ps of setup and -17.4 ps
+  of hold on the extracted wires; 3 hold buffers taken out, 902 cells
+  added or resized, -197.0 ps and +10.0 ps on its estimates. Its
+  incremental global route with no overflow iteration ended with
+  congestion left (GRT-0115), and the whole round from extraction to the
+  start of its detailed route took 17 minutes. Its detailed route stopped
+  once on a pin without access point (``u_steer.entry[1831]_reg/D``), and
+  its second run had 10,591 markers after the first pass; it was still
+  running when this was written, so the round's detour list and timing
+  have not been read.
+
+rtl-top-5
+~~~~~~~~~
+
+The top on the final views of rtl-lane-8 and rtl-aligner-7 with this
+pass's flow (``make top-groute`` at 10 threads, beside trial-top-24's ECO
+round at 7): tree stage -11.3 ps of setup and +4.7 ps of hold with the
+arc derates (1,627 hold buffers for 1,600 endpoints), the same figures
+as rtl-top-4 read without them; first global route 3,435 overflow, 2,771
+of it on M6 (rtl-top-4: 3,458 and 2,702). Its repair session was running
+when this was written.
 
 Revision B
 ----------

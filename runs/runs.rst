@@ -1190,7 +1190,7 @@ repairs with the layout pass on them in ``repairs.rst``.
      - 0 (router and checker)
      - not read
    * - rtl-aligner-7
-     - this commit's aligner flow from an empty build folder on a new machine (``make aligner-final``, 4 threads)
+     - f85783d's aligner flow from an empty build folder on a new machine (``make aligner-final``, 4 threads)
      - aligner
      - GDS, the same final report as rtl-aligner-6; sign-off run aligner-30: SIGNOFF PASS (28 checks)
      - +33.7
@@ -1199,14 +1199,34 @@ repairs with the layout pass on them in ``repairs.rst``.
      - 0
      - 0 (router)
      - 3,448.1 (final report)
+   * - rtl-lane-8
+     - f85783d's lane flow from an empty build folder on a new machine (``make lane-final``, 8 threads)
+     - lane
+     - GDS after the closing ECO round, the same final report as rtl-lane-7; no sign-off run
+     - +2.3
+     - 0
+     - +10.0
+     - 0
+     - 0 (router)
+     - 8,157.5 (final report)
    * - trial-top-24
-     - this commit's top flow on views of rtl-lane-8's detailed route (``ABSTRACT_STAGE=5_route``) and rtl-aligner-7, 6 threads outside the build folder, the tree stage without the arc derates
+     - f85783d's top flow on views of rtl-lane-8's detailed route (``ABSTRACT_STAGE=5_route``) and rtl-aligner-7, 6 threads outside the build folder, the tree stage without the arc derates
      - top
-     - global-route stage
-     - -237.9 (global-route stage)
-     - -31,973.7
-     - -9.7
+     - first ECO round (see ``repairs.rst`` for where it stopped)
+     - -237.9 (global-route stage); -201.2 (detailed route, extracted)
+     - -31,973.7 (global-route stage)
+     - -9.7 (global-route stage); -17.4 (detailed route, extracted, arc derates)
      - 2,948, 2,635 of it horizontal at the lanes' inbound pin columns
+     - 23 (router, detailed route), all on ``u_lane1``'s west edge
+     - not read
+   * - rtl-top-5
+     - f85783d on rtl-lane-8 and rtl-aligner-7 (``make top-groute``, 10 threads)
+     - top
+     - first global route; repair session running at the time of this record
+     - -11.3 (tree stage)
+     - -11.3 (tree stage)
+     - +4.7 (tree stage, arc derates)
+     - 3,435, 2,771 of it on M6
      - not routed
      - not read
 

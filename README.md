@@ -60,7 +60,8 @@ Every level is being laid out again on this RTL:
   Sign-off run aligner-29 gives SIGNOFF PASS with 28 checks. Built again
   on the next machine with the flow of this pass (rtl-aligner-7) it
   repeats that report, and sign-off run aligner-30 gives SIGNOFF PASS.
-- The lane (rtl-lane-7, from an empty build folder, 8 threads) keeps its
+- The lane (rtl-lane-7, from an empty build folder, 8 threads; built
+  again on the next machine as rtl-lane-8 with the same final report) keeps its
   routes off M6 within 25 um of its inbound edge, which faces the top's
   spine, so that the top's nets can turn onto M6 there. Its detailed
   route stops after 40 passes with one marker, and three ECO rounds
@@ -117,9 +118,11 @@ The top is to be laid out again with two flow changes
 top to its final report:
 
 - A partition's timing view gives each output its latest arrival as the
-  one arc, and the earliest comes up to 11.5 ps (aligner) and about 21 ps
-  (lane) earlier at FF, so the top's own timing reads hold on paths from
-  the partitions better than flat timing does. The abstract stage now
+  one arc, and the earliest, derated, comes at 0.90 times the arc at FF
+  in both partitions (rtl-lane-8, rtl-aligner-7), where the top derates
+  the arc by 0.95, so the top's own timing reads hold on paths from the
+  partitions better than flat timing does (up to 11.5 ps on the
+  aligner's outputs). The abstract stage now
   writes the partitions' derated arrivals as multiples of the arcs, and
   the top's tree, global-route and ECO stages derate the partitions' arcs
   by them before they repair; reports and sign-off read the SDC alone.
@@ -128,8 +131,12 @@ top to its final report:
   overflowed spine, and each ECO route lists the nets it leaves over
   three times their pins' half-perimeter plus 50 um.
 
-The last top routed to GDS is rtl-top-4 (flow of 5ad0600 with the ECO
-stage of 8ffe9cb), with the misses above.
+The top on the rebuilt partitions with this flow (rtl-top-5) has reached
+its first global route: 3,435 overflow, 2,771 of it on M6, as rtl-top-4.
+On trial-top-24 the detailed route left 23 markers, all on lane 1's west
+edge facing the spine, as on rtl-top-4, for a cause not yet found. The
+last top routed to GDS is rtl-top-4 (flow of 5ad0600 with the ECO stage
+of 8ffe9cb), with the misses above.
 
 Open:
 
